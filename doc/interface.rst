@@ -1,0 +1,311 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and access outcomes of carrier_sync
+.. ---------------------------------------------------------------------------
+
+==============================
+Carrier Synchronizer Interface
+==============================
+
+1. Ports
+========
+
+The ports of ``carrier_sync`` are listed below by interface. All outputs are
+driven from registers, and all inputs except the clocks, the resets and
+``mbist_en`` are sampled on the rising edge of their clock.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 137.5 MHz, the local reference
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to core_clk
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``rx_tvalid``, ``rx_tready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - Receive handshake
+   * - ``rx_tdata``
+     - in
+     - 32
+     - core_clk
+     - I in [15:0], Q in [31:16]
+   * - ``rx_tuser``
+     - in
+     - 3
+     - core_clk
+     - Carrier 0 to 5
+   * - ``tx_tvalid``, ``tx_tready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - Transmit handshake
+   * - ``tx_tdata``
+     - out
+     - 32
+     - core_clk
+     - I in [15:0], Q in [31:16]
+   * - ``tx_tuser``
+     - out
+     - 3
+     - core_clk
+     - Carrier 0 to 5
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - apb_clk
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - Byte address, bits [1:0] ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - apb_clk
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - apb_clk
+     - APB response
+   * - ``frame_strobe``
+     - out
+     - 6
+     - core_clk
+     - One cycle high at each half-frame boundary of a locked carrier
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - (static)
+     - Scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - core_clk, bit 7 apb_clk
+     - Scan chains
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - Memory BIST request, level
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - core_clk
+     - Memory BIST result
+
+2. Streams
+==========
+
+Both streams follow AXI4-Stream. A transfer happens in each cycle with TVALID
+and TREADY high. ``rx_tready`` is high whenever the datapath runs and does not
+depend on ``rx_tvalid``. ``tx_tvalid``, once high, stays high with stable
+``tx_tdata`` and ``tx_tuser`` until the transfer.
+
+The transmit port sends each carrier at 15.36 Msps from the cycle in which it
+is primed, in slots that serve carriers 0 to 5 in fixed order. The slot
+accumulator starts at zero after a clear, adds 4,608 in every cycle, and makes
+a slot in each cycle in which the sum reaches 6,875 (the sum then loses 6,875).
+The first slot serves carrier 0.
+
+3. APB
+======
+
+The APB slave follows AMBA 3 APB with wait states. Every access to a register
+passes to ``core_clk`` by a four-phase handshake and takes about five
+``apb_clk`` cycles and four ``core_clk`` cycles. ``apb_pslverr`` is high on
+the last cycle of an access in these cases:
+
+- The address is not in the map below. A read returns zero, and a write has
+  no effect.
+- The core is in reset or in the memory clear when the access starts, or it
+  enters reset before taking the request. The access has no effect.
+
+Writes to read-only registers are ignored without an error. Reserved bits
+read as zero.
+
+4. Registers
+============
+
+The register map is given below. Offsets are byte addresses. Per-carrier
+registers of carrier c lie at 0x100 + 0x20 c.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4353_0100
+     - Block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000_0007
+     - [0] FREQ_LOOP_EN, [1] FILL_LOOP_EN, [2] TIMING_LOOP_EN,
+       [3] HOLD_ACQUIRE
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - 64
+     - [7:0] detection threshold in 1/256 of the normalized correlation
+   * - 0x00C
+     - HALF_FRAME
+     - RW
+     - 4800
+     - [12:0] half-frame length in decimated samples, 128 to 8191
+   * - 0x010
+     - STROBE_OFFSET
+     - RW
+     - 3632
+     - [12:0] decimated samples from PSS peak to half-frame boundary
+   * - 0x014
+     - DECIM_SHIFT
+     - RW
+     - 20
+     - [4:0] decimator requantization shift, 16 to 24
+   * - 0x018
+     - FILL_TARGET
+     - RW
+     - 64
+     - [7:0] FIFO fill at which a carrier is primed, and fill loop target
+   * - 0x01C
+     - LOOP_GAIN
+     - RW
+     - 0x0000_0204
+     - [3:0] FREQ_STEP_SHIFT, [11:8] FILL_GAIN_SHIFT
+   * - 0x020
+     - STATUS
+     - RO
+     -
+     - [1] BIST_ACTIVE, [13:8] LOCKED per carrier, [21:16] PRIMED per carrier
+   * - 0x024
+     - EVENTS
+     - W1C
+     - 0
+     - [0] QUEUE_OVERFLOW, [1] TAG_ERROR, [13:8] FIFO_OVERFLOW per carrier,
+       [21:16] FIFO_UNDERFLOW per carrier
+   * - 0x028
+     - BIST
+     - RO
+     - 0
+     - [0] DONE, [1] FAIL, [25:16] MACRO_FAIL (bits 16 to 19 for
+       u_corr_buffer_0 to _3, bits 20 to 25 for u_fifo_ram_0 to _5)
+   * - 0x100 + 0x20c
+     - FREQ_INIT
+     - RW
+     - 0
+     - [23:0] frequency word, signed
+   * - 0x104 + 0x20c
+     - RATIO_INIT
+     - RW
+     - 0
+     - [15:0] ratio offset d, signed, -256 to 256
+   * - 0x108 + 0x20c
+     - FREQ
+     - RO
+     - 0
+     - [23:0] frequency word in use
+   * - 0x10C + 0x20c
+     - RATIO
+     - RO
+     - 0
+     - [15:0] ratio offset in use
+   * - 0x110 + 0x20c
+     - STATE
+     - RO
+     - 0
+     - [0] LOCKED, [1] PRIMED, [5:4] ROOT, [24:16] FIFO_FILL
+   * - 0x114 + 0x20c
+     - TIMING
+     - RO
+     - 0
+     - [12:0] PEAK_POSITION, [29:16] TIMING_ERROR (signed)
+   * - 0x118 + 0x20c
+     - METRIC
+     - RO
+     - 0
+     - [29:0] PEAK_METRIC of the last lock or found peak
+   * - 0x11C + 0x20c
+     - FREQ_ERROR
+     - RO
+     - 0
+     - [31:0] PEAK_FREQ_ERROR of the last lock or found peak, signed
+
+FREQ_INIT is the frequency word while FREQ_LOOP_EN is clear, and the starting
+word after a clear. RATIO_INIT is the ratio offset while FILL_LOOP_EN is clear,
+and the base of the fill loop while it is set. A W1C bit is cleared by writing
+1 to it. Registers and the sticky flags are reset by the core reset only.
+
+5. Concurrent Requests
+======================
+
+Where two requests can meet on one register or resource, the outcome is as
+follows.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB access during a core reset or memory clear
+     - Completes at once with PSLVERR and no effect
+   * - Core reset after the core side took a request
+     - The access completes normally with its data
+   * - Core reset before the core side took a request
+     - The access completes with PSLVERR and no effect
+   * - APB reset during an access
+     - The access is abandoned. The core finishes the handshake, and a write
+       that it had taken stays done
+   * - First access after either reset ends
+     - Served normally, once the core is out of its memory clear
+   * - Write to a configuration register while traffic runs
+     - Takes effect from the next core cycle. FREQ_INIT and RATIO_INIT apply to
+       the carrier's next sample while their loop is off
+   * - Read of a status register while it updates
+     - Returns the value of one core cycle, all bits together
+   * - W1C write in the cycle of a new event on the same bit
+     - The event wins and the bit stays set
+   * - Several carriers' decimated samples in one cycle
+     - Cannot happen, because the decimator emits at most one a cycle. Samples
+       that complete in consecutive cycles queue in arrival order
+   * - FIFO write and read in one cycle
+     - Both happen. The fill level is unchanged
+   * - Write to a full FIFO
+     - Dropped, FIFO_OVERFLOW set
+   * - Slot of a primed carrier with an empty FIFO
+     - Empty slot, FIFO_UNDERFLOW set, carrier no longer primed
+   * - BIST entry with traffic running
+     - Ports drop at once, the samples in flight are discarded, and traffic
+       restarts after the exit's memory clear with loops and FIFOs cleared
+   * - ``mbist_en`` falling before BIST ends
+     - The march stops, the exit sequence runs, and DONE stays low

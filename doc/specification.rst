@@ -1,0 +1,726 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst
+.. Carrier synchronizer specification
+.. ---------------------------------------------------------------------------
+
+=======================================
+Carrier Synchronizer ``carrier_sync``
+=======================================
+
+1. Design
+=========
+
+``carrier_sync`` is the donor carrier synchronizer and retiming engine of a
+six-carrier LTE tunnel repeater. For each received carrier it removes the
+frequency offset, finds the primary synchronization signal (PSS), signals the
+half-frame boundaries to the TDD switch controller, and retimes the samples
+onto the local reference through an elastic FIFO. The block is built in IHP
+SG13G2 for 137.5 MHz at the slow corner (1.08 V, 125 C), with about 33,000
+standard cells and ten two-port 256x32 SRAM macros, and it is hardened flat as
+one level. Full scan, clock gating and memory BIST are built in.
+
+The receive stream carries one 16+16-bit I/Q sample per transfer with the
+carrier number (0 to 5) in TUSER. Six carriers at 15.36 Msps need 92.16 Msps,
+which is 67.0% of the 137.5 MHz clock. Every unit in the full-rate path accepts
+one sample in every cycle, and the receive port is never stalled by the
+datapath.
+
+The data flow is shown below. The transmit path is the receive port, the
+frequency correction, the resampler and the FIFO. The decimator, correlator and
+loop controller form the synchronization branch, which steers the frequency
+correction and the resampler.
+
+.. code-block:: text
+
+   rx --> rx_port --> freq_corrector --+--> farrow_resampler --> elastic_fifo x6 --> tx_port --> tx
+                          ^            |          ^                    |
+                          |            +--> cic_decimator --> pss_correlator
+                          |                                        |
+                          +------------ loop_controller <----------+--- fill levels
+                                              |
+                                              +--> frame_strobe[5:0]
+
+2. Number Formats
+=================
+
+The formats below hold at every unit boundary. All arithmetic is two's
+complement. Rounding is to nearest with ties toward plus infinity
+(add half an LSB, then shift right arithmetically), and saturation clamps to
+the range of the result.
+
+.. list-table:: Sample formats
+   :header-rows: 1
+
+   * - Signal
+     - Format
+   * - Receive and transmit ``tdata``
+     - I in bits [15:0], Q in bits [31:16], signed 16 bits each
+   * - Corrected full-rate samples
+     - signed 16 + 16 bits
+   * - Decimated samples
+     - signed 8 + 8 bits
+   * - Correlation buffer half-word
+     - I in bits [7:0], Q in bits [15:8]
+   * - FIFO word
+     - I in bits [15:0], Q in bits [31:16]
+   * - NCO frequency word
+     - signed 24 bits, 1/2^24 of a cycle per sample (0.9155 Hz at 15.36 Msps)
+   * - Resampler ratio offset d
+     - signed 16 bits, units of 2^-16, limited to -256 to +256
+
+3. Units
+========
+
+3.1 Receive Port (``rx_port``)
+------------------------------
+
+The receive port is an AXI4-Stream slave with an input register.
+``rx_tready`` is driven from a register and is high only while the datapath
+runs (out of reset, memory clear done, not in BIST). A transfer is accepted in
+each cycle with ``rx_tvalid`` and ``rx_tready`` high. A sample whose tag is 6
+or 7 is accepted and dropped, and it sets the sticky flag TAG_ERROR. Accepted
+samples leave the port one cycle later.
+
+3.2 Frequency Correction (``freq_corrector``)
+---------------------------------------------
+
+Each carrier c has a 24-bit phase accumulator ``phase[c]`` and takes the
+frequency word ``freq[c]`` from the loop controller. For each sample of
+carrier c the rotator uses the current phase, and the accumulator then
+advances, modulo 2^24:
+
+.. code-block:: text
+
+   theta        = phase[c]
+   phase[c]     = phase[c] + freq[c]
+
+The phase index is p = theta[23:14] (10 bits). The sine of index p comes from
+a 256-entry quarter-wave table Q[k] = round(32767 sin(2 pi (k + 0.5) / 1024)),
+k = 0 to 255, as follows (quadrant p[9:8], k = p[7:0]):
+
+.. list-table:: Quarter-wave folding
+   :header-rows: 1
+
+   * - p[9:8]
+     - sin(p)
+   * - 0
+     - Q[k]
+   * - 1
+     - Q[255 - k]
+   * - 2
+     - -Q[k]
+   * - 3
+     - -Q[255 - k]
+
+The cosine is the sine of index (p + 256) mod 1024. The rotation multiplies
+the sample by e^(-j theta), so a positive frequency word removes a positive
+frequency offset:
+
+.. code-block:: text
+
+   out_i = sat16( round( (I * cos + Q * sin) / 2^15 ) )
+   out_q = sat16( round( (Q * cos - I * sin) / 2^15 ) )
+
+The products are exact (33-bit sums) before rounding. Phase select and table
+lookup take three cycles and the complex multiply with rounding three more, so
+the unit has a fixed latency of six cycles. The phase update is a one-cycle
+recurrence held in registers indexed by the carrier tag, because samples of
+one carrier can arrive in consecutive cycles. A carrier's frequency word is
+taken from the loop controller in the cycle in which its phase advances.
+
+3.3 Decimator (``cic_decimator``)
+---------------------------------
+
+An order-4 CIC filter decimates each carrier by 16 (differential delay 1). The
+integrators are pipelined, so each stage adds the previous value of the stage
+before it. All integrator and comb arithmetic is modulo 2^32. For each
+corrected sample x of carrier c (sign-extended to 32 bits), on each rail:
+
+.. code-block:: text
+
+   I1' = I1 + x          I2' = I2 + I1
+   I3' = I3 + I2         I4' = I4 + I3          (old values on the right)
+   count[c] = count[c] + 1 (mod 16)
+
+When the count wraps from 15 to 0, v = I4' (the new value) enters the comb
+section of carrier c:
+
+.. code-block:: text
+
+   c1 = v  - D1   D1 = v
+   c2 = c1 - D2   D2 = c1
+   c3 = c2 - D3   D3 = c2
+   c4 = c3 - D4   D4 = c3
+
+The output is requantized to 8 bits, with ``s`` the DECIM_SHIFT setting
+(16 to 24, default 20) and c4 read as a signed 32-bit value:
+
+.. code-block:: text
+
+   y = clamp( floor( (c4 + 2^(s-1)) / 2^s ), -128, 127 )
+
+The transfer function is z^-3 (1 - z^-16)^4 / (1 - z^-1)^4 with a DC gain of
+2^16. The first decimated sample of a carrier after a clear is its 16th input
+sample. The comb runs at most once per 16 input cycles for each carrier and is
+pipelined over several cycles, since one carrier's comb events never overlap.
+Decimated samples leave in the order in which their last input samples
+arrived.
+
+3.4 Correlator (``pss_correlator``)
+-----------------------------------
+
+3.4.1 Matched filters
+~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier keeps a history h[0..63] of its last 64 decimated samples, h[63]
+the newest. For the three PSS roots r = 0, 1, 2 (N_ID_2 = 0, 1, 2, root
+indices 25, 29, 34), the 64-point time-domain PSS s_r[m] at 0.96 Msps is the
+inverse DFT of the 62 PSS symbols on subcarriers -31 to -1 and 1 to 31:
+
+.. code-block:: text
+
+   d_u(n) = exp(-j pi u n (n+1) / 63)         n = 0 .. 30
+   d_u(n) = exp(-j pi u (n+1) (n+2) / 63)     n = 31 .. 61
+   s_r[m] = sum over n of d_u(n) exp(j 2 pi k(n) m / 64),  k(n) = n - 31 (n <= 30), n - 30 (n >= 31)
+
+The coefficients are the signs a_r[m] = sgn(Re s_r[m]) and b_r[m] =
+sgn(Im s_r[m]), with sgn of zero taken as +1. They are 384 bits of constants
+in ``sync_tables_pkg``, written by ``model/gen_tables.py``. Each sweep of
+carrier c computes, for each root, the split-half sums of the sample times the
+conjugate coefficient:
+
+.. code-block:: text
+
+   term_r[m] = (hI[m] a + hQ[m] b) + j (hQ[m] a - hI[m] b)     a = a_r[m], b = b_r[m]
+   H1_r = sum of term_r[m], m = 0 .. 31
+   H2_r = sum of term_r[m], m = 32 .. 63
+   C_r  = H1_r + H2_r
+   metric_r     = Re(C_r)^2 + Im(C_r)^2                      (unsigned, 30 bits)
+   freq_error_r = Im( conj(H1_r) H2_r )
+                = Re(H1_r) Im(H2_r) - Im(H1_r) Re(H2_r)      (signed, 32 bits)
+   energy       = sum of hI[m]^2 + hQ[m]^2, m = 0 .. 63       (unsigned, 22 bits)
+   detect_r     = 2 metric_r > THRESHOLD * energy
+
+THRESHOLD is an 8-bit setting (default 64). By the Cauchy-Schwarz inequality
+2 metric_r never exceeds 256 energy, so THRESHOLD / 256 is the detection level
+of the normalized correlation. A positive freq_error_r means a positive
+residual frequency. All three roots are computed in every sweep.
+
+3.4.2 Correlation buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history sits in the four macros ``u_corr_buffer_0`` to ``_3``. Each 32-bit
+word holds two samples. Carrier c owns rows 8c to 8c+7 of every macro, so 48
+of the 256 rows are used. History position q (0 to 63) lies in macro
+(q mod 8) / 2, row 8c + q / 8, half q mod 2 (half 0 in bits [15:0]). Each
+carrier has a write pointer w, the position of its newest sample, which is 63
+after a clear. A new sample goes to position (w + 1) mod 64 on port A with the
+byte mask of its half, and w then takes that value. The sample at position q
+is h[(q - w - 1) mod 64] of the sweep, so the coefficient index of a lane is
+m = (q - w - 1) mod 64, and m < 32 selects the first-half sums.
+
+After a clear the history of every carrier holds zeros (the memory clear).
+
+3.4.3 Queue and sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+Decimated samples wait in one queue of eight entries, served in arrival order.
+A carrier may hold several entries. Each entry is written to its buffer word,
+and its sweep then reads the carrier's eight rows on port B of all four macros,
+eight samples a row. A sweep takes exactly 64 / TAPS_PER_CYCLE cycles (8 at
+eight taps, 16 at four) and sweeps run back to back. The buffer write of the
+next entry overlaps the running sweep, under two rules:
+
+- A write never goes to the word that port B reads in the same cycle.
+- A write never goes to a word of the running sweep before that word has been
+  read.
+
+Each sweep starts at the row of the carrier's oldest sample, (w + 1) / 8, and
+wraps round, so the only word that a write of the same carrier can touch is
+read in the first cycle of the sweep. Read data is registered beside the macros
+before any logic. At most six decimations complete together and one more per
+16 input cycles, so the queue never holds more than seven entries, even at
+four taps and one sample per cycle. A decimated sample that finds the queue
+full is dropped and sets the sticky flag QUEUE_OVERFLOW. Results leave in
+sweep order, one ``result_valid`` pulse per sweep.
+
+The parameter TAPS_PER_CYCLE takes 4 or 8 and does not change any result.
+
+3.5 Loop Controller (``loop_controller``)
+-----------------------------------------
+
+The loop controller is shared over the carriers and keeps each carrier's state
+in registers. It acts on each correlator result and on each decimator output.
+HF is the HALF_FRAME setting in decimated samples (default 4,800; legal 128 to
+8,191). Each carrier has two counters modulo HF, both zero after a clear: n
+counts its correlator results and m counts its decimator outputs. Both count
+the same decimated samples, so result n belongs to decimated sample n.
+
+3.5.1 Acquisition
+~~~~~~~~~~~~~~~~~
+
+A carrier starts in acquisition. While HOLD_ACQUIRE is set it stays there and
+its search does not start. Otherwise, on each result of the carrier:
+
+- With no search running, a result in which any root detects starts a search:
+  best metric, best root and best position take the largest detecting metric
+  (the lowest root on a tie), its root and n, and the search count is set
+  to 8.
+- With a search running, a detecting root whose metric exceeds the best metric
+  replaces the best (metric, root, position n, and that root's freq_error).
+  The search count then falls by one. When it reaches zero the carrier locks:
+  it enters tracking with ROOT = best root and PEAK_POSITION p = best
+  position, and the peak update of 3.5.3 is applied with a timing error of 0.
+
+3.5.2 Tracking
+~~~~~~~~~~~~~~
+
+In tracking only the locked root is used. A window of 17 results, from
+p - 8 to p + 8 (modulo HF), is searched for the largest detecting metric. With
+rel = (n - p + 8) mod HF, the window opens at rel = 0 (best metric cleared to
+zero) and closes at rel = 16. A result with rel up to 16 whose root detects and
+whose metric exceeds the window's best metric replaces it (metric, position,
+freq_error). When the window closes:
+
+- If a peak was found, the timing error is e = best position - p, read in the
+  range -8 to +8, and the peak update of 3.5.3 is applied. The miss count is
+  cleared.
+- Otherwise the miss count rises by one. At four consecutive misses the
+  carrier unlocks and returns to acquisition with no search running.
+
+3.5.3 Peak update
+~~~~~~~~~~~~~~~~~
+
+On a lock or a found peak:
+
+- TIMING_ERROR = e. If TIMING_LOOP_EN is set, p takes the peak's position, so
+  p follows the drift of the received timing. Otherwise p is kept.
+- PEAK_METRIC and PEAK_FREQ_ERROR take the peak's metric and freq_error.
+- If FREQ_LOOP_EN is set, the frequency word moves one step of
+  2^FREQ_STEP_SHIFT toward the error: up for a positive freq_error, down for a
+  negative one, unchanged for zero.
+- The strobe boundary becomes b = (p + STROBE_OFFSET) mod HF, with the p
+  just written.
+
+3.5.4 Frame strobes
+~~~~~~~~~~~~~~~~~~~
+
+A locked carrier's frame strobe is high for one cycle when the decimator
+delivers the carrier's decimated sample with m = b. The PSS ends 1.2146 ms
+after a half-frame boundary (third symbol of subframes 1 and 6, normal cyclic
+prefix), so the next boundary lies 3,634 decimated samples after the PSS's last
+sample. The decimator delays the signal by 33 input samples (about two
+decimated samples), so STROBE_OFFSET defaults to 3,632. The strobe refers to
+the receive port. It rises a fixed number of cycles, at most 24, after the
+receive port accepts the last input sample of decimated sample b, so it marks
+the boundary of the received signal to within one decimated sample (1.04 us).
+The transmitted signal lags the received one by the FIFO fill, nominally 64
+samples (4.17 us), plus the datapath latency, and the switch controller
+allows for that. Strobes stay low while the datapath is not running.
+
+3.5.5 Frequency and fill loops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While FREQ_LOOP_EN is clear, a carrier's frequency word equals its FREQ_INIT
+register. While it is set the word holds and changes only by the steps of
+3.5.3. After a clear the word equals FREQ_INIT.
+
+While FILL_LOOP_EN is clear, a carrier's ratio offset d equals its RATIO_INIT
+register. While it is set, d is recomputed on each correlator result of the
+carrier from the FIFO fill level f at that cycle:
+
+.. code-block:: text
+
+   d = clamp( RATIO_INIT + (FILL_TARGET - f) * 2^FILL_GAIN_SHIFT, -256, 256 )
+
+A fill below the target raises d, so the resampler writes more outputs. After
+a clear d equals RATIO_INIT.
+
+3.6 Resampler (``farrow_resampler``)
+------------------------------------
+
+The resampler is a piecewise-parabolic Farrow interpolator (alpha = 0.5). Each
+carrier keeps its last three corrected inputs and a 17-bit interpolation phase
+M (1 integer bit, 16 fraction bits), zero after a clear. With the current
+input x0 and the earlier ones x1, x2, x3, on each rail:
+
+.. code-block:: text
+
+   v2 = x0 - x1 - x2 + x3
+   v1 = 3 x1 - x0 - x2 - x3
+   h1 = v1 + floor( v2 * M / 2^16 )
+   h2 = floor( h1 * M / 2^16 )
+   y  = sat16( x2 + floor( (h2 + 1) / 2 ) )
+
+y interpolates between x2 (M = 0) and x1 (M = 2^16). The histories of a new
+carrier start at zero. The phase recurrence for each input of carrier c, with
+d the carrier's ratio offset, gives zero, one or two outputs:
+
+.. list-table:: Phase recurrence
+   :header-rows: 1
+
+   * - Condition
+     - Outputs
+     - Next M
+   * - M >= 2^16
+     - none
+     - M - 2^16
+   * - d > 0 and M < d
+     - y(M), then y(M + 2^16 - d)
+     - M + 2^16 - 2d
+   * - otherwise
+     - y(M)
+     - M - d
+
+Both outputs of a wrap are computed in the same pass by a second Horner chain.
+The second goes into a one-entry skid register of its carrier. The skid has
+priority on its carrier's FIFO port, and a new output that finds the skid full
+takes its place, so the order is kept and no write is more than one cycle late.
+Two wraps of one carrier are at least 256 inputs apart. The filter with its two
+multiplies and rounding takes six cycles and a repeater register on the FIFO
+write bus one more.
+
+3.7 Elastic FIFO (``elastic_fifo``)
+-----------------------------------
+
+Each carrier has an elastic FIFO of 256 samples in its own macro
+``u_fifo_ram_<c>``, written on port A and read on port B. A write is registered
+beside the macro and written one cycle later. The fill level counts the words
+written into the macro and not yet read (0 to 256). A write that finds the FIFO
+full is dropped and sets the carrier's sticky FIFO_OVERFLOW flag. Read data is
+registered beside the macro and comes two cycles after the read request. The
+fill loop keeps the level near FILL_TARGET (default 64).
+
+3.8 Transmit Port (``tx_port``)
+-------------------------------
+
+The transmit port takes its timing from ``core_clk``, which carries the local
+reference. A slot accumulator adds 4,608 modulo 6,875 in every cycle and makes
+one slot at each wrap, 92.16 M slots/s. Slots serve carriers 0 to 5 in fixed
+order. A slot owes one transfer to its carrier, and slots are never given to
+another carrier.
+
+A carrier is primed when its fill level reaches FILL_TARGET. A slot of a
+primed carrier reads one word from its FIFO and sends it with ``tx_tuser`` set
+to the carrier. A slot of an unprimed carrier stays empty. A slot of a primed
+carrier whose FIFO is empty is an underflow: it stays empty, sets the sticky
+FIFO_UNDERFLOW flag of the carrier, and clears the carrier's primed state, so
+its slots stay empty until the fill reaches FILL_TARGET again.
+
+``tx_tready`` low only delays the current slot. Slots that come meanwhile are
+counted (up to 15 are owed) and served in order once ``tx_tready`` returns, at
+most one transfer a cycle. Every primed FIFO is therefore read at exactly
+15.36 Msps over time. ``tx_tvalid`` is low while the datapath is not running.
+
+4. Latency
+==========
+
+The receive-to-FIFO latency, from the cycle in which the receive port accepts a
+sample to the cycle in which the resulting word is written into its macro,
+must not exceed 18 cycles. The budget is below.
+
+.. list-table:: Receive-to-FIFO latency
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Receive port register
+     - 1
+   * - Phase select, sine and cosine lookup
+     - 3
+   * - Complex multiply and rounding
+     - 3
+   * - Farrow filter, two mu multiplies, rounding
+     - 6
+   * - Repeater register on the FIFO write bus
+     - 1
+   * - FIFO write register beside the macro, macro write
+     - 2
+   * - Second output of a wrap, through the skid register
+     - 1
+   * - Total, worst case
+     - 17
+
+A first output is written 16 cycles after its sample is accepted and a second
+output, or one delayed by the skid, 17 cycles after. The top level asserts
+this in simulation.
+
+5. Memories
+===========
+
+All ten macros are RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um, every
+signal pin on the bottom edge) behind the wrapper ``sram_2p_256x32``, which
+ties A_DLY and B_DLY to 1, registers port B read data beside the macro, gates
+the functional MEN pins with the datapath enable, and compares BIST read data.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Use
+     - Port A
+     - Port B
+   * - ``u_corr_buffer_0`` to ``_3``
+     - Correlation history
+     - Decimated sample write
+     - Sweep read
+   * - ``u_fifo_ram_0`` to ``_5``
+     - Elastic FIFO of carrier 0 to 5
+     - Resampler write
+     - Transmit read
+
+The read access is about 5.3 ns at the slow corner (5.6 ns with 5% OCV), so
+read data is registered at the macro before any logic.
+
+The macros allow no read or write in the cycle before or after BIST_EN
+changes. The wrapper asserts this in simulation.
+
+5.1 Memory Clear
+----------------
+
+After each core reset, and after each BIST exit, the memory clear writes zero
+to every word of all ten macros through their BIST port A, 256 cycles with all
+macros in parallel. The sequence is: one idle cycle, BIST_EN high with
+BIST_MEN low, one idle cycle, 256 writes, one idle cycle, BIST_EN low, one idle
+cycle. The datapath is held clear meanwhile, and the receive port stays not
+ready until the clear is done.
+
+5.2 Memory BIST
+---------------
+
+A rising ``mbist_en`` (after its synchronizer) starts BIST. The controller
+drops ``rx_tready``, ``tx_tvalid`` and the frame strobes, forces every
+functional MEN low, waits one idle cycle, raises BIST_EN with BIST_MEN low,
+and waits one more idle cycle. It then runs March C- on all ten macros in
+parallel through port A, one operation per cycle, with word backgrounds of all
+zeros and all ones:
+
+.. code-block:: text
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+Each read is compared in the wrapper, and a mismatch sets the macro's bit in
+MACRO_FAIL. At the end ``mbist_done`` rises and ``mbist_fail`` shows whether
+any macro failed. Both hold until ``mbist_en`` falls. Exit mirrors the entry,
+then runs the memory clear and restarts the datapath as after a core reset.
+Configuration registers, sticky flags and BIST results are kept. BIST results
+stay readable over APB until the next BIST or core reset.
+
+6. Clocks, Resets and Modes
+===========================
+
+The clocks below are the SDC names in every mode.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.2727 ns
+     - 40 ns
+     - 0.22 ns
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns
+
+Hold uncertainty is 50 ps on both. The two clocks are asynchronous. The SDC
+modes are given below.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - scan_en 0, test_mode 0, mbist_en 0
+     - Normal operation
+   * - ``mbist``
+     - scan_en 0, test_mode 0, mbist_en 1
+     - Memory BIST at speed on core_clk
+   * - ``shift``
+     - scan_en 1, test_mode 1
+     - Scan shift at 25 MHz on both clock ports
+
+``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
+released through ``reset_sync`` in their own domain. ``test_mode`` bypasses
+both synchronizers. ``mbist_en`` is asynchronous and passes through a
+``sync_2ff``, and the whole BIST entry and exit is driven from the
+synchronized signal.
+
+6.1 Core Reset Alone
+--------------------
+
+A core reset clears the datapath, the loop controller, the FIFOs and the core
+registers to their reset values, and then runs the memory clear. While the
+reset and the memory clear last, ``rx_tready``, ``tx_tvalid`` and the frame
+strobes are low, and an APB access to any register completes at once with
+PSLVERR and no effect. No port accepts a transfer while the logic behind it is
+in reset or in the memory clear.
+
+6.2 APB Reset Alone
+-------------------
+
+An APB reset returns the bridge to idle. The core keeps its configuration and
+its traffic. An APB access in progress is abandoned, since the APB master is
+reset together with the bridge.
+
+6.3 Register Handshake
+----------------------
+
+The bridge passes each access to the core registers by a four-phase
+handshake. The request payload (address, write data, direction) is held in
+``apb_clk`` registers and the response payload (read data, error) in
+``core_clk`` registers, and neither payload is cleared by its own domain's
+reset.
+
+- After an APB reset, the bridge issues no request until the synchronized
+  acknowledge is low.
+- After a core reset, the core side takes no request until it has seen the
+  request low.
+- A request that the core side has already taken (acknowledge raised)
+  completes normally with its data, even if a core reset follows.
+- Any other request in flight when the core enters reset completes with
+  PSLVERR and no effect.
+
+7. Registers
+============
+
+The register map and the port timing are specified in the interface
+description. Configuration registers take effect from the cycle after the core
+side performs the write.
+
+8. Timing Budgets
+=================
+
+Port delays count from the mean clock arrival at the registers. Every port is
+driven by sg13g2_buf_4 and loaded with 15 fF.
+
+.. list-table:: Port budgets in func and mbist
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - Receive
+     - core_clk
+     - 2.9 ns
+     - 2.9 ns
+   * - Transmit
+     - core_clk
+     - 3.3 ns
+     - 3.3 ns
+   * - APB
+     - apb_clk
+     - 10 ns
+     - 10 ns
+   * - Frame strobes
+     - core_clk
+     - (none)
+     - 3.6 ns
+   * - Test and status (scan_in[7] and scan_out[7] on apb_clk)
+     - core_clk
+     - 3.6 ns
+     - 3.6 ns
+
+In shift every port has 10 ns each way against the 40 ns clocks. Crossings
+between the two clocks and the asynchronous inputs (resets, ``mbist_en``) are
+bounded by a maximum delay of 7.2 ns with the hold check removed. The
+uncertainties are those of the clock table, and OCV is 5% early and late on
+cells and nets.
+
+9. Floorplan
+============
+
+The outline is L-shaped. Its bounding box is W x H, and the processor notch
+takes x above 0.6W and y above 0.55H. The outline is sized to 52% utilization
+of the L-shaped core (cells and macros over the L area), and the notch is
+blocked for cells and routing. Macros are placed in R0 or MX only, so that
+their Metal2 pins keep vertical access.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West leg, north core edge
+     - ``u_corr_buffer_0``, ``_1`` in R0, pins facing south
+   * - West leg, lower edge
+     - ``u_corr_buffer_2``, ``_3`` in MX, pins facing north
+   * - West leg channel
+     - Correlator lanes, adder trees, metric, loop controller, register file
+       at the notch end
+   * - Southern leg, south core edge
+     - ``u_fifo_ram_0`` to ``_2`` in MX, pins facing north
+   * - Southern leg, below the leg boundary
+     - ``u_fifo_ram_3`` to ``_5`` in R0, back to back with the lower buffer
+       pair
+   * - Southern channel
+     - Receive port and frequency correction at the west end, decimator,
+       resampler, FIFO control, transmit port at the east end
+
+The two macros of each row stand at least 70 um apart, and the gaps line up
+across the leg boundary, so that vertical routing passes between the
+correlator and the southern channel. Signals may also cross the macros on
+Metal5. The receive pins are on the west edge, the transmit and test pins on
+the south edge, the APB pins on the east-facing notch edge, the frame strobes
+on the north-facing notch edge, and the clock and reset pins near the notch's
+inner corner.
+
+10. Power
+=========
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
+straps (which also cross the macros' Metal4 supply pins) and TopMetal1
+vertical straps. TopMetal2 belongs to the chip. Each rail has five taps from
+the chip grid, given as TopMetal1 feed points. Three lie on the north edge at
+x = 0.1W, 0.3W and 0.5W, and two on the east edge of the southern leg at
+y = 0.1375H and 0.4125H. On the north edge the VDD point is 15 um west and
+the VSS point 15 um east of the tap, 10 um inside the edge. On the east edge
+the VDD point is 10 um and the VSS point 40 um inside the edge, at the tap's y.
+VDD and VSS of one tap therefore lie on separate TopMetal1 columns.
+
+The IR-drop limit is 2% at 1.25 times peak-workload power. Static drop is
+linear in current, so the limit at workload power is 1.6%. Supply EM allows
+35% of the technology LEF's DC current density on every supply wire and via
+(70% of half the limit, for 15 years at 125 C). Both are taken at the slow
+corner in func mode from the testbench's sustained workload run.
+
+11. Clock Tree and Test
+=======================
+
+The core_clk tree starts at the notch corner and is built as a balanced trunk
+over both legs. Every net from a clock port down to the level above the leaf
+drivers is routed at double width and double spacing on Metal4 and Metal5.
+Insertion delay to every register and macro clock pin must not exceed 3.0 ns at
+the slow corner. The macro clock pins are clocked about 0.5 ns ahead of the
+registers around them, which gives the 5.3 ns read access more room and covers
+most of the macros' input hold (0.85 ns on address, 1.0 ns on data at the slow
+corner).
+
+Every register is a scan flop (sg13g2_sdfrbp_1). There are eight chains, seven
+on core_clk (``scan_in[6:0]`` to ``scan_out[6:0]``) and one on apb_clk
+(``scan_in[7]`` to ``scan_out[7]``), stitched by location after the first
+global placement. No chain ends on a synchronizer's first stage. Clock gates
+take ``scan_en`` on their test enable.
+
+12. Verification
+================
+
+A reference model, written from this specification, predicts bit-exactly the
+frequency correction, the decimator, the correlator's sums and metric, the
+resampler outputs and the transmit order. The self-checking top-level
+testbench compares the design against it. Its workload run holds the six
+carriers at 92.16 Msps, with bursts of back-to-back and same-carrier samples,
+and every correlator in acquisition on all three roots (HOLD_ACQUIRE set), and
+then offers one sample per cycle for at least 2,000 cycles. It fails on any
+stall, FIFO overflow or underflow, queue overflow, or carrier that leaves
+acquisition.

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# carrier_sync.limits.toml
+# Specification limits of the carrier synchronizer
+# ----------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 66000
+
+# ----------------------------------------------------------------------------
+# Power integrity and routing
+# ----------------------------------------------------------------------------
+
+# The specification allows 2% at 1.25 times peak-workload power. Static drop
+# is linear in current, so the bar at workload power is 1.6%.
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[power]
+mode   = "func"
+corner = "slow_1p08V_125C"
+
+# ----------------------------------------------------------------------------
+# Clocks by mode
+# ----------------------------------------------------------------------------
+
+[timing]
+max_delay_ns = 7.2
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func", "mbist"]
+period_ns      = 7.2727
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name           = "apb_clk"
+modes          = ["func", "mbist"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name           = "apb_clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# ----------------------------------------------------------------------------
+# Port budgets by interface
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "rx_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+[[timing.port]]
+name      = "frame_strobe*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 3.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+# test and status ports
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# ten RM_IHPSG13_2P_256x32 macros
+[[goal]]
+figure = "macro_area_um2"
+min    = 962000
+
+# sustained six-carrier workload
+[[goal]]
+figure = "bench_rx_msps"
+min    = 92.16
+
+[[goal]]
+figure = "bench_rx_stall_cycles"
+max    = 0
+
+[[goal]]
+figure = "bench_tx_msps"
+min    = 92.16

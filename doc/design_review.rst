@@ -1,0 +1,152 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ---------------------------------------------------------------------------
+
+======================
+Design Review Findings
+======================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reading and arithmetic, in three
+classes of failure: ordinary operation, limits and mode changes, and budgets.
+A second reading of the plan and the requirements added the cases S1 to S4.
+Each finding has a failing case, a fix now in the specification, and the
+testbench run or flow run that covers it. Testbench runs are named by their
+``+test`` argument.
+
+2. Findings
+===========
+
+The findings are listed below with their severity and cover.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With ``tx_tready`` high, a round-robin read of six primed FIFOs runs at
+       22.9 Msps each against 15.36 Msps written, and a FIFO at 64 empties in
+       about 1,160 cycles.
+     - High
+     - Slot generator on core_clk (4,608 modulo 6,875 per cycle), fixed
+       carrier order, empty slots for unprimed carriers, ``tx_tready`` only
+       delays a slot.
+     - ``workload`` (rate and fill), ``startup`` (carriers primed one at a
+       time, no underflow)
+   * - R2
+     - Six decimations complete in cycles 0 to 5 and carrier 5 then sends 16
+       samples. A single-entry queue loses a history sample, and a write
+       behind a full queue can land on a row being swept.
+     - High
+     - Eight-entry queue in arrival order, back-to-back sweeps from the oldest
+       row, overlapped writes that never touch the word read in the same cycle
+       nor an unread word of the running sweep.
+     - ``burst``, with RTL assertions on port A against port B and the
+       QUEUE_OVERFLOW flag checked low
+   * - R3
+     - ``mbist_en`` rises in mid-traffic while FIFO macros are accessed, so a
+       functional MEN is high next to the BIST_EN change. On exit the FIFO
+       pointers no longer match the memories.
+     - High
+     - Entry drops the ports, forces functional MEN low and leaves an idle
+       cycle on each side of the BIST_EN change. Exit mirrors it, then runs
+       the memory clear and restarts the datapath.
+     - ``mbist``, with the wrapper's assertion of the BIST_EN rule. Memory
+       BIST on the final netlist runs in the gate-level simulation of sign-off
+   * - R4
+     - The core raises ack, the APB side's first synchronizer stage captures
+       it, and a core reset clears the return register before the second
+       stage. The access completes with PSLVERR low and PRDATA zero.
+     - High
+     - Payload registers outside their own domain's reset, no new request
+       after an APB reset until the synchronized ack is low, no request taken
+       after a core reset until the request was seen low, and PSLVERR for a
+       request not yet taken.
+     - ``core_reset``, ``apb_reset`` (each reset alone at every phase of a
+       read and a write in mid-traffic, and an access in the first cycle
+       after the reset)
+   * - R5
+     - Carrier 2 sends samples at t and t+1 and input t gives two outputs.
+       The skid's y(k+1) lands after y(k+2) and past 18 cycles.
+     - Medium
+     - Both outputs of a wrap in one pass by a second Horner chain, skid with
+       priority on its carrier's port, budget 16 cycles plus one for the skid.
+     - ``datapath`` (sample order against the model with wraps inside
+       same-carrier bursts), RTL assertion of the 16 and 17 cycle write
+       latency
+   * - R6
+     - A design that drops ``rx_tready`` one cycle in ten still passes a
+       67% load, and at four taps a separate write cycle overloads the sweep,
+       which a 92.16 Msps run never shows.
+     - Medium
+     - The workload run adds at least 2,000 cycles at one sample per cycle and
+       fails on any stall, overflow or underflow. FIGURE lines bound the power
+       window.
+     - ``workload``, figures bench_rx_msps, bench_tx_msps,
+       bench_rx_stall_cycles
+   * - R7
+     - ``scan_out[7]`` is driven by an apb_clk flop but timed on core_clk with
+       3.6 ns, which fails setup by about 2 ns or leaves an unconstrained
+       endpoint.
+     - Medium
+     - ``scan_in[7]`` and ``scan_out[7]`` are constrained on apb_clk in every
+       mode.
+     - Sign-off timing and the early run in func, mbist and shift
+   * - R8
+     - The units summed to 32,100 cells without the second Horner chain, the
+       hold cells at the SRAM inputs and the clock buffers.
+     - Medium
+     - Estimate about 36,000 at eight taps. TAPS_PER_CYCLE is set from the
+       first synthesis, and the macro clock pins are clocked about 0.5 ns
+       early.
+     - First synthesis, cells by unit at both settings (runs record)
+   * - R9
+     - East-edge VDD and VSS feed points lie on one TopMetal1 column, so a
+       strap of either net through it shorts the other.
+     - Low
+     - Separate columns: 10 and 40 um inside the east edge, 15 um either side
+       of each north tap.
+     - Sign-off grid and ir with the ten feed points, supply EM check near
+       each tap
+   * - S1
+     - The correlator finds the PSS, which ends 1,166 decimated samples after
+       a half-frame boundary. A strobe counted 4,800 samples from each peak is
+       1.21 ms late, and a model written from the same text agrees with it.
+     - High
+     - STROBE_OFFSET register (default 3,632, the 3,634 samples from PSS end
+       to the next boundary less the decimator's delay). The strobe refers to
+       the receive port.
+     - ``acquire`` (strobe at decimated sample peak + STROBE_OFFSET)
+   * - S2
+     - With PSS in the stimulus the carriers lock early, and a power window in
+       tracking lets a gated design stop two of three roots. EM and IR drop are
+       then signed off below the peak current.
+     - Medium
+     - HOLD_ACQUIRE keeps every carrier in acquisition, the correlator
+       computes all three roots in every sweep, and the workload run fails if
+       a carrier leaves acquisition.
+     - ``workload``
+   * - S3
+     - After an underflow a carrier that stays primed runs near empty and
+       underflows again until the fill loop restores the level.
+     - Medium
+     - An underflow clears the carrier's primed state, and its slots stay
+       empty until the fill reaches FILL_TARGET again.
+     - ``underflow`` (input pause of about 6 us)
+   * - S4
+     - ``mbist_en`` held by case analysis in func and mbist is never timed at
+       137.5 MHz, so its edge can reach the sequencer and the MEN forcing in
+       different cycles.
+     - Medium
+     - ``mbist_en`` is asynchronous, passes through one ``sync_2ff``, and the
+       whole entry and exit runs from the synchronized level. The SDC bounds
+       it with a maximum delay.
+     - ``mbist`` (asynchronous toggling), sign-off crossings and constrained

@@ -34,6 +34,62 @@ module elastic_fifo (
   input  logic [31:0] ram_b_rdata
 );
 
-  // BODY
+  logic       write_pending;
+  logic [7:0] write_pointer;
+  logic [7:0] read_pointer;
+  logic [8:0] fill_next;
+  logic       accept;
+
+  // Occupancy at the edge that writes a word taken now. A read issued in
+  // this cycle has left by then, so it frees its word for that write.
+  assign fill_next = fill + {8'd0, write_pending} - {8'd0, rd_en};
+  assign accept    = wr_valid & ~clear & ~fill_next[8];
+
+  // write register beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      overflow      <= 1'b0;
+    end else begin
+      write_pending <= accept;
+      overflow      <= wr_valid & ~clear & fill_next[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ram_a_din <= wr_data;
+    end
+  end
+
+  // pointers and fill
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
+      fill          <= 9'd0;
+    end else if (clear) begin
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
+      fill          <= 9'd0;
+    end else begin
+      write_pointer <= write_pointer + {7'd0, write_pending};
+      read_pointer  <= read_pointer + {7'd0, rd_en};
+      fill          <= fill_next;
+    end
+  end
+
+  // macro ports
+  assign ram_a_men  = write_pending;
+  assign ram_a_wen  = write_pending;
+  assign ram_a_addr = write_pointer;
+  assign ram_a_bm   = '1;
+  assign ram_b_men  = rd_en;
+  assign ram_b_ren  = rd_en;
+  assign ram_b_addr = read_pointer;
+  assign rd_data    = ram_b_rdata;
+
+  // read request rule
+  read_of_empty : assert property (@(posedge clk) disable iff (clear) rd_en |-> fill != 9'd0);
 
 endmodule

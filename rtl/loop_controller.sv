@@ -51,6 +51,587 @@ module loop_controller (
   output logic [6*32-1:0] peak_freq_error
 );
 
-  // BODY
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam logic [1:0] ACQUIRE_IDLE   = 2'd0;
+  localparam logic [1:0] ACQUIRE_SEARCH = 2'd1;
+  localparam logic [1:0] TRACK_WAIT     = 2'd2;
+  localparam logic [1:0] TRACK_WINDOW   = 2'd3;
+
+  localparam logic [3:0] SEARCH_LENGTH  = 4'd8;
+  localparam logic [3:0] MISS_LIMIT     = 4'd4;
+  localparam logic [4:0] WINDOW_CENTRE  = 5'd8;
+  localparam logic [4:0] WINDOW_LAST    = 5'd16;
+
+  // Result steps. The strobe offset is reduced modulo HF one bit per step
+  // before STEP_WRITE, so a result takes eight cycles. This equals the
+  // shortest correlator sweep, so the next result finds the steps idle.
+  localparam logic [2:0] STEP_IDLE      = 3'd0;
+  localparam logic [2:0] STEP_RELATIVE  = 3'd1;
+  localparam logic [2:0] STEP_DECIDE    = 3'd2;
+  localparam logic [2:0] STEP_TIMING    = 3'd3;
+  localparam logic [2:0] STEP_WRITE     = 3'd7;
+
+  // --------------------------------------------------------------------------
+  // Per-carrier state
+  // --------------------------------------------------------------------------
+
+  // track bank, written once per result
+  logic [12:0] result_count      [6];
+  logic [1:0]  loop_mode         [6];
+  logic [3:0]  loop_count        [6];
+  logic [29:0] best_metric       [6];
+  logic [1:0]  best_root         [6];
+  logic [12:0] best_position     [6];
+  logic [31:0] best_freq_error   [6];
+
+  // peak bank, written on a lock or a found peak
+  logic [12:0] position          [6];
+  logic [12:0] boundary          [6];
+  logic [1:0]  locked_root       [6];
+
+  // decimator bank
+  logic [12:0] sample_count      [6];
+
+  // frequency words
+  logic [23:0] frequency         [6];
+
+  // bank clocks
+  logic [5:0]  track_write;
+  logic [5:0]  peak_write;
+  logic [5:0]  sample_write;
+  logic [5:0]  frequency_write;
+  logic [5:0]  ratio_write;
+  logic [5:0]  track_clk;
+  logic [5:0]  peak_clk;
+  logic [5:0]  sample_clk;
+  logic [5:0]  frequency_clk;
+  logic [5:0]  ratio_clk;
+
+  // --------------------------------------------------------------------------
+  // Result capture
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  step;
+  logic [2:0]  carrier;
+  logic        capture;
+  logic [2:0]  detect_mask;
+  logic [2:0]  detect;
+  logic        pick_first;
+  logic [29:0] first_metric;
+  logic [31:0] first_freq_error;
+  logic        pick_second;
+  logic        candidate_detect;
+  logic [29:0] candidate_metric;
+  logic [1:0]  candidate_root;
+  logic [31:0] candidate_freq_error;
+  logic [8:0]  fill_sample;
+  logic        take_best;
+
+  assign capture = (step == STEP_IDLE) & result_valid & ~clear;
+
+  // A tracking carrier looks at its locked root alone. In acquisition the
+  // largest detecting metric wins, and the lower root keeps a tie.
+  assign detect_mask = loop_mode[result_carrier][1] ? (3'b001 << locked_root[result_carrier]) : 3'b111;
+  assign detect      = result_detect & detect_mask;
+
+  assign pick_first       = detect[1] & (~detect[0] | (result_metric[59:30] > result_metric[29:0]));
+  assign first_metric     = pick_first ? result_metric[59:30] : result_metric[29:0];
+  assign first_freq_error = pick_first ? result_freq_error[63:32] : result_freq_error[31:0];
+  assign pick_second      = detect[2] & (~(detect[0] | detect[1]) | (result_metric[89:60] > first_metric));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier              <= 3'd0;
+      candidate_detect     <= 1'b0;
+      candidate_metric     <= 30'd0;
+      candidate_root       <= 2'd0;
+      candidate_freq_error <= 32'd0;
+      fill_sample          <= 9'd0;
+    end else if (capture) begin
+      carrier              <= result_carrier;
+      candidate_detect     <= |detect;
+      candidate_metric     <= pick_second ? result_metric[89:60] : first_metric;
+      candidate_root       <= pick_second ? 2'd2 : {1'b0, pick_first};
+      candidate_freq_error <= pick_second ? result_freq_error[95:64] : first_freq_error;
+      fill_sample          <= fifo_fill[9*result_carrier +: 9];
+    end
+  end
+
+  // step counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_IDLE;
+    end else if (clear) begin
+      step <= STEP_IDLE;
+    end else if (step == STEP_IDLE) begin
+      step <= result_valid ? STEP_RELATIVE : STEP_IDLE;
+    end else begin
+      step <= step + 3'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window position
+  // --------------------------------------------------------------------------
+
+  logic [12:0] count_now;
+  logic [12:0] position_now;
+  logic [12:0] relative_operand;
+  logic [14:0] relative_raw;
+  logic [14:0] relative_below;
+  logic [14:0] relative_above;
+  logic [14:0] relative;
+  logic        relative_zero;
+  logic        relative_inside;
+  logic        relative_last;
+  logic [4:0]  relative_low;
+  logic        position_stale;
+
+  assign count_now    = result_count[carrier];
+  assign position_now = position[carrier];
+
+  // rel = (n - p + 8) mod HF, and later the same for the window's best
+  assign relative_operand = (step == STEP_TIMING) ? best_position[carrier] : count_now;
+  assign relative_raw     = {2'b00, relative_operand} - {2'b00, position_now} + 15'(WINDOW_CENTRE);
+  assign relative_below   = relative_raw + {2'b00, half_frame};
+  assign relative_above   = relative_raw - {2'b00, half_frame};
+
+  always_comb begin
+    if (relative_raw[14]) begin
+      relative = relative_below;
+    end else if (!relative_above[14]) begin
+      relative = relative_above;
+    end else begin
+      relative = relative_raw;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relative_zero   <= 1'b0;
+      relative_inside <= 1'b0;
+      relative_last   <= 1'b0;
+      relative_low    <= 5'd0;
+      position_stale  <= 1'b0;
+    end else if (step == STEP_RELATIVE) begin
+      relative_zero   <= (relative == 15'd0);
+      relative_inside <= (relative <= 15'(WINDOW_LAST));
+      relative_last   <= (relative == 15'(WINDOW_LAST));
+      relative_low    <= relative[4:0];
+      position_stale  <= (position_now >= half_frame);
+    end else if (step == STEP_TIMING && !take_best) begin
+      relative_low    <= relative[4:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Strobe offset modulo HF
+  // --------------------------------------------------------------------------
+
+  logic [12:0] offset_remainder;
+  logic [5:0]  offset_bits;
+  logic [13:0] offset_trial;
+
+  assign offset_trial = {offset_remainder, offset_bits[5]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_remainder <= 13'd0;
+      offset_bits      <= 6'd0;
+    end else if (capture) begin
+      offset_remainder <= {6'd0, strobe_offset[12:6]};
+      offset_bits      <= strobe_offset[5:0];
+    end else if (step != STEP_IDLE && step != STEP_WRITE) begin
+      offset_bits      <= {offset_bits[4:0], 1'b0};
+      if (offset_trial >= {1'b0, half_frame}) begin
+        offset_remainder <= 13'(offset_trial - {1'b0, half_frame});
+      end else begin
+        offset_remainder <= offset_trial[12:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill loop
+  // --------------------------------------------------------------------------
+
+  logic signed [9:0]  fill_error;
+  logic signed [24:0] fill_scaled;
+  logic signed [25:0] ratio_sum;
+  logic [15:0]        ratio_next;
+
+  assign fill_error  = $signed({2'b00, fill_target}) - $signed({1'b0, fill_sample});
+  assign fill_scaled = 25'(fill_error) <<< fill_gain_shift;
+  assign ratio_sum   = 26'($signed(ratio_init[16*carrier +: 16])) + 26'(fill_scaled);
+
+  always_comb begin
+    if (ratio_sum > 26'sd256) begin
+      ratio_next = 16'd256;
+    end else if (ratio_sum < -26'sd256) begin
+      ratio_next = -16'sd256;
+    end else begin
+      ratio_next = ratio_sum[15:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Acquisition and tracking decision
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  mode_now;
+  logic [3:0]  count_state_now;
+  logic [29:0] metric_now;
+  logic [29:0] metric_base;
+  logic        better;
+  logic        in_window;
+  logic [1:0]  decide_mode;
+  logic [3:0]  decide_count;
+  logic        decide_take;
+  logic        decide_clear;
+  logic        decide_lock;
+  logic        decide_found;
+  logic [1:0]  mode_next;
+  logic [3:0]  count_next;
+  logic        clear_best;
+  logic        lock;
+  logic        peak_update;
+
+  assign mode_now        = loop_mode[carrier];
+  assign count_state_now = loop_count[carrier];
+  assign metric_now      = best_metric[carrier];
+
+  // The window's best metric is taken as zero at rel = 0.
+  assign metric_base = (mode_now[1] && relative_zero) ? 30'd0 : metric_now;
+  assign better      = candidate_detect & (candidate_metric > metric_base);
+
+  always_comb begin
+    decide_mode  = mode_now;
+    decide_count = count_state_now;
+    decide_take  = 1'b0;
+    decide_clear = 1'b0;
+    decide_lock  = 1'b0;
+    decide_found = 1'b0;
+    in_window    = 1'b0;
+
+    case (mode_now)
+      ACQUIRE_IDLE: begin
+        if (!hold_acquire && candidate_detect) begin
+          decide_take  = 1'b1;
+          decide_count = SEARCH_LENGTH;
+          decide_mode  = ACQUIRE_SEARCH;
+        end
+      end
+
+      // HOLD_ACQUIRE abandons a running search.
+      ACQUIRE_SEARCH: begin
+        if (hold_acquire) begin
+          decide_mode = ACQUIRE_IDLE;
+        end else begin
+          decide_take  = better;
+          decide_count = count_state_now - 4'd1;
+          if (count_state_now == 4'd1) begin
+            decide_lock  = 1'b1;
+            decide_count = 4'd0;
+            decide_mode  = TRACK_WAIT;
+          end
+        end
+      end
+
+      // A position left beyond a shortened half-frame unlocks the carrier.
+      default: begin
+        if (position_stale) begin
+          decide_mode  = ACQUIRE_IDLE;
+          decide_count = 4'd0;
+        end else begin
+          in_window    = relative_inside & ((mode_now == TRACK_WINDOW) | relative_zero);
+          decide_take  = in_window & better;
+          decide_clear = relative_zero & ~better;
+          if (relative_zero) begin
+            decide_mode = TRACK_WINDOW;
+          end
+          if (in_window && relative_last) begin
+            decide_mode = TRACK_WAIT;
+            if (better || metric_now != 30'd0) begin
+              decide_found = 1'b1;
+              decide_count = 4'd0;
+            end else if (count_state_now == MISS_LIMIT - 4'd1) begin
+              decide_mode  = ACQUIRE_IDLE;
+              decide_count = 4'd0;
+            end else begin
+              decide_count = count_state_now + 4'd1;
+            end
+          end
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_next   <= ACQUIRE_IDLE;
+      count_next  <= 4'd0;
+      take_best   <= 1'b0;
+      clear_best  <= 1'b0;
+      lock        <= 1'b0;
+      peak_update <= 1'b0;
+    end else if (step == STEP_DECIDE) begin
+      mode_next   <= decide_mode;
+      count_next  <= decide_count;
+      take_best   <= decide_take;
+      clear_best  <= decide_clear;
+      lock        <= decide_lock;
+      peak_update <= decide_lock | decide_found;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write-back values
+  // --------------------------------------------------------------------------
+
+  logic [12:0] count_increment;
+  logic [12:0] result_count_next;
+  logic [29:0] best_metric_next;
+  logic [1:0]  best_root_next;
+  logic [12:0] best_position_next;
+  logic [31:0] best_freq_error_next;
+  logic [12:0] position_next;
+  logic [13:0] boundary_sum;
+  logic [13:0] boundary_above;
+  logic [12:0] boundary_next;
+  logic [1:0]  root_next;
+  logic [4:0]  offset_next;
+  logic [23:0] frequency_now;
+  logic [23:0] frequency_step;
+  logic [23:0] frequency_next;
+  logic        frequency_move;
+
+  assign count_increment   = count_now + 13'd1;
+  assign result_count_next = (count_increment >= half_frame) ? 13'd0 : count_increment;
+
+  assign best_metric_next     = take_best ? candidate_metric : (clear_best ? 30'd0 : metric_now);
+  assign best_root_next       = take_best ? candidate_root : best_root[carrier];
+  assign best_position_next   = take_best ? count_now : best_position[carrier];
+  assign best_freq_error_next = take_best ? candidate_freq_error : best_freq_error[carrier];
+
+  // peak update
+  assign position_next  = (lock || timing_loop_en) ? best_position_next : position_now;
+  assign boundary_sum   = {1'b0, position_next} + {1'b0, offset_remainder};
+  assign boundary_above = boundary_sum - {1'b0, half_frame};
+  assign boundary_next  = boundary_above[13] ? boundary_sum[12:0] : boundary_above[12:0];
+  assign root_next      = lock ? best_root_next : locked_root[carrier];
+  assign offset_next    = lock ? 5'd0 : relative_low - WINDOW_CENTRE;
+
+  // frequency step toward the peak's error
+  assign frequency_now  = frequency[carrier];
+  assign frequency_step = 24'd1 << freq_step_shift;
+  assign frequency_next = best_freq_error_next[31] ? frequency_now - frequency_step : frequency_now + frequency_step;
+  assign frequency_move = peak_update & (best_freq_error_next != 32'd0);
+
+  // --------------------------------------------------------------------------
+  // Bank write enables and clocks
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      track_write[c]     = clear | ((step == STEP_WRITE) & (carrier == 3'(c)));
+      peak_write[c]      = clear | ((step == STEP_WRITE) & (carrier == 3'(c)) & peak_update);
+      sample_write[c]    = clear | (dec_valid & (dec_carrier == 3'(c)));
+      frequency_write[c] = clear | ~freq_loop_en | ((step == STEP_WRITE) & (carrier == 3'(c)) & frequency_move);
+      ratio_write[c]     = clear | ~fill_loop_en | ((step == STEP_WRITE) & (carrier == 3'(c)));
+    end
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_bank_clock
+    clock_gate u_track_gate (
+      .clk         (clk),
+      .enable      (track_write[c]),
+      .test_enable (test_enable),
+      .gated_clk   (track_clk[c])
+    );
+
+    clock_gate u_peak_gate (
+      .clk         (clk),
+      .enable      (peak_write[c]),
+      .test_enable (test_enable),
+      .gated_clk   (peak_clk[c])
+    );
+
+    clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (sample_write[c]),
+      .test_enable (test_enable),
+      .gated_clk   (sample_clk[c])
+    );
+
+    clock_gate u_frequency_gate (
+      .clk         (clk),
+      .enable      (frequency_write[c]),
+      .test_enable (test_enable),
+      .gated_clk   (frequency_clk[c])
+    );
+
+    clock_gate u_ratio_gate (
+      .clk         (clk),
+      .enable      (ratio_write[c]),
+      .test_enable (test_enable),
+      .gated_clk   (ratio_clk[c])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-carrier banks
+  // --------------------------------------------------------------------------
+
+  // Every bank of a carrier loads the shared next value when its clock is
+  // enabled, so no bank needs a hold multiplexer. The best fields are not
+  // cleared because acquisition writes them before any use.
+  for (genvar c = 0; c < 6; c++) begin : g_bank
+    logic [12:0] result_count_q;
+    logic [1:0]  loop_mode_q;
+    logic [3:0]  loop_count_q;
+    logic [29:0] best_metric_q;
+    logic [1:0]  best_root_q;
+    logic [12:0] best_position_q;
+    logic [31:0] best_freq_error_q;
+    logic [12:0] position_q;
+    logic [12:0] boundary_q;
+    logic [1:0]  locked_root_q;
+    logic [4:0]  timing_offset_q;
+    logic [29:0] peak_metric_q;
+    logic [31:0] peak_freq_error_q;
+    logic [23:0] frequency_q;
+    logic [15:0] ratio_q;
+
+    always_ff @(posedge track_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        result_count_q    <= 13'd0;
+        loop_mode_q       <= ACQUIRE_IDLE;
+        loop_count_q      <= 4'd0;
+        best_metric_q     <= 30'd0;
+        best_root_q       <= 2'd0;
+        best_position_q   <= 13'd0;
+        best_freq_error_q <= 32'd0;
+      end else begin
+        result_count_q    <= clear ? 13'd0 : result_count_next;
+        loop_mode_q       <= clear ? ACQUIRE_IDLE : mode_next;
+        loop_count_q      <= clear ? 4'd0 : count_next;
+        best_metric_q     <= best_metric_next;
+        best_root_q       <= best_root_next;
+        best_position_q   <= best_position_next;
+        best_freq_error_q <= best_freq_error_next;
+      end
+    end
+
+    always_ff @(posedge peak_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q        <= 13'd0;
+        boundary_q        <= 13'd0;
+        locked_root_q     <= 2'd0;
+        timing_offset_q   <= 5'd0;
+        peak_metric_q     <= 30'd0;
+        peak_freq_error_q <= 32'd0;
+      end else if (clear) begin
+        position_q        <= 13'd0;
+        boundary_q        <= 13'd0;
+        locked_root_q     <= 2'd0;
+        timing_offset_q   <= 5'd0;
+        peak_metric_q     <= 30'd0;
+        peak_freq_error_q <= 32'd0;
+      end else begin
+        position_q        <= position_next;
+        boundary_q        <= boundary_next;
+        locked_root_q     <= root_next;
+        timing_offset_q   <= offset_next;
+        peak_metric_q     <= best_metric_next;
+        peak_freq_error_q <= best_freq_error_next;
+      end
+    end
+
+    always_ff @(posedge frequency_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        frequency_q <= 24'd0;
+      end else if (clear || !freq_loop_en) begin
+        frequency_q <= freq_init[24*c +: 24];
+      end else begin
+        frequency_q <= frequency_next;
+      end
+    end
+
+    always_ff @(posedge ratio_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        ratio_q <= 16'd0;
+      end else if (clear || !fill_loop_en) begin
+        ratio_q <= ratio_init[16*c +: 16];
+      end else begin
+        ratio_q <= ratio_next;
+      end
+    end
+
+    assign result_count[c]    = result_count_q;
+    assign loop_mode[c]       = loop_mode_q;
+    assign loop_count[c]      = loop_count_q;
+    assign best_metric[c]     = best_metric_q;
+    assign best_root[c]       = best_root_q;
+    assign best_position[c]   = best_position_q;
+    assign best_freq_error[c] = best_freq_error_q;
+    assign position[c]        = position_q;
+    assign boundary[c]        = boundary_q;
+    assign locked_root[c]     = locked_root_q;
+    assign frequency[c]       = frequency_q;
+
+    // status outputs
+    assign freq_word[24*c +: 24]       = frequency_q;
+    assign ratio[16*c +: 16]           = ratio_q;
+    assign locked[c]                   = loop_mode_q[1];
+    assign root[2*c +: 2]              = locked_root_q;
+    assign peak_position[13*c +: 13]   = position_q;
+    assign timing_error[14*c +: 14]    = {{9{timing_offset_q[4]}}, timing_offset_q};
+    assign peak_metric[30*c +: 30]     = peak_metric_q;
+    assign peak_freq_error[32*c +: 32] = peak_freq_error_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Decimator count and frame strobes
+  // --------------------------------------------------------------------------
+
+  logic [12:0] sample_now;
+  logic [12:0] sample_increment;
+  logic [12:0] sample_next;
+  logic        strobe_due;
+
+  assign sample_now       = sample_count[dec_carrier];
+  assign sample_increment = sample_now + 13'd1;
+  assign sample_next      = (clear || sample_increment >= half_frame) ? 13'd0 : sample_increment;
+  assign strobe_due       = dec_valid & ~clear & loop_mode[dec_carrier][1] & (sample_now == boundary[dec_carrier]);
+
+  for (genvar c = 0; c < 6; c++) begin : g_sample_bank
+    logic [12:0] sample_count_q;
+
+    always_ff @(posedge sample_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_count_q <= 13'd0;
+      end else begin
+        sample_count_q <= sample_next;
+      end
+    end
+
+    assign sample_count[c] = sample_count_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_strobe <= 6'd0;
+    end else begin
+      for (int c = 0; c < 6; c++) begin
+        frame_strobe[c] <= strobe_due & (dec_carrier == 3'(c));
+      end
+    end
+  end
+
+  // one result per sweep
+  result_spacing : assert property (@(posedge clk) disable iff (clear) result_valid |-> step == STEP_IDLE);
 
 endmodule

@@ -27,6 +27,213 @@ module tx_port (
   output logic [5:0]      underflow
 );
 
-  // BODY
+  localparam logic [13:0] SLOT_STEP   = 14'd4608;
+  localparam logic [13:0] SLOT_PERIOD = 14'd6875;
+  localparam int          QUEUE_DEPTH = 4;
+  localparam logic [4:0]  SLOT_LIMIT  = 5'd16;
+
+  logic        halt;
+  logic [12:0] slot_phase;
+  logic [13:0] slot_sum;
+  logic        slot_due;
+  logic [4:0]  owed;
+  logic [4:0]  waiting;
+  logic        slot_taken;
+  logic [2:0]  head;
+  logic [5:0]  fill_empty;
+  logic        head_primed;
+  logic        head_empty;
+  logic        room;
+  logic        serve;
+  logic        serve_read;
+  logic        serve_underflow;
+  logic [5:0]  head_select;
+  logic        read_valid;
+  logic [2:0]  read_carrier;
+  logic        stage1_valid;
+  logic [2:0]  stage1_carrier;
+  logic        stage2_valid;
+  logic [2:0]  stage2_carrier;
+  logic [31:0] arriving_data;
+  logic [2:0]  queue_count;
+  logic [2:0]  occupancy;
+  logic [2:0]  push_position;
+  logic        pop;
+
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [31:0]            queue_data [QUEUE_DEPTH];
+  logic [2:0]             queue_carrier [QUEUE_DEPTH];
+
+  // The port stops at once when the datapath stops, and every queue and
+  // count restarts from its clear value.
+  assign halt = clear | ~func_enable;
+
+  // slot accumulator
+  assign slot_sum = {1'b0, slot_phase} + SLOT_STEP;
+  assign slot_due = (slot_sum >= SLOT_PERIOD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_phase <= 13'd0;
+    end else if (halt) begin
+      slot_phase <= 13'd0;
+    end else if (slot_due) begin
+      slot_phase <= 13'(slot_sum - SLOT_PERIOD);
+    end else begin
+      slot_phase <= slot_sum[12:0];
+    end
+  end
+
+  // head slot state
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      fill_empty[c]  = (fifo_fill[9*c +: 9] == 9'd0);
+      head_select[c] = (head == 3'(c));
+    end
+  end
+
+  assign head_primed = |(primed & head_select);
+  assign head_empty  = |(fill_empty & head_select);
+
+  // Each read owes a place in the output queue from its request until its
+  // transfer. A transfer in this cycle frees its place for a new request.
+  always_comb begin
+    queue_count = 3'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_count = queue_count + {2'd0, queue_valid[i]};
+    end
+  end
+
+  assign pop       = queue_valid[0] & tx_tready;
+  assign occupancy = queue_count + {2'd0, read_valid} + {2'd0, stage1_valid} + {2'd0, stage2_valid};
+  assign room      = (occupancy < 3'(QUEUE_DEPTH)) | pop;
+
+  // service of the oldest owed slot
+  assign serve_read      = (owed != 5'd0) & head_primed & ~head_empty & room;
+  assign serve_underflow = (owed != 5'd0) & head_primed & head_empty;
+  assign serve           = (owed != 5'd0) & (~head_primed | head_empty | room);
+
+  // At most 16 slots wait for their transfer, the current one and 15 owed,
+  // counting those whose words are already read. A slot beyond them is lost.
+  assign waiting    = owed + {2'd0, occupancy};
+  assign slot_taken = slot_due & ((waiting < SLOT_LIMIT) | pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed <= 5'd0;
+      head <= 3'd0;
+    end else if (halt) begin
+      owed <= 5'd0;
+      head <= 3'd0;
+    end else begin
+      if (slot_taken && !serve) begin
+        owed <= owed + 5'd1;
+      end else if (!slot_taken && serve) begin
+        owed <= owed - 5'd1;
+      end
+      if (serve) begin
+        head <= (head == 3'd5) ? 3'd0 : head + 3'd1;
+      end
+    end
+  end
+
+  // priming and underflow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primed    <= 6'd0;
+      underflow <= 6'd0;
+    end else if (halt) begin
+      primed    <= 6'd0;
+      underflow <= 6'd0;
+    end else begin
+      for (int c = 0; c < 6; c++) begin
+        if (serve_underflow && head_select[c]) begin
+          primed[c] <= 1'b0;
+        end else if (fifo_fill[9*c +: 9] >= {1'b0, fill_target}) begin
+          primed[c] <= 1'b1;
+        end
+      end
+      underflow <= serve_underflow ? head_select : 6'd0;
+    end
+  end
+
+  // read requests and data return
+  assign read_valid = |fifo_rd_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_rd_en     <= 6'd0;
+      read_carrier   <= 3'd0;
+      stage1_valid   <= 1'b0;
+      stage1_carrier <= 3'd0;
+      stage2_valid   <= 1'b0;
+      stage2_carrier <= 3'd0;
+    end else if (halt) begin
+      fifo_rd_en     <= 6'd0;
+      stage1_valid   <= 1'b0;
+      stage2_valid   <= 1'b0;
+    end else begin
+      fifo_rd_en     <= serve_read ? head_select : 6'd0;
+      read_carrier   <= head;
+      stage1_valid   <= read_valid;
+      stage1_carrier <= read_carrier;
+      stage2_valid   <= stage1_valid;
+      stage2_carrier <= stage1_carrier;
+    end
+  end
+
+  always_comb begin
+    arriving_data = fifo_rd_data[31:0];
+    for (int c = 1; c < 6; c++) begin
+      if (stage2_carrier == 3'(c)) begin
+        arriving_data = fifo_rd_data[32*c +: 32];
+      end
+    end
+  end
+
+  // output queue, entry 0 drives the stream
+  assign push_position = queue_count - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else if (halt) begin
+      queue_valid <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (stage2_valid && push_position == 3'(i)) begin
+          queue_valid[i] <= 1'b1;
+        end else if (pop) begin
+          queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_data[i]    <= 32'd0;
+        queue_carrier[i] <= 3'd0;
+      end
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (stage2_valid && push_position == 3'(i)) begin
+          queue_data[i]    <= arriving_data;
+          queue_carrier[i] <= stage2_carrier;
+        end else if (pop && i < QUEUE_DEPTH - 1) begin
+          queue_data[i]    <= queue_data[(i + 1) % QUEUE_DEPTH];
+          queue_carrier[i] <= queue_carrier[(i + 1) % QUEUE_DEPTH];
+        end
+      end
+    end
+  end
+
+  assign tx_tvalid = queue_valid[0];
+  assign tx_tdata  = queue_data[0];
+  assign tx_tuser  = queue_carrier[0];
+
+  // credit rule
+  queue_bound : assert property (@(posedge clk) disable iff (halt) stage2_valid |-> push_position < 3'(QUEUE_DEPTH));
 
 endmodule

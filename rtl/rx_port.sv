@@ -24,6 +24,35 @@ module rx_port (
   output logic               tag_error
 );
 
-  // BODY
+  logic accept;
+  logic tag_valid;
+
+  assign accept    = rx_tvalid & rx_tready;
+  assign tag_valid = (rx_tuser < 3'd6);
+
+  // ready and strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_tready      <= 1'b0;
+      sample_valid   <= 1'b0;
+      sample_carrier <= 3'd0;
+      tag_error      <= 1'b0;
+    end else begin
+      rx_tready    <= func_enable;
+      sample_valid <= accept & tag_valid;
+      tag_error    <= accept & ~tag_valid;
+      if (accept & tag_valid) begin
+        sample_carrier <= rx_tuser;
+      end
+    end
+  end
+
+  // sample payload
+  always_ff @(posedge clk) begin
+    if (accept & tag_valid) begin
+      sample_i <= rx_tdata[15:0];
+      sample_q <= rx_tdata[31:16];
+    end
+  end
 
 endmodule

@@ -927,7 +927,7 @@ module pss_correlator #(
 
   for (genvar m = 0; m < 4; m++) begin : g_hazard
     assert property (@(posedge clk)
-      !(write_enable[m] && read_enable && (write_address == buf_b_addr[8*m +: 8])));
+      (write_enable[m] && read_enable) |-> (write_address != buf_b_addr[8*m +: 8]));
   end
 
   assert property (@(posedge clk)

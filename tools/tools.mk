@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands of the make flow
+# ----------------------------------------------------------------------------
+
+SYNTHESIS := gatesyn
+LAYOUT    := laypnr
+EQUIVALENCE := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1) output folder; the netlist is $(1)/carrier_sync.v
+define run_synthesis
+	@mkdir -p $(1)
+	$(SYNTHESIS) tools/synth.tcl $(1) $(TAPS) $(THREADS) constraints/func.sdc $(RTL) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(1) stage script, $(2) log; the scripts read FLOW_DIR, THREADS and NETLIST
+define run_layout
+	@mkdir -p $(dir $(2))
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) MODE=$(MODE) \
+	  $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The check runs in a real folder with its inputs one folder below. The
+# reference drops the scan outputs, which the RTL ties low, and so does a
+# copy of the netlist; scan_en is held low, so scan is proved off.
+EQUIV_DIR := $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
+
+# $(1) netlist, $(2) stages folder of its synthesis
+define run_equivalence
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(SYNTHESIS) ref --top carrier_sync -G TAPS_PER_CYCLE=$(TAPS) \
+	  --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	sed -e 's/^\( *\)output *\[7:0\] *scan_out;/\1wire [7:0] scan_out;/' -e '1,/;/s/\bscan_out *,//' $(1) > $(EQUIV_DIR)/inputs/netlist.v
+	cp $(CELL_LIB) $(EQUIV_DIR)/inputs/cells.lib
+	cp $(SRAM_LIB) $(EQUIV_DIR)/inputs/sram.lib
+	cp -r $(2) $(EQUIV_DIR)/inputs/stages
+	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+	  || { tail -30 equivalence.log; exit 1; }
+	@tail -5 $(EQUIV_DIR)/equivalence.log
+endef

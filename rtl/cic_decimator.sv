@@ -109,8 +109,10 @@ module cic_decimator (
     end else if (clear) begin
       comb_valid <= '0;
     end else begin
-      comb_valid[0]   <= decimate;
-      comb_carrier[0] <= in_carrier;
+      comb_valid[0] <= decimate;
+      if (decimate) begin
+        comb_carrier[0] <= in_carrier;
+      end
       for (int k = 1; k < 5; k++) begin
         comb_valid[k]   <= comb_valid[k-1];
         comb_carrier[k] <= comb_carrier[k-1];
@@ -143,10 +145,8 @@ module cic_decimator (
     end
 
     always_ff @(posedge clk) begin
-      if (comb_valid[k]) begin
-        comb_i[k+1] <= comb_i[k] - delay_i_read;
-        comb_q[k+1] <= comb_q[k] - delay_q_read;
-      end
+      comb_i[k+1] <= comb_i[k] - delay_i_read;
+      comb_q[k+1] <= comb_q[k] - delay_q_read;
     end
 
     // delay words change once per 16 samples of their carrier

@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of carrier_sync from RTL to placed layout
+# ----------------------------------------------------------------------------
+
+FLOW_DIR ?= build/flow
+TAPS     ?= 8
+THREADS  ?= 6
+
+PACKAGES := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv
+RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC      := $(wildcard constraints/*.sdc)
+CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+SYNTH_DIR := $(FLOW_DIR)/synth
+NETLIST   := $(SYNTH_DIR)/carrier_sync.v
+LOG_DIR   := $(FLOW_DIR)/logs
+LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place dplace reports image ci-flow check-mode eqcheck early \
+        check-floorplan check-floorplan-fault clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: dplace reports image check-floorplan
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates: its
+# key file is rewritten only when the hash of the inputs and settings moves.
+define content_key
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SYNTH_DIR)/synth.key: FORCE
+	$(call content_key,$(RTL) constraints/func.sdc constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(RTL))
+
+$(NETLIST): $(SYNTH_DIR)/synth.key
+	$(call run_synthesis,$(SYNTH_DIR))
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/floorplan.key: $(NETLIST) FORCE
+	$(call content_key,$(NETLIST) $(LAYOUT_SCRIPTS) flow/scan.tcl flow/floorplan.tcl)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
+	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/floorplan.log)
+
+$(FLOW_DIR)/place.key: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call content_key,$(FLOW_DIR)/floorplan.odb $(LAYOUT_SCRIPTS) flow/scan.tcl flow/place.tcl)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
+	$(call run_layout,flow/place.tcl,$(LOG_DIR)/place.log)
+
+$(FLOW_DIR)/dplace.key: $(FLOW_DIR)/place.odb FORCE
+	$(call content_key,$(FLOW_DIR)/place.odb $(LAYOUT_SCRIPTS) flow/dplace.tcl)
+
+$(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
+	$(call run_layout,flow/dplace.tcl,$(LOG_DIR)/dplace.log)
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+place:     $(FLOW_DIR)/place.odb
+dplace:    $(FLOW_DIR)/dplace.odb
+
+# ----------------------------------------------------------------------------
+# Timing by mode after detailed placement
+# ----------------------------------------------------------------------------
+
+MODES := func mbist shift
+
+$(FLOW_DIR)/reports/%.key: $(FLOW_DIR)/dplace.odb FORCE
+	$(call content_key,$(FLOW_DIR)/dplace.odb $(LAYOUT_SCRIPTS) flow/report.tcl,$*)
+
+$(FLOW_DIR)/reports/%.timing: $(FLOW_DIR)/reports/%.key
+	$(call run_layout,flow/report.tcl,$(LOG_DIR)/report_$*.log)
+
+reports: $(MODES:%=$(FLOW_DIR)/reports/%.timing)
+	@grep -h "^mode" $^
+
+$(FLOW_DIR)/reports/%.timing: MODE = $*
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/dplace.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/dplace.def IMAGE=$@ \
+	  openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+
+image: $(FLOW_DIR)/placed.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Through global placement: every endpoint constrained in every mode, every
+# constraint matching, macros legal and every supply pin on the grid
+ci-flow: $(FLOW_DIR)/place.odb
+	@for mode in $(MODES); do \
+	  $(MAKE) --no-print-directory check-mode MODE=$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
+
+check-mode:
+	$(call run_layout,flow/check.tcl,$(LOG_DIR)/check_$(MODE).log)
+	@grep "^check" $(LOG_DIR)/check_$(MODE).log
+
+eqcheck: $(FLOW_DIR)/place.odb
+	$(call run_equivalence,$(FLOW_DIR)/place.v,$(SYNTH_DIR)/stages)
+
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/carrier_sync.toml --early $(FLOW_DIR)/place.def
+
+CHECK_DEF ?= $(FLOW_DIR)/dplace.def
+
+check-floorplan:
+	DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a macro turned R180.
+check-floorplan-fault: $(FLOW_DIR)/place.odb
+	sed '/u_corr_buffer_0\.u_macro RM_IHPSG13/s/ N ;/ S ;/; /u_corr_buffer_0\.u_macro RM_IHPSG13/s/ N$$/ S/' \
+	  $(FLOW_DIR)/place.def > $(FLOW_DIR)/fault_r180.def
+	@if DEF=$(FLOW_DIR)/fault_r180.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LOG_DIR)/fault_r180.log 2>&1; \
+	  then echo "check-floorplan passed a macro turned R180"; exit 1; \
+	  else grep "FAIL" $(LOG_DIR)/fault_r180.log; echo "check-floorplan caught the macro turned R180"; fi
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# dplace.tcl
+# Design repair, timing repair and detailed placement
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/load.tcl
+load_design $flow_dir/place.odb
+
+estimate_parasitics -placement
+
+# Electrical repair. scan_en sits under case analysis in func, so its net
+# is buffered only on request; it feeds every flop and clock gate.
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# Setup repair at the slow corner with derates and uncertainty
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage dplace
+write_verilog $flow_dir/dplace.v

@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------------
+# scan.tcl
+# Scan flop swap and chain stitching by location
+# ----------------------------------------------------------------------------
+
+# Every flop becomes sg13g2_sdfrbp_1 under its own name. The scan pins stay
+# open until the chains are stitched after global placement.
+proc scan_replace_flops {scan_cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_cell]
+  set count  0
+  foreach inst [$block getInsts] {
+    set old [$inst getMaster]
+    if {[$old getType] ne "CORE" || ![string match sg13g2_*df* [$old getName]]} continue
+    if {[$old getName] eq $scan_cell} continue
+
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+      [$new findITerm $pin] connect $net
+    }
+    incr count
+  }
+  puts "scan: $count flops replaced by $scan_cell"
+}
+
+# Clock port that reaches a register, through clock gates and buffers.
+proc scan_clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} { set input [$cell findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Net on a flop's Q, made if Q was open.
+proc scan_q_net {block inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+  }
+  return [$q getNet]
+}
+
+# Output pin that drives a net, or empty.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# A port buffer placed on top of the flop that it serves; detailed
+# placement legalizes it.
+proc scan_buffer {block master name beside} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$beside getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Units of a chain: a synchronizer's first stage travels with its second, so
+# it only ever feeds that stage and never ends a chain.
+proc scan_units {flops} {
+  set by_name {}
+  foreach inst $flops { dict set by_name [$inst getName] $inst }
+  set paired {}
+  set units {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[dict exists $paired $name]} continue
+    if {[regsub {\.stage1([$\[]|$)} $name {.stage2\1} partner] && [dict exists $by_name $partner]} {
+      set second [dict get $by_name $partner]
+      if {[[$inst findITerm Q] getNet] eq [[$second findITerm D] getNet]} {
+        dict set paired $partner 1
+        lappend units [list $inst $second]
+        continue
+      }
+    }
+    if {[regexp {\.stage2([$\[]|$)} $name]} {
+      regsub {\.stage2([$\[]|$)} $name {.stage1\1} partner
+      if {[dict exists $by_name $partner]} continue
+    }
+    lappend units [list $inst]
+  }
+  return $units
+}
+
+# Place of a unit in a serpentine over horizontal strips.
+proc scan_key {unit strip} {
+  set box [[lindex $unit 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {int($y / $strip)}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  return [list $row $along]
+}
+
+# Joins Q of each flop to SCD of the next, the port scan_in[i] to the first
+# SCD and the last Q to scan_out[i] through a port buffer, and every SCE to
+# scan_en. Core flops make core_chains chains of like length by location;
+# apb_clk flops make the last chain.
+proc scan_stitch {core_chains strip_um buffer_cell} {
+  set block  [ord::get_db_block]
+  set strip  [expr {int($strip_um * [$block getDbUnitsPerMicron])}]
+  set scan_en [[$block findBTerm scan_en] getNet]
+
+  set domains {core_clk {} apb_clk {}}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::scan_flop} continue
+    set clock [scan_clock_of $inst]
+    if {![dict exists $domains $clock]} { error "scan: $clock reaches [$inst getName]" }
+    dict lappend domains $clock $inst
+    [$inst findITerm SCE] connect $scan_en
+  }
+
+  set chains {}
+  foreach {clock count} [list core_clk $core_chains apb_clk 1] {
+    set units [scan_units [dict get $domains $clock]]
+    set keyed [lmap unit $units { list {*}[scan_key $unit $strip] $unit }]
+    set ordered [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $item 2 }]
+    set per_chain [expr {double([llength [concat {*}$ordered]]) / $count}]
+    set chain {}
+    set made 0
+    set total 0
+    foreach unit $ordered {
+      lappend chain {*}$unit
+      incr total [llength $unit]
+      if {$made < $count - 1 && $total >= round(($made + 1) * $per_chain)} {
+        lappend chains $chain
+        set chain {}
+        incr made
+      }
+    }
+    lappend chains $chain
+  }
+
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set index 0
+  foreach chain $chains {
+    set first [lindex $chain 0]
+    set last  [lindex $chain end]
+
+    # scan input through a port buffer
+    set in_net  [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set buffer  [scan_buffer $block $master "scan_in_buffer_$index" $first]
+    set scd_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm X] connect $scd_net
+    [$first findITerm SCD] connect $scd_net
+    $buffer setDoNotTouch 1
+
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set q [scan_q_net $block [lindex $chain [expr {$i - 1}]]]
+      [[lindex $chain $i] findITerm SCD] connect $q
+    }
+
+    # The RTL drives scan_out low through a port buffer or a tie cell. The
+    # buffer is kept and takes the last Q; a tie cell left without loads goes.
+    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set driver [scan_driver $out_net]
+    if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set buffer [$driver getInst]
+      set old [[$buffer findITerm A] getNet]
+      $buffer setDoNotTouch 0
+      [$buffer findITerm A] connect [scan_q_net $block $last]
+    } else {
+      if {$driver ne ""} { $driver disconnect }
+      set old ""
+      set buffer [scan_buffer $block $master "scan_out_buffer_$index" $last]
+      [$buffer findITerm A] connect [scan_q_net $block $last]
+      [$buffer findITerm X] connect $out_net
+    }
+    $buffer setDoNotTouch 1
+    if {$old ne "" && $old ne "NULL" && [llength [$old getITerms]] == 1} {
+      set tie [[lindex [$old getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+
+    puts [format "scan: chain %d on %s, %d flops" $index [scan_clock_of $first] [llength $chain]]
+    incr index
+  }
+}

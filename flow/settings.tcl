@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Flow settings of carrier_sync by stage
+# ----------------------------------------------------------------------------
+
+set flow_dir $::env(FLOW_DIR)
+set threads  $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The cells and the technology come from the open flow's platform, whose
+# views sign-off reads too; the two-port SRAM comes from the kit.
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef  $platform/lef/sg13g2_tech.lef
+set cell_lef  $platform/lef/sg13g2_stdcell.lef
+set sram_lef  $sram_ref/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+set cell_lib  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib  $sram_ref/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set site      CoreSite
+set scan_flop sg13g2_sdfrbp_1
+
+# Every register stays sg13g2_sdfrbp_1, so the other flops are barred, as
+# are latches, tri-state drivers and the cells for other supplies.
+set dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
+              sg13g2_sdfbbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
+              sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1 sg13g2_sighold
+              sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# Layer resistance and capacitance as the kit's flow calibrates them
+set layer_rc {
+  Metal1 8.54576e-03 1e-10
+  Metal2 2.53519e-03 1.69121e-04
+  Metal3 1.54329e-03 1.82832e-04
+  Metal4 6.31424e-04 1.66454e-04
+  Metal5 6.84051e-04 8.57431e-05
+}
+set signal_wire_rc {2.07259e-03 1.73072e-04}
+set clock_wire_rc  {2.48603e-03 1.44812e-04}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the first estimate, scaled to the target utilization of the
+# L-shaped core. The notch takes x above notch_x and y above notch_y of W x H.
+set target_utilization 0.52
+set first_width        2600.0
+set first_height       1620.0
+set notch_x            0.6
+set notch_y            0.55
+set width_step         50.0
+set height_step        40.0
+
+# Core margins are whole sites and rows, so the rows start on the die grid.
+set core_margin_x      4.80
+set core_margin_y      3.78
+
+# Macro rows and their spacing
+set macro_gap          80.0
+set macro_halo         10.0
+set gap_density        25
+
+# Pin layers and least pin pitch
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch            2.4
+
+# Tracks on Metal1 to Metal5 on the cells' own grid
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set signal_layers      Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Metal1 rails, Metal5 straps between the rails, TopMetal1 straps in VDD and
+# VSS pairs 30 um apart. Feed points at x = 0.1, 0.3 and 0.5 W on the north
+# edge and at y = 0.1375 and 0.4125 H on the east edge of the southern leg.
+set rail_width         0.44
+set metal5_width       2.0
+set metal5_pitch       37.8
+set top_width          8.0
+set top_pairs_per_feed 8
+set feed_north_x       {0.1 0.3 0.5}
+set feed_north_offset  15.0
+set feed_north_inset   10.0
+set feed_east_y        {0.1375 0.4125}
+set feed_east_vdd      10.0
+set feed_east_vss      40.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set scan_chains_core   7
+set scan_strip         40.0
+set port_buffer        sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Detailed placement and repair
+# ----------------------------------------------------------------------------
+
+set setup_margin       0.0
+set slew_margin        10
+set cap_margin         10

@@ -1,0 +1,407 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl
+# Placed design and settings against the floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# Targets of the specification's floorplan, clocking and test sections
+set target_utilization 52.0
+set utilization_band   5.0
+set notch_share        {0.6 0.55}
+set least_macro_gap    70.0
+set corner_reach       150.0
+set scan_chains        8
+set apb_chain          7
+set signal_layers      {Metal2 Metal3 Metal4 Metal5}
+set grid_layers        {Metal1 Metal5 TopMetal1}
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} { expr {double($value) / $::dbu} }
+
+proc verdict {name faults detail} {
+  global failures
+  if {[llength $faults]} {
+    incr failures
+    puts [format "FAIL %-18s %s" $name [join [lrange $faults 0 7] "; "]]
+  } else {
+    puts [format "pass %-18s %s" $name $detail]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set width  [um [$die xMax]]
+set height [um [$die yMax]]
+set notch_x [expr {[lindex $notch_share 0] * $width}]
+set notch_y [expr {[lindex $notch_share 1] * $height}]
+
+set faults {}
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [list [um [[$points get $index] getX]] [um [[$points get $index] getY]]]
+  if {$point ni $corners} { lappend corners $point }
+}
+set expected [list {0 0} [list $width 0] [list $width $notch_y] [list $notch_x $notch_y] [list $notch_x $height] [list 0 $height]]
+set found 0
+foreach want $expected {
+  foreach corner $corners {
+    if {abs([lindex $corner 0] - [lindex $want 0]) < 0.01 && abs([lindex $corner 1] - [lindex $want 1]) < 0.01} { incr found }
+  }
+}
+if {$found != 6 || [llength $corners] != 6} {
+  lappend faults "die outline $corners is not the L with the notch at 0.6 W, 0.55 H"
+}
+
+# The core runs at a fixed margin inside the die: the rows' and macros'
+# extent gives it.
+set x0 $width; set y0 $height; set x1 0; set y1 0
+set boxes {}
+foreach row [$block getRows] { lappend boxes [$row getBBox] }
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] } }
+foreach box $boxes {
+  set x0 [expr {min($x0, [um [$box xMin]])}]
+  set y0 [expr {min($y0, [um [$box yMin]])}]
+  set x1 [expr {max($x1, [um [$box xMax]])}]
+  set y1 [expr {max($y1, [um [$box yMax]])}]
+}
+set core_notch_x [expr {$notch_x - $x0}]
+set core_notch_y [expr {$notch_y - $y0}]
+set core_area [expr {($x1 - $x0) * ($core_notch_y - $y0) + ($core_notch_x - $x0) * ($y1 - $core_notch_y)}]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE BLOCK} || [$master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+if {abs($utilization - $target_utilization) > $utilization_band} {
+  lappend faults [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $utilization_band $target_utilization]
+}
+verdict outline $faults [format "%.0f x %.0f um, L core %.0f um2, utilization %.1f%%" $width $height $core_area $utilization]
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+proc box_of {object} {
+  set box [expr {[catch {$object getBBox} bbox] ? $object : $bbox}]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+set notch [list $notch_x $notch_y $width $height]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macros [regsub {\.u_macro$} [$inst getName] ""] $inst }
+}
+
+set faults {}
+set halos {}
+foreach {name inst} $macros {
+  lassign [box_of $inst] a b c d
+  lappend halos $name [list [expr {$a - 1}] [expr {$b - 1}] [expr {$c + 1}] [expr {$d + 1}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [box_of $inst]
+  if {[overlaps $box $notch]} { lappend faults "[$inst getName] in the notch" }
+  foreach {name halo} $halos {
+    if {[overlaps $box $halo]} { lappend faults "[$inst getName] within 1 um of $name" }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlaps [box_of $shape] $notch]} { lappend faults "[$net getName] wire in the notch" }
+    }
+  }
+}
+verdict keep-outs $faults "no cell, grid wire or pin in the notch or against a macro"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# wrapper, orientation, place in the floorplan
+set macro_rows {
+  u_corr_buffer_0 R0 north   u_corr_buffer_1 R0 north
+  u_corr_buffer_2 MX leg_up  u_corr_buffer_3 MX leg_up
+  u_fifo_ram_3    R0 leg_down u_fifo_ram_4   R0 leg_down u_fifo_ram_5 R0 leg_down
+  u_fifo_ram_0    MX south   u_fifo_ram_1    MX south   u_fifo_ram_2  MX south
+}
+set faults {}
+set reach 20.0
+foreach {name orientation where} $macro_rows {
+  if {![dict exists $macros $name]} { lappend faults "$name.u_macro missing"; continue }
+  set inst [dict get $macros $name]
+  lassign [box_of $inst] a b c d
+  if {[$inst getOrient] ne $orientation} { lappend faults "$name in [$inst getOrient], not $orientation" }
+  if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name not fixed" }
+  switch $where {
+    north    { set near [expr {abs($d - $y1) < $reach && $c <= $notch_x}] }
+    leg_up   { set near [expr {abs($b - $core_notch_y) < $reach && $c <= $notch_x}] }
+    leg_down { set near [expr {abs($d - $core_notch_y) < $reach}] }
+    south    { set near [expr {abs($b - $y0) < $reach}] }
+  }
+  if {!$near} { lappend faults "$name not at its $where edge" }
+}
+
+# Macros of one row stand apart, and the gaps of the rows line up.
+set gaps {}
+foreach row {{u_corr_buffer_0 u_corr_buffer_1} {u_corr_buffer_2 u_corr_buffer_3}
+             {u_fifo_ram_3 u_fifo_ram_4 u_fifo_ram_5} {u_fifo_ram_0 u_fifo_ram_1 u_fifo_ram_2}} {
+  set row_gaps {}
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    if {![dict exists $macros $left] || ![dict exists $macros $right]} continue
+    set gap_low  [lindex [box_of [dict get $macros $left]] 2]
+    set gap_high [lindex [box_of [dict get $macros $right]] 0]
+    if {$gap_high - $gap_low < $least_macro_gap} {
+      lappend faults [format "%s and %s %.1f um apart" $left $right [expr {$gap_high - $gap_low}]]
+    }
+    lappend row_gaps [list $gap_low $gap_high]
+  }
+  lappend gaps $row_gaps
+}
+set first [lindex $gaps 0 0]
+foreach row_gaps $gaps {
+  set gap [lindex $row_gaps 0]
+  if {[expr {min([lindex $gap 1], [lindex $first 1]) - max([lindex $gap 0], [lindex $first 0])}] < $least_macro_gap} {
+    lappend faults "gaps of the macro rows do not line up"
+  }
+}
+verdict macros $faults "ten macros in R0 or MX at their edges, gaps of at least $least_macro_gap um aligned"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Returns the edge of a pin: west, south, notch_east, notch_north or other.
+proc edge_of {bterm} {
+  global notch_x notch_y width height
+  lassign [box_of [lindex [$bterm getBPins] 0]] a b c d
+  if {$a <= 0.0} { return west }
+  if {$b <= 0.0} { return south }
+  if {abs($a - $notch_x) < 1.0 && $b >= $notch_y} { return notch_east }
+  if {abs($b - $notch_y) < 1.0 && $a >= $notch_x} { return notch_north }
+  return other
+}
+
+set macro_east 0.0
+foreach {name inst} $macros { set macro_east [expr {max($macro_east, [lindex [box_of $inst] 2])}] }
+
+set faults {}
+set transmit_east 0.0
+set test_west $width
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} { lappend faults "$name has no pin"; continue }
+  set edge [edge_of $bterm]
+  lassign [box_of [lindex [$bterm getBPins] 0]] a b c d
+  foreach layer [lmap box [[lindex [$bterm getBPins] 0] getBoxes] { [$box getTechLayer] getName }] {
+    if {$layer ni $::signal_layers} { lappend faults "$name on $layer" }
+  }
+  switch -glob $name {
+    rx_*         { set want west }
+    tx_*         { set want south; set transmit_east [expr {max($transmit_east, $c)}] }
+    apb_p*       { set want notch_east }
+    frame_strobe* {
+      set want notch_north
+      if {$a < $macro_east} { lappend faults "$name over the macros" }
+    }
+    core_clk - apb_clk - core_rst_n - apb_rst_n {
+      set want [expr {$edge in {notch_east notch_north} ? $edge : "notch"}]
+      if {hypot($a - $notch_x, $b - $notch_y) > $corner_reach} { lappend faults "$name far from the notch corner" }
+    }
+    default      { set want south; set test_west [expr {min($test_west, $a)}] }
+  }
+  if {$edge ne $want} { lappend faults "$name on $edge, not $want" }
+
+  # A port that switches has a buffer of its own: scan_en and test_mode are
+  # held in every mode, the clocks get their tree, and an input that nothing
+  # reads switches nothing.
+  set cells [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {$name ni {scan_en test_mode core_clk apb_clk} && [llength $cells]} {
+    if {[llength $cells] != 1 || ![string match sg13g2_buf_* [lindex $cells 0]]} {
+      lappend faults "$name without a port buffer"
+    }
+  }
+}
+if {$test_west < $transmit_east} { lappend faults "test pins not east of the transmit pins" }
+verdict pins $faults "every port on its edge, on Metal2 to Metal5, with a port buffer"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Follows a net through buffers to the loads that are not buffers: pairs of
+# the load's pin name (or "port") and the instance (or the port's name).
+proc loads_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[loads_of [[$inst findITerm X] getNet]]
+    } else {
+      lappend found [[$iterm getMTerm] getName] $inst
+    }
+  }
+  foreach bterm [$net getBTerms] { lappend found port [$bterm getName] }
+  return $found
+}
+
+# Clock port that reaches a register, back through buffers and clock gates
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input {A CLK} {
+        set pin [[$iterm getInst] findITerm $input]
+        if {$pin ne "NULL"} { set next [$pin getNet] }
+      }
+    }
+    set net $next
+  }
+  return none
+}
+
+set faults {}
+set flops {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[string match sg13g2_*df* $cell]} {
+    if {$cell ne "sg13g2_sdfrbp_1"} { lappend faults "[$inst getName] is $cell" }
+    dict set flops [$inst getName] 0
+  }
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enabled {}
+foreach {pin inst} [loads_of $scan_enable] {
+  if {$pin eq "SCE"} { dict set enabled [$inst getName] 1 }
+}
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  set clocks {}
+  while 1 {
+    set next ""
+    set out ""
+    foreach {pin load} [loads_of $net] {
+      if {$pin eq "port"} { set out $load }
+      if {$pin eq "SCD"} { set next $load }
+    }
+    if {$next eq ""} break
+    set name [$next getName]
+    if {[dict get $flops $name]} { lappend faults "$name twice in the chains"; break }
+    dict set flops $name 1
+    dict set clocks [clock_of $next] 1
+    incr length
+    set last $name
+    set net [[$next findITerm Q] getNet]
+  }
+  if {$out ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at '$out'" }
+  if {[regexp {\.stage1([$\[]|$)} $last]} { lappend faults "chain $chain ends on the first stage $last" }
+  set want [expr {$chain == $apb_chain ? "apb_clk" : "core_clk"}]
+  if {[dict keys $clocks] ne $want} { lappend faults "chain $chain on [dict keys $clocks], not $want" }
+  lappend lengths $length
+}
+dict for {name seen} $flops {
+  if {!$seen} { lappend faults "$name in no chain" }
+  if {![dict exists $enabled $name]} { lappend faults "$name without scan_en" }
+}
+set core_lengths [lreplace $lengths $apb_chain $apb_chain]
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 2} {
+  lappend faults "core chains of unlike length: $core_lengths"
+}
+verdict chains $faults "[dict size $flops] scan flops in $scan_chains chains of $lengths"
+
+# ----------------------------------------------------------------------------
+# Layers and supply feed points
+# ----------------------------------------------------------------------------
+
+set faults {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers && [[$shape getTechLayer] getName] ne "Metal1"} {
+        lappend faults "[$net getName] routed on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $grid_layers} {
+        lappend faults "[$net getName] grid on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+
+# Feed points: north edge at 0.1, 0.3, 0.5 W, VDD 15 um west and VSS 15 um
+# east, 10 um inside; east edge of the southern leg at 0.1375 and 0.4125 H,
+# VDD 10 um and VSS 40 um inside.
+set points {}
+foreach share {0.1 0.3 0.5} {
+  lappend points VDD [expr {$share * $width - 15}] [expr {$height - 10}]
+  lappend points VSS [expr {$share * $width + 15}] [expr {$height - 10}]
+}
+foreach share {0.1375 0.4125} {
+  lappend points VDD [expr {$width - 10}] [expr {$share * $height}]
+  lappend points VSS [expr {$width - 40}] [expr {$share * $height}]
+}
+foreach {net x y} $points {
+  set hit 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+      lassign [box_of $shape] a b c d
+      if {$a <= $x && $x <= $c && $b <= $y && $y <= $d} { set hit 1 }
+    }
+  }
+  if {!$hit} { lappend faults [format "no %s TopMetal1 at the feed point (%.2f, %.2f)" $net $x $y] }
+}
+verdict layers $faults "signals on Metal1 to Metal5, grid on Metal1, Metal5 and TopMetal1, ten feed points on their nets"
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+
+set ::env(FLOW_DIR) unused
+set ::env(THREADS) 1
+source flow/settings.tcl
+set faults {}
+if {[lindex [split $signal_layers -] end] ne "Metal5"} { lappend faults "signal layers $signal_layers" }
+if {$target_utilization != 0.52} { lappend faults "target utilization $target_utilization" }
+if {[list $notch_x $notch_y] ne {0.6 0.55}} { lappend faults "notch at $notch_x, $notch_y" }
+if {$scan_chains_core != 7} { lappend faults "$scan_chains_core core chains" }
+if {$macro_gap < 70} { lappend faults "macro gap $macro_gap" }
+verdict settings $faults "layers, utilization, notch, chains and macro gap as specified"
+
+puts [expr {$failures ? "check-floorplan: $failures FAILED" : "check-floorplan: all passed"}]
+exit [expr {$failures ? 1 : 0}]

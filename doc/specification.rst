@@ -159,6 +159,8 @@ The output is requantized to 8 bits, with ``s`` the DECIM_SHIFT setting
 
    y = clamp( floor( (c4 + 2^(s-1)) / 2^s ), -128, 127 )
 
+The sum c4 + 2^(s-1) is exact (33 bits) and does not wrap.
+
 The transfer function is z^-3 (1 - z^-16)^4 / (1 - z^-1)^4 with a DC gain of
 2^16. The first decimated sample of a carrier after a clear is its 16th input
 sample. The comb runs at most once per 16 input cycles for each carrier and is
@@ -372,11 +374,15 @@ d the carrier's ratio offset, gives zero, one or two outputs:
      - y(M)
      - M - d
 
+A carrier's ratio offset is read in the cycle in which its phase advances.
 Both outputs of a wrap are computed in the same pass by a second Horner chain.
 The second goes into a one-entry skid register of its carrier. The skid has
 priority on its carrier's FIFO port, and a new output that finds the skid full
 takes its place, so the order is kept and no write is more than one cycle late.
-Two wraps of one carrier are at least 256 inputs apart. The filter with its two
+Two wraps of one carrier are at least 256 inputs apart. A skid stays full only
+while its carrier sends in consecutive cycles, so a carrier must never send 256
+samples in consecutive cycles. At 15.36 Msps a carrier averages one sample in
+nine cycles, and the resampler asserts the rule in simulation. The filter with its two
 multiplies and rounding takes six cycles and a repeater register on the FIFO
 write bus one more.
 

@@ -79,24 +79,28 @@ module loop_controller (
   // --------------------------------------------------------------------------
 
   // track bank, written once per result
-  logic [12:0] result_count      [6];
-  logic [1:0]  loop_mode         [6];
-  logic [3:0]  loop_count        [6];
-  logic [29:0] best_metric       [6];
-  logic [1:0]  best_root         [6];
-  logic [12:0] best_position     [6];
-  logic [31:0] best_freq_error   [6];
+  logic [12:0] result_count      [8];
+  logic [1:0]  loop_mode         [8];
+  logic [3:0]  loop_count        [8];
+  logic [29:0] best_metric       [8];
+  logic [1:0]  best_root         [8];
+  logic [12:0] best_position     [8];
+  logic [31:0] best_freq_error   [8];
 
   // peak bank, written on a lock or a found peak
-  logic [12:0] position          [6];
-  logic [12:0] boundary          [6];
-  logic [1:0]  locked_root       [6];
+  logic [12:0] position          [8];
+  logic [12:0] boundary          [8];
+  logic [1:0]  locked_root       [8];
 
   // decimator bank
-  logic [12:0] sample_count      [6];
+  logic [12:0] sample_count      [8];
 
   // frequency words
-  logic [23:0] frequency         [6];
+  logic [23:0] frequency         [8];
+
+  // port words by carrier
+  logic [8:0]  fill_level        [8];
+  logic [15:0] ratio_base        [8];
 
   // bank clocks
   logic [5:0]  track_write;
@@ -156,7 +160,7 @@ module loop_controller (
       candidate_metric     <= pick_second ? result_metric[89:60] : first_metric;
       candidate_root       <= pick_second ? 2'd2 : {1'b0, pick_first};
       candidate_freq_error <= pick_second ? result_freq_error[95:64] : first_freq_error;
-      fill_sample          <= fifo_fill[9*result_carrier +: 9];
+      fill_sample          <= fill_level[result_carrier];
     end
   end
 
@@ -265,7 +269,7 @@ module loop_controller (
 
   assign fill_error  = $signed({2'b00, fill_target}) - $signed({1'b0, fill_sample});
   assign fill_scaled = 25'(fill_error) <<< fill_gain_shift;
-  assign ratio_sum   = 26'($signed(ratio_init[16*carrier +: 16])) + 26'(fill_scaled);
+  assign ratio_sum   = 26'($signed(ratio_base[carrier])) + 26'(fill_scaled);
 
   always_comb begin
     if (ratio_sum > 26'sd256) begin
@@ -325,11 +329,9 @@ module loop_controller (
         end
       end
 
-      // HOLD_ACQUIRE abandons a running search.
+      // HOLD_ACQUIRE freezes a running search.
       ACQUIRE_SEARCH: begin
-        if (hold_acquire) begin
-          decide_mode = ACQUIRE_IDLE;
-        end else begin
+        if (!hold_acquire) begin
           decide_take  = better;
           decide_count = count_state_now - 4'd1;
           if (count_state_now == 4'd1) begin
@@ -581,6 +583,8 @@ module loop_controller (
     assign boundary[c]        = boundary_q;
     assign locked_root[c]     = locked_root_q;
     assign frequency[c]       = frequency_q;
+    assign fill_level[c]      = fifo_fill[9*c +: 9];
+    assign ratio_base[c]      = ratio_init[16*c +: 16];
 
     // status outputs
     assign freq_word[24*c +: 24]       = frequency_q;
@@ -591,6 +595,25 @@ module loop_controller (
     assign timing_error[14*c +: 14]    = {{9{timing_offset_q[4]}}, timing_offset_q};
     assign peak_metric[30*c +: 30]     = peak_metric_q;
     assign peak_freq_error[32*c +: 32] = peak_freq_error_q;
+  end
+
+  // Tags 6 and 7 read zero state, so a stray carrier number leaves every
+  // read defined.
+  for (genvar c = 6; c < 8; c++) begin : g_unused_carrier
+    assign result_count[c]    = 13'd0;
+    assign loop_mode[c]       = ACQUIRE_IDLE;
+    assign loop_count[c]      = 4'd0;
+    assign best_metric[c]     = 30'd0;
+    assign best_root[c]       = 2'd0;
+    assign best_position[c]   = 13'd0;
+    assign best_freq_error[c] = 32'd0;
+    assign position[c]        = 13'd0;
+    assign boundary[c]        = 13'd0;
+    assign locked_root[c]     = 2'd0;
+    assign frequency[c]       = 24'd0;
+    assign sample_count[c]    = 13'd0;
+    assign fill_level[c]      = 9'd0;
+    assign ratio_base[c]      = 16'd0;
   end
 
   // --------------------------------------------------------------------------

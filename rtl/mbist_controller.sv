@@ -141,11 +141,13 @@ module mbist_controller (
         end
       end
 
-      // the last read is compared one cycle later and flagged one more on
+      // The last read is compared one cycle later and flagged at least one
+      // more on. A third cycle leaves room for a register behind the macro
+      // output in the compare.
       DRAIN : begin
         if (abort) begin
           state_next = HOLD;
-        end else if (address == 8'd1) begin
+        end else if (address == 8'd2) begin
           state_next = DONE;
         end else begin
           address_next = address + 8'd1;

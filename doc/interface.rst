@@ -143,7 +143,8 @@ the last cycle of an access in these cases:
 - The address is not in the map below. A read returns zero, and a write has
   no effect.
 - The core is in reset or in the memory clear when the access starts, or it
-  enters reset before taking the request. The access has no effect.
+  enters reset before the acknowledge reaches the APB side. The access has no
+  lasting effect.
 
 Writes to read-only registers are ignored without an error. Reserved bits
 read as zero.
@@ -279,10 +280,10 @@ follows.
      - Outcome
    * - APB access during a core reset or memory clear
      - Completes at once with PSLVERR and no effect
-   * - Core reset after the core side took a request
+   * - Core reset after the acknowledge reached the APB side
      - The access completes normally with its data
-   * - Core reset before the core side took a request
-     - The access completes with PSLVERR and no effect
+   * - Core reset before the acknowledge reached the APB side
+     - The access completes with PSLVERR. The reset undoes any write
    * - APB reset during an access
      - The access is abandoned. The core finishes the handshake, and a write
        that it had taken stays done

@@ -591,10 +591,13 @@ reset.
   acknowledge is low.
 - After a core reset, the core side takes no request until it has seen the
   request low.
-- A request that the core side has already taken (acknowledge raised)
-  completes normally with its data, even if a core reset follows.
+- A request whose acknowledge has reached the APB side (through its
+  synchronizer) completes normally with its data, even if a core reset
+  follows.
 - Any other request in flight when the core enters reset completes with
-  PSLVERR and no effect.
+  PSLVERR. A write that the core performed before the reset is then undone by
+  the reset itself, and a read returns no data, so the master sees an error
+  and never wrong data.
 
 7. Registers
 ============

@@ -35,8 +35,8 @@ all: dplace reports image check-floorplan
 # key file is rewritten only when the hash of the inputs and settings moves.
 define content_key
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # ----------------------------------------------------------------------------

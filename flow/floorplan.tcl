@@ -45,10 +45,10 @@ proc core_area_of {width height} {
 }
 
 # The first outline is scaled at its own aspect ratio until the cells fill
-# the target share of the core, then rounded up to the outline steps.
-if {[info exists ::env(DIE_WIDTH)] && [info exists ::env(DIE_HEIGHT)]} {
-  set die_width  $::env(DIE_WIDTH)
-  set die_height $::env(DIE_HEIGHT)
+# the target share of the core, then set on the outline steps. A fixed
+# outline stands in for this once the RTL is frozen.
+if {[llength $fixed_outline]} {
+  lassign $fixed_outline die_width die_height
 } else {
   set low 0.5
   set high 2.0
@@ -57,13 +57,25 @@ if {[info exists ::env(DIE_WIDTH)] && [info exists ::env(DIE_HEIGHT)]} {
     set area [core_area_of [expr {$first_width * $scale}] [expr {$first_height * $scale}]]
     if {($cell_area + $macro_area) / $area > $target_utilization} { set low $scale } else { set high $scale }
   }
-  set die_width  [expr {ceil($first_width * $high / $width_step) * $width_step}]
-  set die_height [expr {ceil($first_height * $high / $height_step) * $height_step}]
+  # Of the outlines on the steps around that size, the fullest one that
+  # stays at or under the target
+  set best 0.0
+  foreach width [list [expr {floor($first_width * $high / $width_step) * $width_step}] [expr {ceil($first_width * $high / $width_step) * $width_step}]] {
+    foreach height [list [expr {floor($first_height * $high / $height_step) * $height_step}] [expr {ceil($first_height * $high / $height_step) * $height_step}]] {
+      set utilization [expr {($cell_area + $macro_area) / [core_area_of $width $height]}]
+      if {$utilization <= $target_utilization && $utilization > $best} {
+        set best $utilization
+        set die_width $width
+        set die_height $height
+      }
+    }
+  }
 }
 
 # The west leg must hold two macros, their gap and a channel to the notch.
-set macro_width  702.83
-set macro_height 136.97
+set sram_master  [[ord::get_db] findMaster $sram_cell]
+set macro_width  [expr {double([$sram_master getWidth]) / $dbu}]
+set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
 set least_width [expr {ceil(($core_margin_x + 2 * $macro_width + $macro_gap + 6 * $macro_halo) / $notch_x / $width_step) * $width_step}]
 if {$die_width < $least_width} {
   puts "floorplan: width $die_width raised to $least_width for the west leg's macro row"
@@ -295,5 +307,22 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
+
+# The feed points as sign-off's drop analysis takes them
+set points {VDD {} VSS {}}
+foreach share $feed_north_x {
+  set y [expr {$die_height - $feed_north_inset}]
+  dict lappend points VDD [format {["TopMetal1", %.2f, %.2f]} [expr {$share * $die_width - $feed_north_offset}] $y]
+  dict lappend points VSS [format {["TopMetal1", %.2f, %.2f]} [expr {$share * $die_width + $feed_north_offset}] $y]
+}
+foreach share $feed_east_y {
+  set y [expr {$share * $die_height}]
+  dict lappend points VDD [format {["TopMetal1", %.2f, %.2f]} [expr {$die_width - $feed_east_vdd}] $y]
+  dict lappend points VSS [format {["TopMetal1", %.2f, %.2f]} [expr {$die_width - $feed_east_vss}] $y]
+}
+set feeds [open $flow_dir/feed_points.toml w]
+puts $feeds "\[power\]"
+dict for {net list} $points { puts $feeds "sources.$net = \[[join $list {, }]\]" }
+close $feeds
 
 save_stage floorplan

@@ -81,25 +81,22 @@ proc scan_buffer {block master name beside} {
 # Units of a chain: a synchronizer's first stage travels with its second, so
 # it only ever feeds that stage and never ends a chain.
 proc scan_units {flops} {
-  set by_name {}
-  foreach inst $flops { dict set by_name [$inst getName] $inst }
+  set by_base {}
+  foreach inst $flops { dict set by_base [regsub {\$.*$} [$inst getName] ""] $inst }
   set paired {}
   set units {}
   foreach inst $flops {
-    set name [$inst getName]
-    if {[dict exists $paired $name]} continue
-    if {[regsub {\.stage1([$\[]|$)} $name {.stage2\1} partner] && [dict exists $by_name $partner]} {
-      set second [dict get $by_name $partner]
-      if {[[$inst findITerm Q] getNet] eq [[$second findITerm D] getNet]} {
-        dict set paired $partner 1
-        lappend units [list $inst $second]
-        continue
-      }
+    set base [regsub {\$.*$} [$inst getName] ""]
+    if {[dict exists $paired $base]} continue
+
+    # A preset stage is built as a reset flop between inverters, so the pair
+    # is found by name and not by a shared net.
+    if {[regsub {\.stage1(\[|$)} $base {.stage2\1} partner] && [dict exists $by_base $partner]} {
+      dict set paired $partner 1
+      lappend units [list $inst [dict get $by_base $partner]]
+      continue
     }
-    if {[regexp {\.stage2([$\[]|$)} $name]} {
-      regsub {\.stage2([$\[]|$)} $name {.stage1\1} partner
-      if {[dict exists $by_name $partner]} continue
-    }
+    if {[regsub {\.stage2(\[|$)} $base {.stage1\1} partner] && [dict exists $by_base $partner]} continue
     lappend units [list $inst]
   }
   return $units

@@ -48,11 +48,12 @@ set clock_wire_rc  {2.48603e-03 1.44812e-04}
 # Outline from the first estimate, scaled to the target utilization of the
 # L-shaped core. The notch takes x above notch_x and y above notch_y of W x H.
 set target_utilization 0.52
+set fixed_outline      {}
 set first_width        2600.0
 set first_height       1620.0
 set notch_x            0.6
 set notch_y            0.55
-set width_step         50.0
+set width_step         10.0
 set height_step        40.0
 
 # Core margins are whole sites and rows, so the rows start on the die grid.

@@ -318,6 +318,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$next eq ""} break
     set name [$next getName]
     if {[dict get $flops $name]} { lappend faults "$name twice in the chains"; break }
+    set base [regsub {\$.*$} $last ""]
+    if {[regsub {\.stage1(\[|$)} $base {.stage2\1} partner] && [regsub {\$.*$} $name ""] ne $partner} {
+      lappend faults "synchronizer stage $last followed by $name"
+    }
     dict set flops $name 1
     dict set clocks [clock_of $next] 1
     incr length

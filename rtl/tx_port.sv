@@ -64,8 +64,8 @@ module tx_port (
   logic [31:0]            queue_data [QUEUE_DEPTH];
   logic [2:0]             queue_carrier [QUEUE_DEPTH];
 
-  // The port stops at once when the datapath stops, and every queue and
-  // count restarts from its clear value.
+  // The port stops with the datapath, and every queue and count restarts
+  // from its clear value.
   assign halt = clear | ~func_enable;
 
   // slot accumulator
@@ -84,7 +84,9 @@ module tx_port (
     end
   end
 
-  // head slot state
+  // Head slot state. A FIFO is judged empty by its fill alone, because two
+  // slots of one carrier are six services apart and the fill has counted the
+  // earlier read by then.
   always_comb begin
     for (int c = 0; c < 6; c++) begin
       fill_empty[c]  = (fifo_fill[9*c +: 9] == 9'd0);

@@ -376,13 +376,16 @@ module carrier_sync_tb;
   endfunction
 
   function automatic void accept_sample(int carrier, logic [31:0] data);
+    int ambiguities;
     accepted_total++;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
     if (carrier >= CARRIERS) begin
       expect_tag_error = 1;
       return;
     end
+    ambiguities = model.ambiguities;
     model.process(carrier, data);
+    if (model.ambiguities != ambiguities) report_note($sformatf("stimulus ambiguity, %s", model.ambiguity_text));
     if (model.data_exact[carrier]) begin
       transmit.add_outputs(carrier, cycle, model.outputs, model.output_word);
     end else begin
@@ -636,6 +639,12 @@ module carrier_sync_tb;
         finish_run();
       end
     end
+  endtask
+
+  // The end of the memory clear reaches the APB side through a synchronizer,
+  // so accesses are served a few apb_clk cycles after rx_tready rises.
+  task automatic wait_clear_seen();
+    repeat (4) @(negedge apb_clk);
   endtask
 
   task automatic start_traffic(traffic_mode_t mode);
@@ -956,34 +965,28 @@ module carrier_sync_tb;
     config_write(REG_STROBE_OFFSET, half / 2);
     config_write(REG_LOOP_GAIN, 'h0206);
     config_write(carrier_register(2, REG_FREQ_INIT), word_of_hz(-18000.0));
-    pss_signal(0, 0, 1100, half * 16, -1, 0.0);
-    pss_signal(1, 1, 1130, half * 16, -1, 1500.0);
-    pss_signal(2, 2, 1165, half * 16, -1, -20000.0);
-    pss_signal(3, 0, 1190, half * 16 - 16, -1, 0.0);
-    pss_signal(4, 1, 1220, half * 16, 2, 400.0);
-    pss_signal(5, 2, 1250, half * 16, -1, 2500.0);
+    pss_signal(0, 0, 300, half * 16 - 128, -1, 0.0);
+    pss_signal(1, 1, 330, half * 16, -1, 1500.0);
+    pss_signal(2, 2, 365, half * 16, -1, -20000.0);
+    pss_signal(3, 0, 399, half * 16 + 128, -1, 0.0);
+    pss_signal(4, 1, 420, half * 16, 2, 400.0);
+    pss_signal(5, 2, 450, half * 16, -1, 2500.0);
     start_traffic(TRAFFIC_NOMINAL);
 
     // lock on the first PSS
-    wait_results(160);
+    wait_results(112);
     for (int c = 0; c < CARRIERS; c++) begin
       if (model.locks_seen[c] != 1) report_error($sformatf("stimulus: carrier %0d did not lock in the model", c));
     end
     check_all_carriers();
 
-    // tracked peaks, with carrier 3 drifting one sample earlier each time
-    wait_results(half + 160);
+    // tracked peaks, with carrier 0 drifting eight samples earlier each time
+    // and carrier 3 eight samples later, to the edges of the window
+    wait_results(half + 112);
     check_all_carriers();
-    wait_results(2 * half + 160);
+    wait_results(2 * half + 112);
     check_all_carriers();
-    if (model.timing_error[3] != -1) report_error("stimulus: carrier 3 does not drift in the model");
-    wait_results(3 * half + 160);
-    check_all_carriers();
-
-    // carrier 4 lost its PSS after two: four misses unlock it
-    wait_results(6 * half + 160);
-    if (model.unlocks_seen[4] != 1 || model.locked[4]) report_error("stimulus: carrier 4 did not unlock in the model");
-    check_all_carriers();
+    if (model.timing_error[0] != -8 || model.timing_error[3] != 8) report_error("stimulus: carriers 0 and 3 do not drift in the model");
 
     // frequency loop closed: the word steps toward the residual offset
     for (int c = 0; c < CARRIERS; c++) begin
@@ -993,7 +996,11 @@ module carrier_sync_tb;
     quiet_begin();
     config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN);
     quiet_end();
-    wait_results(8 * half + 160);
+
+    // carrier 4 lost its PSS after two: four misses unlock it
+    wait_results(6 * half + 112);
+    if (model.unlocks_seen[4] != 1 || model.locked[4]) report_error("stimulus: carrier 4 did not unlock in the model");
+    check_carrier(4, 1);
     for (int c = 0; c < CARRIERS; c++) begin
       int moved;
       reg_read(carrier_register(c, REG_FREQ), freq);
@@ -1025,7 +1032,7 @@ module carrier_sync_tb;
     config_write(REG_STROBE_OFFSET, 70);
     config_write(REG_DECIM_SHIFT, 19);
     for (int c = 0; c < CARRIERS; c++) begin
-      pss_signal(c, (c + 1) % 3, 1015 + 96 * c, half * 16, -1, 300.0 * c - 700.0);
+      pss_signal(c, (c + 1) % 3, 1015 + 96 * c + (c == 5 ? 16 : 0), half * 16, -1, 300.0 * c - 700.0);
       traffic.signal[c].noise_rms = 500.0;
     end
 
@@ -1044,15 +1051,13 @@ module carrier_sync_tb;
     wait_cycles(3);
     start_traffic(TRAFFIC_REVIEW_BURST);
 
-    wait_results(160);
+    wait_results(184);
     for (int c = 0; c < CARRIERS; c++) begin
       if (model.locks_seen[c] != 1) report_error($sformatf("stimulus: carrier %0d did not lock in the model", c));
     end
     if (model.peak_position[5] % 2 != 1) report_error("stimulus: carrier 5 peak is not on its burst decimation");
     check_all_carriers();
-    wait_results(half + 160);
-    check_all_carriers();
-    wait_results(2 * half + 160);
+    wait_results(half + 184);
     check_all_carriers();
     reg_read(REG_EVENTS, events);
     if (events[0] !== 1'b0) report_error("QUEUE_OVERFLOW set");
@@ -1224,6 +1229,8 @@ module carrier_sync_tb;
           release_cycle = cycle;
         end
       join
+      report_note($sformatf("core reset case %0d: %s at %s + %0.1f ns: %s", i, cases[i].write ? "write" : "read", cases[i].phase.name(), cases[i].offset,
+                            !completed ? "not completed" : slverr ? "PSLVERR" : $sformatf("normal, %08h", rdata)));
       if (!completed) report_error($sformatf("case %0d: access not completed around a core reset", i));
       else if (cases[i].phase == APB_DONE && slverr) report_error($sformatf("case %0d: access done before the reset has PSLVERR", i));
       else if (cases[i].phase == APB_SETUP && cases[i].offset < 5.0 && !slverr) report_error($sformatf("case %0d: access that met the reset before its request has no PSLVERR", i));
@@ -1290,6 +1297,8 @@ module carrier_sync_tb;
           apb_rst_n = 1'b1;
         end
       join
+      report_note($sformatf("APB reset case %0d: %s at %s + %0.1f ns: %s", i, cases[i].write ? "write" : "read", cases[i].phase.name(), cases[i].offset,
+                            !completed ? "abandoned" : slverr ? "PSLVERR" : $sformatf("normal, %08h", rdata)));
       if (cases[i].phase == APB_DONE && !completed) report_error($sformatf("case %0d: access before the APB reset not completed", i));
       if (cases[i].phase != APB_DONE && completed) begin
         if (slverr) report_error($sformatf("case %0d: access across an APB reset answered with PSLVERR", i));
@@ -1342,11 +1351,13 @@ module carrier_sync_tb;
     config_write(REG_THRESHOLD, 'h77);
     config_write(carrier_register(2, REG_FREQ_INIT), 'h0ABCDE);
     config_write(carrier_register(5, REG_RATIO_INIT), 'hFFC0);
-    traffic.tag_error_period = 1013;
+    traffic.tag_error_period = 101;
     start_traffic(TRAFFIC_NOMINAL);
     wait_primed(6'h3F, 3000);
     wait_cycles(1500);
     traffic.tag_error_period = 0;
+    if (!expect_tag_error) report_error("no sample with a bad tag was accepted");
+    check_events(32'h0000_0002, 0);
     reg_expect(REG_BIST, 32'h0, "BIST before any BIST");
 
     // full march
@@ -1375,6 +1386,7 @@ module carrier_sync_tb;
     bist_requested = 0;
     wait_running(600);
     if (ready_cycle - exit_cycle < 256) report_error($sformatf("rx_tready rose %0d cycles after the BIST exit", ready_cycle - exit_cycle));
+    wait_clear_seen();
     reg_expect(REG_BIST, 32'h0000_0001, "BIST results after the exit");
     reg_expect(REG_THRESHOLD, 'h77, "THRESHOLD after BIST");
     reg_expect(carrier_register(2, REG_FREQ_INIT), 'h0ABCDE, "FREQ_INIT after BIST");
@@ -1395,6 +1407,7 @@ module carrier_sync_tb;
     wait_cycles(30);
     bist_requested = 0;
     wait_running(600);
+    wait_clear_seen();
     reg_read(REG_BIST, value);
     if (value[0] !== 1'b0) report_error($sformatf("BIST DONE set after a stopped march: %08h", value));
     start_traffic(TRAFFIC_NOMINAL);

@@ -251,20 +251,23 @@ verdict pins $faults "every port on its edge, on Metal2 to Metal5, with a port b
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Follows a net through buffers to the loads that are not buffers: pairs of
-# the load's pin name (or "port") and the instance (or the port's name).
-proc loads_of {net} {
+# Follows a net through buffers, delay cells and inverters to the other
+# loads: triples of the load's pin name (or "port"), the instance (or the
+# port's name) and the number of inversions on the way.
+proc loads_of {net {inversions 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend found {*}[loads_of [[$inst findITerm X] getNet]]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate\w*|inv)_\d+$} $cell -> kind]} {
+      set out [expr {$kind eq "inv" ? "Y" : "X"}]
+      lappend found {*}[loads_of [[$inst findITerm $out] getNet] [expr {$inversions + ($kind eq "inv")}]]
     } else {
-      lappend found [[$iterm getMTerm] getName] $inst
+      lappend found [[$iterm getMTerm] getName] $inst $inversions
     }
   }
-  foreach bterm [$net getBTerms] { lappend found port [$bterm getName] }
+  foreach bterm [$net getBTerms] { lappend found port [$bterm getName] $inversions }
   return $found
 }
 
@@ -298,8 +301,8 @@ foreach inst [$block getInsts] {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enabled {}
-foreach {pin inst} [loads_of $scan_enable] {
-  if {$pin eq "SCE"} { dict set enabled [$inst getName] 1 }
+foreach {pin inst inversions} [loads_of $scan_enable] {
+  if {$pin eq "SCE" && $inversions % 2 == 0} { dict set enabled [$inst getName] 1 }
 }
 
 set lengths {}
@@ -311,7 +314,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while 1 {
     set next ""
     set out ""
-    foreach {pin load} [loads_of $net] {
+    foreach {pin load inversions} [loads_of $net] {
+      if {$inversions % 2} continue
       if {$pin eq "port"} { set out $load }
       if {$pin eq "SCD"} { set next $load }
     }
@@ -328,11 +332,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last $name
     set net [[$next findITerm Q] getNet]
   }
-  if {$out ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at '$out'" }
+  if {$out ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at '$out' after $length flops" }
   if {[regexp {\.stage1([$\[]|$)} $last]} { lappend faults "chain $chain ends on the first stage $last" }
   set want [expr {$chain == $apb_chain ? "apb_clk" : "core_clk"}]
   if {[dict keys $clocks] ne $want} { lappend faults "chain $chain on [dict keys $clocks], not $want" }
   lappend lengths $length
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  incr gates
+  if {![dict exists $enabled [$inst getName]]} { lappend faults "clock gate [$inst getName] without scan_en" }
 }
 dict for {name seen} $flops {
   if {!$seen} { lappend faults "$name in no chain" }
@@ -342,7 +352,7 @@ set core_lengths [lreplace $lengths $apb_chain $apb_chain]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 2} {
   lappend faults "core chains of unlike length: $core_lengths"
 }
-verdict chains $faults "[dict size $flops] scan flops in $scan_chains chains of $lengths"
+verdict chains $faults "[dict size $flops] scan flops in $scan_chains chains of $lengths, scan_en on them and on $gates clock gates"
 
 # ----------------------------------------------------------------------------
 # Layers and supply feed points

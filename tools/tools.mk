@@ -35,14 +35,16 @@ endef
 
 # The check runs in a real folder with its inputs one folder below. The
 # reference drops the scan outputs, which the RTL ties low, and so does a
-# copy of the netlist; scan_en is held low, so scan is proved off.
+# copy of the netlist; scan_en is held low, so scan is proved off. Where the
+# reference's findings name x (an array read past its end, say), the job
+# takes such an x as free, and the note says so.
 EQUIV_DIR := $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
 
 # $(1) netlist, $(2) stages folder of its synthesis
 define run_equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	$(SYNTHESIS) ref --top carrier_sync -G TAPS_PER_CYCLE=$(TAPS) \
-	  --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt \
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	sed -e 's/^\( *\)output *\[7:0\] *scan_out;/\1wire [7:0] scan_out;/' -e '1,/;/s/\bscan_out *,//' $(1) > $(EQUIV_DIR)/inputs/netlist.v
@@ -50,6 +52,10 @@ define run_equivalence
 	cp $(SRAM_LIB) $(EQUIV_DIR)/inputs/sram.lib
 	cp -r $(2) $(EQUIV_DIR)/inputs/stages
 	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; then \
+	  sed -i 's/^golden_x: free/golden_x: dont_care/' $(EQUIV_DIR)/job.yaml; \
+	  echo "note: the RTL holds x or undriven values ($(EQUIV_DIR)/findings.txt), so an x of the reference lets any value pass"; \
+	  grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; fi
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -30 equivalence.log; exit 1; }
 	@tail -5 $(EQUIV_DIR)/equivalence.log

@@ -141,6 +141,8 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb
 	  else grep "FAIL" $(LOG_DIR)/fault_r180.log; echo "check-floorplan caught the macro turned R180"; fi
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/equivalence
+	rm -f $(FLOW_DIR)/*.key $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
+	  $(FLOW_DIR)/placed.png $(FLOW_DIR)/feed_points.toml
 
 FORCE:

@@ -18,6 +18,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Timing repair moves and resizes loads, which can leave a macro's read
+# data pins over their 60 fF limit; a second electrical pass mends that.
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

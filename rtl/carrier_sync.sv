@@ -177,6 +177,8 @@ module carrier_sync #(
   logic [9:0]         bist_mismatch;
   logic               bist_active;
   logic [9:0]         macro_fail;
+  logic               bist_result_done;
+  logic               bist_result_fail;
 
   // ==========================================================================
   // Transmit path
@@ -747,8 +749,8 @@ module carrier_sync #(
     .fifo_overflow   (fifo_overflow),
     .fifo_underflow  (fifo_underflow),
     .bist_active     (bist_active),
-    .bist_done       (mbist_done),
-    .bist_fail       (mbist_fail),
+    .bist_done       (bist_result_done),
+    .bist_fail       (bist_result_fail),
     .macro_fail      (macro_fail),
     .locked          (locked),
     .primed          (primed),
@@ -779,9 +781,11 @@ module carrier_sync #(
     .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch),
     .bist_active   (bist_active),
+    .result_done   (bist_result_done),
+    .result_fail   (bist_result_fail),
+    .macro_fail    (macro_fail),
     .mbist_done    (mbist_done),
-    .mbist_fail    (mbist_fail),
-    .macro_fail    (macro_fail)
+    .mbist_fail    (mbist_fail)
   );
 
   // ==========================================================================

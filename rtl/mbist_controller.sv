@@ -26,11 +26,15 @@ module mbist_controller (
   output logic [31:0] bist_expect,
   input  logic [9:0]  bist_mismatch,
 
-  // results, kept until the next BIST or core reset
+  // results for the register file, kept until the next BIST or core reset
   output logic        bist_active,
+  output logic        result_done,
+  output logic        result_fail,
+  output logic [9:0]  macro_fail,
+
+  // result pins, held only while the request stays high
   output logic        mbist_done,
-  output logic        mbist_fail,
-  output logic [9:0]  macro_fail
+  output logic        mbist_fail
 );
 
   // The memory clear and the test share one sequence: an idle cycle,
@@ -281,19 +285,30 @@ module mbist_controller (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_done <= 1'b0;
-      mbist_fail <= 1'b0;
-      macro_fail <= '0;
+      result_done <= 1'b0;
+      result_fail <= 1'b0;
+      macro_fail  <= '0;
     end else if (entry) begin
-      mbist_done <= 1'b0;
-      mbist_fail <= 1'b0;
-      macro_fail <= '0;
+      result_done <= 1'b0;
+      result_fail <= 1'b0;
+      macro_fail  <= '0;
     end else begin
       if (state == DRAIN && state_next == DONE) begin
-        mbist_done <= 1'b1;
-        mbist_fail <= |(macro_fail | bist_mismatch);
+        result_done <= 1'b1;
+        result_fail <= |(macro_fail | bist_mismatch);
       end
       macro_fail <= macro_fail | bist_mismatch;
+    end
+  end
+
+  // result pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      mbist_done <= (state == DONE) && (state_next == DONE);
+      mbist_fail <= (state == DONE) && (state_next == DONE) && result_fail;
     end
   end
 

@@ -194,6 +194,9 @@ module carrier_sync_tb;
     $display("cycles %0d, samples accepted %0d, words sent %0d, words checked %0d, strobes %0d, errors %0d",
              cycle, accepted_total, transmit.transfers_total, transmit.words_checked,
              strobes.seen[0] + strobes.seen[1] + strobes.seen[2] + strobes.seen[3] + strobes.seen[4] + strobes.seen[5], error_count);
+    $display("model locks %0d %0d %0d %0d %0d %0d, found peaks %0d %0d %0d %0d %0d %0d",
+             model.locks_seen[0], model.locks_seen[1], model.locks_seen[2], model.locks_seen[3], model.locks_seen[4], model.locks_seen[5],
+             model.peaks_seen[0], model.peaks_seen[1], model.peaks_seen[2], model.peaks_seen[3], model.peaks_seen[4], model.peaks_seen[5]);
     if (transmit.locked) begin
       $display("slot phase from cycle %0d, read latency %0d to %0d, priming delay %0d to %0d",
                transmit.slot_base, transmit.latency_low, transmit.latency_high, transmit.prime_delay_low, transmit.prime_delay_high);
@@ -227,7 +230,7 @@ module carrier_sync_tb;
   always @(negedge core_rst_n) begin
     if (model != null) datapath_clear();
     #0.01;
-    if (restarts > 0) begin
+    if (armed) begin
       if (rx_tready !== 1'b0) report_error("rx_tready not low at once in a core reset");
       if (tx_tvalid !== 1'b0) report_error("tx_tvalid not low at once in a core reset");
       if (frame_strobe !== 6'b0) report_error("frame strobes not low at once in a core reset");
@@ -256,9 +259,13 @@ module carrier_sync_tb;
     for (int c = 0; c < CARRIERS; c++) transmit.timing_known[c] = model.data_exact[c];
   endfunction
 
+  // Outputs are judged only once the first reset has acted, since the
+  // registers may start at any value.
+  bit armed;
+
   always @(negedge core_clk) begin
     current_cycle = cycle;
-    if (model != null) monitor_cycle();
+    if (model != null && armed) monitor_cycle();
   end
 
   function automatic void monitor_cycle();
@@ -416,7 +423,7 @@ module carrier_sync_tb;
   end
 
   always @(negedge apb_clk) begin
-    if (apb_rst_n === 1'b0 && apb_pready !== 1'b0 && restarts > 0) report_error("apb_pready high in an APB reset");
+    if (armed && apb_rst_n === 1'b0 && apb_pready !== 1'b0) report_error("apb_pready high in an APB reset");
   end
 
   // One process drives every access, so that its body is built once.
@@ -619,6 +626,7 @@ module carrier_sync_tb;
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     wait_cycles(12);
+    armed = 1;
     #1.3;
     apb_rst_n = 1'b1;
     wait_cycles(3);
@@ -887,15 +895,18 @@ module carrier_sync_tb;
     watchdog(400000.0);
     reset_all();
     config_write(REG_CONTROL, 0);
+    config_write(REG_DECIM_SHIFT, 16);
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_STROBE_OFFSET, 64);
     for (int c = 0; c < CARRIERS; c++) begin
       config_write(carrier_register(c, REG_FREQ_INIT), freq_setting[c]);
       config_write(carrier_register(c, REG_RATIO_INIT), ratio_setting[c]);
     end
-    traffic.signal[0].full_scale = 1;
+    pss_signal(0, 1, 500, SHORT_HALF_FRAME * 16, -1, 900.0);
     traffic.signal[1].noise_rms  = 6000.0;
     traffic.signal[1].tone_rms   = 20000.0;
     traffic.signal[1].tone_cycles = 0.031;
-    pss_signal(2, 1, 500, 4800 * 16, -1, 900.0);
+    traffic.signal[2].full_scale = 1;
     traffic.signal[3].full_scale = 1;
     traffic.signal[4].noise_rms  = 200.0;
     traffic.signal[4].tone_rms   = 31000.0;
@@ -1240,6 +1251,7 @@ module carrier_sync_tb;
       // an access in the first cycle after the reset ends meets the memory clear
       apb_access(0, REG_ID, 0, rdata, slverr, completed);
       if (!completed || !slverr) report_error($sformatf("case %0d: access in the memory clear not answered with PSLVERR", i));
+      else if (apb_wait_count > 8) report_error($sformatf("case %0d: access in the memory clear took %0d wait cycles", i, apb_wait_count));
       apb_access(1, REG_THRESHOLD, 32'h0000_0011, rdata, slverr, completed);
       if (!completed || !slverr) report_error($sformatf("case %0d: write in the memory clear not answered with PSLVERR", i));
       waited = 0;
@@ -1422,12 +1434,13 @@ module carrier_sync_tb;
   always @(negedge mbist_en) bist_release_cycle = cycle;
 
   always @(negedge mbist_done) begin
-    if (restarts > 0) report_note($sformatf("mbist_done fell %0d cycles after mbist_en fell", cycle - bist_release_cycle));
+    if (armed) report_note($sformatf("mbist_done fell %0d cycles after mbist_en fell", cycle - bist_release_cycle));
   end
 
   always @(posedge mbist_done) begin
-    if (!bist_requested) report_error("mbist_done rose with no BIST");
-    else if (cycle - bist_request_cycle < 2560 && restarts > 0) report_error($sformatf("mbist_done rose %0d cycles after mbist_en", cycle - bist_request_cycle));
+    if (!armed) begin
+    end else if (!bist_requested) report_error("mbist_done rose with no BIST");
+    else if (cycle - bist_request_cycle < 2560) report_error($sformatf("mbist_done rose %0d cycles after mbist_en", cycle - bist_request_cycle));
   end
 
   // ==========================================================================
@@ -1642,6 +1655,7 @@ module carrier_sync_tb;
 
   initial begin
     test_started       = 0;
+    armed              = 0;
     cycle              = 0;
     error_count        = 0;
     accepted_total     = 0;

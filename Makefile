@@ -63,7 +63,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/floorplan.log)
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call content_key,$(FLOW_DIR)/floorplan.odb $(LAYOUT_SCRIPTS) flow/scan.tcl flow/place.tcl)
+	$(call content_key,$(FLOW_DIR)/floorplan.odb $(LAYOUT_SCRIPTS) flow/scan.tcl flow/fanout.tcl flow/place.tcl)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/place.log)

@@ -10,8 +10,12 @@ load_design $flow_dir/place.odb
 estimate_parasitics -placement
 
 # Electrical repair. scan_en sits under case analysis in func, so its net
-# is buffered only on request; it feeds every flop and clock gate.
+# is buffered only on request; it feeds every flop and clock gate. The
+# smallest buffers are kept out, since long reset and enable wires get
+# strung with them and lose a second against their 7.2 ns bound.
+set_dont_use $repair_barred
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $repair_barred
 detailed_placement
 
 # Setup repair at the slow corner with derates and uncertainty
@@ -22,7 +26,9 @@ detailed_placement
 # Timing repair moves and resizes loads, which can leave a macro's read
 # data pins over their 60 fF limit; a second electrical pass mends that.
 estimate_parasitics -placement
+set_dont_use $repair_barred
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $repair_barred
 detailed_placement
 check_placement
 

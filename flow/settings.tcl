@@ -102,6 +102,9 @@ set place_density      0.60
 set scan_chains_core   7
 set scan_strip         40.0
 set port_buffer        sg13g2_buf_2
+set tree_buffer        sg13g2_buf_4
+set tree_fanout        8
+set tree_least_loads   64
 
 # ----------------------------------------------------------------------------
 # Detailed placement and repair
@@ -110,3 +113,4 @@ set port_buffer        sg13g2_buf_2
 set setup_margin       0.0
 set slew_margin        10
 set cap_margin         10
+set repair_barred      {sg13g2_buf_1 sg13g2_buf_2}

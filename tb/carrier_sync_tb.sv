@@ -55,9 +55,15 @@ module carrier_sync_tb;
   logic core_clk;
   logic apb_clk;
 
+  function automatic real period_argument();
+    real value;
+    value = 7.2727;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
   initial begin
-    core_period = 7.2727;
-    void'($value$plusargs("period_ns=%f", core_period));
+    core_period = period_argument();
     core_clk = 1'b0;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
@@ -1008,7 +1014,11 @@ module carrier_sync_tb;
     config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN);
     quiet_end();
 
-    // carrier 4 lost its PSS after two: four misses unlock it
+    // carrier 4 lost its PSS after two: still locked after three misses,
+    // unlocked after the fourth
+    wait_results(4 * half + 112);
+    if (model.locked[4] != 1 || model.miss_count[4] != 3) report_error("stimulus: carrier 4 has not missed three peaks in the model");
+    check_carrier(4, 1);
     wait_results(6 * half + 112);
     if (model.unlocks_seen[4] != 1 || model.locked[4]) report_error("stimulus: carrier 4 did not unlock in the model");
     check_carrier(4, 1);
@@ -1705,7 +1715,7 @@ module carrier_sync_tb;
     transmit     = new();
     strobes      = new();
     model        = new();
-    $display("run %s, core_clk period %0.4f ns", test_name, core_period);
+    $display("run %s, core_clk period %0.4f ns", test_name, period_argument());
     test_started = 1;
   end
 

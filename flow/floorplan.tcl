@@ -174,20 +174,23 @@ create_blockage -region [list $x_low [expr {$core_y1 - $macro_height}] $x_high $
 # Places ports evenly along one edge between two coordinates. Edges are
 # west, south, notch_east (facing east into the notch) and notch_north.
 proc place_pin_row {ports edge from to} {
-  global die_notch_x die_notch_y pin_layer_vertical pin_layer_horizontal pin_pitch
+  global die_notch_x die_notch_y pin_layer_vertical pin_layer_horizontal pin_pitch pin_depth pin_width
   set count [llength $ports]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
   if {$count > 1 && $step < $pin_pitch} { error "pins: $count ports do not fit on $edge from $from to $to" }
+  # Each pin lies wholly inside the die, against its edge.
+  set inset [expr {$pin_depth / 2}]
   set index 0
   foreach port $ports {
     set along [expr {round(($from + $index * $step) / 0.48) * 0.48}]
     switch $edge {
-      west        { set layer $pin_layer_horizontal; set location [list 0 $along] }
-      south       { set layer $pin_layer_vertical;   set location [list $along 0] }
-      notch_east  { set layer $pin_layer_horizontal; set location [list $die_notch_x $along] }
-      notch_north { set layer $pin_layer_vertical;   set location [list $along $die_notch_y] }
+      west        { set layer $pin_layer_horizontal; set location [list $inset $along] }
+      south       { set layer $pin_layer_vertical;   set location [list $along $inset] }
+      notch_east  { set layer $pin_layer_horizontal; set location [list [expr {$die_notch_x - $inset}] $along] }
+      notch_north { set layer $pin_layer_vertical;   set location [list $along [expr {$die_notch_y - $inset}]] }
     }
-    place_pin -pin_name $port -layer $layer -location $location
+    set size [expr {$layer eq $pin_layer_horizontal ? [list $pin_depth $pin_width] : [list $pin_width $pin_depth]}]
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     incr index
   }
 }

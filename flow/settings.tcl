@@ -69,6 +69,8 @@ set gap_density        25
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 set pin_pitch            2.4
+set pin_depth            0.72
+set pin_width            0.20
 
 # Tracks on Metal1 to Metal5 on the cells' own grid
 set track_pitch_x      0.48

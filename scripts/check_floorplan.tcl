@@ -126,6 +126,16 @@ foreach inst [$block getInsts] {
     if {[overlaps $box $halo]} { lappend faults "[$inst getName] within 1 um of $name" }
   }
 }
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lassign [box_of $shape] a b c d
+      if {[overlaps [list $a $b $c $d] $notch] || $a < 0 || $b < 0 || $c > $width || $d > $height} {
+        lappend faults "pin [$bterm getName] outside the die"
+      }
+    }
+  }
+}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {

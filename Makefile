@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 FLOW_DIR ?= build/flow
-TAPS     ?= 8
+TAPS     ?= 4
 THREADS  ?= 6
 
 PACKAGES := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module carrier_sync #(
-  parameter int TAPS_PER_CYCLE = 8
+  parameter int TAPS_PER_CYCLE = 4
 ) (
   // clocks and resets
   input  logic        core_clk,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module pss_correlator #(
-  parameter int TAPS_PER_CYCLE = 8
+  parameter int TAPS_PER_CYCLE = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -5,6 +5,54 @@
 
 include = "signoff/carrier_sync.limits.toml"
 design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/carrier_sync.v"
+def   = "build/flow/dplace.def"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches eight chains by location after global placement"
+
+# Crossings as the RTL builds them; names are the flat netlist's.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes each reset port around its reset_sync so that scan controls the resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+reason = "asserted asynchronously and released through reset_sync in its own domain"
+
+# mbist_en is held by case analysis in func and mbist, and shift is not
+# searched, so it has no entry here.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req", "u_control_regs.ack", "u_control_regs.core_ready"]
+reason = "request and acknowledge of the four-phase handshake, and core ready, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_write*", "u_apb_bridge.req_wdata*",
+          "u_control_regs.resp_rdata*", "u_control_regs.resp_error*"]
+reason = "payload held stable while the synchronized request or acknowledge is high"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -14,3 +62,5 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+sources.VDD = [["TopMetal1", 265.00, 1750.00], ["TopMetal1", 825.00, 1750.00], ["TopMetal1", 1385.00, 1750.00], ["TopMetal1", 2790.00, 242.00], ["TopMetal1", 2790.00, 726.00]]
+sources.VSS = [["TopMetal1", 295.00, 1750.00], ["TopMetal1", 855.00, 1750.00], ["TopMetal1", 1415.00, 1750.00], ["TopMetal1", 2760.00, 242.00], ["TopMetal1", 2760.00, 726.00]]

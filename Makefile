@@ -20,7 +20,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place dplace reports image ci-flow check-mode eqcheck early \
+.PHONY: ci all synth floorplan place dplace reports image ci-flow check-mode eqcheck early \
         check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -139,6 +139,11 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb
 	@if DEF=$(FLOW_DIR)/fault_r180.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LOG_DIR)/fault_r180.log 2>&1; \
 	  then echo "check-floorplan passed a macro turned R180"; exit 1; \
 	  else grep "FAIL" $(LOG_DIR)/fault_r180.log; echo "check-floorplan caught the macro turned R180"; fi
+
+# Checks of every landing: testbench, mutants, flow through global placement,
+# equivalence, early sign-off and the floorplan check's own failure
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/equivalence

@@ -1,0 +1,64 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table, named by its
+number. Slack figures are at the slow corner (1.08 V, 125 C) with 5% OCV and
+the specification's uncertainties, in func mode unless stated. Hold is the
+worst hold slack where it was measured. Area is the standard-cell area without
+fill, and cells count every instance but the macros. A dash means the stage
+did not produce the figure.
+
+The runs are listed below in order.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - a746214
+     - Synthesis, TAPS_PER_CYCLE 8 and 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54,050 / 50,896
+     - -
+   * - 002
+     - a746214
+     - Detailed placement, TAPS_PER_CYCLE 8
+     - +0.093
+     - 0
+     - -
+     - -
+     - -
+     - 54,050 (synthesis)
+     - -
+   * - 003
+     - e560173
+     - Detailed placement, TAPS_PER_CYCLE 4
+     - +0.099
+     - 0
+     - -
+     - -
+     - -
+     - 50,896 (synthesis)
+     - -
+
+The layout pictures in this folder are drawn by ``make image`` and reduced
+with ``convert -resize 800x -colors 64``.

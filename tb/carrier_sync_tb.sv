@@ -666,6 +666,22 @@ module carrier_sync_tb;
     traffic_enabled = 1;
   endtask
 
+  task automatic wait_locked(int mask, int limit);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      wait_cycles(10);
+      all = 1;
+      for (int c = 0; c < CARRIERS; c++) if (mask[c] && !model.locked[c]) all = 0;
+      if (cycle - start > limit) begin
+        report_error($sformatf("stimulus: carriers %02h not locked in the model after %0d cycles", mask, limit));
+        return;
+      end
+    end while (!all);
+    wait_cycles(400);
+  endtask
+
   task automatic wait_primed(int mask, int limit);
     longint start;
     bit all;
@@ -981,10 +997,10 @@ module carrier_sync_tb;
     config_write(REG_HALF_FRAME, half);
     config_write(REG_STROBE_OFFSET, half / 2);
     config_write(REG_LOOP_GAIN, 'h0206);
-    config_write(carrier_register(2, REG_FREQ_INIT), word_of_hz(-18000.0));
+    config_write(carrier_register(2, REG_FREQ_INIT), word_of_hz(20000.0));
     pss_signal(0, 0, 300, half * 16 - 128, -1, 0.0);
     pss_signal(1, 1, 330, half * 16, -1, 1500.0);
-    pss_signal(2, 2, 365, half * 16, -1, -20000.0);
+    pss_signal(2, 2, 365, half * 16, -1, 18000.0);
     pss_signal(3, 0, 399, half * 16 + 128, -1, 0.0);
     pss_signal(4, 1, 420, half * 16, 2, 400.0);
     pss_signal(5, 2, 450, half * 16, -1, 2500.0);
@@ -1026,7 +1042,7 @@ module carrier_sync_tb;
       int moved;
       reg_read(carrier_register(c, REG_FREQ), freq);
       moved = sign_extend24(int'(freq)) - first_freq[c];
-      if (moved % 64 != 0) report_error($sformatf("carrier %0d FREQ moved by %0d, not in steps of 64", c, moved));
+      if (moved % 64 != 0 || moved > 8 * 64 || moved < -8 * 64) report_error($sformatf("carrier %0d FREQ moved by %0d, not in steps of 64 at one step a half-frame", c, moved));
       if (c == 1 && moved <= 0) report_error($sformatf("carrier 1 (+1.5 kHz) FREQ moved by %0d", moved));
       if (c == 5 && moved <= 0) report_error($sformatf("carrier 5 (+2.5 kHz) FREQ moved by %0d", moved));
       if (c == 2 && moved >= 0) report_error($sformatf("carrier 2 (-2 kHz residual) FREQ moved by %0d", moved));
@@ -1057,6 +1073,10 @@ module carrier_sync_tb;
       traffic.signal[c].noise_rms = 500.0;
     end
 
+    // carrier 2 peaks at 85% of the detection level, so it never locks
+    traffic.signal[2].pss_rms   = 350.0;
+    traffic.signal[2].noise_rms = 1000.0;
+
     // bring every carrier to a count of 15 before the first round
     for (int k = 0; k < 15; k++) begin
       for (int c = 0; c < CARRIERS; c++) begin
@@ -1074,7 +1094,7 @@ module carrier_sync_tb;
 
     wait_results(184);
     for (int c = 0; c < CARRIERS; c++) begin
-      if (model.locks_seen[c] != 1) report_error($sformatf("stimulus: carrier %0d did not lock in the model", c));
+      if (model.locks_seen[c] != (c == 2 ? 0 : 1)) report_error($sformatf("stimulus: carrier %0d locked %0d times in the model", c, model.locks_seen[c]));
     end
     if (model.peak_position[5] % 2 != 1) report_error("stimulus: carrier 5 peak is not on its burst decimation");
     check_all_carriers();
@@ -1192,6 +1212,7 @@ module carrier_sync_tb;
     bit         write;
     apb_phase_t phase;
     real        offset;
+    bit         short_pulse;
   } reset_case_t;
 
   function automatic void reset_cases(ref reset_case_t cases [$]);
@@ -1199,9 +1220,10 @@ module carrier_sync_tb;
     real offsets [4] = '{1.7, 12.3, 4.1, 2.2};
     cases.delete();
     for (int w = 0; w < 2; w++) begin
-      for (int p = 0; p < 4; p++) cases.push_back('{write: w[0], phase: phases[p], offset: offsets[p]});
-      cases.push_back('{write: w[0], phase: APB_WAIT, offset: 15.6});
-      cases.push_back('{write: w[0], phase: APB_ACCESS, offset: 3.3});
+      for (int p = 0; p < 4; p++) cases.push_back('{write: w[0], phase: phases[p], offset: offsets[p], short_pulse: 0});
+      cases.push_back('{write: w[0], phase: APB_WAIT, offset: 15.6, short_pulse: 0});
+      cases.push_back('{write: w[0], phase: APB_ACCESS, offset: 3.3, short_pulse: 0});
+      cases.push_back('{write: w[0], phase: APB_WAIT, offset: 4.1, short_pulse: 1});
     end
   endfunction
 
@@ -1223,11 +1245,14 @@ module carrier_sync_tb;
     int waited;
     bit access_done;
 
-    watchdog(600000.0);
+    watchdog(900000.0);
     reset_all();
-    for (int c = 0; c < CARRIERS; c++) traffic.signal[c].noise_rms = 2500.0;
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_STROBE_OFFSET, 64);
+    for (int c = 0; c < CARRIERS; c++) pss_signal(c, c % 3, 64 + 48 * c, 4096, -1, 0.0);
     restart_open_loop();
-    wait_primed(6'h3F, 3000);
+    wait_locked(6'h3F, 20000);
+    check_all_carriers();
     reset_cases(cases);
     foreach (cases[i]) begin
       wait_cycles(300);
@@ -1243,11 +1268,19 @@ module carrier_sync_tb;
           #(cases[i].offset);
           core_rst_n = 1'b0;
           forget_events();
-          #(10.0 * core_period);
-          for (int k = 0; k < 80 && !access_done; k++) @(negedge apb_clk);
-          #7.37;
+
+          // A short reset ends while the request is still high, which the
+          // core side must not take.
+          if (cases[i].short_pulse) begin
+            #(3.0 * core_period);
+          end else begin
+            #(10.0 * core_period);
+            for (int k = 0; k < 80 && !access_done; k++) @(negedge apb_clk);
+            #7.37;
+          end
           core_rst_n = 1'b1;
           release_cycle = cycle;
+          wait (access_done);
         end
       join
       report_note($sformatf("core reset case %0d: %s at %s + %0.1f ns: %s", i, cases[i].write ? "write" : "read", cases[i].phase.name(), cases[i].offset,
@@ -1260,10 +1293,10 @@ module carrier_sync_tb;
 
       // an access in the first cycle after the reset ends meets the memory clear
       apb_access(0, REG_ID, 0, rdata, slverr, completed);
-      if (!completed || !slverr) report_error($sformatf("case %0d: access in the memory clear not answered with PSLVERR", i));
-      else if (apb_wait_count > 8) report_error($sformatf("case %0d: access in the memory clear took %0d wait cycles", i, apb_wait_count));
+      if (!completed || (!slverr && !cases[i].short_pulse)) report_error($sformatf("case %0d: access in the memory clear not answered with PSLVERR", i));
+      else if (slverr && apb_wait_count > 8) report_error($sformatf("case %0d: access in the memory clear took %0d wait cycles", i, apb_wait_count));
       apb_access(1, REG_THRESHOLD, 32'h0000_0011, rdata, slverr, completed);
-      if (!completed || !slverr) report_error($sformatf("case %0d: write in the memory clear not answered with PSLVERR", i));
+      if (!completed || (!slverr && !cases[i].short_pulse)) report_error($sformatf("case %0d: write in the memory clear not answered with PSLVERR", i));
       waited = 0;
       do begin
         apb_access(0, REG_ID, 0, rdata, slverr, completed);
@@ -1274,8 +1307,14 @@ module carrier_sync_tb;
       if (served_cycle - release_cycle < 256) report_error($sformatf("case %0d: access served %0d cycles after the reset, inside the memory clear", i, served_cycle - release_cycle));
       if (served_cycle - release_cycle > 420) report_error($sformatf("case %0d: access served only %0d cycles after the reset", i, served_cycle - release_cycle));
       reg_expect(REG_LOOP_GAIN, 32'h0000_0204, "LOOP_GAIN after a core reset");
-      reg_expect(REG_THRESHOLD, 32'h0000_0040, "THRESHOLD after a write in the memory clear");
-      reg_expect(REG_EVENTS, 32'h0, "EVENTS after a core reset");
+      if (!cases[i].short_pulse) reg_expect(REG_THRESHOLD, 32'h0000_0040, "THRESHOLD after a write in the memory clear");
+      else config_write(REG_THRESHOLD, 32'h0000_0040);
+      check_events(expected_events(), 0);
+      if (i == 0) begin
+        model.reset_registers();
+        model.clear();
+        check_all_carriers();
+      end
       restart_open_loop();
       wait_primed(6'h3F, 3000);
     end
@@ -1365,6 +1404,7 @@ module carrier_sync_tb;
     bit completed;
     longint start;
     longint exit_cycle;
+    int restarts_before;
 
     watchdog(600000.0);
     reset_all();
@@ -1373,10 +1413,14 @@ module carrier_sync_tb;
     config_write(REG_THRESHOLD, 'h77);
     config_write(carrier_register(2, REG_FREQ_INIT), 'h0ABCDE);
     config_write(carrier_register(5, REG_RATIO_INIT), 'hFFC0);
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_STROBE_OFFSET, 64);
+    for (int c = 0; c < CARRIERS; c++) if (c != 2) pss_signal(c, c % 3, 64 + 48 * c, 4096, -1, 0.0);
     traffic.tag_error_period = 101;
     start_traffic(TRAFFIC_NOMINAL);
     wait_primed(6'h3F, 3000);
-    wait_cycles(1500);
+    wait_locked(6'h3B, 20000);
+    check_all_carriers();
     traffic.tag_error_period = 0;
     if (!expect_tag_error) report_error("no sample with a bad tag was accepted");
     check_events(32'h0000_0002, 0);
@@ -1413,11 +1457,28 @@ module carrier_sync_tb;
     reg_expect(REG_THRESHOLD, 'h77, "THRESHOLD after BIST");
     reg_expect(carrier_register(2, REG_FREQ_INIT), 'h0ABCDE, "FREQ_INIT after BIST");
     check_events(32'h0000_0002, 0);
+    check_all_carriers();
     start_traffic(TRAFFIC_NOMINAL);
     wait_primed(6'h3F, 3000);
     wait_cycles(800);
     check_carrier(2, 1);
     check_carrier(5, 1);
+
+    // a request of four cycles still runs the entry and the exit
+    restarts_before = restarts;
+    bist_request(1, 2.45);
+    wait_cycles(4);
+    bist_request(0, 1.05);
+    wait_cycles(30);
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+    if (restarts != restarts_before + 1) report_error("a four-cycle mbist_en did not restart the datapath");
+    reg_read(REG_BIST, value);
+    if (value[0] !== 1'b0) report_error($sformatf("BIST DONE set after a four-cycle request: %08h", value));
+    start_traffic(TRAFFIC_NOMINAL);
+    wait_primed(6'h3F, 3000);
+    wait_cycles(400);
 
     // march stopped early
     bist_request(1, 4.11);
@@ -1616,31 +1677,36 @@ module carrier_sync_tb;
     logic [31:0] ratio;
     int fill;
     int expected;
+    int ratio_setting [CARRIERS] = '{-200, -120, -40, 40, 120, 200};
 
     watchdog(400000.0);
     reset_all();
     config_write(REG_CONTROL, HOLD_ACQUIRE | FILL_LOOP_EN);
-    config_write(REG_LOOP_GAIN, 'h0204);
+    config_write(REG_LOOP_GAIN, 'h0004);
     for (int c = 0; c < CARRIERS; c++) begin
-      config_write(carrier_register(c, REG_RATIO_INIT), 30 * c - 60);
+      config_write(carrier_register(c, REG_RATIO_INIT), ratio_setting[c]);
       traffic.signal[c].noise_rms = 3000.0;
     end
     start_traffic(TRAFFIC_NOMINAL);
     wait_primed(6'h3F, 3000);
-    wait_cycles(6000);
-    for (int c = 0; c < CARRIERS; c++) begin
-      logic [31:0] again;
-      int spread;
-      reg_read(carrier_register(c, REG_STATE), state);
-      reg_read(carrier_register(c, REG_RATIO), ratio);
-      reg_read(carrier_register(c, REG_STATE), again);
-      fill   = int'(state[24:16]);
-      spread = int'(again[24:16]) - fill;
-      if (spread < 0) spread = -spread;
-      if (fill < 64 - 30 || fill > 64 + 30) report_error($sformatf("carrier %0d fill %0d with the fill loop closed", c, fill));
-      expected = int'(clamp(30 * c - 60 + (64 - fill) * 4, -256, 256));
-      if ($signed(ratio[15:0]) < expected - 4 * (spread + 3) || $signed(ratio[15:0]) > expected + 4 * (spread + 3)) begin
-        report_error($sformatf("carrier %0d RATIO %0d at fill %0d, the loop gives %0d", c, $signed(ratio[15:0]), fill, expected));
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(1500);
+      for (int c = 0; c < CARRIERS; c++) begin
+        logic [31:0] again;
+        int spread;
+        reg_read(carrier_register(c, REG_STATE), state);
+        reg_read(carrier_register(c, REG_RATIO), ratio);
+        reg_read(carrier_register(c, REG_STATE), again);
+        fill   = int'(state[24:16]);
+        spread = int'(again[24:16]) - fill;
+        if (spread < 0) spread = -spread;
+        if (fill < 64 - 30 || fill > 64 + 30) report_error($sformatf("carrier %0d fill %0d with the fill loop closed", c, fill));
+        expected = int'(clamp(ratio_setting[c] + (64 - fill), -256, 256));
+        // the loop used the fill of the carrier's last result, up to one
+        // burst of 16 samples away from the fill read here
+        if ($signed(ratio[15:0]) < expected - spread - 18 || $signed(ratio[15:0]) > expected + spread + 18) begin
+          report_error($sformatf("carrier %0d RATIO %0d at fill %0d, the loop gives %0d", c, $signed(ratio[15:0]), fill, expected));
+        end
       end
     end
 
@@ -1655,7 +1721,7 @@ module carrier_sync_tb;
     config_write(REG_FILL_TARGET, 64);
     config_write(REG_CONTROL, HOLD_ACQUIRE);
     wait_cycles(300);
-    for (int c = 0; c < CARRIERS; c++) reg_expect(carrier_register(c, REG_RATIO), (30 * c - 60) & 32'hFFFF, $sformatf("carrier %0d RATIO with the loop open", c));
+    for (int c = 0; c < CARRIERS; c++) reg_expect(carrier_register(c, REG_RATIO), ratio_setting[c] & 32'hFFFF, $sformatf("carrier %0d RATIO with the loop open", c));
     final_events();
   endtask
 

@@ -19,6 +19,7 @@ LOG_DIR   := $(FLOW_DIR)/logs
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 
 include tools/tools.mk
+include checks/checks.mk
 
 .PHONY: ci all synth floorplan place dplace reports image ci-flow check-mode eqcheck early \
         check-floorplan check-floorplan-fault clean FORCE

@@ -12,7 +12,7 @@ CHECK_THREADS ?= 4
 # Inputs: the full sign-off run, the routed layout that it judged, and its
 # final netlist
 SIGNOFF_OUT   ?= build/signoff/full
-ROUTED_DEF    ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/carrier_sync.toml", "rb"))["files"]["def"])' 2> /dev/null)
+ROUTED_DEF    ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 
 # The four-state simulator's command belongs with the other tool commands.
@@ -20,7 +20,7 @@ FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 --threads $(CHECK_THREADS)
 
 OWN_CHECKS := supply_em ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault)
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault) supply_em-run-fault
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -105,5 +105,76 @@ scan_shift-fault:
 	@mkdir -p $(CHECKS_DIR)/scan_shift-fault
 	awk -f checks/faults/cut_scan_enable.awk $(FINAL_NETLIST) > $(CHECKS_DIR)/scan_shift-fault/final.v
 	$(call expect_failure,scan_shift,SIMULATE="$(FOUR_STATE_SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_shift-fault/final.v $(CHECKS_DIR)/scan_shift-fault/run)
+
+# ----------------------------------------------------------------------------
+# Power integrity
+# ----------------------------------------------------------------------------
+
+# Technology LEF with the DC limits, and the LEFs the layout was made with
+TECH_LEF    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+LAYOUT_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# $(1) folder of the current files, $(2) output folder
+define run_supply_em
+	@mkdir -p $(2)
+	EM_DEF=$(ROUTED_DEF) EM_CURRENTS=$(1) EM_LEF=$(TECH_LEF) EM_LEFS="$(LAYOUT_LEFS)" EM_OUT=$(2) \
+	  timeout 3600 openroad -python -exit checks/supply_em.py > $(2)/supply_em.log 2>&1; \
+	  status=$$?; grep -vE "^(\[INFO|\[WARNING ORD-0039|OpenROAD|Features|This program|Components)" $(2)/supply_em.log; \
+	  grep -qE "^(PASS|FAIL) supply_em" $(2)/supply_em.log || echo "FAIL supply_em: cannot run: no verdict (exit $$status)"; \
+	  exit $$status
+endef
+
+supply_em:
+	$(call run_supply_em,$(SIGNOFF_OUT)/ir,$(CHECKS_DIR)/supply_em)
+
+# 1 mA on one Metal1 segment of VDD
+supply_em-fault:
+	@rm -rf $(CHECKS_DIR)/supply_em-fault && mkdir -p $(CHECKS_DIR)/supply_em-fault/ir
+	awk -f checks/faults/overload_rail.awk $(SIGNOFF_OUT)/ir/VDD.current.csv > $(CHECKS_DIR)/supply_em-fault/ir/VDD.current.csv
+	cp $(SIGNOFF_OUT)/ir/VSS.current.csv $(CHECKS_DIR)/supply_em-fault/ir/
+	$(call expect_failure,supply_em,$(MAKE) --no-print-directory -s supply_em-run-fault)
+
+supply_em-run-fault:
+	$(call run_supply_em,$(CHECKS_DIR)/supply_em-fault/ir,$(CHECKS_DIR)/supply_em-fault/run)
+
+ir_drop_125:
+	checks/ir_drop_125.py $(SIGNOFF_OUT)/report.json
+
+# a report with 1.7% of drop on VDD
+ir_drop_125-fault:
+	@mkdir -p $(CHECKS_DIR)/ir_drop_125-fault
+	checks/faults/raise_drop.py $(SIGNOFF_OUT)/report.json $(CHECKS_DIR)/ir_drop_125-fault/report.json
+	$(call expect_failure,ir_drop_125,checks/ir_drop_125.py $(CHECKS_DIR)/ir_drop_125-fault/report.json)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+clock_trunk:
+	DEF=$(ROUTED_DEF) timeout 1200 openroad -no_init -exit checks/clock_trunk.tcl > $(CHECKS_DIR)/clock_trunk.log 2>&1; \
+	  status=$$?; grep -E "^(trunk|fault|note)" $(CHECKS_DIR)/clock_trunk.log | head -20; \
+	  grep -E "^(PASS|FAIL) clock_trunk" $(CHECKS_DIR)/clock_trunk.log || echo "FAIL clock_trunk: cannot run: no verdict (exit $$status)"; \
+	  exit $$status
+
+# one trunk net without its rule
+clock_trunk-fault:
+	@mkdir -p $(CHECKS_DIR)/clock_trunk-fault
+	awk -f checks/faults/drop_trunk_rule.awk $(ROUTED_DEF) > $(CHECKS_DIR)/clock_trunk-fault/route.def
+	$(call expect_failure,clock_trunk,DEF=$(CHECKS_DIR)/clock_trunk-fault/route.def timeout 1200 openroad -no_init -exit checks/clock_trunk.tcl)
+
+insertion_delay:
+	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc \
+	  timeout 1800 openroad -no_init -threads $(CHECK_THREADS) -exit checks/insertion_delay.tcl > $(CHECKS_DIR)/insertion_delay.log 2>&1; \
+	  status=$$?; grep -E "^(core_clk|apb_clk|note)" $(CHECKS_DIR)/insertion_delay.log; \
+	  grep -E "^(PASS|FAIL) insertion_delay" $(CHECKS_DIR)/insertion_delay.log || echo "FAIL insertion_delay: cannot run: no verdict (exit $$status)"; \
+	  exit $$status
+
+# forty times the resistance on every clock net
+insertion_delay-fault:
+	@mkdir -p $(CHECKS_DIR)/insertion_delay-fault
+	checks/faults/slow_clock_wires.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(CHECKS_DIR)/insertion_delay-fault/slow.spef
+	$(call expect_failure,insertion_delay,DEF=$(ROUTED_DEF) SPEF=$(CHECKS_DIR)/insertion_delay-fault/slow.spef SDC=constraints/func.sdc \
+	  timeout 1800 openroad -no_init -threads $(CHECK_THREADS) -exit checks/insertion_delay.tcl)
 
 .DEFAULT_GOAL := $(checks_default_goal)

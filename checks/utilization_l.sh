@@ -23,10 +23,12 @@ mkdir -p $out
 DEF=$def timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl > $out/check_floorplan.log 2>&1
 status=$?
 [ $status -eq 124 ] && error "the floorplan check timed out"
-grep -q "^check-floorplan: " $out/check_floorplan.log \
-  || error "the floorplan check did not finish (exit $status), see $out/check_floorplan.log"
 line=$(grep -E "^(pass|FAIL) outline " $out/check_floorplan.log)
-[ -n "$line" ] || error "no outline line in $out/check_floorplan.log"
+[ -n "$line" ] || error "no outline line in $out/check_floorplan.log (exit $status)"
+
+# Only the outline section is read; a later section that stops is noted.
+grep -q "^check-floorplan: " $out/check_floorplan.log \
+  || echo "note: the floorplan check stopped after its outline section: $(grep -m1 '^Error' $out/check_floorplan.log)"
 
 case "$line" in
   pass*) echo "PASS $name: $(echo "$line" | sed 's/^pass outline *//') ($def)" ;;

@@ -1073,9 +1073,12 @@ module carrier_sync_tb;
       traffic.signal[c].noise_rms = 500.0;
     end
 
-    // carrier 2 peaks at 85% of the detection level, so it never locks
-    traffic.signal[2].pss_rms   = 350.0;
-    traffic.signal[2].noise_rms = 1000.0;
+    // Carrier 2 peaks at 87% of the detection level, so it never locks.
+    // Its offset keeps most decimated samples between 16 and 31.
+    traffic.signal[2].pss_rms       = 380.0;
+    traffic.signal[2].noise_rms     = 300.0;
+    traffic.signal[2].dc            = 180.0;
+    traffic.signal[2].offset_cycles = 0.0;
 
     // bring every carrier to a count of 15 before the first round
     for (int k = 0; k < 15; k++) begin
@@ -1404,6 +1407,7 @@ module carrier_sync_tb;
     bit completed;
     longint start;
     longint exit_cycle;
+    longint march_length;
     int restarts_before;
 
     watchdog(600000.0);
@@ -1437,6 +1441,7 @@ module carrier_sync_tb;
     reg_expect(REG_THRESHOLD, 'h77, "THRESHOLD in BIST");
     while (mbist_done !== 1'b1 && cycle - start < 4000) wait_cycles(1);
     bist_done_cycle = cycle;
+    march_length    = bist_done_cycle - start;
     if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en");
     else if (bist_done_cycle - start < 2560) report_error($sformatf("march finished after %0d cycles, it has 2,560 operations", bist_done_cycle - start));
     if (mbist_fail !== 1'b0) report_error("mbist_fail high on fault-free memories");
@@ -1476,6 +1481,27 @@ module carrier_sync_tb;
     if (restarts != restarts_before + 1) report_error("a four-cycle mbist_en did not restart the datapath");
     reg_read(REG_BIST, value);
     if (value[0] !== 1'b0) report_error($sformatf("BIST DONE set after a four-cycle request: %08h", value));
+
+    // mbist_en falling around the last operations of the march: DONE is
+    // set exactly when mbist_done rose
+    for (int k = 0; k < 5; k++) begin
+      string seen;
+      bist_request(1, 1.9 + 0.7 * k);
+      done_rose = 0;
+      wait_cycles(march_length - 7 + k);
+      bist_request(0, 0.6);
+      wait_cycles(30);
+      bist_requested = 0;
+      wait_running(600);
+      wait_clear_seen();
+      reg_read(REG_BIST, value);
+      if (done_rose) seen = "rose";
+      else seen = "stayed low";
+      report_note($sformatf("mbist_en rose in cycle %0d and fell in cycle %0d, %0d cycles before the end of a %0d-cycle march: mbist_done %s, BIST %08h",
+                            bist_request_cycle, bist_release_cycle, 7 - k, march_length, seen, value));
+      if (value[0] !== done_rose) report_error($sformatf("BIST DONE %0d, but mbist_done %s", value[0], seen));
+      if (value[1] !== 1'b0 || value[25:16] !== 10'b0) report_error($sformatf("BIST reports a failure: %08h", value));
+    end
     start_traffic(TRAFFIC_NOMINAL);
     wait_primed(6'h3F, 3000);
     wait_cycles(400);
@@ -1508,7 +1534,10 @@ module carrier_sync_tb;
     if (armed) report_note($sformatf("mbist_done fell %0d cycles after mbist_en fell", cycle - bist_release_cycle));
   end
 
+  bit done_rose;
+
   always @(posedge mbist_done) begin
+    done_rose = 1;
     if (!armed) begin
     end else if (!bist_requested) report_error("mbist_done rose with no BIST");
     else if (cycle - bist_request_cycle < 2560) report_error($sformatf("mbist_done rose %0d cycles after mbist_en", cycle - bist_request_cycle));

@@ -110,6 +110,7 @@ package carrier_sync_tb_pkg;
     real    offset_cycles;
     real    tone_rms;
     real    tone_cycles;
+    real    dc;
     bit     full_scale;
     real    rotation;
     real    tone_phase;
@@ -126,6 +127,7 @@ package carrier_sync_tb_pkg;
       offset_cycles = 0.0;
       tone_rms      = 0.0;
       tone_cycles   = 0.0;
+      dc            = 0.0;
       full_scale    = 0;
       rotation      = 0.0;
       tone_phase    = 0.0;
@@ -160,8 +162,8 @@ package carrier_sync_tb_pkg;
         index++;
         return word;
       end
-      re = noise_rms * random.gaussian();
-      im = noise_rms * random.gaussian();
+      re = dc + noise_rms * random.gaussian();
+      im = dc + noise_rms * random.gaussian();
       if (tone_rms > 0.0) begin
         re += tone_rms * $cos(2.0 * PI * tone_phase);
         im += tone_rms * $sin(2.0 * PI * tone_phase);

@@ -115,11 +115,11 @@ def main(path):
             break
         if end[1] != f"scan_out[{chain}]":
             broken(f"chain {chain} ends at {end[1]}")
-        results.append((chain, length, parity))
+        results.append((chain, length, parity, flop if length else "none"))
 
     outside = len(flops - seen)
-    for chain, length, parity in results:
-        print(f"chain {chain} length {length} inversions {parity}")
+    for chain, length, parity, last in results:
+        print(f"chain {chain} length {length} inversions {parity} last {last}")
     print(f"flops {len(flops)} outside {outside}")
 
 

@@ -309,4 +309,7 @@ follows.
      - Ports drop at once, the samples in flight are discarded, and traffic
        restarts after the exit's memory clear with loops and FIFOs cleared
    * - ``mbist_en`` falling before BIST ends
-     - The march stops, the exit sequence runs, and DONE stays low
+     - The march stops, the exit sequence runs, and DONE stays low. The fall
+       is judged after the two-stage synchronizer, so a fall within two cycles
+       of the last operation can leave DONE set with no pulse on
+       ``mbist_done``

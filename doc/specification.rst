@@ -506,8 +506,13 @@ zeros and all ones:
    up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
 
 Each read is compared in the wrapper, and a mismatch sets the macro's bit in
-MACRO_FAIL. At the end ``mbist_done`` rises and ``mbist_fail`` shows whether
-any macro failed. Both hold until ``mbist_en`` falls. Exit mirrors the entry,
+MACRO_FAIL. When the march is complete, DONE and FAIL of the BIST register are
+set. The pins ``mbist_done`` and ``mbist_fail`` show them only while the
+synchronized request is high, so both rise one cycle after the march ends and
+fall when ``mbist_en`` falls. The request is judged after its synchronizer,
+two cycles late: a fall that reaches the controller after the last operation
+leaves a complete march (DONE set) whose pins never rise, and an earlier fall
+stops the march with DONE low. Exit mirrors the entry,
 then runs the memory clear and restarts the datapath as after a core reset.
 Configuration registers, sticky flags and BIST results are kept. BIST results
 stay readable over APB until the next BIST or core reset.

@@ -172,7 +172,6 @@ module carrier_sync_tb;
   bit          previous_transfer;
   logic [31:0] previous_tdata;
   logic [2:0]  previous_tuser;
-  int          tx_underflow_count [CARRIERS];
 
   // expected sticky flags
   bit          expect_tag_error;
@@ -365,10 +364,7 @@ module carrier_sync_tb;
       for (int c = 0; c < CARRIERS; c++) earlier[c] = transmit.underflows[c];
       transmit.step(cycle, tx_tvalid === 1'b1, tx_tready === 1'b1, tx_tdata, int'(tx_tuser));
       for (int c = 0; c < CARRIERS; c++) begin
-        if (transmit.underflows[c] != earlier[c]) begin
-          expect_underflow[c] = 1;
-          tx_underflow_count[c]++;
-        end
+        if (transmit.underflows[c] != earlier[c]) expect_underflow[c] = 1;
       end
     end
     previous_tvalid   = tx_tvalid === 1'b1;
@@ -1073,9 +1069,9 @@ module carrier_sync_tb;
       traffic.signal[c].noise_rms = 500.0;
     end
 
-    // Carrier 2 peaks at 87% of the detection level, so it never locks.
+    // Carrier 2 peaks at 97% of the detection level, so it never locks.
     // Its offset keeps most decimated samples between 16 and 31.
-    traffic.signal[2].pss_rms       = 380.0;
+    traffic.signal[2].pss_rms       = 425.0;
     traffic.signal[2].noise_rms     = 300.0;
     traffic.signal[2].dc            = 180.0;
     traffic.signal[2].offset_cycles = 0.0;
@@ -1242,7 +1238,6 @@ module carrier_sync_tb;
     logic [31:0] rdata;
     bit slverr;
     bit completed;
-    logic [31:0] value;
     longint release_cycle;
     longint served_cycle;
     int waited;
@@ -1799,7 +1794,6 @@ module carrier_sync_tb;
     forget_events();
     for (int c = 0; c < CARRIERS; c++) begin
       model_change_cycle[c] = 0;
-      tx_underflow_count[c] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     build_tables();

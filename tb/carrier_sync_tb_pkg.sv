@@ -483,7 +483,6 @@ package carrier_sync_tb_pkg;
     int          latency_high;
     int          prime_delay_low;
     int          prime_delay_high;
-    longint      window_start;
     longint      transfers_total;
     longint      words_checked;
 

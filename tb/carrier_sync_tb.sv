@@ -1477,9 +1477,10 @@ module carrier_sync_tb;
     reg_read(REG_BIST, value);
     if (value[0] !== 1'b0) report_error($sformatf("BIST DONE set after a four-cycle request: %08h", value));
 
-    // mbist_en falling around the last operations of the march: DONE is
-    // set exactly when mbist_done rose
-    for (int k = 0; k < 5; k++) begin
+    // mbist_en falling around the last operations of the march. The fall is
+    // judged after the synchronizer, so one that reaches the controller after
+    // the last operation leaves DONE set with no pulse on mbist_done.
+    for (int k = 0; k < 7; k++) begin
       string seen;
       bist_request(1, 1.9 + 0.7 * k);
       done_rose = 0;
@@ -1494,7 +1495,8 @@ module carrier_sync_tb;
       else seen = "stayed low";
       report_note($sformatf("mbist_en rose in cycle %0d and fell in cycle %0d, %0d cycles before the end of a %0d-cycle march: mbist_done %s, BIST %08h",
                             bist_request_cycle, bist_release_cycle, 7 - k, march_length, seen, value));
-      if (value[0] !== done_rose) report_error($sformatf("BIST DONE %0d, but mbist_done %s", value[0], seen));
+      if (done_rose && value[0] !== 1'b1) report_error($sformatf("BIST DONE %0d, but mbist_done rose", value[0]));
+      if (!done_rose && value[0] !== 1'b0 && 7 - k > 3) report_error($sformatf("BIST DONE set by a march that mbist_en stopped %0d cycles before its end", 7 - k));
       if (value[1] !== 1'b0 || value[25:16] !== 10'b0) report_error($sformatf("BIST reports a failure: %08h", value));
     end
     start_traffic(TRAFFIC_NOMINAL);

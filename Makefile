@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Build of carrier_sync from RTL to placed layout
+# Build of carrier_sync from RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 FLOW_DIR ?= build/flow
@@ -21,8 +21,8 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: ci all synth floorplan place dplace reports image ci-flow check-mode eqcheck early \
-        check-floorplan check-floorplan-fault clean FORCE
+.PHONY: ci all synth floorplan place dplace cts groute route gds signoff reports image image-routed ci-flow check-mode \
+        eqcheck early check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -75,9 +75,59 @@ $(FLOW_DIR)/dplace.key: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 	$(call run_layout,flow/dplace.tcl,$(LOG_DIR)/dplace.log)
 
+TREE_SCRIPTS := flow/route_settings.tcl
+
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/dplace.odb FORCE
+	$(call content_key,$(FLOW_DIR)/dplace.odb $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/clock.tcl flow/cts.tcl)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
+	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/cts.log)
+
+$(FLOW_DIR)/groute.key: $(FLOW_DIR)/cts.odb FORCE
+	$(call content_key,$(FLOW_DIR)/cts.odb $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/groute.tcl)
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.key
+	$(call run_layout,flow/groute.tcl,$(LOG_DIR)/groute.log)
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/groute.odb FORCE
+	$(call content_key,$(FLOW_DIR)/groute.odb $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
+	$(call run_layout,flow/route.tcl,$(LOG_DIR)/route.log)
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 place:     $(FLOW_DIR)/place.odb
 dplace:    $(FLOW_DIR)/dplace.odb
+cts:       $(FLOW_DIR)/cts.odb
+groute:    $(FLOW_DIR)/groute.odb
+route:     $(FLOW_DIR)/route.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+GDS := $(FLOW_DIR)/carrier_sync.gds
+
+$(GDS): $(FLOW_DIR)/route.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/route.def -rd gds_file=$@ > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+gds: $(GDS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the routed layout, then the project's own checks,
+# which read that run's final netlist. Both run even when the first fails.
+SIGNOFF_OUT  ?= build/signoff/full
+SIGNOFF_JOBS ?= 8
+
+signoff: $(GDS)
+	@status=0; \
+	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(if $(wildcard checks/checks.mk),$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1;) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Timing by mode after detailed placement
@@ -104,7 +154,12 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/dplace.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/dplace.def IMAGE=$@ \
 	  openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/route.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/route.def IMAGE=$@ \
+	  openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/image_routed.log 2>&1 || { tail -20 $(LOG_DIR)/image_routed.log; exit 1; }
+
 image: $(FLOW_DIR)/placed.png
+image-routed: $(FLOW_DIR)/routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -149,6 +204,6 @@ ci:
 clean:
 	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/equivalence
 	rm -f $(FLOW_DIR)/*.key $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
-	  $(FLOW_DIR)/placed.png $(FLOW_DIR)/feed_points.toml
+	  $(GDS) $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/feed_points.toml
 
 FORCE:

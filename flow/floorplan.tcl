@@ -174,12 +174,14 @@ create_blockage -region [list $x_low [expr {$core_y1 - $macro_height}] $x_high $
 # Places ports evenly along one edge between two coordinates. Edges are
 # west, south, notch_east (facing east into the notch) and notch_north.
 proc place_pin_row {ports edge from to} {
-  global die_notch_x die_notch_y pin_layer_vertical pin_layer_horizontal pin_pitch pin_depth pin_width
+  global die_notch_x die_notch_y pin_layer_vertical pin_layer_horizontal pin_pitch pin_depth pin_width pin_notch_clearance
   set count [llength $ports]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
   if {$count > 1 && $step < $pin_pitch} { error "pins: $count ports do not fit on $edge from $from to $to" }
-  # Each pin lies wholly inside the die, against its edge.
+  # Each pin lies wholly inside the die, against its edge. The router takes
+  # the notch for an obstruction, so pins on its edges keep a spacing off it.
   set inset [expr {$pin_depth / 2}]
+  if {$edge in {notch_east notch_north}} { set inset [expr {$inset + $pin_notch_clearance}] }
   set index 0
   foreach port $ports {
     set along [expr {round(($from + $index * $step) / 0.48) * 0.48}]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # image.tcl
-# Picture of the placed layout
+# Picture of a placed or routed layout
 # ----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

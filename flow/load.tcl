@@ -4,14 +4,23 @@
 # ----------------------------------------------------------------------------
 
 # Reads the libraries, then the netlist (a .v file) or an earlier stage's
-# database, the constraints of one mode and the wire values.
-proc load_design {source {mode func}} {
-  global tech_lef cell_lef sram_lef cell_lib sram_lib dont_use threads
+# database, the constraints of one mode and the wire values. With corners
+# "slow fast" both libraries are read, the macro's views in both.
+proc load_design {source {mode func} {corners slow}} {
+  global tech_lef cell_lef sram_lef cell_lib sram_lib fast_cell_lib fast_sram_lib dont_use threads
   global layer_rc signal_wire_rc clock_wire_rc signal_layers
 
   set_thread_count $threads
-  read_liberty $cell_lib
-  read_liberty $sram_lib
+  if {$corners eq "slow"} {
+    read_liberty $cell_lib
+    read_liberty $sram_lib
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      set libraries [expr {$corner eq "fast" ? [list $fast_cell_lib $fast_sram_lib] : [list $cell_lib $sram_lib]}]
+      foreach library $libraries { read_liberty -corner $corner $library }
+    }
+  }
 
   if {[file extension $source] eq ".v"} {
     read_lef $tech_lef

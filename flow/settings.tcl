@@ -19,6 +19,8 @@ set cell_lef  $platform/lef/sg13g2_stdcell.lef
 set sram_lef  $sram_ref/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 set cell_lib  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib  $sram_ref/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set fast_cell_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_lib $sram_ref/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set site      CoreSite
 set scan_flop sg13g2_sdfrbp_1
@@ -47,8 +49,9 @@ set clock_wire_rc  {2.48603e-03 1.44812e-04}
 
 # Outline from the first estimate, scaled to the target utilization of the
 # L-shaped core. The notch takes x above notch_x and y above notch_y of W x H.
+# The outline is frozen at the size that the first estimate gave at four taps.
 set target_utilization 0.52
-set fixed_outline      {}
+set fixed_outline      {2780.0 1760.0}
 set first_width        2600.0
 set first_height       1620.0
 set notch_x            0.6
@@ -71,6 +74,7 @@ set pin_layer_horizontal Metal3
 set pin_pitch            2.4
 set pin_depth            0.72
 set pin_width            0.20
+set pin_notch_clearance  0.24
 
 # Tracks on Metal1 to Metal5 on the cells' own grid
 set track_pitch_x      0.48

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# route_settings.tcl
+# Flow settings from the clock tree to the final layout
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Planned trunk from the clock pins at the notch corner: a root buffer, one
+# buffer for each leg, and taps spread over the legs by their sinks. Below
+# the taps and the clock gates the tree builder works to the fanout limit.
+set trunk_cell         sg13g2_buf_16
+set tap_cell           sg13g2_buf_16
+set sinks_per_tap      450
+set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout       8
+set clock_max_skew     0.20
+set clock_max_slew     0.50
+set split_cell         sg13g2_buf_4
+
+# Macro clock pins hang on the trunk through a feed buffer for each leg and
+# a buffer beside each macro, so they lead the registers.
+set macro_feed_cell    sg13g2_buf_16
+set macro_clock_cell   sg13g2_buf_8
+set macro_lead         0.5
+
+# Taps and macro feeds are delayed on the trunk to within the tolerance
+# (ns) of their aim by small buffers.
+set pad_cell           sg13g2_buf_2
+set balance_tolerance  0.04
+
+# Double width and spacing on Metal4 and Metal5 for every clock net above
+# the leaf drivers
+set trunk_rule         clock_trunk
+set trunk_layers       Metal4-Metal5
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+
+set repair_corners     {slow fast}
+set hold_margin        0.10
+set cts_setup_margin   0.05
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back on each layer, which keeps Metal2 clear for the pins
+set layer_adjustments  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     30
+
+# ----------------------------------------------------------------------------
+# Detailed routing and finishing
+# ----------------------------------------------------------------------------
+
+set route_bottom       Metal1
+set route_top          Metal5
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules   $platform/rcx_patterns.rules

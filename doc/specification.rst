@@ -280,7 +280,10 @@ its search does not start. Otherwise, on each result of the carrier:
 In tracking only the locked root is used. A window of 17 results, from
 p - 8 to p + 8 (modulo HF), is searched for the largest detecting metric. With
 rel = (n - p + 8) mod HF, the window opens at rel = 0 (best metric cleared to
-zero) and closes at rel = 16. A result with rel up to 16 whose root detects and
+zero) and closes at rel = 16. A window counts only if it opened at rel = 0.
+After a lock, or a peak update that moves p forward, the results up to the next
+rel = 0 belong to no window, and their close at rel = 16 is neither a peak nor
+a miss. A result with rel up to 16 whose root detects and
 whose metric exceeds the window's best metric replaces it (metric, position,
 freq_error). When the window closes:
 
@@ -308,7 +311,9 @@ On a lock or a found peak:
 ~~~~~~~~~~~~~~~~~~~
 
 A locked carrier's frame strobe is high for one cycle when the decimator
-delivers the carrier's decimated sample with m = b. The PSS ends 1.2146 ms
+delivers the carrier's decimated sample with m = b. The comparison uses b as it
+stands in that cycle, so a new b written in the same cycle applies from the
+next decimated sample. The PSS ends 1.2146 ms
 after a half-frame boundary (third symbol of subframes 1 and 6, normal cyclic
 prefix), so the next boundary lies 3,634 decimated samples after the PSS's last
 sample. The decimator delays the signal by 33 input samples (about two

@@ -655,6 +655,6 @@ module loop_controller (
   end
 
   // one result per sweep
-  result_spacing : assert property (@(posedge clk) disable iff (clear) result_valid |-> step == STEP_IDLE);
+  result_spacing : assert property (@(posedge clk) disable iff (clear || !rst_n) result_valid |-> step == STEP_IDLE);
 
 endmodule

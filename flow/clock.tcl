@@ -141,14 +141,18 @@ proc pad_branch {inst pins target tolerance cell} {
   return $mean
 }
 
-# Splits the loads of a clock net that the tree builder left over the
-# fanout limit among buffers, each driving a group of neighbours.
+# Buffers the registers of a clock gate that the tree builder left without
+# a tree, in groups of neighbours within the fanout limit. The gate's own
+# output is too weak for even eight clock pins.
 proc split_clock_net {net fanout cell} {
   set loads {}
+  set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [list [$iterm getName] {*}[inst_center [$iterm getInst]]] }
+    if {![$iterm isInputSignal]} continue
+    lappend loads [list [$iterm getName] {*}[inst_center [$iterm getInst]]]
+    if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} { incr registers }
   }
-  if {[llength $loads] <= $fanout} return
+  if {!$registers} return
   set groups [expr {int(ceil(double([llength $loads]) / $fanout))}]
   set ordered [lsort -integer -index 1 $loads]
   set size [expr {int(ceil(double([llength $loads]) / $groups))}]

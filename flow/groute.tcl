@@ -26,6 +26,7 @@ global_route -end_incremental
 
 # Hold at both corners on the global routes, where the wires first show
 estimate_parasitics -global_routing
+repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route.tcl
-# Fill, detailed routing, antenna check and extracted timing
+# Detailed routing, hold repair on extracted wires, fill and timing
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -9,25 +9,43 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_design $flow_dir/groute.odb func $repair_corners
 
-# Fill cells go in before the router, which then keeps clear of them. No
-# decap cell is used, since those break Metal1 spacing in the kit's deck.
+proc route_in_detail {report} {
+  global route_top
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer $route_top -output_drc $report -verbose 1
+}
+
+proc extracted_timing {name} {
+  global extraction_rules flow_dir
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $flow_dir/$name.spef
+  read_spef $flow_dir/$name.spef
+}
+
+route_in_detail $flow_dir/reports/route_drc.rpt
+
+# Hold on extracted wires. Sign-off reads the fast corner with 12% less
+# capacitance than this extraction, so a margin stays. The cells that the
+# repair adds are placed and their nets routed again.
+extracted_timing route_first
+report_worst_slack -min
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+route_in_detail $flow_dir/reports/route_drc.rpt
+
+# Fill cells alone, since decap cells break Metal1 spacing in the kit's deck
 filler_placement $fill_cells
 global_connect
 check_placement
-
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer $route_top \
-  -output_drc $flow_dir/reports/route_drc.rpt -verbose 1
-
 check_antennas -report_file $flow_dir/reports/antenna.rpt
-global_connect
 
 save_stage route
 write_verilog $flow_dir/route.v
 
 # Timing on extracted parasitics at both corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/route.spef
-read_spef $flow_dir/route.spef
+extracted_timing route
 report_worst_slack -max
 report_tns
 report_worst_slack -min

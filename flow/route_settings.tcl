@@ -16,7 +16,7 @@ set sinks_per_tap      450
 set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout       8
 set clock_max_skew     0.20
-set clock_max_slew     0.50
+set clock_max_slew     0.20
 set split_cell         sg13g2_buf_4
 
 # Macro clock pins hang on the trunk through a feed buffer for each leg and
@@ -41,7 +41,13 @@ set trunk_layers       Metal4-Metal5
 
 set repair_corners     {slow fast}
 set hold_margin        0.10
+set route_hold_margin  0.08
 set cts_setup_margin   0.05
+
+# Slew and load repair after each timing repair keeps this much off the
+# limits (percent), since sign-off reads the wires 12% heavier.
+set late_slew_margin   20
+set late_cap_margin    20
 
 # ----------------------------------------------------------------------------
 # Global routing

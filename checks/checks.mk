@@ -20,7 +20,7 @@ FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 --threads $(CHECK_THREADS)
 
 OWN_CHECKS := supply_em ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault) supply_em-run-fault
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault)
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -51,13 +51,16 @@ own-checks-faults:
 	echo "own-checks-faults: $$missed of $(words $(OWN_CHECKS)) bad inputs missed"; \
 	[ $$missed -eq 0 ]
 
-# $(1) check, $(2) command on the bad input
+# $(1) check, $(2) command on the bad input, $(3) optional text that its
+# FAIL line must hold, where the design itself fails the check
 define expect_failure
 	@mkdir -p $(CHECKS_DIR)/$(1)-fault
 	@$(2) > $(CHECKS_DIR)/$(1)-fault/result.txt 2>&1; status=$$?; \
 	  cat $(CHECKS_DIR)/$(1)-fault/result.txt; \
-	  if [ $$status -eq 1 ]; then echo "caught $(1): $$(grep -m1 '^FAIL' $(CHECKS_DIR)/$(1)-fault/result.txt)"; \
-	  else echo "MISSED $(1): exit $$status on the bad input"; exit 1; fi
+	  line=$$(grep -m1 '^FAIL' $(CHECKS_DIR)/$(1)-fault/result.txt); \
+	  if [ $$status -ne 1 ]; then echo "MISSED $(1): exit $$status on the bad input"; exit 1; \
+	  elif ! echo "$$line" | grep -qF -- "$(3)"; then echo "MISSED $(1): failed without naming $(3)"; exit 1; \
+	  else echo "caught $(1): $$line"; fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -115,28 +118,17 @@ TECH_LEF    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.le
 LAYOUT_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# $(1) folder of the current files, $(2) output folder
-define run_supply_em
-	@mkdir -p $(2)
-	EM_DEF=$(ROUTED_DEF) EM_CURRENTS=$(1) EM_LEF=$(TECH_LEF) EM_LEFS="$(LAYOUT_LEFS)" EM_OUT=$(2) \
-	  timeout 3600 openroad -python -exit checks/supply_em.py > $(2)/supply_em.log 2>&1; \
-	  status=$$?; grep -vE "^(\[INFO|\[WARNING ORD-0039|OpenROAD|Features|This program|Components)" $(2)/supply_em.log; \
-	  grep -qE "^(PASS|FAIL) supply_em" $(2)/supply_em.log || echo "FAIL supply_em: cannot run: no verdict (exit $$status)"; \
-	  exit $$status
-endef
-
 supply_em:
-	$(call run_supply_em,$(SIGNOFF_OUT)/ir,$(CHECKS_DIR)/supply_em)
+	TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" checks/supply_em.sh $(ROUTED_DEF) $(SIGNOFF_OUT)/ir $(CHECKS_DIR)/supply_em
 
-# 1 mA on one Metal1 segment of VDD
+# 1 mA on one Metal1 segment of VDD, which the verdict must name
+supply_em-fault: PLANTED = $(shell awk -F, '$$1 == "Metal1" && $$4 == "Metal1" { printf "(%.2f, %.2f)", ($$2 + $$5) / 2, ($$3 + $$6) / 2; exit }' $(SIGNOFF_OUT)/ir/VDD.current.csv 2> /dev/null)
 supply_em-fault:
 	@rm -rf $(CHECKS_DIR)/supply_em-fault && mkdir -p $(CHECKS_DIR)/supply_em-fault/ir
 	awk -f checks/faults/overload_rail.awk $(SIGNOFF_OUT)/ir/VDD.current.csv > $(CHECKS_DIR)/supply_em-fault/ir/VDD.current.csv
 	cp $(SIGNOFF_OUT)/ir/VSS.current.csv $(CHECKS_DIR)/supply_em-fault/ir/
-	$(call expect_failure,supply_em,$(MAKE) --no-print-directory -s supply_em-run-fault)
-
-supply_em-run-fault:
-	$(call run_supply_em,$(CHECKS_DIR)/supply_em-fault/ir,$(CHECKS_DIR)/supply_em-fault/run)
+	$(call expect_failure,supply_em,TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	  checks/supply_em.sh $(ROUTED_DEF) $(CHECKS_DIR)/supply_em-fault/ir $(CHECKS_DIR)/supply_em-fault/run,at $(PLANTED))
 
 ir_drop_125:
 	checks/ir_drop_125.py $(SIGNOFF_OUT)/report.json

@@ -118,7 +118,7 @@ def read_layout(lefs, def_path):
         for swire in net.getSWires():
             for box in swire.getWires():
                 if not box.isVia():
-                    wires.add(box.getTechLayer().getName(), um(box))
+                    wires.add(box.getTechLayer().getName(), um(box) + ("grid",))
                     continue
                 via = box.getBlockVia() or box.getTechVia()
                 x, y = box.getViaXY()
@@ -139,7 +139,7 @@ def read_layout(lefs, def_path):
                 for (layer, kind), boxes in shapes.items():
                     for shape in boxes:
                         if kind != "CUT":
-                            wires.add(layer, shape)
+                            wires.add(layer, shape + ("grid",))
                         vias.add(record["cut"], shape + (len(cuts) - 1,))
         # supply pins of cells and macros carry grid current too
         for inst in block.getInsts():
@@ -148,7 +148,7 @@ def read_layout(lefs, def_path):
                     continue
                 if iterm.getNet() is not None and iterm.getNet().getName() == net_name:
                     for layer, rect in iterm.getGeometries():
-                        wires.add(layer.getName(), um(rect))
+                        wires.add(layer.getName(), um(rect) + ("pin",))
         layouts[net_name] = (wires, vias, cuts)
     cut_between = {}
     layers = [layer for layer in tech.getDB().getTech().getLayers()]
@@ -179,6 +179,7 @@ def main():
     worst = {}
     unmapped = defaultdict(lambda: [0, 0.0, []])
     counted = defaultdict(int)
+    exceeding = defaultdict(int)
     report = open(os.path.join(out, "supply_em.txt"), "w")
 
     def miss(entry, milliamps, row):
@@ -189,6 +190,7 @@ def main():
 
     def judge(key, ratio, text):
         counted[key] += 1
+        exceeding[key] += ratio >= 1.0
         if key not in worst or ratio > worst[key][0]:
             worst[key] = (ratio, text)
 
@@ -220,6 +222,7 @@ def main():
                     xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
                     ends = set(wires.covering(layer0, x0, y0)) & set(wires.covering(layer0, x1, y1))
                     holding = [box for box in wires.covering(layer0, xm, ym) if box in ends]
+                    common = bool(holding)
                     if holding:
                         if horizontal:
                             width = max(box[3] for box in holding) - min(box[1] for box in holding)
@@ -232,12 +235,16 @@ def main():
                             | set(wires.covering(layer0, x1, y1))
                         if touching:
                             width = min((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in touching)
+                            holding = list(touching)
                         else:
                             # A node on no shape is judged at the layer's least width.
                             miss(unmapped[net, layer0], milliamps, row)
                             width = least_width[layer0]
                     density = milliamps / width
-                    judge(layer0, density / limits[layer0],
+                    # Current from a rail into a cell's or macro's own pin
+                    # metal is kept apart from the grid's wires.
+                    on_pins = holding and (not common or all(box[4] == "pin" for box in holding))
+                    judge(layer0 + (" cell pins" if on_pins else ""), density / limits[layer0],
                           f"{net} {density:.4f} mA/um in {width:.3f} um at ({xm:.2f}, {ym:.2f})")
                     continue
 
@@ -275,12 +282,14 @@ def main():
 
     print(f"limits (35% of the LEF's DC density): " +
           ", ".join(f"{layer} {limits[layer]:g}" for layer in PLAN), file=report)
-    for layer in PLAN:
-        if layer in worst:
-            ratio, text = worst[layer]
-            print(f"{layer:10s} worst {ratio:6.3f} of its limit, {text}, {counted[layer]} judged", file=report)
+    keys = [key for layer in PLAN for key in (layer, layer + " cell pins") if key in worst or key == layer]
+    for key in keys:
+        if key in worst:
+            ratio, text = worst[key]
+            print(f"{key:20s} worst {ratio:6.3f} of its limit, {text}, {exceeding[key]} of {counted[key]} over",
+                  file=report)
         else:
-            print(f"{layer:10s} no current", file=report)
+            print(f"{key:20s} no current", file=report)
     for (net, layer), (number, largest, examples) in sorted(unmapped.items()):
         print(f"on no shape {net} {layer}: {number} segments, up to {largest:.4g} mA, judged at the least width"
               f" or as one cut, such as", file=report)
@@ -289,20 +298,22 @@ def main():
     report.close()
     print(open(os.path.join(out, "supply_em.txt")).read(), end="")
 
-    if differ:
-        print("note: the LEF's derated limits differ from the plan's: " + "; ".join(differ))
+    agreement = ("the LEF's limits times 0.35 differ from the plan's: " + "; ".join(differ)) if differ \
+        else "the LEF's limits times 0.35 equal the plan's"
+    print(f"note: {agreement}")
     lost = [f"{net} {layer} {number}" for (net, layer), (number, largest, _) in unmapped.items() if largest > 0]
     if lost:
         print("note: segments on no shape of the layout, judged at the layer's least width or as one cut: " + ", ".join(lost))
     if not worst:
         cannot_run("no segment judged")
-    over = [f"{layer} {worst[layer][0]:.2f}x ({worst[layer][1]})" for layer in PLAN if layer in worst and worst[layer][0] >= 1.0]
+    over = [f"{key} {worst[key][0]:.2f}x ({worst[key][1]}, {exceeding[key]} over)"
+            for key in keys if key in worst and worst[key][0] >= 1.0]
     top = max(worst, key=lambda layer: worst[layer][0])
     if over:
-        print(f"FAIL {name}: over 35% of the LEF limit on " + "; ".join(over))
+        print(f"FAIL {name}: over 35% of the LEF limit on " + "; ".join(over) + f"; {agreement}")
         sys.stdout.flush()
         os._exit(1)
-    print(f"PASS {name}: worst {worst[top][0]:.3f} of the limit on {top} ({worst[top][1]})")
+    print(f"PASS {name}: worst {worst[top][0]:.3f} of the limit on {top} ({worst[top][1]}); {agreement}")
     sys.stdout.flush()
     os._exit(0)
 

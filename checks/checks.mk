@@ -144,6 +144,7 @@ ir_drop_125-fault:
 # ----------------------------------------------------------------------------
 
 clock_trunk:
+	@mkdir -p $(CHECKS_DIR)
 	DEF=$(ROUTED_DEF) timeout 1200 openroad -no_init -exit checks/clock_trunk.tcl > $(CHECKS_DIR)/clock_trunk.log 2>&1; \
 	  status=$$?; grep -E "^(trunk|fault|note)" $(CHECKS_DIR)/clock_trunk.log | head -20; \
 	  grep -E "^(PASS|FAIL) clock_trunk" $(CHECKS_DIR)/clock_trunk.log || echo "FAIL clock_trunk: cannot run: no verdict (exit $$status)"; \
@@ -156,6 +157,7 @@ clock_trunk-fault:
 	$(call expect_failure,clock_trunk,DEF=$(CHECKS_DIR)/clock_trunk-fault/route.def timeout 1200 openroad -no_init -exit checks/clock_trunk.tcl)
 
 insertion_delay:
+	@mkdir -p $(CHECKS_DIR)
 	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc \
 	  timeout 1800 openroad -no_init -threads $(CHECK_THREADS) -exit checks/insertion_delay.tcl > $(CHECKS_DIR)/insertion_delay.log 2>&1; \
 	  status=$$?; grep -E "^(core_clk|apb_clk|note)" $(CHECKS_DIR)/insertion_delay.log; \

@@ -660,9 +660,36 @@ cells and nets.
 ============
 
 The outline is L-shaped. Its bounding box is W x H, and the processor notch
-takes x above 0.6W and y above 0.55H. The outline is sized to 52% utilization
-of the L-shaped core (cells and macros over the L area), and the notch is
-blocked for cells and routing. Macros are placed in R0 or MX only, so that
+takes x above 0.6W and y above 0.55H. The outline was sized from the first
+synthesis to 52% utilization of the L-shaped core (cells and macros over the L
+area), and it is fixed from RTL freeze on. The notch is blocked for cells and
+routing. The sizes below are derived from the synthesis at four taps, with
+every flop counted as a scan flop.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area, scan flops included
+     - 1,072,673 um2
+   * - Macro area, ten macros of 702.83 x 136.97 um
+     - 962,666 um2
+   * - Area needed at 52%
+     - 3,914,000 um2
+   * - Bounding box W x H
+     - 2,780 x 1,760 um (the plan's aspect ratio, on 10 um steps)
+   * - Notch
+     - x above 1,668 um, y above 968 um
+   * - Core margins
+     - 4.80 um in x, 3.78 um in y (one site and one row)
+   * - L-shaped core area
+     - 3,974,256 um2
+   * - Utilization at the floorplan
+     - 51.2%
+
+Placement, scan and repair add cells, and the floorplan check reads the
+utilization of the L core after each layout stage. Macros are placed in R0 or MX only, so that
 their Metal2 pins keep vertical access.
 
 .. list-table:: Regions
@@ -705,7 +732,30 @@ x = 0.1W, 0.3W and 0.5W, and two on the east edge of the southern leg at
 y = 0.1375H and 0.4125H. On the north edge the VDD point is 15 um west and
 the VSS point 15 um east of the tap, 10 um inside the edge. On the east edge
 the VDD point is 10 um and the VSS point 40 um inside the edge, at the tap's y.
-VDD and VSS of one tap therefore lie on separate TopMetal1 columns.
+VDD and VSS of one tap therefore lie on separate TopMetal1 columns. The feed
+points of the fixed outline are given below in um.
+
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - Tap
+     - VDD (x, y)
+     - VSS (x, y)
+   * - North, x = 0.1W
+     - (263, 1750)
+     - (293, 1750)
+   * - North, x = 0.3W
+     - (819, 1750)
+     - (849, 1750)
+   * - North, x = 0.5W
+     - (1375, 1750)
+     - (1405, 1750)
+   * - East, y = 0.1375H
+     - (2770, 242)
+     - (2740, 242)
+   * - East, y = 0.4125H
+     - (2770, 726)
+     - (2740, 726)
 
 The IR-drop limit is 2% at 1.25 times peak-workload power. Static drop is
 linear in current, so the limit at workload power is 1.6%. Supply EM allows

@@ -133,8 +133,8 @@ set macro_rows [list \
   u_fifo_ram_3    0 [expr {$core_yn - $macro_height}]    R0 \
   u_fifo_ram_4    1 [expr {$core_yn - $macro_height}]    R0 \
   u_fifo_ram_5    2 [expr {$core_yn - $macro_height}]    R0 \
-  u_corr_buffer_2 0 $core_yn                             MX \
-  u_corr_buffer_3 1 $core_yn                             MX \
+  u_corr_buffer_2 0 [expr {$core_yn + $macro_abut_gap}]  MX \
+  u_corr_buffer_3 1 [expr {$core_yn + $macro_abut_gap}]  MX \
   u_corr_buffer_0 0 [expr {$core_y1 - $macro_height}]    R0 \
   u_corr_buffer_1 1 [expr {$core_y1 - $macro_height}]    R0 ]
 

@@ -66,6 +66,10 @@ set core_margin_y      3.78
 # Macro rows and their spacing
 set macro_gap          80.0
 set macro_halo         10.0
+
+# The SRAM layout has Metal2 within 0.03 um of its top edge, so two macros
+# back to back across the leg boundary stand this far apart for M2.b.
+set macro_abut_gap     0.48
 set gap_density        25
 
 # Pin layers and least pin pitch

@@ -23,11 +23,13 @@ proc extracted_timing {name} {
 
 route_in_detail $flow_dir/reports/route_drc.rpt
 
-# Hold on extracted wires. Sign-off reads the fast corner with 12% less
-# capacitance than this extraction, so a margin stays. The cells that the
-# repair adds are placed and their nets routed again.
+# Setup and hold on extracted wires. Sign-off reads the corners with 12%
+# more and less capacitance than this extraction, so margins stay. The cells
+# that the repair adds are placed and their nets routed again.
 extracted_timing route_first
+report_worst_slack -max
 report_worst_slack -min
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement

@@ -39,10 +39,14 @@ set trunk_layers       Metal4-Metal5
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# flow's extraction, which cost a correlator path 0.16 ns, so setup is
+# repaired with that much in hand.
 set repair_corners     {slow fast}
 set hold_margin        0.10
 set route_hold_margin  0.08
-set cts_setup_margin   0.05
+set cts_setup_margin   0.20
+set route_setup_margin 0.18
 
 # Slew and load repair after each timing repair keeps this much off the
 # limits (percent), since sign-off reads the wires 12% heavier.

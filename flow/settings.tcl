@@ -67,9 +67,10 @@ set core_margin_y      3.78
 set macro_gap          80.0
 set macro_halo         10.0
 
-# The SRAM layout has Metal2 within 0.03 um of its top edge, so two macros
-# back to back across the leg boundary stand this far apart for M2.b.
-set macro_abut_gap     0.48
+# The SRAM layout has Metal2 within 0.03 um of its top edge and n-well at
+# it, so two macros back to back across the leg boundary stand this far apart
+# for M2.b and for the 1.8 um p-well between n-wells (NW.b1).
+set macro_abut_gap     2.40
 set gap_density        25
 
 # Pin layers and least pin pitch

@@ -59,6 +59,16 @@ The runs are listed below in order.
      - -
      - 50,896 (synthesis)
      - -
+   * - 004
+     - 5a9cb83
+     - GDS, whole sign-off run
+     - +0.329
+     - 0
+     - -0.005 (fast)
+     - 0
+     - 0 router, 2,080 deck
+     - 58,214 and 144,892 fill
+     - 1,176,297
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

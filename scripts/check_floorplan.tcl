@@ -246,8 +246,9 @@ foreach bterm [$block getBTerms] {
 
   # A port that switches has a buffer of its own: scan_en and test_mode are
   # held in every mode, the clocks get their tree, and an input that nothing
-  # reads switches nothing.
+  # reads switches nothing. Antenna diodes from routing do not count.
   set cells [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
+  set cells [lsearch -all -inline -not -exact $cells sg13g2_antennanp]
   if {$name ni {scan_en test_mode core_clk apb_clk} && [llength $cells]} {
     if {[llength $cells] != 1 || ![string match sg13g2_buf_* [lindex $cells 0]]} {
       lappend faults "$name without a port buffer"
@@ -368,14 +369,24 @@ verdict chains $faults "[dict size $flops] scan flops in $scan_chains chains of 
 # Layers and supply feed points
 # ----------------------------------------------------------------------------
 
+# Layers of a routed net's wire segments; the decoder's codes 0 to 3 start
+# a path, junction, short or virtual wire on a layer, and 12 ends the wire.
+proc wire_layers {wire} {
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set code [$decoder next]] != 12} {
+    if {$code in {0 1 2 3}} { dict set layers [[$decoder getLayer] getName] 1 }
+  }
+  return [dict keys $layers]
+}
+
 set faults {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers && [[$shape getTechLayer] getName] ne "Metal1"} {
-        lappend faults "[$net getName] routed on [[$shape getTechLayer] getName]"
-      }
+    foreach layer [wire_layers $wire] {
+      if {$layer ni $signal_layers && $layer ne "Metal1"} { lappend faults "[$net getName] routed on $layer" }
     }
   }
   foreach swire [$net getSWires] {

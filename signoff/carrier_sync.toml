@@ -55,6 +55,23 @@ from   = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_write*", "u_apb_bridge.req
           "u_control_regs.resp_rdata*", "u_control_regs.resp_error*"]
 reason = "payload held stable while the synchronized request or acknowledge is high"
 
+# Inputs that the logic does not need
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits are ignored, as the interface states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register has a field above bit 23"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge takes an access in its setup cycle and raises PREADY no earlier than the access cycle, so PENABLE adds nothing"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

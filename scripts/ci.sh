@@ -35,8 +35,8 @@ signoff_step() {
   signoff run signoff/carrier_sync.toml --out "$out" "$@"
 }
 
-# function: design, testbench and mutants
-step function signoff_step "$CI_DIR/function" --only lock,design,bench,mutants -j 8
+# function: design, testbench, coverage (from RTL freeze on) and mutants
+step function signoff_step "$CI_DIR/function" --only lock,design,bench,coverage,mutants -j 8
 
 # layout through global placement, with its own checks
 step flow make ci-flow THREADS=8

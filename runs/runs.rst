@@ -66,7 +66,7 @@ The runs are listed below in order.
      - 0
      - -0.005 (fast)
      - 0
-     - 0 router, 2,080 deck
+     - 0
      - 58,214 and 144,892 fill
      - 1,176,297
 

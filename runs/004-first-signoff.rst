@@ -87,8 +87,8 @@ Causes and fixes:
   M2.b and the 1.8 um of p-well that NW.b1 asks between n-wells, so that the
   whole deck is clean there too.
 - Unread inputs. The RTL reads neither the APB byte-address bits nor
-  apb_penable nor the upper write-data bits. These need an [[allow]] entry
-  with reasons or a change in the RTL, and stay pending.
+  apb_penable nor the upper write-data bits. The configuration now lists
+  them under [[allow]] with their reasons (commit 8f7038e).
 
 Before the sign-off run, the router had left 91 shorts between the pins on
 the notch edges and the notch, which it takes for an obstruction. Those pins

@@ -3,9 +3,21 @@
 # Tool commands of the make flow
 # ----------------------------------------------------------------------------
 
-SYNTHESIS := gatesyn
-LAYOUT    := laypnr
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
 EQUIVALENCE := eqcheck
+
+# The four-state simulator of the project's own reset and scan checks
+FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 --threads $(CHECK_THREADS)
+
+# Every command that the build and its checks call
+REQUIRED_TOOLS := gatesyn laypnr poppy eqcheck signoff verilator openroad klayout
+
+.PHONY: check-tools
+check-tools:
+	@missing=0; for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; exit $$missing
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -22,7 +22,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: ci all synth floorplan place dplace cts groute route gds signoff reports image image-routed ci-flow check-mode \
-        eqcheck early check-floorplan check-floorplan-fault clean FORCE
+        equivalence early check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -125,7 +125,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff: $(GDS)
 	@status=0; \
-	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(wildcard checks/checks.mk),$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1;) \
 	exit $$status
 
@@ -177,7 +177,7 @@ check-mode:
 	$(call run_layout,flow/check.tcl,$(LOG_DIR)/check_$(MODE).log)
 	@grep "^check" $(LOG_DIR)/check_$(MODE).log
 
-eqcheck: $(FLOW_DIR)/place.odb
+equivalence: $(FLOW_DIR)/place.odb
 	$(call run_equivalence,$(FLOW_DIR)/place.v,$(SYNTH_DIR)/stages)
 
 early: $(FLOW_DIR)/place.odb

@@ -15,8 +15,8 @@ SIGNOFF_OUT   ?= build/signoff/full
 ROUTED_DEF    ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 
-# The four-state simulator's command belongs with the other tool commands.
-FOUR_STATE_SIM ?= poppy sim -nospecify --seed 1 --threads $(CHECK_THREADS)
+# The four-state simulator's command, FOUR_STATE_SIM, comes from the tool
+# commands.
 
 OWN_CHECKS := supply_em ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 

@@ -42,7 +42,7 @@ step function signoff_step "$CI_DIR/function" --only lock,design,bench,coverage,
 step flow make ci-flow THREADS=8
 
 # the last netlist of that flow against the RTL
-step equivalence make eqcheck THREADS=8
+step equivalence make equivalence THREADS=8
 
 # constraints and taps on the placed design
 step early make early

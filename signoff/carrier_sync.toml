@@ -72,6 +72,11 @@ what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the bridge takes an access in its setup cycle and raises PREADY no earlier than the access cycle, so PENABLE adds nothing"
 
+# The kit's extra rules took 80 minutes of the 100 of a whole run and found
+# nothing on run 004; a release leaves them out at this size too.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

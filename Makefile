@@ -21,7 +21,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: ci all synth floorplan place dplace cts groute route gds signoff reports image image-routed ci-flow check-mode \
+.PHONY: ci all synth floorplan place dplace cts groute route gds views signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -113,6 +113,51 @@ $(GDS): $(FLOW_DIR)/route.odb flow/gds.py
 	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
 gds: $(GDS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views are read from the routed layout and its GDS as they stand. These
+# are hashed, not made prerequisites, so that asking for the views never
+# rebuilds a stage under a sign-off run that is reading it.
+VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+BLOCK_VIEWS  := $(addprefix $(VIEWS_DIR)/carrier_sync,.v .lef .sdc)
+MODEL_SDC    := $(VIEWS_DIR)/work/timing_model.sdc
+CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/carrier_sync_$(corner).lib $(VIEWS_DIR)/carrier_sync_$(corner).spef)
+
+$(VIEWS_DIR)/views.key: FORCE
+	@test -s $(FLOW_DIR)/route.odb -a -s $(GDS) || { echo "views: make gds first"; exit 1; }
+	$(call content_key,$(FLOW_DIR)/route.odb $(GDS) $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/views.tcl)
+
+$(VIEWS_DIR)/carrier_sync.gds: $(VIEWS_DIR)/views.key
+	cp $(GDS) $@
+
+# Netlist, abstract and func mode constraints in one session
+$(BLOCK_VIEWS) $(MODEL_SDC) &: $(VIEWS_DIR)/views.key
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/block.log)
+
+# Parasitics and timing model in a session for each corner
+$(VIEWS_DIR)/carrier_sync_%.lib $(VIEWS_DIR)/carrier_sync_%.spef: $(MODEL_SDC)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/$*.log)
+
+$(BLOCK_VIEWS) $(MODEL_SDC): export CORNER = block
+$(VIEWS_DIR)/carrier_sync_%.lib: export CORNER = $*
+$(VIEWS_DIR)/carrier_sync_%.spef: export CORNER = $*
+
+# Every view non-empty, every port of the layout in the abstract, and every
+# timing model read back by the timer
+views: $(VIEWS_DIR)/carrier_sync.gds $(BLOCK_VIEWS) $(CORNER_VIEWS)
+	@for view in $^; do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
+	@sed -n '/^PINS/,/^END PINS/s/^ *- \([^ ]*\) .*/\1/p' $(FLOW_DIR)/route.def | sort > $(VIEWS_DIR)/work/layout_ports.txt
+	@sed -n 's/^  PIN //p' $(VIEWS_DIR)/carrier_sync.lef | sort > $(VIEWS_DIR)/work/abstract_ports.txt
+	@comm -3 $(VIEWS_DIR)/work/layout_ports.txt $(VIEWS_DIR)/work/abstract_ports.txt > $(VIEWS_DIR)/work/port_mismatch.txt
+	@test ! -s $(VIEWS_DIR)/work/port_mismatch.txt || { echo "views: ports differ (layout, abstract)"; cat $(VIEWS_DIR)/work/port_mismatch.txt; exit 1; }
+	@printf 'read_liberty %s\n' $(filter %.lib,$^) > $(VIEWS_DIR)/work/read_back.tcl
+	@openroad -no_init -no_splash -exit $(VIEWS_DIR)/work/read_back.tcl > $(VIEWS_DIR)/work/read_back.log 2>&1 \
+	  || { cat $(VIEWS_DIR)/work/read_back.log; exit 1; }
+	@echo "views: $(words $^) views in $(VIEWS_DIR), $$(wc -l < $(VIEWS_DIR)/work/abstract_ports.txt) ports in the abstract"
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -94,3 +94,18 @@ clocked by ``core_clk`` and chain 7 by ``apb_clk``. Shift runs at 25 MHz with
 with ``mbist_en`` high, and ``mbist_done`` and ``mbist_fail`` report the result
 while the request stays high. The result of each macro stays readable in the
 BIST register until the next BIST or core reset.
+
+7. Views
+========
+
+``make views`` writes the hand-off views of the routed block into
+``build/flow/views/``: the GDS, the LEF abstract, the netlist, the func-mode
+SDC, and a Liberty timing view and a SPEF for each of the slow, typical and
+fast corners. Each timing view is written in a session of its own from an SDC
+without driving cells. The LEF's SIZE is the bounding box, because LEF has no
+L-shaped outline, and its obstructions over the notch cover only the layers
+that the abstract writer chooses. The block has no shape in the notch, and the
+chip's own floorplan must keep the notch for the processor. The timing views
+leave out the 7.2 ns bounds between the two clocks, so a path that crosses
+clocks at a port reads tighter there than in the block's own sign-off.
+

@@ -69,6 +69,16 @@ The runs are listed below in order.
      - 0
      - 58,214 and 144,892 fill
      - 1,176,297
+   * - 006
+     - c05a73e
+     - GDS, whole sign-off run
+     - +0.272
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 64,399
+     - 1,239,556
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -91,3 +91,20 @@ The other own checks pass: drop at 1.25 times workload power 0.90% (limit
 2%), the trunk rule on all 779 trunk nets, scan shift through all eight chains,
 and the receive-to-FIFO latency assertion under the workload and datapath
 runs.
+
+Run 007
+=======
+
+``make signoff SIGNOFF_OUT=build/signoff/final2`` ran again at commit
+ed43455, with the recorded figures committed and the stale row removed. The
+layout stages were not rebuilt, since their inputs had not changed. The
+command passed every check:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS carrier_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The block is still not signed off, because the own checks supply_em and
+reset_x fail on this layout as they did in run 006.
+

@@ -79,6 +79,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 64,399
      - 1,239,556
+   * - 007
+     - ed43455
+     - Whole sign-off run on the layout of run 006, SIGNOFF PASS
+     - +0.272
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 64,399
+     - 1,239,556
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

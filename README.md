@@ -10,11 +10,11 @@ two-port 256x32 SRAM macros, hardened flat on an L-shaped outline.
 
 ![Routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. In run 006 (commit c05a73e) the sign-off
-command passed every check but `record`, which failed only on a pending row
-that the run's own recording had made stale, and two of the project's own
-checks fail: supply EM on Metal1 and the four-state reset simulation of the
-final netlist. Both stand in `signoff/pending` with their figures. The RTL is
+The design is **not signed off**. The sign-off command gave SIGNOFF PASS in
+run 007 (commit ed43455), on the layout of run 006 (commit c05a73e), but two
+of the project's own checks fail there: supply EM on Metal1 and the
+four-state reset simulation of the final netlist. Both stand in
+`signoff/pending` with their figures. The RTL is
 frozen at commit 8773b05, and the outline is fixed at 2,780 x 1,760 um.
 
 The table below gives each target against its measured figure and the run

@@ -78,6 +78,36 @@ proc scan_buffer {block master name beside} {
   return $buffer
 }
 
+# A flop resets if RESET_B reaches a port or logic through buffers and
+# inverters. Flops that the RTL does not reset have it tied high, and the
+# placer's repair can grow that tie cell into a tree of its own.
+proc scan_resets {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [scan_driver $net]
+    if {$driver eq ""} { return 0 }
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 0 }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 1 }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+# The unit nearest the end of a chain whose last flop resets is moved to the
+# end. A flop without reset would leave scan_out unknown in func mode until
+# it first loads.
+proc scan_end_on_reset {units} {
+  for {set i [expr {[llength $units] - 1}]} {$i >= 0} {incr i -1} {
+    if {[scan_resets [lindex $units $i end]]} {
+      return [concat [lreplace $units $i $i] [list [lindex $units $i]]]
+    }
+  }
+  error "scan: no flop with reset in a chain of [llength $units] units"
+}
+
 # Units of a chain: a synchronizer's first stage travels with its second, so
 # it only ever feeds that stage and never ends a chain.
 proc scan_units {flops} {
@@ -115,7 +145,7 @@ proc scan_key {unit strip} {
 # Joins Q of each flop to SCD of the next, the port scan_in[i] to the first
 # SCD and the last Q to scan_out[i] through a port buffer, and every SCE to
 # scan_en. Core flops make core_chains chains of like length by location;
-# apb_clk flops make the last chain.
+# apb_clk flops make the last chain. Every chain ends on a flop with reset.
 proc scan_stitch {core_chains strip_um buffer_cell} {
   set block  [ord::get_db_block]
   set strip  [expr {int($strip_um * [$block getDbUnitsPerMicron])}]
@@ -140,15 +170,15 @@ proc scan_stitch {core_chains strip_um buffer_cell} {
     set made 0
     set total 0
     foreach unit $ordered {
-      lappend chain {*}$unit
+      lappend chain $unit
       incr total [llength $unit]
       if {$made < $count - 1 && $total >= round(($made + 1) * $per_chain)} {
-        lappend chains $chain
+        lappend chains [concat {*}[scan_end_on_reset $chain]]
         set chain {}
         incr made
       }
     }
-    lappend chains $chain
+    lappend chains [concat {*}[scan_end_on_reset $chain]]
   }
 
   set master [[ord::get_db] findMaster $buffer_cell]

@@ -231,15 +231,20 @@ early: $(FLOW_DIR)/place.odb
 CHECK_DEF ?= $(FLOW_DIR)/dplace.def
 
 check-floorplan:
-	DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) FEED_POINTS=$(FLOW_DIR)/feed_points.toml openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a macro turned R180.
+# The floorplan check must fail on a macro turned R180 and on a moved feed
+# point.
 check-floorplan-fault: $(FLOW_DIR)/place.odb
 	sed '/u_corr_buffer_0\.u_macro RM_IHPSG13/s/ N ;/ S ;/; /u_corr_buffer_0\.u_macro RM_IHPSG13/s/ N$$/ S/' \
 	  $(FLOW_DIR)/place.def > $(FLOW_DIR)/fault_r180.def
 	@if DEF=$(FLOW_DIR)/fault_r180.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LOG_DIR)/fault_r180.log 2>&1; \
 	  then echo "check-floorplan passed a macro turned R180"; exit 1; \
 	  else grep "FAIL" $(LOG_DIR)/fault_r180.log; echo "check-floorplan caught the macro turned R180"; fi
+	sed 's/2740.00, 726.00/2740.00, 736.00/' $(FLOW_DIR)/feed_points.toml > $(FLOW_DIR)/fault_feed_points.toml
+	@if DEF=$(FLOW_DIR)/place.def FEED_POINTS=$(FLOW_DIR)/fault_feed_points.toml openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(LOG_DIR)/fault_feed.log 2>&1; then echo "check-floorplan passed a moved feed point"; exit 1; \
+	  else grep "FAIL.*feed points" $(LOG_DIR)/fault_feed.log || exit 1; echo "check-floorplan caught the moved feed point"; fi
 
 # Checks of every landing: testbench, mutants, flow through global placement,
 # equivalence, early sign-off and the floorplan check's own failure

@@ -400,7 +400,8 @@ foreach net [$block getNets] {
 
 # Feed points: north edge at 0.1, 0.3, 0.5 W, VDD 15 um west and VSS 15 um
 # east, 10 um inside; east edge of the southern leg at 0.1375 and 0.4125 H,
-# VDD 10 um and VSS 40 um inside.
+# VDD 10 um and VSS 40 um inside. The limits file and the floorplan's own
+# list must give the same ten points.
 set points {}
 foreach share {0.1 0.3 0.5} {
   lappend points VDD [expr {$share * $width - 15}] [expr {$height - 10}]
@@ -409,6 +410,26 @@ foreach share {0.1 0.3 0.5} {
 foreach share {0.1375 0.4125} {
   lappend points VDD [expr {$width - 10}] [expr {$share * $height}]
   lappend points VSS [expr {$width - 40}] [expr {$share * $height}]
+}
+proc feed_list {file} {
+  set found {}
+  foreach net_spec [exec python3 scripts/feed_points.py $file] {
+    lassign [split $net_spec =] net spots
+    foreach spot [split $spots \;] { lappend found [list $net {*}[split $spot ,]] }
+  }
+  return [lsort $found]
+}
+set expected {}
+foreach {net x y} $points { lappend expected [list $net [format %g [expr {round($x * 100) / 100.0}]] [format %g [expr {round($y * 100) / 100.0}]]] }
+set expected [lsort $expected]
+set feed_files [list signoff/carrier_sync.limits.toml]
+if {[info exists ::env(FEED_POINTS)]} { lappend feed_files $::env(FEED_POINTS) }
+foreach file $feed_files {
+  if {[catch {feed_list $file} listed]} {
+    lappend faults "feed points of $file unreadable: [lindex [split $listed \n] 0]"
+  } elseif {$listed ne $expected} {
+    lappend faults "feed points of $file differ from the specification's: $listed"
+  }
 }
 foreach {net x y} $points {
   set hit 0

@@ -20,9 +20,15 @@ ir_drop_pct = 1.6
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# The chip grid feeds each rail at five fixed points on TopMetal1: three on
+# the north edge and two on the east edge of the southern leg.
 [power]
 mode   = "func"
 corner = "slow_1p08V_125C"
+sources.VDD = [["TopMetal1",  263.0, 1750.0], ["TopMetal1",  819.0, 1750.0], ["TopMetal1", 1375.0, 1750.0],
+               ["TopMetal1", 2770.0,  242.0], ["TopMetal1", 2770.0,  726.0]]
+sources.VSS = [["TopMetal1",  293.0, 1750.0], ["TopMetal1",  849.0, 1750.0], ["TopMetal1", 1405.0, 1750.0],
+               ["TopMetal1", 2740.0,  242.0], ["TopMetal1", 2740.0,  726.0]]
 
 # ----------------------------------------------------------------------------
 # Clocks by mode
@@ -110,6 +116,11 @@ load_ff   = 15
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
+
+# outline fixed at RTL freeze: 2,780 x 1,760 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max    = 4892800
 
 # ten RM_IHPSG13_2P_256x32 macros
 [[goal]]

@@ -85,5 +85,3 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-sources.VDD = [["TopMetal1", 263.00, 1750.00], ["TopMetal1", 819.00, 1750.00], ["TopMetal1", 1375.00, 1750.00], ["TopMetal1", 2770.00, 242.00], ["TopMetal1", 2770.00, 726.00]]
-sources.VSS = [["TopMetal1", 293.00, 1750.00], ["TopMetal1", 849.00, 1750.00], ["TopMetal1", 1405.00, 1750.00], ["TopMetal1", 2740.00, 242.00], ["TopMetal1", 2740.00, 726.00]]

@@ -21,7 +21,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: ci all synth floorplan place dplace cts groute route gds views signoff reports image image-routed ci-flow check-mode \
+.PHONY: ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -121,43 +121,109 @@ gds: $(GDS)
 # The views are read from the routed layout and its GDS as they stand. These
 # are hashed, not made prerequisites, so that asking for the views never
 # rebuilds a stage under a sign-off run that is reading it.
-VIEWS_DIR    := $(FLOW_DIR)/views
-VIEW_CORNERS := slow typ fast
-BLOCK_VIEWS  := $(addprefix $(VIEWS_DIR)/carrier_sync,.v .lef .sdc)
-MODEL_SDC    := $(VIEWS_DIR)/work/timing_model.sdc
-CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/carrier_sync_$(corner).lib $(VIEWS_DIR)/carrier_sync_$(corner).spef)
+VIEWS_DIR     := $(FLOW_DIR)/views
+VIEW_CORNERS  := slow typ fast
+VIEW_MODES    := func mbist shift
+ABSTRACT      := $(VIEWS_DIR)/carrier_sync.lef
+VIEW_NETLIST  := $(VIEWS_DIR)/carrier_sync.v
+MODE_VIEWS    := $(VIEW_MODES:%=$(VIEWS_DIR)/carrier_sync_%.sdc)
+SPEF_VIEWS    := $(VIEW_CORNERS:%=$(VIEWS_DIR)/carrier_sync_%.spef)
+MODEL_VIEWS   := $(VIEW_CORNERS:%=$(VIEWS_DIR)/carrier_sync_%.lib)
+READ_BACKS    := $(VIEWS_DIR)/work/read_abstract.txt $(VIEWS_DIR)/work/trial_carrier_sync.txt \
+                 $(VIEW_CORNERS:%=$(VIEWS_DIR)/work/read_netlist_%.txt)
+ABSTRACT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_ABSTRACT = scripts/check_abstract.py $(1) $(ABSTRACT_TECH) $(FLOW_DIR)/route.def $(VIEWS_DIR)/carrier_sync.gds \
+                 signoff/carrier_sync.limits.toml
 
 $(VIEWS_DIR)/views.key: FORCE
-	@test -s $(FLOW_DIR)/route.odb -a -s $(GDS) || { echo "views: make gds first"; exit 1; }
-	$(call content_key,$(FLOW_DIR)/route.odb $(GDS) $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/views.tcl)
+	@test -s $(FLOW_DIR)/route.odb -a -s $(FLOW_DIR)/route.def -a -s $(GDS) || { echo "views: make gds first"; exit 1; }
+	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(GDS) $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/views.tcl)
 
+# The GDS as streamed with the cell and macro layouts
 $(VIEWS_DIR)/carrier_sync.gds: $(VIEWS_DIR)/views.key
 	cp $(GDS) $@
 
-# Netlist, abstract and func mode constraints in one session
-$(BLOCK_VIEWS) $(MODEL_SDC) &: $(VIEWS_DIR)/views.key
+# Netlist and abstract in one session, then a session for each corner's
+# parasitics, each mode's constraints and each corner's timing model
+$(VIEW_NETLIST) $(ABSTRACT) &: $(VIEWS_DIR)/views.key
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/block.log)
 
-# Parasitics and timing model in a session for each corner
-$(VIEWS_DIR)/carrier_sync_%.lib $(VIEWS_DIR)/carrier_sync_%.spef: $(MODEL_SDC)
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/$*.log)
+$(VIEWS_DIR)/carrier_sync_%.spef: $(VIEWS_DIR)/views.key
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/parasitics_$*.log)
 
-$(BLOCK_VIEWS) $(MODEL_SDC): export CORNER = block
-$(VIEWS_DIR)/carrier_sync_%.lib: export CORNER = $*
-$(VIEWS_DIR)/carrier_sync_%.spef: export CORNER = $*
+$(VIEWS_DIR)/carrier_sync_%.sdc: $(VIEWS_DIR)/carrier_sync_slow.spef
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/constraints_$*.log)
 
-# Every view non-empty, every port of the layout in the abstract, and every
-# timing model read back by the timer
-views: $(VIEWS_DIR)/carrier_sync.gds $(BLOCK_VIEWS) $(CORNER_VIEWS)
-	@for view in $^; do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
-	@sed -n '/^PINS/,/^END PINS/s/^ *- \([^ ]*\) .*/\1/p' $(FLOW_DIR)/route.def | sort > $(VIEWS_DIR)/work/layout_ports.txt
-	@sed -n 's/^  PIN //p' $(VIEWS_DIR)/carrier_sync.lef | sort > $(VIEWS_DIR)/work/abstract_ports.txt
-	@comm -3 $(VIEWS_DIR)/work/layout_ports.txt $(VIEWS_DIR)/work/abstract_ports.txt > $(VIEWS_DIR)/work/port_mismatch.txt
-	@test ! -s $(VIEWS_DIR)/work/port_mismatch.txt || { echo "views: ports differ (layout, abstract)"; cat $(VIEWS_DIR)/work/port_mismatch.txt; exit 1; }
-	@printf 'read_liberty %s\n' $(filter %.lib,$^) > $(VIEWS_DIR)/work/read_back.tcl
-	@openroad -no_init -no_splash -exit $(VIEWS_DIR)/work/read_back.tcl > $(VIEWS_DIR)/work/read_back.log 2>&1 \
-	  || { cat $(VIEWS_DIR)/work/read_back.log; exit 1; }
-	@echo "views: $(words $^) views in $(VIEWS_DIR), $$(wc -l < $(VIEWS_DIR)/work/abstract_ports.txt) ports in the abstract"
+$(VIEWS_DIR)/carrier_sync_%.lib: $(VIEWS_DIR)/carrier_sync_%.spef $(VIEWS_DIR)/carrier_sync_func.sdc
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/model_$*.log)
+
+# Every view read back in a session of its own, and the abstract placed in
+# a trial top that routes to every pin and joins a TopMetal2 grid
+$(VIEWS_DIR)/work/read_abstract.txt: $(ABSTRACT) $(MODEL_VIEWS)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/read_abstract.log)
+
+$(VIEWS_DIR)/work/trial_carrier_sync.txt: $(ABSTRACT)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/trial.log)
+
+$(VIEWS_DIR)/work/read_netlist_%.txt: $(VIEW_NETLIST) $(VIEWS_DIR)/carrier_sync_%.spef $(MODE_VIEWS)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/read_netlist_$*.log)
+
+$(VIEW_NETLIST) $(ABSTRACT):                 export VIEW_STEP = block
+$(VIEW_NETLIST) $(ABSTRACT):                 export CORNER    = none
+$(VIEWS_DIR)/carrier_sync_%.spef:            export VIEW_STEP = parasitics
+$(VIEWS_DIR)/carrier_sync_%.spef:            export CORNER    = $*
+$(VIEWS_DIR)/carrier_sync_%.sdc:             export VIEW_STEP = constraints
+$(VIEWS_DIR)/carrier_sync_%.sdc:             export CORNER    = slow
+$(VIEWS_DIR)/carrier_sync_%.sdc:             export VIEW_MODE = $*
+$(VIEWS_DIR)/carrier_sync_%.lib:             export VIEW_STEP = model
+$(VIEWS_DIR)/carrier_sync_%.lib:             export CORNER    = $*
+$(VIEWS_DIR)/work/read_abstract.txt:         export VIEW_STEP = read_abstract
+$(VIEWS_DIR)/work/read_abstract.txt:         export CORNER    = none
+$(VIEWS_DIR)/work/trial_carrier_sync.txt:    export VIEW_STEP = trial
+$(VIEWS_DIR)/work/trial_carrier_sync.txt:    export CORNER    = none
+$(VIEWS_DIR)/work/read_netlist_%.txt:        export VIEW_STEP = read_netlist
+$(VIEWS_DIR)/work/read_netlist_%.txt:        export CORNER    = $*
+
+# Every view non-empty, the abstract held to the layout, and the read-back
+views: $(VIEWS_DIR)/carrier_sync.gds $(VIEW_NETLIST) $(ABSTRACT) $(MODE_VIEWS) $(SPEF_VIEWS) $(MODEL_VIEWS) $(READ_BACKS)
+	@for view in $(filter-out %.txt,$^); do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
+	@$(call CHECK_ABSTRACT,$(ABSTRACT))
+	@cat $(READ_BACKS)
+	@echo "views: $(words $(filter-out %.txt,$^)) views in $(VIEWS_DIR)"
+
+# The abstract check must fail on a pin moved along its edge, on an
+# obstruction in the notch and on pins left under the obstruction, and the
+# trial top must fail to route to the last.
+VIEWS_FAULT_DIR := $(VIEWS_DIR)/work/fault
+
+views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	awk '/^  PIN frame_strobe\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 10; $$4 += 10; print "        " $$0; pin = 0; next } { print }' \
+	  $(ABSTRACT) > $(VIEWS_FAULT_DIR)/moved_pin.lef
+	awk '/^  OBS$$/ { obstruction = 1 } obstruction && /^    LAYER Metal3 ;/ { print; print "      RECT 2000 1200 2100 1300 ;"; next } { print }' \
+	  $(ABSTRACT) > $(VIEWS_FAULT_DIR)/notch_blocked.lef
+	awk '/^    LAYER Metal3 ;/ { print; print "      RECT 0 0 1668 1760 ;"; print "      RECT 1668 0 2780 968 ;"; skip = 1; next } \
+	  skip && /^ *RECT/ { next } { skip = 0; print }' $(ABSTRACT) > $(VIEWS_FAULT_DIR)/pins_obstructed.lef
+	@for fault in moved_pin:frame_strobe notch_blocked:notch pins_obstructed:under; do \
+	  file=$${fault%%:*}; text=$${fault#*:}; \
+	  $(call CHECK_ABSTRACT,$(VIEWS_FAULT_DIR)/$$file.lef) > $(VIEWS_FAULT_DIR)/$$file.txt 2>&1; status=$$?; \
+	  line=$$(grep -m1 '^FAIL' $(VIEWS_FAULT_DIR)/$$file.txt | cut -c1-200); \
+	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -qF "$$text"; then \
+	    cat $(VIEWS_FAULT_DIR)/$$file.txt; echo "MISSED check_abstract: exit $$status on $$file.lef"; exit 1; fi; \
+	  echo "caught check_abstract ($$file): $$line"; \
+	done
+	@if $(MAKE) --no-print-directory -s views-trial-fault > $(VIEWS_FAULT_DIR)/trial.txt 2>&1; then \
+	  echo "MISSED trial top: routed to pins under the obstruction"; exit 1; fi
+	@line=$$(grep -m1 '^trial top:' $(VIEWS_FAULT_DIR)/trial.log); \
+	  test -n "$$line" || { tail -5 $(VIEWS_FAULT_DIR)/trial.log; echo "MISSED trial top: failed without a finding"; exit 1; }; \
+	  echo "caught trial top (pins_obstructed): $$line"
+
+views-trial-fault:
+	$(call run_layout,flow/views.tcl,$(VIEWS_FAULT_DIR)/trial.log)
+
+views-trial-fault: export VIEW_STEP     = trial
+views-trial-fault: export CORNER        = none
+views-trial-fault: export VIEW_ABSTRACT = $(VIEWS_FAULT_DIR)/pins_obstructed.lef
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -95,17 +95,150 @@ with ``mbist_en`` high, and ``mbist_done`` and ``mbist_fail`` report the result
 while the request stays high. The result of each macro stays readable in the
 BIST register until the next BIST or core reset.
 
-7. Views
-========
+7. Hand-off Views
+=================
 
-``make views`` writes the hand-off views of the routed block into
-``build/flow/views/``: the GDS, the LEF abstract, the netlist, the func-mode
-SDC, and a Liberty timing view and a SPEF for each of the slow, typical and
-fast corners. Each timing view is written in a session of its own from an SDC
-without driving cells. The LEF's SIZE is the bounding box, because LEF has no
-L-shaped outline, and its obstructions over the notch cover only the layers
-that the abstract writer chooses. The block has no shape in the notch, and the
-chip's own floorplan must keep the notch for the processor. The timing views
-leave out the 7.2 ns bounds between the two clocks, so a path that crosses
-clocks at a port reads tighter there than in the block's own sign-off.
+``make views`` writes the hand-off views of the routed block into the
+``views/`` folder of the build (``build/flow/views/`` by default). It reads the
+routed database and its GDS as they stand and rebuilds no stage, so a layout
+change reaches the views only through ``make route`` and ``make gds``. The
+logs, the read-back summaries and the trial top stay in ``views/work/``. The
+views are listed below.
 
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``carrier_sync.gds``
+     - The routed layout streamed with the kit's standard-cell and SRAM
+       layouts, top cell ``carrier_sync``
+   * - Abstract
+     - ``carrier_sync.lef``
+     - Macro ``carrier_sync`` of class BLOCK with every port, the L-shaped
+       outline and the obstructions (section 7.1)
+   * - Netlist
+     - ``carrier_sync.v``
+     - The final netlist of the routed database, fill cells included, without
+       supply connections
+   * - Constraints
+     - ``carrier_sync_func.sdc``, ``carrier_sync_mbist.sdc``,
+       ``carrier_sync_shift.sdc``
+     - Each mode as the timer holds it on the routed clock tree (section 7.2)
+   * - Parasitics
+     - ``carrier_sync_slow.spef``, ``carrier_sync_typ.spef``,
+       ``carrier_sync_fast.spef``
+     - The routed wires extracted with the kit's rules, one file a corner
+   * - Timing models
+     - ``carrier_sync_slow.lib``, ``carrier_sync_typ.lib``,
+       ``carrier_sync_fast.lib``
+     - Cell ``carrier_sync`` in library ``carrier_sync_<corner>``, func mode
+
+7.1 Abstract
+------------
+
+The SIZE is the bounding box, 2,780 x 1,760 um. The L itself is given as an
+obstruction polygon on the technology LEF's OVERLAP layer, which is how LEF
+describes a rectilinear block, so a placer that reads it can put the
+processor into the notch. The polygon is the die area of the layout.
+
+Metal1 to Metal5 are obstructed over the L and nowhere in the notch. Each
+signal pin is cut out of the obstruction on its layer, grown by the layer's
+spacing and opened to the edge that it faces. The notch edges lie inside the
+bounding box, and under a whole obstruction the router reaches none of the
+pins on them. Every signal pin has the shape, layer and place that it has in
+the layout.
+
+TopMetal1 carries the block's own grid, so it is obstructed over the L except
+at the supply pins, each cut out with the layer's spacing (1.64 um). The
+supply pins are the whole TopMetal1 straps that hold a feed point, as the
+layout has them, four a net. This keeps each pin equal to the layout's shape
+and lets a TopMetal2 strap of any width land on it at the feed point. The
+other straps stay under the obstruction, so the chip grid can join the block
+only on the columns of the feed points. The sign-off of drop and supply EM
+takes the supply at the five points of each rail alone, so a chip grid that
+also joins those straps elsewhere feeds them in parallel to the points. The
+supply pins are listed below.
+
+.. list-table:: Supply pins on TopMetal1
+   :header-rows: 1
+
+   * - Net
+     - Strap (x, um)
+     - Feed points (x, y, um)
+   * - VDD
+     - 259 to 267, 815 to 823, 1,371 to 1,379
+     - (263, 1,750), (819, 1,750), (1,375, 1,750)
+   * - VDD
+     - 2,766 to 2,774
+     - (2,770, 242), (2,770, 726)
+   * - VSS
+     - 289 to 297, 845 to 853, 1,401 to 1,409
+     - (293, 1,750), (849, 1,750), (1,405, 1,750)
+   * - VSS
+     - 2,736 to 2,744
+     - (2,740, 242), (2,740, 726)
+
+TopMetal2 and TopVia2 carry no obstruction and no pin. The signal pins carry
+the antenna areas that the abstract writer gives them. Cut layers are not
+obstructed, since the metal above and below each is.
+
+7.2 Timing Views
+----------------
+
+Each mode's constraints are read on the routed database with the slow
+parasitics and written out by the timer. The port budgets then stand as
+plain delays against a named register clock pin (``-reference_pin``), so the
+files source nothing and need no helper. They hold the block's own driving
+cell and load on every port.
+
+The parasitics and the timing model of each corner are written in a session
+of their own, with only that corner's cell and SRAM libraries loaded. The
+models come from the func constraints without the driving cells, since a
+timing model counts the clock port's driver into every arc. The kit's
+extraction rules hold one process model, so the three SPEF files carry the
+same parasitics up to the last digits of a few values. They are the flow's
+own extraction, whereas sign-off reads the slow and fast corners with 12% more
+and less wire capacitance.
+
+The views leave the following out:
+
+- The timing models hold no exception with ``-to`` or ``-through``. The
+  7.2 ns bounds between the two clocks are missing, so a path that crosses
+  clocks at a port reads tighter there than in the block's own sign-off.
+- The mbist and shift modes have no timing model. The chip times them with
+  the netlist, the parasitics and the mode's constraints.
+- The netlist has no supply connections. The abstract and the layout carry
+  them.
+
+7.3 Checks of the Views
+-----------------------
+
+``make views`` fails unless every view is non-empty, the abstract agrees with
+the layout and every view reads back. The abstract check
+(``scripts/check_abstract.py``) holds the abstract to the routed DEF, the
+layout view and the specification's feed points. It requires the same ports
+with the same directions, every pin shape inside the layout's pin shape on
+the same layer, SIZE and the OVERLAP outline equal to the die area, Metal1 to
+Metal5 obstructed over the L but for the pin openings, each of which reaches
+an edge, no obstruction in the notch, nothing on TopMetal2, and a supply pin
+on TopMetal1 at each of the ten feed points with TopMetal1 blocked elsewhere.
+It also requires the layout view's top cell to be the abstract's macro, with
+the cell and SRAM layouts merged and no shape in the notch.
+
+The layout tool then reads each view back in a session of its own. The
+abstract is read with the technology LEF and the three timing models, whose
+cell must have the abstract's signal pins. The netlist is linked for each
+corner with that corner's libraries and parasitics, every driven net must
+carry parasitics, and each mode's constraints are read and timed. Last, a
+trial top places the abstract 100 um inside a rectangular die, routes every
+signal pin to a port of its own and joins a TopMetal2 grid to the supply
+pins. It fails on a routing violation, an unrouted port or a grid via off
+the supply pins.
+
+``make views-fault`` shows these checks failing. It plants a signal pin moved
+10 um along its edge, an obstruction in the notch and an abstract whose
+Metal3 pins lie under a whole obstruction. The abstract check must fail on
+each, and the trial top must fail to route to the last.

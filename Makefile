@@ -21,7 +21,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
+.PHONY: grid-study ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -224,6 +224,30 @@ views-trial-fault:
 views-trial-fault: export VIEW_STEP     = trial
 views-trial-fault: export CORNER        = none
 views-trial-fault: export VIEW_ABSTRACT = $(VIEWS_FAULT_DIR)/pins_obstructed.lef
+
+# ----------------------------------------------------------------------------
+# Grid study
+# ----------------------------------------------------------------------------
+
+# Supply currents of a layout at the instance powers of a sign-off run, fed
+# at the specification's feed points. It compares grids on a placed layout
+# in minutes, and its currents read like those of the sign-off run.
+STUDY_DEF    ?= $(FLOW_DIR)/dplace.def
+STUDY_POWERS ?= build/signoff/full/power/instances.tsv
+STUDY_DIR    ?= $(FLOW_DIR)/grid_study
+FEED_POINTS   = $(shell python3 scripts/feed_points.py signoff/carrier_sync.limits.toml)
+
+grid-study:
+	@test -s $(STUDY_DEF) -a -s $(STUDY_POWERS) || { echo "grid-study: no $(STUDY_DEF) or $(STUDY_POWERS)"; exit 1; }
+	@mkdir -p $(STUDY_DIR)/power
+	cp $(STUDY_POWERS) $(STUDY_DIR)/power/instances.tsv
+	$(call run_layout,flow/grid_study.tcl,$(STUDY_DIR)/grid_study.log)
+	@grep -E "^grid_study|Worstcase IR|Percentage drop" $(STUDY_DIR)/grid_study.log
+
+grid-study: export DEF = $(STUDY_DEF)
+grid-study: export POWERS = $(STUDY_POWERS)
+grid-study: export SOURCES = $(FEED_POINTS)
+grid-study: export STUDY_DIR := $(STUDY_DIR)
 
 # ----------------------------------------------------------------------------
 # Sign-off

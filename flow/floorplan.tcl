@@ -283,6 +283,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset [expr {$row_height / 2}]
 
+# The north feed points lie over the upper buffer row, where Metal5 alone
+# spreads each feed's current to the neighbouring TopMetal1 straps, since
+# no rails run over a macro. From a row below that macro row up to the
+# core's edge, each strap gets two wider ones of its net in the next two
+# rows. They lie in the middle of a row, clear of the via stacks on the
+# rails; no signal needs Metal5 over that macro row.
+set feed_row_y [expr {$core_y1 - $macro_height - $row_height}]
+foreach rows $feed_row_rows {
+  set shift  [expr {$rows * $row_height}]
+  set first  [expr {ceil(($feed_row_y - $core_y0 - $row_height / 2 - $shift) / $metal5_pitch)}]
+  set offset [expr {$row_height / 2 + $shift + $first * $metal5_pitch}]
+  set count  [expr {int(floor(($core_y1 - $core_y0 - $feed_row_width - $offset) / $metal5_pitch)) + 1}]
+  add_pdn_stripe -grid core -layer Metal5 -width $feed_row_width -pitch $metal5_pitch -offset $offset \
+    -number_of_straps $count
+}
+
 # TopMetal1 pairs at a pitch that divides the 0.2 W between north feed
 # points, so three pairs pass through the north VDD and VSS points. The
 # pattern stops short of the east feed columns, which get straps of their own.

@@ -286,9 +286,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitc
 # The north feed points lie over the upper buffer row, where Metal5 alone
 # spreads each feed's current to the neighbouring TopMetal1 straps, since
 # no rails run over a macro. From a row below that macro row up to the
-# core's edge, each strap gets two wider ones of its net in the next two
-# rows. They lie in the middle of a row, clear of the via stacks on the
-# rails; no signal needs Metal5 over that macro row.
+# core's edge, each strap gets three wider ones of its net in the next
+# three rows. They lie in the middle of a row, clear of the pads of the via
+# stacks on the rails, and no signal needs Metal5 over that macro row.
 set feed_row_y [expr {$core_y1 - $macro_height - $row_height}]
 foreach rows $feed_row_rows {
   set shift  [expr {$rows * $row_height}]

@@ -96,8 +96,8 @@ set signal_layers      Metal2-Metal5
 set rail_width         0.44
 set metal5_width       2.0
 set metal5_pitch       37.8
-set feed_row_rows     {1 2}
-set feed_row_width    2.8
+set feed_row_rows     {1 2 3}
+set feed_row_width    2.4
 set top_width          8.0
 set top_pairs_per_feed 8
 set feed_north_x       {0.1 0.3 0.5}

@@ -18,7 +18,7 @@ FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 # The four-state simulator's command, FOUR_STATE_SIM, comes from the tool
 # commands.
 
-OWN_CHECKS := supply_em ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
+OWN_CHECKS := supply_em supply_em_solved ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault)
 
@@ -129,6 +129,31 @@ supply_em-fault:
 	cp $(SIGNOFF_OUT)/ir/VSS.current.csv $(CHECKS_DIR)/supply_em-fault/ir/
 	$(call expect_failure,supply_em,TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
 	  checks/supply_em.sh $(ROUTED_DEF) $(CHECKS_DIR)/supply_em-fault/ir $(CHECKS_DIR)/supply_em-fault/run,at $(PLANTED))
+
+# The same limits on currents that the layout tool solves for the routed
+# layout at the sign-off run's instance powers and the specification's feed
+# points, with each cell's own pin metal judged from its current. It stands
+# in for supply_em, whose sign-off currents break Kirchhoff's current law.
+supply_em_solved: SOLVE_DIR = $(CHECKS_DIR)/supply_em_solved/solve
+supply_em_solved:
+	@mkdir -p $(SOLVE_DIR)
+	@$(MAKE) --no-print-directory -s grid-study STUDY_DEF=$(ROUTED_DEF) STUDY_POWERS=$(STUDY_POWERS) \
+	  STUDY_DIR=$(SOLVE_DIR) > $(SOLVE_DIR)/solve.txt 2>&1 \
+	  || { tail -5 $(SOLVE_DIR)/solve.txt; echo "FAIL supply_em_solved: cannot run: the grid solve failed"; exit 2; }
+	EM_NAME=supply_em_solved EM_POWERS=$(STUDY_POWERS) TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	  checks/supply_em.sh $(ROUTED_DEF) $(SOLVE_DIR)/ir $(CHECKS_DIR)/supply_em_solved
+
+supply_em_solved: STUDY_POWERS = $(SIGNOFF_OUT)/power/instances.tsv
+
+# every instance at three times its power
+supply_em_solved-fault: FAULT_DIR = $(CHECKS_DIR)/supply_em_solved-fault
+supply_em_solved-fault:
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/solve
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$NF = $$NF * 3 } 1' $(SIGNOFF_OUT)/power/instances.tsv > $(FAULT_DIR)/instances.tsv
+	@$(MAKE) --no-print-directory -s grid-study STUDY_DEF=$(ROUTED_DEF) STUDY_POWERS=$(FAULT_DIR)/instances.tsv \
+	  STUDY_DIR=$(FAULT_DIR)/solve > $(FAULT_DIR)/solve/solve.txt 2>&1 || { tail -5 $(FAULT_DIR)/solve/solve.txt; exit 1; }
+	$(call expect_failure,supply_em_solved,EM_NAME=supply_em_solved EM_POWERS=$(FAULT_DIR)/instances.tsv \
+	  TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/solve/ir $(FAULT_DIR)/run,over 35%)
 
 ir_drop_125:
 	checks/ir_drop_125.py $(SIGNOFF_OUT)/report.json

@@ -6,7 +6,10 @@
 # Run as: openroad -python -exit checks/supply_em.py, with EM_DEF, EM_CURRENTS
 # (folder of NET.current.csv), EM_LEF (technology LEF with the limits),
 # EM_LEFS (LEFs the layout was made with, technology first) and EM_OUT set.
-# Exit 0 pass, 1 over the limit, 2 the check could not run.
+# EM_NAME names the check (default supply_em). With EM_POWERS (instance
+# powers, tab separated), each cell's own Metal1 pin metal is judged from
+# its current as well. Exit 0 pass, 1 over the limit, 2 the check could not
+# run.
 
 import csv
 import math
@@ -21,7 +24,8 @@ PLAN = {"Metal1": 0.35, "Metal2": 0.7, "Metal3": 0.7, "Metal4": 0.7, "Metal5": 0
         "TopMetal1": 5.25, "Via1": 0.14, "Via2": 0.14, "Via3": 0.14, "Via4": 0.14, "TopVia1": 0.49}
 BIN = 20.0             # um, for the shape index
 NODE_REACH = 5.0       # um, from a via segment's node to its via
-name = "supply_em"
+name = os.environ.get("EM_NAME", "supply_em")
+SUPPLY_VOLTS = 1.08
 
 
 def cannot_run(reason):
@@ -156,7 +160,48 @@ def read_layout(lefs, def_path):
         if layer.getType() == "CUT" and 0 < index < len(layers) - 1:
             cut_between[layers[index - 1].getName(), layers[index + 1].getName()] = layer.getName()
     least_width = {layer.getName(): layer.getWidth() / unit for layer in layers if layer.getType() == "ROUTING"}
-    return layouts, cut_between, least_width
+    return layouts, cut_between, least_width, (tech, design), block
+
+
+def cell_pin_metal(block, powers_path):
+    powers = {}
+    try:
+        with open(powers_path) as stream:
+            rows = csv.reader(stream, delimiter="\t")
+            header = next(rows, None)
+            if not header or header[0] != "instance" or header[-1] != "total_w":
+                cannot_run(f"unexpected columns in {powers_path}: {header}")
+            for row in rows:
+                powers[row[0]] = float(row[-1])
+    except (OSError, ValueError) as error:
+        cannot_run(f"{powers_path}: {error}")
+    unit = float(block.getDbUnitsPerMicron())
+    found = 0
+    pins = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        watts = powers.get(inst.getName().replace("\\", ""))
+        if watts is None:
+            continue
+        found += 1
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND") or iterm.getNet() is None:
+                continue
+            shapes = [rect for layer, rect in iterm.getGeometries() if layer.getName() == "Metal1"]
+            if not shapes:
+                continue
+            span = max(rect.dx() for rect in shapes)
+            fingers = [rect.dx() / unit for rect in shapes if rect.dx() < span]
+            bar = min(rect.dy() for rect in shapes if rect.dx() == span) / unit
+            width = sum(fingers) if fingers else 2 * bar
+            box = inst.getBBox()
+            pins.append((iterm.getNet().getName(), inst.getName(), watts / SUPPLY_VOLTS, width,
+                         (box.xMin() + box.xMax()) / 2 / unit, (box.yMin() + box.yMax()) / 2 / unit))
+    if found < 0.95 * len(powers):
+        cannot_run(f"only {found} of {len(powers)} instances of {powers_path} in the layout")
+    return pins
 
 
 # ----------------------------------------------------------------------------
@@ -174,7 +219,8 @@ def main():
     limits = lef_limits(lef)
     differ = [f"{layer} {limits[layer]:g} against {PLAN[layer]:g}" for layer in PLAN
               if abs(limits[layer] - PLAN[layer]) > 1e-9]
-    layouts, cut_between, least_width = read_layout(lefs, def_path)
+    layouts, cut_between, least_width, session, block = read_layout(lefs, def_path)
+    cell_pins = cell_pin_metal(block, os.environ["EM_POWERS"]) if os.environ.get("EM_POWERS") else []
 
     worst = {}
     unmapped = defaultdict(lambda: [0, 0.0, []])
@@ -193,6 +239,14 @@ def main():
         exceeding[key] += ratio >= 1.0
         if key not in worst or ratio > worst[key][0]:
             worst[key] = (ratio, text)
+
+    # A cell's current enters its pin from the rail and is shared by the
+    # pin's fingers in proportion to their width; a pin without fingers
+    # takes it in its bar, to both sides.
+    for net, instance, amps, width, x, y in cell_pins:
+        density = amps * 1e3 / width
+        judge("Metal1 cell pins", density / limits["Metal1"],
+              f"{net} {density:.4f} mA/um in {width:.3f} um of {instance}'s pin at ({x:.2f}, {y:.2f})")
 
     for net in NETS:
         path = os.path.join(folder, f"{net}.current.csv")

@@ -41,10 +41,12 @@ set trunk_layers       Metal4-Metal5
 
 # Sign-off reads the slow corner with 12% more wire capacitance than the
 # flow's extraction, which cost a correlator path 0.16 ns, so setup is
-# repaired with that much in hand.
+# repaired with that much in hand. Hold on extracted wires read at most
+# 0.05 ns worse at sign-off than in the flow (run 006), so the last hold
+# repair keeps 0.06 ns; 0.08 ns had added 1,551 buffers for 3 endpoints.
 set repair_corners     {slow fast}
 set hold_margin        0.10
-set route_hold_margin  0.08
+set route_hold_margin  0.06
 set cts_setup_margin   0.20
 set route_setup_margin 0.18
 

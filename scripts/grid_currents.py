@@ -64,6 +64,30 @@ def read_cells(run, net):
     return pins
 
 
+def imbalance(seg, names, pins, feeds):
+    """Metal1 nodes where the largest piece carries more than the other
+    pieces and the cells' current there together. The solver writes
+    unsigned currents, so this is the test that they can meet at a node."""
+    pieces = defaultdict(list)
+    for row in seg:
+        for layer, x, y in ((row[0], row[1], row[2]), (row[3], row[4], row[5])):
+            pieces[names[int(layer)], round(x, 3), round(y, 3)].append(abs(row[6]))
+    drawn = defaultdict(float)
+    for x, y, amps, _ in pins:
+        drawn[round(x, 3), round(y, 3)] += amps
+    found = []
+    for (layer, x, y), currents in pieces.items():
+        if layer != "Metal1":
+            continue
+        if any(abs(x - fx) <= FEED_BOX and abs(y - fy) <= FEED_BOX for fx, fy in feeds):
+            continue
+        largest = max(currents)
+        excess = largest - (sum(currents) - largest) - drawn.get((x, y), 0.0)
+        found.append((excess, layer, x, y, largest, len(currents)))
+    found.sort(reverse=True)
+    return len(pieces), found
+
+
 def main():
     run = sys.argv[1]
     nets = sys.argv[2:] or ["VDD", "VSS"]
@@ -123,6 +147,15 @@ def main():
                 east = seg[pick, 1] > NOTCH[0]
                 line.append(f"{layer} {flow.sum() * 1e3:7.2f}, of which x > 1668: {flow[east].sum() * 1e3:7.2f}")
             print(f"    y = {cut:6.0f}: " + ", ".join(line))
+
+        # Current balance at the nodes
+        feeds = [(fx, fy) for _, fx, fy in sources]
+        count, found = imbalance(seg, names, pins, feeds)
+        print(f"  Metal1 nodes out of balance, of {count} nodes: {sum(1 for f in found if f[0] > 1e-6)} by more than 1 uA, "
+              f"{sum(1 for f in found if f[0] > 1e-5)} by more than 10 uA; the largest:")
+        for excess, layer, x, y, largest, number in found[:5]:
+            print(f"    {layer} ({x:.2f}, {y:.2f}): {excess * 1e3:.4f} mA over, largest piece {largest * 1e3:.4f} mA "
+                  f"of {number}")
 
         # Worst Metal1 rail segments against the current of their own cells
         rails = horizontal & (seg[:, 0] == code["Metal1"])

@@ -5,7 +5,7 @@
 
 FLOW_DIR ?= build/flow
 TAPS     ?= 4
-THREADS  ?= 6
+THREADS  ?= 8
 
 PACKAGES := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv
 RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -21,7 +21,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: grid-study ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
+.PHONY: grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -263,6 +263,16 @@ signoff: $(GDS)
 	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(wildcard checks/checks.mk),$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1;) \
 	exit $$status
+
+# The kit's DRC deck with its extra rules, which a whole run leaves out at
+# this size, on the GDS of the last layout
+DRC_EXTRA_OUT ?= build/signoff/drc_extra
+
+drc-extra: $(GDS)
+	@mkdir -p build
+	{ echo 'name = "carrier_sync"'; sed 's/^extra_rules = false/extra_rules = true/' signoff/carrier_sync.toml; } > build/drc_extra.toml
+	@grep -q '^extra_rules = true' build/drc_extra.toml || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
+	signoff run build/drc_extra.toml --only drc --out $(DRC_EXTRA_OUT) -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Timing by mode after detailed placement

@@ -13,6 +13,9 @@ Design Review Findings
 The plan was reviewed before design work by reading and arithmetic, in three
 classes of failure: ordinary operation, limits and mode changes, and budgets.
 A second reading of the plan and the requirements added the cases S1 to S4.
+The change of the power grid after run 008 was reviewed the same way, from the
+requirements and the grid section of the specification alone, and added the
+cases G1 to G7 (section 3).
 Each finding has a failing case, a fix now in the specification, and the
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` argument.
@@ -150,3 +153,77 @@ The findings are listed below with their severity and cover.
        whole entry and exit runs from the synchronized level. The SDC bounds
        it with a maximum delay.
      - ``mbist`` (asynchronous toggling), sign-off crossings and constrained
+
+3. Power Grid Review
+====================
+
+The grid of the specification's power section was checked by recomputing its
+current estimate, by a resistor mesh of one net at the region currents, and
+against the technology LEF. The estimate's totals, the rails' share (46%),
+the east region's densities, the north feeds' sideways current and the pad
+clearance were found correct. The mesh put Metal5 over the upper buffer row
+at 0.48 of the limit and the drop at 8.6 mV at 1.25 times the power, against
+21.6 mV. The findings are listed below.
+
+.. list-table:: Power grid findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Read in mA per um2 of cut area, as the LEF format defines it for a cut
+       layer, the kit's values give 5.1 uA a Via1 cut and 86 uA a TopVia1 cut
+       after derating, and the fed strap's TopVia1 array (2 x 1.5 mA over 9
+       cuts) is then 1.6 times over.
+     - High
+     - None. The specification takes the kit's values per cut, as the plan
+       does (0.14 mA a Via1 to Via4 cut, 0.49 mA a TopVia1 cut). A reading in
+       mA per um2 would allow a Via1 cut less than a signal via carries. The
+       reading stays a stated assumption of the EM figures.
+     - ``supply_em_solved`` reports every via class per cut (run 009)
+   * - G2
+     - The macro's ``VDD!`` covers only the lower 47 um of its Metal4 stripes
+       and ``VDDARRAY!`` the rest, so few straps land on ``VDD!``.
+     - Medium
+     - Both pins join VDD by global connection, and every Metal5 strap over a
+       macro has a Via4 array on each stripe it crosses.
+     - Sign-off grid and lvs; Metal4 pin metal in ``supply_em_solved``
+       (run 009)
+   * - G3
+     - Three clock trunk buffers of 0.1 mA abutted in the middle of a 69.5 um
+       rail piece push 0.15 mA each way, 0.97 of the Metal1 limit.
+     - Medium
+     - None in the plan. The solved currents carry every cell's current at
+       its place, so a cluster of trunk buffers shows on its rail.
+     - Metal1 in ``supply_em_solved`` (run 009)
+   * - G4
+     - The chip's TopVia2 under a north tap carries 12.5 to 13.5 mA, which
+       needs at least five cuts at 0.8 of the derated limit.
+     - Low
+     - The integration notes give each tap's current and the cuts it needs.
+     - Integration notes, supply taps
+   * - G5
+     - The TopMetal1 straps cover 20 to 24% of a 200 um window, under the
+       kit's minimum density of 25%.
+     - Low
+     - Left to the chip's TopMetal1 fill, which the integration notes ask
+       for. The block's DRC passes without fill.
+     - Integration notes; ``drc`` with the extra rules (``make drc-extra``)
+   * - G6
+     - The band's straps block about 60 of 90 Metal5 tracks, not 53, and the
+       rail via pads block the row-edge tracks where cells stand.
+     - Low
+     - Track counts corrected in the specification.
+     - Routing of run 009 (no overflow, no marker)
+   * - G7
+     - At the generate rule's 0.48 um pitch a rail's via stack fits 17 cuts
+       along an 8 um strap, not 19.
+     - Low
+     - None. The grid's via stacks are drawn at 0.41 um pitch, the cut
+       spacing of 0.22 um, and hold 19 cuts.
+     - Sign-off drc (run 009)
+

@@ -726,14 +726,19 @@ inner corner.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
 straps (which also cross the macros' Metal4 supply pins) and TopMetal1
-vertical straps. TopMetal2 belongs to the chip. Each rail has five taps from
-the chip grid, given as TopMetal1 feed points. Three lie on the north edge at
-x = 0.1W, 0.3W and 0.5W, and two on the east edge of the southern leg at
-y = 0.1375H and 0.4125H. On the north edge the VDD point is 15 um west and
-the VSS point 15 um east of the tap, 10 um inside the edge. On the east edge
-the VDD point is 10 um and the VSS point 40 um inside the edge, at the tap's y.
-VDD and VSS of one tap therefore lie on separate TopMetal1 columns. The feed
-points of the fixed outline are given below in um.
+vertical straps. TopMetal2 belongs to the chip.
+
+10.1 Feed Points
+----------------
+
+Each rail has five taps from the chip grid, given as TopMetal1 feed points.
+Three lie on the north edge at x = 0.1W, 0.3W and 0.5W, and two on the east
+edge of the southern leg at y = 0.1375H and 0.4125H. On the north edge the
+VDD point is 15 um west and the VSS point 15 um east of the tap, 10 um inside
+the edge. On the east edge the VDD point is 10 um and the VSS point 40 um
+inside the edge, at the tap's y. VDD and VSS of one tap therefore lie on
+separate TopMetal1 columns. The feed points of the fixed outline are given
+below in um.
 
 .. list-table:: Feed points
    :header-rows: 1
@@ -757,11 +762,130 @@ points of the fixed outline are given below in um.
      - (2770, 726)
      - (2740, 726)
 
+10.2 Limits
+-----------
+
 The IR-drop limit is 2% at 1.25 times peak-workload power. Static drop is
 linear in current, so the limit at workload power is 1.6%. Supply EM allows
 35% of the technology LEF's DC current density on every supply wire and via
 (70% of half the limit, for 15 years at 125 C). Both are taken at the slow
-corner in func mode from the testbench's sustained workload run.
+corner in func mode from the testbench's sustained workload run. The grid is
+sized for 0.8 of the EM limit or less on every layer and via class.
+
+.. list-table:: Derated EM limits
+   :header-rows: 1
+
+   * - Layer or cut
+     - Sheet or cut resistance
+     - Limit
+   * - Metal1
+     - 0.135 ohm/sq
+     - 0.35 mA/um
+   * - Metal2 to Metal5
+     - 0.103 ohm/sq
+     - 0.70 mA/um
+   * - TopMetal1
+     - 0.021 ohm/sq
+     - 5.25 mA/um
+   * - Via1 to Via4
+     - 20 ohm a cut
+     - 0.14 mA a cut
+   * - TopVia1
+     - 4 ohm a cut
+     - 0.49 mA a cut
+
+10.3 Current Estimate
+---------------------
+
+At workload power (53.1 mW at the slow corner in run 008) each rail carries
+49.1 mA. The table below gives the current drawn in each region, from the
+instance powers of that run, and the feeds that serve it.
+
+.. list-table:: Current by region
+   :header-rows: 1
+
+   * - Region
+     - Drawn
+     - Fed from
+   * - West leg (y above 968 um)
+     - 11.5 mA
+     - The three north feeds
+   * - Southern leg west of the notch corner
+     - 27.0 mA
+     - The north feeds, down the TopMetal1 straps
+   * - Southern leg east of the notch corner
+     - 10.7 mA
+     - The two east feeds
+
+East of the notch corner the TopMetal1 straps end at the leg boundary, so
+that region is fed laterally from the two east feed columns, about 5.5 mA
+each. Between TopMetal1 straps the rails and the Metal5 straps are parallel
+paths. Per um of height a net has 0.44/7.56 um of rail at 0.135 ohm/sq
+(0.43 S) and 2.0/37.8 um of Metal5 at 0.103 ohm/sq (0.51 S), so the rails
+take 46% of the lateral current. Spread over the 968 um of the leg, 11 mA
+gives 40 uA in a rail (0.09 mA/um, 0.26 of the limit) and 0.23 mA in a
+Metal5 strap (0.12 mA/um, 0.17). The east needs no more metal.
+
+Each north feed serves one TopMetal1 strap out of eight of its net in a
+0.2W section, so seven eighths of its 12.7 mA leave that strap sideways, about
+5.5 mA to each side. The feeds lie over the upper buffer row, which has no
+rails, so Metal5 alone carries that current across the 137 um of the macro
+row. With 2.0 um straps every 37.8 um that is 3.6 straps of a net, 1.5 mA
+each (0.76 mA/um, 1.09 of the limit). Metal5 over that row must carry the
+current at 0.5 of the limit or less, allowing 1.5 times the mean on the strap
+nearest the feed, so it needs 6.5 um of each net in every 37.8 um there.
+
+The vias follow from the strap currents. A TopVia1 array of 9 cuts under a
+strap of 1.5 mA carries 0.17 mA a cut (0.34 of its limit). A rail's via stack
+at a TopMetal1 crossing carries the current of about 70 um of its row, a few
+uA, against 19 cuts of each of Via1 to Via4. The fed TopMetal1 strap carries
+12.7 mA in 8 um (1.6 mA/um, 0.30). A cell's own pin metal carries only that
+cell's current, at most 0.1 mA in a clock trunk buffer.
+
+10.4 Grid by Region
+-------------------
+
+The grid below follows from the estimate. The rails are 0.44 um on every
+row. Every crossing of a Metal5 and a TopMetal1 strap of one net has a
+TopVia1 array, and every crossing of a rail and a TopMetal1 strap of its net
+has a via stack of 19 cuts a level.
+
+.. list-table:: Grid by region
+   :header-rows: 1
+
+   * - Region
+     - Metal5 of each net
+     - TopMetal1
+   * - Upper buffer row and the row below it (y above 1,615 um)
+     - 2.0 um every 37.8 um and 2.4 um in each of the next three rows
+       (9.2 um in every 37.8 um)
+     - 8 um straps every 69.5 um a net, VDD and VSS 30 um apart, three of
+       them on the north feed points
+   * - Rest of the west leg, southern leg west of the notch corner
+     - 2.0 um every 37.8 um, in the middle of a row
+     - As above, running down to the south core edge
+   * - Southern leg east of the notch corner
+     - 2.0 um every 37.8 um
+     - As above, ending at the leg boundary, and one 8 um strap a net on
+       the east feed columns (x = 2,770 um for VDD, 2,740 um for VSS)
+
+Metal5 straps lie in the middle of a row, so that the via stacks from the
+rails to TopMetal1 pass between them. A 2.4 um strap leaves 0.38 um to the
+pads of those stacks, and a 2.8 um one left 0.18 um, under the spacing rule.
+
+10.5 Metal5 Tracks
+------------------
+
+Metal5 has 90 tracks in 37.8 um. A 2.0 um strap blocks 6 or 7 of them and a
+2.4 um strap 7 or 8, so the straps of both nets take 13 in most of the core.
+Over the upper buffer row and the row below it they take about 60, and where
+cells stand beside and east of that macro row the pads of the rails' via
+stacks at each TopMetal1 column block the tracks at the row edges too, which
+leaves about 12 tracks in 37.8 um there. Over the upper buffer macros
+themselves the routed layout of run 006 had 573 um of signal wire on Metal5,
+on three nets, and the clock trunk does not cross that row. The other macro
+rows, the gaps between them and the southern leg keep the 13 tracks of the
+first grid.
 
 11. Clock Tree and Test
 =======================

@@ -56,11 +56,12 @@ def read_cells(run, net):
     with open(f"{run}/ir/{net}.voltage.csv") as stream:
         reader = csv.DictReader(stream)
         for row in reader:
-            nodes[row["Instance"].replace("\\", "")].append((float(row["X location"]), float(row["Y location"])))
+            nodes[row["Instance"].replace("\\", "")].append(
+                (float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
     pins = []
     for name, places in nodes.items():
         amps = power.get(name, 0.0) / SUPPLY_VOLTS / len(places)
-        pins.extend((x, y, amps, name) for x, y in places)
+        pins.extend((x, y, amps, name, volts) for x, y, volts in places)
     return pins
 
 
@@ -73,7 +74,7 @@ def imbalance(seg, names, pins, feeds):
         for layer, x, y in ((row[0], row[1], row[2]), (row[3], row[4], row[5])):
             pieces[names[int(layer)], round(x, 3), round(y, 3)].append(abs(row[6]))
     drawn = defaultdict(float)
-    for x, y, amps, _ in pins:
+    for x, y, amps, *_ in pins:
         drawn[round(x, 3), round(y, 3)] += amps
     found = []
     for (layer, x, y), currents in pieces.items():
@@ -100,7 +101,7 @@ def main():
 
         # Current by region
         drawn = defaultdict(float)
-        for x, y, amps, _ in pins:
+        for x, y, amps, *_ in pins:
             drawn[region(x, y)] += amps
         for name in ("west leg", "southern leg, west", "southern leg, east"):
             print(f"  drawn in {name:20s} {drawn[name] * 1e3:7.2f} mA")
@@ -166,11 +167,20 @@ def main():
         shown = []
         for i in order:
             x0, y0, x1, y1, amps = seg[i, 1], seg[i, 2], seg[i, 4], seg[i, 5], seg[i, 6]
+            x0, x1 = min(x0, x1), max(x0, x1)
             if any(abs(y0 - y) < 0.01 and abs(x0 - x) < 20 for x, y in shown):
                 continue
             shown.append((x0, y0))
-            own = sum(p[2] for p in pins if abs(p[1] - y0) < 0.6 and abs(p[0] - (x0 + x1) / 2) <= 35.0)
-            direction = "east" if amps * (x1 - x0) > 0 else "west"
+            rail = [p for p in pins if abs(p[1] - y0) < 0.6]
+            own = sum(p[2] for p in rail if abs(p[0] - (x0 + x1) / 2) <= 35.0)
+            # Current runs from the higher to the lower voltage on either
+            # rail, so the nearest pins on each side give its direction.
+            west = max((p for p in rail if p[0] <= x0), key=lambda p: p[0], default=None)
+            east = min((p for p in rail if p[0] >= x1), key=lambda p: p[0], default=None)
+            if west is None or east is None or west[4] == east[4]:
+                direction = "?"
+            else:
+                direction = "west" if east[4] > west[4] else "east"
             print(f"    {x0:8.2f} {x1:8.2f} {y0:8.2f} {abs(amps) * 1e3:7.4f} {abs(amps) * 1e3 / RAIL_WIDTH:7.4f}  "
                   f"{direction:5s}  {own * 1e3:.4f}")
             if len(shown) == 10:

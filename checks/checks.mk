@@ -20,7 +20,7 @@ FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 
 OWN_CHECKS := supply_em supply_em_solved ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault)
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault) power-results
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -163,6 +163,54 @@ ir_drop_125-fault:
 	@mkdir -p $(CHECKS_DIR)/ir_drop_125-fault
 	checks/faults/raise_drop.py $(SIGNOFF_OUT)/report.json $(CHECKS_DIR)/ir_drop_125-fault/report.json
 	$(call expect_failure,ir_drop_125,checks/ir_drop_125.py $(CHECKS_DIR)/ir_drop_125-fault/report.json)
+
+# Tables and maps of the power integrity section, from the sign-off run and
+# the own checks on it. A check runs here when its output is missing, older
+# than the run or without a finding. The supply EM of record and the current
+# maps come from supply_em_solved, and supply_em gives the same figures on the
+# run's own currents. The segments near the EM limit are counted by each
+# check once more against a copy of the technology LEF with every DC limit
+# scaled by 0.8. RUN and COMMIT name the run in every figure.
+power-results: SOLVED = $(CHECKS_DIR)/supply_em_solved
+power-results: SOLVED_NEAR = $(CHECKS_DIR)/supply_em_solved_near
+power-results:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "power-results: name the sign-off run, as RUN=\"run NNN\" COMMIT=HASH"; exit 1; }
+	@for file in report.json activity/run.log power/instances.tsv ir/VDD.current.csv ir/VSS.current.csv \
+	  ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	  test -s $(SIGNOFF_OUT)/$$file || { echo "power-results: no $(SIGNOFF_OUT)/$$file"; exit 1; }; \
+	done
+	@test -s $(ROUTED_DEF) || { echo "power-results: no $(ROUTED_DEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/supply_em_near $(SOLVED_NEAR)
+	@if ! grep -qsE "^(PASS supply_em: worst|FAIL supply_em: over)" $(CHECKS_DIR)/supply_em/supply_em.log \
+	  || [ $(SIGNOFF_OUT)/report.json -nt $(CHECKS_DIR)/supply_em/supply_em.log ]; then \
+	  $(MAKE) --no-print-directory -s supply_em; \
+	fi; true
+	@if ! grep -qsE "^(PASS supply_em_solved: worst|FAIL supply_em_solved: over)" $(SOLVED)/supply_em.log \
+	  || [ $(SIGNOFF_OUT)/report.json -nt $(SOLVED)/supply_em.log ]; then \
+	  $(MAKE) --no-print-directory -s supply_em_solved; \
+	fi; true
+	@if ! grep -qsE "^(PASS|FAIL) ir_drop_125: (at|over)" $(CHECKS_DIR)/ir_drop_125.txt \
+	  || [ $(SIGNOFF_OUT)/report.json -nt $(CHECKS_DIR)/ir_drop_125.txt ]; then \
+	  $(MAKE) --no-print-directory -s ir_drop_125 > $(CHECKS_DIR)/ir_drop_125.txt 2>&1; cat $(CHECKS_DIR)/ir_drop_125.txt; \
+	fi; true
+	@if ! grep -qsE "^(PASS supply_em: worst|FAIL supply_em: over)" $(CHECKS_DIR)/supply_em_near/supply_em/supply_em.log \
+	  || [ $(SIGNOFF_OUT)/report.json -nt $(CHECKS_DIR)/supply_em_near/supply_em/supply_em.log ]; then \
+	  awk '/DCCURRENTDENSITY[ \t]+AVERAGE/ { sub(/AVERAGE[ \t]+[0-9.eE+-]+/, "AVERAGE " $$3 * 0.8) } 1' $(TECH_LEF) \
+	    > $(CHECKS_DIR)/supply_em_near/tech_near.lef; \
+	  $(MAKE) --no-print-directory -s supply_em CHECKS_DIR=$(CHECKS_DIR)/supply_em_near \
+	    TECH_LEF=$(CHECKS_DIR)/supply_em_near/tech_near.lef > $(CHECKS_DIR)/supply_em_near/result.txt 2>&1; \
+	fi; true
+	@if ! grep -qsE "^(PASS supply_em_solved: worst|FAIL supply_em_solved: over)" $(SOLVED_NEAR)/supply_em.log \
+	  || [ $(SOLVED)/supply_em.log -nt $(SOLVED_NEAR)/supply_em.log ]; then \
+	  awk '/DCCURRENTDENSITY[ \t]+AVERAGE/ { sub(/AVERAGE[ \t]+[0-9.eE+-]+/, "AVERAGE " $$3 * 0.8) } 1' $(TECH_LEF) \
+	    > $(SOLVED_NEAR)/tech_near.lef; \
+	  EM_NAME=supply_em_solved EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv TECH_LEF=$(SOLVED_NEAR)/tech_near.lef \
+	    LAYOUT_LEFS="$(LAYOUT_LEFS)" checks/supply_em.sh $(ROUTED_DEF) $(SOLVED)/solve/ir $(SOLVED_NEAR) \
+	    > $(SOLVED_NEAR)/result.txt 2>&1; \
+	fi; true
+	$${PYTHON_EXE:-python3} scripts/power_results.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
+	  --def $(ROUTED_DEF) --lefs "$(LAYOUT_LEFS)" --config signoff/carrier_sync.toml --run "$(RUN)" \
+	  --commit "$(COMMIT)" --tables doc/power_integrity_tables.rst --images doc/images
 
 # ----------------------------------------------------------------------------
 # Clock tree

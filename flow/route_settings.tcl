@@ -40,15 +40,17 @@ set trunk_layers       Metal4-Metal5
 # ----------------------------------------------------------------------------
 
 # Sign-off reads the slow corner with 12% more wire capacitance than the
-# flow's extraction, which cost a correlator path 0.16 ns, so setup is
-# repaired with that much in hand. Hold on extracted wires read at most
-# 0.05 ns worse at sign-off than in the flow (run 006), so the last hold
-# repair keeps 0.06 ns; 0.08 ns had added 1,551 buffers for 3 endpoints.
+# flow's extraction, which cost a correlator path 0.16 ns and the
+# decimator's carrier select 0.06 ns more (run 009), so setup is repaired
+# with that much in hand, for the 0.27 ns that sign-off read in run 006.
+# Hold on extracted wires read at most 0.05 ns worse at sign-off than in
+# the flow (run 006), so the last hold repair keeps 0.06 ns; 0.08 ns had
+# added 1,551 buffers for 3 endpoints.
 set repair_corners     {slow fast}
 set hold_margin        0.10
 set route_hold_margin  0.06
-set cts_setup_margin   0.20
-set route_setup_margin 0.18
+set cts_setup_margin   0.30
+set route_setup_margin 0.28
 
 # Slew and load repair after each timing repair keeps this much off the
 # limits (percent), since sign-off reads the wires 12% heavier.

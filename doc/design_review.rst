@@ -205,14 +205,17 @@ at 0.48 of the limit and the drop at 8.6 mV at 1.25 times the power, against
        needs at least five cuts at 0.8 of the derated limit.
      - Low
      - The integration notes give each tap's current and the cuts it needs.
+       The solved currents of run 009 put up to 16.1 mA on the taps at
+       x = 0.5W, which need six cuts.
      - Integration notes, supply taps
    * - G5
      - The TopMetal1 straps cover 20 to 24% of a 200 um window, under the
        kit's minimum density of 25%.
      - Low
      - Left to the chip's TopMetal1 fill, which the integration notes ask
-       for. The block's DRC passes without fill.
-     - Integration notes; ``drc`` with the extra rules (``make drc-extra``)
+       for. The sign-off DRC does not check density (run 009), and the lowest
+       window of the routed layout holds 19.4%.
+     - Integration notes, supply taps
    * - G6
      - The band's straps block about 60 of 90 Metal5 tracks, not 53, and the
        rail via pads block the row-edge tracks where cells stand.

@@ -17,61 +17,489 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-2. Outline and Pins
+The released database is the routed layout of run 009, a whole sign-off run
+in which the sign-off command gave SIGNOFF PASS. The project's own checks
+passed on it too, except the supply EM check on the sign-off command's own
+currents, for which the same check on the solved grid stands in (0.632 of the
+limit at worst, on Metal5). Every figure below comes from run 009 or from its
+routed DEF, final netlist and parasitics. Timing figures are taken with
+extracted parasitics and 5% OCV at the slow corner (1.08 V, 125 C) and the
+fast corner (1.32 V, -40 C).
+
+2. Outline and Keep-outs
+========================
+
+The outline is the L given below, in um from the lower left corner of its
+bounding box.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Bounding box
+     - 2,780 x 1,760 um
+   * - Outline, counterclockwise
+     - (0, 0), (2,780, 0), (2,780, 968), (1,668, 968), (1,668, 1,760),
+       (0, 1,760)
+   * - Notch
+     - x from 1,668 to 2,780 um, y from 968 to 1,760 um (1,112 x 792 um)
+   * - Area of the L
+     - 4,012,096 um2
+   * - Core margins
+     - 4.80 um in x, 3.78 um in y
+   * - Macros inside
+     - Ten RM_IHPSG13_2P_256x32_c2_bm_bist, each 702.83 x 136.97 um
+
+The layers are shared between the block and the chip as follows.
+
+.. list-table:: Keep-outs
+   :header-rows: 1
+
+   * - Region and layers
+     - Block
+     - Chip
+   * - Notch, every layer
+     - Nothing
+     - Free for the control-processor subsystem
+   * - L, Metal1 to Metal5
+     - Signals and grid
+     - Keep out. Each signal pin is reached from its edge (section 3)
+   * - L, TopMetal1
+     - Grid straps
+     - Keep out, except at the supply pins on the feed columns (section 4)
+   * - L, TopVia2 and TopMetal2
+     - Nothing
+     - Chip grid, and the TopVia2 arrays on the feed points
+
+Inside the L no cell stands within 10 um of a macro, and the gaps between
+macros are held to 25% placement density. Neither rule reaches the chip.
+
+3. Pins
+=======
+
+Every signal pin is a rectangle of 0.20 x 0.72 um, with its long side across
+the edge. It lies on Metal3 on the west and east-facing edges and on Metal2 on
+the south and north-facing edges. Pins on the outer edges touch the edge. Pins
+on the notch edges stand 0.24 um inside it, because the router takes the
+notch for an obstruction. The table below gives the pin centres along each
+edge as the routed DEF of run 009 has them. Ports follow one another in the
+order listed, and bit 0 of each bus lies at the lower coordinate.
+
+.. list-table:: Signal pins, run 009
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Centres (um)
+     - Pitch (um)
+   * - ``rx_tvalid``, ``rx_tready``, ``rx_tuser[2:0]``
+     - West, x = 0
+     - Metal3
+     - y = 397.44 to 416.64
+     - 4.80
+   * - ``rx_tdata[31:0]``
+     - West, x = 0
+     - Metal3
+     - y = 421.44 to 570.24
+     - 4.80
+   * - ``tx_tvalid``, ``tx_tready``, ``tx_tuser[2:0]``
+     - South, y = 0
+     - Metal2
+     - x = 2,293.44 to 2,326.08
+     - 8.16
+   * - ``tx_tdata[31:0]``
+     - South, y = 0
+     - Metal2
+     - x = 2,334.24 to 2,588.16
+     - 8.16 or 8.64
+   * - ``scan_en``, ``test_mode``, ``mbist_en``, ``mbist_done``,
+       ``mbist_fail``
+     - South, y = 0
+     - Metal2
+     - x = 2,596.32 to 2,628.96
+     - 8.16
+   * - ``scan_in[7:0]``
+     - South, y = 0
+     - Metal2
+     - x = 2,637.12 to 2,694.72
+     - 8.16 or 8.64
+   * - ``scan_out[7:0]``
+     - South, y = 0
+     - Metal2
+     - x = 2,702.88 to 2,760.00
+     - 8.16 or 8.64
+   * - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
+     - Notch, east-facing, x = 1,668
+     - Metal3
+     - y = 987.84 to 1,016.64
+     - 9.60
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
+       ``apb_pslverr``
+     - Notch, east-facing, x = 1,668
+     - Metal3
+     - y = 1,120.80 to 1,144.80
+     - 5.76 or 6.24
+   * - ``apb_paddr[11:0]``
+     - Notch, east-facing, x = 1,668
+     - Metal3
+     - y = 1,150.56 to 1,216.32
+     - 5.76 or 6.24
+   * - ``apb_pwdata[31:0]``
+     - Notch, east-facing, x = 1,668
+     - Metal3
+     - y = 1,222.08 to 1,406.40
+     - 5.76 or 6.24
+   * - ``apb_prdata[31:0]``
+     - Notch, east-facing, x = 1,668
+     - Metal3
+     - y = 1,412.64 to 1,596.96
+     - 5.76 or 6.24
+   * - ``frame_strobe[5:0]``
+     - Notch, north-facing, y = 968
+     - Metal2
+     - x = 2,313.12 to 2,361.12
+     - 9.60
+
+The receive pins face the receive channelizer, the transmit and test pins the
+transmit path and the test controller, the APB, clock and reset pins the
+control processor, and the frame strobes the TDD switch controller. The supply
+pins are TopMetal1 straps and are listed in section 7.1.
+
+4. Supply and Power
 ===================
 
-The outline is given as W x H with the notch at x above 0.6W and y above
-0.55H. The frozen figures, the core margins and the feed points are in the
-specification's floorplan and power sections. Pins are placed on the edges
-listed below.
+4.1 Power at Workload
+---------------------
 
-.. list-table:: Pin edges
+The power below is that of the testbench's sustained workload run on the final
+netlist, with all six carriers at full rate and every correlator in
+acquisition on all three roots. Run 009 took it at the slow corner in func
+mode over the steady window from 12,471.5 to 162,456.5 ns (20,623 cycles of
+``core_clk``). Glitch power is not counted, because the activity comes from a
+simulation without cell delays. The first three rows divide the total by kind
+and the next four by class.
+
+.. list-table:: Power at the workload, run 009
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Share
+   * - Internal
+     - 38.73
+     - 72.1%
+   * - Switching
+     - 14.89
+     - 27.7%
+   * - Leakage
+     - 0.09
+     - 0.2%
+   * - Clock network
+     - 13.48
+     - 25.1%
+   * - Sequential cells
+     - 28.07
+     - 52.3%
+   * - Combinational cells
+     - 10.00
+     - 18.6%
+   * - Macros
+     - 2.16
+     - 4.0%
+   * - Total
+     - 53.71
+     - 100%
+
+Each rail carries 49.74 mA at this power.
+
+4.2 Supply Taps
+---------------
+
+Each rail is fed at five taps of the chip grid, given as TopMetal1 feed
+points, three on the north edge and two on the east edge of the southern leg.
+The chip grid must reach all ten feed points from TopMetal2, through a TopVia2
+array on the block's TopMetal1 supply pin at each point (section 7.1). Sign-off
+of drop and supply EM takes the supply at these points alone.
+
+The table below gives the current of each feed point at workload power in
+run 009 from two sources. The first is the sign-off command's own currents,
+as the TopMetal1 current out of a 4 um box around the point that
+``scripts/grid_currents.py`` prints. These currents do not balance at every
+node, and the feed points together give 49.27 mA of VDD and 49.57 mA of VSS.
+The second is the grid that the project's supply EM check solves again at
+the instance powers of run 009, taken as the current out of the same box on
+every layer, because part of a north VDD feed's current leaves its box on
+Metal5. These sums were made in a separate session over that check's current
+files, and the feed points together give exactly the 49.74 mA that the
+instances draw on each rail.
+
+The derated EM limit of TopVia2 is 35% of the technology LEF's DC value, 3.5
+mA a cut, read per cut as the specification reads the block's via layers. The
+last column gives the least number of TopVia2 cuts that keeps the chip's array
+at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
+
+.. list-table:: Feed currents at workload power, run 009
+   :header-rows: 1
+
+   * - Tap
+     - Net
+     - Feed point (x, y, um)
+     - Sign-off (mA)
+     - Solved (mA)
+     - TopVia2 cuts
+   * - North, x = 0.1W
+     - VDD
+     - (263, 1,750)
+     - 13.82
+     - 10.79
+     - 5
+   * - North, x = 0.1W
+     - VSS
+     - (293, 1,750)
+     - 13.24
+     - 11.28
+     - 5
+   * - North, x = 0.3W
+     - VDD
+     - (819, 1,750)
+     - 12.41
+     - 13.31
+     - 5
+   * - North, x = 0.3W
+     - VSS
+     - (849, 1,750)
+     - 12.22
+     - 13.40
+     - 5
+   * - North, x = 0.5W
+     - VDD
+     - (1,375, 1,750)
+     - 12.60
+     - 16.05
+     - 6
+   * - North, x = 0.5W
+     - VSS
+     - (1,405, 1,750)
+     - 12.54
+     - 15.27
+     - 6
+   * - East, y = 0.1375H
+     - VDD
+     - (2,770, 242)
+     - 5.20
+     - 4.79
+     - 2
+   * - East, y = 0.1375H
+     - VSS
+     - (2,740, 242)
+     - 5.55
+     - 4.89
+     - 2
+   * - East, y = 0.4125H
+     - VDD
+     - (2,770, 726)
+     - 5.24
+     - 4.80
+     - 2
+   * - East, y = 0.4125H
+     - VSS
+     - (2,740, 726)
+     - 6.02
+     - 4.89
+     - 3
+
+The north taps carry 10.8 to 16.1 mA and the east taps 4.8 to 6.0 mA. Every
+north tap therefore needs at least five cuts on each net, and the taps at
+x = 0.5W need six. The sign-off currents alone would allow five there (12.60
+mA on five cuts is 0.72 of the limit), but the solved grid puts 16.05 mA
+through that VDD point. TopMetal2 and the chip grid's own drop up to the feed
+points are outside these figures.
+
+The static drop at workload power was 0.590% on VDD and 0.598% on VSS in run
+009, and 0.737% and 0.747% at 1.25 times that power, against the
+specification's 1.6% and 2%. The drop is solved with ideal supplies at the
+feed points, so the chip grid's own drop up to them adds to it.
+
+4.3 TopMetal1 Density
+---------------------
+
+The block's TopMetal1 straps are 8 um wide, one pair of VDD and VSS every
+69.5 um. In the routed DEF of run 009 they cover 22.9% of the L, and 19 to 24%
+of every 200 um window inside it. The kit asks for at least 25% TopMetal1
+density (rule TM1.c), so the chip's TopMetal1 fill, run on the merged layout,
+must also cover the block's area. The block carries no TopMetal1 fill, and
+run 009 did not check density.
+
+5. Clocks, Resets and Port Timing
+=================================
+
+``core_clk`` (137.5 MHz) and ``apb_clk`` (50 MHz) are asynchronous, and both
+run at 25 MHz in scan shift. Port delays count from the mean clock arrival at
+the block's registers, so the chip's clock tree balances to that arrival, not
+to the clock pin.
+
+5.1 Clock Arrival
+-----------------
+
+The arrival at a clock pin is taken midway between its early and late arrival
+with OCV, as sign-off takes it for the port budgets. The figures are the same
+to the picosecond in func, mbist and shift, since case analysis does not touch
+the clock paths, so one row serves all three modes. The macro lead is the mean
+register arrival less the mean arrival at the macro clock pins.
+
+.. list-table:: Clock arrival in func, mbist and shift, run 009
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register clock pins
+     - Mean (ns)
+     - Minimum (ns)
+     - Maximum (ns)
+     - Macro clock pins (ns)
+     - Macro lead (ns)
+   * - ``core_clk``
+     - Slow
+     - 9,875
+     - 2.014
+     - 1.852
+     - 2.155
+     - 1.547 to 1.625
+     - 0.432
+   * - ``core_clk``
+     - Fast
+     - 9,875
+     - 0.924
+     - 0.860
+     - 1.003
+     - 0.707 to 0.744
+     - 0.199
+   * - ``apb_clk``
+     - Slow
+     - 76
+     - 0.555
+     - 0.553
+     - 0.557
+     - (none)
+     -
+   * - ``apb_clk``
+     - Fast
+     - 76
+     - 0.234
+     - 0.233
+     - 0.236
+     - (none)
+     -
+
+The register figures are those of the sign-off timer in run 009, for every
+mode and corner. Sign-off does not count the macro clock pins (``A_CLK``,
+``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the
+sinks, so their arrivals and the lead come from a separate session of the same
+timer on the final netlist and parasitics of run 009, with the libraries and
+constraints that sign-off loads. That session gave the register figures of the
+table to the picosecond. At the typical corner the means are 1.321 ns for
+``core_clk`` and 0.350 ns for ``apb_clk``.
+
+The latest arrival at any register or macro clock pin, which the specification
+holds to 3.0 ns, is 2.262 ns at the slow corner in func mode, from the
+project's insertion delay check on run 009. That check reads late arrivals
+alone and puts the macros 0.454 ns ahead of the registers. The registers that
+face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.106 ns
+and 0.002 ns of their clock's mean at the slow corner.
+
+5.2 Port Budgets
+----------------
+
+The budgets below are the specification's and hold in func and mbist. Each
+port is driven by sg13g2_buf_4 and loaded with 15 fF, and every minimum delay
+is zero.
+
+.. list-table:: Port budgets in func and mbist
    :header-rows: 1
 
    * - Interface
-     - Edge
-     - Neighbour
-   * - Receive stream
-     - West
-     - Receive channelizer
-   * - Transmit stream, test and status
-     - South, test pins east of the transmit pins
-     - Transmit path, test controller
+     - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - Receive
+     - ``rx_*``
+     - ``core_clk``
+     - 2.9
+     - 2.9
+   * - Transmit
+     - ``tx_*``
+     - ``core_clk``
+     - 3.3
+     - 3.3
    * - APB
-     - East-facing notch edge
-     - Control processor
+     - ``apb_p*``
+     - ``apb_clk``
+     - 10.0
+     - 10.0
    * - Frame strobes
-     - North-facing notch edge
-     - TDD switch controller
-   * - Clocks and resets
-     - East-facing notch edge, at the inner corner
-     - Clock and reset controller
+     - ``frame_strobe[5:0]``
+     - ``core_clk``
+     - (none)
+     - 3.6
+   * - Test and status
+     - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``,
+       ``mbist_done``, ``mbist_fail``
+     - ``core_clk``
+     - 3.6
+     - 3.6
+   * - Last scan chain
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``apb_clk``
+     - 3.6
+     - 3.6
 
-3. Supply
-=========
+In shift every port has 10 ns each way against the 40 ns clocks. Paths
+between the two clocks, and from ``core_rst_n``, ``apb_rst_n`` and
+``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 009 every
+mode met setup and hold at every corner, with 0.157 ns of setup slack at the
+slow corner (func and mbist) and 0.053 ns of hold slack at the fast corner.
 
-Each rail is fed at five taps of the chip grid, given as TopMetal1 feed
-points: three on the north edge and two on the east edge of the southern leg.
-The chip grid must reach every feed point on TopMetal2 with enough via area
-for the block's peak current. The block's IR-drop share is the specification's
-1.6% at workload power, so the chip grid's own drop adds to it.
+5.3 Resets
+----------
 
-4. Clocks and Resets
-====================
+``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted at any
+time. Each is asserted asynchronously and released inside the block through a
+two-stage ``reset_sync`` in its own domain, and ``test_mode`` takes both
+around their synchronizers for scan. The table below gives what each reset
+does alone.
 
-``core_clk`` (137.5 MHz) and ``apb_clk`` (50 MHz) are asynchronous. Port
-delays count from the mean clock arrival at the block's registers, so the
-chip's clock tree balances to that arrival, not to the clock pin. Both resets
-are active low and may be asserted at any time. Each is released inside the
-block through its own synchronizer, and ``test_mode`` takes both around their
-synchronizers for scan.
+.. list-table:: Each reset alone
+   :header-rows: 1
 
-``mbist_en`` is asynchronous and may change at any time. The block ignores the
-other test inputs in functional operation, and ``scan_en`` and ``test_mode``
-must be held low then.
+   * - Reset
+     - Effect
+     - Ports meanwhile
+   * - ``core_rst_n``
+     - Clears the datapath, the loop controller, the FIFOs and the core
+       registers, configuration, sticky flags and BIST results included.
+       After release the memory clear writes zero to every word of the ten
+       macros (256 writes, all macros in parallel), and the datapath then
+       starts with the reset configuration.
+     - ``rx_tready``, ``tx_tvalid`` and the frame strobes stay low until the
+       memory clear ends. An APB access to any register completes at once
+       with PSLVERR and no effect.
+   * - ``apb_rst_n``
+     - Returns the APB bridge to idle and abandons an access in progress.
+       The core keeps its configuration and its traffic, and the bridge
+       issues no request until the synchronized acknowledge is low.
+     - Streams and frame strobes run on. The first access after release is
+       served normally.
 
-5. Timing Relations
-===================
+An APB access whose acknowledge has reached the APB side before a core reset
+completes normally. Any other access in flight when the core enters reset
+completes with PSLVERR, and a write that the core performed is undone by the
+reset itself.
+
+5.4 Timing Relations
+--------------------
 
 A frame strobe marks a half-frame boundary of the received signal. It rises a
 fixed number of cycles, at most 24, after the receive port accepts the last
@@ -88,12 +516,91 @@ delays slots but must return it within 15 slots, or the later slots are lost.
 6. Test
 =======
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
-clocked by ``core_clk`` and chain 7 by ``apb_clk``. Shift runs at 25 MHz with
-``scan_en`` and ``test_mode`` high. Memory BIST runs at speed on ``core_clk``
-with ``mbist_en`` high, and ``mbist_done`` and ``mbist_fail`` report the result
-while the request stays high. The result of each macro stays readable in the
-BIST register until the next BIST or core reset.
+``mbist_en`` is asynchronous and may change at any time. The block ignores the
+other test inputs in functional operation, and ``scan_en`` and ``test_mode``
+must be held low then.
+
+6.1 Scan Chains
+---------------
+
+Every register is a scan flop, and the flops form eight chains from
+``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz on both clock ports
+with ``scan_en`` and ``test_mode`` high. ``core_rst_n`` and ``apb_rst_n``
+must be held high while shifting, because ``test_mode`` takes them straight to
+the flops. The chains of the final netlist of run 009 are listed below. No
+chain inverts its data, and every chain ends on a flop with an asynchronous
+reset, so every ``scan_out`` is known from reset in functional operation.
+
+.. list-table:: Scan chains, run 009
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Last flop
+   * - 0
+     - ``core_clk``
+     - 1,411
+     - ``u_control_regs.g_carrier_config[1].ratio_init_value[10]$_DFF_PN0_``
+   * - 1
+     - ``core_clk``
+     - 1,410
+     - ``u_loop_controller.offset_remainder[10]$_DFFE_PN0P_``
+   * - 2
+     - ``core_clk``
+     - 1,411
+     - ``u_freq_corrector.carrier[12]$_DFFE_PN0P_``
+   * - 3
+     - ``core_clk``
+     - 1,411
+     - ``u_farrow_resampler.history_q[22]$_DFFE_PN0P_``
+   * - 4
+     - ``core_clk``
+     - 1,411
+     - ``u_control_regs.decim_shift[0]$_DFF_PN0_``
+   * - 5
+     - ``core_clk``
+     - 1,410
+     - ``u_pss_correlator.read_delay[2]$_DFF_PN0_``
+   * - 6
+     - ``core_clk``
+     - 1,411
+     - ``u_pss_correlator.g_energy[1].remaining[7]$_DFF_PN0_``
+   * - 7
+     - ``apb_clk``
+     - 76
+     - ``u_apb_bridge.prdata[28]$_DFFE_PN0P_``
+
+The 9,951 flops all lie on a chain. A load of the longest chain takes 1,411
+shift cycles, 56.4 us at 25 MHz. The project's scan shift check on run 009
+passed 256 bits through each chain of the final netlist, out after exactly its
+length. The reset check on the same run found no control output unknown after
+reset, ``scan_out`` included.
+
+6.2 Memory BIST
+---------------
+
+Memory BIST runs March C- at speed on ``core_clk`` on all ten macros in
+parallel. The chip's test controller runs it as follows:
+
+1. Hold ``scan_en`` and ``test_mode`` low, take the core out of reset and run
+   ``core_clk`` at 137.5 MHz.
+2. Raise ``mbist_en``. After its two-stage synchronizer the block drops
+   ``rx_tready``, ``tx_tvalid`` and the frame strobes, discards the samples in
+   flight and enters BIST.
+3. Wait while the march runs. It makes ten operations on each of the 256
+   words, one a cycle, which takes 2,560 cycles (18.6 us).
+4. When ``mbist_done`` rises, read ``mbist_fail``. Both hold while
+   ``mbist_en`` stays high. The BIST register (offset 0x028) gives the result
+   of each macro over APB.
+5. Lower ``mbist_en``. The block leaves BIST, runs the memory clear and
+   restarts the datapath as after a core reset, keeping its configuration,
+   sticky flags and BIST results.
+
+A fall of ``mbist_en`` before the march ends stops it with DONE low. In run
+009 the testbench's BIST run passed on the final netlist in gate-level
+simulation, and the mbist mode met setup and hold with the same slack as
+func.
 
 7. Hand-off Views
 =================

@@ -89,6 +89,26 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 64,399
      - 1,239,556
+   * - 008
+     - 8a9e650
+     - Power and drop only, layout of run 006 rebuilt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 64,399
+     - -
+   * - 009
+     - 6f23e41
+     - GDS, whole sign-off run, SIGNOFF PASS; new grid
+     - +0.157
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,620
+     - 1,239,375
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

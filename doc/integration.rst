@@ -17,14 +17,17 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-The released database is the routed layout of run 009, a whole sign-off run
-in which the sign-off command gave SIGNOFF PASS. The project's own checks
-passed on it too, except the supply EM check on the sign-off command's own
-currents, for which the same check on the solved grid stands in (0.632 of the
-limit at worst, on Metal5). Every figure below comes from run 009 or from its
-routed DEF, final netlist and parasitics. Timing figures are taken with
-extracted parasitics and 5% OCV at the slow corner (1.08 V, 125 C) and the
-fast corner (1.32 V, -40 C).
+The released database is the routed layout of run 010 (commit bae2af2), a
+whole sign-off run that built the block from a fresh clone with an empty build
+folder. The sign-off command gave SIGNOFF PASS, with 29 checks passed and five
+not applicable. Eight of the project's nine own checks passed. The supply EM
+check on the sign-off command's own currents failed, at 1.26 times the limit
+on the Metal1 rails and 1.82 times on the cells' Metal1 pin metal. Those
+currents do not balance at every Metal1 node, so the same check on the solved
+grid stands in for it. That check passed, at 0.634 of the limit at worst, on
+Metal5. Every figure below comes from run 010 or from its routed DEF, final
+netlist and parasitics. Timing figures are taken with extracted parasitics and
+5% OCV at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
 2. Outline and Keep-outs
 ========================
@@ -83,10 +86,10 @@ the edge. It lies on Metal3 on the west and east-facing edges and on Metal2 on
 the south and north-facing edges. Pins on the outer edges touch the edge. Pins
 on the notch edges stand 0.24 um inside it, because the router takes the
 notch for an obstruction. The table below gives the pin centres along each
-edge as the routed DEF of run 009 has them. Ports follow one another in the
+edge as the routed DEF of run 010 has them. Ports follow one another in the
 order listed, and bit 0 of each bus lies at the lower coordinate.
 
-.. list-table:: Signal pins, run 009
+.. list-table:: Signal pins, run 010
    :header-rows: 1
 
    * - Ports
@@ -175,44 +178,44 @@ pins are TopMetal1 straps and are listed in section 7.1.
 
 The power below is that of the testbench's sustained workload run on the final
 netlist, with all six carriers at full rate and every correlator in
-acquisition on all three roots. Run 009 took it at the slow corner in func
+acquisition on all three roots. Run 010 took it at the slow corner in func
 mode over the steady window from 12,471.5 to 162,456.5 ns (20,623 cycles of
 ``core_clk``). Glitch power is not counted, because the activity comes from a
 simulation without cell delays. The first three rows divide the total by kind
 and the next four by class.
 
-.. list-table:: Power at the workload, run 009
+.. list-table:: Power at the workload, run 010
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
    * - Internal
-     - 38.73
-     - 72.1%
+     - 38.72
+     - 71.8%
    * - Switching
-     - 14.89
-     - 27.7%
+     - 15.11
+     - 28.0%
    * - Leakage
      - 0.09
      - 0.2%
    * - Clock network
      - 13.48
-     - 25.1%
+     - 25.0%
    * - Sequential cells
-     - 28.07
-     - 52.3%
+     - 28.11
+     - 52.1%
    * - Combinational cells
-     - 10.00
-     - 18.6%
+     - 10.16
+     - 18.8%
    * - Macros
      - 2.16
      - 4.0%
    * - Total
-     - 53.71
+     - 53.92
      - 100%
 
-Each rail carries 49.74 mA at this power.
+Each rail carries 49.92 mA at this power.
 
 4.2 Supply Taps
 ---------------
@@ -224,15 +227,15 @@ array on the block's TopMetal1 supply pin at each point (section 7.1). Sign-off
 of drop and supply EM takes the supply at these points alone.
 
 The table below gives the current of each feed point at workload power in
-run 009 from two sources. The first is the sign-off command's own currents,
+run 010 from two sources. The first is the sign-off command's own currents,
 as the TopMetal1 current out of a 4 um box around the point that
 ``scripts/grid_currents.py`` prints. These currents do not balance at every
-node, and the feed points together give 49.27 mA of VDD and 49.57 mA of VSS.
+node, and the feed points together give 49.45 mA of VDD and 49.75 mA of VSS.
 The second is the grid that the project's supply EM check solves again at
-the instance powers of run 009, taken as the current out of the same box on
+the instance powers of run 010, taken as the current out of the same box on
 every layer, because part of a north VDD feed's current leaves its box on
 Metal5. These sums were made in a separate session over that check's current
-files, and the feed points together give exactly the 49.74 mA that the
+files, and the feed points together give exactly the 49.92 mA that the
 instances draw on each rail.
 
 The derated EM limit of TopVia2 is 35% of the technology LEF's DC value, 3.5
@@ -240,7 +243,7 @@ mA a cut, read per cut as the specification reads the block's via layers. The
 last column gives the least number of TopVia2 cuts that keeps the chip's array
 at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
 
-.. list-table:: Feed currents at workload power, run 009
+.. list-table:: Feed currents at workload power, run 010
    :header-rows: 1
 
    * - Tap
@@ -252,73 +255,73 @@ at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
    * - North, x = 0.1W
      - VDD
      - (263, 1,750)
-     - 13.82
-     - 10.79
+     - 13.86
+     - 10.83
      - 5
    * - North, x = 0.1W
      - VSS
      - (293, 1,750)
-     - 13.24
-     - 11.28
+     - 13.28
+     - 11.31
      - 5
    * - North, x = 0.3W
      - VDD
      - (819, 1,750)
-     - 12.41
-     - 13.31
+     - 12.45
+     - 13.36
      - 5
    * - North, x = 0.3W
      - VSS
      - (849, 1,750)
-     - 12.22
-     - 13.40
+     - 12.28
+     - 13.45
      - 5
    * - North, x = 0.5W
      - VDD
      - (1,375, 1,750)
-     - 12.60
-     - 16.05
+     - 12.65
+     - 16.11
      - 6
    * - North, x = 0.5W
      - VSS
      - (1,405, 1,750)
-     - 12.54
-     - 15.27
+     - 12.59
+     - 15.33
      - 6
    * - East, y = 0.1375H
      - VDD
      - (2,770, 242)
-     - 5.20
-     - 4.79
+     - 5.23
+     - 4.81
      - 2
    * - East, y = 0.1375H
      - VSS
      - (2,740, 242)
-     - 5.55
-     - 4.89
+     - 5.56
+     - 4.91
      - 2
    * - East, y = 0.4125H
      - VDD
      - (2,770, 726)
-     - 5.24
-     - 4.80
+     - 5.26
+     - 4.82
      - 2
    * - East, y = 0.4125H
      - VSS
      - (2,740, 726)
-     - 6.02
-     - 4.89
+     - 6.04
+     - 4.92
      - 3
 
 The north taps carry 10.8 to 16.1 mA and the east taps 4.8 to 6.0 mA. Every
 north tap therefore needs at least five cuts on each net, and the taps at
-x = 0.5W need six. The sign-off currents alone would allow five there (12.60
-mA on five cuts is 0.72 of the limit), but the solved grid puts 16.05 mA
+x = 0.5W need six. The sign-off currents alone would allow five there (12.65
+mA on five cuts is 0.72 of the limit), but the solved grid puts 16.11 mA
 through that VDD point. TopMetal2 and the chip grid's own drop up to the feed
 points are outside these figures.
 
-The static drop at workload power was 0.590% on VDD and 0.598% on VSS in run
-009, and 0.737% and 0.747% at 1.25 times that power, against the
+The static drop at workload power was 0.593% on VDD and 0.602% on VSS in run
+010, and 0.741% and 0.753% at 1.25 times that power, against the
 specification's 1.6% and 2%. The drop is solved with ideal supplies at the
 feed points, so the chip grid's own drop up to them adds to it.
 
@@ -326,11 +329,11 @@ feed points, so the chip grid's own drop up to them adds to it.
 ---------------------
 
 The block's TopMetal1 straps are 8 um wide, one pair of VDD and VSS every
-69.5 um. In the routed DEF of run 009 they cover 22.9% of the L, and 19 to 24%
+69.5 um. In the routed DEF of run 010 they cover 22.9% of the L, and 19 to 24%
 of every 200 um window inside it. The kit asks for at least 25% TopMetal1
 density (rule TM1.c), so the chip's TopMetal1 fill, run on the merged layout,
 must also cover the block's area. The block carries no TopMetal1 fill, and
-run 009 did not check density.
+run 010 did not check density.
 
 5. Clocks, Resets and Port Timing
 =================================
@@ -349,7 +352,7 @@ to the picosecond in func, mbist and shift, since case analysis does not touch
 the clock paths, so one row serves all three modes. The macro lead is the mean
 register arrival less the mean arrival at the macro clock pins.
 
-.. list-table:: Clock arrival in func, mbist and shift, run 009
+.. list-table:: Clock arrival in func, mbist and shift, run 010
    :header-rows: 1
 
    * - Clock
@@ -363,51 +366,51 @@ register arrival less the mean arrival at the macro clock pins.
    * - ``core_clk``
      - Slow
      - 9,875
-     - 2.014
-     - 1.852
-     - 2.155
-     - 1.547 to 1.625
-     - 0.432
+     - 2.019
+     - 1.846
+     - 2.161
+     - 1.549 to 1.631
+     - 0.438
    * - ``core_clk``
      - Fast
      - 9,875
-     - 0.924
-     - 0.860
-     - 1.003
-     - 0.707 to 0.744
-     - 0.199
+     - 0.928
+     - 0.864
+     - 1.021
+     - 0.703 to 0.748
+     - 0.204
    * - ``apb_clk``
      - Slow
      - 76
-     - 0.555
-     - 0.553
-     - 0.557
+     - 0.570
+     - 0.567
+     - 0.572
      - (none)
      -
    * - ``apb_clk``
      - Fast
      - 76
-     - 0.234
-     - 0.233
-     - 0.236
+     - 0.240
+     - 0.238
+     - 0.242
      - (none)
      -
 
-The register figures are those of the sign-off timer in run 009, for every
+The register figures are those of the sign-off timer in run 010, for every
 mode and corner. Sign-off does not count the macro clock pins (``A_CLK``,
 ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the
 sinks, so their arrivals and the lead come from a separate session of the same
-timer on the final netlist and parasitics of run 009, with the libraries and
+timer on the final netlist and parasitics of run 010, with the libraries and
 constraints that sign-off loads. That session gave the register figures of the
-table to the picosecond. At the typical corner the means are 1.321 ns for
-``core_clk`` and 0.350 ns for ``apb_clk``.
+table to the picosecond. At the typical corner the means are 1.326 ns for
+``core_clk`` and 0.358 ns for ``apb_clk``.
 
 The latest arrival at any register or macro clock pin, which the specification
-holds to 3.0 ns, is 2.262 ns at the slow corner in func mode, from the
-project's insertion delay check on run 009. That check reads late arrivals
-alone and puts the macros 0.454 ns ahead of the registers. The registers that
-face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.106 ns
-and 0.002 ns of their clock's mean at the slow corner.
+holds to 3.0 ns, is 2.269 ns at the slow corner in func mode, from the
+project's insertion delay check on run 010. That check reads late arrivals
+alone and puts the macros 0.459 ns ahead of the registers. The registers that
+face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.119 ns
+and 0.003 ns of their clock's mean at the slow corner.
 
 5.2 Port Budgets
 ----------------
@@ -458,9 +461,9 @@ is zero.
 
 In shift every port has 10 ns each way against the 40 ns clocks. Paths
 between the two clocks, and from ``core_rst_n``, ``apb_rst_n`` and
-``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 009 every
-mode met setup and hold at every corner, with 0.157 ns of setup slack at the
-slow corner (func and mbist) and 0.053 ns of hold slack at the fast corner.
+``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 010 every
+mode met setup and hold at every corner, with 0.265 ns of setup slack at the
+slow corner (func and mbist) and 0.061 ns of hold slack at the fast corner.
 
 5.3 Resets
 ----------
@@ -527,11 +530,11 @@ Every register is a scan flop, and the flops form eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz on both clock ports
 with ``scan_en`` and ``test_mode`` high. ``core_rst_n`` and ``apb_rst_n``
 must be held high while shifting, because ``test_mode`` takes them straight to
-the flops. The chains of the final netlist of run 009 are listed below. No
+the flops. The chains of the final netlist of run 010 are listed below. No
 chain inverts its data, and every chain ends on a flop with an asynchronous
 reset, so every ``scan_out`` is known from reset in functional operation.
 
-.. list-table:: Scan chains, run 009
+.. list-table:: Scan chains, run 010
    :header-rows: 1
 
    * - Chain
@@ -572,7 +575,7 @@ reset, so every ``scan_out`` is known from reset in functional operation.
      - ``u_apb_bridge.prdata[28]$_DFFE_PN0P_``
 
 The 9,951 flops all lie on a chain. A load of the longest chain takes 1,411
-shift cycles, 56.4 us at 25 MHz. The project's scan shift check on run 009
+shift cycles, 56.4 us at 25 MHz. The project's scan shift check on run 010
 passed 256 bits through each chain of the final netlist, out after exactly its
 length. The reset check on the same run found no control output unknown after
 reset, ``scan_out`` included.
@@ -598,7 +601,7 @@ parallel. The chip's test controller runs it as follows:
    sticky flags and BIST results.
 
 A fall of ``mbist_en`` before the march ends stops it with DONE low. In run
-009 the testbench's BIST run passed on the final netlist in gate-level
+010 the testbench's BIST run passed on the final netlist in gate-level
 simulation, and the mbist mode met setup and hold with the same slack as
 func.
 

@@ -5,39 +5,71 @@ six-carrier LTE tunnel repeater. It corrects the frequency of each received
 carrier, finds its primary synchronization signal, marks the half-frame
 boundaries for the TDD switch controller, and retimes the carrier onto the
 local reference through an elastic FIFO. The block is built in IHP SG13G2 for
-137.5 MHz at the slow corner, with about 51,000 standard cells (64,000 after placement, clock tree and repair) and ten
-two-port 256x32 SRAM macros, hardened flat on an L-shaped outline.
+137.5 MHz at the slow corner, with 50,896 cells at synthesis (64,542 after
+placement, clock tree and repair) and ten two-port 256x32 SRAM macros,
+hardened flat on an L-shaped outline of 2,780 x 1,760 um.
 
 ![Routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. The sign-off command gave SIGNOFF PASS in
-run 007 (commit ed43455), on the layout of run 006 (commit c05a73e), but two
-of the project's own checks fail there: supply EM on Metal1 and the
-four-state reset simulation of the final netlist. Both stand in
-`signoff/pending` with their figures. The RTL is
-frozen at commit 8773b05, and the outline is fixed at 2,780 x 1,760 um.
+## Status
 
-The table below gives each target against its measured figure and the run
-that produced it. Runs are described in `runs/`.
+The sign-off command gives **SIGNOFF PASS** on the routed database of run
+010 (commit bae2af2, `make signoff` in a fresh clone with an empty build
+folder), and every project check passes on the same database **except
+`supply_em`**. That check reads the sign-off command's per-segment supply
+currents, which break Kirchhoff's current law on short Metal1 rail pieces
+(runs 008 to 010): a piece of 1.3 um carries 0.194 mA while its neighbours
+carry about 1 uA and no cell there draws more. It fails on those pieces alone
+(Metal1 1.26x, cells' pin metal 1.82x) and stands open in `signoff/pending`
+as a tool fault. Its stand-in, `supply_em_solved`, applies the same limits to
+the layout tool's solution of the same layout, powers and feed points, and
+passes at 0.634 of the limit. The block is therefore **not signed off** in
+full: every target is met, but supply EM rests on the stand-in. The RTL is
+frozen at commit 8773b05 and the outline is fixed.
 
-| Target | Specification | Measured | Run |
+The table below gives each target against its measured figure, with the run
+and commit that produced it. Runs are described in `runs/`.
+
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met | +0.272 ns (func, mbist), +1.168 ns (shift) | 006 |
-| Hold, every mode, every corner | met | +0.062 ns (fast corner) | 006 |
-| Clock insertion delay, slow corner | 3.0 ns or less | 2.245 ns, macro pins 0.445 ns ahead | 006, own check |
-| Clock trunk at double width and spacing | every trunk net | 779 of 779 nets | 006, own check |
-| Static IR drop at workload power | 1.6% or less | 0.72% (VSS) | 006 |
-| Static IR drop at 1.25 times workload power | 2% or less | 0.90% (VSS) | 006, own check |
-| Supply EM, 35% of the LEF's DC limit | every wire and via | **1.42x on Metal1 rails** | 006, own check |
-| Utilization of the L-shaped core | 52% at start | 51.2% at floorplan, 55.5% routed | 006, own check |
-| Memory BIST on the final netlist | passes | passes (gate-level runs) | 006 |
-| No control output unknown after reset | none | **scan_out[6], [7] in the netlist** | 006, own check |
-| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 006, testbench |
-| Transmit rate | 92.16 Msps | 92.17 Msps | 006, testbench |
-| Receive stalls | 0 | 0 | 006, testbench |
-| Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 006, own check |
-| DRC, LVS, antennas | clean | clean | 006 |
-| Coverage, lines and branches | 90% | 99.2%, 98.7% | 006 |
+| Setup, every mode, slow corner with 5% OCV | met | +0.265 ns (func, mbist), +0.928 ns (shift) | 010, bae2af2 |
+| Hold, every mode, slow and fast corners | met | +0.061 ns (fast corner) | 010, bae2af2 |
+| Clock insertion delay, slow corner | 3.0 ns or less | 2.269 ns, macro clock pins 0.459 ns ahead | 010, bae2af2, own check |
+| Clock trunk at double width and spacing | every trunk net | 834 of 834 nets | 010, bae2af2, own check |
+| Static IR drop at workload power | 1.6% or less | 0.602% (VSS) | 010, bae2af2 |
+| Static IR drop at 1.25 times workload power | 2% or less | 0.753% (VSS) | 010, bae2af2, own check |
+| Supply EM, 35% of the LEF's DC limit, solved currents | every wire and via | 0.634 of the limit (Metal5) | 010, bae2af2, own check |
+| Supply EM on the sign-off command's currents | every wire and via | **Metal1 1.26x, cells' pin metal 1.82x**, on pieces whose currents do not balance (tool fault) | 010, bae2af2, own check |
+| Utilization of the L-shaped core | 52% at start | 52.7% placed, 55.5% routed | 010, bae2af2, own check |
+| Die area | 4,892,800 um2 or less | 4,892,800 um2 | 010, bae2af2 |
+| Memory BIST on the final netlist | passes | passes (gate-level runs) | 010, bae2af2 |
+| No control output unknown after reset | none | none, RTL and final netlist | 010, bae2af2, own check |
+| Scan shift through every chain | passes | 8 chains of 1,410 to 1,411 and 76 flops | 010, bae2af2, own check |
+| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 010, bae2af2, testbench |
+| Transmit rate | 92.16 Msps | 92.17 Msps | 010, bae2af2, testbench |
+| Receive stalls | 0 | 0 | 010, bae2af2, testbench |
+| Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 010, bae2af2, own check |
+| DRC, LVS, antennas | clean | clean, main DRC rules | 010, bae2af2 |
+| Coverage, lines and branches | 90% | 99.2%, 98.7% | 010, bae2af2 |
+| Mutants caught, all and control | 85%, 70% | 86.7%, 95.0% | 010, bae2af2 |
+| Power at workload, slow corner | (reported) | 53.9 mW | 010, bae2af2 |
+
+## Release
+
+Release 1.0 is the routed database that runs 010 and 012 build from
+committed files, the same layout at both commits. Its release run, `make
+signoff` with the sign-off command's release bars from a fresh clone at the
+release commit, and the kit's DRC deck with its extra rules on its GDS (run
+011), are recorded in `runs/`.
+
+`make views` builds the hand-off views from the routed database into
+`build/flow/views/` without rebuilding a stage: the merged GDS, the abstract
+(`carrier_sync.lef`, with the L outline on the overlap layer), the final
+netlist, an SDC for each of the modes func, mbist and shift, and SPEF and a
+Liberty timing model for each of the slow, typical and fast corners. A
+script holds the abstract and the GDS to the layout, and every view is read
+back. The integration notes (`doc/integration.rst`) and the power-integrity
+results at peak workload (`doc/power_integrity.rst`) go with them.
 
 ## Contents
 
@@ -46,11 +78,12 @@ that produced it. Runs are described in `runs/`.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/`, `model/` | Top-level testbench, with seeded stimulus generated at run time, and the reference model |
 | `constraints/` | SDC of the modes func, mbist and shift |
-| `flow/` | Floorplan, grid, scan, placement, clock tree and routing scripts |
+| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, grid study and view scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, integration notes, review findings |
+| `doc/` | Specification, interface, integration notes, power integrity, review findings |
 | `checks/` | The project's own checks of the targets that sign-off does not measure |
+| `scripts/` | CI driver, floorplan and abstract checks, current survey, power-integrity tables |
 | `runs/` | Table of runs, run records and layout pictures |
 
 ## Use
@@ -61,14 +94,17 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the testbench with mutants through the sign-off command, the flow
 through global placement with its checks, equivalence of that netlist with the
-RTL, the early sign-off on the placed design, and the floorplan check against a
-planted fault. `make all` builds through detailed placement, `make gds` to the
-merged GDS, `make views` the hand-off views (GDS, LEF, Liberty and SPEF for
-each corner, netlist, SDC), and `make signoff` runs the whole sign-off and
-the project's own checks (`make own-checks`, with `make own-checks-faults`
-showing each of them fail on a planted bad input).
+RTL, the early sign-off on the placed design, and the floorplan check against
+planted faults. `make all` builds through detailed placement, `make gds` to
+the merged GDS, `make views` the hand-off views, `make grid-study` the
+supply currents of a placed or routed layout, `make power-results` the
+power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
+DRC deck with its extra rules, and `make signoff` the whole sign-off and the
+project's own checks (`make own-checks`, with `make own-checks-faults`
+showing each of them fail on a planted bad input). Every result is rebuilt
+from committed files.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed in `tools/README.rst`, with the IHP SG13G2 PDK in
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/carrier_sync.toml`
-counts as signed off. Open items stand in `signoff/pending` and `tb/pending`.
+counts as signed off. Open items stand in `signoff/pending`.

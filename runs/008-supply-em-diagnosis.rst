@@ -44,7 +44,10 @@ the two east columns, as the plan read it.
 Across vertical cuts of the southern leg the rails carry 45% of the lateral
 current at x = 2,700 um (6.09 mA on Metal1 against 7.40 mA on Metal5) and
 44% at x = 2,500 um, close to the 46% that the layers' conductance per unit
-height gives. That part of the plan's reading holds.
+height gives. That part of the plan's reading holds. The Metal5 straps next
+to the east feeds carry that current too: across x = 2,700 um they hold
+7.40 mA, at most 0.412 mA in one 2 um strap (0.29 of the limit), all of it
+for the cells east of the notch corner.
 
 2. The Worst Rail Pieces
 ========================

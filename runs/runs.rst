@@ -109,6 +109,36 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 63,620
      - 1,239,375
+   * - 010
+     - bae2af2
+     - GDS from a fresh clone, whole sign-off run, SIGNOFF PASS; closing run
+     - +0.265
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 64,542
+     - 1,240,683
+   * - 011
+     - c4c60c8
+     - DRC with the kit's extra rules on the GDS of the run 010 layout
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - 64,542
+     - -
+   * - 012
+     - 717ab70
+     - GDS from a fresh clone, release run, SIGNOFF PASS; release 1.0
+     - +0.265
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 64,542
+     - 1,240,683
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -49,18 +49,19 @@ and commit that produced it. Runs are described in `runs/`.
 | Transmit rate | 92.16 Msps | 92.17 Msps | 010, bae2af2, testbench |
 | Receive stalls | 0 | 0 | 010, bae2af2, testbench |
 | Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 010, bae2af2, own check |
-| DRC, LVS, antennas | clean | clean, main DRC rules | 010, bae2af2 |
+| DRC, LVS, antennas | clean | clean; the extra DRC rules clean on the same layout | 010, bae2af2; 011 |
 | Coverage, lines and branches | 90% | 99.2%, 98.7% | 010, bae2af2 |
 | Mutants caught, all and control | 85%, 70% | 86.7%, 95.0% | 010, bae2af2 |
 | Power at workload, slow corner | (reported) | 53.9 mW | 010, bae2af2 |
 
 ## Release
 
-Release 1.0 is the routed database that runs 010 and 012 build from
-committed files, the same layout at both commits. Its release run, `make
-signoff` with the sign-off command's release bars from a fresh clone at the
-release commit, and the kit's DRC deck with its extra rules on its GDS (run
-011), are recorded in `runs/`.
+**Release 1.0 is commit 717ab70.** Its release run (run 012), `make
+signoff` with the sign-off command's release bars in a fresh clone with an
+empty build folder, gives SIGNOFF PASS with nothing open in the command, and
+every own check passes but the open `supply_em` item above. Its routed
+database is that of the closing run 010, and the kit's DRC deck with its
+extra rules found nothing on its GDS (run 011). The records are in `runs/`.
 
 `make views` builds the hand-off views from the routed database into
 `build/flow/views/` without rebuilding a stage: the merged GDS, the abstract

@@ -231,7 +231,9 @@ views-trial-fault: export VIEW_ABSTRACT = $(VIEWS_FAULT_DIR)/pins_obstructed.lef
 
 # Supply currents of a layout at the instance powers of a sign-off run, fed
 # at the specification's feed points. It compares grids on a placed layout
-# in minutes, and its currents read like those of the sign-off run.
+# in minutes. STUDY_OHMS (layer and ohms pairs) changes resistances, to find
+# where two solvers of one layout differ.
+STUDY_OHMS   ?=
 STUDY_DEF    ?= $(FLOW_DIR)/dplace.def
 STUDY_POWERS ?= build/signoff/full/power/instances.tsv
 STUDY_DIR    ?= $(FLOW_DIR)/grid_study
@@ -248,6 +250,7 @@ grid-study: export DEF = $(STUDY_DEF)
 grid-study: export POWERS = $(STUDY_POWERS)
 grid-study: export SOURCES = $(FEED_POINTS)
 grid-study: export STUDY_DIR := $(STUDY_DIR)
+grid-study: export OHMS = $(STUDY_OHMS)
 
 # ----------------------------------------------------------------------------
 # Sign-off

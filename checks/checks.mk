@@ -18,7 +18,7 @@ FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 # The four-state simulator's command, FOUR_STATE_SIM, comes from the tool
 # commands.
 
-OWN_CHECKS := supply_em supply_em_solved ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
+OWN_CHECKS := supply_em supply_em_balanced ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault) power-results
 
@@ -130,10 +130,38 @@ supply_em-fault:
 	$(call expect_failure,supply_em,TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
 	  checks/supply_em.sh $(ROUTED_DEF) $(CHECKS_DIR)/supply_em-fault/ir $(CHECKS_DIR)/supply_em-fault/run,at $(PLANTED))
 
-# The same limits on currents that the layout tool solves for the routed
-# layout at the sign-off run's instance powers and the specification's feed
-# points, with each cell's own pin metal judged from its current. It stands
-# in for supply_em, whose sign-off currents break Kirchhoff's current law.
+# The sign-off run's currents break Kirchhoff's current law only at the
+# nodes where its solver ties in the cells' and macros' terminals, through
+# branches that its current file leaves out. This check stands in for
+# supply_em: it judges the run's own currents wherever they balance, bounds
+# the Metal1 rails from the run's node voltages and each cell's current, the
+# cells' pin metal from their own current, and the macros' supply pins from
+# the currents of the vias on them and the macro's own current.
+EM_BALANCED = EM_NAME=supply_em_balanced EM_RAILS=voltages EM_SOURCES="$(FEED_POINTS)" \
+              TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)"
+
+supply_em_balanced:
+	$(EM_BALANCED) EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
+	  checks/supply_em.sh $(ROUTED_DEF) $(SIGNOFF_OUT)/ir $(CHECKS_DIR)/supply_em_balanced
+
+# Every current, drop and instance power three times the run's, and then
+# one Metal5 segment of VSS with 1 mA more than its nodes can pass on
+supply_em_balanced-fault: FAULT_DIR = $(CHECKS_DIR)/supply_em_balanced-fault
+supply_em_balanced-fault:
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/scaled $(FAULT_DIR)/unbalanced
+	checks/faults/scale_solution.py 3 $(SIGNOFF_OUT) $(FAULT_DIR)/scaled
+	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(FAULT_DIR)/scaled/instances.tsv \
+	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/scaled $(FAULT_DIR)/scaled/run,over 35%)
+	awk -F, 'BEGIN { OFS = "," } !done && $$1 == "Metal5" && $$4 == "Metal5" && $$7 > 1e-5 { $$7 = $$7 + 1e-3; done = 1 } 1' \
+	  $(SIGNOFF_OUT)/ir/VSS.current.csv > $(FAULT_DIR)/unbalanced/VSS.current.csv
+	cp $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/*.voltage.csv $(FAULT_DIR)/unbalanced/
+	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
+	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/unbalanced $(FAULT_DIR)/unbalanced/run,out of balance)
+
+# The layout tool's own solution of the same layout at the sign-off run's
+# instance powers and the specification's feed points, judged by the same
+# limits with each cell's pin metal from its current. It is a cross-check of
+# the sign-off solution for the power-integrity tables, not a sign-off check.
 supply_em_solved: SOLVE_DIR = $(CHECKS_DIR)/supply_em_solved/solve
 supply_em_solved:
 	@mkdir -p $(SOLVE_DIR)
@@ -166,13 +194,13 @@ ir_drop_125-fault:
 
 # Tables and maps of the power integrity section, from the sign-off run and
 # the own checks on it. A check runs here when its output is missing, older
-# than the run or without a finding. The supply EM of record and the current
-# maps come from supply_em_solved, and supply_em gives the same figures on the
-# run's own currents. The segments near the EM limit are counted by each
-# check once more against a copy of the technology LEF with every DC limit
-# scaled by 0.8. RUN and COMMIT name the run in every figure.
-power-results: SOLVED = $(CHECKS_DIR)/supply_em_solved
-power-results: SOLVED_NEAR = $(CHECKS_DIR)/supply_em_solved_near
+# than the run or without a finding. The supply EM of record comes from
+# supply_em_balanced, and supply_em (the raw sign-off currents) and
+# supply_em_solved (the layout tool's own solution) are set beside it. The
+# segments near the EM limit are counted by supply_em_balanced once more
+# against a copy of the technology LEF with every DC limit scaled by 0.8. RUN
+# and COMMIT name the run in every figure.
+power-results: NEAR = $(CHECKS_DIR)/supply_em_balanced_near
 power-results:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "power-results: name the sign-off run, as RUN=\"run NNN\" COMMIT=HASH"; exit 1; }
 	@for file in report.json activity/run.log power/instances.tsv ir/VDD.current.csv ir/VSS.current.csv \
@@ -180,33 +208,23 @@ power-results:
 	  test -s $(SIGNOFF_OUT)/$$file || { echo "power-results: no $(SIGNOFF_OUT)/$$file"; exit 1; }; \
 	done
 	@test -s $(ROUTED_DEF) || { echo "power-results: no $(ROUTED_DEF)"; exit 1; }
-	@mkdir -p $(CHECKS_DIR)/supply_em_near $(SOLVED_NEAR)
-	@if ! grep -qsE "^(PASS supply_em: worst|FAIL supply_em: over)" $(CHECKS_DIR)/supply_em/supply_em.log \
-	  || [ $(SIGNOFF_OUT)/report.json -nt $(CHECKS_DIR)/supply_em/supply_em.log ]; then \
-	  $(MAKE) --no-print-directory -s supply_em; \
-	fi; true
-	@if ! grep -qsE "^(PASS supply_em_solved: worst|FAIL supply_em_solved: over)" $(SOLVED)/supply_em.log \
-	  || [ $(SIGNOFF_OUT)/report.json -nt $(SOLVED)/supply_em.log ]; then \
-	  $(MAKE) --no-print-directory -s supply_em_solved; \
-	fi; true
+	@mkdir -p $(NEAR)
+	@for check in supply_em supply_em_balanced supply_em_solved; do \
+	  log=$(CHECKS_DIR)/$$check/supply_em.log; \
+	  if ! grep -qsE "^(PASS $$check: worst|FAIL $$check: )" $$log || [ $(SIGNOFF_OUT)/report.json -nt $$log ]; then \
+	    $(MAKE) --no-print-directory -s $$check; \
+	  fi; \
+	done; true
 	@if ! grep -qsE "^(PASS|FAIL) ir_drop_125: (at|over)" $(CHECKS_DIR)/ir_drop_125.txt \
 	  || [ $(SIGNOFF_OUT)/report.json -nt $(CHECKS_DIR)/ir_drop_125.txt ]; then \
 	  $(MAKE) --no-print-directory -s ir_drop_125 > $(CHECKS_DIR)/ir_drop_125.txt 2>&1; cat $(CHECKS_DIR)/ir_drop_125.txt; \
 	fi; true
-	@if ! grep -qsE "^(PASS supply_em: worst|FAIL supply_em: over)" $(CHECKS_DIR)/supply_em_near/supply_em/supply_em.log \
-	  || [ $(SIGNOFF_OUT)/report.json -nt $(CHECKS_DIR)/supply_em_near/supply_em/supply_em.log ]; then \
+	@if ! grep -qsE "^(PASS supply_em_balanced: worst|FAIL supply_em_balanced: )" $(NEAR)/supply_em.log \
+	  || [ $(CHECKS_DIR)/supply_em_balanced/supply_em.log -nt $(NEAR)/supply_em.log ]; then \
 	  awk '/DCCURRENTDENSITY[ \t]+AVERAGE/ { sub(/AVERAGE[ \t]+[0-9.eE+-]+/, "AVERAGE " $$3 * 0.8) } 1' $(TECH_LEF) \
-	    > $(CHECKS_DIR)/supply_em_near/tech_near.lef; \
-	  $(MAKE) --no-print-directory -s supply_em CHECKS_DIR=$(CHECKS_DIR)/supply_em_near \
-	    TECH_LEF=$(CHECKS_DIR)/supply_em_near/tech_near.lef > $(CHECKS_DIR)/supply_em_near/result.txt 2>&1; \
-	fi; true
-	@if ! grep -qsE "^(PASS supply_em_solved: worst|FAIL supply_em_solved: over)" $(SOLVED_NEAR)/supply_em.log \
-	  || [ $(SOLVED)/supply_em.log -nt $(SOLVED_NEAR)/supply_em.log ]; then \
-	  awk '/DCCURRENTDENSITY[ \t]+AVERAGE/ { sub(/AVERAGE[ \t]+[0-9.eE+-]+/, "AVERAGE " $$3 * 0.8) } 1' $(TECH_LEF) \
-	    > $(SOLVED_NEAR)/tech_near.lef; \
-	  EM_NAME=supply_em_solved EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv TECH_LEF=$(SOLVED_NEAR)/tech_near.lef \
-	    LAYOUT_LEFS="$(LAYOUT_LEFS)" checks/supply_em.sh $(ROUTED_DEF) $(SOLVED)/solve/ir $(SOLVED_NEAR) \
-	    > $(SOLVED_NEAR)/result.txt 2>&1; \
+	    > $(NEAR)/tech_near.lef; \
+	  $(EM_BALANCED) TECH_LEF=$(NEAR)/tech_near.lef EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
+	    checks/supply_em.sh $(ROUTED_DEF) $(SIGNOFF_OUT)/ir $(NEAR) > $(NEAR)/result.txt 2>&1; \
 	fi; true
 	$${PYTHON_EXE:-python3} scripts/power_results.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
 	  --def $(ROUTED_DEF) --lefs "$(LAYOUT_LEFS)" --config signoff/carrier_sync.toml --run "$(RUN)" \

@@ -5,15 +5,14 @@
 
 # Inputs: DEF (placed or routed layout), POWERS (instance and total watts,
 # tab separated, as the sign-off power run writes them), SOURCES (x y pairs
-# of each net's feed points in um, as NET=x,y;x,y ...) and STUDY_DIR.
+# of each net's feed points in um, as NET=x,y;x,y ...) and STUDY_DIR, and
+# OHMS (layer and ohms pairs) where a study changes a resistance.
 
 source flow/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $cell_lib
-read_liberty $sram_lib
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
@@ -31,6 +30,12 @@ foreach {layer ohms} {
   Metal4 0.103  Via4 20.0  Metal5 0.103  TopVia1 4.0  TopMetal1 0.021
 } {
   [$tech findLayer $layer] setResistance $ohms
+}
+if {[info exists ::env(OHMS)] && $::env(OHMS) ne ""} {
+  foreach {layer ohms} $::env(OHMS) {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  puts "grid_study: resistances changed: $::env(OHMS)"
 }
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0

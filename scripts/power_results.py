@@ -228,7 +228,8 @@ def read_voltages(folder, net):
 # Supply EM check outputs
 # ----------------------------------------------------------------------------
 
-EM_LINE = re.compile(r"^(?P<key>\S+(?: cell pins)?)\s+worst\s+(?P<ratio>[0-9.]+) of its limit, "
+EM_KINDS = ("", " rails", " cell pins", " macro pins")
+EM_LINE = re.compile(r"^(?P<key>\S+(?: rails| cell pins| macro pins)?)\s+worst\s+(?P<ratio>[0-9.]+) of its limit, "
                      r"(?P<net>VDD|VSS) (?P<value>[0-9.]+) mA(?P<what>.*) at \((?P<x>[-0-9.]+), (?P<y>[-0-9.]+)\), "
                      r"(?P<over>\d+) of (?P<count>\d+) over$")
 
@@ -244,7 +245,7 @@ def read_em_limits(folder):
     return limits
 
 
-def read_supply_em(folder, segments, check):
+def read_supply_em(folder, segments, check, required=LAYERS + VIAS):
     log = os.path.join(folder, "supply_em.log")
     with open_input(log) as stream:
         verdicts = [line.strip() for line in stream if re.match(rf"(PASS|FAIL) {check}:", line)]
@@ -267,22 +268,23 @@ def read_supply_em(folder, segments, check):
                     record[key] = number(record[key], path)
                 record["over"] = int(record["over"])
                 rows[record["key"]] = record
-            elif re.match(r"\S+( cell pins)?\s+no current$", line):
+            elif re.match(r"\S+( rails| cell pins| macro pins)?\s+no current$", line):
                 rows[line.split("  ")[0].strip()] = None
-            elif line.startswith("on no shape") or line.startswith("    "):
+            elif line.startswith("on no shape") or line.startswith("    ") or line.startswith("out of balance ") \
+                    or line.startswith("rail stretches without a bound "):
                 continue
             else:
                 raise Unreadable(f"unparsed line in {path}: {line!r}")
     for net in NETS:
         need(counted.get(net) == segments[net],
              f"{path} judged {counted.get(net)} segments of {net}, its current file {segments[net]}: rerun {check}")
-    for layer in LAYERS + VIAS:
+    for layer in required:
         need(layer in rows, f"no line for {layer} in {path}")
     return rows
 
 
 def read_near_counts(folder, rows, segments, check):
-    scaled = read_supply_em(folder, segments, check)
+    scaled = read_supply_em(folder, segments, check, list(rows))
     counts = {}
     for key, record in rows.items():
         need(key in scaled, f"no line for {key} in {folder}/supply_em.txt")
@@ -635,22 +637,69 @@ def block(label, lines):
 
 
 # rows of a supply EM table
-def em_table(rows, near, limits, full):
+def em_keys(rows):
+    return [key for layer in LAYERS + VIAS for key in (layer + kind for kind in EM_KINDS) if key in rows]
+
+
+def em_table(rows, near, limits):
     table = []
-    for key in [key for layer in LAYERS + VIAS for key in (layer, layer + " cell pins") if key in rows]:
+    for key in em_keys(rows):
         record = rows[key]
         layer = key.split()[0]
         limit = f"{limits[layer]:g} mA/um" if layer in LAYERS else f"{limits[layer]:g} mA"
-        label = f"{layer} pins" if key != layer else layer
         if record is None:
-            row = [label, limit, "no current", "0.00", "", "0", "0"]
-        else:
-            ratio = f"{record['ratio']:.2f}"
-            row = [label, limit, f"{record['value']:.4f} ({record['net']})",
-                   f"**{ratio}**" if record["ratio"] >= 1.0 else ratio,
-                   f"({record['x']:.1f}, {record['y']:.1f})", f"{near[key]:,}", f"{record['over']:,}"]
-        table.append(row if full else row[:1] + row[3:])
+            table.append([key, limit, "no current", "0.00", "", "0", "0"])
+            continue
+        ratio = f"{record['ratio']:.2f}"
+        table.append([key, limit, f"{record['value']:.4f} ({record['net']})",
+                      f"**{ratio}**" if record["ratio"] >= 1.0 else ratio,
+                      f"({record['x']:.1f}, {record['y']:.1f})", f"{near[key]:,}", f"{record['over']:,}"])
     return table
+
+
+def em_comparison(record, others):
+    """Worst ratio of each layer and via class in the check of record and
+    in the other checks, each over all its kinds of shape."""
+    def by_layer(rows):
+        worst = {}
+        for key, row in rows.items():
+            layer = key.split()[0]
+            if row is not None and row["ratio"] > worst.get(layer, (0.0, None))[0]:
+                worst[layer] = (row["ratio"], key)
+        return worst
+
+    tables = [by_layer(rows) for rows in [record] + others]
+    table = []
+    for layer in LAYERS + VIAS:
+        cells = []
+        for worst in tables:
+            ratio, key = worst.get(layer, (0.0, None))
+            kind = key.partition(" ")[2] if key else ""
+            # the older checks name the macros' Metal4 pins cell pins, and
+            # plain Metal1 holds the rails
+            kind = {("Metal4", "cell pins"): "macro pins", ("Metal1", ""): "rails"}.get((layer, kind), kind) \
+                if key else ""
+            text = f"{ratio:.2f}" + (f" ({kind})" if kind else "")
+            cells.append(f"**{text}**" if ratio >= 1.0 else text)
+        table.append([layer] + cells)
+    return table
+
+
+def read_rail_bounds(folder, limits):
+    path = os.path.join(folder, "rails.csv")
+    points = []
+    with open_input(path) as stream:
+        rows = csv.reader(stream)
+        need(next(rows, None) == ["net", "west", "east", "y", "ratio", "through"], f"unexpected columns in {path}")
+        for line_number, row in enumerate(rows, 2):
+            try:
+                west, east, y, ratio = (float(value) for value in row[1:5])
+            except ValueError:
+                raise Unreadable(f"unparsed line {line_number} of {path}: {row}")
+            steps = max(1, math.ceil((east - west) / (BIN / 2)))
+            points.extend((west + (east - west) * k / steps, y, ratio) for k in range(steps + 1))
+    need(points, f"{path} holds no rail")
+    return np.array(points).reshape(-1, 3)
 
 
 def main():
@@ -696,26 +745,30 @@ def main():
     outline, macros, wires = read_layout(options.def_path, sizes)
     extent = (max(x for x, _ in outline), max(y for _, y in outline))
 
-    # supply EM of record on the solved currents, then on the run's own
+    # supply EM of record on the run's own solution where it holds, then on
+    # its raw currents and on the layout tool's solution
+    record_folder = os.path.join(options.checks, "supply_em_balanced")
+    signoff_folder = os.path.join(options.checks, "supply_em")
     solved_folder = os.path.join(options.checks, "supply_em_solved")
     solve = os.path.join(solved_folder, "solve")
-    signoff_folder = os.path.join(options.checks, "supply_em")
     read_solve(solve, options.signoff, instances, figures)
-    limits = read_em_limits(solved_folder)
-    need(read_em_limits(signoff_folder) == limits, f"{signoff_folder} and {solved_folder} hold different limits")
+    limits = read_em_limits(record_folder)
+    for folder in (signoff_folder, solved_folder):
+        need(read_em_limits(folder) == limits, f"{folder} and {record_folder} hold different limits")
     segments, ratios, off_grid, signoff_segments = {}, {}, {}, {}
     for net in NETS:
         indexes = {layer: WireIndex(wires[net][layer]) for layer in MAP_LAYERS}
-        segments[net], ratios[net], off_grid[net] = read_currents(os.path.join(solve, "ir"), net, indexes, limits)
-        signoff_segments[net] = read_currents(os.path.join(options.signoff, "ir"), net)[0]
-    em_rows = read_supply_em(solved_folder, segments, "supply_em_solved")
-    need(em_rows.get("Metal1 cell pins"),
-         f"no Metal1 cell pins in {solved_folder}: rerun supply_em_solved with EM_POWERS")
-    near = read_near_counts(os.path.join(options.checks, "supply_em_solved_near"), em_rows, segments,
-                            "supply_em_solved")
+        signoff_segments[net], ratios[net], off_grid[net] = read_currents(os.path.join(options.signoff, "ir"), net,
+                                                                          indexes, limits)
+        segments[net] = read_currents(os.path.join(solve, "ir"), net)[0]
+    em_rows = read_supply_em(record_folder, signoff_segments, "supply_em_balanced",
+                             [key for key in LAYERS + VIAS if key != "Metal1"]
+                             + ["Metal1 rails", "Metal1 cell pins", "Metal4 macro pins"])
+    near = read_near_counts(os.path.join(options.checks, "supply_em_balanced_near"), em_rows, signoff_segments,
+                            "supply_em_balanced")
+    rail_points = read_rail_bounds(record_folder, limits)
     signoff_rows = read_supply_em(signoff_folder, signoff_segments, "supply_em")
-    signoff_near = read_near_counts(os.path.join(options.checks, "supply_em_near", "supply_em"), signoff_rows,
-                                    signoff_segments, "supply_em")
+    solved_rows = read_supply_em(solved_folder, segments, "supply_em_solved")
 
     # The solve's terminals must be the run's own, so both solved one layout.
     node_drops = {}
@@ -787,24 +840,24 @@ def main():
                     drop_rows, [10, 22, 14, 34, 20])])
 
     out += block("em", [
-        f"The supply EM on the solved currents of {run} is given below for each layer and via class, "
-        f"over both rails. Wire figures are densities in mA/um and via figures are currents in mA per cut. "
-        f"Rows named pins hold the supply pins of cells (Metal1) and macros (Metal4). "
-        f"The last two columns count the segments, vias or pins above {NEAR_LIMIT:g} and 1.0 times the limit.",
+        f"The supply EM of {run} is given below for each layer and via class, over both rails. "
+        f"Wire figures are densities in mA/um and via figures are currents in mA per cut. "
+        f"The last two columns count the segments, rail stretches, vias or pins above {NEAR_LIMIT:g} and "
+        f"1.0 times the limit.",
         "",
-        *list_table(f"Supply EM on the solved currents, {run}",
+        *list_table(f"Supply EM, {run}",
                     ["Layer or via", "Derated limit", "Worst", "Ratio", "Place (um)",
                      f"Over {NEAR_LIMIT:g}x", "Over 1.0x"],
-                    em_table(em_rows, near, limits, True), [20, 14, 18, 8, 18, 11, 11])])
+                    em_table(em_rows, near, limits), [20, 14, 18, 8, 18, 11, 11])])
 
-    out += block("em_signoff", [
-        f"The figures below are those of the same check on the sign-off currents of {run}. "
-        f"These currents break Kirchhoff's current law on short Metal1 pieces, so the table above stands in "
-        f"for them.",
+    out += block("em_compare", [
+        f"The worst ratio of each layer and via class is compared below with the same limits on the sign-off "
+        f"run's raw per-segment currents and on the layout tool's own solution of the same layout, both of "
+        f"{run}. A kind of shape is named where it holds the worst figure of its layer.",
         "",
-        *list_table(f"Supply EM on the sign-off currents, {run}",
-                    ["Layer or via", "Ratio", "Place (um)", f"Over {NEAR_LIMIT:g}x", "Over 1.0x"],
-                    em_table(signoff_rows, signoff_near, limits, False), [28, 12, 28, 16, 16])])
+        *list_table(f"Supply EM by solution, {run}",
+                    ["Layer or via", "Of record", "Raw sign-off currents", "Layout tool's solution"],
+                    em_comparison(em_rows, [signoff_rows, solved_rows]), [22, 26, 26, 26])])
 
     # ------------------------------------------------------------------------
     # Maps
@@ -821,13 +874,17 @@ def main():
             (f"{net} STATIC DROP AT WORKLOAD POWER, % OF {supply:.2f} V", stamp), "DROP %",
             [0, 0.4, 0.8, 1.2, 1.6, 2.0], drop_limit)
     map_worst = {}
+    titles = {"Metal1": "METAL1 RAIL CURRENT BOUND OVER THE DERATED LIMIT, VDD AND VSS",
+              "Metal5": "METAL5 SIGN-OFF CURRENT DENSITY OVER THE DERATED LIMIT, VDD AND VSS"}
     for layer in MAP_LAYERS:
-        points = np.concatenate([ratios[net][layer] for net in NETS])
+        if layer == "Metal1":
+            points = rail_points
+        else:
+            points = np.concatenate([ratios[net][layer] for net in NETS])
         map_worst[layer] = points[:, 2].max() if len(points) else 0.0
         grid = bin_maximum(points, extent, 0)
         pictures[f"power_em_{layer.lower()}.png"] = draw_map(
-            grid, outline, macros, feeds["VDD"] + feeds["VSS"],
-            (f"{layer.upper()} SOLVED CURRENT DENSITY OVER THE DERATED LIMIT, VDD AND VSS", stamp), "RATIO",
+            grid, outline, macros, feeds["VDD"] + feeds["VSS"], (titles[layer], stamp), "RATIO",
             [0, 0.5, 1.0, 1.5, 2.0], 1.0)
 
     # ------------------------------------------------------------------------
@@ -845,12 +902,14 @@ def main():
 
     print(f"{name}: {options.tables} and {len(pictures)} maps in {options.images} from {run}")
     for layer in MAP_LAYERS:
-        check = em_rows[layer]["ratio"] if em_rows.get(layer) else 0.0
-        skipped = sum(off_grid[net][layer] for net in NETS)
-        print(f"{name}: {layer} map worst {map_worst[layer]:.3f} of the limit against {check:.3f} in supply_em_solved,"
-              f" {skipped} segments off the grid wires left out")
+        key = "Metal1 rails" if layer == "Metal1" else layer
+        check = em_rows[key]["ratio"] if em_rows.get(key) else 0.0
+        skipped = sum(off_grid[net][layer] for net in NETS) if layer != "Metal1" else 0
+        print(f"{name}: {layer} map worst {map_worst[layer]:.3f} of the limit against {check:.3f} in "
+              f"supply_em_balanced, {skipped} segments off the grid wires left out")
     verdicts = [f"{'FAIL' if any(row and row['over'] for row in rows.values()) else 'PASS'} {check}"
-                for rows, check in ((em_rows, "supply_em_solved"), (signoff_rows, "supply_em"))]
+                for rows, check in ((em_rows, "supply_em_balanced"), (signoff_rows, "supply_em"),
+                                    (solved_rows, "supply_em_solved"))]
     print(f"{name}: {verdict_125}, {', '.join(verdicts)}")
 
 

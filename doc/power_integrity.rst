@@ -79,40 +79,93 @@ outlined, and light grey marks an area with no terminal.
 
 The specification allows 35% of the technology LEF's DC current density on
 every supply wire and via (70% of half the limit, for 15 years at 125 C). The
-project's own check solves both rails of the routed database again with the
-layout tool, at the sign-off run's instance powers and with ideal supplies at
-the specification's feed points. It reads the current of every segment
-together with the routed database, and it divides the current of a wire by its
-width across the current and the current of a via by its number of cuts. The
-Metal1 pin metal of every cell is judged at the cell's own current, which its
-fingers share in proportion to their width. Current within the macros' supply
-pins is judged apart from the grid's own wires. The same check, run once more
-against limits scaled by 0.8, counts the segments, vias and pins that come
-near the limit.
+figures of record come from the sign-off run's own solution of the routed
+database, as the own check ``supply_em_balanced`` reads it. The check divides
+the current of a wire by its width across the current and the current of a
+via by its number of cuts, against the shapes of the routed database.
+
+The sign-off run writes the current of every resistor of its grid model, but
+it leaves out the branches by which its solver ties each cell's and macro's
+supply terminal into the grid. Its currents therefore break Kirchhoff's
+current law at the nodes where terminals are tied in (every Metal1 node and
+the nodes on the macros' Metal4 pins), and they balance at every other node.
+The check uses each kind of current only where it holds:
+
+* Metal2 to TopMetal1 and every via class are judged on the run's own
+  currents. Each segment must balance at its nodes that carry no terminal,
+  within 1 uA and 1% of its own current, or the check fails.
+* A Metal1 rail is split into stretches between the via stacks that feed it.
+  The current anywhere in a stretch is bounded by the current between its two
+  outermost cells, from the difference of their terminal voltages in the run
+  and the rail's resistance between the cells' nearer edges, plus each cell's
+  current shared to the nearer end by its position. A stretch fed from one
+  end only carries at most what its cells draw.
+* The Metal1 pin metal of every cell is judged at the cell's own current,
+  which its fingers share in proportion to their width.
+* A macro's Metal4 supply pin takes current only through the Via4 arrays on
+  it and from the macro, so its current is bounded by the via currents on
+  one side of each gap plus all that the macro draws.
+
+The same check, run once more against limits scaled by 0.8, counts the
+segments, stretches, vias and pins that come near the limit.
 
 .. include:: power_integrity_tables.rst
    :start-after: .. em start
    :end-before: .. em end
 
-.. include:: power_integrity_tables.rst
-   :start-after: .. em_signoff start
-   :end-before: .. em_signoff end
+The balance of the run's currents was surveyed with
+``scripts/grid_currents.py`` on the layout of release 1.0 (run 013). On VSS,
+67,096 of the 386,076 Metal1 segments and 275 of the 18,715 Metal4 segments
+are out of balance at a node with a tied terminal, and none of any layer or
+via class at another node. The rail currents cannot be read from the
+terminal voltages over short spans either, because the same tie branches
+shape the voltage profile along a rail. Over spans of at least 2, 5 and
+10 um the currents so read reach 4.0, 1.9 and 1.3 times the limit, while the
+through current of a whole stretch between via stacks, as the check takes
+it, reaches 0.44 of the limit at most.
 
-The maps give the density of the solved currents in the Metal1 rails and the
-Metal5 straps as a ratio to the derated limit, over both rails. Each 10 um
-square takes the worst segment that crosses it, red marks a density over the
-limit, and light grey an area without such wires. The cells' own pins are left
-out of the Metal1 map and stand in the table only.
+The table below compares the worst ratio of each layer and via class with
+two other readings of the same layout and power. The raw per-segment
+currents of the sign-off run fail on Metal1, on pieces whose currents do not
+balance. The layout tool's own solution, at the run's instance powers and
+the specification's feed points, balances everywhere and is kept as a
+cross-check.
+
+.. include:: power_integrity_tables.rst
+   :start-after: .. em_compare start
+   :end-before: .. em_compare end
+
+The layout tool's solution drops 0.78% and 0.79% on VDD and VSS, against the
+sign-off run's 0.59% and 0.60%. The same solve script run in the sign-off
+command's solver on the same DEF and LEFs gives the sign-off figures exactly,
+so the difference lies in the solvers' grid models, not in their inputs. Both
+solvers were run with one group of layers at a time at almost no resistance
+(run 013). With Metal1 at 0.0001 ohm per square they agree within 0.01% of
+the supply, while with every via class, or Metal5 and TopMetal1, at almost no
+resistance they still differ by 0.20% to 0.23% and by 0.03% to 0.07%. The
+difference therefore lies in the Metal1 model. The layout tool takes each
+rail between two via stacks as one resistor, while the sign-off solver splits
+it at every cell terminal and adds the cells' own pin metal, whose bar lies
+on the rail, as a parallel path. At half the Metal1 resistance the layout
+tool still drops 0.71%, more than the sign-off solver at the full value, so
+the parallel pin metal does not account for the whole gap, and the rest was
+not traced.
+
+The maps give the Metal1 rail bounds and the Metal5 strap densities of the
+sign-off solution as a ratio to the derated limit, over both rails. Each
+10 um square takes the worst rail stretch or segment that crosses it, red
+marks a ratio over the limit, and light grey an area without such wires. The
+cells' own pins are left out of the Metal1 map and stand in the table only.
 
 .. figure:: images/power_em_metal1.png
    :width: 100%
 
-   Metal1 rail current density against the derated limit, solved currents
+   Metal1 rail current bound against the derated limit
 
 .. figure:: images/power_em_metal5.png
    :width: 100%
 
-   Metal5 strap current density against the derated limit, solved currents
+   Metal5 strap current density against the derated limit, sign-off currents
 
 6. Regeneration
 ===============
@@ -126,12 +179,13 @@ are committed with it. They are written again from a sign-off run by
    make power-results SIGNOFF_OUT=build/signoff/full RUN="run NNN" COMMIT=HASH
 
 where RUN and COMMIT name the run in every table and map. The target runs the
-own checks supply_em, supply_em_solved and ir_drop_125 where their outputs are
-missing, older than the run or without a finding, and each supply EM check
-once more at 0.8 of the limits. The generator then checks that all of these
-belong to the same run. Each supply EM report must count the segments of its
-current files, and the solve must hold the run's own instance powers and
-supply terminals. It fails without writing anything when an input is missing
-or a line cannot be read. The current and voltage files stay as build outputs
-in the sign-off run's ``ir/`` folder and in the ``supply_em_solved/solve/ir/``
-folder of the own checks, and are not committed.
+own checks supply_em, supply_em_balanced, supply_em_solved and ir_drop_125
+where their outputs are missing, older than the run or without a finding,
+and supply_em_balanced once more at 0.8 of the limits. The generator then
+checks that all of these belong to the same run. Each supply EM report must
+count the segments of its current files, and the layout tool's solve must
+hold the run's own instance powers and supply terminals. It fails without
+writing anything when an input is missing or a line cannot be read. The
+current and voltage files stay as build outputs in the sign-off run's
+``ir/`` folder and in the ``supply_em_solved/solve/ir/`` folder of the own
+checks, and are not committed.

@@ -139,6 +139,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 64,542
      - 1,240,683
+   * - 013
+     - db4150d
+     - Supply EM of record on run 012's sign-off solution, two solvers compared
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -50,7 +50,8 @@
       "+test=apb_reset",
       "+test=mbist",
       "+test=registers",
-      "+test=fill_loop"
+      "+test=fill_loop",
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/specification.rst",

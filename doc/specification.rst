@@ -511,13 +511,16 @@ zeros and all ones:
    up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
 
 Each read is compared in the wrapper, and a mismatch sets the macro's bit in
-MACRO_FAIL. When the march is complete, DONE and FAIL of the BIST register are
-set. The pins ``mbist_done`` and ``mbist_fail`` show them only while the
+MACRO_FAIL. The last read is compared over the three cycles that follow it,
+and the march is complete with them. When the march is complete, DONE and
+FAIL of the BIST register are set. The pins ``mbist_done`` and ``mbist_fail`` show them only while the
 synchronized request is high, so both rise one cycle after the march ends and
 fall when ``mbist_en`` falls. The request is judged after its synchronizer,
 two cycles late: a fall that reaches the controller after the last operation
 leaves a complete march (DONE set) whose pins never rise, and an earlier fall
-stops the march with DONE low. Exit mirrors the entry,
+stops the march with DONE low. With ``mbist_en`` held high, ``mbist_done``
+therefore rises at the 2,570th rising edge of ``core_clk``, counting the first
+edge at which ``mbist_en`` is high as the first. Exit mirrors the entry,
 then runs the memory clear and restarts the datapath as after a core reset.
 Configuration registers, sticky flags and BIST results are kept. BIST results
 stay readable over APB until the next BIST or core reset.
@@ -567,7 +570,9 @@ modes are given below.
 
 ``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
 released through ``reset_sync`` in their own domain. ``test_mode`` bypasses
-both synchronizers. ``mbist_en`` is asynchronous and passes through a
+both synchronizers. With ``test_mode`` high and ``scan_en`` low the block works
+as in func mode, and each reset acts directly from its port, so a pulse that
+ends before the next clock edge clears the same state as a longer one. ``mbist_en`` is asynchronous and passes through a
 ``sync_2ff``, and the whole BIST entry and exit is driven from the
 synchronized signal.
 
@@ -575,7 +580,9 @@ synchronized signal.
 --------------------
 
 A core reset clears the datapath, the loop controller, the FIFOs and the core
-registers to their reset values, and then runs the memory clear. While the
+registers to their reset values, and then runs the memory clear. An event of
+a sample accepted before the reset, such as a tag error in the cycle before
+it, does not set its sticky flag after the reset. While the
 reset and the memory clear last, ``rx_tready``, ``tx_tvalid`` and the frame
 strobes are low, and an APB access to any register completes at once with
 PSLVERR and no effect. No port accepts a transfer while the logic behind it is
@@ -917,3 +924,30 @@ and every correlator in acquisition on all three roots (HOLD_ACQUIRE set), and
 then offers one sample per cycle for at least 2,000 cycles. It fails on any
 stall, FIFO overflow or underflow, queue overflow, or carrier that leaves
 acquisition.
+
+The ``reset_traffic`` run resets each domain alone in mid-traffic, with a
+sample of a bad tag and a register access in flight, and accesses the
+receive port and every register in the first cycle after each reset and
+clear ends, in func mode and with ``test_mode`` high. It checks every control
+output in every cycle of each reset and memory clear. Three mutants of the
+sign-off command's draw change no output in any cycle of any run, because
+the memory clear that follows every core reset hides them. They are listed
+below with the reason.
+
+.. list-table:: Mutants that no port shows
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - ``u_loop_controller.g_bank[1].loop_mode_q`` never reset
+     - The memory clear enables the bank's clock from the reset on and loads
+       the idle mode at the first edge, while the strobes are held low and
+       register reads are refused.
+   * - ``u_control_regs.req_seen_low`` stuck at 1
+     - The core side takes no request for at least 256 cycles after a core
+       reset, and the bridge abandons any request in flight with PSLVERR
+       within three ``apb_clk`` cycles, so the request is always low again
+       before the core can take one.
+   * - ``u_control_regs.u_req_sync.stage2`` never reset
+     - As above, since ``core_ready`` stays low through the memory clear.

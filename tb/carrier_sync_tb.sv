@@ -155,6 +155,7 @@ module carrier_sync_tb;
   bit          traffic_enabled;
   longint      accepted_total;
   longint      first_accept_cycle;
+  longint      last_accept_cycle;
   longint      stall_cycles;
   longint      model_change_cycle [CARRIERS];
 
@@ -267,6 +268,7 @@ module carrier_sync_tb;
   // Outputs are judged only once the first reset has acted, since the
   // registers may start at any value.
   bit armed;
+  bit idle_watched;
 
   always @(negedge core_clk) begin
     current_cycle = cycle;
@@ -304,6 +306,12 @@ module carrier_sync_tb;
       restarts++;
       transmit.start(cycle);
       restart_checkers();
+    end
+    if (idle_watched && !datapath_running && !draining) begin
+      if (tx_tvalid !== 1'b0 || frame_strobe !== 6'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0 || (rx_tready !== 1'b0 && rx_tready !== 1'b1)) begin
+        report_error($sformatf("control outputs in a reset or clear: rx_tready %b, tx_tvalid %b, frame_strobe %b, mbist_done %b, mbist_fail %b",
+                               rx_tready, tx_tvalid, frame_strobe, mbist_done, mbist_fail));
+      end
     end
     if (!datapath_running && !draining) begin
       if (tx_tvalid === 1'b1) report_error("tx_tvalid high while the datapath is not running");
@@ -388,6 +396,7 @@ module carrier_sync_tb;
     int ambiguities;
     accepted_total++;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
+    last_accept_cycle = cycle;
     if (carrier >= CARRIERS) begin
       expect_tag_error = 1;
       return;
@@ -417,15 +426,19 @@ module carrier_sync_tb;
   apb_phase_t apb_phase;
   int         apb_wait_count;
   longint     apb_start_cycle;
+  bit         apb_master_reset;
 
-  // the master is reset together with the bridge
+  // The master is reset together with the bridge. A reset that ends between
+  // two edges of apb_clk is remembered until the access sees it.
   always @(negedge apb_rst_n) begin
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    apb_psel         = 1'b0;
+    apb_penable      = 1'b0;
+    apb_master_reset = 1;
   end
 
   always @(negedge apb_clk) begin
     if (armed && apb_rst_n === 1'b0 && apb_pready !== 1'b0) report_error("apb_pready high in an APB reset");
+    if (idle_watched && $isunknown({apb_pready, apb_pslverr, apb_prdata})) report_error("APB response unknown");
   end
 
   // One process drives every access, so that its body is built once.
@@ -466,6 +479,7 @@ module carrier_sync_tb;
     slverr    = 0;
     rdata     = 0;
     @(negedge apb_clk);
+    apb_master_reset = 0;
     if (apb_rst_n !== 1'b1) return;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -475,7 +489,7 @@ module carrier_sync_tb;
     apb_phase   = APB_SETUP;
     apb_start_cycle = cycle;
     @(negedge apb_clk);
-    if (apb_rst_n !== 1'b1) begin
+    if (apb_rst_n !== 1'b1 || apb_master_reset) begin
       apb_phase = APB_IDLE;
       return;
     end
@@ -483,7 +497,7 @@ module carrier_sync_tb;
     apb_phase   = APB_ACCESS;
     waited      = 0;
     forever begin
-      if (apb_rst_n !== 1'b1) begin
+      if (apb_rst_n !== 1'b1 || apb_master_reset) begin
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
         apb_phase   = APB_IDLE;
@@ -1396,6 +1410,7 @@ module carrier_sync_tb;
   endtask
 
   task automatic test_mbist();
+    localparam int BIST_DONE_EDGE = 2570;
     logic [31:0] value;
     logic [31:0] rdata;
     bit slverr;
@@ -1438,7 +1453,8 @@ module carrier_sync_tb;
     bist_done_cycle = cycle;
     march_length    = bist_done_cycle - start;
     if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en");
-    else if (bist_done_cycle - start < 2560) report_error($sformatf("march finished after %0d cycles, it has 2,560 operations", bist_done_cycle - start));
+    else if (march_length != BIST_DONE_EDGE)
+      report_error($sformatf("mbist_done rose at edge %0d after mbist_en, expected %0d", march_length, BIST_DONE_EDGE));
     if (mbist_fail !== 1'b0) report_error("mbist_fail high on fault-free memories");
     reg_expect(REG_BIST, 32'h0000_0001, "BIST after a passing march");
     wait_cycles(57);
@@ -1752,16 +1768,267 @@ module carrier_sync_tb;
   endtask
 
   // ==========================================================================
+  // Run: resets in mid-traffic and the first cycle after them
+  // ==========================================================================
+
+  // memory clear: four idle cycles and 256 writes
+  localparam int CLEAR_CYCLES = 260;
+
+  longint reset_release_cycle;
+
+  // A sample with tag 6 is accepted at the rising edge on return, so that
+  // its event is still in flight when a reset follows at once.
+  task automatic accept_bad_tag();
+    @(posedge core_clk);
+    #0.5;
+    expect_tag_error = 0;
+    offered_carrier.push_front(6);
+    offered_data.push_front(bench_random.next());
+    offered_tag.push_front(3'd6);
+    @(posedge core_clk);
+    if (!expect_tag_error) report_error("stimulus: the sample with tag 6 was not accepted");
+  endtask
+
+  task automatic core_reset_pulse(real width);
+    #1.0;
+    core_rst_n = 1'b0;
+    forget_events();
+    #(width);
+    core_rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    model.reset_registers();
+    model.clear();
+  endtask
+
+  // rx_tready must stay low through the whole memory clear
+  task automatic wait_cleared();
+    wait_running(400);
+    if (ready_cycle - reset_release_cycle < CLEAR_CYCLES) begin
+      report_error($sformatf("rx_tready rose %0d cycles after the core reset, inside the memory clear", ready_cycle - reset_release_cycle));
+    end
+    wait_clear_seen();
+  endtask
+
+  function automatic logic [31:0] status_of_model();
+    logic [31:0] value;
+    value = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      value[8 + c]  = model.locked[c];
+      value[16 + c] = transmit.primed[c];
+    end
+    return value;
+  endfunction
+
+  // A core reset meets a read in flight and a pending tag error. The read
+  // completes with PSLVERR, or normally with either value.
+  task automatic reset_in_access(apb_phase_t phase, int address, logic [31:0] earlier, logic [31:0] later, real width);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_phase = APB_IDLE;
+    fork
+      apb_access(0, address, 0, rdata, slverr, completed);
+      begin
+        wait (apb_phase == phase || apb_phase == APB_DONE);
+        accept_bad_tag();
+        core_reset_pulse(width);
+      end
+    join
+    report_note($sformatf("core reset of %0.1f ns in a read of %03h from %s: %s", width, address, phase.name(),
+                          !completed ? "not completed" : slverr ? "PSLVERR" : $sformatf("normal, %08h", rdata)));
+    if (!completed) report_error($sformatf("read of %03h not completed around a core reset", address));
+    else if (!slverr && rdata !== earlier && rdata !== later) report_error($sformatf("read of %03h around a core reset gave %08h", address, rdata));
+  endtask
+
+  // a stream access and a status read from the first cycle after a core reset
+  task automatic access_after_core_reset();
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    offered_carrier.push_back(1);
+    offered_data.push_back(traffic.signal[1].next());
+    offered_tag.push_back(3'd1);
+    apb_access(0, REG_STATUS, 0, rdata, slverr, completed);
+    if (!completed || !slverr) report_error("status read in the first cycle after a core reset not answered with PSLVERR");
+    else if (apb_wait_count > 8) report_error($sformatf("status read in the memory clear took %0d wait cycles", apb_wait_count));
+    wait_cleared();
+    if (last_accept_cycle != ready_cycle) report_error($sformatf("sample offered since the reset accepted in cycle %0d, rx_tready rose in cycle %0d", last_accept_cycle, ready_cycle));
+  endtask
+
+  // every register after a core reset
+  task automatic check_cleared_registers();
+    reg_expect(REG_ID, ID_VALUE, "ID after a core reset");
+    reg_expect(REG_CONTROL, 32'h7, "CONTROL after a core reset");
+    reg_expect(REG_THRESHOLD, 64, "THRESHOLD after a core reset");
+    reg_expect(REG_HALF_FRAME, 4800, "HALF_FRAME after a core reset");
+    reg_expect(REG_STROBE_OFFSET, 3632, "STROBE_OFFSET after a core reset");
+    reg_expect(REG_DECIM_SHIFT, 20, "DECIM_SHIFT after a core reset");
+    reg_expect(REG_FILL_TARGET, 64, "FILL_TARGET after a core reset");
+    reg_expect(REG_LOOP_GAIN, 32'h204, "LOOP_GAIN after a core reset");
+    reg_expect(REG_STATUS, 0, "STATUS after a core reset");
+    check_events(0, 0);
+    reg_expect(REG_BIST, 0, "BIST after a core reset");
+    for (int c = 0; c < CARRIERS; c++) begin
+      reg_expect(carrier_register(c, REG_FREQ_INIT), 0, $sformatf("carrier %0d FREQ_INIT after a core reset", c));
+      reg_expect(carrier_register(c, REG_RATIO_INIT), 0, $sformatf("carrier %0d RATIO_INIT after a core reset", c));
+      reg_expect(carrier_register(c, REG_RATIO), 0, $sformatf("carrier %0d RATIO after a core reset", c));
+      check_carrier(c, 1);
+    end
+  endtask
+
+  // carrier 1 alone, from its next PSS to lock and tracking
+  task automatic lock_carrier_one();
+    config_write(REG_CONTROL, 0);
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_STROBE_OFFSET, 64);
+    pss_signal(1, 1, traffic.signal[1].index + 40, 4096, -1, 0.0);
+    for (int c = 0; c < CARRIERS; c++) traffic.paused[c] = c != 1;
+    start_traffic(TRAFFIC_NOMINAL);
+    wait_locked(6'h02, 20000);
+    check_carrier(1, 1);
+  endtask
+
+  task automatic test_reset_traffic();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit slverr;
+    bit completed;
+    int restarts_before;
+    longint stalls_before;
+
+    watchdog(700000.0);
+    reset_all();
+    idle_watched = 1;
+    lock_carrier_one();
+
+    // core reset with carrier 1 tracking, a status read in flight and a tag error pending
+    wait_cycles(200);
+    status = status_of_model();
+    reset_in_access(APB_ACCESS, REG_STATUS, status, status, 5.0 * core_period);
+    wait_cleared();
+    check_events(0, 0);
+    check_carrier(1, 1);
+
+    // carrier 1 without its PSS from here, so that it stays unlocked
+    traffic.signal[1].pss_root = -1;
+
+    // core reset in traffic with the APB idle, then both ports from the first cycle
+    config_write(REG_CONTROL, 0);
+    start_traffic(TRAFFIC_NOMINAL);
+    wait_cycles(700);
+    accept_bad_tag();
+    core_reset_pulse(5.0 * core_period);
+    access_after_core_reset();
+    check_cleared_registers();
+
+    // APB reset in a status read, then both ports from the first cycle
+    config_write(REG_CONTROL, 0);
+    start_traffic(TRAFFIC_NOMINAL);
+    wait_primed(6'h02, 3000);
+    wait_cycles(300);
+    restarts_before = restarts;
+    stalls_before   = stall_cycles;
+    status          = status_of_model();
+    apb_phase       = APB_IDLE;
+    fork
+      apb_access(0, REG_STATUS, 0, rdata, slverr, completed);
+      begin
+        wait (apb_phase == APB_WAIT || apb_phase == APB_DONE);
+        #4.1;
+        apb_rst_n = 1'b0;
+        #45.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+    if (completed && (slverr || rdata !== status)) report_error($sformatf("status read across an APB reset completed with %s%08h", slverr ? "PSLVERR, " : "", rdata));
+    offered_carrier.push_back(1);
+    offered_data.push_back(traffic.signal[1].next());
+    offered_tag.push_back(3'd1);
+    apb_access(0, REG_STATUS, 0, value, slverr, completed);
+    if (!completed || slverr) report_error("status read in the first cycle after an APB reset not served");
+    else if (value !== status) report_error($sformatf("STATUS reads %08h after an APB reset, expected %08h", value, status));
+    if (restarts != restarts_before) report_error("the datapath restarted in an APB reset");
+    if (stall_cycles != stalls_before) report_error($sformatf("%0d stall cycles around an APB reset", stall_cycles - stalls_before));
+
+    // BIST requests of one to six cycles, which end in the entry or the first operations
+    for (int k = 0; k < 6; k++) begin
+      restarts_before = restarts;
+      bist_request(1, 1.1 + 0.4 * k);
+      wait_cycles(k);
+      bist_request(0, 0.9);
+      wait_cycles(30);
+      bist_requested = 0;
+      wait_running(600);
+      wait_clear_seen();
+      if (restarts != restarts_before + 1) report_error($sformatf("a BIST request of %0d cycles did not restart the datapath once", k + 1));
+      reg_expect(REG_BIST, 0, $sformatf("BIST after a request of %0d cycles", k + 1));
+      reg_read(REG_STATUS, value);
+      if (value[1] !== 1'b0) report_error($sformatf("STATUS BIST_ACTIVE set after the BIST exit: %08h", value));
+      start_traffic(TRAFFIC_NOMINAL);
+      wait_cycles(200);
+    end
+
+    // Test mode takes both resets around their synchronizers, so a reset
+    // can end before the next clock edge. It changes while both are held.
+    #1.0;
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    forget_events();
+    wait_cycles(2);
+    test_mode = 1'b1;
+    reset_all();
+    wait_clear_seen();
+    lock_carrier_one();
+
+    // carrier 1 stops and underflows, so that no macro is accessed around the resets
+    traffic.paused[1] = 1;
+    wait_cycles(900);
+    if (transmit.underflows[1] == 0) report_error("stimulus: carrier 1 did not underflow");
+
+    // reset shorter than a core_clk cycle with an events read in flight and a tag error pending
+    reset_in_access(APB_SETUP, REG_EVENTS, 32'h0002_0000, 32'h0002_0002, 2.0);
+    wait_cleared();
+    check_events(0, 0);
+    check_carrier(1, 1);
+
+    // short reset with the APB idle, then both ports from the first cycle
+    wait_cycles(100);
+    accept_bad_tag();
+    core_reset_pulse(2.0);
+    access_after_core_reset();
+    check_cleared_registers();
+
+    // APB reset shorter than an apb_clk cycle in a read
+    apb_phase = APB_IDLE;
+    fork
+      apb_access(0, REG_ID, 0, rdata, slverr, completed);
+      begin
+        wait (apb_phase == APB_WAIT || apb_phase == APB_DONE);
+        #4.1;
+        apb_rst_n = 1'b0;
+        #5.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+    if (completed && (slverr || rdata !== ID_VALUE)) report_error($sformatf("ID read across an APB reset completed with %s%08h", slverr ? "PSLVERR, " : "", rdata));
+    reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after an APB reset");
+    final_events();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
     test_started       = 0;
     armed              = 0;
+    idle_watched       = 0;
     cycle              = 0;
     error_count        = 0;
     accepted_total     = 0;
     first_accept_cycle = -1;
+    last_accept_cycle  = -1;
     stall_cycles       = 0;
     traffic_enabled    = 0;
     datapath_running   = 0;
@@ -1823,12 +2090,14 @@ module carrier_sync_tb;
   initial begin wait (test_started); if (test_name == "mbist")      begin test_mbist();      finish_run(); end end
   initial begin wait (test_started); if (test_name == "registers")  begin test_registers();  finish_run(); end end
   initial begin wait (test_started); if (test_name == "fill_loop")  begin test_fill_loop();  finish_run(); end end
+  initial begin wait (test_started); if (test_name == "reset_traffic") begin test_reset_traffic(); finish_run(); end end
 
   initial begin
     wait (test_started);
     case (test_name)
       "workload", "datapath", "acquire", "burst", "startup", "underflow",
-      "core_reset", "apb_reset", "mbist", "registers", "fill_loop": ;
+      "core_reset", "apb_reset", "mbist", "registers", "fill_loop",
+      "reset_traffic": ;
       default: begin
         report_error($sformatf("no run named %s", test_name));
         finish_run();

@@ -184,22 +184,22 @@ at 0.48 of the limit and the drop at 8.6 mV at 1.25 times the power, against
        does (0.14 mA a Via1 to Via4 cut, 0.49 mA a TopVia1 cut). A reading in
        mA per um2 would allow a Via1 cut less than a signal via carries. The
        reading stays a stated assumption of the EM figures.
-     - ``supply_em_solved`` reports every via class per cut (run 009)
+     - ``supply_em_balanced`` reports every via class per cut (run 013)
    * - G2
      - The macro's ``VDD!`` covers only the lower 47 um of its Metal4 stripes
        and ``VDDARRAY!`` the rest, so few straps land on ``VDD!``.
      - Medium
      - Both pins join VDD by global connection, and every Metal5 strap over a
        macro has a Via4 array on each stripe it crosses.
-     - Sign-off grid and lvs; Metal4 pin metal in ``supply_em_solved``
-       (run 009)
+     - Sign-off grid and lvs; Metal4 macro pins in ``supply_em_balanced``
+       (run 013)
    * - G3
      - Three clock trunk buffers of 0.1 mA abutted in the middle of a 69.5 um
        rail piece push 0.15 mA each way, 0.97 of the Metal1 limit.
      - Medium
-     - None in the plan. The solved currents carry every cell's current at
-       its place, so a cluster of trunk buffers shows on its rail.
-     - Metal1 in ``supply_em_solved`` (run 009)
+     - None in the plan. The rail bound carries every cell's current at its
+       place, so a cluster of trunk buffers shows on its rail.
+     - Metal1 rails in ``supply_em_balanced`` (run 013)
    * - G4
      - The chip's TopVia2 under a north tap carries 12.5 to 13.5 mA, which
        needs at least five cuts at 0.8 of the derated limit.

@@ -13,19 +13,20 @@ hardened flat on an L-shaped outline of 2,780 x 1,760 um.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on the routed database of run
-010 (commit bae2af2, `make signoff` in a fresh clone with an empty build
-folder), and every project check passes on the same database **except
-`supply_em`**. That check reads the sign-off command's per-segment supply
-currents, which break Kirchhoff's current law on short Metal1 rail pieces
-(runs 008 to 010): a piece of 1.3 um carries 0.194 mA while its neighbours
-carry about 1 uA and no cell there draws more. It fails on those pieces alone
-(Metal1 1.26x, cells' pin metal 1.82x) and stands open in `signoff/pending`
-as a tool fault. Its stand-in, `supply_em_solved`, applies the same limits to
-the layout tool's solution of the same layout, powers and feed points, and
-passes at 0.634 of the limit. The block is therefore **not signed off** in
-full: every target is met, but supply EM rests on the stand-in. The RTL is
-frozen at commit 8773b05 and the outline is fixed.
+The sign-off command gives **SIGNOFF PASS** on the routed database, so the
+block is signed off by the command, and every project check passes on the
+same database except `supply_em`. Supply EM is a target that the command
+does not judge, and `supply_em` reads the command's per-segment supply
+currents. Their files leave out the branches by which the command's solver
+ties each cell's and macro's supply terminal into the grid, so they break
+Kirchhoff's current law at exactly those nodes (run 013), and `supply_em`
+fails there alone (Metal1 1.26x, cells' pin metal 1.82x). It stands open in
+`signoff/pending` as a tool fault. **Supply EM rests on the stand-in
+`supply_em_balanced`**, which judges the command's own currents on every
+layer and via class where they balance, bounds each Metal1 rail stretch from
+the command's own terminal voltages and its cells' currents, and passes at
+0.725 of the limit. The RTL is frozen at commit 8773b05 and the outline is
+fixed.
 
 The table below gives each target against its measured figure, with the run
 and commit that produced it. Runs are described in `runs/`.

@@ -20,14 +20,17 @@ belongs to the chip.
 The released database is the routed layout of run 010 (commit bae2af2), a
 whole sign-off run that built the block from a fresh clone with an empty build
 folder. The sign-off command gave SIGNOFF PASS, with 29 checks passed and five
-not applicable. Eight of the project's nine own checks passed. The supply EM
-check on the sign-off command's own currents failed, at 1.26 times the limit
-on the Metal1 rails and 1.82 times on the cells' Metal1 pin metal. Those
-currents do not balance at every Metal1 node, so the same check on the solved
-grid stands in for it. That check passed, at 0.634 of the limit at worst, on
-Metal5. Every figure below comes from run 010 or from its routed DEF, final
-netlist and parasitics. Timing figures are taken with extracted parasitics and
-5% OCV at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+not applicable. The supply EM check on the sign-off command's raw currents
+fails, at 1.26 times the limit on the Metal1 rails and 1.82 times on the
+cells' Metal1 pin metal, because the command's current files leave out the
+branches that tie the cells' and macros' terminals into the grid. The check
+of record, ``supply_em_balanced``, judges the command's own solution where it
+holds and passed at 0.725 of the limit at worst, on a Metal1 rail (run 013 on
+the same layout, Carrier Synchronizer Power Integrity, section 5). Every
+other figure below
+comes from run 010 or from its routed DEF, final netlist and parasitics.
+Timing figures are taken with extracted parasitics and 5% OCV at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
 2. Outline and Keep-outs
 ========================
@@ -229,8 +232,9 @@ of drop and supply EM takes the supply at these points alone.
 The table below gives the current of each feed point at workload power in
 run 010 from two sources. The first is the sign-off command's own currents,
 as the TopMetal1 current out of a 4 um box around the point that
-``scripts/grid_currents.py`` prints. These currents do not balance at every
-node, and the feed points together give 49.45 mA of VDD and 49.75 mA of VSS.
+``scripts/grid_currents.py`` prints. These currents balance on TopMetal1 (run
+013), and taken on TopMetal1 alone the feed points together give 49.45 mA of
+VDD and 49.75 mA of VSS.
 The second is the grid that the project's supply EM check solves again at
 the instance powers of run 010, taken as the current out of the same box on
 every layer, because part of a north VDD feed's current leaves its box on

@@ -39,8 +39,8 @@ and commit that produced it. Runs are described in `runs/`.
 | Clock trunk at double width and spacing | every trunk net | 834 of 834 nets | 010, bae2af2, own check |
 | Static IR drop at workload power | 1.6% or less | 0.602% (VSS) | 010, bae2af2 |
 | Static IR drop at 1.25 times workload power | 2% or less | 0.753% (VSS) | 010, bae2af2, own check |
-| Supply EM, 35% of the LEF's DC limit, solved currents | every wire and via | 0.634 of the limit (Metal5) | 010, bae2af2, own check |
-| Supply EM on the sign-off command's currents | every wire and via | **Metal1 1.26x, cells' pin metal 1.82x**, on pieces whose currents do not balance (tool fault) | 010, bae2af2, own check |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via | 0.725 of the limit (Metal1 rail, VSS) | 013, 2e9bd24, own check |
+| Supply EM on the sign-off command's raw currents (`supply_em`) | every wire and via | **Metal1 1.26x, cells' pin metal 1.82x**, at nodes where the current files leave out branches (tool fault) | 013, 2e9bd24, own check |
 | Utilization of the L-shaped core | 52% at start | 52.7% placed, 55.5% routed | 010, bae2af2, own check |
 | Die area | 4,892,800 um2 or less | 4,892,800 um2 | 010, bae2af2 |
 | Memory BIST on the final netlist | passes | passes (gate-level runs) | 010, bae2af2 |

@@ -19,7 +19,8 @@ belongs to the chip.
 
 The released database is the routed layout of run 010 (commit bae2af2), a
 whole sign-off run that built the block from a fresh clone with an empty build
-folder. The sign-off command gave SIGNOFF PASS, with 29 checks passed and five
+folder. Release 1.0.1 (commit 88d56ce, run 014) rebuilt the same routed DEF
+from a fresh clone and gave the same figures. The sign-off command gave SIGNOFF PASS, with 29 checks passed and five
 not applicable. The supply EM check on the sign-off command's raw currents
 fails, at 1.26 times the limit on the Metal1 rails and 1.82 times on the
 cells' Metal1 pin metal, because the command's current files leave out the

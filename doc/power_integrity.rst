@@ -84,7 +84,7 @@ database, as the own check ``supply_em_balanced`` reads it. The check divides
 the current of a wire by its width across the current and the current of a
 via by its number of cuts, against the shapes of the routed database.
 
-The sign-off run writes the current of every resistor of its grid model, but
+The sign-off run writes the current of each resistor of its grid model, but
 it leaves out the branches by which its solver ties each cell's and macro's
 supply terminal into the grid. Its currents therefore break Kirchhoff's
 current law at the nodes where terminals are tied in (every Metal1 node and
@@ -98,8 +98,9 @@ The check uses each kind of current only where it holds:
   The current anywhere in a stretch is bounded by the current between its two
   outermost cells, from the difference of their terminal voltages in the run
   and the rail's resistance between the cells' nearer edges, plus each cell's
-  current shared to the nearer end by its position. A stretch fed from one
-  end only carries at most what its cells draw.
+  current shared to the nearer end by its position. The two cells' terminal
+  voltages are taken as the rail's own there. A stretch fed from one end
+  only carries at most what its cells draw.
 * The Metal1 pin metal of every cell is judged at the cell's own current,
   which its fingers share in proportion to their width.
 * A macro's Metal4 supply pin takes current only through the Via4 arrays on

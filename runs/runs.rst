@@ -149,6 +149,16 @@ The runs are listed below in order.
      - -
      - -
      - -
+   * - 014
+     - 88d56ce
+     - GDS from a fresh clone, release run, SIGNOFF PASS; release 1.0.1
+     - +0.265
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 64,542
+     - 1,240,683
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

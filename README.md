@@ -13,9 +13,10 @@ hardened flat on an L-shaped outline of 2,780 x 1,760 um.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on the routed database, so the
-block is signed off by the command, and every project check passes on the
-same database except `supply_em`. Supply EM is a target that the command
+The sign-off command gives **SIGNOFF PASS** on the routed database of run
+014 (release 1.0.1, `make signoff` with the release bars in a fresh clone
+with an empty build folder), so the block is signed off by the command, and
+every project check passes on the same database except `supply_em`. Supply EM is a target that the command
 does not judge, and `supply_em` reads the command's per-segment supply
 currents. Their files leave out the branches by which the command's solver
 ties each cell's and macro's supply terminal into the grid, so they break
@@ -33,36 +34,41 @@ and commit that produced it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met | +0.265 ns (func, mbist), +0.928 ns (shift) | 010, bae2af2 |
-| Hold, every mode, slow and fast corners | met | +0.061 ns (fast corner) | 010, bae2af2 |
-| Clock insertion delay, slow corner | 3.0 ns or less | 2.269 ns, macro clock pins 0.459 ns ahead | 010, bae2af2, own check |
-| Clock trunk at double width and spacing | every trunk net | 834 of 834 nets | 010, bae2af2, own check |
-| Static IR drop at workload power | 1.6% or less | 0.602% (VSS) | 010, bae2af2 |
-| Static IR drop at 1.25 times workload power | 2% or less | 0.753% (VSS) | 010, bae2af2, own check |
-| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via | 0.725 of the limit (Metal1 rail, VSS) | 013, 2e9bd24, own check |
-| Supply EM on the sign-off command's raw currents (`supply_em`) | every wire and via | **Metal1 1.26x, cells' pin metal 1.82x**, at nodes where the current files leave out branches (tool fault) | 013, 2e9bd24, own check |
-| Utilization of the L-shaped core | 52% at start | 52.7% placed, 55.5% routed | 010, bae2af2, own check |
-| Die area | 4,892,800 um2 or less | 4,892,800 um2 | 010, bae2af2 |
-| Memory BIST on the final netlist | passes | passes (gate-level runs) | 010, bae2af2 |
-| No control output unknown after reset | none | none, RTL and final netlist | 010, bae2af2, own check |
-| Scan shift through every chain | passes | 8 chains of 1,410 to 1,411 and 76 flops | 010, bae2af2, own check |
-| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 010, bae2af2, testbench |
-| Transmit rate | 92.16 Msps | 92.17 Msps | 010, bae2af2, testbench |
-| Receive stalls | 0 | 0 | 010, bae2af2, testbench |
-| Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 010, bae2af2, own check |
-| DRC, LVS, antennas | clean | clean; the extra DRC rules clean on the same layout | 010, bae2af2; 011 |
-| Coverage, lines and branches | 90% | 99.2%, 98.7% | 010, bae2af2 |
-| Mutants caught, all and control | 85%, 70% | 86.7%, 95.0% | 010, bae2af2 |
-| Power at workload, slow corner | (reported) | 53.9 mW | 010, bae2af2 |
+| Setup, every mode, slow corner with 5% OCV | met | +0.265 ns (func, mbist), +0.928 ns (shift) | 014, 88d56ce |
+| Hold, every mode, slow and fast corners | met | +0.061 ns (fast corner) | 014, 88d56ce |
+| Clock insertion delay, slow corner | 3.0 ns or less | 2.269 ns, macro clock pins 0.459 ns ahead | 014, 88d56ce, own check |
+| Clock trunk at double width and spacing | every trunk net | 834 of 834 nets | 014, 88d56ce, own check |
+| Static IR drop at workload power | 1.6% or less | 0.602% (VSS) | 014, 88d56ce |
+| Static IR drop at 1.25 times workload power | 2% or less | 0.753% (VSS) | 014, 88d56ce, own check |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via | 0.725 of the limit (Metal1 rail, VSS) | 014, 88d56ce, own check |
+| Supply EM on the sign-off command's raw currents (`supply_em`) | every wire and via | **Metal1 1.26x, cells' pin metal 1.82x**, at nodes where the current files leave out branches (tool fault) | 014, 88d56ce, own check |
+| Utilization of the L-shaped core | 52% at start | 52.7% placed, 55.5% routed | 014, 88d56ce, own check |
+| Die area | 4,892,800 um2 or less | 4,892,800 um2 | 014, 88d56ce |
+| Memory BIST on the final netlist | passes | passes (gate-level runs) | 014, 88d56ce |
+| No control output unknown after reset | none | none, RTL and final netlist | 014, 88d56ce, own check |
+| Scan shift through every chain | passes | 8 chains of 1,410 to 1,411 and 76 flops | 014, 88d56ce, own check |
+| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 014, 88d56ce, testbench |
+| Transmit rate | 92.16 Msps | 92.17 Msps | 014, 88d56ce, testbench |
+| Receive stalls | 0 | 0 | 014, 88d56ce, testbench |
+| Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 014, 88d56ce, own check |
+| DRC, LVS, antennas | clean | clean; the extra DRC rules clean on the same layout | 014, 88d56ce; extra rules 011 |
+| Coverage, lines and branches | 90% | 99.3%, 99.1% | 014, 88d56ce |
+| Mutants caught, all and control | 85%, 70% | 93.3% (28 of 30), 95.0% (19 of 20); the three survivors change no output, as a run that reads every output and register shows | 014, 88d56ce |
+| Power at workload, slow corner | (reported) | 53.9 mW | 014, 88d56ce |
 
 ## Release
 
-**Release 1.0 is commit 717ab70.** Its release run (run 012), `make
+**Release 1.0.1 is commit 88d56ce.** Its release run (run 014), `make
 signoff` with the sign-off command's release bars in a fresh clone with an
-empty build folder, gives SIGNOFF PASS with nothing open in the command, and
-every own check passes but the open `supply_em` item above. Its routed
-database is that of the closing run 010, and the kit's DRC deck with its
-extra rules found nothing on its GDS (run 011). The records are in `runs/`.
+empty build folder, gives SIGNOFF PASS with nothing open in the command. The
+block is signed off by the command. Supply EM, which the command does not
+judge, rests on the stand-in `supply_em_balanced` for the tool fault of the
+command's current files that `signoff/pending` names, and passes at 0.725 of
+the limit. Every other own check passes. The routed DEF is the same as
+release 1.0's (SHA-256 0598ae0a, commit 717ab70, run 012), and the kit's DRC
+deck with its extra rules found nothing on its GDS (run 011). Release 1.0.1
+adds the supply EM of record on the command's own solution (run 013) and the
+testbench runs that catch two more mutants. The records are in `runs/`.
 
 `make views` builds the hand-off views from the routed database into
 `build/flow/views/` without rebuilding a stage: the merged GDS, the abstract

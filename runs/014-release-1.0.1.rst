@@ -33,7 +33,9 @@ check ``supply_em`` fails as in run 012, on the sign-off currents at nodes
 where the current files leave out the terminals' tie branches, and stands in
 ``signoff/pending`` as a tool fault with ``supply_em_balanced`` in its place.
 The other eight own checks pass, among them memory BIST in the gate-level
-runs and the scan shift through all eight chains.
+runs and the scan shift through all eight chains. ``make own-checks-faults``
+in the same clone afterwards caught every planted bad input (0 of 9 missed),
+``supply_em_balanced`` both of its own.
 
 1. Against Release 1.0
 ======================

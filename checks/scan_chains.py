@@ -7,7 +7,7 @@
 import re
 import sys
 
-SCAN_FLOP = "sg13g2_sdfrbp_1"
+SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbpq_1"}
 CHAINS = 8
 
 # cells that pass a chain on, with their input and output pins
@@ -61,7 +61,7 @@ def main(path):
         aliases.setdefault(clean(source), []).append(clean(target))
     if not cells:
         unreadable(f"no instances read from {path}")
-    flops = {name for name, cell in cells.items() if cell == SCAN_FLOP}
+    flops = {name for name, cell in cells.items() if cell in SCAN_FLOPS}
 
     def reached(net, inversions=0, depth=0):
         """Scan inputs and ports that a net reaches through buffers and inverters."""
@@ -74,7 +74,7 @@ def main(path):
             found += reached(alias, inversions, depth + 1)
         for instance, pin in loads.get(net, []):
             cell = cells[instance]
-            if cell == SCAN_FLOP and pin == "SCD":
+            if cell in SCAN_FLOPS and pin == "SCD":
                 found.append(("flop", instance, inversions))
             for pattern, input_pin, output_pin, inverts in PASSING:
                 if pattern.match(cell) and pin == input_pin and output_pin in pins[instance]:

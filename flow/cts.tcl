@@ -176,7 +176,7 @@ proc arrival_summary {label pins} {
     $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return $mean
 }
-set register_pins [get_pins -of_objects [get_cells -filter "ref_name == $scan_flop"] -filter "name == CLK"]
+set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == CLK"]
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell"] -filter "name =~ *CLK"]
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == CLK"]
 set register_mean [arrival_summary registers $register_pins]
@@ -184,7 +184,7 @@ set gated_pins {}
 foreach net $gated_nets {
   foreach below [dict keys [clock_nets_below $net]] {
     foreach iterm [$below getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] eq $scan_flop} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] in $scan_flops} {
         lappend gated_pins [$iterm getName]
       }
     }

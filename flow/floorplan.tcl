@@ -242,7 +242,7 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 # Before the grid, since a cell swap is refused once the grid stands
-scan_replace_flops $scan_flop
+scan_replace_flops $scan_flop $scan_flop_q
 
 # Port buffers on every input and output that switches. mbist_en sits under
 # case analysis in func, which buffer_ports skips, but toggles in shift, so

@@ -3,16 +3,19 @@
 # Scan flop swap and chain stitching by location
 # ----------------------------------------------------------------------------
 
-# Every flop becomes sg13g2_sdfrbp_1 under its own name. The scan pins stay
-# open until the chains are stitched after global placement.
-proc scan_replace_flops {scan_cell} {
+# Every flop becomes a scan flop under its own name: sg13g2_sdfrbpq_1
+# where Q_N is open, since it is 5.4 um2 smaller, else sg13g2_sdfrbp_1. The
+# scan pins stay open until the chains are stitched after global placement.
+proc scan_replace_flops {scan_cell scan_cell_q} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $scan_cell]
-  set count  0
+  set count  [dict create $scan_cell 0 $scan_cell_q 0]
   foreach inst [$block getInsts] {
     set old [$inst getMaster]
     if {[$old getType] ne "CORE" || ![string match sg13g2_*df* [$old getName]]} continue
-    if {[$old getName] eq $scan_cell} continue
+    if {[$old getName] in [list $scan_cell $scan_cell_q]} continue
+    set complement [$inst findITerm Q_N]
+    set cell [expr {$complement ne "NULL" && [$complement getNet] ne "NULL" ? $scan_cell : $scan_cell_q}]
+    set master [[ord::get_db] findMaster $cell]
 
     set name [$inst getName]
     set pins {}
@@ -27,9 +30,9 @@ proc scan_replace_flops {scan_cell} {
     foreach {pin net} $pins {
       [$new findITerm $pin] connect $net
     }
-    incr count
+    dict incr count $cell
   }
-  puts "scan: $count flops replaced by $scan_cell"
+  dict for {cell number} $count { puts "scan: $number flops replaced by $cell" }
 }
 
 # Clock port that reaches a register, through clock gates and buffers.
@@ -153,7 +156,7 @@ proc scan_stitch {core_chains strip_um buffer_cell} {
 
   set domains {core_clk {} apb_clk {}}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::scan_flop} continue
+    if {[[$inst getMaster] getName] ni $::scan_flops} continue
     set clock [scan_clock_of $inst]
     if {![dict exists $domains $clock]} { error "scan: $clock reaches [$inst getName]" }
     dict lappend domains $clock $inst

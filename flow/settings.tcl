@@ -24,8 +24,10 @@ set fast_sram_lib $sram_ref/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set site      CoreSite
 set scan_flop sg13g2_sdfrbp_1
+set scan_flop_q sg13g2_sdfrbpq_1
+set scan_flops [list $scan_flop $scan_flop_q]
 
-# Every register stays sg13g2_sdfrbp_1, so the other flops are barred, as
+# Every register stays a scan flop, so the other flops are barred, as
 # are latches, tri-state drivers and the cells for other supplies.
 set dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
               sg13g2_sdfbbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1

@@ -305,7 +305,7 @@ set flops {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[string match sg13g2_*df* $cell]} {
-    if {$cell ne "sg13g2_sdfrbp_1"} { lappend faults "[$inst getName] is $cell" }
+    if {$cell ni {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}} { lappend faults "[$inst getName] is $cell" }
     dict set flops [$inst getName] 0
   }
 }

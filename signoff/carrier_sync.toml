@@ -85,3 +85,37 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# Workload power 10% under release 1.0.1's 53.9 mW, with no more cell area
+# and no less timing margin than it had.
+[[goal]]
+figure = "power_mw"
+max    = 48.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1240683.1
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.25
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min    = 0.25
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.05
+
+[[goal]]
+figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
+min    = 0.05
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.05

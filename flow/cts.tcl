@@ -119,11 +119,18 @@ puts "clock: trees on [llength $tap_nets] taps, [llength $gated_nets] clock gate
 # The trees behind the clock gates come first, so that the taps' trees
 # see their delay and hang each gate earlier by that much.
 detailed_placement
-clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $tree_cells \
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $gated_tree_cells \
   -sink_clustering_size $clock_fanout {*}[clock_tree_limits $clock_max_skew $clock_max_slew] -apply_ndr none
 foreach net $gated_nets { split_clock_net $net $clock_fanout $split_cell }
+
+# The taps' trees are balanced against the gated ones by resizing these to
+# sg13g2_buf_16, which costs area and power on trees that mostly stand
+# still. They are held as built, and the taps wait for them instead.
+set gated_tree_buffers [get_cells clkbuf*]
+set_dont_touch $gated_tree_buffers
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $apb_net]] { $net getName }] -buf_list $tree_cells -root_buf $tap_cell \
   -sink_clustering_size $clock_fanout {*}[clock_tree_limits $clock_max_skew $clock_max_slew] -apply_ndr none
+unset_dont_touch $gated_tree_buffers
 detailed_placement
 
 set_propagated_clock [all_clocks]

@@ -14,6 +14,9 @@ set trunk_cell         sg13g2_buf_16
 set tap_cell           sg13g2_buf_16
 set sinks_per_tap      450
 set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Trees behind clock gates are built of the smaller buffers and kept so.
+set gated_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout       8
 set clock_max_skew     0.20
 set clock_max_slew     0.20

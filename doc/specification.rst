@@ -912,6 +912,87 @@ on core_clk (``scan_in[6:0]`` to ``scan_out[6:0]``) and one on apb_clk
 global placement. No chain ends on a synchronizer's first stage. Clock gates
 take ``scan_en`` on their test enable.
 
+11.1 Clock Gating
+-----------------
+
+A register that loads only under a condition, and a pipeline register that is
+read only while its stage's valid bit is set, is clocked through a
+``clock_gate`` (sg13g2_slgcp_1) enabled by that condition, and it needs no
+hold multiplexer. The gate latches its enable while the clock is low, so a
+gated register loads at exactly the edges that end a cycle in which its
+condition holds, and no latency changes. Where a register is cleared by the
+datapath clear, the clear is part of the enable. That clear is high from a
+core reset through the memory clear and in BIST, so every such register is
+cleared as before. With ``scan_en`` high every gate passes the clock, so scan
+shift reaches every register. The gated groups are listed below.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Registers
+     - Enable
+   * - ``freq_corrector``
+     - Phase accumulator of each carrier
+     - Clear, or a sample of the carrier
+   * - ``freq_corrector``
+     - Each of the six pipeline stages
+     - Valid into the stage
+   * - ``cic_decimator``
+     - Integrator bank of each carrier
+     - Clear, or a sample of the carrier
+   * - ``cic_decimator``
+     - Comb delay word of each stage and carrier
+     - Clear, or a comb event of the carrier at the stage
+   * - ``cic_decimator``
+     - Comb words of each stage and the 8-bit output
+     - Valid into the stage
+   * - ``pss_correlator``
+     - Queue entries, buffer write, row alignment, adder tree, accumulators,
+       metric and error pipeline
+     - Push into the entry, queue pop, arriving read data, or valid into the
+       stage
+   * - ``loop_controller``
+     - Track, peak and decimator banks of each carrier
+     - Clear, or a write step or decimated sample of the carrier
+   * - ``loop_controller``
+     - Frequency word and ratio offset of each carrier
+     - Clear, a write step of the carrier, or the loop off and the word
+       different from its INIT register
+   * - ``farrow_resampler``
+     - Phase and input history of each carrier
+     - Clear, or a sample of the carrier
+   * - ``farrow_resampler``
+     - Each stage of the two Horner chains
+     - Valid into the stage of that chain
+   * - ``farrow_resampler``
+     - Skid word, and FIFO write word of each carrier
+     - First output, or a write to that carrier
+   * - ``elastic_fifo``
+     - Write register beside the macro
+     - A write accepted
+   * - ``elastic_fifo``
+     - Write and read pointers, fill level
+     - Clear, a write into the macro, or a read
+   * - ``sram_2p_256x32``
+     - Port B read data
+     - A port B read in the cycle before
+   * - ``tx_port``
+     - Each output queue entry
+     - Reset, a push into the entry, or a shift
+   * - ``control_regs``
+     - Each configuration register
+     - Reset, or a write to it
+   * - ``control_regs``
+     - Response payload
+     - A request taken
+
+A pipeline register loaded only behind a valid sample keeps its last value
+between samples, so the multipliers of the rotator and of the Farrow chains
+do not switch on idle cycles. The read data register of a macro wrapper
+relies on the macro holding B_DOUT between reads.
+
 12. Verification
 ================
 

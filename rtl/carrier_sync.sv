@@ -203,6 +203,7 @@ module carrier_sync #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .freq_word   (freq_word),
     .in_valid    (sample_valid),
     .in_carrier  (sample_carrier),
@@ -215,22 +216,24 @@ module carrier_sync #(
   );
 
   farrow_resampler u_farrow_resampler (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .clear      (clear),
-    .ratio      (ratio),
-    .in_valid   (corrected_valid),
-    .in_carrier (corrected_carrier),
-    .in_i       (corrected_i),
-    .in_q       (corrected_q),
-    .wr_valid   (fifo_wr_valid),
-    .wr_data    (fifo_wr_data)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .clear       (clear),
+    .test_enable (scan_en),
+    .ratio       (ratio),
+    .in_valid    (corrected_valid),
+    .in_carrier  (corrected_carrier),
+    .in_i        (corrected_i),
+    .in_q        (corrected_q),
+    .wr_valid    (fifo_wr_valid),
+    .wr_data     (fifo_wr_data)
   );
 
   elastic_fifo u_elastic_fifo_0 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .wr_valid    (fifo_wr_valid[0]),
     .wr_data     (fifo_wr_data[31:0]),
     .rd_en       (fifo_rd_en[0]),
@@ -252,6 +255,7 @@ module carrier_sync #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .wr_valid    (fifo_wr_valid[1]),
     .wr_data     (fifo_wr_data[63:32]),
     .rd_en       (fifo_rd_en[1]),
@@ -273,6 +277,7 @@ module carrier_sync #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .wr_valid    (fifo_wr_valid[2]),
     .wr_data     (fifo_wr_data[95:64]),
     .rd_en       (fifo_rd_en[2]),
@@ -294,6 +299,7 @@ module carrier_sync #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .wr_valid    (fifo_wr_valid[3]),
     .wr_data     (fifo_wr_data[127:96]),
     .rd_en       (fifo_rd_en[3]),
@@ -315,6 +321,7 @@ module carrier_sync #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .wr_valid    (fifo_wr_valid[4]),
     .wr_data     (fifo_wr_data[159:128]),
     .rd_en       (fifo_rd_en[4]),
@@ -336,6 +343,7 @@ module carrier_sync #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .clear       (clear),
+    .test_enable (scan_en),
     .wr_valid    (fifo_wr_valid[5]),
     .wr_data     (fifo_wr_data[191:160]),
     .rd_en       (fifo_rd_en[5]),
@@ -358,6 +366,7 @@ module carrier_sync #(
     .rst_n        (core_rst_sync_n),
     .clear        (clear),
     .func_enable  (func_enable),
+    .test_enable  (scan_en),
     .fill_target  (fill_target),
     .fifo_fill    (fifo_fill),
     .fifo_rd_en   (fifo_rd_en),
@@ -465,6 +474,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_corr_buffer_0 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (buf_a_men[0]),
     .a_wen         (buf_a_wen[0]),
@@ -488,6 +498,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_corr_buffer_1 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (buf_a_men[1]),
     .a_wen         (buf_a_wen[1]),
@@ -511,6 +522,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_corr_buffer_2 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (buf_a_men[2]),
     .a_wen         (buf_a_wen[2]),
@@ -534,6 +546,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_corr_buffer_3 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (buf_a_men[3]),
     .a_wen         (buf_a_wen[3]),
@@ -557,6 +570,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_fifo_ram_0 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (fifo_a_men[0]),
     .a_wen         (fifo_a_wen[0]),
@@ -580,6 +594,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_fifo_ram_1 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (fifo_a_men[1]),
     .a_wen         (fifo_a_wen[1]),
@@ -603,6 +618,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_fifo_ram_2 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (fifo_a_men[2]),
     .a_wen         (fifo_a_wen[2]),
@@ -626,6 +642,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_fifo_ram_3 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (fifo_a_men[3]),
     .a_wen         (fifo_a_wen[3]),
@@ -649,6 +666,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_fifo_ram_4 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (fifo_a_men[4]),
     .a_wen         (fifo_a_wen[4]),
@@ -672,6 +690,7 @@ module carrier_sync #(
 
   sram_2p_256x32 u_fifo_ram_5 (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .func_enable   (func_enable),
     .a_men         (fifo_a_men[5]),
     .a_wen         (fifo_a_wen[5]),

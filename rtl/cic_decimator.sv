@@ -120,11 +120,25 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decimate) begin
-      comb_i[0] <= integrator_i_next[3];
-      comb_q[0] <= integrator_q_next[3];
-    end
+  // Word k loads only behind a valid comb event, since the delay words, the
+  // next word and the output read it under their own valid.
+  logic [5:0] comb_load;
+  logic [5:0] comb_clk;
+
+  assign comb_load = {comb_valid, decimate};
+
+  for (genvar k = 0; k < 6; k++) begin : g_comb_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (comb_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (comb_clk[k])
+    );
+  end
+
+  always_ff @(posedge comb_clk[0]) begin
+    comb_i[0] <= integrator_i_next[3];
+    comb_q[0] <= integrator_q_next[3];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_comb
@@ -144,7 +158,7 @@ module cic_decimator (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge comb_clk[k+1]) begin
       comb_i[k+1] <= comb_i[k] - delay_i_read;
       comb_q[k+1] <= comb_q[k] - delay_q_read;
     end
@@ -207,11 +221,9 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (comb_valid[4]) begin
-      dec_i <= requantize(comb_i[4], shift);
-      dec_q <= requantize(comb_q[4], shift);
-    end
+  always_ff @(posedge comb_clk[5]) begin
+    dec_i <= requantize(comb_i[4], shift);
+    dec_q <= requantize(comb_q[4], shift);
   end
 
 endmodule

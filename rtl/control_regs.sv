@@ -400,11 +400,18 @@ module control_regs
   end
 
   // response payload
-  always_ff @(posedge clk) begin
-    if (take) begin
-      resp_rdata <= read_data;
-      resp_error <= !mapped;
-    end
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    resp_rdata <= read_data;
+    resp_error <= !mapped;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module elastic_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        test_enable,
 
   // from the resampler
   input  logic        wr_valid,
@@ -56,14 +57,30 @@ module elastic_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      ram_a_din <= wr_data;
-    end
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    ram_a_din <= wr_data;
   end
 
   // pointers and fill
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (clear | write_pending | rd_en),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 8'd0;
       read_pointer  <= 8'd0;

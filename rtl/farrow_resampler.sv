@@ -7,6 +7,7 @@ module farrow_resampler (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               test_enable,
 
   // ratio offset d of carrier c in bits [16c+15:16c], signed, units of 2^-16
   input  logic [6*16-1:0]    ratio,
@@ -74,24 +75,39 @@ module farrow_resampler (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase     <= '0;
-      history_i <= '0;
-      history_q <= '0;
-    end else if (clear) begin
-      phase     <= '0;
-      history_i <= '0;
-      history_q <= '0;
-    end else if (in_valid) begin
-      for (int c = 0; c < 6; c++) begin
-        if (in_carrier == 3'(c)) begin
-          phase[c]     <= phase_next;
-          history_i[c] <= {history_i_read[1:0], in_i};
-          history_q[c] <= {history_q_read[1:0], in_q};
-        end
+  // one bank per carrier, clocked by its own samples and the clear
+  for (genvar c = 0; c < 6; c++) begin : g_carrier
+    logic             carrier_clk;
+    logic [16:0]      phase_word;
+    logic [2:0][15:0] history_i_word;
+    logic [2:0][15:0] history_q_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear | (in_valid & (in_carrier == 3'(c)))),
+      .test_enable (test_enable),
+      .gated_clk   (carrier_clk)
+    );
+
+    always_ff @(posedge carrier_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_word     <= '0;
+        history_i_word <= '0;
+        history_q_word <= '0;
+      end else if (clear) begin
+        phase_word     <= '0;
+        history_i_word <= '0;
+        history_q_word <= '0;
+      end else begin
+        phase_word     <= phase_next;
+        history_i_word <= {history_i_read[1:0], in_i};
+        history_q_word <= {history_q_read[1:0], in_q};
       end
     end
+
+    assign phase[c]     = phase_word;
+    assign history_i[c] = history_i_word;
+    assign history_q[c] = history_q_word;
   end
 
   // --------------------------------------------------------------------------
@@ -115,6 +131,28 @@ module farrow_resampler (
         valid[k]   <= valid[k-1];
         carrier[k] <= carrier[k-1];
       end
+    end
+  end
+
+  // Stage k of a chain loads only when its input is valid, so the products
+  // hold still between samples and the second chain runs at wraps alone.
+  logic [6:1][1:0] stage_load;
+  logic [6:1][1:0] stage_clk;
+
+  assign stage_load[1] = {in_valid & wrap, in_valid & ~skip};
+
+  for (genvar k = 2; k < 7; k++) begin : g_stage_load
+    assign stage_load[k] = valid[k-1];
+  end
+
+  for (genvar k = 1; k < 7; k++) begin : g_stage
+    for (genvar n = 0; n < 2; n++) begin : g_chain
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_load[k][n]),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk[k][n])
+      );
     end
   end
 
@@ -153,12 +191,19 @@ module farrow_resampler (
   logic [8:0]  excess_1;
   logic [8:0]  excess_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1][0]) begin
     mu_1 <= phase_read[15:0];
+  end
+
+  always_ff @(posedge stage_clk[2][0]) begin
     mu_2 <= mu_1;
-    if (in_valid & wrap) begin
-      excess_1 <= ratio_read[8:0] - phase_read[8:0];
-    end
+  end
+
+  always_ff @(posedge stage_clk[1][1]) begin
+    excess_1 <= ratio_read[8:0] - phase_read[8:0];
+  end
+
+  always_ff @(posedge stage_clk[2][1]) begin
     excess_2 <= excess_1;
   end
 
@@ -186,36 +231,58 @@ module farrow_resampler (
     assign v1 = 19'(x1[r]) + (19'(x1[r]) <<< 1) - 19'(sample[r]) - 19'(x2[r]) - 19'(x3[r]);
 
     // stage 1: coefficients, the second chain only at a wrap
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1][0]) begin
       v1_1 <= v1;
       v2_1 <= v2;
       x2_1 <= x2[r];
-      if (in_valid & wrap) begin
-        w1_1 <= 20'(v1) + 20'(v2);
-        w2_1 <= v2;
-      end
+    end
+
+    always_ff @(posedge stage_clk[1][1]) begin
+      w1_1 <= 20'(v1) + 20'(v2);
+      w2_1 <= v2;
     end
 
     // stage 2: h1 = v1 + floor(v2 mu / 2^16)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2][0]) begin
       h1_2 <= 20'(((36'(v1_1) <<< 16) + 36'(v2_1) * 36'($signed({1'b0, mu_1}))) >>> 16);
-      g1_2 <= 20'(((36'(w1_1) <<< 16) - 36'(w2_1) * 36'($signed({1'b0, excess_1}))) >>> 16);
       x2_2 <= x2_1;
     end
 
+    always_ff @(posedge stage_clk[2][1]) begin
+      g1_2 <= 20'(((36'(w1_1) <<< 16) - 36'(w2_1) * 36'($signed({1'b0, excess_1}))) >>> 16);
+    end
+
     // stage 3: x2 + floor((floor(h1 mu / 2^16) + 1) / 2) as one sum
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3][0]) begin
       y_3 <= 19'(((36'(x2_2) <<< 17) + 36'sd65536 + 36'(h1_2) * 36'($signed({1'b0, mu_2}))) >>> 17);
+    end
+
+    always_ff @(posedge stage_clk[3][1]) begin
       z_3 <= 19'(((36'(x2_2) <<< 17) + 36'sd65536 + (36'(g1_2) <<< 16) - 36'(g1_2) * 36'($signed({1'b0, excess_2}))) >>> 17);
     end
 
     // stage 4: saturation, then two cycles to the skid
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[4][0]) begin
       y_4 <= saturate(y_3);
+    end
+
+    always_ff @(posedge stage_clk[4][1]) begin
       z_4 <= saturate(z_3);
+    end
+
+    always_ff @(posedge stage_clk[5][0]) begin
       y_5 <= y_4;
+    end
+
+    always_ff @(posedge stage_clk[5][1]) begin
       z_5 <= z_4;
+    end
+
+    always_ff @(posedge stage_clk[6][0]) begin
       y_6 <= y_5;
+    end
+
+    always_ff @(posedge stage_clk[6][1]) begin
       z_6 <= z_5;
     end
   end
@@ -261,18 +328,37 @@ module farrow_resampler (
     end
   end
 
-  // a new output that finds its skid full takes its place
-  always_ff @(posedge clk) begin
-    if (valid[6][0]) begin
-      skid_data <= skid_same ? first_word : second_word;
+  // A new output that finds its skid full takes its place. The second chain's
+  // word is stale unless this output wrapped, and skid_valid then stays low.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (valid[6][0]),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= skid_same ? first_word : second_word;
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_write
+    logic        write_clk;
+    logic [31:0] write_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_port[c] | first_port[c]),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_word <= skid_port[c] ? skid_data : first_word;
     end
-    for (int c = 0; c < 6; c++) begin
-      if (skid_port[c]) begin
-        wr_data[32*c +: 32] <= skid_data;
-      end else if (first_port[c]) begin
-        wr_data[32*c +: 32] <= first_word;
-      end
-    end
+
+    assign wr_data[32*c +: 32] = write_word;
   end
 
   // a wrap that meets a full skid would lose its second output

@@ -7,6 +7,7 @@ module freq_corrector (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               test_enable,
 
   // NCO frequency word of carrier c in bits [24c+23:24c]
   input  logic [6*24-1:0]    freq_word,
@@ -44,18 +45,28 @@ module freq_corrector (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (clear) begin
-      phase <= '0;
-    end else if (in_valid) begin
-      for (int c = 0; c < 6; c++) begin
-        if (in_carrier == 3'(c)) begin
-          phase[c] <= theta + step;
-        end
+  for (genvar c = 0; c < 6; c++) begin : g_phase
+    logic        phase_clk;
+    logic [23:0] phase_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear | (in_valid & (in_carrier == 3'(c)))),
+      .test_enable (test_enable),
+      .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_word <= '0;
+      end else if (clear) begin
+        phase_word <= '0;
+      end else begin
+        phase_word <= theta + step;
       end
     end
+
+    assign phase[c] = phase_word;
   end
 
   // --------------------------------------------------------------------------
@@ -79,6 +90,22 @@ module freq_corrector (
 
   assign out_valid = valid[6];
 
+  // Stage k loads only behind a valid sample, since every reader of the
+  // samples takes them under their valid.
+  logic [6:1] stage_load;
+  logic [6:1] stage_clk;
+
+  assign stage_load = {valid[5:1], in_valid};
+
+  for (genvar k = 1; k < 7; k++) begin : g_stage
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
   // --------------------------------------------------------------------------
   // Stage 1: phase index
   // --------------------------------------------------------------------------
@@ -87,7 +114,7 @@ module freq_corrector (
   logic signed [15:0] i_1;
   logic signed [15:0] q_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     index_1 <= theta[23:14];
     i_1     <= in_i;
     q_1     <= in_q;
@@ -117,7 +144,7 @@ module freq_corrector (
   assign near_value   = sine_quarter({1'b0, pair_address});
   assign far_value    = sine_quarter({1'b1, ~pair_address});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     sine_magnitude_2   <= swap ? far_value : near_value;
     cosine_magnitude_2 <= swap ? near_value : far_value;
     sine_negative_2    <= index_1[9];
@@ -135,7 +162,7 @@ module freq_corrector (
   logic signed [15:0] i_3;
   logic signed [15:0] q_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     sine_3   <= sine_negative_2 ? -sine_magnitude_2 : sine_magnitude_2;
     cosine_3 <= cosine_negative_2 ? -cosine_magnitude_2 : cosine_magnitude_2;
     i_3      <= i_2;
@@ -149,7 +176,7 @@ module freq_corrector (
   logic signed [17:0] i_4;
   logic signed [17:0] q_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     i_4 <= 18'((33'(i_3) * 33'(cosine_3) + 33'(q_3) * 33'(sine_3) + 33'sd16384) >>> 15);
     q_4 <= 18'((33'(q_3) * 33'(cosine_3) - 33'(i_3) * 33'(sine_3) + 33'sd16384) >>> 15);
   end
@@ -171,7 +198,7 @@ module freq_corrector (
   logic signed [15:0] i_5;
   logic signed [15:0] q_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     i_5 <= saturate(i_4);
     q_5 <= saturate(q_4);
   end
@@ -188,7 +215,7 @@ module freq_corrector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     out_i <= i_5;
     out_q <= q_5;
   end

@@ -436,13 +436,20 @@ module loop_controller (
   // Bank write enables and clocks
   // --------------------------------------------------------------------------
 
+  // With a loop off, its word follows the INIT register, so the bank is only
+  // clocked while the two differ.
+  logic [5:0] frequency_stale;
+  logic [5:0] ratio_stale;
+
   always_comb begin
     for (int c = 0; c < 6; c++) begin
+      frequency_stale[c] = (frequency[c] != freq_init[24*c +: 24]);
+      ratio_stale[c]     = (ratio[16*c +: 16] != ratio_init[16*c +: 16]);
       track_write[c]     = clear | ((step == STEP_WRITE) & (carrier == 3'(c)));
       peak_write[c]      = clear | ((step == STEP_WRITE) & (carrier == 3'(c)) & peak_update);
       sample_write[c]    = clear | (dec_valid & (dec_carrier == 3'(c)));
-      frequency_write[c] = clear | ~freq_loop_en | ((step == STEP_WRITE) & (carrier == 3'(c)) & frequency_move);
-      ratio_write[c]     = clear | ~fill_loop_en | ((step == STEP_WRITE) & (carrier == 3'(c)));
+      frequency_write[c] = clear | (~freq_loop_en & frequency_stale[c]) | ((step == STEP_WRITE) & (carrier == 3'(c)) & frequency_move);
+      ratio_write[c]     = clear | (~fill_loop_en & ratio_stale[c]) | ((step == STEP_WRITE) & (carrier == 3'(c)));
     end
   end
 

@@ -5,6 +5,7 @@
 
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        func_enable,
 
   // port A, functional write
@@ -87,7 +88,23 @@ module sram_2p_256x32 (
   // Read data and BIST compare
   // --------------------------------------------------------------------------
 
+  // The macro changes B_DOUT only at a read, so the register beside it
+  // loads in the cycle after a read and holds otherwise.
+  logic read_pending;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_pending <= b_men_gated & b_ren;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     b_rdata <= b_dout;
   end
 

@@ -8,6 +8,7 @@ module tx_port (
   input  logic            rst_n,
   input  logic            clear,
   input  logic            func_enable,
+  input  logic            test_enable,
 
   input  logic [7:0]      fill_target,
 
@@ -212,23 +213,37 @@ module tx_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_data[i]    <= 32'd0;
-        queue_carrier[i] <= 3'd0;
-      end
-    end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (stage2_valid && push_position == 3'(i)) begin
-          queue_data[i]    <= arriving_data;
-          queue_carrier[i] <= stage2_carrier;
-        end else if (pop && i < QUEUE_DEPTH - 1) begin
-          queue_data[i]    <= queue_data[(i + 1) % QUEUE_DEPTH];
-          queue_carrier[i] <= queue_carrier[(i + 1) % QUEUE_DEPTH];
-        end
+  // Each entry is clocked by a push into it or a shift, and also by the reset,
+  // so that a simulator that starts the reset low still resets it on an edge.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic        push;
+    logic        shift;
+    logic        entry_clk;
+    logic [31:0] entry_data;
+    logic [2:0]  entry_carrier;
+
+    assign push  = stage2_valid && (push_position == 3'(i));
+    assign shift = pop && (i < QUEUE_DEPTH - 1);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || push || shift),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data    <= 32'd0;
+        entry_carrier <= 3'd0;
+      end else begin
+        entry_data    <= push ? arriving_data : queue_data[(i + 1) % QUEUE_DEPTH];
+        entry_carrier <= push ? stage2_carrier : queue_carrier[(i + 1) % QUEUE_DEPTH];
       end
     end
+
+    assign queue_data[i]    = entry_data;
+    assign queue_carrier[i] = entry_carrier;
   end
 
   assign tx_tvalid = queue_valid[0];

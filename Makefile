@@ -22,7 +22,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
-        equivalence early check-floorplan check-floorplan-fault clean FORCE
+        equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -276,6 +276,42 @@ drc-extra: $(GDS)
 	{ echo 'name = "carrier_sync"'; sed 's/^extra_rules = false/extra_rules = true/' signoff/carrier_sync.toml; } > build/drc_extra.toml
 	@grep -q '^extra_rules = true' build/drc_extra.toml || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
 	signoff run build/drc_extra.toml --only drc --out $(DRC_EXTRA_OUT) -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# Workload power of a sign-off run by unit and kind, the cells added after
+# synthesis and the clock gates; BEFORE names a second sign-off run to set
+# beside it.
+BREAKDOWN_OUT       ?= $(FLOW_DIR)/power_breakdown.rst
+BREAKDOWN_FAULT_DIR ?= $(FLOW_DIR)/power_breakdown_fault
+BEFORE              ?=
+
+power-breakdown:
+	@test -n "$(RUN)" || { echo "power-breakdown: name the sign-off run, as RUN=\"run NNN\""; exit 1; }
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT) $(FLOW_DIR) $(BREAKDOWN_OUT) --label "$(RUN)" \
+	  $(if $(BEFORE),--before $(BEFORE) --before-label "$(BEFORE_RUN)")
+
+# The breakdown must fail on an instance table without its leakage column.
+power-breakdown-fault:
+	@rm -rf $(BREAKDOWN_FAULT_DIR) && mkdir -p $(BREAKDOWN_FAULT_DIR)/signoff/power
+	@for item in $(abspath $(SIGNOFF_OUT))/*; do \
+	  [ $$(basename $$item) = power ] || ln -s $$item $(BREAKDOWN_FAULT_DIR)/signoff/; done
+	@for item in $(abspath $(SIGNOFF_OUT))/power/*; do \
+	  [ $$(basename $$item) = instances.tsv ] || ln -s $$item $(BREAKDOWN_FAULT_DIR)/signoff/power/; done
+	cut -f1-4,6 $(SIGNOFF_OUT)/power/instances.tsv > $(BREAKDOWN_FAULT_DIR)/signoff/power/instances.tsv
+	@python3 scripts/power_breakdown.py $(BREAKDOWN_FAULT_DIR)/signoff $(FLOW_DIR) $(BREAKDOWN_FAULT_DIR)/breakdown.rst \
+	  > $(BREAKDOWN_FAULT_DIR)/breakdown.log 2>&1; status=$$?; \
+	  line=$$(grep -m1 "FAIL" $(BREAKDOWN_FAULT_DIR)/breakdown.log | cut -c1-160); \
+	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -q "columns of"; then \
+	    cat $(BREAKDOWN_FAULT_DIR)/breakdown.log; echo "MISSED power-breakdown: exit $$status without leakage_w"; exit 1; fi; \
+	  echo "caught power-breakdown (leakage_w removed): $$line"
+
+# Ten worst setup paths after global placement, before any repair, and the
+# setup repair cells of each stage by unit
+setup-paths: $(FLOW_DIR)/place.odb
+	$(call run_layout,flow/setup_paths.tcl,$(LOG_DIR)/setup_paths.log)
 
 # ----------------------------------------------------------------------------
 # Timing by mode after detailed placement

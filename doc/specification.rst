@@ -1010,10 +1010,11 @@ The ``reset_traffic`` run resets each domain alone in mid-traffic, with a
 sample of a bad tag and a register access in flight, and accesses the
 receive port and every register in the first cycle after each reset and
 clear ends, in func mode and with ``test_mode`` high. It checks every control
-output in every cycle of each reset and memory clear. Three mutants of the
-sign-off command's draw change no output in any cycle of any run, because
-the memory clear that follows every core reset hides them. They are listed
-below with the reason.
+output in every cycle of each reset and memory clear. Four mutants of the
+sign-off command's draw change no output in any cycle of any run. The memory
+clear that follows every core reset hides three of them, and the fourth
+needs a faulty memory, which no run of the bench has. They are listed below
+with the reason.
 
 .. list-table:: Mutants that no port shows
    :header-rows: 1
@@ -1032,3 +1033,6 @@ below with the reason.
        before the core can take one.
    * - ``u_control_regs.u_req_sync.stage2`` never reset
      - As above, since ``core_ready`` stays low through the memory clear.
+   * - ``u_fifo_ram_5.bist_mismatch`` compare stuck at 0
+     - Every run's memories are free of faults, so BIST never reads a
+       mismatch and ``mbist_fail`` stays low with or without the compare.

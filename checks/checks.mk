@@ -134,9 +134,10 @@ supply_em-fault:
 # nodes where its solver ties in the cells' and macros' terminals, through
 # branches that its current file leaves out. This check stands in for
 # supply_em: it judges the run's own currents wherever they balance, bounds
-# the Metal1 rails from the run's node voltages and each cell's current, the
-# cells' pin metal from their own current, and the macros' supply pins from
-# the currents of the vias on them and the macro's own current.
+# the Metal1 rails from the run's node voltages, or from the Via1 currents of
+# their via stacks, and each cell's current, the cells' pin metal from their
+# own current, and the macros' supply pins from the currents of the vias on
+# them and the macro's own current.
 EM_BALANCED = EM_NAME=supply_em_balanced EM_RAILS=voltages EM_SOURCES="$(FEED_POINTS)" \
               TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)"
 
@@ -144,11 +145,15 @@ supply_em_balanced:
 	$(EM_BALANCED) EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
 	  checks/supply_em.sh $(ROUTED_DEF) $(SIGNOFF_OUT)/ir $(CHECKS_DIR)/supply_em_balanced
 
-# Every current, drop and instance power three times the run's, and then
-# one Metal5 segment of VSS with 1 mA more than its nodes can pass on
+# Every current, drop and instance power three times the run's, then one
+# Metal5 segment of VSS with 1 mA more than its nodes can pass on, and then
+# 0.05 mA more on every Via1 segment of VDD at each Metal2 node that has two
+# or more of them. The last keeps every node in balance and changes no
+# voltage or power, so only the rail stretches bounded by their via stacks'
+# currents can show it.
 supply_em_balanced-fault: FAULT_DIR = $(CHECKS_DIR)/supply_em_balanced-fault
 supply_em_balanced-fault:
-	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/scaled $(FAULT_DIR)/unbalanced
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/scaled $(FAULT_DIR)/unbalanced $(FAULT_DIR)/stacks
 	checks/faults/scale_solution.py 3 $(SIGNOFF_OUT) $(FAULT_DIR)/scaled
 	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(FAULT_DIR)/scaled/instances.tsv \
 	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/scaled $(FAULT_DIR)/scaled/run,over 35%)
@@ -157,6 +162,13 @@ supply_em_balanced-fault:
 	cp $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/*.voltage.csv $(FAULT_DIR)/unbalanced/
 	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
 	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/unbalanced $(FAULT_DIR)/unbalanced/run,out of balance)
+	awk -F, 'BEGIN { OFS = "," } \
+	  NR == FNR { if ($$1 == "Metal1" && $$4 == "Metal2") vias[$$5 "," $$6]++; next } \
+	  FNR > 1 && $$1 == "Metal1" && $$4 == "Metal2" && vias[$$5 "," $$6] > 1 { $$7 = sprintf("%.4e", $$7 + 5e-5) } 1' \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VDD.current.csv > $(FAULT_DIR)/stacks/VDD.current.csv
+	cp $(SIGNOFF_OUT)/ir/VSS.current.csv $(SIGNOFF_OUT)/ir/*.voltage.csv $(FAULT_DIR)/stacks/
+	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
+	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/stacks $(FAULT_DIR)/stacks/run,end stack)
 
 # The layout tool's own solution of the same layout at the sign-off run's
 # instance powers and the specification's feed points, judged by the same

@@ -11,9 +11,10 @@
 # its current as well. With EM_RAILS=voltages, EM_POWERS and EM_SOURCES (feed
 # points as NET=x,y;x,y ...), only the segments whose currents balance at
 # their nodes are judged from the currents: the Metal1 rails are bounded from
-# the node voltages and each cell's current, and the macros' supply pins from
-# the currents of the vias on them and the macro's own current. Exit 0 pass,
-# 1 over the limit or out of balance, 2 the check could not run.
+# the node voltages, or from the Via1 currents of their via stacks, and each
+# cell's current, and the macros' supply pins from the currents of the vias
+# on them and the macro's own current. Exit 0 pass, 1 over the limit or out
+# of balance, 2 the check could not run.
 
 import csv
 import math
@@ -286,7 +287,9 @@ def rail_bounds(net, rails, cuts, block, voltage_path, powers, limit):
     """Each stretch of rail between two via stacks is a line with cells
     drawing current along it. Its current anywhere is at most the current
     between two of its terminals, from their voltage difference and the
-    rail's resistance between them, plus all that its cells draw."""
+    rail's resistance between them, plus all that its cells draw. Without
+    two such terminals it is at most the Via1 current of the weaker stack
+    at its ends plus all that its cells draw."""
     sheet = block.getTech().findLayer("Metal1").getResistance()
     if not sheet > 0:
         cannot_run("no sheet resistance for Metal1 in the technology LEF")
@@ -311,11 +314,12 @@ def rail_bounds(net, rails, cuts, block, voltage_path, powers, limit):
     if not lines:
         cannot_run(f"no Metal1 rails of {net} in the layout")
 
+    # via stacks on each rail, with their Via1 current in mA
     stacks = defaultdict(list)
     for record in cuts:
         if record["cut"] == "Via1":
             for x0, y0, x1, y1 in record["boxes"].get("Metal1", ()):
-                stacks[round((y0 + y1) / 2, 3)].append((x0, x1))
+                stacks[round((y0 + y1) / 2, 3)].append((x0, x1, record["current"]))
 
     terminals = defaultdict(list)
     try:
@@ -335,17 +339,28 @@ def rail_bounds(net, rails, cuts, block, voltage_path, powers, limit):
     bounds = []
     unbounded = []
     for y, merged in lines.items():
-        ends = sorted(stacks.get(y, ()))
         placed = sorted(terminals.get(y, ()))
         for start, stop, width in merged:
-            inner = [(x0, x1) for x0, x1 in ends if x1 > start and x0 < stop]
-            edges = [start] + [edge for x0, x1 in inner for edge in (x0, x1)] + [stop]
-            for west, east in zip(edges[0::2], edges[1::2]):
-                inside = [entry for entry in placed if west < entry[0] < east]
-                if not inside or east <= west:
+            # Overlapping stacks act as one, with their currents added.
+            groups = []
+            for x0, x1, milliamps in sorted(stacks.get(y, ())):
+                if x1 <= start or x0 >= stop:
                     continue
+                if groups and x0 <= groups[-1][1] + 1e-3:
+                    groups[-1][1] = max(groups[-1][1], x1)
+                    groups[-1][2] += milliamps
+                else:
+                    groups.append([x0, x1, milliamps])
+            edges = [start] + [edge for x0, x1, _ in groups for edge in (x0, x1)] + [stop]
+            for index, (west, east) in enumerate(zip(edges[0::2], edges[1::2])):
+                if east <= west:
+                    continue
+                ends = [group for group in (groups[index - 1] if index > 0 else None,
+                                            groups[index] if index < len(groups) else None) if group]
                 cells = []
-                for x, volts, name in inside:
+                for x, volts, name in placed:
+                    if not west < x < east:
+                        continue
                     inst = block.findInst(name) or block.findInst(name.replace("\\", ""))
                     if inst is None:
                         cannot_run(f"no instance {name} of {voltage_path} in the layout")
@@ -353,25 +368,41 @@ def rail_bounds(net, rails, cuts, block, voltage_path, powers, limit):
                     cells.append((x, box.xMin() / unit, box.xMax() / unit, volts,
                                   powers.get(name.replace("\\", ""), 0.0) / SUPPLY_VOLTS))
                 drawn = sum(cell[4] for cell in cells)
-                fed_west = west > start or any(x0 <= start + 1e-3 for x0, _ in inner)
-                fed_east = east < stop or any(x1 >= stop - 1e-3 for _, x1 in inner)
-                if not (fed_west and fed_east):
-                    # fed from one end only, so it carries what its cells draw
-                    if fed_west or fed_east:
-                        density = drawn * 1e3 / width
-                        bounds.append((density / limit,
-                                       f"{net} {density:.4f} mA/um in {width:.3f} um, fed from one end with"
-                                       f" {drawn * 1e3:.4f} mA drawn between {west:.2f} and {east:.2f},"
-                                       f" at ({west if fed_west else east:.2f}, {y:.2f})", (west, east, y, 0.0)))
-                    continue
-                # The solver ties a terminal anywhere along its cell's pin,
-                # so the shortest distance between the two cells is taken.
-                first = min(cells, key=lambda cell: cell[2])
-                last = max(cells, key=lambda cell: cell[1])
-                length = last[1] - first[2]
-                if length < 2.0 * width:
+                if not ends:
                     unbounded.append((east - west, west, east, y))
                     continue
+                if len(ends) == 1 and cells:
+                    # fed from one end only, so it carries what its cells draw
+                    density = drawn * 1e3 / width
+                    fed = west if index > 0 else east
+                    bounds.append((density / limit,
+                                   f"{net} {density:.4f} mA/um in {width:.3f} um, fed from one end with"
+                                   f" {drawn * 1e3:.4f} mA drawn between {west:.2f} and {east:.2f},"
+                                   f" at ({fed:.2f}, {y:.2f})", (west, east, y, 0.0), "one end"))
+                    continue
+
+                # The solver ties a terminal anywhere along its cell's pin,
+                # so the shortest distance between the two cells is taken.
+                length = -1.0
+                if len(ends) == 2 and cells:
+                    first = min(cells, key=lambda cell: cell[2])
+                    last = max(cells, key=lambda cell: cell[1])
+                    length = last[1] - first[2]
+                if length < 2.0 * width:
+                    # The rail meets the grid only through Via1, so current
+                    # enters a stretch through its end stacks. None is taken
+                    # to pass along the rail beneath a stack, whose cuts
+                    # short it there.
+                    weaker = min(ends, key=lambda group: group[2])
+                    density = (weaker[2] + drawn * 1e3) / width
+                    at = weaker[1] if weaker[1] <= west + 1e-3 else weaker[0]
+                    bounds.append((density / limit,
+                                   f"{net} {density:.4f} mA/um in {width:.3f} um, {weaker[2]:.4f} mA in Via1 of the"
+                                   f" {'weaker' if len(ends) == 2 else 'only'} end stack and {drawn * 1e3:.4f} mA"
+                                   f" drawn between {west:.2f} and {east:.2f}, at ({at:.2f}, {y:.2f})",
+                                   (west, east, y, weaker[2] / width / limit), "stacks"))
+                    continue
+
                 # A line between two known voltages: the current at its west
                 # end is the through current plus each draw's share by
                 # position, and at its east end the same less all drawn.
@@ -387,11 +418,7 @@ def rail_bounds(net, rails, cuts, block, voltage_path, powers, limit):
                                f"{net} {density:.4f} mA/um in {width:.3f} um, {abs(through) * 1e3:.4f} mA through"
                                f" and {drawn * 1e3:.4f} mA drawn between {west:.2f} and {east:.2f},"
                                f" at ({west if at_west else east:.2f}, {y:.2f})",
-                               (west, east, y, abs(through) * 1e3 / width / limit)))
-    if unbounded:
-        longest = max(unbounded)
-        print(f"note: {net}: {len(unbounded)} rail stretches without two terminals far enough apart, the longest"
-              f" {longest[0]:.2f} um from {longest[1]:.2f} to {longest[2]:.2f} at y {longest[3]:.2f}")
+                               (west, east, y, abs(through) * 1e3 / width / limit), "voltages"))
     return bounds, unbounded
 
 
@@ -482,6 +509,7 @@ def main():
         sources = feed_boxes(setting("EM_SOURCES"))
     out_of_balance = defaultdict(lambda: [0, 0.0, ""])
     short_stretches = {}
+    readings = defaultdict(list)
     rail_map = ["net,west,east,y,ratio,through"]
 
     for net in NETS:
@@ -584,8 +612,9 @@ def main():
         if voltages:
             rail_judged, unbounded = rail_bounds(net, rails, cuts, block, os.path.join(folder, f"{net}.voltage.csv"),
                                                  powers, limits["Metal1"])
-            for ratio, text, (west, east, y, through) in rail_judged:
+            for ratio, text, (west, east, y, through), reading in rail_judged:
                 judge("Metal1 rails", ratio, text)
+                readings[reading].append((ratio, net, east - west, text))
                 rail_map.append(f"{net},{west:.3f},{east:.3f},{y:.3f},{ratio:.4f},{through:.4f}")
             short_stretches[net] = unbounded
             for ratio, text in macro_pin_bounds(net, macro_pins, cuts, powers, limits["Metal4"]):
@@ -629,7 +658,24 @@ def main():
               file=report)
     report.close()
     print(open(os.path.join(out, "supply_em.txt")).read(), end="")
+
+    # rail stretches by the reading that bounds them
     if voltages:
+        for reading, title in (("voltages", "by terminal voltages"), ("one end", "fed from one end"),
+                               ("stacks", "by via stack currents")):
+            stretches = readings.get(reading, [])
+            if not stretches:
+                print(f"rails {title:22s} none")
+                continue
+            ratio, _, _, text = max(stretches)
+            nets = ", ".join(f"{net} {sum(1 for entry in stretches if entry[1] == net)}" for net in NETS)
+            print(f"rails {title:22s} {len(stretches):6d} stretches ({nets}), worst {ratio:.3f} of the limit, {text}")
+            if reading == "stacks":
+                for net in NETS:
+                    lengths = [entry[2] for entry in stretches if entry[1] == net]
+                    if lengths:
+                        print(f"rails {title:22s} {net} {len(lengths)} stretches, {sum(lengths):.2f} um in all,"
+                              f" the longest {max(lengths):.2f} um")
         with open(os.path.join(out, "rails.csv"), "w") as stream:
             stream.write("\n".join(rail_map) + "\n")
 
@@ -650,7 +696,12 @@ def main():
         problems.append("currents out of balance, so not judged, on " + ", ".join(unbalanced))
     unbounded = [f"{net} {len(stretches)}" for net, stretches in sorted(short_stretches.items()) if stretches]
     if unbounded:
-        problems.append("rail stretches without a bound from the voltages: " + ", ".join(unbounded))
+        problems.append("rail stretches without a via stack at either end, so not bounded: " + ", ".join(unbounded))
+    # A stack bound needs every Via1 segment of its net on a via of the layout.
+    lost_vias = [f"{net} {unmapped[net, 'Via1'][0]}" for net in NETS
+                 if (net, "Via1") in unmapped and any(entry[1] == net for entry in readings.get("stacks", []))]
+    if lost_vias:
+        problems.append("Via1 segments on no via, so the stack bounds are incomplete, on " + ", ".join(lost_vias))
     if problems:
         print(f"FAIL {name}: " + "; ".join(problems) + f"; {agreement}")
         sys.stdout.flush()

@@ -101,6 +101,12 @@ The check uses each kind of current only where it holds:
   current shared to the nearer end by its position. The two cells' terminal
   voltages are taken as the rail's own there. A stretch fed from one end
   only carries at most what its cells draw.
+* A stretch without two cells far enough apart for that reading is bounded
+  by the Via1 current of the weaker stack at its ends, or of its only stack,
+  plus all that its cells draw. The rail meets the grid only through Via1,
+  and no current is taken to pass along the rail beneath a stack, because
+  the stack's cuts short it there. The check fails on a stretch with no
+  stack at either end.
 * The Metal1 pin metal of every cell is judged at the cell's own current,
   which its fingers share in proportion to their width.
 * A macro's Metal4 supply pin takes current only through the Via4 arrays on
@@ -113,6 +119,32 @@ segments, stretches, vias and pins that come near the limit.
 .. include:: power_integrity_tables.rst
    :start-after: .. em start
    :end-before: .. em end
+
+On the sign-off outputs of release 1.0.1 (run 014), the terminal voltages
+bound 10,499 of the 11,895 rail stretches and the cells' current 950 fed
+from one end. The via stacks' currents bound the other 446. Each of them is
+a dead end beyond the last stack of its rail with no cell on it, and the
+run's current files hold no Metal1 segment on any of them. The table below
+gives them by net.
+
+.. list-table:: Rail stretches bounded by their via stacks' currents, run 014
+   :header-rows: 1
+
+   * - Net
+     - Stretches
+     - Total length
+     - Longest
+     - Worst ratio to the limit
+   * - VDD
+     - 220
+     - 5,653.74 um
+     - 42.16 um
+     - 0.184, at (2773.84, 22.68)
+   * - VSS
+     - 226
+     - 6,192.61 um
+     - 57.58 um
+     - 0.015, at (783.34, 820.26)
 
 The balance of the run's currents was surveyed with
 ``scripts/grid_currents.py`` on the layout of release 1.0 (run 013). On VSS,

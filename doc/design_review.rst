@@ -230,3 +230,130 @@ at 0.48 of the limit and the drop at 8.6 mV at 1.25 times the power, against
        spacing of 0.22 um, and hold 19 cuts.
      - Sign-off drc (run 009)
 
+4. Clock-Gating Change of Release 1.1
+=====================================
+
+The clock-gating change of release 1.1 puts 70 more clock gates in front of
+registers that load under a condition or only behind a valid sample, which
+gives 183 gates at synthesis against 113. About 3,100 register bits move onto
+new gated branches, and ten one-bit ``read_pending`` registers are added in
+the macro wrappers. The change was reviewed from the clock gating section of
+the specification and the changed RTL, line by line, in ordinary operation, at
+each reset alone in mid-traffic, at the memory clear, at BIST entry and exit,
+with ``test_mode`` high, with ``scan_en`` in shift and capture, and against the
+specification's budgets. A fault breaks a port, a cycle count or a budget in a
+case that is shown. A risk may break a budget that no run has measured yet. A
+remark changes no port.
+
+No fault was found. For every gated group the held value was traced to each of
+its readers, the skid, the FIFO write word, the macro read data and the
+response payload included, and no reader takes it in a cycle where the
+committed RTL would have loaded a new value. Every removed hold branch is
+exactly the case that the new enable leaves out. Every enable of a register
+that the datapath clear clears contains the clear, every asynchronous reset is
+kept, and every new gate is a ``clock_gate`` whose test enable is ``scan_en``.
+The enables of the resampler's wrap chain (+2.38 ns) and of the FIFO write
+register (+1.74 ns) are deep but had ample slack at a global placement of the
+change, with estimated wires and ideal clocks.
+
+The committed and the changed RTL were simulated side by side in a two-state
+simulation for 9 million core_clk cycles (six seeds). The stimulus held random
+receive traffic with invalid tags, random ``tx_tready``, and random APB
+accesses that switch the loops and set RATIO_INIT so that wraps and skips
+occur. It asserted each reset alone at random phases, some shorter than a
+clock cycle, entered and left BIST in mid-traffic, and toggled ``test_mode``
+with ``scan_en`` low. Every output was compared at every clock edge, and none
+differed. Four faults planted in the changed RTL (the skid write enable, the
+read data enable, the ratio bank enable and the clear in the FIFO pointer
+enable) were each shown within 300,000 cycles. On the changed RTL the
+testbench passes all twelve runs, coverage reaches 99.3% of lines and 99.1%
+of branches with no new line or branch uncovered, mutants are caught at 90%
+(all) and 95% (control), the latency check passes at 16 and 17 cycles, the
+reset check passes on the RTL, and the equivalence check proves the placed
+netlist equal to the RTL. None of these is a recorded run. Gate-level
+simulation, the scan shift check, the reset check on a netlist, timing after
+the clock tree and the power run were not run.
+
+The findings are listed below with their severity and cover. The fixes are
+proposed and are not in the RTL.
+
+.. list-table:: Clock-gating findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The enables of the four transmit queue gates (``rtl/tx_port.sv``,
+       ``g_entry``, line 230) take ``pop`` and the push position, both
+       computed from the port ``tx_tready`` with its 3.3 ns input delay. A
+       gate's clock pin sits above the registers it clocks. In run 014 the
+       gates arrived at 1.025 to 1.745 ns against a mean of 2.050 ns for the
+       registers, a lead of 0.3 to 1.0 ns. The same port into queue entry 0
+       had +0.908 ns at sign-off in run 014, the least slack of any input
+       port after ``rx_tuser``. At a global placement of the change the gate
+       enables had +1.64 ns and the entries' data pins +1.21 ns, so after the
+       clock tree about +0.3 to +1.0 ns is expected, and less for a gate
+       placed high in the tree. The saving is about 0.3 mW. The receive port
+       was left on the free clock for this same reason.
+     - Risk
+     - Keep ``pop`` out of the enables. Entries 0 to 2 can be clocked by the
+       reset, a push or a registered ``tx_tvalid``, with the hold branch
+       kept in the body, or the queue can stay on the free clock.
+     - Sign-off timing after the clock tree (gating checks at
+       ``u_tx_port.g_entry[0]`` to ``[3]``, func and mbist, slow corner, and
+       the clock check of port registers). Not covered in CI, whose timing
+       ends at global placement with ideal clocks.
+   * - C2
+     - The ``!rst_n`` term in the same four enables puts the synchronized
+       core reset and its buffer tree onto gating checks. At the global
+       placement of the change these were the worst gating checks, -1.48 to
+       -1.16 ns, through a tree not yet repaired. The gates of the register
+       file carry the same term and closed at +2.26 ns in run 014 after
+       repair.
+     - Remark
+     - None needed if repair closes it as it did for the register file.
+     - Sign-off timing (gating checks from ``u_core_reset_sync``)
+   * - C3
+     - The read data register of each macro wrapper
+       (``rtl/sram_2p_256x32.sv``, line 102) now loads only in the cycle
+       after a port B read. This is exact only while the macro holds B_DOUT
+       between reads. The kit's behavioural model holds it, and the
+       equivalence check compares the macros at their pins, so no run can
+       show a macro that does not. A mutant that holds ``read_pending`` high
+       is never caught by the testbench and cannot be proved equivalent with
+       the macros cut out, so it survives whenever it is drawn.
+     - Remark
+     - None in the RTL. The memories section should state the macro's hold
+       of B_DOUT with its source, and a surviving mutant of this enable is
+       answered by that reason.
+     - Not covered, because every simulation uses the behavioural model
+   * - C4
+     - About 3,100 bits move onto new gated branches, each of which gets its
+       own tree before the taps are balanced. The tightest hold paths of
+       run 014 are of the kinds that the change multiplies: scan data between
+       differently gated banks (+0.061 ns, fast corner) and the FIFO write
+       register into A_DIN (+0.093 ns fast, +0.313 ns slow), whose data hold
+       is 1.0 ns at the slow corner. That write register now moves onto a new
+       gate. Insertion delay was 2.269 ns in run 014 against the
+       specification's 3.0 ns.
+     - Risk
+     - None in the RTL. The clock tree and hold repair are rerun, and
+       insertion delay, macro lead and hold are compared with run 014.
+     - Sign-off timing (hold at the fast corner in func and shift), the
+       insertion delay check, the scan shift check
+   * - C5
+     - The clock gating section of the specification opens with a rule that
+       every register loading under a condition, and every pipeline register
+       read under its valid, is gated. The receive port's sample registers,
+       the valid and carrier pipelines, the skid and comb carrier tags and the
+       transmit counters are not. Its row for the frequency word gives the
+       write step without the condition that the frequency moves.
+     - Remark
+     - State that the listed groups are gated, name the receive port as left
+       on the free clock because of its input timing, and give the frequency
+       row as a write step of the carrier that moves the frequency.
+     - None needed (document)

@@ -915,16 +915,18 @@ take ``scan_en`` on their test enable.
 11.1 Clock Gating
 -----------------
 
-A register that loads only under a condition, and a pipeline register that is
-read only while its stage's valid bit is set, is clocked through a
-``clock_gate`` (sg13g2_slgcp_1) enabled by that condition, and it needs no
-hold multiplexer. The gate latches its enable while the clock is low, so a
-gated register loads at exactly the edges that end a cycle in which its
-condition holds, and no latency changes. Where a register is cleared by the
-datapath clear, the clear is part of the enable. That clear is high from a
-core reset through the memory clear and in BIST, so every such register is
-cleared as before. With ``scan_en`` high every gate passes the clock, so scan
-shift reaches every register. The gated groups are listed below.
+The register groups listed below load only under a condition, or are read only
+while their stage's valid bit is set. Each is clocked through a ``clock_gate``
+(sg13g2_slgcp_1) enabled by that condition, and needs no hold multiplexer.
+Small control registers (valid and carrier pipelines, carrier tags, counters)
+stay on the free clock, and so do the receive port's sample registers, whose
+enable would start at ``rx_tvalid`` late in the cycle. The gate latches its
+enable while the clock is low, so a gated register loads at exactly the edges
+that end a cycle in which its condition holds, and no latency changes. Where a
+register is cleared by the datapath clear, the clear is part of the enable.
+That clear is high from a core reset through the memory clear and in BIST, so
+every such register is cleared as before. With ``scan_en`` high every gate
+passes the clock, so scan shift reaches every register.
 
 .. list-table:: Gated register groups
    :header-rows: 1
@@ -958,8 +960,8 @@ shift reaches every register. The gated groups are listed below.
      - Clear, or a write step or decimated sample of the carrier
    * - ``loop_controller``
      - Frequency word and ratio offset of each carrier
-     - Clear, a write step of the carrier, or the loop off and the word
-       different from its INIT register
+     - Clear, a write step of the carrier that moves the word, or the loop
+       off and the word different from its INIT register
    * - ``farrow_resampler``
      - Phase and input history of each carrier
      - Clear, or a sample of the carrier

@@ -8,7 +8,7 @@
 # "slow fast" both libraries are read, the macro's views in both.
 proc load_design {source {mode func} {corners slow}} {
   global tech_lef cell_lef sram_lef cell_lib sram_lib fast_cell_lib fast_sram_lib dont_use threads
-  global layer_rc signal_wire_rc clock_wire_rc signal_layers
+  global layer_rc via_rc signal_wire_rc clock_wire_rc signal_layers
 
   set_thread_count $threads
   if {$corners eq "slow"} {
@@ -38,8 +38,8 @@ proc load_design {source {mode func} {corners slow}} {
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
-  foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0e-3
+  foreach {via resistance} $via_rc {
+    set_layer_rc -via $via -resistance $resistance
   }
   set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
   set_wire_rc -clock  -resistance [lindex $clock_wire_rc 0]  -capacitance [lindex $clock_wire_rc 1]

@@ -45,6 +45,11 @@ set layer_rc {
 set signal_wire_rc {2.07259e-03 1.73072e-04}
 set clock_wire_rc  {2.48603e-03 1.44812e-04}
 
+# Via resistance per cut (kOhm) as the technology LEF gives it and sign-off
+# extracts it. The platform's 2 ohm, ten times less, made the flow read
+# clock branches rich in vias up to 0.2 ns early at the fast corner.
+set via_rc {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -610,9 +610,12 @@ class Design:
             cell = self.netlist[instance][0]
             if cell not in groups:
                 groups[cell] = clock_pin_power_groups(self.cells[cell], cell)
-            pins = [pin for pin in self.netlist[instance][1]] + ["Q_N"]
+            # Q_N counts where the cell has it, connected or not.
+            pins = set(self.netlist[instance][1]) | {"CLK", "D", "Q", "RESET_B", "SCD", "SCE"}
+            if "Q_N" in self.directions.setdefault(cell, pin_directions(self.cells[cell])):
+                pins.add("Q_N")
             duty = {}
-            for pin in set(pins) | {"CLK", "D", "Q", "Q_N", "RESET_B", "SCD", "SCE"}:
+            for pin in pins:
                 key = f"{instance}.{pin}"
                 need(key in self.activity, f"no activity on {key}")
                 duty[pin] = self.activity[key][1]

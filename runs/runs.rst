@@ -159,6 +159,26 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 64,542
      - 1,240,683
+   * - 015
+     - 7ecba66
+     - Power breakdown of run 014 by unit and kind; setup paths at placement
+     - -1.240 (placement, before repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 016
+     - 051a396
+     - GDS and sign-off of the clock-gated RTL; hold at the fast corner under the goal
+     - +0.300
+     - 0
+     - +0.024 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 59,896
+     - 1,131,444
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

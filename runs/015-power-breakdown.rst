@@ -518,9 +518,10 @@ The savings were not built in this run. Runs 016 and 017 build and sign off
 the fixes that were taken. Glitch power is left out, because the activity
 comes from a simulation without cell delays, as the sign-off power check
 notes. The clock-pin share rests on one fitted clock slew, and each flop's
-share is within about 3% of what its own slew would give. The before-and-
-after table of the script was exercised against a second sign-off folder and
-is meant for release 1.1. Why the loop controller's frequency and ratio
-enables stay high was not traced through the netlist. ``make power-
-breakdown-fault`` removed the ``leakage_w`` column from a copy of run 014's
-instance table, and the script stopped with exit 1 and named the columns.
+share is within about 3% of what its own slew would give. The
+before-and-after table of the script was exercised against a second sign-off
+folder and is meant for release 1.1. Why the loop controller's frequency and
+ratio enables stay high was not traced through the netlist. ``make
+power-breakdown-fault`` removed the ``leakage_w`` column from a copy of run
+014's instance table, and the script stopped with exit 1 and named the
+columns.

@@ -17,21 +17,26 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-The released database is the routed layout of run 010 (commit bae2af2), a
-whole sign-off run that built the block from a fresh clone with an empty build
-folder. Release 1.0.1 (commit 88d56ce, run 014) rebuilt the same routed DEF
-from a fresh clone and gave the same figures. The sign-off command gave SIGNOFF PASS, with 29 checks passed and five
-not applicable. The supply EM check on the sign-off command's raw currents
-fails, at 1.26 times the limit on the Metal1 rails and 1.82 times on the
-cells' Metal1 pin metal, because the command's current files leave out the
-branches that tie the cells' and macros' terminals into the grid. The check
-of record, ``supply_em_balanced``, judges the command's own solution where it
-holds and passed at 0.725 of the limit at worst, on a Metal1 rail (run 013 on
-the same layout, Carrier Synchronizer Power Integrity, section 5). Every
-other figure below
-comes from run 010 or from its routed DEF, final netlist and parasitics.
-Timing figures are taken with extracted parasitics and 5% OCV at the slow
-corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+The released database of release 1.1 (commit to follow, run 018) is the
+routed layout of run 017, the whole sign-off run of the release candidate at
+commit 6b8c5e5. Release 1.1 gates the clock of the registers that hold or
+carry no valid data, uses scan flops without Q_N where Q_N is open, and
+builds the trees behind the clock gates of smaller buffers. It draws 38.21 mW
+at workload against 53.92 mW in release 1.0.1. The outline, pins, feed points
+and grid are those of release 1.0.1.
+
+The sign-off command gave SIGNOFF PASS on run 017, with 29 checks passed and
+five not applicable, and every one of the project's nine own checks passed.
+The supply EM check on the sign-off command's raw currents passed, at 0.889
+of the limit at worst on the cells' Metal1 pin metal. The command's current
+files still leave out the branches that tie the cells' and macros' terminals
+into the grid, so those currents do not balance at these nodes. The check of
+record therefore stays ``supply_em_balanced``, which judges the command's own
+solution where it holds (Carrier Synchronizer Power Integrity, section 5). It
+passed at 0.872 of the limit at worst, on a Metal1 rail of VSS. Every other
+figure below comes from run 017 or from its routed DEF, final netlist and
+parasitics. Timing figures are taken with extracted parasitics and 5% OCV at
+the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
 2. Outline and Keep-outs
 ========================
@@ -90,10 +95,11 @@ the edge. It lies on Metal3 on the west and east-facing edges and on Metal2 on
 the south and north-facing edges. Pins on the outer edges touch the edge. Pins
 on the notch edges stand 0.24 um inside it, because the router takes the
 notch for an obstruction. The table below gives the pin centres along each
-edge as the routed DEF of run 010 has them. Ports follow one another in the
-order listed, and bit 0 of each bus lies at the lower coordinate.
+edge as the routed DEF of run 017 has them, which are those of release 1.0.1.
+Ports follow one another in the order listed, and bit 0 of each bus lies at
+the lower coordinate.
 
-.. list-table:: Signal pins, run 010
+.. list-table:: Signal pins, run 017
    :header-rows: 1
 
    * - Ports
@@ -182,44 +188,46 @@ pins are TopMetal1 straps and are listed in section 7.1.
 
 The power below is that of the testbench's sustained workload run on the final
 netlist, with all six carriers at full rate and every correlator in
-acquisition on all three roots. Run 010 took it at the slow corner in func
+acquisition on all three roots. Run 017 took it at the slow corner in func
 mode over the steady window from 12,471.5 to 162,456.5 ns (20,623 cycles of
 ``core_clk``). Glitch power is not counted, because the activity comes from a
 simulation without cell delays. The first three rows divide the total by kind
 and the next four by class.
 
-.. list-table:: Power at the workload, run 010
+.. list-table:: Power at the workload, run 017
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
    * - Internal
-     - 38.72
-     - 71.8%
+     - 26.52
+     - 69.4%
    * - Switching
-     - 15.11
-     - 28.0%
+     - 11.61
+     - 30.4%
    * - Leakage
-     - 0.09
+     - 0.08
      - 0.2%
    * - Clock network
-     - 13.48
-     - 25.0%
+     - 7.31
+     - 19.1%
    * - Sequential cells
-     - 28.11
-     - 52.1%
+     - 19.33
+     - 50.6%
    * - Combinational cells
-     - 10.16
-     - 18.8%
+     - 9.41
+     - 24.6%
    * - Macros
      - 2.16
-     - 4.0%
+     - 5.7%
    * - Total
-     - 53.92
+     - 38.21
      - 100%
 
-Each rail carries 49.92 mA at this power.
+Each rail carries 35.38 mA at this power, against 49.92 mA in release 1.0.1.
+Most of the saving lies in the clock network (13.48 mW in release 1.0.1) and
+the sequential cells (28.11 mW).
 
 4.2 Supply Taps
 ---------------
@@ -231,24 +239,24 @@ array on the block's TopMetal1 supply pin at each point (section 7.1). Sign-off
 of drop and supply EM takes the supply at these points alone.
 
 The table below gives the current of each feed point at workload power in
-run 010 from two sources. The first is the sign-off command's own currents,
+run 017 from two sources. The first is the sign-off command's own currents,
 as the TopMetal1 current out of a 4 um box around the point that
 ``scripts/grid_currents.py`` prints. These currents balance on TopMetal1 (run
-013), and taken on TopMetal1 alone the feed points together give 49.45 mA of
-VDD and 49.75 mA of VSS.
-The second is the grid that the project's supply EM check solves again at
-the instance powers of run 010, taken as the current out of the same box on
-every layer, because part of a north VDD feed's current leaves its box on
-Metal5. These sums were made in a separate session over that check's current
-files, and the feed points together give exactly the 49.92 mA that the
-instances draw on each rail.
+017), and taken on TopMetal1 alone the feed points together give 35.10 mA of
+VDD and 35.27 mA of VSS. The second is the layout tool's own solution of the
+same grid at the instance powers of run 017, which the power integrity
+results set beside the sign-off solution as a cross-check. It is taken as
+the current out of the same box on every layer, because part of a north VDD
+feed's current leaves its box on Metal5. These sums were made in a separate
+session over that solution's current files, and the feed points together
+give exactly the 35.38 mA that the instances draw on each rail.
 
 The derated EM limit of TopVia2 is 35% of the technology LEF's DC value, 3.5
 mA a cut, read per cut as the specification reads the block's via layers. The
 last column gives the least number of TopVia2 cuts that keeps the chip's array
 at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
 
-.. list-table:: Feed currents at workload power, run 010
+.. list-table:: Feed currents at workload power, run 017
    :header-rows: 1
 
    * - Tap
@@ -260,73 +268,75 @@ at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
    * - North, x = 0.1W
      - VDD
      - (263, 1,750)
-     - 13.86
-     - 10.83
-     - 5
+     - 10.34
+     - 8.45
+     - 4
    * - North, x = 0.1W
      - VSS
      - (293, 1,750)
-     - 13.28
-     - 11.31
-     - 5
+     - 9.99
+     - 8.83
+     - 4
    * - North, x = 0.3W
      - VDD
      - (819, 1,750)
-     - 12.45
-     - 13.36
-     - 5
+     - 9.11
+     - 9.83
+     - 4
    * - North, x = 0.3W
      - VSS
      - (849, 1,750)
-     - 12.28
-     - 13.45
-     - 5
+     - 9.02
+     - 9.88
+     - 4
    * - North, x = 0.5W
      - VDD
      - (1,375, 1,750)
-     - 12.65
-     - 16.11
-     - 6
+     - 9.23
+     - 11.24
+     - 5
    * - North, x = 0.5W
      - VSS
      - (1,405, 1,750)
-     - 12.59
-     - 15.33
-     - 6
+     - 9.22
+     - 10.71
+     - 4
    * - East, y = 0.1375H
      - VDD
      - (2,770, 242)
-     - 5.23
-     - 4.81
+     - 3.32
+     - 2.95
      - 2
    * - East, y = 0.1375H
      - VSS
      - (2,740, 242)
-     - 5.56
-     - 4.91
+     - 3.55
+     - 3.01
      - 2
    * - East, y = 0.4125H
      - VDD
      - (2,770, 726)
-     - 5.26
-     - 4.82
+     - 3.10
+     - 2.91
      - 2
    * - East, y = 0.4125H
      - VSS
      - (2,740, 726)
-     - 6.04
-     - 4.92
-     - 3
+     - 3.49
+     - 2.95
+     - 2
 
-The north taps carry 10.8 to 16.1 mA and the east taps 4.8 to 6.0 mA. Every
-north tap therefore needs at least five cuts on each net, and the taps at
-x = 0.5W need six. The sign-off currents alone would allow five there (12.65
-mA on five cuts is 0.72 of the limit), but the solved grid puts 16.11 mA
-through that VDD point. TopMetal2 and the chip grid's own drop up to the feed
-points are outside these figures.
+The north taps carry 8.5 to 11.2 mA and the east taps 2.9 to 3.6 mA. Every
+north tap therefore needs at least four cuts on each net, and the VDD point at
+x = 0.5W needs five. The sign-off currents alone would allow four there (9.23
+mA on four cuts is 0.66 of the limit), but the solved grid puts 11.24 mA
+through that VDD point. The feed currents are about 29% lower than in release
+1.0.1, so an array sized for release 1.0.1 (five or six cuts on the north
+taps, two or three on the east taps) also serves release 1.1. TopMetal2 and
+the chip grid's own drop up to the feed points are outside these figures.
 
-The static drop at workload power was 0.593% on VDD and 0.602% on VSS in run
-010, and 0.741% and 0.753% at 1.25 times that power, against the
+The static drop at workload power was 0.431% on VDD and 0.445% on VSS in run
+017, and 0.539% and 0.557% at 1.25 times that power, against the
 specification's 1.6% and 2%. The drop is solved with ideal supplies at the
 feed points, so the chip grid's own drop up to them adds to it.
 
@@ -334,11 +344,11 @@ feed points, so the chip grid's own drop up to them adds to it.
 ---------------------
 
 The block's TopMetal1 straps are 8 um wide, one pair of VDD and VSS every
-69.5 um. In the routed DEF of run 010 they cover 22.9% of the L, and 19 to 24%
+69.5 um. In the routed DEF of run 017 they cover 22.9% of the L, and 19 to 24%
 of every 200 um window inside it. The kit asks for at least 25% TopMetal1
 density (rule TM1.c), so the chip's TopMetal1 fill, run on the merged layout,
 must also cover the block's area. The block carries no TopMetal1 fill, and
-run 010 did not check density.
+run 017 did not check density.
 
 5. Clocks, Resets and Port Timing
 =================================
@@ -357,7 +367,7 @@ to the picosecond in func, mbist and shift, since case analysis does not touch
 the clock paths, so one row serves all three modes. The macro lead is the mean
 register arrival less the mean arrival at the macro clock pins.
 
-.. list-table:: Clock arrival in func, mbist and shift, run 010
+.. list-table:: Clock arrival in func, mbist and shift, run 017
    :header-rows: 1
 
    * - Clock
@@ -370,59 +380,65 @@ register arrival less the mean arrival at the macro clock pins.
      - Macro lead (ns)
    * - ``core_clk``
      - Slow
-     - 9,875
-     - 2.019
-     - 1.846
-     - 2.161
-     - 1.549 to 1.631
-     - 0.438
+     - 9,885
+     - 2.044
+     - 1.871
+     - 2.217
+     - 1.572 to 1.622
+     - 0.449
    * - ``core_clk``
      - Fast
-     - 9,875
-     - 0.928
-     - 0.864
-     - 1.021
-     - 0.703 to 0.748
-     - 0.204
+     - 9,885
+     - 0.896
+     - 0.813
+     - 0.984
+     - 0.688 to 0.719
+     - 0.191
    * - ``apb_clk``
      - Slow
      - 76
-     - 0.570
-     - 0.567
-     - 0.572
+     - 0.682
+     - 0.672
+     - 0.692
      - (none)
      -
    * - ``apb_clk``
      - Fast
      - 76
-     - 0.240
-     - 0.238
-     - 0.242
+     - 0.286
+     - 0.283
+     - 0.298
      - (none)
      -
 
-The register figures are those of the sign-off timer in run 010, for every
+The register figures are those of the sign-off timer in run 017, for every
 mode and corner. Sign-off does not count the macro clock pins (``A_CLK``,
 ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the
 sinks, so their arrivals and the lead come from a separate session of the same
-timer on the final netlist and parasitics of run 010, with the libraries and
+timer on the final netlist and parasitics of run 017, with the libraries and
 constraints that sign-off loads. That session gave the register figures of the
-table to the picosecond. At the typical corner the means are 1.326 ns for
-``core_clk`` and 0.358 ns for ``apb_clk``.
+table to the picosecond. At the typical corner the means are 1.311 ns for
+``core_clk`` and 0.427 ns for ``apb_clk``.
 
 The latest arrival at any register or macro clock pin, which the specification
-holds to 3.0 ns, is 2.269 ns at the slow corner in func mode, from the
-project's insertion delay check on run 010. That check reads late arrivals
-alone and puts the macros 0.459 ns ahead of the registers. The registers that
-face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.119 ns
-and 0.003 ns of their clock's mean at the slow corner.
+holds to 3.0 ns, is 2.328 ns at the slow corner in func mode, from the
+project's insertion delay check on run 017. That check reads late arrivals
+alone and puts the macros 0.471 ns ahead of the registers. The registers that
+face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.135 ns
+and 0.010 ns of their clock's mean at the slow corner.
+
+The arrivals have moved since release 1.0.1, whose means were 2.019 ns for
+``core_clk`` and 0.570 ns for ``apb_clk`` at the slow corner, and 0.928 ns
+and 0.240 ns at the fast corner. Its latest arrival was 2.269 ns. The chip's
+clock tree must be balanced to the figures above.
 
 5.2 Port Budgets
 ----------------
 
 The budgets below are the specification's and hold in func and mbist. Each
 port is driven by sg13g2_buf_4 and loaded with 15 fF, and every minimum delay
-is zero.
+is zero. The clock gates of release 1.1 lie inside the block, so they change
+no budget, exception or pin.
 
 .. list-table:: Port budgets in func and mbist
    :header-rows: 1
@@ -466,9 +482,9 @@ is zero.
 
 In shift every port has 10 ns each way against the 40 ns clocks. Paths
 between the two clocks, and from ``core_rst_n``, ``apb_rst_n`` and
-``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 010 every
-mode met setup and hold at every corner, with 0.265 ns of setup slack at the
-slow corner (func and mbist) and 0.061 ns of hold slack at the fast corner.
+``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 017 every
+mode met setup and hold at every corner, with 0.316 ns of setup slack at the
+slow corner (func and mbist) and 0.100 ns of hold slack at the fast corner.
 
 5.3 Resets
 ----------
@@ -535,11 +551,11 @@ Every register is a scan flop, and the flops form eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz on both clock ports
 with ``scan_en`` and ``test_mode`` high. ``core_rst_n`` and ``apb_rst_n``
 must be held high while shifting, because ``test_mode`` takes them straight to
-the flops. The chains of the final netlist of run 010 are listed below. No
+the flops. The chains of the final netlist of run 017 are listed below. No
 chain inverts its data, and every chain ends on a flop with an asynchronous
 reset, so every ``scan_out`` is known from reset in functional operation.
 
-.. list-table:: Scan chains, run 010
+.. list-table:: Scan chains, run 017
    :header-rows: 1
 
    * - Chain
@@ -548,42 +564,45 @@ reset, so every ``scan_out`` is known from reset in functional operation.
      - Last flop
    * - 0
      - ``core_clk``
-     - 1,411
-     - ``u_control_regs.g_carrier_config[1].ratio_init_value[10]$_DFF_PN0_``
+     - 1,412
+     - ``u_loop_controller.g_bank[0].peak_metric_q[14]$_DFF_PN0_``
    * - 1
      - ``core_clk``
-     - 1,410
-     - ``u_loop_controller.offset_remainder[10]$_DFFE_PN0P_``
+     - 1,412
+     - ``u_farrow_resampler.g_carrier[5].history_q_word[5]$_DFF_PN0_``
    * - 2
      - ``core_clk``
-     - 1,411
-     - ``u_freq_corrector.carrier[12]$_DFFE_PN0P_``
+     - 1,412
+     - ``u_elastic_fifo_5.fill[8]$_DFF_PN0_``
    * - 3
      - ``core_clk``
-     - 1,411
-     - ``u_farrow_resampler.history_q[22]$_DFFE_PN0P_``
+     - 1,413
+     - ``u_farrow_resampler.g_carrier[3].history_q_word[9]$_DFF_PN0_``
    * - 4
      - ``core_clk``
-     - 1,411
-     - ``u_control_regs.decim_shift[0]$_DFF_PN0_``
+     - 1,412
+     - ``u_cic_decimator.comb_carrier[2]$_DFFE_PN0P_``
    * - 5
      - ``core_clk``
-     - 1,410
-     - ``u_pss_correlator.read_delay[2]$_DFF_PN0_``
+     - 1,412
+     - ``u_cic_decimator.comb_carrier[7]$_DFFE_PN0P_``
    * - 6
      - ``core_clk``
-     - 1,411
-     - ``u_pss_correlator.g_energy[1].remaining[7]$_DFF_PN0_``
+     - 1,412
+     - ``u_pss_correlator.g_energy[0].remaining[7]$_DFF_PN0_``
    * - 7
      - ``apb_clk``
      - 76
-     - ``u_apb_bridge.prdata[28]$_DFFE_PN0P_``
+     - ``u_apb_reset_sync.stage2$_DFF_PN0_``
 
-The 9,951 flops all lie on a chain. A load of the longest chain takes 1,411
-shift cycles, 56.4 us at 25 MHz. The project's scan shift check on run 010
-passed 256 bits through each chain of the final netlist, out after exactly its
-length. The reset check on the same run found no control output unknown after
-reset, ``scan_out`` included.
+The 9,961 flops all lie on a chain. A load of the longest chain takes 1,413
+shift cycles, 56.5 us at 25 MHz. The chains differ from those of release
+1.0.1 (1,410 or 1,411 flops on ``core_clk``) in length and in their last
+flops, so the chip's scan patterns must be generated again from the netlist
+of release 1.1. The project's scan shift check on run 017 passed 256 bits
+through each chain of the final netlist, out after exactly its length. The
+reset check on the same run found no control output unknown after reset,
+``scan_out`` included.
 
 6.2 Memory BIST
 ---------------
@@ -606,7 +625,7 @@ parallel. The chip's test controller runs it as follows:
    sticky flags and BIST results.
 
 A fall of ``mbist_en`` before the march ends stops it with DONE low. In run
-010 the testbench's BIST run passed on the final netlist in gate-level
+017 the testbench's BIST run passed on the final netlist in gate-level
 simulation, and the mbist mode met setup and hold with the same slack as
 func.
 

@@ -146,6 +146,14 @@ gives them by net.
      - 57.58 um
      - 0.015, at (783.34, 820.26)
 
+On the layout of run 017, the candidate of release 1.1, the terminal voltages
+bound 10,499 stretches, the cells' current 933 fed from one end and the via
+stacks' currents 463 (VDD 237 over 5,671.50 um, VSS 226 over 6,192.61 um,
+the longest 57.58 um). The worst of these last is 0.134 of the limit. The
+worst stretch of all, at 0.872, lies on VSS between 1,130.84 and 1,192.66 um
+at y 480.06, where the south macro clock feed buffer draws 0.100 mA of the
+0.127 mA that the stretch's cells draw.
+
 The balance of the run's currents was surveyed with
 ``scripts/grid_currents.py`` on the layout of release 1.0 (run 013). On VSS,
 67,096 of the 386,076 Metal1 segments and 275 of the 18,715 Metal4 segments

@@ -805,7 +805,8 @@ sized for 0.8 of the EM limit or less on every layer and via class.
 ---------------------
 
 At workload power (53.1 mW at the slow corner in run 008) each rail carries
-49.1 mA. The table below gives the current drawn in each region, from the
+49.1 mA. The grid was sized for that current. Release 1.1 draws 38.2 mW
+(run 017), 28% less, so every current below is that much lower in it. The table below gives the current drawn in each region, from the
 instance powers of that run, and the feeds that serve it.
 
 .. list-table:: Current by region
@@ -906,11 +907,12 @@ registers around them, which gives the 5.3 ns read access more room and covers
 most of the macros' input hold (0.85 ns on address, 1.0 ns on data at the slow
 corner).
 
-Every register is a scan flop (sg13g2_sdfrbp_1). There are eight chains, seven
-on core_clk (``scan_in[6:0]`` to ``scan_out[6:0]``) and one on apb_clk
-(``scan_in[7]`` to ``scan_out[7]``), stitched by location after the first
-global placement. No chain ends on a synchronizer's first stage. Clock gates
-take ``scan_en`` on their test enable.
+Every register is a scan flop, sg13g2_sdfrbpq_1 where its Q_N is unused and
+sg13g2_sdfrbp_1 otherwise. There are eight chains, seven on core_clk
+(``scan_in[6:0]`` to ``scan_out[6:0]``) and one on apb_clk (``scan_in[7]`` to
+``scan_out[7]``), stitched by location after the first global placement. No
+chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
+their test enable.
 
 11.1 Clock Gating
 -----------------

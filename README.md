@@ -5,70 +5,78 @@ six-carrier LTE tunnel repeater. It corrects the frequency of each received
 carrier, finds its primary synchronization signal, marks the half-frame
 boundaries for the TDD switch controller, and retimes the carrier onto the
 local reference through an elastic FIFO. The block is built in IHP SG13G2 for
-137.5 MHz at the slow corner, with 50,896 cells at synthesis (64,542 after
+137.5 MHz at the slow corner, with 47,862 cells at synthesis (61,065 after
 placement, clock tree and repair) and ten two-port 256x32 SRAM macros,
-hardened flat on an L-shaped outline of 2,780 x 1,760 um.
+hardened flat on an L-shaped outline of 2,780 x 1,760 um. Clock gates stop
+every register that holds or carries no valid data, so 95% of the flops sit
+behind one of 183 gates.
 
 ![Routed layout](runs/layout_routed.png)
 
 ## Status
 
 The sign-off command gives **SIGNOFF PASS** on the routed database of run
-014 (release 1.0.1, `make signoff` with the release bars in a fresh clone
-with an empty build folder), so the block is signed off by the command, and
-every project check passes on the same database except `supply_em`. Supply EM is a target that the command
-does not judge, and `supply_em` reads the command's per-segment supply
-currents. Their files leave out the branches by which the command's solver
-ties each cell's and macro's supply terminal into the grid, so they break
-Kirchhoff's current law at exactly those nodes (run 013), and `supply_em`
-fails there alone (Metal1 1.26x, cells' pin metal 1.82x). It stands open in
-`signoff/pending` as a tool fault. **Supply EM rests on the stand-in
-`supply_em_balanced`**, which judges the command's own currents on every
-layer and via class where they balance, bounds each Metal1 rail stretch from
-the command's own terminal voltages and its cells' currents, and passes at
-0.725 of the limit. The RTL is frozen at commit 8773b05 and the outline is
-fixed.
+017, the candidate for release 1.1 (commit 6b8c5e5), with the goals of
+release 1.1 met: workload power 38.2 mW against 53.9 mW in release 1.0.1,
+less cell area, and no less setup or hold slack. Every project check passes
+on the same database. Supply EM is a target that the command does not judge.
+The command's per-segment supply currents leave out the branches by which
+its solver ties each cell's and macro's supply terminal into the grid, so
+they break Kirchhoff's current law at exactly those nodes (run 013). That
+tool fault stays open in `signoff/pending`. `supply_em` on those raw
+currents passes in run 017 (0.889 of the limit), but **supply EM rests on
+the stand-in `supply_em_balanced`**, which judges the command's own
+currents on every layer and via class where they balance and bounds every
+Metal1 rail stretch. It passes at 0.872 of the limit. That figure rose from
+release 1.0.1's 0.725 and lies above the 0.8 to which the grid is sized:
+one VSS rail stretch beside the south macro clock feed carries the feed
+buffer's 0.100 mA, which the power work did not change, and its neighbours'
+0.027 mA. The outline, pins, feed points and grid are those of release
+1.0.1.
 
 The table below gives each target against its measured figure, with the run
 and commit that produced it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met | +0.265 ns (func, mbist), +0.928 ns (shift) | 014, 88d56ce |
-| Hold, every mode, slow and fast corners | met | +0.061 ns (fast corner) | 014, 88d56ce |
-| Clock insertion delay, slow corner | 3.0 ns or less | 2.269 ns, macro clock pins 0.459 ns ahead | 014, 88d56ce, own check |
-| Clock trunk at double width and spacing | every trunk net | 834 of 834 nets | 014, 88d56ce, own check |
-| Static IR drop at workload power | 1.6% or less | 0.602% (VSS) | 014, 88d56ce |
-| Static IR drop at 1.25 times workload power | 2% or less | 0.753% (VSS) | 014, 88d56ce, own check |
-| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via | 0.725 of the limit (Metal1 rail, VSS) | 014, 88d56ce, own check |
-| Supply EM on the sign-off command's raw currents (`supply_em`) | every wire and via | **Metal1 1.26x, cells' pin metal 1.82x**, at nodes where the current files leave out branches (tool fault) | 014, 88d56ce, own check |
-| Utilization of the L-shaped core | 52% at start | 52.7% placed, 55.5% routed | 014, 88d56ce, own check |
-| Die area | 4,892,800 um2 or less | 4,892,800 um2 | 014, 88d56ce |
-| Memory BIST on the final netlist | passes | passes (gate-level runs) | 014, 88d56ce |
-| No control output unknown after reset | none | none, RTL and final netlist | 014, 88d56ce, own check |
-| Scan shift through every chain | passes | 8 chains of 1,410 to 1,411 and 76 flops | 014, 88d56ce, own check |
-| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 014, 88d56ce, testbench |
-| Transmit rate | 92.16 Msps | 92.17 Msps | 014, 88d56ce, testbench |
-| Receive stalls | 0 | 0 | 014, 88d56ce, testbench |
-| Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 014, 88d56ce, own check |
-| DRC, LVS, antennas | clean | clean; the extra DRC rules clean on the same layout | 014, 88d56ce; extra rules 011 |
-| Coverage, lines and branches | 90% | 99.3%, 99.1% | 014, 88d56ce |
-| Mutants caught, all and control | 85%, 70% | 93.3% (28 of 30), 95.0% (19 of 20); the three survivors change no output, as a run that reads every output and register shows | 014, 88d56ce |
-| Power at workload, slow corner | (reported) | 53.9 mW | 014, 88d56ce |
+| Setup, every mode, slow corner with 5% OCV | met | +0.316 ns (func, mbist), +1.019 ns (shift) | 017, 6b8c5e5 |
+| Hold, every mode, slow and fast corners | met | +0.100 ns (fast corner) | 017, 6b8c5e5 |
+| Clock insertion delay, slow corner | 3.0 ns or less | 2.328 ns, macro clock pins 0.471 ns ahead | 017, 6b8c5e5, own check |
+| Clock trunk at double width and spacing | every trunk net | 942 of 942 nets | 017, 6b8c5e5, own check |
+| Static IR drop at workload power | 1.6% or less | 0.445% (VSS) | 017, 6b8c5e5 |
+| Static IR drop at 1.25 times workload power | 2% or less | 0.557% (VSS) | 017, 6b8c5e5, own check |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via | 0.872 of the limit (Metal1 rail, VSS) | 017, 6b8c5e5, own check |
+| Supply EM on the sign-off command's raw currents (`supply_em`) | every wire and via | 0.889 of the limit (cells' Metal1 pin metal), on currents that break Kirchhoff's law at tied nodes (tool fault) | 017, 6b8c5e5, own check |
+| Utilization of the L-shaped core | 52% at start | 53.0% routed | 017, 6b8c5e5, own check |
+| Die area | 4,892,800 um2 or less | 4,892,800 um2 | 017, 6b8c5e5 |
+| Memory BIST on the final netlist | passes | passes (gate-level runs) | 017, 6b8c5e5 |
+| No control output unknown after reset | none | none, RTL and final netlist | 017, 6b8c5e5, own check |
+| Scan shift through every chain | passes | 8 chains of 1,412 to 1,413 and 76 flops | 017, 6b8c5e5, own check |
+| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 017, 6b8c5e5, testbench |
+| Transmit rate | 92.16 Msps | 92.17 Msps | 017, 6b8c5e5, testbench |
+| Receive stalls | 0 | 0 | 017, 6b8c5e5, testbench |
+| Receive-to-FIFO latency | 18 cycles or less | 16, or 17 through the skid | 017, 6b8c5e5, own check |
+| DRC, LVS, antennas | clean | clean | 017, 6b8c5e5 |
+| Coverage, lines and branches | 90% | 99.3%, 99.1% | 017, 6b8c5e5 |
+| Mutants caught, all and control | 85%, 70% | 90.0% (27 of 30), 95.0% (19 of 20); the four survivors change no output, as the specification's verification section explains | 017, 6b8c5e5 |
+| Power at workload, slow corner (goal of release 1.1) | 48.5 mW or less | 38.2 mW (53.9 mW in release 1.0.1) | 017, 6b8c5e5 |
+| Cell area after routing (goal of release 1.1) | 1,240,683 um2 or less | 1,142,065 um2 | 017, 6b8c5e5 |
 
 ## Release
 
+Release 1.1 lowers the workload power by 29% with the same outline, pins,
+feed points and grid. Clock gates in the RTL stop the registers that hold or
+carry no valid data, flops whose Q_N is open become `sg13g2_sdfrbpq_1`, the
+trees behind the clock gates are built of the smaller buffers, and the flow
+times vias at the technology LEF's resistance, as sign-off does. Run 015
+found where the power went, run 016 signed off the first layout, and run
+017 the candidate. Its release run follows from a fresh clone.
+
 **Release 1.0.1 is commit 88d56ce.** Its release run (run 014), `make
 signoff` with the sign-off command's release bars in a fresh clone with an
-empty build folder, gives SIGNOFF PASS with nothing open in the command. The
-block is signed off by the command. Supply EM, which the command does not
-judge, rests on the stand-in `supply_em_balanced` for the tool fault of the
-command's current files that `signoff/pending` names, and passes at 0.725 of
-the limit. Every other own check passes. The routed DEF is the same as
-release 1.0's (SHA-256 0598ae0a, commit 717ab70, run 012), and the kit's DRC
-deck with its extra rules found nothing on its GDS (run 011). Release 1.0.1
-adds the supply EM of record on the command's own solution (run 013) and the
-testbench runs that catch two more mutants. The records are in `runs/`.
+empty build folder, gives SIGNOFF PASS with nothing open in the command, and
+workload power of 53.9 mW. Each release builds from its own commit with
+`make signoff`. The records are in `runs/`.
 
 `make views` builds the hand-off views from the routed database into
 `build/flow/views/` without rebuilding a stage: the merged GDS, the abstract
@@ -78,6 +86,8 @@ Liberty timing model for each of the slow, typical and fast corners. A
 script holds the abstract and the GDS to the layout, and every view is read
 back. The integration notes (`doc/integration.rst`) and the power-integrity
 results at peak workload (`doc/power_integrity.rst`) go with them.
+`make power-breakdown` splits a sign-off run's workload power by unit and
+kind, and sets it beside an earlier run's.
 
 ## Contents
 
@@ -107,7 +117,9 @@ planted faults. `make all` builds through detailed placement, `make gds` to
 the merged GDS, `make views` the hand-off views, `make grid-study` the
 supply currents of a placed or routed layout, `make power-results` the
 power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
-DRC deck with its extra rules, and `make signoff` the whole sign-off and the
+DRC deck with its extra rules, `make power-breakdown` a sign-off run's power
+by unit and kind, `make setup-paths` the worst setup paths before repair,
+and `make signoff` the whole sign-off and the
 project's own checks (`make own-checks`, with `make own-checks-faults`
 showing each of them fail on a planted bad input). Every result is rebuilt
 from committed files.

@@ -179,6 +179,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 59,896
      - 1,131,444
+   * - 017
+     - 6b8c5e5
+     - GDS and sign-off of the release 1.1 candidate, SIGNOFF PASS, goals met, record renewed
+     - +0.316
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,065
+     - 1,142,065
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

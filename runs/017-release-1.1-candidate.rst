@@ -61,7 +61,7 @@ the gated branches whose vias it had read ten times too light.
 ``supply_em_balanced`` reads 0.872 of the limit, against 0.725 in release
 1.0.1 and 0.615 in run 016, although the power fell. Its worst stretch, a
 VSS rail of 61.8 um at y 480.06, holds the south macro clock feed buffer
-``clock_macro_feed_south`` (0.100 mA) and four other cells (0.024 mA). The
+``clock_macro_feed_south`` (0.100 mA) and its other cells (0.027 mA). The
 buffer drives the trunk net to the south leg's macro clock buffers at double
 width and spacing. Its current did not change with the power work, and in
 release 1.0.1 it sat on a stretch with fewer neighbours. The figure is

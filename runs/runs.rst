@@ -189,6 +189,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 61,065
      - 1,142,065
+   * - 018
+     - d0377d8
+     - GDS from a fresh clone, release run, SIGNOFF PASS; release 1.1
+     - +0.316
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,065
+     - 1,142,065
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

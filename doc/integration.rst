@@ -17,9 +17,9 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-The released database of release 1.1 (commit to follow, run 018) is the
+The released database of release 1.1 (commit d0377d8, run 018) is the
 routed layout of run 017, the whole sign-off run of the release candidate at
-commit 6b8c5e5. Release 1.1 gates the clock of the registers that hold or
+commit 6b8c5e5, which the release run rebuilt exactly from a fresh clone. Release 1.1 gates the clock of the registers that hold or
 carry no valid data, uses scan flops without Q_N where Q_N is open, and
 builds the trees behind the clock gates of smaller buffers. It draws 38.21 mW
 at workload against 53.92 mW in release 1.0.1. The outline, pins, feed points

@@ -357,3 +357,13 @@ proposed and are not in the RTL.
        on the free clock because of its input timing, and give the frequency
        row as a write step of the carrier that moves the frequency.
      - None needed (document)
+
+Runs 016 to 018 answer the findings that sign-off timing covers. No setup
+path of run 018, the gate enables of C1 and C2 among them, has less than
++0.316 ns at the slow corner. Hold at the fast corner was +0.024 ns in run
+016, on a scan path between two gated branches of the decimator (C4), and
+the cause was the flow's via resistance, which read that branch's clock
+0.2 ns early. With the vias at the technology LEF's resistance, run 018
+holds at +0.100 ns, its insertion delay is 2.328 ns, and the scan shift
+check passes on every chain. The specification's clock gating section was
+corrected as C5 asks, and states the reliance of C3.

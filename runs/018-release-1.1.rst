@@ -31,7 +31,11 @@ power and drop figure equals run 017's.
 The release bars pass with nothing open in the sign-off command, with the
 goals of release 1.1 and the record of run 017. Every own check passes.
 ``signoff/pending`` keeps the tool fault of the command's current files,
-under which ``supply_em_balanced`` stays the supply EM of record.
+under which ``supply_em_balanced`` stays the supply EM of record. ``make
+own-checks-faults`` in the same clone afterwards caught every planted bad
+input (0 of 9 missed, 942 s), and CI (``.ci/run`` in a fresh clone of commit
+05dbd1a with an empty home folder) passed in 655 s with 5 passed and 0
+failed.
 
 1. Against Release 1.0.1
 ========================

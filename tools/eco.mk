@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Tool commands of the functional ECO
+# ----------------------------------------------------------------------------
+
+# $(1) output folder, $(2) the patched RTL files
+define run_eco_synthesis
+	@mkdir -p $(1)
+	$(SYNTHESIS) tools/synth.tcl $(1) $(TAPS) $(THREADS) constraints/func.sdc $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# $(1) stage script, $(2) log; the scripts read FLOW_DIR as the ECO's folder
+define run_eco_layout
+	@mkdir -p $(dir $(2))
+	FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) ECO=$(ECO) START_DB=$(FLOW_DIR)/route.odb PATCH=$(ECO_DIR)/patch.tcl \
+	  $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# $(1) netlist, $(2) stages folder of its synthesis, $(3) the patched RTL
+# files; as run_equivalence, in the ECO's folder
+ECO_EQUIV_DIR = $(realpath $(ECO_DIR))/equivalence
+
+define run_eco_equivalence
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/inputs
+	$(SYNTHESIS) ref --top carrier_sync -G TAPS_PER_CYCLE=$(TAPS) \
+	  --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out --findings $(ECO_EQUIV_DIR)/findings.txt \
+	  -o $(ECO_EQUIV_DIR)/inputs/reference.v $(3) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
+	sed -e 's/^\( *\)output *\[7:0\] *scan_out;/\1wire [7:0] scan_out;/' -e '1,/;/s/\bscan_out *,//' $(1) > $(ECO_EQUIV_DIR)/inputs/netlist.v
+	cp $(CELL_LIB) $(ECO_EQUIV_DIR)/inputs/cells.lib
+	cp $(SRAM_LIB) $(ECO_EQUIV_DIR)/inputs/sram.lib
+	cp -r $(2) $(ECO_EQUIV_DIR)/inputs/stages
+	cp tools/equivalence.yaml $(ECO_EQUIV_DIR)/job.yaml
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(ECO_EQUIV_DIR)/findings.txt; then \
+	  sed -i 's/^golden_x: free/golden_x: dont_care/' $(ECO_EQUIV_DIR)/job.yaml; \
+	  echo "note: the RTL holds x or undriven values ($(ECO_EQUIV_DIR)/findings.txt), so an x of the reference lets any value pass"; \
+	  grep -E '^(x|undriven|full_case|parallel_case) ' $(ECO_EQUIV_DIR)/findings.txt; fi
+	cd $(ECO_EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+	  || { tail -30 equivalence.log; exit 1; }
+	@tail -5 $(ECO_EQUIV_DIR)/equivalence.log
+endef

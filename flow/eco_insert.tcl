@@ -1,0 +1,396 @@
+# ----------------------------------------------------------------------------
+# eco_insert.tcl
+# Functional patch placed into the routed database
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/eco_settings.tcl
+source flow/load.tcl
+source flow/scan.tcl
+source flow/eco_place.tcl
+set ::clock_tree_built 1
+load_design $::env(START_DB) func
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set ::eco_block $block
+set ::eco_new {}
+set ::eco_nets {}
+set ::eco_touched {}
+set ::eco_touched_names {}
+set ::eco_tree_pins {}
+
+# ----------------------------------------------------------------------------
+# Patch commands
+# ----------------------------------------------------------------------------
+
+proc eco_add_cell {name cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "eco: no master $cell" }
+  if {[$::eco_block findInst $name] ne "NULL"} { error "eco: $name already in the layout" }
+  lappend ::eco_new [odb::dbInst_create $::eco_block $master $name]
+}
+
+# New nets take a prefix, since the new netlist's net names can stand for
+# other nets in the layout.
+proc eco_drive {name pin net} {
+  set inst [$::eco_block findInst $name]
+  set new [odb::dbNet_create $::eco_block "eco_$net"]
+  if {$new eq "NULL"} { error "eco: net eco_$net exists" }
+  dict set ::eco_nets $net $new
+  [$inst findITerm $pin] connect $new
+}
+
+# Net of a reference: a new net, an input port's net, or the net that a
+# start cell's output pin drives.
+proc eco_net {reference} {
+  lassign $reference kind name pin old_net sink sink_pin
+  switch $kind {
+    new  { return [dict get $::eco_nets $name] }
+    port {
+      set bterm [$::eco_block findBTerm $name]
+      if {$bterm eq "NULL"} { error "eco: no port $name" }
+      return [$bterm getNet]
+    }
+    old {
+      set inst [$::eco_block findInst $name]
+      if {$inst eq "NULL"} {
+        set net [$::eco_block findNet $old_net]
+        if {$net ne "NULL"} { return $net }
+        set register [$::eco_block findInst $sink]
+        if {$sink eq "" || $register eq "NULL"} { error "eco: start cell $name and net $old_net are not in the layout" }
+        return [[$register findITerm $sink_pin] getNet]
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} { error "eco: $name ([[$inst getMaster] getName]) has no pin $pin" }
+      if {[$iterm getNet] eq "NULL"} { error "eco: $name/$pin drives no net" }
+      return [$iterm getNet]
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+proc eco_reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend ::eco_touched $old
+    lappend ::eco_touched_names [$old getName]
+  }
+  $iterm connect $net
+}
+
+proc eco_connect {name pin reference} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no cell $name" }
+  eco_reconnect $inst $pin [eco_net $reference]
+  if {[lindex $reference 0] ne "new"} { lappend ::eco_tree_pins [list $name $pin [eco_net $reference] 0] }
+}
+
+# Clock and reset pins join the buffer tree of their source.
+proc eco_connect_tree {name pin reference} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no cell $name" }
+  eco_reconnect $inst $pin [eco_net $reference]
+  lappend ::eco_tree_pins [list $name $pin [eco_net $reference] 1]
+}
+
+proc eco_connect_port {port reference} {
+  set net [[$::eco_block findBTerm $port] getNet]
+  set driver [scan_driver $net]
+  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} { error "eco: $port has no port buffer" }
+  eco_reconnect [$driver getInst] A [eco_net $reference]
+}
+
+proc eco_remove_register {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no register $name" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend ::eco_touched [$iterm getNet]
+      lappend ::eco_touched_names [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr ::eco_removed
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+set ::eco_removed 0
+source $::env(PATCH)
+puts "eco: [llength $::eco_new] cells added by the patch"
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+
+# Cells whose outputs lost every load go, back through their cones. Flops,
+# macros, clock gates and port buffers stay.
+proc eco_has_loads {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 1 }
+  }
+  return 0
+}
+
+set queue $::eco_touched
+set swept {}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $swept $net] || [eco_has_loads $net]} continue
+  set driver [scan_driver $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [regexp $eco_kept_cells $master]} continue
+  set dead 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco_has_loads [$iterm getNet]]} { set dead 0 }
+  }
+  if {!$dead} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  puts "eco: removed [$inst getName] ($master)"
+  odb::dbInst_destroy $inst
+  incr ::eco_removed
+  dict set swept $net 1
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  lappend queue {*}$inputs
+}
+puts "eco: $::eco_removed cells removed"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# New flops become scan flops under their own names.
+set new_flops {}
+foreach inst $::eco_new {
+  if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { lappend new_flops [$inst getName] }
+}
+set new_names [lmap inst $::eco_new { $inst getName }]
+scan_replace_flops $scan_flop $scan_flop_q
+set ::eco_new [lmap name $new_names { $block findInst $name }]
+set flops [lmap name $new_flops { $block findInst $name }]
+
+# ----------------------------------------------------------------------------
+# First places
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed pins that it connects to,
+# in a few rounds so that cells joined only to new cells follow.
+proc eco_pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} { return "" }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set placed {}
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $::eco_new {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set point [eco_pin_point $other]
+        if {$point ne ""} { lappend xs [lindex $point 0]; lappend ys [lindex $point 1] }
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $::eco_new {
+  if {[$inst getPlacementStatus] ne "PLACED"} { error "eco: no place found for [$inst getName]" }
+}
+
+# ----------------------------------------------------------------------------
+# Tree and scan joins
+# ----------------------------------------------------------------------------
+
+# Nets below a source through buffers and inverters, each with the number
+# of inversions from the source
+proc eco_tree_nets {root} {
+  set nets [list [list $root 0]]
+  set result {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    lappend result [list $net $parity]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} { lappend nets [list [$output getNet] $parity] }
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend nets [list [$output getNet] [expr {1 - $parity}]] }
+      }
+    }
+  }
+  return $result
+}
+
+proc eco_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc eco_distance {inst net} {
+  set driver [scan_driver $net]
+  if {$driver eq ""} {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+  } else {
+    set box [[$driver getInst] getBBox]
+  }
+  set cell [$inst getBBox]
+  return [expr {abs([$box xMin] - [$cell xMin]) + abs([$box yMin] - [$cell yMin])}]
+}
+
+# A clock pin takes the nearest leaf net of its tree with room under the
+# fanout limit, a reset pin the nearest net of its tree with room, and a
+# data pin the nearest net of its buffer tree.
+# A port's own net is left to its port buffer.
+proc eco_join_tree {inst pin root tree} {
+  set parity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [scan_driver $root]
+    if {$driver eq ""} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      set parity [expr {1 - $parity}]
+    } elseif {![regexp {^sg13g2_buf_} $master]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  set best_key {}
+  foreach item [eco_tree_nets $root] {
+    lassign $item net net_parity
+    if {$net_parity != $parity} continue
+    if {[llength [$net getBTerms]] && [scan_driver $net] eq ""} continue
+    set full [expr {[eco_loads $net] >= $::clock_fanout}]
+    if {$tree && $full} continue
+    if {$tree && $pin eq "CLK"} {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+      }
+      if {!$leaf} continue
+    }
+    set key [list $full [eco_distance $inst $net]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  if {$best eq ""} { error "eco: no net of [$root getName]'s tree for [$inst getName]/$pin" }
+  if {$best ne [[$inst findITerm $pin] getNet]} {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $best
+  }
+  return $best
+}
+
+set joined {}
+foreach item $::eco_tree_pins {
+  lassign $item name pin root tree
+  set inst [$block findInst $name]
+  set net [eco_join_tree $inst $pin $root $tree]
+  dict lappend joined [$net getName] "[$inst getName]/$pin"
+  puts "eco: [$inst getName]/$pin on [$net getName] ([eco_loads $net] loads)"
+}
+
+# Scan enable from the nearest leaf of its tree, and each new flop into the
+# chain of its nearest neighbour on the same clock: the neighbour's scan
+# output now passes through the new flop.
+set scan_en [[$block findBTerm scan_en] getNet]
+foreach inst $flops {
+  eco_join_tree $inst SCE $scan_en 0
+  set clock [scan_clock_of $inst]
+  set best ""
+  set best_distance 0
+  foreach net [lsort -unique [lmap other [$block getInsts] {
+      expr {[[$other getMaster] getName] in $scan_flops && $other ni $flops ? [[$other findITerm SCD] getNet] : ""} }]] {
+    if {$net eq "" || $net eq "NULL"} continue
+    set driver [scan_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $scan_flops || [$driver getInst] in $flops} continue
+    if {[scan_clock_of [$driver getInst]] ne $clock} continue
+    set distance [eco_distance $inst $net]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no chain on $clock for [$inst getName]" }
+  set next {}
+  foreach iterm [$best getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next $iterm }
+  }
+  [$inst findITerm SCD] connect $best
+  set q [scan_q_net $block $inst]
+  foreach iterm $next {
+    $iterm disconnect
+    $iterm connect $q
+  }
+  puts "eco: [$inst getName] stitched after [[[scan_driver $best] getInst] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+eco_legalize $::eco_new
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+set report [open $flow_dir/eco_cells.txt w]
+foreach inst $::eco_new {
+  set box [$inst getBBox]
+  puts $report [format "%-60s %-20s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+close $report
+
+# Nets to route again: those of the new cells and those that lost a pin
+set names $::eco_touched_names
+foreach inst $::eco_new {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { lappend names [[$iterm getNet] getName] }
+  }
+}
+set list [open $flow_dir/eco_nets.txt w]
+foreach name [lsort -unique $names] {
+  if {[$block findNet $name] ne "NULL"} { puts $list $name }
+}
+close $list
+puts "eco: [llength $::eco_new] cells added, $::eco_removed removed"
+
+save_stage eco_insert

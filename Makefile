@@ -19,9 +19,10 @@ LOG_DIR   := $(FLOW_DIR)/logs
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl tools/tools.mk $(SDC)
 
 include tools/tools.mk
+include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -113,6 +114,84 @@ $(GDS): $(FLOW_DIR)/route.odb flow/gds.py
 	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
 gds: $(GDS)
+
+# ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+
+# The change is patched into copies of the RTL, testbench and model, which
+# are synthesized, and the difference from the release's synthesis is
+# placed and routed into the release's routed database.
+ECO          ?= strobe_width
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_RTL      := $(RTL:%=$(ECO_SRC)/%)
+ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_CONES    := eco/$(ECO).cones
+ECO_DESIGN   := $(ECO_SRC)/design.json
+ECO_NETLIST  := $(ECO_DIR)/synth/carrier_sync.v
+ECO_GDS      := $(ECO_DIR)/carrier_sync.gds
+ECO_SCRIPTS  := $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) tools/eco.mk flow/eco_settings.tcl flow/eco_place.tcl
+CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(ECO_SRC)/sources.key: FORCE
+	$(call content_key,$(RTL) $(wildcard tb/*.sv model/*.sv) design.json $(ECO_PATCHES))
+
+# Patched copies and a design description that names them
+$(ECO_DESIGN): $(ECO_SRC)/sources.key
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches eco/$(ECO)_*.patch"; exit 1; }
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); p = lambda f: sys.argv[1] + "/" + f; \
+	  d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
+	  d["model"] = p(d["model"]); json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DIR)/synth/synth.key: $(ECO_DESIGN) FORCE
+	$(call content_key,$(ECO_RTL) constraints/func.sdc constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(ECO_RTL))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/synth.key
+	$(call run_eco_synthesis,$(ECO_DIR)/synth,$(ECO_RTL))
+	@cat $(ECO_DIR)/synth/cells_by_unit.txt
+
+# The difference of the two syntheses as patch commands
+$(ECO_DIR)/patch.tcl: $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
+	python3 scripts/eco_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
+	  $(CELL_LEF) $(SRAM_LEF) > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
+	@head -12 $(ECO_DIR)/patch_summary.txt
+
+$(ECO_DIR)/eco_insert.key: $(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl FORCE
+	$(call content_key,$(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/eco_insert.tcl)
+
+$(ECO_DIR)/eco_insert.odb: $(ECO_DIR)/eco_insert.key
+	$(call run_eco_layout,flow/eco_insert.tcl,$(ECO_DIR)/logs/eco_insert.log)
+	@grep -E "^eco: [0-9]+ cells added|gave way" $(ECO_DIR)/logs/eco_insert.log
+
+$(ECO_DIR)/eco_repair.key: $(ECO_DIR)/eco_insert.odb FORCE
+	$(call content_key,$(ECO_DIR)/eco_insert.odb $(ECO_SCRIPTS) flow/eco_repair.tcl)
+
+$(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
+	$(call run_eco_layout,flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair.log)
+	@grep -E "^eco: [0-9]+ cells added by repair|gave way" $(ECO_DIR)/logs/eco_repair.log
+
+$(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_repair.odb FORCE
+	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_SCRIPTS) flow/eco_route.tcl)
+
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
+	$(call run_eco_layout,flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route.log)
+
+$(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/eco_route.def -rd gds_file=$@ > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+eco: $(ECO_GDS)
+
+# The routed ECO netlist against the patched RTL
+eco-equivalence: $(ECO_DIR)/eco_route.odb
+	$(call run_eco_equivalence,$(ECO_DIR)/eco_route.v,$(ECO_DIR)/synth/stages,$(ECO_RTL))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -256,15 +335,33 @@ grid-study: export OHMS = $(STUDY_OHMS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run on the routed layout, then the project's own checks,
-# which read that run's final netlist. Both run even when the first fails.
-SIGNOFF_OUT  ?= build/signoff/full
-SIGNOFF_JOBS ?= 8
+# The whole sign-off run on the routed layout of release 1.1, then the
+# project's own checks, which read that run's final netlist; then the same
+# for the ECO's layout under its own configuration, with the equivalence of
+# its routed netlist and the patched RTL. Each runs even when one before it
+# fails.
+SIGNOFF_OUT     ?= build/signoff/full
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
+ECO_CHECKS_DIR  ?= build/checks_$(ECO)
+SIGNOFF_JOBS    ?= 8
 
-signoff: $(GDS)
+signoff: $(GDS) $(ECO_GDS)
 	@status=0; \
 	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(wildcard checks/checks.mk),$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1;) \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	exit $$status
+
+# The ECO's sign-off and own checks alone
+signoff-eco: $(ECO_GDS)
+	@status=0; \
+	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, which a whole run leaves out at

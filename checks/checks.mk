@@ -6,7 +6,7 @@
 # Included ahead of the main targets, so it leaves make's default goal alone.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS_DIR    := build/checks
+CHECKS_DIR    ?= build/checks
 CHECK_THREADS ?= 4
 
 # Inputs: the full sign-off run, the routed layout that it judged, and its
@@ -14,6 +14,10 @@ CHECK_THREADS ?= 4
 SIGNOFF_OUT   ?= build/signoff/full
 ROUTED_DEF    ?= $(SIGNOFF_OUT)/layout/final.def
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+
+# The RTL that the simulations build: the project's, or the patched copy of
+# an ECO
+SOURCE_ROOT ?= .
 
 # The four-state simulator's command, FOUR_STATE_SIM, comes from the tool
 # commands.
@@ -81,7 +85,7 @@ utilization_l-fault:
 # ----------------------------------------------------------------------------
 
 latency:
-	THREADS=$(CHECK_THREADS) checks/latency.sh . $(CHECKS_DIR)/latency
+	THREADS=$(CHECK_THREADS) checks/latency.sh $(SOURCE_ROOT) $(CHECKS_DIR)/latency
 
 # one more register stage on the FIFO write bus
 latency-fault:
@@ -91,7 +95,7 @@ latency-fault:
 	$(call expect_failure,latency,THREADS=$(CHECK_THREADS) checks/latency.sh $(CHECKS_DIR)/latency-fault $(CHECKS_DIR)/latency-fault/run)
 
 reset_x:
-	SIMULATE="$(FOUR_STATE_SIM)" checks/reset_x.sh . $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x
+	SIMULATE="$(FOUR_STATE_SIM)" checks/reset_x.sh $(SOURCE_ROOT) $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x
 
 # transmit carrier tags without reset, in the RTL
 reset_x-fault:

@@ -533,6 +533,16 @@ transmitted signal lags the received one by the FIFO fill, nominally 64
 samples (4.17 us), plus at most 17 cycles of datapath, and the TDD switch
 controller must add that lag where it switches the transmit path.
 
+From release 1.2 a strobe stays high for STROBE_WIDTH + 1 cycles of
+``core_clk`` (7.27 ns to 58.2 ns), set in bits [18:16] of STROBE_OFFSET and
+one cycle at reset. The boundary is the strobe's rising edge, which is where
+it was in release 1.1. Each strobe comes from one register through an AND
+with the datapath's run enable, so it has no glitch. A receiver that takes the
+strobes through a two-stage synchronizer on a clock of period T needs a width
+above T plus its flip-flops' setup and hold window: two cycles (14.5 ns) serve
+a 100 MHz clock and three cycles (21.8 ns) a 50 MHz clock. The width field
+shares its register with the offset, so software writes both together.
+
 The transmit port sends each carrier at exactly 15.36 Msps of ``core_clk``
 once the carrier is primed. A downstream block that holds ``tx_tready`` low
 delays slots but must return it within 15 slots, or the later slots are lost.

@@ -96,7 +96,8 @@ driven from registers, and all inputs except the clocks, the resets and
      - out
      - 6
      - core_clk
-     - One cycle high at each half-frame boundary of a locked carrier
+     - High for STROBE_WIDTH + 1 cycles at each half-frame boundary of a
+       locked carrier
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -188,7 +189,9 @@ registers of carrier c lie at 0x100 + 0x20 c.
      - STROBE_OFFSET
      - RW
      - 3632
-     - [12:0] decimated samples from PSS peak to half-frame boundary
+     - [12:0] decimated samples from PSS peak to half-frame boundary,
+       [18:16] STROBE_WIDTH, frame strobe width in core_clk cycles minus
+       one (release 1.2)
    * - 0x014
      - DECIM_SHIFT
      - RW
@@ -262,6 +265,11 @@ registers of carrier c lie at 0x100 + 0x20 c.
      - 0
      - [31:0] PEAK_FREQ_ERROR of the last lock or found peak, signed
 
+STROBE_WIDTH shares the register and its write with STROBE_OFFSET, so every
+write of the offset also writes the width, and software writes both fields
+together. A driver that never writes the field leaves the width at one cycle,
+as in release 1.1, whose STROBE_OFFSET reads zero in bits [18:16].
+
 FREQ_INIT is the frequency word while FREQ_LOOP_EN is clear, and the starting
 word after a clear. RATIO_INIT is the ratio offset while FILL_LOOP_EN is clear,
 and the base of the fill loop while it is set. A W1C bit is cleared by writing
@@ -296,6 +304,15 @@ follows.
      - Returns the value of one core cycle, all bits together
    * - W1C write in the cycle of a new event on the same bit
      - The event wins and the bit stays set
+   * - Write of STROBE_WIDTH during a frame strobe, or in the cycle in
+       which the strobe's sample is delivered
+     - The strobe keeps the width that stood when its sample was delivered.
+       The new width applies from the next strobe
+   * - Carrier unlocks during its frame strobe
+     - The strobe runs to its end. Later boundaries give no strobe
+   * - Core reset, memory clear or BIST entry during a frame strobe
+     - The strobe falls at once and does not resume. A core reset returns
+       STROBE_WIDTH to one cycle, and the memory clear and BIST keep it
    * - Several carriers' decimated samples in one cycle
      - Cannot happen, because the decimator emits at most one a cycle. Samples
        that complete in consecutive cycles queue in arrival order

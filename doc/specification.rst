@@ -310,10 +310,19 @@ On a lock or a found peak:
 3.5.4 Frame strobes
 ~~~~~~~~~~~~~~~~~~~
 
-A locked carrier's frame strobe is high for one cycle when the decimator
-delivers the carrier's decimated sample with m = b. The comparison uses b as it
-stands in that cycle, so a new b written in the same cycle applies from the
-next decimated sample. The PSS ends 1.2146 ms
+A locked carrier's frame strobe rises in the cycle after the decimator
+delivers the carrier's decimated sample with m = b, and stays high for exactly
+STROBE_WIDTH + 1 consecutive cycles (1 to 8, one cycle at reset, as in release
+1.1). The comparison uses b as it stands in that cycle, so a new b written in
+the same cycle applies from the next decimated sample. The width is taken in
+the same cycle as b, so a write of STROBE_WIDTH applies from the next strobe
+and never changes a stretch that has started. One carrier's decimated samples
+lie at least 16 cycles apart, so a carrier's next strobe never starts inside
+its own stretch. The six carriers' stretches are independent and may overlap.
+A stretch runs to its end when its carrier unlocks during it, because the
+boundary that it marks was reached while the carrier was locked. A core
+reset, the memory clear and BIST entry end a stretch at once, and no stretch
+resumes after them. The PSS ends 1.2146 ms
 after a half-frame boundary (third symbol of subframes 1 and 6, normal cyclic
 prefix), so the next boundary lies 3,634 decimated samples after the PSS's last
 sample. The decimator delays the signal by 33 input samples (about two

@@ -187,44 +187,6 @@ set flops [lmap name $new_flops { $block findInst $name }]
 # First places
 # ----------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the placed pins that it connects to,
-# in a few rounds so that cells joined only to new cells follow.
-proc eco_pin_point {iterm} {
-  set inst [$iterm getInst]
-  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} { return "" }
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set placed {}
-for {set round 0} {$round < 6} {incr round} {
-  foreach inst $::eco_new {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 16} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        set point [eco_pin_point $other]
-        if {$point ne ""} { lappend xs [lindex $point 0]; lappend ys [lindex $point 1] }
-      }
-    }
-    if {![llength $xs]} continue
-    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $::eco_new {
-  if {[$inst getPlacementStatus] ne "PLACED"} { error "eco: no place found for [$inst getName]" }
-}
-
-# ----------------------------------------------------------------------------
-# Tree and scan joins
-# ----------------------------------------------------------------------------
-
 # Nets below a source through buffers and inverters, each with the number
 # of inversions from the source
 proc eco_tree_nets {root} {
@@ -249,6 +211,83 @@ proc eco_tree_nets {root} {
   }
   return $result
 }
+
+# Each new cell starts at the median of the start cells that it feeds,
+# counted through new cells up to the start registers that take the change,
+# so that a cone gathers beside the register that it feeds. A cell that feeds
+# no start cell takes the start cells that drive it. Nets of more than 16
+# pins (clocks, resets) do not count.
+proc eco_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_anchors {inst direction depth} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 16} continue
+    if {($direction eq "forward") != [$iterm isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
+      if {![dict exists $::eco_is_new $cell]} {
+        lappend points [eco_point $cell]
+      } elseif {$depth < 6} {
+        lappend points {*}[eco_anchors $cell $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $points
+}
+
+proc eco_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# A new flop behind a clock gate sits among the gate's other flops, so that
+# the gated branch keeps its length and its skew.
+proc eco_gate_anchors {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return {} }
+  set root [$clock getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [scan_driver $root]
+    if {$driver eq ""} { return {} }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} break
+    if {![regexp {^sg13g2_buf_} $master]} { return {} }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set points {}
+  foreach item [eco_tree_nets $root] {
+    foreach iterm [[lindex $item 0] getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $::eco_is_new $cell]
+          && [string match sg13g2_sdf* [[$cell getMaster] getName]]} { lappend points [eco_point $cell] }
+    }
+  }
+  return $points
+}
+
+set ::eco_is_new {}
+foreach inst $::eco_new { dict set ::eco_is_new $inst 1 }
+foreach inst $::eco_new {
+  set points [eco_gate_anchors $inst]
+  if {![llength $points]} { set points [eco_anchors $inst forward 0] }
+  if {![llength $points]} { set points [eco_anchors $inst backward 0] }
+  if {![llength $points]} { error "eco: [$inst getName] joins no start cell" }
+  $inst setLocation [eco_median [lmap point $points { lindex $point 0 }]] [eco_median [lmap point $points { lindex $point 1 }]]
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::eco_new {
+  if {[$inst getPlacementStatus] ne "PLACED"} { error "eco: no place found for [$inst getName]" }
+}
+
+# ----------------------------------------------------------------------------
+# Tree and scan joins
+# ----------------------------------------------------------------------------
 
 proc eco_loads {net} {
   set count 0

@@ -19,6 +19,8 @@ proc eco_legalize {cells} {
     odb::dbInst_destroy $inst
   }
 
+  eco_place_in_gaps $cells $fillers
+
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst in $cells} continue
@@ -55,4 +57,67 @@ proc eco_legalize {cells} {
   filler_placement $fill_cells
   global_connect
   check_placement
+}
+
+# Each cell goes into the free gap nearest to where it stands, the widest
+# cells first. The gaps are the runs of fill in each row. The legalizer
+# alone searches a few rows and then far away, where the routed layout is
+# full around the changed registers.
+proc eco_place_in_gaps {cells fillers} {
+  set db   [ord::get_db]
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set step [$site getWidth]
+
+  # runs of fill by row
+  set by_row {}
+  foreach filler $fillers {
+    lassign $filler name cell x y orient
+    dict lappend by_row $y [list $x [expr {$x + [[$db findMaster $cell] getWidth]}] $orient]
+  }
+  set gaps {}
+  dict for {y pieces} $by_row {
+    set run {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece x0 x1 orient
+      if {[llength $run] && [lindex $run 1] == $x0} {
+        lset run 1 $x1
+      } else {
+        if {[llength $run]} { lappend gaps [list $y {*}$run] }
+        set run [list $x0 $x1 $orient]
+      }
+    }
+    if {[llength $run]} { lappend gaps [list $y {*}$run] }
+  }
+
+  set order [lsort -decreasing -integer -index 1 [lmap inst $cells { list $inst [[$inst getMaster] getWidth] }]]
+  foreach item $order {
+    lassign $item inst width
+    set box [$inst getBBox]
+    set tx [$box xMin]
+    set ty [$box yMin]
+    set best -1
+    set best_cost 0
+    set best_x 0
+    for {set i 0} {$i < [llength $gaps]} {incr i} {
+      lassign [lindex $gaps $i] y x0 x1 orient
+      if {$x1 - $x0 < $width} continue
+      set x [expr {min(max($tx, $x0), $x1 - $width)}]
+      set x [expr {$x0 + (($x - $x0) / $step) * $step}]
+      set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$best < 0 || $cost < $best_cost} {
+        set best $i
+        set best_cost $cost
+        set best_x $x
+      }
+    }
+    if {$best < 0} { error "eco: no gap for [$inst getName]" }
+    lassign [lindex $gaps $best] y x0 x1 orient
+    $inst setOrient $orient
+    $inst setLocation $best_x $y
+    $inst setPlacementStatus PLACED
+    set pieces {}
+    if {$best_x > $x0} { lappend pieces [list $y $x0 $best_x $orient] }
+    if {$best_x + $width < $x1} { lappend pieces [list $y [expr {$best_x + $width}] $x1 $orient] }
+    set gaps [lreplace $gaps $best $best {*}$pieces]
+  }
 }

@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco eco-image eco-views eco-views-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -188,6 +188,34 @@ $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
 	  || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 
 eco: $(ECO_GDS)
+
+# Layout picture with the ECO's cells marked
+$(ECO_DIR)/eco_layout.png: $(ECO_DIR)/eco_route.odb flow/eco_image.py
+	klayout -zz -r flow/eco_image.py -rd def_file=$(ECO_DIR)/eco_route.def -rd cells=$(ECO_DIR)/eco_route_cells.txt \
+	  -rd image=$@ > $(ECO_DIR)/logs/image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/image.log; exit 1; }
+	@cat $(ECO_DIR)/logs/image.log
+
+eco-image: $(ECO_DIR)/eco_layout.png
+
+# Hand-off views of the ECO's database, built by the views' own rules in the
+# ECO's folder, and its abstract held to release 1.1's in pins and outline
+eco-views: $(ECO_GDS)
+	ln -sf eco_route.odb $(ECO_DIR)/route.odb
+	ln -sf eco_route.def $(ECO_DIR)/route.def
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR)
+	@test -s $(ABSTRACT) || { echo "eco-views: no release 1.1 abstract, make views first"; exit 1; }
+	python3 scripts/compare_abstracts.py $(ABSTRACT) $(ECO_DIR)/views/carrier_sync.lef
+
+# The comparison must fail on a pin moved along its edge.
+eco-views-fault:
+	@mkdir -p $(ECO_DIR)/views/work/fault
+	awk '/^  PIN frame_strobe\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 10; $$4 += 10; print "        " $$0; pin = 0; next } { print }' \
+	  $(ECO_DIR)/views/carrier_sync.lef > $(ECO_DIR)/views/work/fault/moved_pin.lef
+	@python3 scripts/compare_abstracts.py $(ABSTRACT) $(ECO_DIR)/views/work/fault/moved_pin.lef \
+	  > $(ECO_DIR)/views/work/fault/compare.txt 2>&1; status=$$?; line=$$(head -1 $(ECO_DIR)/views/work/fault/compare.txt); \
+	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -q "frame_strobe\[0\]"; then \
+	    echo "MISSED compare_abstracts: exit $$status on a moved pin: $$line"; exit 1; fi; \
+	  echo "caught compare_abstracts (moved_pin): $$line"
 
 # The routed ECO netlist against the patched RTL
 eco-equivalence: $(ECO_DIR)/eco_route.odb
@@ -357,6 +385,14 @@ signoff: $(GDS) $(ECO_GDS)
 
 # The ECO's sign-off and own checks alone
 signoff-eco: $(ECO_GDS)
+
+# Layout picture with the ECO's cells marked
+$(ECO_DIR)/eco_layout.png: $(ECO_DIR)/eco_route.odb flow/eco_image.py
+	klayout -zz -r flow/eco_image.py -rd def_file=$(ECO_DIR)/eco_route.def -rd cells=$(ECO_DIR)/eco_route_cells.txt \
+	  -rd image=$@ > $(ECO_DIR)/logs/image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/image.log; exit 1; }
+	@cat $(ECO_DIR)/logs/image.log
+
+eco-image: $(ECO_DIR)/eco_layout.png
 	@status=0; \
 	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \

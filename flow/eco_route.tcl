@@ -95,6 +95,19 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
 check_placement
 check_antennas -report_file $flow_dir/reports/eco_antenna.rpt
 
+# Every cell that the ECO added, for its picture and record
+set report [open $flow_dir/eco_route_cells.txt w]
+set list [open $flow_dir/eco_repair_cells.txt r]
+while {[gets $list line] >= 0} { puts $report $line }
+close $list
+foreach inst [$block getInsts] {
+  if {![string match "eco_$::env(ECO)_diode_*" [$inst getName]]} continue
+  set box [$inst getBBox]
+  puts $report [format "%-60s %-20s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+close $report
+
 # ----------------------------------------------------------------------------
 # Save and timing
 # ----------------------------------------------------------------------------

@@ -367,3 +367,86 @@ the cause was the flow's via resistance, which read that branch's clock
 holds at +0.100 ns, its insertion delay is 2.328 ns, and the scan shift
 check passes on every chain. The specification's clock gating section was
 corrected as C5 asks, and states the reliance of C3.
+
+5. Strobe Width Change of Release 1.2
+=====================================
+
+Release 1.2 holds each frame strobe high for STROBE_WIDTH + 1 cycles, with
+the field in bits [18:16] of STROBE_OFFSET, and is built as an ECO on the
+routed database of release 1.1. Its plan, the specification text and an RTL
+sketch, was reviewed before the RTL by reading, by arithmetic against the
+release 1.1 RTL and sign-off figures, and by a two-state simulation of the
+sketch's strobe logic beside release 1.1's. The sketch gave exactly W high
+cycles for W = 1 to 8, and at W = 1 it matched release 1.1 in every cycle of
+200,000 random cycles with memory clears. In ordinary operation, at each reset
+and mode change and against the budgets, the strobe logic held. The findings
+are about the register place, the testbench, scan, the frozen checks and the
+documents.
+
+The findings are listed below with their severity and cover.
+
+.. list-table:: Strobe width findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - Bits [18:16] of STROBE_OFFSET were ignored on write in release 1.1.
+       The registers run writes 32'hA5A5_B555 and expects 32'h1555, which
+       now reads 32'h0005_1555 with the width at six cycles. A driver that
+       writes the offset alone sets the width back to one cycle.
+     - Medium
+     - The field stays in STROBE_OFFSET. A word of its own would add a clock
+       gate to the tree, change the address decode, the PSLVERR cone and the
+       read multiplexer of bits [2:0], and take an offset that the release
+       1.1 testbench holds as unmapped. The interface description states
+       that both fields are written together, and a driver that never writes
+       the field keeps release 1.1's one-cycle strobe.
+     - ``registers`` (the expectation changed to the new value with all 32
+       bits compared, every width read back, a write of the offset alone
+       clears the width)
+   * - W2
+     - The release 1.1 strobe checker takes each high cycle as a strobe, so
+       at W = 2 it reports a strobe that is not due.
+     - Medium
+     - The model predicts each stretch and the checker checks every cycle of
+       it, in a patch of the testbench and model beside the RTL patch.
+     - ``acquire`` (W of 1, 8, 2 and 7 on five to six carriers with traffic),
+       ``core_reset`` (a write during a stretch, a core reset during one),
+       ``mbist`` (BIST entry during one), ``apb_reset`` and ``registers``.
+       Five of the twelve runs fail on the release 1.1 RTL.
+   * - W3
+     - The 21 new flops would stand outside the scan chains, and the scan
+       shift check counts them.
+     - Medium
+     - The ECO makes them scan flops and stitches each into the nearest link
+       of a chain on its clock.
+     - The scan shift check on the ECO's database, and hold in shift at the
+       fast corner
+   * - W4
+     - The frozen clock tree check counts 21 added sinks.
+     - Low
+     - ``except`` in the ECO's configuration names the new flops.
+     - Sign-off check frozen, the insertion delay check on the ECO's
+       database
+   * - W5
+     - The interface's port table, the specification's frame strobe section
+       and the integration notes' timing relations still give a one-cycle
+       strobe, and no rule covers a write in the cycle of the strobe's
+       start.
+     - Low
+     - All three give the width, and the table of concurrent requests gives
+       a write during a strobe or in its start cycle, an unlock during one,
+       and a core reset, memory clear or BIST entry during one.
+     - None needed (document)
+
+Two points came from the testbench work. A stretch whose carrier unlocks can
+only be arranged from the strobe's own sample, so the run cannot show that the
+unlock came before the stretch ended. An assertion that every stretch not cut
+by a reset or BIST entry lasts exactly its width stands in. At BIST entry the
+strobe falls with the run enable, one cycle before ``rx_tready``, as in release
+1.1. The testbench allows it to fall up to one cycle before ``rx_tready``.

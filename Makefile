@@ -385,14 +385,6 @@ signoff: $(GDS) $(ECO_GDS)
 
 # The ECO's sign-off and own checks alone
 signoff-eco: $(ECO_GDS)
-
-# Layout picture with the ECO's cells marked
-$(ECO_DIR)/eco_layout.png: $(ECO_DIR)/eco_route.odb flow/eco_image.py
-	klayout -zz -r flow/eco_image.py -rd def_file=$(ECO_DIR)/eco_route.def -rd cells=$(ECO_DIR)/eco_route_cells.txt \
-	  -rd image=$@ > $(ECO_DIR)/logs/image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/image.log; exit 1; }
-	@cat $(ECO_DIR)/logs/image.log
-
-eco-image: $(ECO_DIR)/eco_layout.png
 	@status=0; \
 	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \

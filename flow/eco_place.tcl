@@ -89,6 +89,23 @@ proc eco_place_in_gaps {cells fillers} {
     if {[llength $run]} { lappend gaps [list $y {*}$run] }
   }
 
+  # gaps clipped out of the keep-out boxes
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $::eco_keepouts {
+    lassign [lmap value $box { expr {round($value * $units)} }] kx0 ky0 kx1 ky1
+    set clipped {}
+    foreach gap $gaps {
+      lassign $gap y x0 x1 orient
+      if {$y < $ky0 || $y >= $ky1 || $x1 <= $kx0 || $x0 >= $kx1} {
+        lappend clipped $gap
+        continue
+      }
+      if {$x0 < $kx0} { lappend clipped [list $y $x0 [expr {$x0 + (($kx0 - $x0) / $step) * $step}] $orient] }
+      if {$x1 > $kx1} { lappend clipped [list $y [expr {$x0 + (($kx1 - $x0 + $step - 1) / $step) * $step}] $x1 $orient] }
+    }
+    set gaps $clipped
+  }
+
   set order [lsort -decreasing -integer -index 1 [lmap inst $cells { list $inst [[$inst getMaster] getWidth] }]]
   foreach item $order {
     lassign $item inst width

@@ -393,12 +393,16 @@ signoff-eco: $(ECO_GDS)
 	exit $$status
 
 # The kit's DRC deck with its extra rules, which a whole run leaves out at
-# this size, on the GDS of the last layout
-DRC_EXTRA_OUT ?= build/signoff/drc_extra
+# this size, on the GDS of the last layout; DRC_CONFIG=ECO takes the ECO's
+# configuration and GDS.
+DRC_CONFIG    ?= release
+DRC_EXTRA_OUT ?= build/signoff/drc_extra$(if $(filter ECO,$(DRC_CONFIG)),_$(ECO))
+DRC_TOML      := $(if $(filter ECO,$(DRC_CONFIG)),signoff/carrier_sync_$(ECO).toml,signoff/carrier_sync.toml)
+DRC_NAME      := $(if $(filter ECO,$(DRC_CONFIG)),carrier_sync_$(ECO),carrier_sync)
 
-drc-extra: $(GDS)
+drc-extra: $(if $(filter ECO,$(DRC_CONFIG)),$(ECO_GDS),$(GDS))
 	@mkdir -p build
-	{ echo 'name = "carrier_sync"'; sed 's/^extra_rules = false/extra_rules = true/' signoff/carrier_sync.toml; } > build/drc_extra.toml
+	{ echo 'name = "$(DRC_NAME)"'; sed -e 's/^extra_rules = false/extra_rules = true/' -e '/^name /d' $(DRC_TOML); } > build/drc_extra.toml
 	@grep -q '^extra_rules = true' build/drc_extra.toml || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
 	signoff run build/drc_extra.toml --only drc --out $(DRC_EXTRA_OUT) -j $(SIGNOFF_JOBS)
 

@@ -18,7 +18,7 @@ text = open(def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [(float(x) / units, float(y) / units)
        for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"DIEAREA([^;]*);", text).group(1))]
-marked = {line.split()[0] for line in open(cells) if line.strip()}
+marked = {line.split()[0].replace("\\", "") for line in open(cells) if line.strip()}
 
 layout = pya.Layout()
 layout.dbu = 0.001

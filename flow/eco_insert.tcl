@@ -25,7 +25,15 @@ set ::eco_tree_pins {}
 # Patch commands
 # ----------------------------------------------------------------------------
 
+# The layout holds the netlist's escaped names with their brackets
+# escaped, as in u_unit.register\[3\], and the patch's names are made so.
+proc eco_db_name {name} {
+  if {[string first "\\\[" $name] >= 0} { return $name }
+  return [string map {"[" "\\[" "]" "\\]"} $name]
+}
+
 proc eco_add_cell {name cell} {
+  set name [eco_db_name $name]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} { error "eco: no master $cell" }
   if {[$::eco_block findInst $name] ne "NULL"} { error "eco: $name already in the layout" }
@@ -35,8 +43,8 @@ proc eco_add_cell {name cell} {
 # New nets take a prefix, since the new netlist's net names can stand for
 # other nets in the layout.
 proc eco_drive {name pin net} {
-  set inst [$::eco_block findInst $name]
-  set new [odb::dbNet_create $::eco_block "eco_$net"]
+  set inst [$::eco_block findInst [eco_db_name $name]]
+  set new [odb::dbNet_create $::eco_block "eco_[eco_db_name $net]"]
   if {$new eq "NULL"} { error "eco: net eco_$net exists" }
   dict set ::eco_nets $net $new
   [$inst findITerm $pin] connect $new
@@ -54,11 +62,13 @@ proc eco_net {reference} {
       return [$bterm getNet]
     }
     old {
-      set inst [$::eco_block findInst $name]
+      set inst [$::eco_block findInst [eco_db_name $name]]
       if {$inst eq "NULL"} {
-        set net [$::eco_block findNet $old_net]
-        if {$net ne "NULL"} { return $net }
-        set register [$::eco_block findInst $sink]
+        foreach candidate [list [eco_db_name $old_net] $old_net] {
+          set net [$::eco_block findNet $candidate]
+          if {$net ne "NULL"} { return $net }
+        }
+        set register [$::eco_block findInst [eco_db_name $sink]]
         if {$sink eq "" || $register eq "NULL"} { error "eco: start cell $name and net $old_net are not in the layout" }
         return [[$register findITerm $sink_pin] getNet]
       }
@@ -84,6 +94,7 @@ proc eco_reconnect {inst pin net} {
 }
 
 proc eco_connect {name pin reference} {
+  set name [eco_db_name $name]
   set inst [$::eco_block findInst $name]
   if {$inst eq "NULL"} { error "eco: no cell $name" }
   eco_reconnect $inst $pin [eco_net $reference]
@@ -92,6 +103,7 @@ proc eco_connect {name pin reference} {
 
 # Clock and reset pins join the buffer tree of their source.
 proc eco_connect_tree {name pin reference} {
+  set name [eco_db_name $name]
   set inst [$::eco_block findInst $name]
   if {$inst eq "NULL"} { error "eco: no cell $name" }
   eco_reconnect $inst $pin [eco_net $reference]
@@ -106,7 +118,7 @@ proc eco_connect_port {port reference} {
 }
 
 proc eco_remove_register {name} {
-  set inst [$::eco_block findInst $name]
+  set inst [$::eco_block findInst [eco_db_name $name]]
   if {$inst eq "NULL"} { error "eco: no register $name" }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -286,6 +298,12 @@ foreach inst $::eco_new {
 }
 
 # ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+eco_legalize $::eco_new
+
+# ----------------------------------------------------------------------------
 # Tree and scan joins
 # ----------------------------------------------------------------------------
 
@@ -399,12 +417,6 @@ foreach inst $flops {
   }
   puts "eco: [$inst getName] stitched after [[[scan_driver $best] getInst] getName]"
 }
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-
-eco_legalize $::eco_new
 
 # ----------------------------------------------------------------------------
 # Save

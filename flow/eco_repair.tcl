@@ -27,7 +27,9 @@ close $list
 
 set new_cells {}
 set list [open $flow_dir/eco_cells.txt r]
-while {[gets $list line] >= 0} { dict set new_cells [lindex $line 0] 1 }
+while {[gets $list line] >= 0} {
+  if {[regexp {^(\S+)} $line -> name]} { dict set new_cells $name 1 }
+}
 close $list
 
 set held_cells {}

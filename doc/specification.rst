@@ -1049,3 +1049,65 @@ with the reason.
    * - ``u_fifo_ram_5.bist_mismatch`` compare stuck at 0
      - Every run's memories are free of faults, so BIST never reads a
        mismatch and ``mbist_fail`` stays low with or without the compare.
+
+13. Functional ECO
+==================
+
+A functional change after release is made as an ECO on the released routed
+database, so that the outline, pins, feed points, grid, clock tree and every
+start cell stay where they are. Release 1.2 (the strobe width of section
+3.5.4) is the first. The release's RTL, testbench, model and scripts stay as
+they are, and ``make`` still rebuilds the released database from them. An
+ECO named NAME is made of the files below.
+
+.. list-table:: Files of an ECO
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``eco/NAME_rtl.patch``
+     - The RTL change, a patch that make applies to a copy
+   * - ``eco/NAME_bench.patch``
+     - The testbench and model change, which adds checks and removes none
+   * - ``eco/NAME.cones``
+     - The start registers and outputs whose next state the change alters
+   * - ``signoff/carrier_sync_NAME.toml``
+     - The ECO's sign-off, with the locked limits, the same modes, a
+       ``[frozen]`` table and the ECO's goals
+
+The patched RTL is synthesized by the release's synthesis script. The patch
+generator compares the fan-in cone of each listed register and output, and
+of every new register, with the release's synthesis. Each net of such a
+cone that the release's netlist already builds is taken from the layout,
+found by structure or by a proof of equal function. Only the rest is added.
+Registers pair by name, and synthesis must keep a net that the change reads
+as a named net (``keep``), where the change only adds to it. The stages below
+then run on the routed database, each saving a database.
+
+.. list-table:: ECO stages
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - Insert
+     - The new cells are created and joined, dead logic is swept, new flops
+       become scan flops, each cell starts beside the start registers that
+       it feeds (a flop behind a clock gate among that gate's flops) and goes
+       into the nearest run of fill, with every start cell locked. Clock,
+       reset and scan enable pins then join the nearest leaf net of their
+       tree with room under the fanout limit of 8, and each new flop is
+       stitched into the nearest chain link on its clock.
+   * - Repair
+     - Slew, load, setup and hold repair on the patch's nets alone, with
+       every start cell and every other net held.
+   * - Route
+     - The patch's nets lose their old wires and are routed again by the
+       incremental global and detailed router, with up to three rounds of
+       antenna repair, then fill.
+
+No new cell goes into the rows beside a Metal1 rail stretch that carried more
+than 0.8 of the supply EM limit in the release. The equivalence check proves
+the routed ECO netlist equal to the patched RTL, and the ECO's own sign-off
+runs beside the release's.

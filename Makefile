@@ -402,7 +402,7 @@ DRC_NAME      := $(if $(filter ECO,$(DRC_CONFIG)),carrier_sync_$(ECO),carrier_sy
 
 drc-extra: $(if $(filter ECO,$(DRC_CONFIG)),$(ECO_GDS),$(GDS))
 	@mkdir -p build
-	{ echo 'name = "$(DRC_NAME)"'; sed -e 's/^extra_rules = false/extra_rules = true/' -e '/^name /d' $(DRC_TOML); } > build/drc_extra.toml
+	{ echo 'name = "$(DRC_NAME)"'; sed -e 's/^extra_rules = false/extra_rules = true/' -e '/^name *= "carrier_sync/d' $(DRC_TOML); } > build/drc_extra.toml
 	@grep -q '^extra_rules = true' build/drc_extra.toml || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
 	signoff run build/drc_extra.toml --only drc --out $(DRC_EXTRA_OUT) -j $(SIGNOFF_JOBS)
 

@@ -178,10 +178,15 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
 	@grep -E "^eco: [0-9]+ cells added by repair|gave way" $(ECO_DIR)/logs/eco_repair.log
 
 $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_repair.odb FORCE
-	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_SCRIPTS) flow/eco_route.tcl)
+	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_SCRIPTS) flow/eco_route.tcl scripts/eco_splice.py flow/eco_finish.tcl)
 
+# The patch's nets are routed with every other net held, and the held nets'
+# wiring is then spliced back as it was.
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
 	$(call run_eco_layout,flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route.log)
+	python3 scripts/eco_splice.py $(ECO_DIR)/eco_repair.def $(ECO_DIR)/eco_route_scratch.def $(ECO_DIR)/eco_held_nets.txt \
+	  $(ECO_DIR)/eco_route_spliced.def
+	$(call run_eco_layout,flow/eco_finish.tcl,$(ECO_DIR)/logs/eco_finish.log)
 
 $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/eco_route.def -rd gds_file=$@ > $(ECO_DIR)/logs/gds.log 2>&1 \

@@ -5,8 +5,9 @@
 
 # Fill goes, every placed start cell is locked and only the given cells
 # move. Fill that they leave clear is put back under its own name, and
-# the gaps that remain are filled again.
-proc eco_legalize {cells} {
+# the gaps that remain are filled again. The route stage's scratch copy,
+# whose held wiring is special, skips the placement check.
+proc eco_legalize {cells {check 1}} {
   global fill_cells
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -56,7 +57,7 @@ proc eco_legalize {cells} {
   puts "eco: [expr {[llength $fillers] - $kept}] of [llength $fillers] fill cells gave way"
   filler_placement $fill_cells
   global_connect
-  check_placement
+  if {$check} { check_placement }
 }
 
 # Each cell goes into the free gap nearest to where it stands, the widest

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl
-# Routing of the patch's nets, antennas and fill
+# Routing of the patch's nets alone, and antennas
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -51,6 +51,102 @@ proc eco_reroute {nets} {
   global_route -end_incremental
 }
 
+# Every other routed net is held: its wires become special wires of the
+# same shapes, which the router neither routes nor moves. The router alone
+# moved about 50 neighbours to make way, clock leaves among them. This
+# session's layout is only a scratch copy: the held nets leave it without
+# wires, and their wiring is spliced back from the repair stage's DEF.
+set patch_names {}
+foreach net $patch_nets { dict set patch_names [$net getName] 1 }
+
+# A net whose Metal1, Metal2 or Via1 shapes cross a new cell is not held,
+# since it can shut in the cell's pins, and is routed again with the patch.
+# Holding the clock leaves among them left two pins without access.
+set tile 20000
+set margin 500
+set new_boxes {}
+set list [open $flow_dir/eco_repair_cells.txt r]
+while {[gets $list line] >= 0} {
+  if {![regexp {^(\S+)} $line -> name]} continue
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend new_boxes "$tx,$ty" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+close $list
+
+proc eco_crosses_new {x0 y0 x1 y1} {
+  global new_boxes tile
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      if {![dict exists $new_boxes "$tx,$ty"]} continue
+      foreach box [dict get $new_boxes "$tx,$ty"] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+set held [open $flow_dir/eco_held_nets.txt w]
+set released [open $flow_dir/eco_released_nets.txt w]
+set shape [odb::dbShape]
+set shapes 0
+set released_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $patch_names [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set items {}
+  set crossing 0
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      lappend items [list via $via $x $y]
+      if {[string match Via1* [$via getName]] && [eco_crosses_new $x $y $x $y]} { set crossing 1 }
+    } else {
+      set box [$shape getBox]
+      set layer [$shape getTechLayer]
+      lappend items [list box $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$layer getName] in {Metal1 Metal2} && [eco_crosses_new [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set crossing 1
+      }
+    }
+  }
+  if {$crossing} {
+    puts $released [$net getName]
+    incr released_count
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $items {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $item kind layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    }
+    incr shapes
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  puts $held [$net getName]
+}
+close $held
+close $released
+puts "eco: $shapes shapes of the other nets held, $released_count nets across new cells routed again"
+
 file mkdir $flow_dir/reports
 eco_reroute $patch_nets
 route_in_detail $flow_dir/reports/eco_route_drc.rpt
@@ -81,7 +177,7 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
     while {[$block findInst "eco_$::env(ECO)_diode_$index"] ne "NULL"} { incr index }
     $inst rename "eco_$::env(ECO)_diode_$index"
   }
-  eco_legalize $diodes
+  eco_legalize $diodes 0
 
   set touched {}
   foreach inst $diodes {
@@ -92,7 +188,6 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
   eco_reroute [lsort -unique $touched]
   route_in_detail $flow_dir/reports/eco_route_drc.rpt
 }
-check_placement
 check_antennas -report_file $flow_dir/reports/eco_antenna.rpt
 
 # Every cell that the ECO added, for its picture and record
@@ -109,16 +204,16 @@ foreach inst [$block getInsts] {
 close $report
 
 # ----------------------------------------------------------------------------
-# Save and timing
+# Scratch layout
 # ----------------------------------------------------------------------------
 
-save_stage eco_route
-write_verilog $flow_dir/eco_route.v
-
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/eco_route.spef
-read_spef $flow_dir/eco_route.spef
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The held nets are ordinary nets again, without wires, and take their
+# wiring back in the splice.
+set list [open $flow_dir/eco_held_nets.txt r]
+while {[gets $list name] >= 0} {
+  set net [$block findNet $name]
+  odb::dbNet_destroySWires $net
+  $net clearSpecial
+}
+close $list
+write_def $flow_dir/eco_route_scratch.def

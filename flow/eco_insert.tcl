@@ -224,6 +224,117 @@ proc eco_tree_nets {root} {
   return $result
 }
 
+proc eco_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc eco_distance {inst net} {
+  set driver [scan_driver $net]
+  if {$driver eq ""} {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+  } else {
+    set box [[$driver getInst] getBBox]
+  }
+  set cell [$inst getBBox]
+  return [expr {abs([$box xMin] - [$cell xMin]) + abs([$box yMin] - [$cell yMin])}]
+}
+
+# A clock pin takes the nearest leaf net of its tree with room under the
+# fanout limit, a reset pin the nearest net of its tree with room, and a
+# data pin the nearest net of its buffer tree.
+# A port's own net is left to its port buffer.
+proc eco_join_tree {inst pin root tree} {
+  set parity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [scan_driver $root]
+    if {$driver eq ""} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      set parity [expr {1 - $parity}]
+    } elseif {![regexp {^sg13g2_buf_} $master]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  set best_key {}
+  foreach item [eco_tree_nets $root] {
+    lassign $item net net_parity
+    if {$net_parity != $parity} continue
+    if {[llength [$net getBTerms]] && [scan_driver $net] eq ""} continue
+    set full [expr {[eco_loads $net] >= $::clock_fanout}]
+    if {$tree && $full} continue
+    if {$tree && $pin eq "CLK"} {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+      }
+      set driver [scan_driver $net]
+      if {!$leaf || $driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+      if {[eco_distance $inst $net] > $::eco_leaf_reach * [$::eco_block getDbUnitsPerMicron]} continue
+    }
+    set key [list $full [eco_distance $inst $net]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  if {$best eq "" && $tree && $pin eq "CLK"} { set best [eco_new_leaf $inst $root] }
+  if {$best eq ""} { error "eco: no net of [$root getName]'s tree for [$inst getName]/$pin" }
+  if {$best ne [[$inst findITerm $pin] getNet]} {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $best
+  }
+  return $best
+}
+
+# A clock tree leaf of its own for a new flop that finds none with room
+# within reach: a buffer like the nearest leaf driver of the tree whose
+# input net has room, fed from that net, beside the flop.
+proc eco_new_leaf {inst root} {
+  set block $::eco_block
+  set best ""
+  set best_distance 0
+  foreach item [eco_tree_nets $root] {
+    set net [lindex $item 0]
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+    }
+    if {!$leaf} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[eco_loads $parent] >= $::clock_fanout} continue
+    set distance [eco_distance $inst $net]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$driver getInst]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no room in [$root getName]'s tree for a leaf of [$inst getName]" }
+  set index 0
+  while {[$block findInst "eco_$::env(ECO)_clock_$index"] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $block [$best getMaster] "eco_$::env(ECO)_clock_$index"]
+  set net [odb::dbNet_create $block "eco_$::env(ECO)_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_new $buffer
+  dict set ::eco_is_new $buffer 1
+  puts "eco: [$buffer getName] ([[$best getMaster] getName]) beside [$inst getName], fed as [$best getName]"
+  return $net
+}
+
 # Each new cell starts at the median of the start cells that it feeds,
 # counted through new cells up to the start registers that take the change,
 # so that a cone gathers beside the register that it feeds. A cell that feeds
@@ -293,6 +404,26 @@ foreach inst $::eco_new {
   $inst setLocation [eco_median [lmap point $points { lindex $point 0 }]] [eco_median [lmap point $points { lindex $point 1 }]]
   $inst setPlacementStatus PLACED
 }
+
+# A new flop takes the clock leaf with room that lies nearest to its place,
+# and then stands beside that leaf's driver, so that no leaf gets a long
+# wire. The leaves near the changed registers are mostly full, and flops
+# joined to far leaves from there slowed those leaves' clock slew to 203 ps.
+set other_pins {}
+foreach item $::eco_tree_pins {
+  lassign $item name pin root tree
+  if {$pin ne "CLK"} {
+    lappend other_pins $item
+    continue
+  }
+  set inst [$block findInst $name]
+  set net [eco_join_tree $inst CLK $root 1]
+  set driver [[scan_driver $net] getInst]
+  set box [$driver getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  puts "eco: [$inst getName]/CLK on [$net getName] ([eco_loads $net] loads)"
+}
+set ::eco_tree_pins $other_pins
 foreach inst $::eco_new {
   if {[$inst getPlacementStatus] ne "PLACED"} { error "eco: no place found for [$inst getName]" }
 }
@@ -306,73 +437,6 @@ eco_legalize $::eco_new
 # ----------------------------------------------------------------------------
 # Tree and scan joins
 # ----------------------------------------------------------------------------
-
-proc eco_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
-
-proc eco_distance {inst net} {
-  set driver [scan_driver $net]
-  if {$driver eq ""} {
-    set bterm [lindex [$net getBTerms] 0]
-    set box [$bterm getBBox]
-  } else {
-    set box [[$driver getInst] getBBox]
-  }
-  set cell [$inst getBBox]
-  return [expr {abs([$box xMin] - [$cell xMin]) + abs([$box yMin] - [$cell yMin])}]
-}
-
-# A clock pin takes the nearest leaf net of its tree with room under the
-# fanout limit, a reset pin the nearest net of its tree with room, and a
-# data pin the nearest net of its buffer tree.
-# A port's own net is left to its port buffer.
-proc eco_join_tree {inst pin root tree} {
-  set parity 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [scan_driver $root]
-    if {$driver eq ""} break
-    set master [[[$driver getInst] getMaster] getName]
-    if {[regexp {^sg13g2_inv_} $master]} {
-      set parity [expr {1 - $parity}]
-    } elseif {![regexp {^sg13g2_buf_} $master]} {
-      break
-    }
-    set root [[[$driver getInst] findITerm A] getNet]
-  }
-  set best ""
-  set best_key {}
-  foreach item [eco_tree_nets $root] {
-    lassign $item net net_parity
-    if {$net_parity != $parity} continue
-    if {[llength [$net getBTerms]] && [scan_driver $net] eq ""} continue
-    set full [expr {[eco_loads $net] >= $::clock_fanout}]
-    if {$tree && $full} continue
-    if {$tree && $pin eq "CLK"} {
-      set leaf 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
-      }
-      if {!$leaf} continue
-    }
-    set key [list $full [eco_distance $inst $net]]
-    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
-        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-      set best $net
-      set best_key $key
-    }
-  }
-  if {$best eq ""} { error "eco: no net of [$root getName]'s tree for [$inst getName]/$pin" }
-  if {$best ne [[$inst findITerm $pin] getNet]} {
-    [$inst findITerm $pin] disconnect
-    [$inst findITerm $pin] connect $best
-  }
-  return $best
-}
 
 set joined {}
 foreach item $::eco_tree_pins {

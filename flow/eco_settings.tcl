@@ -7,6 +7,10 @@
 # and macros
 set eco_kept_cells {^(sg13g2_\w*(df|lgcp|dl)\w*|RM_\w+)$}
 
+# A new flop joins a clock leaf whose driver lies within this reach (um),
+# or else a new leaf buffer of its own.
+set eco_leaf_reach 80
+
 # Antenna repair rounds after the patch's routing
 set eco_antenna_rounds 3
 set eco_diode_cell     sg13g2_antennanp

@@ -98,8 +98,8 @@ to_ns    = "power_to_ns"
 start  = "build/flow/route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["u_loop_controller.g_strobe*", "u_control_regs.strobe_width*"]
-reason = "the strobe width patch adds the width register and the six stretch counters, whose 21 flops join leaf nets of the clock tree"
+except = ["u_loop_controller.g_strobe*", "u_control_regs.strobe_width*", "eco_strobe_width_clock_*"]
+reason = "the strobe width patch adds the width register and the six stretch counters, whose 21 flops join leaf nets of the clock tree, and two leaf buffers beside the counters, fed at the level of their neighbours' leaf buffers, where the leaves within reach were full"
 
 [[goal]]
 figure = "cells_added"

@@ -154,11 +154,13 @@ $(ECO_DIR)/synth/synth.key: $(ECO_DESIGN) FORCE
 	$(call content_key,$(ECO_RTL) constraints/func.sdc constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(ECO_RTL))
 
 $(ECO_NETLIST): $(ECO_DIR)/synth/synth.key
+	@echo "eco: synthesis from $$(date +%T)"
 	$(call run_eco_synthesis,$(ECO_DIR)/synth,$(ECO_RTL))
 	@cat $(ECO_DIR)/synth/cells_by_unit.txt
 
 # The difference of the two syntheses as patch commands
 $(ECO_DIR)/patch.tcl: $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
+	@echo "eco: patch from $$(date +%T)"
 	python3 scripts/eco_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
 	  $(CELL_LEF) $(SRAM_LEF) > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
 	@head -12 $(ECO_DIR)/patch_summary.txt
@@ -167,6 +169,7 @@ $(ECO_DIR)/eco_insert.key: $(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl FORCE
 	$(call content_key,$(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/eco_insert.tcl)
 
 $(ECO_DIR)/eco_insert.odb: $(ECO_DIR)/eco_insert.key
+	@echo "eco: insert from $$(date +%T)"
 	$(call run_eco_layout,flow/eco_insert.tcl,$(ECO_DIR)/logs/eco_insert.log)
 	@grep -E "^eco: [0-9]+ cells added|gave way" $(ECO_DIR)/logs/eco_insert.log
 
@@ -174,6 +177,7 @@ $(ECO_DIR)/eco_repair.key: $(ECO_DIR)/eco_insert.odb FORCE
 	$(call content_key,$(ECO_DIR)/eco_insert.odb $(ECO_SCRIPTS) flow/eco_repair.tcl)
 
 $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
+	@echo "eco: repair from $$(date +%T)"
 	$(call run_eco_layout,flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair.log)
 	@grep -E "^eco: [0-9]+ cells added by repair|gave way" $(ECO_DIR)/logs/eco_repair.log
 
@@ -183,12 +187,15 @@ $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_repair.odb FORCE
 # The patch's nets are routed with every other net held, and the held nets'
 # wiring is then spliced back as it was.
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
+	@echo "eco: route from $$(date +%T)"
 	$(call run_eco_layout,flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route.log)
 	python3 scripts/eco_splice.py $(ECO_DIR)/eco_repair.def $(ECO_DIR)/eco_route_scratch.def $(ECO_DIR)/eco_held_nets.txt \
 	  $(ECO_DIR)/eco_route_spliced.def
 	$(call run_eco_layout,flow/eco_finish.tcl,$(ECO_DIR)/logs/eco_finish.log)
+	@echo "eco: route done $$(date +%T)"
 
 $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
+	@echo "eco: GDS from $$(date +%T)"
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/eco_route.def -rd gds_file=$@ > $(ECO_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 

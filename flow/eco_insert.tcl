@@ -322,7 +322,7 @@ proc eco_new_leaf {inst root} {
   set index 0
   while {[$block findInst "eco_$::env(ECO)_clock_$index"] ne "NULL"} { incr index }
   set buffer [odb::dbInst_create $block [$best getMaster] "eco_$::env(ECO)_clock_$index"]
-  set net [odb::dbNet_create $block "eco_$::env(ECO)_clock_$index"]
+  set net [odb::dbNet_create $block "eco_$::env(ECO)_clock_net_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm X] connect $net

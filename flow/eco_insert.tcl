@@ -443,9 +443,37 @@ foreach item $::eco_tree_pins {
   lassign $item name pin root tree
   set inst [$block findInst $name]
   set net [eco_join_tree $inst $pin $root $tree]
-  dict lappend joined [$net getName] "[$inst getName]/$pin"
+  if {!$tree} { dict lappend joined $net [$inst findITerm $pin] }
   puts "eco: [$inst getName]/$pin on [$net getName] ([eco_loads $net] loads)"
 }
+
+# A start net that takes several new data pins drives them through a buffer
+# of their own beside its start driver, so that this driver, sized for its
+# start loads, sees one more input. A weak start driver of a frame strobe's
+# start otherwise took five new loads and 100 fF over 270 um, and its
+# counters' setup fell to +0.12 ns.
+set index 0
+dict for {net iterms} $joined {
+  if {[llength $iterms] < $eco_split_loads} continue
+  while {[$block findInst "eco_$::env(ECO)_split_$index"] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_split_cell] "eco_$::env(ECO)_split_$index"]
+  set output [odb::dbNet_create $block "eco_$::env(ECO)_split_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set driver [scan_driver $net]
+  if {$driver eq ""} { error "eco: [$net getName] has no driver for its split" }
+  lassign [eco_point [$driver getInst]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_new $buffer
+  lappend split_buffers $buffer
+  puts "eco: [$buffer getName] takes [llength $iterms] new loads of [$net getName]"
+}
+if {[info exists split_buffers]} { eco_legalize $split_buffers }
 
 # Scan enable from the nearest leaf of its tree, and each new flop into the
 # chain of its nearest neighbour on the same clock: the neighbour's scan

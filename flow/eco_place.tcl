@@ -90,10 +90,26 @@ proc eco_place_in_gaps {cells fillers} {
     if {[llength $run]} { lappend gaps [list $y {*}$run] }
   }
 
-  # gaps clipped out of the keep-out boxes
+  # gaps clipped out of the keep-out boxes, and out of the wiring of the
+  # held nets that must take no more load
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach box $::eco_keepouts {
-    lassign [lmap value $box { expr {round($value * $units)} }] kx0 ky0 kx1 ky1
+  set keepouts [lmap box $::eco_keepouts { lmap value $box { expr {round($value * $units)} } }]
+  set margin [expr {round($::eco_keepout_margin * $units)}]
+  set shape [odb::dbShape]
+  foreach name $::eco_keepout_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco: keep-out net $name has no wiring" }
+    set itr [odb::dbWireShapeItr]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      set box [$shape getBox]
+      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  foreach box $keepouts {
+    lassign $box kx0 ky0 kx1 ky1
     set clipped {}
     foreach gap $gaps {
       lassign $gap y x0 x1 orient

@@ -18,3 +18,22 @@ carrier_sync,setup_slack_ns,0.316371
 carrier_sync,synth_cells,47862
 carrier_sync,timed_endpoints,74225
 carrier_sync,wire_length_um,4.05465e+06
+carrier_sync_strobe_width,bench_cycles,25471
+carrier_sync_strobe_width,bench_power_from_ns,12471.5
+carrier_sync_strobe_width,bench_power_to_ns,162456
+carrier_sync_strobe_width,bench_rx_msps,92.1692
+carrier_sync_strobe_width,bench_rx_stall_cycles,0
+carrier_sync_strobe_width,bench_tx_msps,92.1692
+carrier_sync_strobe_width,cell_area_um2,1.14462e+06
+carrier_sync_strobe_width,core_area_um2,4.84803e+06
+carrier_sync_strobe_width,die_area_um2,4.8928e+06
+carrier_sync_strobe_width,excepted_endpoints,9524
+carrier_sync_strobe_width,exceptions,10
+carrier_sync_strobe_width,hold_slack_ns,0.099929
+carrier_sync_strobe_width,max_delays_ns,7.2
+carrier_sync_strobe_width,period_ns,7.2727
+carrier_sync_strobe_width,power_mw,38.3305
+carrier_sync_strobe_width,setup_slack_ns,0.316358
+carrier_sync_strobe_width,synth_cells,48008
+carrier_sync_strobe_width,timed_endpoints,74414
+carrier_sync_strobe_width,wire_length_um,4.07787e+06

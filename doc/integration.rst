@@ -25,6 +25,15 @@ builds the trees behind the clock gates of smaller buffers. It draws 38.21 mW
 at workload against 53.92 mW in release 1.0.1. The outline, pins, feed points
 and grid are those of release 1.0.1.
 
+Release 1.2 (commit b1672fd, run 023) holds each frame strobe high for
+STROBE_WIDTH + 1 cycles (section 5.4). It is an ECO on the routed database of
+release 1.1: 144 cells added, no start cell moved or removed, and 265 nets
+routed again, of which 45 start nets beside the new cells. The outline, pins,
+pin order, placement of every start cell, clock tree and grid are release
+1.1's, and so is the abstract in its pins and outline. It draws 38.33 mW at
+workload, with setup +0.316 ns and hold +0.100 ns at sign-off. The figures
+below are release 1.1's where release 1.2 gives no other.
+
 The sign-off command gave SIGNOFF PASS on run 017, with 29 checks passed and
 five not applicable, and every one of the project's nine own checks passed.
 The supply EM check on the sign-off command's raw currents passed, at 0.889
@@ -606,7 +615,11 @@ reset, so every ``scan_out`` is known from reset in functional operation.
      - ``u_apb_reset_sync.stage2$_DFF_PN0_``
 
 The 9,961 flops all lie on a chain. A load of the longest chain takes 1,413
-shift cycles, 56.5 us at 25 MHz. The chains differ from those of release
+shift cycles, 56.5 us at 25 MHz. In release 1.2 the three STROBE_WIDTH flops
+join chain 3 (1,416 flops) and the 18 stretch counter flops join chain 4
+(1,430 flops), each between two flops of the chain, so every chain keeps its
+last flop. A load then takes 1,430 shift cycles (57.2 us), and the chip's
+scan patterns must be generated again from the netlist of release 1.2. The chains differ from those of release
 1.0.1 (1,410 or 1,411 flops on ``core_clk``) in length and in their last
 flops, so the chip's scan patterns must be generated again from the netlist
 of release 1.1. The project's scan shift check on run 017 passed 256 bits
@@ -647,7 +660,9 @@ func.
 routed database and its GDS as they stand and rebuilds no stage, so a layout
 change reaches the views only through ``make route`` and ``make gds``. The
 logs, the read-back summaries and the trial top stay in ``views/work/``. The
-views are listed below.
+views are listed below. ``make eco-views`` writes the same views of the ECO's
+routed database into ``build/eco/views/``, and compares the abstract with
+release 1.1's: all 188 pins and the outline are equal (run 022).
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -1092,22 +1092,31 @@ then run on the routed database, each saving a database.
    * - Stage
      - Work
    * - Insert
-     - The new cells are created and joined, dead logic is swept, new flops
-       become scan flops, each cell starts beside the start registers that
-       it feeds (a flop behind a clock gate among that gate's flops) and goes
-       into the nearest run of fill, with every start cell locked. Clock,
-       reset and scan enable pins then join the nearest leaf net of their
-       tree with room under the fanout limit of 8, and each new flop is
-       stitched into the nearest chain link on its clock.
+     - The new cells are created and joined, dead logic is swept, and new
+       flops become scan flops. Each cell starts beside the start registers
+       that it feeds, a flop behind a clock gate among that gate's flops.
+       Each new flop takes the nearest clock leaf with room under the fanout
+       limit of 8 whose buffer lies within 80 um, and stands beside that
+       buffer, or else a new leaf buffer like its neighbours', fed from the
+       same net as theirs. Each cell then goes into the nearest run of fill,
+       with every start cell locked. Reset, scan enable and data pins join
+       the nearest net of their buffer tree, a start net that takes three or
+       more new data pins feeds them through a buffer beside its start
+       driver, and each new flop is stitched into the nearest chain link on
+       its clock.
    * - Repair
      - Slew, load, setup and hold repair on the patch's nets alone, with
        every start cell and every other net held.
    * - Route
-     - The patch's nets lose their old wires and are routed again by the
+     - Every other routed net is held as special wiring of its own shapes,
+       the patch's nets lose their old wires and are routed by the
        incremental global and detailed router, with up to three rounds of
-       antenna repair, then fill.
+       antenna repair, and the held nets' wiring is then spliced back exactly
+       as it was. Only start nets whose Metal1 or Metal2 cross a new cell are
+       routed again with the patch, since they can shut in its pins.
 
 No new cell goes into the rows beside a Metal1 rail stretch that carried more
-than 0.8 of the supply EM limit in the release. The equivalence check proves
+than 0.8 of the supply EM limit in the release, nor within 3 um of the wiring
+of the net with the least load margin in the release. The equivalence check proves
 the routed ECO netlist equal to the patched RTL, and the ECO's own sign-off
 runs beside the release's.

@@ -199,6 +199,46 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 61,065
      - 1,142,065
+   * - 019
+     - 0762344
+     - Strobe width ECO on release 1.1's database, first sign-off, FAIL (parasitics, clock slew, power, drop, hold goal)
+     - +0.316
+     - 0
+     - +0.017 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,281
+     - 1,145,723
+   * - 020
+     - e616ffe
+     - ECO, second sign-off, FAIL (clock slew 203 ps)
+     - +0.316
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,221
+     - 1,145,170
+   * - 021
+     - 74982de
+     - ECO with held routing, third sign-off, FAIL (one start net's load, setup goal)
+     - +0.117
+     - 0
+     - -
+     - 0
+     - 0 router, 0 deck
+     - 61,224
+     - -
+   * - 022
+     - 985dc92
+     - ECO, sign-off of the release 1.2 candidate, SIGNOFF PASS, goals met, record written
+     - +0.316
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,209
+     - 1,144,616
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

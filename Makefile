@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco eco-image eco-views eco-views-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -228,6 +228,21 @@ eco-views-fault:
 	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -q "frame_strobe\[0\]"; then \
 	    echo "MISSED compare_abstracts: exit $$status on a moved pin: $$line"; exit 1; fi; \
 	  echo "caught compare_abstracts (moved_pin): $$line"
+
+# The patched testbench must fail on the release's RTL, which has no
+# STROBE_WIDTH, through the ECO configuration's bench check.
+ECO_FAULT_DIR := $(ECO_DIR)/bench_fault
+
+eco-bench-fault: $(ECO_DESIGN)
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.split(sys.argv[2] + "/", 1)[-1] for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC) $(ECO_FAULT_DIR)/design.json
+	sed 's|^design *=.*|design = "$(ECO_FAULT_DIR)/design.json"|' signoff/carrier_sync_$(ECO).toml > $(ECO_FAULT_DIR)/config.toml
+	@signoff run $(ECO_FAULT_DIR)/config.toml --only bench --out $(ECO_FAULT_DIR)/out -j $(SIGNOFF_JOBS) \
+	  > $(ECO_FAULT_DIR)/bench.log 2>&1; line=$$(grep -m1 '^FAIL  bench' $(ECO_FAULT_DIR)/bench.log); \
+	  if [ -z "$$line" ]; then tail -5 $(ECO_FAULT_DIR)/bench.log; echo "MISSED eco bench: passed on the release's RTL"; exit 1; fi; \
+	  grep -E '^ +fail ' $(ECO_FAULT_DIR)/bench.log | cut -c1-160; \
+	  echo "caught eco bench (release RTL): $$line"
 
 # The routed ECO netlist against the patched RTL
 eco-equivalence: $(ECO_DIR)/eco_route.odb

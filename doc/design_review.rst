@@ -453,8 +453,9 @@ strobe falls with the run enable, one cycle before ``rx_tready``, as in release
 
 Run 022 answers the findings that sign-off and the own checks cover. The
 patched testbench passes all twelve runs on the patched RTL, on the ECO's
-synthesis netlist and on its final netlist, and five of its runs fail on the
-release 1.1 RTL. The 21 new flops are scan flops in chains 3 and 4, and the
+synthesis netlist and on its final netlist. ``make eco-bench-fault`` runs it
+on the release 1.1 RTL through the same bench check, where five of its runs
+fail (acquire, core_reset, apb_reset, mbist and registers). The 21 new flops are scan flops in chains 3 and 4, and the
 scan shift check passes through every chain. The frozen check passes with
 the new flops and two new leaf buffers as its only clock tree changes, and
 insertion delay stays at 2.328 ns.

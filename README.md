@@ -130,7 +130,8 @@ DRC deck with its extra rules, `make power-breakdown` a sign-off run's power
 by unit and kind, `make setup-paths` the worst setup paths before repair,
 `make eco` the ECO's layout and GDS on release 1.1's routed database (`make
 eco-image` its picture, `make eco-equivalence` its netlist against the
-patched RTL, `make drc-extra DRC_CONFIG=ECO` the extra DRC rules on its
+patched RTL, `make eco-bench-fault` its testbench failing on release 1.1's
+RTL, `make drc-extra DRC_CONFIG=ECO` the extra DRC rules on its
 GDS), and `make signoff` the whole sign-off and the project's own checks on
 both databases (`make own-checks`, with `make own-checks-faults` showing
 each of them fail on a planted bad input). Every result is rebuilt from

@@ -1029,18 +1029,6 @@ clear that follows every core reset hides three of them, and the fourth
 needs a faulty memory, which no run of the bench has. They are listed below
 with the reason.
 
-The strobe width of release 1.2 is checked by phases added to five runs,
-since the sign-off command takes twelve runs at most and the bench has
-twelve. ``acquire`` sets widths of 1, 8, 2 and 7 cycles with traffic on five
-or six carriers, ``core_reset`` writes the width during a stretch and resets
-the core during one, ``mbist`` enters BIST during one, and ``apb_reset`` and
-``registers`` read and write the field after each reset and in every value.
-The strobe checker takes each stretch from the model and checks every cycle
-of it, and an assertion holds every stretch that no reset or BIST entry cuts
-to its width. The unlock of a carrier during its stretch is arranged from
-the strobe's own sample, and no run can show that the unlock came before the
-stretch ended.
-
 .. list-table:: Mutants that no port shows
    :header-rows: 1
    :widths: 35 65
@@ -1061,6 +1049,18 @@ stretch ended.
    * - ``u_fifo_ram_5.bist_mismatch`` compare stuck at 0
      - Every run's memories are free of faults, so BIST never reads a
        mismatch and ``mbist_fail`` stays low with or without the compare.
+
+The strobe width of release 1.2 is checked by phases added to five runs,
+since the sign-off command takes twelve runs at most and the bench has
+twelve. ``acquire`` sets widths of 1, 8, 2 and 7 cycles with traffic on five
+or six carriers, ``core_reset`` writes the width during a stretch and resets
+the core during one, ``mbist`` enters BIST during one, and ``apb_reset`` and
+``registers`` read and write the field after each reset and in every value.
+The strobe checker takes each stretch from the model and checks every cycle
+of it, and an assertion holds every stretch that no reset or BIST entry cuts
+to its width. The unlock of a carrier during its stretch is arranged from
+the strobe's own sample, and no run can show that the unlock came before the
+stretch ended.
 
 13. Functional ECO
 ==================

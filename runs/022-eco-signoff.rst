@@ -61,8 +61,8 @@ The router took 220 nets of the patch and its repair. With every other net
 held, 139 start nets whose Metal1 or Metal2 crossed a new cell were routed
 with them, and 45 of those came out with other wiring, two clock leaves and
 the ``frame_strobe[1]`` and ``[3]`` port nets among them. No clock trunk net
-and no supply wire changed. ``nets_rerouted`` is 265. The stages took 24 s
-(patch), 10 s (insert), 12 s (repair) and 31 s (route) in run 023's rebuild.
+and no supply wire changed. ``nets_rerouted`` is 265. The stages took 9 s
+(patch), 7 s (insert), 9 s (repair) and 21 s (route) in run 023's rebuild.
 
 2. Against Release 1.1
 ======================

@@ -239,6 +239,26 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 61,209
      - 1,144,616
+   * - 023
+     - c58a545
+     - Release 1.2: release run from a fresh clone, SIGNOFF PASS with the release bars on release 1.1's and the ECO's configurations, every own check passing
+     - +0.316
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,209
+     - 1,144,616
+   * - 024
+     - c58a545
+     - Release 1.1's configuration with ``--record`` on run 023's rebuild, SIGNOFF PASS, record unchanged
+     - +0.316
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,065
+     - 1,142,065
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -25,7 +25,7 @@ builds the trees behind the clock gates of smaller buffers. It draws 38.21 mW
 at workload against 53.92 mW in release 1.0.1. The outline, pins, feed points
 and grid are those of release 1.0.1.
 
-Release 1.2 (commit b1672fd, run 023) holds each frame strobe high for
+Release 1.2 (commit c58a545, run 023) holds each frame strobe high for
 STROBE_WIDTH + 1 cycles (section 5.4). It is an ECO on the routed database of
 release 1.1: 144 cells added, no start cell moved or removed, and 265 nets
 routed again, of which 45 start nets beside the new cells. The outline, pins,
@@ -662,7 +662,7 @@ change reaches the views only through ``make route`` and ``make gds``. The
 logs, the read-back summaries and the trial top stay in ``views/work/``. The
 views are listed below. ``make eco-views`` writes the same views of the ECO's
 routed database into ``build/eco/views/``, and compares the abstract with
-release 1.1's: all 188 pins and the outline are equal (run 022).
+release 1.1's: all 188 pins and the outline are equal (runs 022 and 023).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -751,7 +751,14 @@ Each mode's constraints are read on the routed database with the slow
 parasitics and written out by the timer. The port budgets then stand as
 plain delays against a named register clock pin (``-reference_pin``), so the
 files source nothing and need no helper. They hold the block's own driving
-cell and load on every port.
+cell and load on every port. The reference register is the one that the
+layout tool chose at the slow corner, while the sign-off command chooses one
+at each corner, so port hold read from these files at the fast corner is not
+sign-off's: the read-back gives +0.070 ns in release 1.1 and +0.042 ns in
+release 1.2, both on ``tx_tdata[7]``, against +0.100 ns at sign-off (run
+023). Release 1.2's files name another reference register than release
+1.1's, whose clock arrives 43 ps later at the fast corner; the port's own
+path is unchanged.
 
 The parasitics and the timing model of each corner are written in a session
 of their own, with only that corner's cell and SRAM libraries loaded. The

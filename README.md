@@ -18,7 +18,7 @@ adds 144 cells to its 61,065 and moves none.
 ## Status
 
 The sign-off command gives **SIGNOFF PASS** with its release bars on both
-configurations in the release run of release 1.2 (run 023, commit b1672fd):
+configurations in the release run of release 1.2 (run 023, commit c58a545):
 `signoff/carrier_sync.toml` on release 1.1's routed database, which the run
 rebuilt exactly, and `signoff/carrier_sync_strobe_width.toml` on the ECO's
 database, with the goals of release 1.2 met. Every project check passes on
@@ -34,7 +34,7 @@ the south macro clock feed, as in release 1.1. The outline, pins, feed
 points and grid are those of release 1.0.1.
 
 The table below gives each target against its measured figure in release
-1.1 (run 018, commit d0377d8) and release 1.2 (run 023, commit b1672fd).
+1.1 (run 018, commit d0377d8) and release 1.2 (run 023, commit c58a545).
 Runs are described in `runs/`.
 
 | Target | Specification | Release 1.1 | Release 1.2 |
@@ -67,11 +67,14 @@ Runs are described in `runs/`.
 
 ## Release
 
-**Release 1.2 is commit b1672fd.** Its release run (run 023), `make signoff`
+**Release 1.2 is commit c58a545.** Its release run (run 023), `make signoff`
 with the sign-off command's release bars in a fresh clone with an empty
 build folder, rebuilt release 1.1's routed database exactly, built the ECO on
 it, and gave SIGNOFF PASS under both configurations with nothing open in the
-command, and every own check passes on both databases. Release 1.2 adds the
+command, and every own check passes on both databases; it took 61 minutes.
+The ECO's final netlist is equivalent to the patched RTL, the kit's extra DRC
+rules pass on its GDS, and its abstract equals release 1.1's in pins and
+outline (run 023's record, section 3). Release 1.2 adds the
 field STROBE_WIDTH in bits [18:16] of STROBE_OFFSET, which holds each frame
 strobe high for one to eight `core_clk` cycles, one at reset as in release
 1.1 (interface description, section 4). The change is an ECO: the RTL,

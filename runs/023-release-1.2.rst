@@ -219,6 +219,16 @@ rules once on the release clone's ECO GDS (SHA-256 de52b003), alongside the
 release run with four jobs. It passed (``drc``: 3 of 3 items passed, 3,421
 s), with density not checked, as the command notes.
 
+In the same clone afterwards, ``make own-checks-faults`` on the ECO's
+database (with the patched sources) caught every planted bad input (0 of 9
+missed), ``make eco-bench-fault`` ran the patched testbench on release 1.1's
+RTL, where the bench check failed as it must (11 of 16 items passed; the
+runs acquire, core_reset, apb_reset, mbist and registers failed), and ``make
+eco-views-fault`` caught an abstract with ``frame_strobe[0]`` moved. Release
+1.1 stays buildable from its own commit: ``make gds`` in a fresh clone of
+d0377d8 gave the same synthesis netlist and routed DEF (cbf5728f and
+85e3a1f5).
+
 4. Record and Open Items
 ========================
 

@@ -116,6 +116,7 @@ package carrier_sync_model_pkg;
     int  threshold;
     int  half_frame;
     int  strobe_offset;
+    int  strobe_width;
     int  decim_shift;
     int  fill_target;
     int  freq_step_shift;
@@ -189,6 +190,7 @@ package carrier_sync_model_pkg;
     int     decimated_q;
     bit     strobe;
     bit     strobe_uncertain;
+    int     strobe_cycles;
     bit     result;
     longint metric     [ROOTS];
     longint freq_error [ROOTS];
@@ -210,6 +212,7 @@ package carrier_sync_model_pkg;
       threshold       = 64;
       half_frame      = 4800;
       strobe_offset   = 3632;
+      strobe_width    = 0;
       decim_shift     = 20;
       fill_target     = 64;
       freq_step_shift = 4;
@@ -291,6 +294,12 @@ package carrier_sync_model_pkg;
         if (!fill_loop_en && fill_was_on) ratio[c] = ratio_init[c];
         if (!fill_loop_en && samples[c] == 0) data_exact[c] = 1;
       end
+    endfunction
+
+    // STROBE_WIDTH shares the register and its write with STROBE_OFFSET
+    function void write_strobe_offset(int value);
+      strobe_offset = value & 'h1FFF;
+      strobe_width  = (value >> 16) & 7;
     endfunction
 
     function void write_freq_init(int c, int value);
@@ -625,6 +634,7 @@ package carrier_sync_model_pkg;
       result           = 0;
       strobe           = 0;
       strobe_uncertain = 0;
+      strobe_cycles    = 0;
       state_changed    = 0;
       if (c < 0 || c >= CARRIERS) return;
       samples[c]++;
@@ -638,6 +648,7 @@ package carrier_sync_model_pkg;
       strobe = locked[c] && m == boundary[c];
       alternative = previous_locked[c] && m == previous_boundary[c];
       strobe_uncertain = alternative != strobe;
+      strobe_cycles = strobe_width + 1;
       decimated_count[c] = (m + 1) % half_frame;
 
       correlate(c);

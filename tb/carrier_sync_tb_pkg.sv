@@ -406,6 +406,7 @@ package carrier_sync_tb_pkg;
     longint      transfer_cycle  [$];
     longint      strobe_cycle    [$];
     bit          strobe_optional [$];
+    int          strobe_width    [$];
 
     function void clear_words();
       expected_word.delete();
@@ -432,16 +433,19 @@ package carrier_sync_tb_pkg;
     function void clear_strobes();
       strobe_cycle.delete();
       strobe_optional.delete();
+      strobe_width.delete();
     endfunction
 
-    function void push_strobe(longint cycle, bit optional);
+    function void push_strobe(longint cycle, bit optional, int width);
       strobe_cycle.push_back(cycle);
       strobe_optional.push_back(optional);
+      strobe_width.push_back(width);
     endfunction
 
     function void pop_strobe();
       void'(strobe_cycle.pop_front());
       void'(strobe_optional.pop_front());
+      void'(strobe_width.pop_front());
     endfunction
   endclass
 
@@ -780,28 +784,121 @@ package carrier_sync_tb_pkg;
     int     delay;
     int     seen [CARRIERS];
 
+    // stretch in progress: cycles high so far and the lengths it may have
+    int     stretch_length [CARRIERS];
+    int     stretch_short  [CARRIERS];
+    int     stretch_long   [CARRIERS];
+    longint stretch_rise   [CARRIERS];
+    string  early_fall     [CARRIERS];
+
+    // finished stretches
+    int     rises          [CARRIERS];
+    longint last_rise      [CARRIERS];
+    int     last_length    [CARRIERS];
+    int     full_stretches [CARRIERS][9];
+
+    // A write of STROBE_WIDTH is in flight from write_first to write_last.
+    // A strobe that starts in between may take either width.
+    bit     write_known;
+    longint write_first;
+    longint write_last;
+    int     width_before;
+    int     width_after;
+
     function new();
       delay = -1;
       for (int c = 0; c < CARRIERS; c++) begin
         record[c] = new();
         seen[c]   = 0;
+        rises[c]  = 0;
+        last_rise[c]   = -1;
+        last_length[c] = 0;
+        for (int w = 0; w < 9; w++) full_stretches[c][w] = 0;
       end
+      write_known  = 0;
+      width_before = 1;
+      width_after  = 1;
       clear();
     endfunction
 
     function void clear();
       for (int c = 0; c < CARRIERS; c++) begin
         record[c].clear_strobes();
-        ignored[c] = 0;
+        ignored[c]        = 0;
+        stretch_length[c] = 0;
+        early_fall[c]     = "";
       end
     endfunction
 
-    function void expect_strobe(int c, longint accept_cycle, bit optional);
-      record[c].push_strobe(accept_cycle, optional);
+    // the core reset returns STROBE_WIDTH to one cycle
+    function void reset_width();
+      write_known  = 0;
+      width_before = 1;
+      width_after  = 1;
+    endfunction
+
+    function void width_write_begin(longint cycle, int old_width, int new_width);
+      write_known  = 1;
+      write_first  = cycle;
+      write_last   = 64'h7FFF_FFFF_FFFF_FFFF;
+      width_before = old_width;
+      width_after  = new_width;
+    endfunction
+
+    function void width_write_end(longint cycle);
+      write_last = cycle;
+    endfunction
+
+    // lengths that a stretch rising in this cycle may have
+    function void stretch_bounds(int c, longint rise, output int low, output int high);
+      longint start;
+      low   = record[c].strobe_width[0];
+      high  = low;
+      start = rise - 1;
+      if (write_known && start >= write_first) begin
+        if (start > write_last) begin
+          low  = width_after;
+          high = width_after;
+        end else begin
+          low  = width_before < width_after ? width_before : width_after;
+          high = width_before < width_after ? width_after : width_before;
+        end
+      end
+    endfunction
+
+    // a stretch whose strobe fell in this cycle, independent of the model
+    function bit width_allowed(int length, longint cycle);
+      if (length == width_after) return 1;
+      return write_known && length == width_before && cycle - write_last <= 40;
+    endfunction
+
+    function void expect_strobe(int c, longint accept_cycle, bit optional, int width);
+      record[c].push_strobe(accept_cycle, optional, width);
+    endfunction
+
+    function void begin_stretch(int c, longint cycle);
+      int low;
+      int high;
+      stretch_bounds(c, cycle, low, high);
+      stretch_length[c] = 1;
+      stretch_short[c]  = low;
+      stretch_long[c]   = high;
+      stretch_rise[c]   = cycle;
+      rises[c]++;
+      last_rise[c] = cycle;
+      if (high == 1) end_stretch(c);
+    endfunction
+
+    function void end_stretch(int c);
+      last_length[c] = stretch_length[c];
+      full_stretches[c][stretch_length[c]]++;
+      stretch_length[c] = 0;
     endfunction
 
     function void step(longint cycle, logic [CARRIERS-1:0] strobes);
       for (int c = 0; c < CARRIERS; c++) begin
+        if (early_fall[c] != "") report_error(early_fall[c]);
+        early_fall[c] = "";
         while (record[c].strobe_cycle.size() > 0) begin
           longint limit;
           limit = record[c].strobe_cycle[0] + (delay >= 0 ? delay : 24);
@@ -811,6 +908,24 @@ package carrier_sync_tb_pkg;
           end
           record[c].pop_strobe();
         end
+
+        // a stretch runs on, high in every cycle until its width
+        if (stretch_length[c] > 0) begin
+          if (strobes[c] === 1'b1) begin
+            seen[c]++;
+            stretch_length[c]++;
+            if (stretch_length[c] == stretch_long[c]) end_stretch(c);
+            continue;
+          end
+          // The ports drop at BIST entry in this cycle or the next, so the
+          // error waits one cycle for rx_tready to fall.
+          if (stretch_length[c] != stretch_short[c]) begin
+            early_fall[c] = ($sformatf("carrier %0d frame strobe fell in cycle %0d after %0d of %0d cycles (rose in cycle %0d)",
+                                   c, cycle, stretch_length[c], stretch_long[c], stretch_rise[c]));
+          end
+          end_stretch(c);
+        end
+
         if (strobes[c] === 1'b1) begin
           seen[c]++;
           if (ignored[c]) begin
@@ -822,8 +937,10 @@ package carrier_sync_tb_pkg;
             if (delay < 0 && distance >= 1 && distance <= 24) begin
               delay = int'(distance);
               report_note($sformatf("frame strobe %0d cycles after the accept of the last input sample", delay));
+              begin_stretch(c, cycle);
               record[c].pop_strobe();
             end else if (distance == delay) begin
+              begin_stretch(c, cycle);
               record[c].pop_strobe();
             end else begin
               report_error($sformatf("carrier %0d frame strobe in cycle %0d, %0d cycles after the accept in cycle %0d (delay %0d)",

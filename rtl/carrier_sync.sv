@@ -158,6 +158,7 @@ module carrier_sync #(
   logic [7:0]         threshold;
   logic [12:0]        half_frame;
   logic [12:0]        strobe_offset;
+  logic [2:0]         strobe_width;
   logic [4:0]         decim_shift;
   logic [7:0]         fill_target;
   logic [3:0]         freq_step_shift;
@@ -440,6 +441,7 @@ module carrier_sync #(
     .hold_acquire      (hold_acquire),
     .half_frame        (half_frame),
     .strobe_offset     (strobe_offset),
+    .strobe_width      (strobe_width),
     .fill_target       (fill_target),
     .freq_step_shift   (freq_step_shift),
     .fill_gain_shift   (fill_gain_shift),
@@ -757,6 +759,7 @@ module carrier_sync #(
     .threshold       (threshold),
     .half_frame      (half_frame),
     .strobe_offset   (strobe_offset),
+    .strobe_width    (strobe_width),
     .decim_shift     (decim_shift),
     .fill_target     (fill_target),
     .freq_step_shift (freq_step_shift),

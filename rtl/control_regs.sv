@@ -33,6 +33,7 @@ module control_regs
   output logic [7:0]      threshold,
   output logic [12:0]     half_frame,
   output logic [12:0]     strobe_offset,
+  output logic [2:0]      strobe_width,
   output logic [4:0]      decim_shift,
   output logic [7:0]      fill_target,
   output logic [3:0]      freq_step_shift,
@@ -250,8 +251,10 @@ module control_regs
   always_ff @(posedge strobe_offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_offset <= STROBE_OFFSET_RESET;
+      strobe_width  <= 3'd0;
     end else begin
       strobe_offset <= req_wdata[12:0];
+      strobe_width  <= req_wdata[18:16];
     end
   end
 
@@ -409,8 +412,13 @@ module control_regs
     .gated_clk   (response_clk)
   );
 
+  // STROBE_WIDTH shares word 4 with STROBE_OFFSET
+  logic [31:0] width_data;
+
+  assign width_data = {13'd0, (global_space && word == 6'd4) ? strobe_width : 3'd0, 16'd0};
+
   always_ff @(posedge response_clk) begin
-    resp_rdata <= read_data;
+    resp_rdata <= read_data | width_data;
     resp_error <= !mapped;
   end
 

@@ -16,6 +16,7 @@ module loop_controller (
   input  logic            hold_acquire,
   input  logic [12:0]     half_frame,
   input  logic [12:0]     strobe_offset,
+  input  logic [2:0]      strobe_width,
   input  logic [7:0]      fill_target,
   input  logic [3:0]      freq_step_shift,
   input  logic [3:0]      fill_gain_shift,
@@ -651,13 +652,46 @@ module loop_controller (
     assign sample_count[c] = sample_count_q;
   end
 
+  // A strobe stays high for strobe_width more cycles after its first. The
+  // width is taken at the start, and a clear ends the stretch at once.
+  logic [5:0] strobe_start;
+  logic [5:0] stretching;
+  logic [5:0] stretch_write;
+  logic [5:0] stretch_clk;
+
+  for (genvar c = 0; c < 6; c++) begin : g_strobe
+    logic [2:0] stretch_q;
+
+    assign strobe_start[c]  = strobe_due & (dec_carrier == 3'(c));
+    assign stretch_write[c] = clear | strobe_start[c] | (stretch_q != 3'd0);
+
+    clock_gate u_stretch_gate (
+      .clk         (clk),
+      .enable      (stretch_write[c]),
+      .test_enable (test_enable),
+      .gated_clk   (stretch_clk[c])
+    );
+
+    always_ff @(posedge stretch_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        stretch_q <= 3'd0;
+      end else if (clear) begin
+        stretch_q <= 3'd0;
+      end else if (strobe_start[c]) begin
+        stretch_q <= strobe_width;
+      end else begin
+        stretch_q <= stretch_q - 3'd1;
+      end
+    end
+
+    assign stretching[c] = (stretch_q != 3'd0) & ~clear;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_strobe <= 6'd0;
     end else begin
-      for (int c = 0; c < 6; c++) begin
-        frame_strobe[c] <= strobe_due & (dec_carrier == 3'(c));
-      end
+      frame_strobe <= strobe_start | stretching;
     end
   end
 

@@ -87,18 +87,18 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of release 1.3
 # ----------------------------------------------------------------------------
 
-# Workload power 10% under release 1.0.1's 53.9 mW, with no more cell area
-# and no less timing margin than it had.
+# Release 1.2's power and timing margins kept with the strobe width laid out
+# from the RTL, and room in the cell area for the spare cells.
 [[goal]]
 figure = "power_mw"
-max    = 48.5
+max    = 38.6
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 1240683.1
+max    = 1170000
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"

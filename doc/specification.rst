@@ -970,6 +970,9 @@ passes the clock, so scan shift reaches every register.
      - Track, peak and decimator banks of each carrier
      - Clear, or a write step or decimated sample of the carrier
    * - ``loop_controller``
+     - Strobe stretch count of each carrier
+     - Clear, a strobe start of the carrier, or a count above zero
+   * - ``loop_controller``
      - Frequency word and ratio offset of each carrier
      - Clear, a write step of the carrier that moves the word, or the loop
        off and the word different from its INIT register

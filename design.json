@@ -33,6 +33,7 @@
     "top": "carrier_sync_tb",
     "files": [
       "model/carrier_sync_model_pkg.sv",
+      "tb/sram_fault_pkg.sv",
       "tb/carrier_sync_tb_pkg.sv",
       "tb/carrier_sync_tb.sv"
     ],

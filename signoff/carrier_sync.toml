@@ -77,8 +77,12 @@ reason = "the bridge takes an access in its setup cycle and raises PREADY no ear
 [decks]
 extra_rules = false
 
+# The testbench's wrapper of the kit's behavioural core, the same in every
+# run, lets the BIST run plant a stuck read bit in one macro.
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/sram_macro_model.sv"]
 
 # steady six-carrier window of the sustained workload run
 [power]

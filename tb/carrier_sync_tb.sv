@@ -1651,6 +1651,8 @@ module carrier_sync_tb;
   // Run: memory BIST in the middle of traffic
   // ==========================================================================
 
+  localparam int BIST_DONE_EDGE = 2570;
+
   task automatic bist_request(bit level, real offset);
     @(negedge core_clk);
     #(offset);
@@ -1698,8 +1700,38 @@ module carrier_sync_tb;
     end
   endtask
 
+  // A stuck read bit in one macro: the march fails that macro alone, and
+  // the result stays readable after the exit.
+  task automatic bist_stuck_march(int macro, logic [31:0] bits, logic [31:0] value, string name);
+    logic [31:0] expected;
+    longint start;
+    expected = 32'h0000_0003 | (32'h1 << (16 + macro));
+    report_note($sformatf("BIST with read bits %08h of %s stuck at %08h", bits, name, value & bits));
+    sram_fault_pkg::stuck_bits  = bits;
+    sram_fault_pkg::stuck_value = value;
+    sram_fault_pkg::fault_macro = macro;
+    bist_request(1, 1.53);
+    start = cycle;
+    while (mbist_done !== 1'b1 && cycle - start < 4000) begin
+      wait_cycles(1);
+      if (mbist_fail === 1'b1 && mbist_done !== 1'b1) report_error($sformatf("mbist_fail high without mbist_done, %s faulty", name));
+    end
+    if (mbist_done !== 1'b1) report_error($sformatf("mbist_done not high 4000 cycles after mbist_en, %s faulty", name));
+    else if (cycle - start != BIST_DONE_EDGE)
+      report_error($sformatf("mbist_done rose at edge %0d after mbist_en with %s faulty, expected %0d", cycle - start, name, BIST_DONE_EDGE));
+    if (mbist_fail !== 1'b1) report_error($sformatf("mbist_fail low with a stuck read bit in %s", name));
+    reg_expect(REG_BIST, expected, $sformatf("BIST after a march with %s faulty", name));
+    sram_fault_pkg::fault_macro = -1;
+    bist_request(0, 0.91);
+    wait_cycles(40);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) report_error("mbist_done or mbist_fail still high 40 cycles after mbist_en fell");
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+    reg_expect(REG_BIST, expected, $sformatf("BIST results after the exit, %s faulty", name));
+  endtask
+
   task automatic test_mbist();
-    localparam int BIST_DONE_EDGE = 2570;
     logic [31:0] value;
     logic [31:0] rdata;
     bit slverr;
@@ -1729,6 +1761,12 @@ module carrier_sync_tb;
     check_events(32'h0000_0002, 0);
     reg_expect(REG_BIST, 32'h0, "BIST before any BIST");
     strobe_bist_entry();
+
+    // stuck read bits, then the full march passes again
+    bist_stuck_march(9, 32'h0000_0100, 32'h0000_0100, "u_fifo_ram_5");
+    bist_stuck_march(2, 32'h0004_0000, 32'h0000_0000, "u_corr_buffer_2");
+    start_traffic(TRAFFIC_NOMINAL);
+    wait_primed(6'h3F, 3000);
 
     // full march
     bist_request(1, 1.37);

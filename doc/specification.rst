@@ -1023,11 +1023,41 @@ The ``reset_traffic`` run resets each domain alone in mid-traffic, with a
 sample of a bad tag and a register access in flight, and accesses the
 receive port and every register in the first cycle after each reset and
 clear ends, in func mode and with ``test_mode`` high. It checks every control
-output in every cycle of each reset and memory clear. Four mutants of the
-sign-off command's draw change no output in any cycle of any run. The memory
-clear that follows every core reset hides three of them, and the fourth
-needs a faulty memory, which no run of the bench has. They are listed below
-with the reason.
+output in every cycle of each reset and memory clear.
+
+The sign-off command's run of the testbench, coverage and mutants at commit
+757ed43 (``signoff run signoff/carrier_sync.toml --only
+lock,design,bench,coverage,mutants``, run folder ``build/mutants``) gives
+the figures below.
+
+.. list-table:: Testbench, coverage and mutants
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result
+     - Bar
+   * - Bench items passing
+     - 16 of 16 (12 runs)
+     - every item
+   * - Line coverage
+     - 99.3% (1,199 of 1,207)
+     - 90%
+   * - Branch coverage
+     - 99.1% (442 of 446)
+     - 90%
+   * - Mutants caught, all modules
+     - 93.3% (28 of 30, 4 proved equivalent)
+     - 85%
+   * - Mutants caught, control logic
+     - 95.0% (19 of 20, 1 set aside)
+     - 70%
+
+Three mutants of the draw survive, and none of them changes an output in any
+cycle of any run, because the memory clear that follows every core reset
+hides them. They are listed below with the reason. The BIST compare of
+``u_fifo_ram_5`` stuck at 0, which survived release 1.2's runs, is caught by
+the ``mbist`` run's planted faults.
 
 .. list-table:: Mutants that no port shows
    :header-rows: 1
@@ -1046,9 +1076,6 @@ with the reason.
        before the core can take one.
    * - ``u_control_regs.u_req_sync.stage2`` never reset
      - As above, since ``core_ready`` stays low through the memory clear.
-   * - ``u_fifo_ram_5.bist_mismatch`` compare stuck at 0
-     - Every run's memories are free of faults, so BIST never reads a
-       mismatch and ``mbist_fail`` stays low with or without the compare.
 
 The strobe width of release 1.2 is checked by phases added to five runs,
 since the sign-off command takes twelve runs at most and the bench has
@@ -1061,6 +1088,45 @@ of it, and an assertion holds every stretch that no reset or BIST entry cuts
 to its width. The unlock of a carrier during its stretch is arranged from
 the strobe's own sample, and no run can show that the unlock came before the
 stretch ended.
+
+The ``mbist`` run also plants a stuck read bit in one macro at a time, since
+the memories of every other run are free of faults. The testbench's model of
+the macro (``tb/sram_macro_model.sv``) puts a stuck-bit mask behind port A
+read data of the kit's behavioural core, and the bench sets the mask through
+the package ``sram_fault_pkg``. With no fault planted the model reads as the
+kit's. The sign-off configuration names this model for the macro, so the
+same model serves the RTL runs, the coverage and mutant runs, and the
+gate-level runs on the synthesized and final netlists. Each model finds its
+own macro from its instance path, which holds the wrapper's instance name in
+the RTL and in the flat netlists alike, so the bench names no path inside
+the design and the checks run unchanged on the netlists. The sign-off
+command's gate-level runs have not yet run them. The ``mbist`` run with both
+faults passes on release 1.2's final netlist, built as those runs build it.
+
+Bit 8 of ``u_fifo_ram_5`` is stuck at 1, so every r0 of the march reads it
+wrong, and then bit 18 of ``u_corr_buffer_2`` is stuck at 0, so every r1
+does. The first march starts in mid-traffic, and the checks below apply to
+both.
+
+.. list-table:: Checks of a planted fault
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Check
+   * - March with the fault
+     - ``mbist_done`` rises at the 2,570th edge with ``mbist_fail`` high, and
+       ``mbist_fail`` is never high before it.
+   * - BIST register after the march
+     - Exactly DONE, FAIL and the faulty macro's MACRO_FAIL bit, every other
+       macro's bit clear (0x0200_0003 for ``u_fifo_ram_5``, 0x0004_0003 for
+       ``u_corr_buffer_2``). The second march shows that its entry cleared
+       the first one's bit.
+   * - Fault removed, ``mbist_en`` low
+     - Both pins low within 40 cycles, the datapath running again after the
+       memory clear, and the register unchanged.
+   * - Full march with no fault
+     - Passes with ``mbist_fail`` low and the register at 0x0000_0001.
 
 13. Functional ECO
 ==================

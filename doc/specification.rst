@@ -737,8 +737,134 @@ the south edge, the APB pins on the east-facing notch edge, the frame strobes
 on the north-facing notch edge, and the clock and reset pins near the notch's
 inner corner.
 
-10. Power
-=========
+9.1 Spare Cells
+---------------
+
+Islands of spare cells let a later functional change be made in metal
+alone, on the routed database of a release. Each island holds the cells
+below, fixed in three rows of 20.2 x 11.3 um. The kinds follow the block's
+own cell use and the changes that its control logic is likely to need. In
+the synthesis of the release 1.3 RTL at four taps (commit 9538c1f), the loop
+controller, control registers, APB bridge, BIST controller and transmit port
+hold 6,894 gates beside 2,271 flops. Of the gates, 27% are AND-OR-invert
+cells (sg13g2_a22oi_1, the block's multiplexer), 15% inverters, 9% two-input
+NAND, 8% OR-AND-invert, 6% two-input NOR, 5% buffers, 4% AND-OR-invert of
+three inputs and 4% XOR or XNOR. A small change adds a condition, a
+multiplexer in front of a register, a counter or compare bit, or a register.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Takes
+   * - sg13g2_sdfrbp_1
+     - 1
+     - 68.95
+     - A new register, with or without reset, in or out of a scan chain
+   * - sg13g2_a22oi_1
+     - 2
+     - 21.70
+     - AND-OR, or a 2:1 multiplexer with its output inverted
+   * - sg13g2_mux2_1
+     - 1
+     - 18.14
+     - 2:1 multiplexer, such as a load enable in front of a register
+   * - sg13g2_nand2_1
+     - 2
+     - 14.52
+     - NAND, or AND with an inverter
+   * - sg13g2_nor2_1
+     - 2
+     - 14.52
+     - NOR, or OR with an inverter
+   * - sg13g2_inv_1
+     - 2
+     - 10.89
+     - Inversion, or a constant 1 from its tied input
+   * - sg13g2_buf_2
+     - 1
+     - 9.07
+     - A split load or a long wire
+   * - sg13g2_xor2_1
+     - 1
+     - 14.52
+     - Compare, parity or a counter bit, XNOR with an inverter
+   * - sg13g2_o21ai_1
+     - 1
+     - 9.07
+     - OR-AND-invert
+   * - sg13g2_a21oi_1
+     - 1
+     - 9.07
+     - AND-OR-invert of three inputs
+   * - sg13g2_tielo
+     - 3
+     - 21.77
+     - The tie of each row's inputs
+   * - Island
+     - 17
+     - 212.25
+     -
+
+Every input is tied low through the tie cell of its row, and every output
+is left open. Low inputs give the least or nearly the least leakage in the
+Liberty's state tables for each of these cells. The spare flop is the
+block's own scan flop, so that no master has to change. Its CLK, D, SCD, SCE
+and RESET_B are tied low, so it is held in reset with Q low. It is a sink of
+no clock tree and stands in no scan chain. Every spare cell is fixed and
+dont_touch, and so is each tie net, so that no repair, resizing or
+dead-logic sweep removes or changes them. Instances are named
+``spare_<island>_<kind>_<index>`` and tie nets ``spare_<island>_low_<row>``.
+
+The count follows from the reach. Every placed logic cell must lie within
+200 um (Manhattan) of the centre of a complete island. The points within a
+reach R of a centre form a diamond of 2R\ :sup:`2`, and such diamonds tile
+the plane on a square lattice turned by 45 degrees, with islands 2R apart
+in a row and rows R apart. The islands are placed from 20 um bins of
+placed logic, and cells may move a few um in later stages, so R is
+200 - 20 - 5 = 175 um and a diamond covers 61,250 um2. The L-shaped core of
+3,974,256 um2 then needs at least 65 islands. Logic stands between every
+pair of macro rows and along the core's edges, so 69 diamonds of the best of
+16 lattice offsets hold logic, and moving their islands off the macros and
+keep-outs takes about 16 more. Eight further islands go where the control
+logic is densest, so the block has about 93 islands, spaced about 350 um
+along a lattice row and 175 um between rows. At 212.25 um2 an island, 93
+islands take 19,740 um2, which is 1.7% of release 1.2's routed cell area
+(1,144,616 um2), within the 1 to 2% aimed at.
+
+Islands are placed by ``flow/spares.tcl`` after global placement, scan
+stitching and the reset and scan enable trees, and before detailed
+placement, which moves the logic off the fixed islands. The script finds the
+logic by query on the placed instances. No island stands over a macro or
+within 4 um of one, in a placement blockage (the channels between the
+macros of a row carry one), or in the notch, which has no rows. No island
+stands in the row above or below a supply wire stretch that carried more
+than 0.8 of the supply EM limit in the sign-off run of record, within 10 um
+of the stretch's ends. Those stretches are listed in the generated file
+``flow/em_hot_stretches.txt``, one a line as net, layer, x0, y0, x1, y1 (um)
+and ratio. The islands for the reach are chosen first, then the eight extra
+ones one at a time where the weighted logic area per island is highest, at
+least 90 um from any other island. Logic of the loop controller, control
+registers, APB bridge and BIST controller counts four times its area, and
+the strobe logic (instances whose names hold ``strobe``) eight times.
+
+A change maps onto the spares of the islands within reach of the logic
+that it touches. An input is freed by cutting the tie net's branch to that
+pin, which runs on Metal1 or Metal2 inside the island, and the pin is then
+wired to its new net. Inputs that the change leaves unused stay tied. An
+output is joined by routing from its pin to the new loads. A spare flop
+used as a register gets its CLK from the nearest clock leaf net of its
+domain that has room under the fanout limit of 8, its RESET_B from the
+nearest net of the reset tree (or a tie high, where the register has no
+reset), and its D from the new logic. To join a scan chain, SCE is moved to
+the nearest net of the ``scan_en`` tree, and the flop is inserted into one
+link of a chain on its own clock, taking SCD from the Q of the flop before
+it and driving the SCD of the one after. A flop that stays out of the chains
+keeps SCD and SCE tied and is listed as not scanned.
+
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
 straps (which also cross the macros' Metal4 supply pins) and TopMetal1
@@ -921,7 +1047,8 @@ sg13g2_sdfrbp_1 otherwise. There are eight chains, seven on core_clk
 (``scan_in[6:0]`` to ``scan_out[6:0]``) and one on apb_clk (``scan_in[7]`` to
 ``scan_out[7]``), stitched by location after the first global placement. No
 chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
-their test enable.
+their test enable. The spare flops of section 9.1 are in no chain and on no
+clock tree until a change uses them.
 
 11.1 Clock Gating
 -----------------

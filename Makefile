@@ -65,7 +65,8 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/floorplan.log)
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call content_key,$(FLOW_DIR)/floorplan.odb $(LAYOUT_SCRIPTS) flow/scan.tcl flow/fanout.tcl flow/place.tcl)
+	$(call content_key,$(FLOW_DIR)/floorplan.odb $(LAYOUT_SCRIPTS) flow/scan.tcl flow/fanout.tcl flow/spares.tcl \
+	  $(wildcard flow/em_hot_stretches.txt) flow/place.tcl,$(SPARE_EM_FILE))
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/place.log)
@@ -528,8 +529,8 @@ CHECK_DEF ?= $(FLOW_DIR)/dplace.def
 check-floorplan:
 	DEF=$(CHECK_DEF) FEED_POINTS=$(FLOW_DIR)/feed_points.toml openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a macro turned R180 and on a moved feed
-# point.
+# The floorplan check must fail on a macro turned R180, on a moved feed
+# point, on a spare island removed and on a spare flop joined to core_clk.
 check-floorplan-fault: $(FLOW_DIR)/place.odb
 	sed '/u_corr_buffer_0\.u_macro RM_IHPSG13/s/ N ;/ S ;/; /u_corr_buffer_0\.u_macro RM_IHPSG13/s/ N$$/ S/' \
 	  $(FLOW_DIR)/place.def > $(FLOW_DIR)/fault_r180.def
@@ -540,6 +541,17 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb
 	@if DEF=$(FLOW_DIR)/place.def FEED_POINTS=$(FLOW_DIR)/fault_feed_points.toml openroad -no_init -exit scripts/check_floorplan.tcl \
 	    > $(LOG_DIR)/fault_feed.log 2>&1; then echo "check-floorplan passed a moved feed point"; exit 1; \
 	  else grep "FAIL.*feed points" $(LOG_DIR)/fault_feed.log || exit 1; echo "check-floorplan caught the moved feed point"; fi
+	awk '/^COMPONENTS/ { section = "c" } /^NETS/ { section = "n" } /^END (COMPONENTS|NETS)/ { section = "" } \
+	  section == "c" && /^    - spare_0_/ { next } section == "n" && /^    - spare_0_low_/ { skip = 1 } \
+	  skip { if (/;$$/) skip = 0; next } { print }' $(FLOW_DIR)/place.def > $(FLOW_DIR)/fault_island.def
+	@if DEF=$(FLOW_DIR)/fault_island.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LOG_DIR)/fault_island.log 2>&1; \
+	  then echo "check-floorplan passed with island 0 removed"; exit 1; \
+	  else grep "FAIL.*spares" $(LOG_DIR)/fault_island.log || exit 1; echo "check-floorplan caught island 0 removed"; fi
+	sed -e 's/ ( spare_1_flop_0 CLK )//' -e 's/^\(    - core_clk ( PIN core_clk )\)/\1 ( spare_1_flop_0 CLK )/' \
+	  $(FLOW_DIR)/place.def > $(FLOW_DIR)/fault_spare_clock.def
+	@if DEF=$(FLOW_DIR)/fault_spare_clock.def openroad -no_init -exit scripts/check_floorplan.tcl > $(LOG_DIR)/fault_spare_clock.log 2>&1; \
+	  then echo "check-floorplan passed a spare flop on core_clk"; exit 1; \
+	  else grep "FAIL.*spare_1_flop_0 CLK" $(LOG_DIR)/fault_spare_clock.log || exit 1; echo "check-floorplan caught a spare flop on core_clk"; fi
 
 # Checks of every landing: testbench, mutants, flow through global placement,
 # equivalence, early sign-off and the floorplan check's own failure

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # place.tcl
-# Timing-driven global placement and scan stitching
+# Global placement, scan stitching and spare islands
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -39,6 +39,9 @@ dict for {name loads} $roots {
   fanout_tree [$block findNet $name] $tree_buffer $tree_fanout "tree_$index"
   incr index
 }
+
+# Spare cell islands, after the chains and trees so that neither takes them
+source flow/spares.tcl
 global_connect
 
 # Legal places, so that the floorplan checks see the rows as they will be

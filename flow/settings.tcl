@@ -126,6 +126,46 @@ set tree_buffer        sg13g2_buf_4
 set tree_fanout        8
 set tree_least_loads   64
 
+# Spare cell islands for metal-only changes. Each island holds these kinds
+# (kind, master, count), every input tied low by one tie cell a row.
+set spare_kinds {
+  flop  sg13g2_sdfrbp_1 1
+  a22oi sg13g2_a22oi_1  2
+  mux2  sg13g2_mux2_1   1
+  nand2 sg13g2_nand2_1  2
+  nor2  sg13g2_nor2_1   2
+  inv   sg13g2_inv_1    2
+  buf   sg13g2_buf_2    1
+  xor2  sg13g2_xor2_1   1
+  o21ai sg13g2_o21ai_1  1
+  a21oi sg13g2_a21oi_1  1
+}
+set spare_tie          sg13g2_tielo
+set spare_rows         3
+set spare_control_islands 8
+set spare_islands_most 100
+set spare_reach        200.0
+set spare_drift        5.0
+set spare_island_span  20.0
+set spare_spacing      90.0
+set spare_bin          20.0
+set spare_clearance    4.0
+
+# Control logic draws islands by its cell area times the weight.
+set spare_weights {
+  u_loop_controller.* 4
+  u_control_regs.*    4
+  u_apb_bridge.*      4
+  u_mbist_controller.* 4
+  *strobe*            8
+}
+
+# Rail stretches over this share of the supply EM limit, from the sign-off
+# run of record, keep islands out of the rows beside them.
+set spare_em_file      flow/em_hot_stretches.txt
+set spare_em_ratio     0.8
+set spare_em_margin    10.0
+
 # ----------------------------------------------------------------------------
 # Detailed placement and repair
 # ----------------------------------------------------------------------------

@@ -8,6 +8,9 @@ import re
 import sys
 
 SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbpq_1"}
+
+# spare flops stand outside the chains until a change uses them
+SPARE = re.compile(r"^spare_\d+_")
 CHAINS = 8
 
 # cells that pass a chain on, with their input and output pins
@@ -61,7 +64,8 @@ def main(path):
         aliases.setdefault(clean(source), []).append(clean(target))
     if not cells:
         unreadable(f"no instances read from {path}")
-    flops = {name for name, cell in cells.items() if cell in SCAN_FLOPS}
+    flops = {name for name, cell in cells.items() if cell in SCAN_FLOPS and not SPARE.match(name)}
+    spares = {name for name, cell in cells.items() if cell in SCAN_FLOPS and SPARE.match(name)}
 
     def reached(net, inversions=0, depth=0):
         """Scan inputs and ports that a net reaches through buffers and inverters."""
@@ -101,6 +105,8 @@ def main(path):
                 _, flop, inversions = flops_next[0]
                 if flop in seen:
                     broken(f"{flop} twice in the chains")
+                if flop in spares:
+                    broken(f"spare flop {flop} in chain {chain}")
                 seen.add(flop)
                 length += 1
                 parity ^= inversions & 1
@@ -121,6 +127,7 @@ def main(path):
     for chain, length, parity, last in results:
         print(f"chain {chain} length {length} inversions {parity} last {last}")
     print(f"flops {len(flops)} outside {outside}")
+    print(f"spares {len(spares)} outside every chain")
 
 
 if __name__ == "__main__":

@@ -183,7 +183,7 @@ proc arrival_summary {label pins} {
     $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return $mean
 }
-set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == CLK"]
+set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp* && name !~ spare_*"] -filter "name == CLK"]
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell"] -filter "name =~ *CLK"]
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == CLK"]
 set register_mean [arrival_summary registers $register_pins]

@@ -13,6 +13,7 @@ set scan_chains        8
 set apb_chain          7
 set signal_layers      {Metal2 Metal3 Metal4 Metal5}
 set grid_layers        {Metal1 Metal5 TopMetal1}
+set spare_share        {1.0 2.0}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -306,6 +307,7 @@ foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[string match sg13g2_*df* $cell]} {
     if {$cell ni {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}} { lappend faults "[$inst getName] is $cell" }
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
     dict set flops [$inst getName] 0
   }
 }
@@ -332,6 +334,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {$next eq ""} break
     set name [$next getName]
+    if {![dict exists $flops $name]} { lappend faults "spare flop $name in chain $chain"; break }
     if {[dict get $flops $name]} { lappend faults "$name twice in the chains"; break }
     set base [regsub {\$.*$} $last ""]
     if {[regsub {\.stage1(\[|$)} $base {.stage2\1} partner] && [regsub {\$.*$} $name ""] ne $partner} {
@@ -458,6 +461,172 @@ if {[list $notch_x $notch_y] ne {0.6 0.55}} { lappend faults "notch at $notch_x,
 if {$scan_chains_core != 7} { lappend faults "$scan_chains_core core chains" }
 if {$macro_gap < 70} { lappend faults "macro gap $macro_gap" }
 verdict settings $faults "layers, utilization, notch, chains and macro gap as specified"
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Members of each island by kind, from the names spare_<island>_<kind>_<index>
+set faults {}
+set islands {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> island kind index]} {
+    lappend faults "$name is no island member"
+    continue
+  }
+  dict lappend islands $island $inst
+}
+
+set wanted [dict create tie [list $spare_tie $spare_rows]]
+foreach {kind cell count} $spare_kinds { dict set wanted $kind [list $cell $count] }
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend keepouts "macro [$inst getName]" [box_of $inst] }
+}
+foreach blockage [$block getBlockages] { lappend keepouts "placement blockage" [box_of [$blockage getBBox]] }
+
+# Rows beside supply stretches above the EM share
+set em_file [expr {[info exists ::env(SPARE_EM_FILE)] ? $::env(SPARE_EM_FILE) : $spare_em_file}]
+set row_height [um [[[lindex [$block getRows] 0] getBBox] dy]]
+if {[file exists $em_file]} {
+  set handle [open $em_file]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} continue
+    if {[llength $line] != 7 || [llength [lmap value [lrange $line 2 6] { expr {[string is double -strict $value] ? 1 : [continue]} }]] != 5} {
+      lappend faults "$em_file line $number unreadable"
+      continue
+    }
+    lassign $line net layer a b c d ratio
+    if {$ratio <= $spare_em_ratio} continue
+    lappend keepouts "rows beside $net $layer ($a, $b) ratio $ratio" \
+      [list [expr {min($a, $c) - $spare_em_margin}] [expr {min($b, $d) - $row_height}] \
+            [expr {max($a, $c) + $spare_em_margin}] [expr {max($b, $d) + $row_height}]]
+  }
+  close $handle
+}
+
+# Kinds, ties, open outputs, fixed places, span and keep-outs of each island
+set complete {}
+set spare_area 0.0
+set flops_held 0
+dict for {island members} $islands {
+  set found {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    regexp {^spare_\d+_([a-z0-9]+)_} [$inst getName] -> kind
+    dict lappend found $kind [[$inst getMaster] getName]
+    lassign [box_of $inst] a b c d
+    set sum_x [expr {$sum_x + ($a + $c) / 2}]
+    set sum_y [expr {$sum_y + ($b + $d) / 2}]
+    set spare_area [expr {$spare_area + ($c - $a) * ($d - $b)}]
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set whole 1
+  dict for {kind want} $wanted {
+    lassign $want cell count
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
+    if {[llength $have] != $count || [llength [lsearch -all -inline -not -exact $have $cell]]} {
+      lappend faults "island $island holds [llength $have] $kind ([lsort -unique $have]), not $count $cell"
+      set whole 0
+    }
+  }
+  foreach kind [dict keys $found] {
+    if {![dict exists $wanted $kind]} { lappend faults "island $island holds a $kind"; set whole 0 }
+  }
+  foreach inst $members {
+    set name [$inst getName]
+    set box [box_of $inst]
+    lassign $box a b c d
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name not fixed"; set whole 0 }
+    if {abs(($a + $c) / 2 - $centre_x) + abs(($b + $d) / 2 - $centre_y) > $spare_island_span} {
+      lappend faults "$name more than $spare_island_span um from its island's centre"
+      set whole 0
+    }
+    foreach {what keepout} $keepouts {
+      if {[overlaps $box $keepout]} { lappend faults "$name in the $what"; set whole 0 }
+    }
+    set tie [string match spare_*_tie_* $name]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [$mterm getName]
+      if {[$iterm isOutputSignal] && !$tie} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "$name $pin drives [$net getName]"
+          set whole 0
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} { lappend faults "$name drives nothing"; set whole 0; continue }
+        foreach load [$net getITerms] {
+          if {![string match spare_${island}_* [[$load getInst] getName]]} {
+            lappend faults "$name drives [[$load getInst] getName] outside its island"
+            set whole 0
+          }
+        }
+        if {[llength [$net getBTerms]]} { lappend faults "$name drives a port"; set whole 0 }
+      } else {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+          }
+        }
+        if {![string match spare_${island}_tie_* $driver]} {
+          lappend faults "$name $pin not tied in its island[expr {$net ne "NULL" ? " but on [$net getName]" : ""}]"
+          set whole 0
+        }
+        if {$pin eq "CLK" && [clock_of $inst] ne "none"} { lappend faults "$name clocked by [clock_of $inst]"; set whole 0 }
+      }
+    }
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && $whole} { incr flops_held }
+  }
+  if {$whole} { lappend complete [list $island $centre_x $centre_y] }
+}
+
+# Count and area against the standard-cell area, and the reach of every
+# logic cell. Islands are numbered from 0 without a gap.
+if {![llength $complete]} { lappend faults "no complete island" }
+set numbers [lsort -integer [dict keys $islands]]
+for {set number 0} {$number <= [lindex $numbers end]} {incr number} {
+  if {$number ni $numbers} { lappend faults "island $number missing" }
+}
+set standard_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} { set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+}
+set share [expr {100.0 * $spare_area / $standard_area}]
+if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
+  lappend faults [format "spare cells take %.2f%% of the cell area" $share]
+}
+set worst 0.0
+set farthest ""
+set beyond 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+  lassign [box_of $inst] a b c d
+  set x [expr {($a + $c) / 2}]
+  set y [expr {($b + $d) / 2}]
+  set nearest 1e9
+  foreach island $complete {
+    lassign $island index u v
+    set nearest [expr {min($nearest, abs($x - $u) + abs($y - $v))}]
+  }
+  if {$nearest > $worst} { set worst $nearest; set farthest [$inst getName] }
+  if {$nearest > $spare_reach} { incr beyond }
+}
+if {$beyond} { lappend faults [format "%d logic cells beyond %.0f um of a complete island, %s at %.1f um" $beyond $spare_reach $farthest $worst] }
+verdict spares $faults [format "%d complete islands, %.0f um2 (%.2f%% of the cell area), %d spare flops tied off chains and clocks, every logic cell within %.1f um" \
+  [llength $complete] $spare_area $share $flops_held $worst]
 
 puts [expr {$failures ? "check-floorplan: $failures FAILED" : "check-floorplan: all passed"}]
 exit [expr {$failures ? 1 : 0}]

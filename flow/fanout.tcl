@@ -38,7 +38,9 @@ proc fanout_tree {net buffer_cell fanout prefix} {
     if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} { odb::dbNet_destroy $out }
   }
 
-  set items [lmap iterm $leaves { list $iterm {*}[$iterm getAvgXY] }]
+  # getAvgXY returns a status ahead of x and y. Taken whole, it put every
+  # buffer at x = 1 dbu with the loads' mean x as its y.
+  set items [lmap iterm $leaves { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
   set level 0
   set made 0
   while {[llength $items] > $fanout} {

@@ -827,13 +827,16 @@ in a row and rows R apart. The islands are placed from 20 um bins of
 placed logic, and cells may move a few um in later stages, so R is
 200 - 20 - 5 = 175 um and a diamond covers 61,250 um2. The L-shaped core of
 3,974,256 um2 then needs at least 65 islands. Logic stands between every
-pair of macro rows and along the core's edges, so 69 diamonds of the best of
-16 lattice offsets hold logic, and moving their islands off the macros and
-keep-outs takes about 16 more. Eight further islands go where the control
-logic is densest, so the block has about 93 islands, spaced about 350 um
-along a lattice row and 175 um between rows. At 212.25 um2 an island, 93
-islands take 19,740 um2, which is 1.7% of release 1.2's routed cell area
-(1,144,616 um2), within the 1 to 2% aimed at.
+pair of macro rows and along the core's edges, so in the first placement
+with islands (``make place`` on the release 1.3 RTL, before a numbered run)
+67 diamonds of the best of 16 lattice offsets hold logic, and moving their
+islands off the macros and keep-outs took 24 more, 91 for the reach. Eight
+further islands go where the control logic is densest, so the block has
+about 99 islands, spaced about 350 um along a lattice row and 175 um between
+rows. The settings allow 100 at most. At 212.25 um2 an island, 99 islands
+take 21,016 um2, which is 1.8% of release 1.2's routed cell area
+(1,144,616 um2), within the 1 to 2% aimed at, and 1.9% of the placed cell
+area before repair.
 
 Islands are placed by ``flow/spares.tcl`` after global placement, scan
 stitching and the reset and scan enable trees, and before detailed

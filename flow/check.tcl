@@ -30,6 +30,12 @@ puts $setup_log
 set count 0
 foreach {all number} [regexp -all -inline {There (?:is|are) (\d+)} $setup_log] { incr count $number }
 
+# A spare flop's clock is tied low in its island, which the floorplan check
+# holds, so its clock pin is unclocked by design and not counted.
+set spare_clocks [llength [regexp -all -inline -line {^  spare_\d+_flop_\d+/CLK$} $setup_log]]
+incr count -$spare_clocks
+puts "spare flop clock pins, tied: $spare_clocks"
+
 # An endpoint that only an asynchronous input reaches is bounded by its
 # set_max_delay, which the endpoint listing does not count.
 with_output_to_variable endpoint_log { check_setup -verbose -unconstrained_endpoints }

@@ -823,20 +823,24 @@ The count follows from the reach. Every placed logic cell must lie within
 200 um (Manhattan) of the centre of a complete island. The points within a
 reach R of a centre form a diamond of 2R\ :sup:`2`, and such diamonds tile
 the plane on a square lattice turned by 45 degrees, with islands 2R apart
-in a row and rows R apart. The islands are placed from 20 um bins of
-placed logic, and cells may move a few um in later stages, so R is
-200 - 20 - 5 = 175 um and a diamond covers 61,250 um2. The L-shaped core of
-3,974,256 um2 then needs at least 65 islands. Logic stands between every
-pair of macro rows and along the core's edges, so in the first placement
-with islands (``make place`` on the release 1.3 RTL, before a numbered run)
-67 diamonds of the best of 16 lattice offsets hold logic, and moving their
-islands off the macros and keep-outs took 24 more, 91 for the reach. Eight
-further islands go where the control logic is densest, so the block has
-about 99 islands, spaced about 350 um along a lattice row and 175 um between
-rows. The settings allow 100 at most. At 212.25 um2 an island, 99 islands
-take 21,016 um2, which is 1.8% of release 1.2's routed cell area
-(1,144,616 um2), within the 1 to 2% aimed at, and 1.9% of the placed cell
-area before repair.
+in a row and rows R apart. The islands are placed from 10 um bins, and
+cells may move a few um in later stages, so R is 200 - 10 - 5 = 185 um and
+a diamond covers 68,450 um2. The L-shaped core of 3,974,256 um2 then needs
+at least 59 islands. Repair, the clock tree and the reset and scan enable
+trees add cells where placement left none, so every bin whose centre lies
+on a row must be in reach, not only the bins that hold logic at placement.
+With 20 um bins and only the logic's bins covered, three repair buffers
+near the east edge of the southern leg ended up to 282 um from an island.
+In the first placement of the release 1.3 RTL with islands (``make place``
+at four taps, before a numbered run) 70 diamonds of the best of 16 lattice
+offsets hold rows, and moving their islands off the macros and keep-outs
+took 18 more, 88 for the reach. Eight further islands go where the control
+logic is densest, so the block has about 96 islands, spaced about 370 um
+along a lattice row and 185 um between rows. The settings allow 100 at
+most. At 212.25 um2 an island, 96 islands take 20,379 um2, which is 1.8% of
+release 1.2's routed cell area (1,144,616 um2), within the 1 to 2% aimed
+at. In that layout the farthest logic cell lay 187 um from an island after
+placement and after routing.
 
 Islands are placed by ``flow/spares.tcl`` after global placement, scan
 stitching and the reset and scan enable trees, and before detailed
@@ -868,6 +872,8 @@ link of a chain on its own clock, taking SCD from the Q of the flop before
 it and driving the SCD of the one after. A flop that stays out of the chains
 keeps SCD and SCE tied and is listed as not scanned.
 
+10. Power
+=========
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
 straps (which also cross the macros' Metal4 supply pins) and TopMetal1

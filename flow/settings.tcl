@@ -148,7 +148,7 @@ set spare_reach        200.0
 set spare_drift        5.0
 set spare_island_span  20.0
 set spare_spacing      90.0
-set spare_bin          20.0
+set spare_bin          10.0
 set spare_clearance    4.0
 
 # Control logic draws islands by its cell area times the weight.

@@ -164,6 +164,24 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [expr {[llength $logic] / 3}] logic cells in [dict size $weights] bins of $spare_bin um, $outside outside the core"
 
+# Repair and the tree add cells where placement left none, so every bin
+# whose centre lies on a row must be in reach too, at no weight.
+set empty 0
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $bin_rows} {incr j} {
+    if {[dict exists $weights $i,$j]} continue
+    set x [expr {$core_x0 + $i * $bin + $bin / 2}]
+    set y [expr {$core_y0 + $j * $bin + $bin / 2}]
+    set row_y [expr {$core_y0 + ($y - $core_y0) / $row_height * $row_height}]
+    if {![dict exists $row_segments $row_y]} continue
+    foreach segment [dict get $row_segments $row_y] {
+      lassign $segment low high
+      if {$low <= $x && $x < $high} { dict set weights $i,$j 0; incr empty; break }
+    }
+  }
+}
+puts "spares: $empty bins on rows hold no logic yet"
+
 # Candidate centres, one a bin, and the logic bins within the placing reach
 set reach [spare_dbu [expr {$spare_reach - $spare_drift - $spare_bin}]]
 set span  [expr {$reach / $bin}]

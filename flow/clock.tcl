@@ -143,7 +143,8 @@ proc pad_branch {inst pins target tolerance cell} {
 
 # Buffers the registers of a clock gate that the tree builder left without
 # a tree, in groups of neighbours within the fanout limit. The gate's own
-# output is too weak for even eight clock pins.
+# output is too weak for even eight clock pins. A gate whose tree starts
+# with more buffers than the limit gets the same split.
 proc split_clock_net {net fanout cell} {
   set loads {}
   set registers 0
@@ -152,7 +153,7 @@ proc split_clock_net {net fanout cell} {
     lappend loads [list [$iterm getName] {*}[inst_center [$iterm getInst]]]
     if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} { incr registers }
   }
-  if {!$registers} return
+  if {!$registers && [llength $loads] <= $fanout} return
   set groups [expr {int(ceil(double([llength $loads]) / $fanout))}]
   set ordered [lsort -integer -index 1 $loads]
   set size [expr {int(ceil(double([llength $loads]) / $groups))}]

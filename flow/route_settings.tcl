@@ -16,7 +16,9 @@ set sinks_per_tap      450
 set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Trees behind clock gates are built of the smaller buffers and kept so.
-set gated_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# With sg13g2_buf_8 allowed, 1,918 of them drove about five flops each and
+# drew 3.8 mW of the clock network's 14.2.
+set gated_tree_cells   {sg13g2_buf_2 sg13g2_buf_4}
 set clock_fanout       8
 set clock_max_skew     0.20
 set clock_max_slew     0.20

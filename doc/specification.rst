@@ -810,8 +810,9 @@ multiplexer in front of a register, a counter or compare bit, or a register.
      -
 
 Every input is tied low through the tie cell of its row, and every output
-is left open. Low inputs give the least or nearly the least leakage in the
-Liberty's state tables for each of these cells. The spare flop is the
+is left open. One tie cell a row keeps the island's wiring short, and the
+leakage of the tied states (about 7 nW an island at the slow corner) is
+negligible against the power goal. The spare flop is the
 block's own scan flop, so that no master has to change. Its CLK, D, SCD, SCE
 and RESET_B are tied low, so it is held in reset with Q low. It is a sink of
 no clock tree and stands in no scan chain. Every spare cell is fixed and
@@ -859,9 +860,12 @@ registers, APB bridge and BIST controller counts four times its area, and
 the strobe logic (instances whose names hold ``strobe``) eight times.
 
 A change maps onto the spares of the islands within reach of the logic
-that it touches. An input is freed by cutting the tie net's branch to that
-pin, which runs on Metal1 or Metal2 inside the island, and the pin is then
-wired to its new net. Inputs that the change leaves unused stay tied. An
+that it touches. The router joins a row's tied inputs in a chain of
+Metal1, Metal2 and Metal3 from the tie cell, so an input is freed by
+removing the via onto its own pin, or by routing the tie net again without
+that pin, never by cutting the chain, which would leave every pin beyond
+the cut open. The pin is then wired to its new net, and LVS of the change
+must show every other spare input still tied. Inputs that the change leaves unused stay tied. An
 output is joined by routing from its pin to the new loads. A spare flop
 used as a register gets its CLK from the nearest clock leaf net of its
 domain that has room under the fanout limit of 8, its RESET_B from the

@@ -119,15 +119,16 @@ gds: $(GDS)
 # Functional ECO
 # ----------------------------------------------------------------------------
 
-# The change is patched into copies of the RTL, testbench and model, which
-# are synthesized, and the difference from the release's synthesis is
-# placed and routed into the release's routed database.
-ECO          ?= strobe_width
+# A change named by ECO is patched into copies of the RTL, testbench and
+# model, which are synthesized, and the difference from the release's
+# synthesis is placed and routed into the release's routed database.
+ECO          ?=
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_RTL      := $(RTL:%=$(ECO_SRC)/%)
-ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)_*.patch))
-ECO_CONES    := eco/$(ECO).cones
+ECO_PATCHES  ?= $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_CONES    ?= eco/$(ECO).cones
+ECO_CONFIG   ?= signoff/carrier_sync_$(ECO).toml
 ECO_DESIGN   := $(ECO_SRC)/design.json
 ECO_NETLIST  := $(ECO_DIR)/synth/carrier_sync.v
 ECO_GDS      := $(ECO_DIR)/carrier_sync.gds
@@ -135,12 +136,18 @@ ECO_SCRIPTS  := $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) tools/eco.mk flow/eco_settings
 CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+ifeq ($(ECO),)
+ifneq ($(filter eco eco-% signoff-eco,$(MAKECMDGOALS))$(filter ECO,$(DRC_CONFIG)),)
+$(error ECO must name the change, as in make eco ECO=NAME)
+endif
+endif
+
 $(ECO_SRC)/sources.key: FORCE
 	$(call content_key,$(RTL) $(wildcard tb/*.sv model/*.sv) design.json $(ECO_PATCHES))
 
 # Patched copies and a design description that names them
 $(ECO_DESIGN): $(ECO_SRC)/sources.key
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches eco/$(ECO)_*.patch"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches for $(ECO), as eco/$(ECO)_*.patch"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
@@ -237,7 +244,7 @@ eco-bench-fault: $(ECO_DESIGN)
 	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.split(sys.argv[2] + "/", 1)[-1] for f in d["files"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC) $(ECO_FAULT_DIR)/design.json
-	sed 's|^design *=.*|design = "$(ECO_FAULT_DIR)/design.json"|' signoff/carrier_sync_$(ECO).toml > $(ECO_FAULT_DIR)/config.toml
+	sed 's|^design *=.*|design = "$(ECO_FAULT_DIR)/design.json"|' $(ECO_CONFIG) > $(ECO_FAULT_DIR)/config.toml
 	@signoff run $(ECO_FAULT_DIR)/config.toml --only bench --out $(ECO_FAULT_DIR)/out -j $(SIGNOFF_JOBS) \
 	  > $(ECO_FAULT_DIR)/bench.log 2>&1; line=$$(grep -m1 '^FAIL  bench' $(ECO_FAULT_DIR)/bench.log); \
 	  if [ -z "$$line" ]; then tail -5 $(ECO_FAULT_DIR)/bench.log; echo "MISSED eco bench: passed on the release's RTL"; exit 1; fi; \
@@ -390,30 +397,26 @@ grid-study: export OHMS = $(STUDY_OHMS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run on the routed layout of release 1.1, then the
-# project's own checks, which read that run's final netlist; then the same
-# for the ECO's layout under its own configuration, with the equivalence of
-# its routed netlist and the patched RTL. Each runs even when one before it
-# fails.
+# The whole sign-off run on the routed layout, then the project's own checks,
+# which read that run's final netlist. With ECO set, the change is then
+# built on that layout and signed off under its own configuration. Each
+# part runs even when one before it fails.
 SIGNOFF_OUT     ?= build/signoff/full
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
 ECO_CHECKS_DIR  ?= build/checks_$(ECO)
 SIGNOFF_JOBS    ?= 8
 
-signoff: $(GDS) $(ECO_GDS)
+signoff: $(GDS)
 	@status=0; \
 	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	if [ -n "$(ECO)" ]; then $(MAKE) --no-print-directory signoff-eco || status=1; fi; \
 	exit $$status
 
-# The ECO's sign-off and own checks alone
+# The ECO's sign-off, own checks and equivalence alone
 signoff-eco: $(ECO_GDS)
 	@status=0; \
-	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
@@ -424,7 +427,7 @@ signoff-eco: $(ECO_GDS)
 # configuration and GDS.
 DRC_CONFIG    ?= release
 DRC_EXTRA_OUT ?= build/signoff/drc_extra$(if $(filter ECO,$(DRC_CONFIG)),_$(ECO))
-DRC_TOML      := $(if $(filter ECO,$(DRC_CONFIG)),signoff/carrier_sync_$(ECO).toml,signoff/carrier_sync.toml)
+DRC_TOML      := $(if $(filter ECO,$(DRC_CONFIG)),$(ECO_CONFIG),signoff/carrier_sync.toml)
 DRC_NAME      := $(if $(filter ECO,$(DRC_CONFIG)),carrier_sync_$(ECO),carrier_sync)
 
 drc-extra: $(if $(filter ECO,$(DRC_CONFIG)),$(ECO_GDS),$(GDS))

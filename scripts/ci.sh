@@ -38,11 +38,6 @@ signoff_step() {
 # function: design, testbench, coverage (from RTL freeze on) and mutants
 step function signoff_step "$CI_DIR/function" --only lock,design,bench,coverage,mutants -j 8
 
-# the strobe width ECO: patched copies of the RTL, testbench and model, and
-# its configuration's design and testbench checks
-step eco-function bash -c "make eco-sources && signoff run signoff/carrier_sync_strobe_width.toml \
-  --out $CI_DIR/eco_function --only design,bench -j 8"
-
 # layout through global placement, with its own checks
 step flow make ci-flow THREADS=8
 

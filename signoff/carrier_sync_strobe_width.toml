@@ -1,142 +1,0 @@
-# ----------------------------------------------------------------------------
-# carrier_sync_strobe_width.toml
-# Sign-off of the strobe width ECO, release 1.2
-# ----------------------------------------------------------------------------
-
-include  = "signoff/carrier_sync.limits.toml"
-name     = "carrier_sync_strobe_width"
-design   = "build/eco/src/design.json"
-patience = 3
-
-# The synthesis of the patched RTL, and the release 1.1 layout with the
-# patch placed and routed into it
-[files]
-synth = "build/eco/synth/carrier_sync.v"
-def   = "build/eco/eco_route.def"
-gds   = "build/eco/carrier_sync.gds"
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches eight chains by location after global placement"
-
-# Crossings as the RTL builds them; names are the flat netlist's.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "test_mode takes each reset port around its reset_sync so that scan controls the resets"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "apb_rst_n"]
-reason = "asserted asynchronously and released through reset_sync in its own domain"
-
-# mbist_en is held by case analysis in func and mbist, and shift is not
-# searched, so it has no entry here.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_bridge.req", "u_control_regs.ack", "u_control_regs.core_ready"]
-reason = "request and acknowledge of the four-phase handshake, and core ready, each into a sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_write*", "u_apb_bridge.req_wdata*",
-          "u_control_regs.resp_rdata*", "u_control_regs.resp_error*"]
-reason = "payload held stable while the synchronized request or acknowledge is high"
-
-# Inputs that the logic does not need
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "every register is a 32-bit word, so the byte address bits are ignored, as the interface states"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no writable register has a field above bit 23"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_penable"]
-reason = "the bridge takes an access in its setup cycle and raises PREADY no earlier than the access cycle, so PENABLE adds nothing"
-
-# The kit's extra rules took 80 minutes of the 100 of a whole run and found
-# nothing on run 004; a release leaves them out at this size too.
-[decks]
-extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# steady six-carrier window of the sustained workload run
-[power]
-workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
-
-# ----------------------------------------------------------------------------
-# Start and goals of release 1.2
-# ----------------------------------------------------------------------------
-
-# Everything but the patch stands as in the routed layout of release 1.1.
-[frozen]
-start  = "build/flow/route.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1"]
-except = ["u_loop_controller.g_strobe*", "u_control_regs.strobe_width*", "eco_strobe_width_clock_*"]
-reason = "the strobe width patch adds the width register and the six stretch counters, whose 21 flops join leaf nets of the clock tree, and two leaf buffers beside the counters, fed at the level of their neighbours' leaf buffers, where the leaves within reach were full"
-
-[[goal]]
-figure = "cells_added"
-max    = 300
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 1500
-
-[[goal]]
-figure = "power_mw"
-max    = 38.6
-
-[[goal]]
-figure = "cell_area_um2"
-max    = 1151000
-
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min    = 0.25
-
-[[goal]]
-figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min    = 0.25
-
-[[goal]]
-figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min    = 0.05
-
-[[goal]]
-figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min    = 0.05
-
-[[goal]]
-figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min    = 0.05

@@ -120,8 +120,8 @@ gds: $(GDS)
 # ----------------------------------------------------------------------------
 
 # A change named by ECO is patched into copies of the RTL, testbench and
-# model, which are synthesized, and the difference from the release's
-# synthesis is placed and routed into the release's routed database.
+# model, which are synthesized, and the difference from the start's
+# synthesis is placed and routed into the start's routed database.
 ECO          ?=
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
@@ -129,6 +129,17 @@ ECO_RTL      := $(RTL:%=$(ECO_SRC)/%)
 ECO_PATCHES  ?= $(sort $(wildcard eco/$(ECO)_*.patch))
 ECO_CONES    ?= eco/$(ECO).cones
 ECO_CONFIG   ?= signoff/carrier_sync_$(ECO).toml
+
+# The start is the released layout: its routed database and DEF, the
+# synthesis that it was built from, its sign-off run, that run's own
+# checks, and its abstract. By default it is this build's release.
+ECO_START_DB       ?= $(FLOW_DIR)/route.odb
+ECO_START_DEF      ?= $(ECO_START_DB:.odb=.def)
+ECO_START_NETLIST  ?= $(NETLIST)
+ECO_START_SIGNOFF  ?= build/signoff/full
+ECO_START_CHECKS   ?= build/checks
+ECO_START_ABSTRACT ?= $(ABSTRACT)
+
 ECO_DESIGN   := $(ECO_SRC)/design.json
 ECO_NETLIST  := $(ECO_DIR)/synth/carrier_sync.v
 ECO_GDS      := $(ECO_DIR)/carrier_sync.gds
@@ -166,14 +177,14 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/synth.key
 	@cat $(ECO_DIR)/synth/cells_by_unit.txt
 
 # The difference of the two syntheses as patch commands
-$(ECO_DIR)/patch.tcl: $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
+$(ECO_DIR)/patch.tcl: $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
 	@echo "eco: patch from $$(date +%T)"
-	python3 scripts/eco_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
+	python3 scripts/eco_patch.py $(ECO) $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
 	  $(CELL_LEF) $(SRAM_LEF) > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
 	@head -12 $(ECO_DIR)/patch_summary.txt
 
-$(ECO_DIR)/eco_insert.key: $(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl FORCE
-	$(call content_key,$(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/eco_insert.tcl)
+$(ECO_DIR)/eco_insert.key: $(ECO_START_DB) $(ECO_DIR)/patch.tcl FORCE
+	$(call content_key,$(ECO_START_DB) $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/eco_insert.tcl)
 
 $(ECO_DIR)/eco_insert.odb: $(ECO_DIR)/eco_insert.key
 	@echo "eco: insert from $$(date +%T)"
@@ -217,27 +228,27 @@ $(ECO_DIR)/eco_layout.png: $(ECO_DIR)/eco_route.odb flow/eco_image.py
 eco-image: $(ECO_DIR)/eco_layout.png
 
 # Hand-off views of the ECO's database, built by the views' own rules in the
-# ECO's folder, and its abstract held to release 1.1's in pins and outline
+# ECO's folder, and its abstract held to the start's in pins and outline
 eco-views: $(ECO_GDS)
 	ln -sf eco_route.odb $(ECO_DIR)/route.odb
 	ln -sf eco_route.def $(ECO_DIR)/route.def
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR)
-	@test -s $(ABSTRACT) || { echo "eco-views: no release 1.1 abstract, make views first"; exit 1; }
-	python3 scripts/compare_abstracts.py $(ABSTRACT) $(ECO_DIR)/views/carrier_sync.lef
+	@test -s $(ECO_START_ABSTRACT) || { echo "eco-views: no start abstract $(ECO_START_ABSTRACT), make views first"; exit 1; }
+	python3 scripts/compare_abstracts.py $(ECO_START_ABSTRACT) $(ECO_DIR)/views/carrier_sync.lef
 
 # The comparison must fail on a pin moved along its edge.
 eco-views-fault:
 	@mkdir -p $(ECO_DIR)/views/work/fault
 	awk '/^  PIN frame_strobe\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 10; $$4 += 10; print "        " $$0; pin = 0; next } { print }' \
 	  $(ECO_DIR)/views/carrier_sync.lef > $(ECO_DIR)/views/work/fault/moved_pin.lef
-	@python3 scripts/compare_abstracts.py $(ABSTRACT) $(ECO_DIR)/views/work/fault/moved_pin.lef \
+	@python3 scripts/compare_abstracts.py $(ECO_START_ABSTRACT) $(ECO_DIR)/views/work/fault/moved_pin.lef \
 	  > $(ECO_DIR)/views/work/fault/compare.txt 2>&1; status=$$?; line=$$(head -1 $(ECO_DIR)/views/work/fault/compare.txt); \
 	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -q "frame_strobe\[0\]"; then \
 	    echo "MISSED compare_abstracts: exit $$status on a moved pin: $$line"; exit 1; fi; \
 	  echo "caught compare_abstracts (moved_pin): $$line"
 
-# The patched testbench must fail on the release's RTL, which has no
-# STROBE_WIDTH, through the ECO configuration's bench check.
+# The patched testbench must fail on the release's RTL, which lacks the
+# change, through the ECO configuration's bench check.
 ECO_FAULT_DIR := $(ECO_DIR)/bench_fault
 
 eco-bench-fault: $(ECO_DESIGN)

@@ -21,7 +21,9 @@ same values under random patterns stands in for it, if those values are
 neither nearly all 0 nor nearly all 1. The equivalence check of the patched
 layout against the new RTL then proves each such choice.
 
-Usage: eco_patch.py START.v NEW.v CONES LIBERTY PATCH.tcl SUMMARY.txt LEF...
+New gates are named after the change, NAME.
+
+Usage: eco_patch.py NAME START.v NEW.v CONES LIBERTY PATCH.tcl SUMMARY.txt LEF...
 """
 
 import hashlib
@@ -432,10 +434,10 @@ def sink_pins(netlist):
 
 
 def main():
-    if len(sys.argv) < 8:
+    if len(sys.argv) < 9:
         sys.exit(__doc__)
-    start_path, new_path, cones_path, liberty, patch_path, summary_path = sys.argv[1:7]
-    directions = read_directions(sys.argv[7:])
+    change, start_path, new_path, cones_path, liberty, patch_path, summary_path = sys.argv[1:8]
+    directions = read_directions(sys.argv[8:])
     functions = read_functions(liberty)
     start = Netlist(start_path, directions)
     new = Netlist(new_path, directions)
@@ -667,7 +669,7 @@ def main():
 
     # New gates take names of their own, since the new netlist's gate names
     # can stand for other cells in the layout. They keep their unit's path.
-    label = "eco_" + re.sub(r"\.cones$", "", cones_path.split("/")[-1])
+    label = "eco_" + change
     gate_names = {}
     for index, name in enumerate(sorted(new_gates)):
         unit = name.rsplit(".", 1)[0] + "." if "." in name else ""

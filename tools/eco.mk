@@ -11,9 +11,10 @@ define run_eco_synthesis
 endef
 
 # $(1) stage script, $(2) log; the scripts read FLOW_DIR as the ECO's folder
+# and START_DB as the start's routed database
 define run_eco_layout
 	@mkdir -p $(dir $(2))
-	FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) ECO=$(ECO) START_DB=$(FLOW_DIR)/route.odb PATCH=$(ECO_DIR)/patch.tcl \
+	FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) ECO=$(ECO) START_DB=$(ECO_START_DB) PATCH=$(ECO_DIR)/patch.tcl \
 	  $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 

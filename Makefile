@@ -183,8 +183,19 @@ $(ECO_DIR)/patch.tcl: $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/e
 	  $(CELL_LEF) $(SRAM_LEF) > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
 	@head -12 $(ECO_DIR)/patch_summary.txt
 
-$(ECO_DIR)/eco_insert.key: $(ECO_START_DB) $(ECO_DIR)/patch.tcl FORCE
-	$(call content_key,$(ECO_START_DB) $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/eco_insert.tcl)
+# What new cells keep away from, read from the start's sign-off report and
+# its supply EM check of record. The start's DEF is linked beside it for
+# the [frozen] table of the ECO's configuration.
+$(ECO_DIR)/eco_keepouts.tcl: $(ECO_START_DEF) $(ECO_START_SIGNOFF)/report.json \
+                             $(ECO_START_CHECKS)/supply_em_balanced/rails.csv scripts/eco_keepouts.py
+	@mkdir -p $(ECO_DIR)
+	ln -sfn $(abspath $(ECO_START_DEF)) $(ECO_DIR)/start.def
+	python3 scripts/eco_keepouts.py $(ECO_START_DEF) $(ECO_START_SIGNOFF)/report.json \
+	  $(ECO_START_CHECKS)/supply_em_balanced $@
+
+$(ECO_DIR)/eco_insert.key: $(ECO_START_DB) $(ECO_DIR)/patch.tcl $(ECO_DIR)/eco_keepouts.tcl FORCE
+	$(call content_key,$(ECO_START_DB) $(ECO_DIR)/patch.tcl $(ECO_DIR)/eco_keepouts.tcl $(ECO_SCRIPTS) flow/scan.tcl \
+	  flow/eco_insert.tcl)
 
 $(ECO_DIR)/eco_insert.odb: $(ECO_DIR)/eco_insert.key
 	@echo "eco: insert from $$(date +%T)"

@@ -12,6 +12,10 @@ source flow/eco_place.tcl
 set ::clock_tree_built 1
 load_design $::env(START_DB) func
 
+# Keep-outs from the start's sign-off run, found before the patch
+source $flow_dir/eco_keepouts.tcl
+eco_find_keepouts $flow_dir/eco_keepout_boxes.tcl
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set ::eco_block $block

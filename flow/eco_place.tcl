@@ -90,24 +90,8 @@ proc eco_place_in_gaps {cells fillers} {
     if {[llength $run]} { lappend gaps [list $y {*}$run] }
   }
 
-  # gaps clipped out of the keep-out boxes, and out of the wiring of the
-  # held nets that must take no more load
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set keepouts [lmap box $::eco_keepouts { lmap value $box { expr {round($value * $units)} } }]
-  set margin [expr {round($::eco_keepout_margin * $units)}]
-  set shape [odb::dbShape]
-  foreach name $::eco_keepout_nets {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco: keep-out net $name has no wiring" }
-    set itr [odb::dbWireShapeItr]
-    $itr begin [$net getWire]
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} continue
-      set box [$shape getBox]
-      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
+  # gaps clipped out of the keep-out boxes
+  set keepouts $::eco_keepout_boxes
   foreach box $keepouts {
     lassign $box kx0 ky0 kx1 ky1
     set clipped {}
@@ -154,4 +138,68 @@ proc eco_place_in_gaps {cells fillers} {
     if {$best_x + $width < $x1} { lappend pieces [list $y [expr {$best_x + $width}] $x1 $orient] }
     set gaps [lreplace $gaps $best $best {*}$pieces]
   }
+}
+
+# Keep-out boxes in database units, found once on the start database: the
+# rows beside each Metal1 rail stretch above the grid's EM aim, and the
+# wiring of each net with little load or slew margin, widened by the
+# keep-out margin. They are written to FILE for the later stages, since the
+# patch can remove a start cell and the route holds the nets' wiring apart.
+proc eco_find_keepouts {file} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+
+  foreach rail $::eco_start_rails {
+    lassign $rail net west east y share
+    if {$share <= $::eco_rail_aim} continue
+    set rail_y [expr {round($y * $units)}]
+    lappend boxes [list [expr {round($west * $units)}] [expr {$rail_y - $height}] \
+                        [expr {round($east * $units)}] [expr {$rail_y + $height}]]
+    puts "eco: keep-out beside the $net rail stretch from $west to $east at y $y ($share of the EM limit)"
+  }
+
+  set nets {}
+  foreach margin $::eco_start_margins {
+    lassign $margin kind mode corner pin value limit
+    if {($limit - $value) / $limit >= $::eco_margin_share} continue
+    if {[string first / $pin] < 0} {
+      set bterm [$block findBTerm $pin]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {"[" "\[" "]" "\]"} $name]] }
+      if {$inst eq "NULL"} { error "eco: $pin of the start's sign-off report is not in the layout" }
+      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net eq "NULL"} { error "eco: $pin of the start's sign-off report is on no net" }
+    if {![dict exists $nets [$net getName]]} {
+      puts "eco: keep-out along [$net getName], $kind $value of $limit at $pin ($mode, $corner)"
+    }
+    dict set nets [$net getName] $net
+  }
+
+  set margin [expr {round($::eco_keepout_margin * $units)}]
+  set shape [odb::dbShape]
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL"} { error "eco: keep-out net $name has no wiring" }
+    set itr [odb::dbWireShapeItr]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      set box [$shape getBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+
+  set ::eco_keepout_boxes $boxes
+  set out [open $file w]
+  puts $out "set eco_keepout_boxes {"
+  foreach box $boxes { puts $out "  {$box}" }
+  puts $out "}"
+  close $out
 }

@@ -10,6 +10,7 @@ source flow/load.tcl
 source flow/eco_place.tcl
 set ::clock_tree_built 1
 load_design $flow_dir/eco_repair.odb func
+source $flow_dir/eco_keepout_boxes.tcl
 
 set block [ord::get_db_block]
 

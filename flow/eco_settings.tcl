@@ -20,16 +20,13 @@ set eco_split_cell  sg13g2_buf_4
 set eco_antenna_rounds 3
 set eco_diode_cell     sg13g2_antennanp
 
-# Rows beside the Metal1 rail stretches that carried more than 0.8 of the
-# supply EM limit in release 1.1 (supply_em_balanced, run 018) take no new
-# cell: x and y from and to, in um.
-set eco_keepouts {
-  {1130.8 476.2 1192.7 483.9}
-}
-
-# The net with the least load margin in release 1.1 (293.8 of 300 fF at the
-# slow corner, run 018) takes no new cell under or beside its wiring, within
-# the margin (um). The first held route put the counters under its Metal4
-# run, and its load rose to 301.5 fF.
-set eco_keepout_nets   {u_pss_correlator.product_high\[0\]\[13\]}
+# No new cell goes into the rows beside a Metal1 rail stretch above the
+# grid's aim in the start's supply EM check of record (share of the limit),
+# nor under or beside the wiring, within the margin (um), of a net whose
+# load or slew margin in the start's sign-off run lies under the share of
+# its limit. In release 1.2 the first held route put new flops under the
+# Metal4 run of the net with the least load margin, whose load rose from
+# 293.8 to 301.5 of 300 fF.
+set eco_rail_aim       0.8
+set eco_margin_share   0.1
 set eco_keepout_margin 3.0

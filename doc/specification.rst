@@ -1067,10 +1067,9 @@ stretch ended.
 
 A functional change after release is made as an ECO on the released routed
 database, so that the outline, pins, feed points, grid, clock tree and every
-start cell stay where they are. Release 1.2 (the strobe width of section
-3.5.4) is the first. The release's RTL, testbench, model and scripts stay as
-they are, and ``make`` still rebuilds the released database from them. An
-ECO named NAME is made of the files below.
+start cell stay where they are. The release's RTL, testbench, model and
+scripts stay as they are, and ``make`` still rebuilds the released database
+from them. A change named NAME is made of the files below.
 
 .. list-table:: Files of an ECO
    :header-rows: 1
@@ -1085,17 +1084,67 @@ ECO named NAME is made of the files below.
    * - ``eco/NAME.cones``
      - The start registers and outputs whose next state the change alters
    * - ``signoff/carrier_sync_NAME.toml``
-     - The ECO's sign-off, with the locked limits, the same modes, a
-       ``[frozen]`` table and the ECO's goals
+     - The ECO's sign-off (section 13.3)
+
+13.1 Change and Start
+---------------------
+
+The change and the layout that it starts from are given to make by the
+variables below. The start's variables default to the release that the same
+build folder holds, so ``make eco ECO=NAME`` after ``make signoff`` builds
+the change on that release. They can also name another build of the
+release's commit.
+
+.. list-table:: ECO variables
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO``
+     - none
+     - Name of the change, in its file names and its new cells' names
+   * - ``ECO_PATCHES``
+     - ``eco/NAME_*.patch``
+     - Patches applied to copies of ``rtl/``, ``tb/`` and ``model/``
+   * - ``ECO_CONES``
+     - ``eco/NAME.cones``
+     - Changed start registers and outputs
+   * - ``ECO_CONFIG``
+     - ``signoff/carrier_sync_NAME.toml``
+     - The ECO's sign-off configuration
+   * - ``ECO_START_DB``
+     - ``build/flow/route.odb``
+     - The start's routed database
+   * - ``ECO_START_DEF``
+     - ``ECO_START_DB`` as ``.def``
+     - Its DEF, which the start's sign-off judged
+   * - ``ECO_START_NETLIST``
+     - ``build/flow/synth/carrier_sync.v``
+     - The synthesis that the start was built from
+   * - ``ECO_START_SIGNOFF``
+     - ``build/signoff/full``
+     - The start's sign-off run
+   * - ``ECO_START_CHECKS``
+     - ``build/checks``
+     - The project's own checks on that run
+   * - ``ECO_START_ABSTRACT``
+     - ``build/flow/views/carrier_sync.lef``
+     - The start's abstract, which the ECO's must equal in pins and outline
+
+13.2 Patch and Stages
+---------------------
 
 The patched RTL is synthesized by the release's synthesis script. The patch
 generator compares the fan-in cone of each listed register and output, and
-of every new register, with the release's synthesis. Each net of such a
-cone that the release's netlist already builds is taken from the layout,
-found by structure or by a proof of equal function. Only the rest is added.
-Registers pair by name, and synthesis must keep a net that the change reads
-as a named net (``keep``), where the change only adds to it. The stages below
-then run on the routed database, each saving a database.
+of every new register, with the start's synthesis. Each net of such a cone
+that the start's netlist already builds is taken from the layout, found by
+structure or by a proof of equal function. Only the rest is added, and the
+new cells are named after the change. Registers pair by name, and synthesis
+must keep a net that the change reads as a named net (``keep``), where the
+change only adds to it. The stages below then run on the start database,
+each saving a database.
 
 .. list-table:: ECO stages
    :header-rows: 1
@@ -1104,18 +1153,18 @@ then run on the routed database, each saving a database.
    * - Stage
      - Work
    * - Insert
-     - The new cells are created and joined, dead logic is swept, and new
-       flops become scan flops. Each cell starts beside the start registers
-       that it feeds, a flop behind a clock gate among that gate's flops.
-       Each new flop takes the nearest clock leaf with room under the fanout
-       limit of 8 whose buffer lies within 80 um, and stands beside that
-       buffer, or else a new leaf buffer like its neighbours', fed from the
-       same net as theirs. Each cell then goes into the nearest run of fill,
-       with every start cell locked. Reset, scan enable and data pins join
-       the nearest net of their buffer tree, a start net that takes three or
-       more new data pins feeds them through a buffer beside its start
-       driver, and each new flop is stitched into the nearest chain link on
-       its clock.
+     - The keep-outs are read from the start. The new cells are created and
+       joined, dead logic is swept, and new flops become scan flops. Each
+       cell starts beside the start registers that it feeds, a flop behind a
+       clock gate among that gate's flops. Each new flop takes the nearest
+       clock leaf with room under the fanout limit of 8 whose buffer lies
+       within 80 um, and stands beside that buffer, or else a new leaf buffer
+       like its neighbours', fed from the same net as theirs. Each cell then
+       goes into the nearest run of fill outside the keep-outs, with every
+       start cell locked. Reset, scan enable and data pins join the nearest
+       net of their buffer tree, a start net that takes three or more new
+       data pins feeds them through a buffer beside its start driver, and
+       each new flop is stitched into the nearest chain link on its clock.
    * - Repair
      - Slew, load, setup and hold repair on the patch's nets alone, with
        every start cell and every other net held.
@@ -1127,8 +1176,58 @@ then run on the routed database, each saving a database.
        as it was. Only start nets whose Metal1 or Metal2 cross a new cell are
        routed again with the patch, since they can shut in its pins.
 
-No new cell goes into the rows beside a Metal1 rail stretch that carried more
-than 0.8 of the supply EM limit in the release, nor within 3 um of the wiring
-of the net with the least load margin in the release. The equivalence check proves
-the routed ECO netlist equal to the patched RTL, and the ECO's own sign-off
-runs beside the release's.
+No new cell goes into the rows beside a Metal1 rail stretch above 0.8 of the
+supply EM limit in the start's ``supply_em_balanced`` check, to which the
+grid is sized. Nor does one go within 3 um of the wiring of a net whose load
+or slew margin in the start's sign-off report lies under a tenth of its
+limit. The report's electrical check names the pin with the least
+capacitance margin and the pin with the least slew margin in each mode and
+corner, and the keep-out follows the nets of those pins. A new cell under
+such a net's wiring pushes it aside and adds wire load. The stages stop when
+the report judged another DEF than the start's, or when the report or the
+check's rail table is missing. The equivalence check proves the routed ECO
+netlist equal to the patched RTL.
+
+13.3 Sign-off of a Change
+-------------------------
+
+Each change has a sign-off configuration of its own, with the locked limits
+and the same modes. It is the release's configuration with the entries
+below changed or added, while the crossings, allowances, decks, macro and
+power entries stay as they are.
+
+.. list-table:: ECO configuration
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Entry
+     - Value
+   * - ``name``
+     - ``carrier_sync_NAME``
+   * - ``design``
+     - ``build/eco/src/design.json``, which names the patched copies
+   * - ``[files]``
+     - ``synth`` ``build/eco/synth/carrier_sync.v``, ``def``
+       ``build/eco/eco_route.def`` and ``gds`` ``build/eco/carrier_sync.gds``
+   * - ``[frozen]``
+     - ``start`` ``build/eco/start.def``, which make links to the start's
+       DEF. ``keep`` lists ports, pins, pin_order, outline, placement and
+       clock_tree, ``layers`` TopMetal1, and ``except`` the change's new
+       registers and leaf buffers (``eco_NAME_clock_*``), with the reason
+   * - ``[[goal]]``
+     - ``cells_added``, ``cells_moved`` at 0 and ``nets_rerouted``, beside
+       the release's goals of power, cell area, setup and hold
+
+``make eco ECO=NAME`` builds the change and its GDS, and ``make signoff-eco
+ECO=NAME`` runs its sign-off, the project's own checks on its database and
+the equivalence check. ``make eco-bench-fault ECO=NAME`` shows the patched
+testbench failing on the release's RTL, ``make eco-views ECO=NAME`` builds
+its hand-off views and compares the abstract, and ``make drc-extra
+DRC_CONFIG=ECO ECO=NAME`` runs the extra DRC rules on its GDS. ``make
+signoff ECO=NAME`` signs off the release and then the change.
+
+Release 1.2 was built so, as the strobe width of section 3.5.4 on the routed
+database of release 1.1. It added 144 cells to 61,065, moved none and
+rerouted 265 nets (run 022). Its patches, cones and configuration stand in
+its commit c58a545, from which it still builds, and the change has since
+joined the RTL.

@@ -77,20 +77,23 @@ rules pass on its GDS, and its abstract equals release 1.1's in pins and
 outline (run 023's record, section 3). Release 1.2 adds the
 field STROBE_WIDTH in bits [18:16] of STROBE_OFFSET, which holds each frame
 strobe high for one to eight `core_clk` cycles, one at reset as in release
-1.1 (interface description, section 4). The change is an ECO: the RTL,
-testbench and model changes are patches in `eco/` that make applies to
-copies, and the layout keeps release 1.1's outline, pins, placement, clock
-tree and grid. The specification's section on the functional ECO gives its
-files and stages, which later ECOs reuse.
+1.1 (interface description, section 4). It was built as an ECO on release
+1.1's routed database. The ECO's RTL, testbench and model patches, its cones
+and its sign-off configuration stand only in commit c58a545, since the
+strobe width has joined the RTL. Release 1.2 builds from that commit with
+`make signoff`, which rebuilds release 1.1's database, builds the ECO on it
+and signs off both.
 
 **Release 1.1 is commit d0377d8** (run 018, 38.2 mW, the power recovery) and
-**release 1.0.1 is commit 88d56ce** (run 014, 53.9 mW). Each release builds
-from its own commit with `make signoff`. The records are in `runs/`.
+builds from that commit with `make signoff`, as **release 1.0.1** does from
+**commit 88d56ce** (run 014, 53.9 mW). The records are in `runs/`. The ECO
+stages stay for later changes on a routed release, with the change and its
+start database given to make (specification, section 13).
 
 `make views` builds the hand-off views from release 1.1's routed database
-into `build/flow/views/` without rebuilding a stage, and `make eco-views`
-the same views of the ECO's database into `build/eco/views/`, holding the
-abstract to release 1.1's in pins and outline. They are the merged GDS, the
+into `build/flow/views/` without rebuilding a stage, and `make eco-views
+ECO=NAME` the same views of an ECO's database into `build/eco/views/`,
+holding its abstract to the start's in pins and outline. They are the merged GDS, the
 abstract (`carrier_sync.lef`, with the L outline on the overlap layer), the
 final netlist, an SDC for each of the modes func, mbist and shift, and SPEF
 and a Liberty timing model for each of the slow, typical and fast corners. A
@@ -105,12 +108,11 @@ kind, and sets it beside an earlier run's.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `eco/` | Functional ECOs: RTL, testbench and model patches, and the registers each changes |
 | `tb/`, `model/` | Top-level testbench, with seeded stimulus generated at run time, and the reference model |
 | `constraints/` | SDC of the modes func, mbist and shift |
 | `flow/` | Floorplan, grid, scan, placement, clock tree, routing, ECO, grid study and view scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `signoff/` | Sign-off configurations of release 1.1 and of the ECO, locked limits and open items |
+| `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, power integrity, review findings |
 | `checks/` | The project's own checks of the targets that sign-off does not measure |
 | `scripts/` | CI driver, floorplan and abstract checks, current survey, power-integrity tables |
@@ -122,26 +124,26 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench with mutants through the sign-off command, the ECO's
-patched testbench on its patched RTL, the flow through global placement with
-its checks, equivalence of that netlist with the RTL, the early sign-off on
-the placed design, and the floorplan check against planted faults. `make all` builds through detailed placement, `make gds` to
+It runs the testbench with mutants through the sign-off command, the flow
+through global placement with its checks, equivalence of that netlist with
+the RTL, the early sign-off on the placed design, and the floorplan check
+against planted faults. `make all` builds through detailed placement, `make gds` to
 the merged GDS, `make views` the hand-off views, `make grid-study` the
 supply currents of a placed or routed layout, `make power-results` the
 power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
 DRC deck with its extra rules, `make power-breakdown` a sign-off run's power
 by unit and kind, `make setup-paths` the worst setup paths before repair,
-`make eco` the ECO's layout and GDS on release 1.1's routed database (`make
-eco-image` its picture, `make eco-equivalence` its netlist against the
-patched RTL, `make eco-bench-fault` its testbench failing on release 1.1's
-RTL, `make drc-extra DRC_CONFIG=ECO` the extra DRC rules on its
-GDS), and `make signoff` the whole sign-off and the project's own checks on
-both databases (`make own-checks`, with `make own-checks-faults` showing
-each of them fail on a planted bad input). Every result is rebuilt from
+`make eco ECO=NAME` a functional change's layout and GDS on the routed
+database of the release (`make eco-image` its picture, `make signoff-eco`
+its sign-off, own checks and equivalence, `make eco-bench-fault` its
+testbench failing on the release's RTL, `make drc-extra DRC_CONFIG=ECO` the
+extra DRC rules on its GDS), and `make signoff` the whole sign-off and the
+project's own checks (`make own-checks`, with `make own-checks-faults`
+showing each of them fail on a planted bad input). Every result is rebuilt from
 committed files.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools listed in `tools/README.rst`, `patch` and `z3`, with the IHP SG13G2 PDK
 in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run` on
-`signoff/carrier_sync.toml` and `signoff/carrier_sync_strobe_width.toml`
-counts as signed off. Open items stand in `signoff/pending`.
+`signoff/carrier_sync.toml`, and on a change's own configuration where a
+release is built as an ECO, counts as signed off. Open items stand in `signoff/pending`.

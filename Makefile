@@ -177,9 +177,9 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/synth.key
 	@cat $(ECO_DIR)/synth/cells_by_unit.txt
 
 # The difference of the two syntheses as patch commands
-$(ECO_DIR)/patch.tcl: $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
+$(ECO_DIR)/patch.tcl: $(ECO_START_NETLIST) $(ECO_START_DEF) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
 	@echo "eco: patch from $$(date +%T)"
-	python3 scripts/eco_patch.py $(ECO) $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
+	python3 scripts/eco_patch.py $(ECO) $(ECO_START_NETLIST) $(ECO_START_DEF) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
 	  $(CELL_LEF) $(SRAM_LEF) > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
 	@head -12 $(ECO_DIR)/patch_summary.txt
 

@@ -12,6 +12,9 @@ its fan-in cone, up to registers, ports and ties. A sink whose cone differs,
 or that is new, is changed. Its net is rebuilt from the new netlist, down to
 the first nets whose structure the start netlist already has, which the patch
 takes from the layout. Registers that only the start netlist has are removed.
+A start net that the start layout no longer holds, by its driver, its name or
+a register that it reaches, is built again like a new one, since the layout's
+repairs remove and rename cells of its synthesis.
 
 CONES lists the registers and output ports that the change alters, one a
 line, with * as the only wildcard. New registers need no entry.
@@ -23,7 +26,7 @@ layout against the new RTL then proves each such choice.
 
 New gates are named after the change, NAME.
 
-Usage: eco_patch.py NAME START.v NEW.v CONES LIBERTY PATCH.tcl SUMMARY.txt LEF...
+Usage: eco_patch.py NAME START.v START.def NEW.v CONES LIBERTY PATCH.tcl SUMMARY.txt LEF...
 """
 
 import hashlib
@@ -36,6 +39,7 @@ from collections import Counter, defaultdict
 SEQUENTIAL = re.compile(r"^(sg13g2_\w*(df|lgcp|dl)\w*|RM_\w+)$")
 TIE = re.compile(r"^sg13g2_tie")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+INVERTER = "sg13g2_inv_1"
 TREE_PINS = {"CLK", "RESET_B"}
 
 
@@ -149,6 +153,27 @@ def read_directions(lefs):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return directions
+
+
+def read_layout(path):
+    """Instance and net names of a DEF, without their escapes."""
+    instances = set()
+    nets = set()
+    section = None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section and words[0] == "-" and len(words) > 1:
+                (instances if section == "COMPONENTS" else nets).add(words[1].replace("\\", ""))
+    if not instances or not nets:
+        sys.exit(f"FAIL eco_patch: no components or nets in {path}")
+    return instances, nets
 
 
 def parse_function(text):
@@ -434,13 +459,15 @@ def sink_pins(netlist):
 
 
 def main():
-    if len(sys.argv) < 9:
+    if len(sys.argv) < 10:
         sys.exit(__doc__)
-    change, start_path, new_path, cones_path, liberty, patch_path, summary_path = sys.argv[1:8]
-    directions = read_directions(sys.argv[8:])
+    change, start_path, layout_path, new_path, cones_path, liberty, patch_path, summary_path = sys.argv[1:9]
+    directions = read_directions(sys.argv[9:])
     functions = read_functions(liberty)
     start = Netlist(start_path, directions)
     new = Netlist(new_path, directions)
+    new_cells = len(new.cells)
+    layout_instances, layout_nets = read_layout(layout_path)
 
     # A register's name ends in a suffix of its inferred kind, which can
     # differ between two syntheses; registers pair by the name before it.
@@ -459,12 +486,31 @@ def main():
     start_sig = Signatures(start, table)
     new_sig = Signatures(new, table)
 
-    # nets of the start netlist by structure
+    # A start net is found in the layout by its driver, by its name, or
+    # else on the pin of a register that it reaches, since the layout's
+    # repair can rebuild a driver under another name.
+    def register_sink(net):
+        for name, pin in start.sinks.get(net, []):
+            if SEQUENTIAL.match(start.cells[name]):
+                return name, pin
+        return "", ""
+
+    def in_layout(net):
+        if net in start.inputs or start.driver[net][0] in layout_instances or net in layout_nets:
+            return True
+        return register_sink(net)[0] in layout_instances
+
+    lost = set()
+
+    # nets of the start netlist by structure, those that the layout holds
+    # first
     start_by_sig = {}
     for net in sorted(start.inputs) + list(start.driver):
         if net in start.driver and BUFFER.match(start.cells[start.driver[net][0]]):
             continue
-        start_by_sig.setdefault(start_sig.of(net), net)
+        signature = start_sig.of(net)
+        if signature not in start_by_sig or not in_layout(start_by_sig[signature]) and in_layout(net):
+            start_by_sig[signature] = net
 
     # Changed sinks: the listed registers and ports, and every new register.
     # Other sinks whose structure differs are counted only, since synthesis
@@ -558,7 +604,7 @@ def main():
         """A start net proved equal to a new net, or None."""
         value = new_values.of(net)
         candidates = old_cone_by_value.get(value, []) if rare(value) else start_by_value.get(value, [])
-        for candidate in candidates[:8]:
+        for candidate in [c for c in candidates if in_layout(c)][:8]:
             proofs["tried"] += 1
             if proved_equal(new, net, start, candidate, functions):
                 proofs["proved"] += 1
@@ -570,6 +616,19 @@ def main():
     # nets to build: walk each changed sink's cone down to known structure
     new_gates = {}
     references = {}
+
+    # The layout makes a flop whose Q_N is open a scan flop without Q_N, so a
+    # complement that the start left open comes from a new inverter on Q.
+    def complement(register, net):
+        inverter = f"{register}.complement"
+        q_net = new.pins[register].setdefault("Q", f"{register}.Q")
+        new.driver[q_net] = (register, "Q")
+        new.cells[inverter] = INVERTER
+        new.pins[inverter] = {"A": q_net, "Y": net}
+        new.driver[net] = (inverter, "Y")
+        new_gates.setdefault(inverter, set()).add(net)
+        references[q_net] = ("old", register, "Q", "")
+        return ("new", net)
 
     def reference(net):
         if net in references:
@@ -588,6 +647,9 @@ def main():
                 stack.pop()
                 continue
             old = start_by_sig.get(signature)
+            if old is not None and not in_layout(old):
+                lost.add(old)
+                old = None
             if old is None and current not in changed_nets:
                 old = start_equal(current)
                 if old is not None:
@@ -615,6 +677,8 @@ def main():
             if SEQUENTIAL.match(new.cells[name]):
                 if name in new_registers:
                     references[current] = ("new", current)
+                elif pin == "Q_N" and "Q_N" not in start.pins[name]:
+                    references[current] = complement(name, current)
                 else:
                     references[current] = ("old", name, pin, "")
                 stack.pop()
@@ -650,15 +714,6 @@ def main():
         for pin, net in sorted(new.pins[name].items()):
             if new.directions[new.cells[name]][pin] != "OUTPUT":
                 gate_inputs.append((name, pin, reference(net)))
-
-    # A start net is found in the layout by its driver, by its name, or
-    # else on the pin of a register that it reaches, since the layout's
-    # repair can rebuild a driver under another name.
-    def register_sink(net):
-        for name, pin in start.sinks.get(net, []):
-            if SEQUENTIAL.match(start.cells[name]):
-                return name, pin
-        return "", ""
 
     def tcl_reference(ref):
         if ref[0] == "new":
@@ -706,7 +761,7 @@ def main():
     cells = Counter(new.cells[n] for n in list(new_gates) + new_registers)
     with open(summary_path, "w") as summary:
         summary.write(f"start netlist   {start_path}: {len(start.cells)} cells\n")
-        summary.write(f"new netlist     {new_path}: {len(new.cells)} cells\n")
+        summary.write(f"new netlist     {new_path}: {new_cells} cells\n")
         summary.write(f"changed sinks   {len(changed)}\n")
         summary.write(f"registers renamed to their start names {len(mapping)}\n")
         summary.write(f"new registers   {len(new_registers)}\n")
@@ -714,6 +769,7 @@ def main():
         summary.write(f"new gates       {len(new_gates)}\n")
         summary.write(f"nets taken from the start by proof {len(matched_by_value)} ({proofs['proved']} of {proofs['tried']} proofs)\n")
         summary.write(f"listed sinks proved unchanged {len(unchanged)}\n")
+        summary.write(f"start nets not in the layout, built again {len(lost)}\n")
         summary.write(f"unlisted sinks of another structure {sum(unlisted.values())} (synthesis alone), by unit:\n")
         for unit, count in sorted(unlisted.items()):
             summary.write(f"  {unit:24s} {count}\n")

@@ -202,8 +202,11 @@ $(ECO_DIR)/eco_insert.odb: $(ECO_DIR)/eco_insert.key
 	$(call run_eco_layout,flow/eco_insert.tcl,$(ECO_DIR)/logs/eco_insert.log)
 	@grep -E "^eco: [0-9]+ cells added|gave way" $(ECO_DIR)/logs/eco_insert.log
 
+# Each stage also reads the lists of cells and nets that the one before
+# wrote, and the keep-outs.
 $(ECO_DIR)/eco_repair.key: $(ECO_DIR)/eco_insert.odb FORCE
-	$(call content_key,$(ECO_DIR)/eco_insert.odb $(ECO_SCRIPTS) flow/eco_repair.tcl)
+	$(call content_key,$(ECO_DIR)/eco_insert.odb $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/eco_nets.txt \
+	  $(ECO_DIR)/eco_keepout_boxes.tcl $(ECO_SCRIPTS) flow/eco_repair.tcl)
 
 $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
 	@echo "eco: repair from $$(date +%T)"
@@ -211,7 +214,8 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
 	@grep -E "^eco: [0-9]+ cells added by repair|gave way" $(ECO_DIR)/logs/eco_repair.log
 
 $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_repair.odb FORCE
-	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_SCRIPTS) flow/eco_route.tcl scripts/eco_splice.py flow/eco_finish.tcl)
+	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_DIR)/eco_repair_cells.txt $(ECO_DIR)/eco_repair_nets.txt \
+	  $(ECO_DIR)/eco_keepout_boxes.tcl $(ECO_SCRIPTS) flow/eco_route.tcl scripts/eco_splice.py flow/eco_finish.tcl)
 
 # The patch's nets are routed with every other net held, and the held nets'
 # wiring is then spliced back as it was.

@@ -180,6 +180,7 @@ while {[llength $queue]} {
   odb::dbInst_destroy $inst
   incr ::eco_removed
   dict set swept $net 1
+  foreach input $inputs { lappend ::eco_touched_names [$input getName] }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
   lappend queue {*}$inputs
 }

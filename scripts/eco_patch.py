@@ -12,9 +12,11 @@ its fan-in cone, up to registers, ports and ties. A sink whose cone differs,
 or that is new, is changed. Its net is rebuilt from the new netlist, down to
 the first nets whose structure the start netlist already has, which the patch
 takes from the layout. Registers that only the start netlist has are removed.
-A start net that the start layout no longer holds, by its driver, its name or
-a register that it reaches, is built again like a new one, since the layout's
-repairs remove and rename cells of its synthesis.
+Each start net that the patch takes is found in the start layout, by its
+driver, its name or a register that it reaches, and proved there equal to the
+new net. One that the layout no longer holds, or whose function the layout's
+repairs changed (an inverter put in front of a named gate, say), is built
+again like a new one.
 
 CONES lists the registers and output ports that the change alters, one a
 line, with * as the only wildcard. New registers need no entry.
@@ -155,25 +157,55 @@ def read_directions(lefs):
     return directions
 
 
-def read_layout(path):
-    """Instance and net names of a DEF, without their escapes."""
-    instances = set()
-    nets = set()
-    section = None
-    with open(path) as layout:
-        for line in layout:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] in ("COMPONENTS", "NETS"):
-                section = words[0]
-            elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-            elif section and words[0] == "-" and len(words) > 1:
-                (instances if section == "COMPONENTS" else nets).add(words[1].replace("\\", ""))
-    if not instances or not nets:
-        sys.exit(f"FAIL eco_patch: no components or nets in {path}")
-    return instances, nets
+class Layout(Netlist):
+    """Connectivity of a DEF as a netlist. A net on an input port takes the
+    port's name, as in a Verilog netlist."""
+
+    def __init__(self, path, directions, inputs):
+        self.port_inputs = inputs
+        super().__init__(path, directions)
+
+    def read(self, path):
+        section = None
+        statement = None
+        with open(path) as layout:
+            for line in layout:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+                    section = words[0]
+                    continue
+                if words[0] == "END" and words[1:2] == [section]:
+                    section = None
+                    continue
+                if section == "COMPONENTS" and words[0] == "-":
+                    name = words[1].replace("\\", "")
+                    self.cells[name] = words[2]
+                    self.pins[name] = {}
+                elif section == "NETS":
+                    if words[0] == "-":
+                        statement = [line]
+                    elif statement is not None:
+                        statement.append(line)
+                    if statement is not None and ("+" in words or ";" in words):
+                        self.connect(" ".join(statement))
+                        statement = None
+        if not self.cells or not self.pins:
+            sys.exit(f"FAIL eco_patch: no components or nets in {path}")
+
+    def connect(self, text):
+        text = text.split(" + ")[0].split(";")[0].replace("\\", "")
+        name = text.split()[1]
+        pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+        for instance, pin in pairs:
+            if instance == "PIN" and pin in self.port_inputs:
+                name = pin
+        for instance, pin in pairs:
+            if instance == "PIN":
+                (self.inputs if pin in self.port_inputs else self.outputs).add(pin)
+            elif instance in self.pins:
+                self.pins[instance][pin] = name
 
 
 def parse_function(text):
@@ -467,7 +499,7 @@ def main():
     start = Netlist(start_path, directions)
     new = Netlist(new_path, directions)
     new_cells = len(new.cells)
-    layout_instances, layout_nets = read_layout(layout_path)
+    layout = Layout(layout_path, directions, start.inputs)
 
     # A register's name ends in a suffix of its inferred kind, which can
     # differ between two syntheses; registers pair by the name before it.
@@ -495,10 +527,30 @@ def main():
                 return name, pin
         return "", ""
 
+    def layout_net(net):
+        """The layout's net that the patch's Tcl finds for a start net."""
+        if net in start.inputs:
+            return net if net in layout.inputs else None
+        name, pin = start.driver[net]
+        if name in layout.cells:
+            return layout.pins[name].get(pin)
+        if net in layout.driver or net in layout.sinks:
+            return net
+        name, pin = register_sink(net)
+        return layout.pins[name].get(pin) if name in layout.cells else None
+
     def in_layout(net):
-        if net in start.inputs or start.driver[net][0] in layout_instances or net in layout_nets:
-            return True
-        return register_sink(net)[0] in layout_instances
+        return layout_net(net) is not None
+
+    held = {}
+
+    def holds(start_net, new_net):
+        """True when the layout's net for a start net is proved equal to a
+        new net."""
+        if (start_net, new_net) not in held:
+            found = layout_net(start_net)
+            held[(start_net, new_net)] = found is not None and proved_equal(layout, found, new, new_net, functions)
+        return held[(start_net, new_net)]
 
     lost = set()
 
@@ -606,7 +658,7 @@ def main():
         candidates = old_cone_by_value.get(value, []) if rare(value) else start_by_value.get(value, [])
         for candidate in [c for c in candidates if in_layout(c)][:8]:
             proofs["tried"] += 1
-            if proved_equal(new, net, start, candidate, functions):
+            if proved_equal(new, net, start, candidate, functions) and holds(candidate, net):
                 proofs["proved"] += 1
                 return candidate
         return None
@@ -620,7 +672,7 @@ def main():
     # The layout makes a flop whose Q_N is open a scan flop without Q_N, so a
     # complement that the start left open comes from a new inverter on Q.
     def complement(register, net):
-        inverter = f"{register}.complement"
+        inverter = f"{register}_complement"
         q_net = new.pins[register].setdefault("Q", f"{register}.Q")
         new.driver[q_net] = (register, "Q")
         new.cells[inverter] = INVERTER
@@ -647,7 +699,7 @@ def main():
                 stack.pop()
                 continue
             old = start_by_sig.get(signature)
-            if old is not None and not in_layout(old):
+            if old is not None and not holds(old, current):
                 lost.add(old)
                 old = None
             if old is None and current not in changed_nets:
@@ -769,7 +821,8 @@ def main():
         summary.write(f"new gates       {len(new_gates)}\n")
         summary.write(f"nets taken from the start by proof {len(matched_by_value)} ({proofs['proved']} of {proofs['tried']} proofs)\n")
         summary.write(f"listed sinks proved unchanged {len(unchanged)}\n")
-        summary.write(f"start nets not in the layout, built again {len(lost)}\n")
+        summary.write(f"start nets that the layout lost or changed, built again {len(lost)}\n")
+        summary.write(f"start nets proved equal in the layout {sum(held.values())} of {len(held)}\n")
         summary.write(f"unlisted sinks of another structure {sum(unlisted.values())} (synthesis alone), by unit:\n")
         for unit, count in sorted(unlisted.items()):
             summary.write(f"  {unit:24s} {count}\n")

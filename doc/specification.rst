@@ -1139,11 +1139,15 @@ release's commit.
 The patched RTL is synthesized by the release's synthesis script. The patch
 generator compares the fan-in cone of each listed register and output, and
 of every new register, with the start's synthesis. Each net of such a cone
-that the start's netlist already builds is taken from the layout, found by
-structure or by a proof of equal function. Only the rest is added, and the
-new cells are named after the change. Registers pair by name, and synthesis
-must keep a net that the change reads as a named net (``keep``), where the
-change only adds to it. The stages below then run on the start database,
+that the start's netlist already builds, found by structure or by a proof of
+equal function, is taken from the layout. It must then also be proved equal
+in the start layout's own connectivity, read from its DEF, because the
+layout's repairs put inverters in front of some named gates and so change
+what their nets carry. Only the rest is added, and the new cells are named
+after the change. A complement that the start left open on a flop comes from
+a new inverter on Q, since the layout makes such a flop a scan flop without
+Q_N. Registers pair by name, and synthesis must keep a net that the change
+reads as a named net (``keep``), where the change only adds to it. The stages below then run on the start database,
 each saving a database.
 
 .. list-table:: ECO stages
@@ -1154,7 +1158,8 @@ each saving a database.
      - Work
    * - Insert
      - The keep-outs are read from the start. The new cells are created and
-       joined, dead logic is swept, and new flops become scan flops. Each
+       joined, dead logic is swept, and the nets that lose a pin to the sweep
+       are routed again with the patch. New flops become scan flops. Each
        cell starts beside the start registers that it feeds, a flop behind a
        clock gate among that gate's flops. Each new flop takes the nearest
        clock leaf with room under the fanout limit of 8 whose buffer lies
@@ -1213,7 +1218,9 @@ power entries stay as they are.
      - ``start`` ``build/eco/start.def``, which make links to the start's
        DEF. ``keep`` lists ports, pins, pin_order, outline, placement and
        clock_tree, ``layers`` TopMetal1, and ``except`` the change's new
-       registers and leaf buffers (``eco_NAME_clock_*``), with the reason
+       registers and leaf buffers (``eco_NAME_clock_*``) and the start cells
+       that the sweep removed (``eco: removed`` in the insert stage's log),
+       with the reason
    * - ``[[goal]]``
      - ``cells_added``, ``cells_moved`` at 0 and ``nets_rerouted``, beside
        the release's goals of power, cell area, setup and hold

@@ -170,7 +170,7 @@ proc eco_find_keepouts {file} {
     } else {
       set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
       set inst [$block findInst $name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {"[" "\[" "]" "\]"} $name]] }
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]] }
       if {$inst eq "NULL"} { error "eco: $pin of the start's sign-off report is not in the layout" }
       set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
       set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]

@@ -1147,8 +1147,8 @@ what their nets carry. Only the rest is added, and the new cells are named
 after the change. A complement that the start left open on a flop comes from
 a new inverter on Q, since the layout makes such a flop a scan flop without
 Q_N. Registers pair by name, and synthesis must keep a net that the change
-reads as a named net (``keep``), where the change only adds to it. The stages below then run on the start database,
-each saving a database.
+reads as a named net (``keep``), where the change only adds to it. The
+stages below then run on the start database, each saving a database.
 
 .. list-table:: ECO stages
    :header-rows: 1
@@ -1192,6 +1192,12 @@ such a net's wiring pushes it aside and adds wire load. The stages stop when
 the report judged another DEF than the start's, or when the report or the
 check's rail table is missing. The equivalence check proves the routed ECO
 netlist equal to the patched RTL.
+
+The stages time the patch on the nominal extraction, while sign-off reads
+12% more capacitance at the slow corner, and start drivers keep their size.
+A start net that takes new loads can therefore lose more slack at sign-off
+than the route stage reports, most on paths with slow edges. Only the ECO's
+own sign-off run judges its timing.
 
 13.3 Sign-off of a Change
 -------------------------

@@ -120,15 +120,27 @@ gds: $(GDS)
 # Functional ECO
 # ----------------------------------------------------------------------------
 
-# The change is patched into copies of the RTL, testbench and model, which
-# are synthesized, and the difference from the release's synthesis is
-# placed and routed into the release's routed database.
-ECO          ?= strobe_width
+# A change named by ECO is patched into copies of the RTL, testbench and
+# model, which are synthesized, and the difference from the start's
+# synthesis is placed and routed into the start's routed database.
+ECO          ?=
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_RTL      := $(RTL:%=$(ECO_SRC)/%)
-ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)_*.patch))
-ECO_CONES    := eco/$(ECO).cones
+ECO_PATCHES  ?= $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_CONES    ?= eco/$(ECO).cones
+ECO_CONFIG   ?= signoff/carrier_sync_$(ECO).toml
+
+# The start is the released layout: its routed database and DEF, the
+# synthesis that it was built from, its sign-off run, that run's own
+# checks, and its abstract. By default it is this build's release.
+ECO_START_DB       ?= $(FLOW_DIR)/route.odb
+ECO_START_DEF      ?= $(ECO_START_DB:.odb=.def)
+ECO_START_NETLIST  ?= $(NETLIST)
+ECO_START_SIGNOFF  ?= build/signoff/full
+ECO_START_CHECKS   ?= build/checks
+ECO_START_ABSTRACT ?= $(ABSTRACT)
+
 ECO_DESIGN   := $(ECO_SRC)/design.json
 ECO_NETLIST  := $(ECO_DIR)/synth/carrier_sync.v
 ECO_GDS      := $(ECO_DIR)/carrier_sync.gds
@@ -136,12 +148,18 @@ ECO_SCRIPTS  := $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) tools/eco.mk flow/eco_settings
 CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+ifeq ($(ECO),)
+ifneq ($(filter eco eco-% signoff-eco,$(MAKECMDGOALS))$(filter ECO,$(DRC_CONFIG)),)
+$(error ECO must name the change, as in make eco ECO=NAME)
+endif
+endif
+
 $(ECO_SRC)/sources.key: FORCE
 	$(call content_key,$(RTL) $(wildcard tb/*.sv model/*.sv) design.json $(ECO_PATCHES))
 
 # Patched copies and a design description that names them
 $(ECO_DESIGN): $(ECO_SRC)/sources.key
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches eco/$(ECO)_*.patch"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches for $(ECO), as eco/$(ECO)_*.patch"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
@@ -160,22 +178,36 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/synth.key
 	@cat $(ECO_DIR)/synth/cells_by_unit.txt
 
 # The difference of the two syntheses as patch commands
-$(ECO_DIR)/patch.tcl: $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
+$(ECO_DIR)/patch.tcl: $(ECO_START_NETLIST) $(ECO_START_DEF) $(ECO_NETLIST) $(ECO_CONES) scripts/eco_patch.py
 	@echo "eco: patch from $$(date +%T)"
-	python3 scripts/eco_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
+	python3 scripts/eco_patch.py $(ECO) $(ECO_START_NETLIST) $(ECO_START_DEF) $(ECO_NETLIST) $(ECO_CONES) $(CELL_LIB) $@ $(ECO_DIR)/patch_summary.txt \
 	  $(CELL_LEF) $(SRAM_LEF) > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
 	@head -12 $(ECO_DIR)/patch_summary.txt
 
-$(ECO_DIR)/eco_insert.key: $(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl FORCE
-	$(call content_key,$(FLOW_DIR)/route.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/eco_insert.tcl)
+# What new cells keep away from, read from the start's sign-off report and
+# its supply EM check of record. The start's DEF is linked beside it for
+# the [frozen] table of the ECO's configuration.
+$(ECO_DIR)/eco_keepouts.tcl: $(ECO_START_DEF) $(ECO_START_SIGNOFF)/report.json \
+                             $(ECO_START_CHECKS)/supply_em_balanced/rails.csv scripts/eco_keepouts.py
+	@mkdir -p $(ECO_DIR)
+	ln -sfn $(abspath $(ECO_START_DEF)) $(ECO_DIR)/start.def
+	python3 scripts/eco_keepouts.py $(ECO_START_DEF) $(ECO_START_SIGNOFF)/report.json \
+	  $(ECO_START_CHECKS)/supply_em_balanced $@
+
+$(ECO_DIR)/eco_insert.key: $(ECO_START_DB) $(ECO_DIR)/patch.tcl $(ECO_DIR)/eco_keepouts.tcl FORCE
+	$(call content_key,$(ECO_START_DB) $(ECO_DIR)/patch.tcl $(ECO_DIR)/eco_keepouts.tcl $(ECO_SCRIPTS) flow/scan.tcl \
+	  flow/eco_insert.tcl)
 
 $(ECO_DIR)/eco_insert.odb: $(ECO_DIR)/eco_insert.key
 	@echo "eco: insert from $$(date +%T)"
 	$(call run_eco_layout,flow/eco_insert.tcl,$(ECO_DIR)/logs/eco_insert.log)
 	@grep -E "^eco: [0-9]+ cells added|gave way" $(ECO_DIR)/logs/eco_insert.log
 
+# Each stage also reads the lists of cells and nets that the one before
+# wrote, and the keep-outs.
 $(ECO_DIR)/eco_repair.key: $(ECO_DIR)/eco_insert.odb FORCE
-	$(call content_key,$(ECO_DIR)/eco_insert.odb $(ECO_SCRIPTS) flow/eco_repair.tcl)
+	$(call content_key,$(ECO_DIR)/eco_insert.odb $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/eco_nets.txt \
+	  $(ECO_DIR)/eco_keepout_boxes.tcl $(ECO_SCRIPTS) flow/eco_repair.tcl)
 
 $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
 	@echo "eco: repair from $$(date +%T)"
@@ -183,7 +215,8 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
 	@grep -E "^eco: [0-9]+ cells added by repair|gave way" $(ECO_DIR)/logs/eco_repair.log
 
 $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_repair.odb FORCE
-	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_SCRIPTS) flow/eco_route.tcl scripts/eco_splice.py flow/eco_finish.tcl)
+	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_DIR)/eco_repair_cells.txt $(ECO_DIR)/eco_repair_nets.txt \
+	  $(ECO_DIR)/eco_keepout_boxes.tcl $(ECO_SCRIPTS) flow/eco_route.tcl scripts/eco_splice.py flow/eco_finish.tcl)
 
 # The patch's nets are routed with every other net held, and the held nets'
 # wiring is then spliced back as it was.
@@ -211,34 +244,34 @@ $(ECO_DIR)/eco_layout.png: $(ECO_DIR)/eco_route.odb flow/eco_image.py
 eco-image: $(ECO_DIR)/eco_layout.png
 
 # Hand-off views of the ECO's database, built by the views' own rules in the
-# ECO's folder, and its abstract held to release 1.1's in pins and outline
+# ECO's folder, and its abstract held to the start's in pins and outline
 eco-views: $(ECO_GDS)
 	ln -sf eco_route.odb $(ECO_DIR)/route.odb
 	ln -sf eco_route.def $(ECO_DIR)/route.def
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR)
-	@test -s $(ABSTRACT) || { echo "eco-views: no release 1.1 abstract, make views first"; exit 1; }
-	python3 scripts/compare_abstracts.py $(ABSTRACT) $(ECO_DIR)/views/carrier_sync.lef
+	@test -s $(ECO_START_ABSTRACT) || { echo "eco-views: no start abstract $(ECO_START_ABSTRACT), make views first"; exit 1; }
+	python3 scripts/compare_abstracts.py $(ECO_START_ABSTRACT) $(ECO_DIR)/views/carrier_sync.lef
 
 # The comparison must fail on a pin moved along its edge.
 eco-views-fault:
 	@mkdir -p $(ECO_DIR)/views/work/fault
 	awk '/^  PIN frame_strobe\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 10; $$4 += 10; print "        " $$0; pin = 0; next } { print }' \
 	  $(ECO_DIR)/views/carrier_sync.lef > $(ECO_DIR)/views/work/fault/moved_pin.lef
-	@python3 scripts/compare_abstracts.py $(ABSTRACT) $(ECO_DIR)/views/work/fault/moved_pin.lef \
+	@python3 scripts/compare_abstracts.py $(ECO_START_ABSTRACT) $(ECO_DIR)/views/work/fault/moved_pin.lef \
 	  > $(ECO_DIR)/views/work/fault/compare.txt 2>&1; status=$$?; line=$$(head -1 $(ECO_DIR)/views/work/fault/compare.txt); \
 	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -q "frame_strobe\[0\]"; then \
 	    echo "MISSED compare_abstracts: exit $$status on a moved pin: $$line"; exit 1; fi; \
 	  echo "caught compare_abstracts (moved_pin): $$line"
 
-# The patched testbench must fail on the release's RTL, which has no
-# STROBE_WIDTH, through the ECO configuration's bench check.
+# The patched testbench must fail on the release's RTL, which lacks the
+# change, through the ECO configuration's bench check.
 ECO_FAULT_DIR := $(ECO_DIR)/bench_fault
 
 eco-bench-fault: $(ECO_DESIGN)
 	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.split(sys.argv[2] + "/", 1)[-1] for f in d["files"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC) $(ECO_FAULT_DIR)/design.json
-	sed 's|^design *=.*|design = "$(ECO_FAULT_DIR)/design.json"|' signoff/carrier_sync_$(ECO).toml > $(ECO_FAULT_DIR)/config.toml
+	sed 's|^design *=.*|design = "$(ECO_FAULT_DIR)/design.json"|' $(ECO_CONFIG) > $(ECO_FAULT_DIR)/config.toml
 	@signoff run $(ECO_FAULT_DIR)/config.toml --only bench --out $(ECO_FAULT_DIR)/out -j $(SIGNOFF_JOBS) \
 	  > $(ECO_FAULT_DIR)/bench.log 2>&1; line=$$(grep -m1 '^FAIL  bench' $(ECO_FAULT_DIR)/bench.log); \
 	  if [ -z "$$line" ]; then tail -5 $(ECO_FAULT_DIR)/bench.log; echo "MISSED eco bench: passed on the release's RTL"; exit 1; fi; \
@@ -391,30 +424,26 @@ grid-study: export OHMS = $(STUDY_OHMS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run on the routed layout of release 1.1, then the
-# project's own checks, which read that run's final netlist; then the same
-# for the ECO's layout under its own configuration, with the equivalence of
-# its routed netlist and the patched RTL. Each runs even when one before it
-# fails.
+# The whole sign-off run on the routed layout, then the project's own checks,
+# which read that run's final netlist. With ECO set, the change is then
+# built on that layout and signed off under its own configuration. Each
+# part runs even when one before it fails.
 SIGNOFF_OUT     ?= build/signoff/full
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
 ECO_CHECKS_DIR  ?= build/checks_$(ECO)
 SIGNOFF_JOBS    ?= 8
 
-signoff: $(GDS) $(ECO_GDS)
+signoff: $(GDS)
 	@status=0; \
 	signoff run signoff/carrier_sync.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	if [ -n "$(ECO)" ]; then $(MAKE) --no-print-directory signoff-eco || status=1; fi; \
 	exit $$status
 
-# The ECO's sign-off and own checks alone
+# The ECO's sign-off, own checks and equivalence alone
 signoff-eco: $(ECO_GDS)
 	@status=0; \
-	signoff run signoff/carrier_sync_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
@@ -425,7 +454,7 @@ signoff-eco: $(ECO_GDS)
 # configuration and GDS.
 DRC_CONFIG    ?= release
 DRC_EXTRA_OUT ?= build/signoff/drc_extra$(if $(filter ECO,$(DRC_CONFIG)),_$(ECO))
-DRC_TOML      := $(if $(filter ECO,$(DRC_CONFIG)),signoff/carrier_sync_$(ECO).toml,signoff/carrier_sync.toml)
+DRC_TOML      := $(if $(filter ECO,$(DRC_CONFIG)),$(ECO_CONFIG),signoff/carrier_sync.toml)
 DRC_NAME      := $(if $(filter ECO,$(DRC_CONFIG)),carrier_sync_$(ECO),carrier_sync)
 
 drc-extra: $(if $(filter ECO,$(DRC_CONFIG)),$(ECO_GDS),$(GDS))

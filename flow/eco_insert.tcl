@@ -12,6 +12,10 @@ source flow/eco_place.tcl
 set ::clock_tree_built 1
 load_design $::env(START_DB) func
 
+# Keep-outs from the start's sign-off run, found before the patch
+source $flow_dir/eco_keepouts.tcl
+eco_find_keepouts $flow_dir/eco_keepout_boxes.tcl
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set ::eco_block $block
@@ -176,6 +180,7 @@ while {[llength $queue]} {
   odb::dbInst_destroy $inst
   incr ::eco_removed
   dict set swept $net 1
+  foreach input $inputs { lappend ::eco_touched_names [$input getName] }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
   lappend queue {*}$inputs
 }

@@ -12,6 +12,11 @@ its fan-in cone, up to registers, ports and ties. A sink whose cone differs,
 or that is new, is changed. Its net is rebuilt from the new netlist, down to
 the first nets whose structure the start netlist already has, which the patch
 takes from the layout. Registers that only the start netlist has are removed.
+Each start net that the patch takes is found in the start layout, by its
+driver, its name or a register that it reaches, and proved there equal to the
+new net. One that the layout no longer holds, or whose function the layout's
+repairs changed (an inverter put in front of a named gate, say), is built
+again like a new one.
 
 CONES lists the registers and output ports that the change alters, one a
 line, with * as the only wildcard. New registers need no entry.
@@ -21,7 +26,9 @@ same values under random patterns stands in for it, if those values are
 neither nearly all 0 nor nearly all 1. The equivalence check of the patched
 layout against the new RTL then proves each such choice.
 
-Usage: eco_patch.py START.v NEW.v CONES LIBERTY PATCH.tcl SUMMARY.txt LEF...
+New gates are named after the change, NAME.
+
+Usage: eco_patch.py NAME START.v START.def NEW.v CONES LIBERTY PATCH.tcl SUMMARY.txt LEF...
 """
 
 import hashlib
@@ -34,6 +41,7 @@ from collections import Counter, defaultdict
 SEQUENTIAL = re.compile(r"^(sg13g2_\w*(df|lgcp|dl)\w*|RM_\w+)$")
 TIE = re.compile(r"^sg13g2_tie")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+INVERTER = "sg13g2_inv_1"
 TREE_PINS = {"CLK", "RESET_B"}
 
 
@@ -147,6 +155,57 @@ def read_directions(lefs):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return directions
+
+
+class Layout(Netlist):
+    """Connectivity of a DEF as a netlist. A net on an input port takes the
+    port's name, as in a Verilog netlist."""
+
+    def __init__(self, path, directions, inputs):
+        self.port_inputs = inputs
+        super().__init__(path, directions)
+
+    def read(self, path):
+        section = None
+        statement = None
+        with open(path) as layout:
+            for line in layout:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+                    section = words[0]
+                    continue
+                if words[0] == "END" and words[1:2] == [section]:
+                    section = None
+                    continue
+                if section == "COMPONENTS" and words[0] == "-":
+                    name = words[1].replace("\\", "")
+                    self.cells[name] = words[2]
+                    self.pins[name] = {}
+                elif section == "NETS":
+                    if words[0] == "-":
+                        statement = [line]
+                    elif statement is not None:
+                        statement.append(line)
+                    if statement is not None and ("+" in words or ";" in words):
+                        self.connect(" ".join(statement))
+                        statement = None
+        if not self.cells or not self.pins:
+            sys.exit(f"FAIL eco_patch: no components or nets in {path}")
+
+    def connect(self, text):
+        text = text.split(" + ")[0].split(";")[0].replace("\\", "")
+        name = text.split()[1]
+        pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+        for instance, pin in pairs:
+            if instance == "PIN" and pin in self.port_inputs:
+                name = pin
+        for instance, pin in pairs:
+            if instance == "PIN":
+                (self.inputs if pin in self.port_inputs else self.outputs).add(pin)
+            elif instance in self.pins:
+                self.pins[instance][pin] = name
 
 
 def parse_function(text):
@@ -432,13 +491,15 @@ def sink_pins(netlist):
 
 
 def main():
-    if len(sys.argv) < 8:
+    if len(sys.argv) < 10:
         sys.exit(__doc__)
-    start_path, new_path, cones_path, liberty, patch_path, summary_path = sys.argv[1:7]
-    directions = read_directions(sys.argv[7:])
+    change, start_path, layout_path, new_path, cones_path, liberty, patch_path, summary_path = sys.argv[1:9]
+    directions = read_directions(sys.argv[9:])
     functions = read_functions(liberty)
     start = Netlist(start_path, directions)
     new = Netlist(new_path, directions)
+    new_cells = len(new.cells)
+    layout = Layout(layout_path, directions, start.inputs)
 
     # A register's name ends in a suffix of its inferred kind, which can
     # differ between two syntheses; registers pair by the name before it.
@@ -457,12 +518,51 @@ def main():
     start_sig = Signatures(start, table)
     new_sig = Signatures(new, table)
 
-    # nets of the start netlist by structure
+    # A start net is found in the layout by its driver, by its name, or
+    # else on the pin of a register that it reaches, since the layout's
+    # repair can rebuild a driver under another name.
+    def register_sink(net):
+        for name, pin in start.sinks.get(net, []):
+            if SEQUENTIAL.match(start.cells[name]):
+                return name, pin
+        return "", ""
+
+    def layout_net(net):
+        """The layout's net that the patch's Tcl finds for a start net."""
+        if net in start.inputs:
+            return net if net in layout.inputs else None
+        name, pin = start.driver[net]
+        if name in layout.cells:
+            return layout.pins[name].get(pin)
+        if net in layout.driver or net in layout.sinks:
+            return net
+        name, pin = register_sink(net)
+        return layout.pins[name].get(pin) if name in layout.cells else None
+
+    def in_layout(net):
+        return layout_net(net) is not None
+
+    held = {}
+
+    def holds(start_net, new_net):
+        """True when the layout's net for a start net is proved equal to a
+        new net."""
+        if (start_net, new_net) not in held:
+            found = layout_net(start_net)
+            held[(start_net, new_net)] = found is not None and proved_equal(layout, found, new, new_net, functions)
+        return held[(start_net, new_net)]
+
+    lost = set()
+
+    # nets of the start netlist by structure, those that the layout holds
+    # first
     start_by_sig = {}
     for net in sorted(start.inputs) + list(start.driver):
         if net in start.driver and BUFFER.match(start.cells[start.driver[net][0]]):
             continue
-        start_by_sig.setdefault(start_sig.of(net), net)
+        signature = start_sig.of(net)
+        if signature not in start_by_sig or not in_layout(start_by_sig[signature]) and in_layout(net):
+            start_by_sig[signature] = net
 
     # Changed sinks: the listed registers and ports, and every new register.
     # Other sinks whose structure differs are counted only, since synthesis
@@ -556,9 +656,9 @@ def main():
         """A start net proved equal to a new net, or None."""
         value = new_values.of(net)
         candidates = old_cone_by_value.get(value, []) if rare(value) else start_by_value.get(value, [])
-        for candidate in candidates[:8]:
+        for candidate in [c for c in candidates if in_layout(c)][:8]:
             proofs["tried"] += 1
-            if proved_equal(new, net, start, candidate, functions):
+            if proved_equal(new, net, start, candidate, functions) and holds(candidate, net):
                 proofs["proved"] += 1
                 return candidate
         return None
@@ -568,6 +668,19 @@ def main():
     # nets to build: walk each changed sink's cone down to known structure
     new_gates = {}
     references = {}
+
+    # The layout makes a flop whose Q_N is open a scan flop without Q_N, so a
+    # complement that the start left open comes from a new inverter on Q.
+    def complement(register, net):
+        inverter = f"{register}_complement"
+        q_net = new.pins[register].setdefault("Q", f"{register}.Q")
+        new.driver[q_net] = (register, "Q")
+        new.cells[inverter] = INVERTER
+        new.pins[inverter] = {"A": q_net, "Y": net}
+        new.driver[net] = (inverter, "Y")
+        new_gates.setdefault(inverter, set()).add(net)
+        references[q_net] = ("old", register, "Q", "")
+        return ("new", net)
 
     def reference(net):
         if net in references:
@@ -586,6 +699,9 @@ def main():
                 stack.pop()
                 continue
             old = start_by_sig.get(signature)
+            if old is not None and not holds(old, current):
+                lost.add(old)
+                old = None
             if old is None and current not in changed_nets:
                 old = start_equal(current)
                 if old is not None:
@@ -613,6 +729,8 @@ def main():
             if SEQUENTIAL.match(new.cells[name]):
                 if name in new_registers:
                     references[current] = ("new", current)
+                elif pin == "Q_N" and "Q_N" not in start.pins[name]:
+                    references[current] = complement(name, current)
                 else:
                     references[current] = ("old", name, pin, "")
                 stack.pop()
@@ -649,15 +767,6 @@ def main():
             if new.directions[new.cells[name]][pin] != "OUTPUT":
                 gate_inputs.append((name, pin, reference(net)))
 
-    # A start net is found in the layout by its driver, by its name, or
-    # else on the pin of a register that it reaches, since the layout's
-    # repair can rebuild a driver under another name.
-    def register_sink(net):
-        for name, pin in start.sinks.get(net, []):
-            if SEQUENTIAL.match(start.cells[name]):
-                return name, pin
-        return "", ""
-
     def tcl_reference(ref):
         if ref[0] == "new":
             return "{new {%s}}" % ref[1]
@@ -667,7 +776,7 @@ def main():
 
     # New gates take names of their own, since the new netlist's gate names
     # can stand for other cells in the layout. They keep their unit's path.
-    label = "eco_" + re.sub(r"\.cones$", "", cones_path.split("/")[-1])
+    label = "eco_" + change
     gate_names = {}
     for index, name in enumerate(sorted(new_gates)):
         unit = name.rsplit(".", 1)[0] + "." if "." in name else ""
@@ -704,7 +813,7 @@ def main():
     cells = Counter(new.cells[n] for n in list(new_gates) + new_registers)
     with open(summary_path, "w") as summary:
         summary.write(f"start netlist   {start_path}: {len(start.cells)} cells\n")
-        summary.write(f"new netlist     {new_path}: {len(new.cells)} cells\n")
+        summary.write(f"new netlist     {new_path}: {new_cells} cells\n")
         summary.write(f"changed sinks   {len(changed)}\n")
         summary.write(f"registers renamed to their start names {len(mapping)}\n")
         summary.write(f"new registers   {len(new_registers)}\n")
@@ -712,6 +821,8 @@ def main():
         summary.write(f"new gates       {len(new_gates)}\n")
         summary.write(f"nets taken from the start by proof {len(matched_by_value)} ({proofs['proved']} of {proofs['tried']} proofs)\n")
         summary.write(f"listed sinks proved unchanged {len(unchanged)}\n")
+        summary.write(f"start nets that the layout lost or changed, built again {len(lost)}\n")
+        summary.write(f"start nets proved equal in the layout {sum(held.values())} of {len(held)}\n")
         summary.write(f"unlisted sinks of another structure {sum(unlisted.values())} (synthesis alone), by unit:\n")
         for unit, count in sorted(unlisted.items()):
             summary.write(f"  {unit:24s} {count}\n")

@@ -24,7 +24,7 @@ SOURCE_ROOT ?= .
 
 OWN_CHECKS := supply_em supply_em_balanced ir_drop_125 clock_trunk insertion_delay utilization_l scan_shift reset_x latency
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault) power-results
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_CHECKS:%=%-fault) power-results em-hot-stretches
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -207,6 +207,18 @@ ir_drop_125-fault:
 	@mkdir -p $(CHECKS_DIR)/ir_drop_125-fault
 	checks/faults/raise_drop.py $(SIGNOFF_OUT)/report.json $(CHECKS_DIR)/ir_drop_125-fault/report.json
 	$(call expect_failure,ir_drop_125,checks/ir_drop_125.py $(CHECKS_DIR)/ir_drop_125-fault/report.json)
+
+# Rail stretches above 0.8 of the supply EM limit in a sign-off run, from
+# supply_em_balanced on it, which the spare cells keep clear of. RUN names
+# the run in the file's header.
+em-hot-stretches:
+	@test -n "$(RUN)" || { echo "em-hot-stretches: name the sign-off run, as RUN=\"run NNN\""; exit 1; }
+	@if [ ! -s $(CHECKS_DIR)/supply_em_balanced/rails.csv ] \
+	  || [ $(SIGNOFF_OUT)/ir/VSS.current.csv -nt $(CHECKS_DIR)/supply_em_balanced/rails.csv ]; then \
+	  $(MAKE) --no-print-directory -s supply_em_balanced; fi; true
+	$${PYTHON_EXE:-python3} scripts/em_hot_stretches.py --signoff $(SIGNOFF_OUT) \
+	  --rails $(CHECKS_DIR)/supply_em_balanced/rails.csv --run "$(RUN)" --out flow/em_hot_stretches.txt
+	@cat flow/em_hot_stretches.txt
 
 # Tables and maps of the power integrity section, from the sign-off run and
 # the own checks on it. A check runs here when its output is missing, older

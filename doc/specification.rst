@@ -904,6 +904,101 @@ on three nets, and the clock trunk does not cross that row. The other macro
 rows, the gaps between them and the southern leg keep the 13 tracks of the
 first grid.
 
+10.6 High-Current Cells
+-----------------------
+
+A rail carries the current of the cells along it to the via stacks where it
+crosses the TopMetal1 straps of its net, 69.5 um apart, which leaves
+stretches of 61.8 um between stacks 7.7 um wide. A cell that draws a current
+I at a distance d from the nearer stack of a stretch of length L sends
+I(L - d)/L along the rail to that stack. A cell beside a stack, or on a
+stretch fed from one end only, therefore puts nearly all of its current on a
+few um of rail. A 0.44 um rail carries 0.154 mA at the limit and 0.123 mA at
+the 0.8 to which the grid is sized.
+
+Each stretch also carries the grid's lateral current and the shares of its
+other cells. On the layouts of run 017 and of the release 1.3 baseline
+(synthesis of 9538c1f, without spare cells), this background reaches
+0.047 mA on the worst stretch, taken as the stretch's bound in the check of
+record less its largest cell, and most of it is lateral current in the east
+of the southern leg. A cell is high-current when it draws more than
+(0.123 - 0.05)/2 = 0.037 mA (40 uW), so that two such cells beside one stack,
+on the stretch with the most background, keep the rail within 0.8.
+
+A high-current cell stands with its centre on a via stack of one of its
+rails, where its current on that rail enters the stack's Via1 cuts directly.
+The check of record then takes none of it along the rail. The pin metal
+beyond the stack's 7.7 um carries at most 18% of it to each side in an
+sg13g2_buf_16 (12 um wide), which is 0.018 mA for the largest cell. The VDD
+and VSS straps stand 30 um apart, so the stacks of the other rail lie 26.2 and
+35.7 um from the cell's centre, and 35.7/61.8 = 0.58 of its current runs
+along that rail. The site is taken where that rail has a stack on both sides.
+A cell would need 0.126 mA to take that rail past 0.8 with the background
+above. None comes near it, and a larger one would need its driver split.
+
+The table below gives the largest cells of the release 1.3 baseline at
+sign-off and the share of the limit that each puts on a rail beside a stack
+and at a stack. Beside its stack the south macro clock feed buffer held the
+worst stretch at 0.689 of the limit in that layout, and at 0.872 in run 017,
+where more clock cells stood beside it.
+
+.. list-table:: Largest cells of the release 1.3 baseline
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Current
+     - Beside a stack
+     - At a stack, other rail
+   * - ``clock_macro_feed_south``
+     - Macro clock feed, sg13g2_buf_16
+     - 0.101 mA
+     - 0.66
+     - 0.38
+   * - ``clock_trunk_root``
+     - Trunk root, sg13g2_buf_16
+     - 0.069 mA
+     - 0.45
+     - 0.26
+   * - ``clock_macro_feed_west``
+     - Macro clock feed, sg13g2_buf_16
+     - 0.054 mA
+     - 0.35
+     - 0.20
+   * - ``clock_trunk_south``
+     - Trunk leg buffer, sg13g2_buf_16
+     - 0.053 mA
+     - 0.34
+     - 0.20
+   * - ``clkbuf_leaf_3_clock_tap_south_1_out``
+     - Tree buffer below a tap, sg13g2_buf_16
+     - 0.047 mA
+     - 0.31
+     - 0.18
+   * - ``clkbuf_0_clock_tap_south_1_out``
+     - Tree buffer below a tap, sg13g2_buf_16
+     - 0.039 mA
+     - 0.26
+     - 0.15
+
+The clock tree stage finds these cells by query once the trees are built.
+The layout tool's power analysis at the slow corner, with the SDC's clock
+rates and its default activity elsewhere, gives the current of every cell.
+On the stage's estimated wires it reads the trunk's cells as low as 0.79 of
+sign-off's figure (``clock_trunk_south``, 0.042 against 0.053 mA), and the
+buffers behind clock gates higher than sign-off, whose workload stops them.
+The stage therefore takes every cell above 0.79 x 0.037 = 0.029 mA, moves it
+to the nearest such site within two rows, and holds it there while its
+neighbours are legalised, before the taps are balanced and the macro lead is
+set. The route stage reports every cell above 0.037 mA on the extracted wires
+with the stack under it. A cell of 0.1 mA at a stack adds 0.005 mA a cut to
+the stack's 19 Via1 cuts, 0.04 of their limit.
+
+The rail stretches above 0.8 of the limit in a sign-off run are listed in
+``flow/em_hot_stretches.txt``, which ``make em-hot-stretches`` writes from
+the check of record on that run, and the spare cells keep out of the rows
+beside them. The release 1.3 baseline has none.
+
 11. Clock Tree and Test
 =======================
 

@@ -76,7 +76,7 @@ $(FLOW_DIR)/dplace.key: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 	$(call run_layout,flow/dplace.tcl,$(LOG_DIR)/dplace.log)
 
-TREE_SCRIPTS := flow/route_settings.tcl
+TREE_SCRIPTS := flow/route_settings.tcl flow/stacks.tcl
 
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/dplace.odb FORCE
 	$(call content_key,$(FLOW_DIR)/dplace.odb $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/clock.tcl flow/cts.tcl)

@@ -7,6 +7,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/load.tcl
 source flow/clock.tcl
+source flow/stacks.tcl
 source tools/hooks.tcl
 load_design $flow_dir/dplace.odb func $repair_corners
 
@@ -137,6 +138,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# High-current cells at the rails' via stacks
+# ----------------------------------------------------------------------------
+
+# A clock buffer beside a stack draws nearly all its current through the
+# few um of rail between them, which held the supply EM of record at 0.872
+# in run 017. Each cell above the threshold moves onto a stack and stays
+# FIRM until the stage's last legalisation, ahead of the balance.
+set stack_threshold [expr {$stack_cell_current * $stack_query_share}]
+set stack_cells [high_current_cells $stack_threshold $supply_volts]
+place_at_stacks $stack_cells $stack_reach_rows $stack_rail_share
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Balance of the taps and the macro lead
 # ----------------------------------------------------------------------------
 
@@ -244,6 +259,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 arrival_summary registers $register_pins
 arrival_summary macros $macro_clock_pins
+
+foreach cell $stack_cells { [lindex $cell 0] setPlacementStatus PLACED }
+report_stack_cells $stack_threshold $supply_volts
 
 save_stage cts
 write_verilog $flow_dir/cts.v

@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/load.tcl
+source flow/stacks.tcl
 set ::clock_tree_built 1
 load_design $flow_dir/groute.odb func $repair_corners
 
@@ -53,3 +54,6 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency
+
+# High-current cells and the stacks under them
+report_stack_cells $stack_cell_current $supply_volts

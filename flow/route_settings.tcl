@@ -38,6 +38,18 @@ set balance_tolerance  0.04
 set trunk_rule         clock_trunk
 set trunk_layers       Metal4-Metal5
 
+# A cell that draws more than stack_cell_current (mA at sign-off) stands
+# centred on a via stack of one rail, where at most stack_rail_share of its
+# current runs along the other, within stack_reach_rows rows. On the clock
+# tree stage's estimated wires the layout tool's power reads such cells as
+# low as stack_query_share of sign-off's figure. The specification's power
+# section derives these values.
+set stack_cell_current 0.037
+set stack_query_share  0.79
+set stack_rail_share   0.65
+set stack_reach_rows   2
+set supply_volts       1.08
+
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------

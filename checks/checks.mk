@@ -141,8 +141,9 @@ supply_em-fault:
 # the Metal1 rails from the run's node voltages, or from the Via1 currents of
 # their via stacks, and each cell's current, the cells' pin metal from their
 # own current, and the macros' supply pins from the currents of the vias on
-# them and the macro's own current.
-EM_BALANCED = EM_NAME=supply_em_balanced EM_RAILS=voltages EM_SOURCES="$(FEED_POINTS)" \
+# them and the macro's own current. It fails above 0.8 of the limit, to
+# which the grid is sized.
+EM_BALANCED = EM_NAME=supply_em_balanced EM_RAILS=voltages EM_SOURCES="$(FEED_POINTS)" EM_BAR=0.8 \
               TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)"
 
 supply_em_balanced:
@@ -154,10 +155,12 @@ supply_em_balanced:
 # 0.05 mA more on every Via1 segment of VDD at each Metal2 node that has two
 # or more of them. The last keeps every node in balance and changes no
 # voltage or power, so only the rail stretches bounded by their via stacks'
-# currents can show it.
+# currents can show it. Last, the solution scaled so that its worst figure
+# comes to 0.9 of the limit, read from the first input's report, which only
+# the bar of 0.8 fails.
 supply_em_balanced-fault: FAULT_DIR = $(CHECKS_DIR)/supply_em_balanced-fault
 supply_em_balanced-fault:
-	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/scaled $(FAULT_DIR)/unbalanced $(FAULT_DIR)/stacks
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/scaled $(FAULT_DIR)/unbalanced $(FAULT_DIR)/stacks $(FAULT_DIR)/near
 	checks/faults/scale_solution.py 3 $(SIGNOFF_OUT) $(FAULT_DIR)/scaled
 	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(FAULT_DIR)/scaled/instances.tsv \
 	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/scaled $(FAULT_DIR)/scaled/run,over 35%)
@@ -173,6 +176,11 @@ supply_em_balanced-fault:
 	cp $(SIGNOFF_OUT)/ir/VSS.current.csv $(SIGNOFF_OUT)/ir/*.voltage.csv $(FAULT_DIR)/stacks/
 	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
 	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/stacks $(FAULT_DIR)/stacks/run,end stack)
+	factor=$$(awk '/ worst / { for (i = 1; i < NF; i++) if ($$i == "worst" && $$(i + 1) > top) top = $$(i + 1) } \
+	  END { if (top > 0) printf "%.4f", 0.9 * 3 / top }' $(FAULT_DIR)/scaled/run/supply_em.txt); \
+	  test -n "$$factor" && checks/faults/scale_solution.py $$factor $(SIGNOFF_OUT) $(FAULT_DIR)/near
+	$(call expect_failure,supply_em_balanced,$(EM_BALANCED) EM_POWERS=$(FAULT_DIR)/near/instances.tsv \
+	  checks/supply_em.sh $(ROUTED_DEF) $(FAULT_DIR)/near $(FAULT_DIR)/near/run,above 0.8)
 
 # The layout tool's own solution of the same layout at the sign-off run's
 # instance powers and the specification's feed points, judged by the same
@@ -251,7 +259,7 @@ power-results:
 	  || [ $(CHECKS_DIR)/supply_em_balanced/supply_em.log -nt $(NEAR)/supply_em.log ]; then \
 	  awk '/DCCURRENTDENSITY[ \t]+AVERAGE/ { sub(/AVERAGE[ \t]+[0-9.eE+-]+/, "AVERAGE " $$3 * 0.8) } 1' $(TECH_LEF) \
 	    > $(NEAR)/tech_near.lef; \
-	  $(EM_BALANCED) TECH_LEF=$(NEAR)/tech_near.lef EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
+	  $(EM_BALANCED) EM_BAR=1 TECH_LEF=$(NEAR)/tech_near.lef EM_POWERS=$(SIGNOFF_OUT)/power/instances.tsv \
 	    checks/supply_em.sh $(ROUTED_DEF) $(SIGNOFF_OUT)/ir $(NEAR) > $(NEAR)/result.txt 2>&1; \
 	fi; true
 	$${PYTHON_EXE:-python3} scripts/power_results.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \

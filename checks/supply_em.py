@@ -13,8 +13,9 @@
 # their nodes are judged from the currents: the Metal1 rails are bounded from
 # the node voltages, or from the Via1 currents of their via stacks, and each
 # cell's current, and the macros' supply pins from the currents of the vias
-# on them and the macro's own current. Exit 0 pass, 1 over the limit or out
-# of balance, 2 the check could not run.
+# on them and the macro's own current. EM_BAR (default 1) fails the check
+# above that share of the limit too. Exit 0 pass, 1 over the limit, above
+# the bar or out of balance, 2 the check could not run.
 
 import csv
 import math
@@ -30,6 +31,9 @@ PLAN = {"Metal1": 0.35, "Metal2": 0.7, "Metal3": 0.7, "Metal4": 0.7, "Metal5": 0
 BIN = 20.0             # um, for the shape index
 NODE_REACH = 5.0       # um, from a via segment's node to its via
 name = os.environ.get("EM_NAME", "supply_em")
+# Share of the derated limit above which the check fails, where it is held
+# to the grid's aim rather than to the limit itself
+BAR_TEXT = os.environ.get("EM_BAR", "1.0")
 SUPPLY_VOLTS = 1.08
 
 
@@ -471,6 +475,12 @@ def main():
     out = setting("EM_OUT")
     os.makedirs(out, exist_ok=True)
 
+    try:
+        bar = float(BAR_TEXT)
+    except ValueError:
+        cannot_run(f"EM_BAR is {BAR_TEXT}, not a number")
+    if not 0.0 < bar <= 1.0:
+        cannot_run(f"EM_BAR is {bar:g}, outside 0 to 1")
     limits = lef_limits(lef)
     differ = [f"{layer} {limits[layer]:g} against {PLAN[layer]:g}" for layer in PLAN
               if abs(limits[layer] - PLAN[layer]) > 1e-9]
@@ -691,6 +701,10 @@ def main():
             for key in keys if key in worst and worst[key][0] >= 1.0]
     top = max(worst, key=lambda layer: worst[layer][0])
     problems = ["over 35% of the LEF limit on " + "; ".join(over)] if over else []
+    above = [f"{key} {worst[key][0]:.3f} ({worst[key][1]})" for key in keys
+             if key in worst and bar < worst[key][0] < 1.0]
+    if above:
+        problems.append(f"above {bar:g} of the limit, the grid's aim, on " + "; ".join(above))
     unbalanced = [f"{net} {key} {number}" for (net, key), (number, _, _) in sorted(out_of_balance.items())]
     if unbalanced:
         problems.append("currents out of balance, so not judged, on " + ", ".join(unbalanced))

@@ -113,8 +113,10 @@ The check uses each kind of current only where it holds:
   it and from the macro, so its current is bounded by the via currents on
   one side of each gap plus all that the macro draws.
 
-The same check, run once more against limits scaled by 0.8, counts the
-segments, stretches, vias and pins that come near the limit.
+The check fails above 0.8 of the limit on any of them, the share to which
+the grid is sized. The same check, run once more against limits scaled by
+0.8 and without that bar, counts the segments, stretches, vias and pins that
+come near the limit.
 
 .. include:: power_integrity_tables.rst
    :start-after: .. em start

@@ -83,7 +83,13 @@ proc place_at_stacks {cells reach share_limit} {
     set box [$row getBBox]
     dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
   }
-  set taken {}
+  # cells held in place already, spare islands among them, by row
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
   set moved 0
   foreach cell $cells {
     set inst [lindex $cell 0]
@@ -108,9 +114,10 @@ proc place_at_stacks {cells reach share_limit} {
             if {[lindex $cost 0] > [lindex $best_cost 0]} continue
             if {[lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] >= [lindex $best_cost 1]} continue
             set clear 1
-            foreach other_cell $taken {
-              lassign $other_cell other_x other_y other_width
-              if {$other_y == $y && $x < $other_x + $other_width && $other_x < $x + $width} { set clear 0; break }
+            if {[dict exists $taken $y]} {
+              foreach occupied [dict get $taken $y] {
+                if {$x < [lindex $occupied 1] && [lindex $occupied 0] < $x + $width} { set clear 0; break }
+              }
             }
             if {$clear} {
               set best [list $x $y $orient $share]
@@ -128,7 +135,7 @@ proc place_at_stacks {cells reach share_limit} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    lappend taken [list $x $y $width]
+    dict lappend taken $y [list $x [expr {$x + $width}]]
     incr moved
     puts [format "stacks: %-44s %.4f mA, moved %.2f um, %.2f of it on the other rail" [$inst getName] \
       [lindex $cell 1] [expr {double([lindex $best_cost 1]) / [$block getDbUnitsPerMicron]}] $share]

@@ -994,10 +994,11 @@ set. The route stage reports every cell above 0.037 mA on the extracted wires
 with the stack under it. A cell of 0.1 mA at a stack adds 0.005 mA a cut to
 the stack's 19 Via1 cuts, 0.04 of their limit.
 
-The rail stretches above 0.8 of the limit in a sign-off run are listed in
-``flow/em_hot_stretches.txt``, which ``make em-hot-stretches`` writes from
-the check of record on that run, and the spare cells keep out of the rows
-beside them. The release 1.3 baseline has none.
+The check of record, ``supply_em_balanced``, fails above 0.8 of the limit
+on any wire, via, rail stretch or pin. The rail stretches above 0.8 in a
+sign-off run are listed in ``flow/em_hot_stretches.txt``, which ``make
+em-hot-stretches`` writes from that check on the run, and the spare cells
+keep out of the rows beside them. The release 1.3 baseline has none.
 
 11. Clock Tree and Test
 =======================

@@ -260,7 +260,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 arrival_summary registers $register_pins
 arrival_summary macros $macro_clock_pins
 
-foreach cell $stack_cells { [lindex $cell 0] setPlacementStatus PLACED }
+# Cells that the balance and the repairs took over the threshold join them.
+set late_cells [high_current_cells $stack_threshold $supply_volts]
+if {[place_at_stacks $late_cells $stack_reach_rows $stack_rail_share]} {
+  detailed_placement
+  check_placement
+}
+foreach cell [concat $stack_cells $late_cells] { [lindex $cell 0] setPlacementStatus PLACED }
 report_stack_cells $stack_threshold $supply_volts
 
 save_stage cts

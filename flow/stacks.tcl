@@ -38,15 +38,17 @@ proc high_current_cells {threshold volts} {
 }
 
 # The stack under a cell's centre on either of its rails, as {y x_low
-# x_high}, or an empty list
+# x_high}, or an empty list. The centres must meet within half a site, so
+# that the cell's pin metal overhangs the stack evenly.
 proc stack_under {inst stacks} {
   set box [$inst getBBox]
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set tolerance [expr {[[[$inst getMaster] getSite] getWidth] / 2}]
   foreach rail [list [$box yMin] [$box yMax]] {
     if {![dict exists $stacks $rail]} continue
     foreach span [dict get $stacks $rail] {
       lassign $span low high
-      if {$low <= $center && $center <= $high} { return [list $rail $low $high] }
+      if {abs(2 * $center - $low - $high) <= 2 * $tolerance} { return [list $rail $low $high] }
     }
   }
   return {}
@@ -73,8 +75,9 @@ proc rail_share {stacks rail_y x} {
 # where its centre lies on a via stack of either rail of the row, so that
 # its current on that rail enters the stack's cuts directly. Of those sites
 # it takes the nearest at which the other rail is fed from both sides, and
-# the nearest of all where none is. The cells are left FIRM, so that
-# legalising moves their neighbours instead.
+# the nearest of all where none is. A cell that stands so already stays.
+# The cells are left FIRM, so that legalising moves their neighbours
+# instead.
 proc place_at_stacks {cells reach share_limit} {
   set block [ord::get_db_block]
   set stacks [rail_stacks]
@@ -96,6 +99,16 @@ proc place_at_stacks {cells reach share_limit} {
     set box [$inst getBBox]
     set width  [$box getDX]
     set height [$box getDY]
+
+    # already on a stack, with the other rail fed from both sides
+    set stack [stack_under $inst $stacks]
+    if {[llength $stack]} {
+      set other [expr {[lindex $stack 0] == [$box yMin] ? [$box yMax] : [$box yMin]}]
+      if {[rail_share $stacks $other [expr {[$box xMin] + $width / 2}]] <= $share_limit} {
+        $inst setPlacementStatus FIRM
+        continue
+      }
+    }
     set best {}
     set best_cost {2 Inf}
     for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {

@@ -988,10 +988,12 @@ On the stage's estimated wires it reads the trunk's cells as low as 0.79 of
 sign-off's figure (``clock_trunk_south``, 0.042 against 0.053 mA), and the
 buffers behind clock gates higher than sign-off, whose workload stops them.
 The stage therefore takes every cell above 0.79 x 0.037 = 0.029 mA, moves it
-to the nearest such site within two rows, and holds it there while its
-neighbours are legalised, before the taps are balanced and the macro lead is
-set. The route stage reports every cell above 0.037 mA on the extracted wires
-with the stack under it. A cell of 0.1 mA at a stack adds 0.005 mA a cut to
+to the nearest such site within two rows, with the centres of cell and stack
+within half a site, and holds it there while its neighbours are legalised,
+before the taps are balanced and the macro lead is set. Cells that the
+balance and the repairs take over the threshold are placed the same way at
+the end of the stage. The route stage reports every cell above 0.037 mA on
+the extracted wires with the stack under it. A cell of 0.1 mA at a stack adds 0.005 mA a cut to
 the stack's 19 Via1 cuts, 0.04 of their limit.
 
 The check of record, ``supply_em_balanced``, fails above 0.8 of the limit

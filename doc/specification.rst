@@ -927,9 +927,10 @@ on the stretch with the most background, keep the rail within 0.8.
 
 A high-current cell stands with its centre on a via stack of one of its
 rails, where its current on that rail enters the stack's Via1 cuts directly.
-The check of record then takes none of it along the rail. The pin metal
-beyond the stack's 7.7 um carries at most 18% of it to each side in an
-sg13g2_buf_16 (12 um wide), which is 0.018 mA for the largest cell. The VDD
+The check of record then takes none of it along the rail. With the centres
+of cell and stack within half a site, the pin metal beyond the stack's
+7.7 um carries at most a fifth of it to either side in an sg13g2_buf_16
+(12 um wide), which is 0.020 mA for the largest cell. The VDD
 and VSS straps stand 30 um apart, so the stacks of the other rail lie 26.2 and
 35.7 um from the cell's centre, and 35.7/61.8 = 0.58 of its current runs
 along that rail. The site is taken where that rail has a stack on both sides.
@@ -993,8 +994,8 @@ within half a site, and holds it there while its neighbours are legalised,
 before the taps are balanced and the macro lead is set. Cells that the
 balance and the repairs take over the threshold are placed the same way at
 the end of the stage. The route stage reports every cell above 0.037 mA on
-the extracted wires with the stack under it. A cell of 0.1 mA at a stack adds 0.005 mA a cut to
-the stack's 19 Via1 cuts, 0.04 of their limit.
+the extracted wires with the stack under it. A cell of 0.1 mA at a stack
+adds 0.005 mA a cut to the stack's 19 Via1 cuts, 0.04 of their limit.
 
 The check of record, ``supply_em_balanced``, fails above 0.8 of the limit
 on any wire, via, rail stretch or pin. The rail stretches above 0.8 in a

@@ -933,7 +933,10 @@ of cell and stack within half a site, the pin metal beyond the stack's
 (12 um wide), which is 0.020 mA for the largest cell. The VDD
 and VSS straps stand 30 um apart, so the stacks of the other rail lie 26.2 and
 35.7 um from the cell's centre, and 35.7/61.8 = 0.58 of its current runs
-along that rail. The site is taken where that rail has a stack on both sides.
+along that rail. The site is taken where that rail has a stack on both sides
+and carries 0.65 of the current or less, which leaves room for the uneven
+pitch beside the east feed columns, and elsewhere only where no such site
+lies within reach.
 A cell would need 0.126 mA to take that rail past 0.8 with the background
 above. None comes near it, and a larger one would need its driver split.
 

@@ -1065,8 +1065,8 @@ clock tree until a change uses them.
 The register groups listed below load only under a condition, or are read only
 while their stage's valid bit is set. Each is clocked through a ``clock_gate``
 (sg13g2_slgcp_1) enabled by that condition, and needs no hold multiplexer.
-Small control registers (valid and carrier pipelines, carrier tags, counters)
-stay on the free clock, and so do the receive port's sample registers, whose
+Small control registers (valid and carrier pipelines, carrier tags, counters
+other than the strobe stretch counts) stay on the free clock, and so do the receive port's sample registers, whose
 enable would start at ``rx_tvalid`` late in the cycle. The gate latches its
 enable while the clock is low, so a gated register loads at exactly the edges
 that end a cycle in which its condition holds, and no latency changes. Where a
@@ -1108,6 +1108,9 @@ passes the clock, so scan shift reaches every register.
    * - ``loop_controller``
      - Strobe stretch count of each carrier
      - Clear, a strobe start of the carrier, or a count above zero
+   * - ``loop_controller``
+     - The six frame strobe outputs
+     - A strobe start, a stretch running, or a strobe high
    * - ``loop_controller``
      - Frequency word and ratio offset of each carrier
      - Clear, a write step of the carrier that moves the word, or the loop

@@ -687,7 +687,19 @@ module loop_controller (
     assign stretching[c] = (stretch_q != 3'd0) & ~clear;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic strobe_write;
+  logic strobe_clk;
+
+  assign strobe_write = (|strobe_start) | (|stretching) | (|frame_strobe);
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (strobe_write),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_strobe <= 6'd0;
     end else begin

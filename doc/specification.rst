@@ -1060,9 +1060,10 @@ other cells. On the layouts of run 017 and of the release 1.3 baseline
 (synthesis of 9538c1f, without spare cells), this background reaches
 0.047 mA on the worst stretch, taken as the stretch's bound in the check of
 record less its largest cell, and most of it is lateral current in the east
-of the southern leg. A cell is high-current when it draws more than
-(0.123 - 0.05)/2 = 0.037 mA (40 uW), so that two such cells beside one stack,
-on the stretch with the most background, keep the rail within 0.8.
+of the southern leg. Two cells beside one stack on that stretch keep the
+rail within 0.8 up to (0.123 - 0.047)/2 = 0.038 mA each. A cell is
+high-current when it draws more than 0.037 mA (40 uW), so that two such
+cells give 0.121 mA, 0.786 of the limit.
 
 A high-current cell stands with its centre on a via stack of one of its
 rails, where its current on that rail enters the stack's Via1 cuts directly.

@@ -259,6 +259,20 @@ for {set step_u 0} {$step_u < 4} {incr step_u} {
     }
   }
 }
+# Two sites a bin apart give overlapping islands, so a site is taken only
+# clear of every island chosen before it.
+proc clear_of_chosen {key} {
+  global candidates chosen island_width island_height
+  lassign [lindex [dict get $candidates $key] 2] left bottom
+  foreach other $chosen {
+    lassign [lindex [dict get $candidates $other] 2] u v
+    if {$left < $u + $island_width && $u < $left + $island_width && $bottom < $v + $island_height && $v < $bottom + $island_height} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set chosen {}
 dict for {diamond points} $lattice {
   set sum_x 0.0; set sum_y 0.0
@@ -270,9 +284,9 @@ dict for {diamond points} $lattice {
   dict for {key candidate} $candidates {
     lassign $candidate x y
     set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$d < $distance} { set distance $d; set nearest $key }
+    if {$d < $distance && [clear_of_chosen $key]} { set distance $d; set nearest $key }
   }
-  if {$nearest ne "" && $nearest ni $chosen} { lappend chosen $nearest }
+  if {$nearest ne ""} { lappend chosen $nearest }
 }
 set uncovered [dict map {key weight} $weights { set weight 1 }]
 foreach key $chosen {
@@ -287,7 +301,8 @@ while {[dict size $uncovered]} {
     foreach near [lindex $candidate 3] {
       if {[dict exists $uncovered $near]} { incr count; incr weight [dict get $weights $near] }
     }
-    if {$count > [lindex $best_score 0] || ($count == [lindex $best_score 0] && $weight > [lindex $best_score 1])} {
+    if {($count > [lindex $best_score 0] || ($count == [lindex $best_score 0] && $weight > [lindex $best_score 1])) \
+        && [clear_of_chosen $key]} {
       set best $key
       set best_score [list $count $weight]
     }

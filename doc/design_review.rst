@@ -459,3 +459,94 @@ fail (acquire, core_reset, apb_reset, mbist and registers). The 21 new flops are
 scan shift check passes through every chain. The frozen check passes with
 the new flops and two new leaf buffers as its only clock tree changes, and
 insertion delay stays at 2.328 ns.
+
+6. Release 1.3 Layout Changes
+=============================
+
+Release 1.3 takes the strobe width into the RTL, gates the 18 stretch count
+flops, adds islands of spare cells for metal-only changes, and places the
+high-current cells on the rails' via stacks. The specification's text of
+these three parts and the code that builds them were reviewed before the
+final layout by reading, by arithmetic against the derated limits and the
+Liberty, by a two-state simulation of the gated count logic beside release
+1.2's over 200,000 random cycles (clears, starts while counting, width
+writes mid-stretch and reset pulses), in which ``frame_strobe`` matched in
+every cycle, and by the timer on a routed layout with islands. The gate's
+enable has +1.89 ns of setup and +0.795 ns of hold. With ``scan_en`` high
+an idle count steps and raises a strobe, which no functional mode shows,
+since scan shift replaces the flops' data.
+
+The findings are listed below with their severity and cover.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Every spare flop's CLK is tied low, so the timer lists 96 unclocked
+       register pins. If the sign-off command's constraint check counted
+       them, no release with islands could pass.
+     - High
+     - None needed. The sign-off command accepts the tied clock pins, and
+       the flow's own constraint check leaves out only the CLK pins of
+       flops named as spares, whose ties the floorplan check holds.
+     - Sign-off check constrained, 26 of 26 on runs 029 and 030 with 96
+       and 94 islands
+   * - S2
+     - The islands' supply EM keep-out reads a list made from the layout
+       without islands or stacks, so the rule is never tested against
+       release 1.3's own rails.
+     - Medium
+     - The list is made again from the sign-off run of record, and the
+       floorplan check reads it.
+     - ``make em-hot-stretches`` on run 030, and the floorplan check on its
+       routed layout
+   * - S3
+     - Stack placement does not add the currents of the cells that it has
+       already moved, so two moved cells in adjacent rows at one stack
+       column could load the rail that they share (0.101 and 0.069 mA give
+       0.95 of the limit).
+     - Low
+     - None in the flow. No such pair stands in the layout, and the supply
+       EM check of record fails above 0.8, so a pair would stop the release.
+     - ``supply_em_balanced`` at its bar of 0.8 on each sign-off run
+   * - S4
+     - The threshold was written as (0.123 - 0.05)/2 = 0.037 mA, where 0.0365
+       was rounded up, and two such cells over 0.05 mA give 0.805.
+     - Low
+     - The threshold is derived from the measured background of 0.047 mA,
+       which two cells of 0.037 mA keep at 0.786.
+     - None needed (document)
+   * - S5
+     - 9,409 of 9,906 flops on ``core_clk`` (94.98%) sat behind a clock gate,
+       under the 95% aimed at.
+     - Low
+     - The six frame strobe flops go behind a gate enabled by a start, a
+       running stretch or a strobe still high, which gives 9,415 (95.04%).
+     - ``acquire``, ``core_reset`` and ``mbist`` runs; the power breakdown
+       of run 030
+   * - S6
+     - The text freed a tied input by cutting the tie net's branch, but the
+       router chains a row's inputs through Metal1 to Metal3, so a cut opens
+       every pin beyond it.
+     - Low
+     - A pin is freed by removing the via onto it or by routing the tie net
+       again without it.
+     - LVS of the next change
+   * - S7
+     - The text claimed that low inputs leak least, which is false for
+       sg13g2_buf_2.
+     - Low
+     - The text gives the measured leakage, about 7 nW an island.
+     - None needed (document)
+   * - S8
+     - The clock gating text kept every counter on the free clock while its
+       table gated the stretch counts.
+     - Low
+     - The text names the exception.
+     - None needed (document)

@@ -495,7 +495,7 @@ The findings are listed below with their severity and cover.
      - None needed. The sign-off command accepts the tied clock pins, and
        the flow's own constraint check leaves out only the CLK pins of
        flops named as spares, whose ties the floorplan check holds.
-     - Sign-off check constrained, 26 of 26 on runs 029 and 030 with 96
+     - Sign-off check constrained, 26 of 26 on runs 030 and 031 with 96
        and 94 islands
    * - S2
      - The islands' supply EM keep-out reads a list made from the layout
@@ -504,7 +504,7 @@ The findings are listed below with their severity and cover.
      - Medium
      - The list is made again from the sign-off run of record, and the
        floorplan check reads it.
-     - ``make em-hot-stretches`` on run 030, and the floorplan check on its
+     - ``make em-hot-stretches`` on run 031, and the floorplan check on its
        routed layout
    * - S3
      - Stack placement does not add the currents of the cells that it has
@@ -529,7 +529,7 @@ The findings are listed below with their severity and cover.
      - The six frame strobe flops go behind a gate enabled by a start, a
        running stretch or a strobe still high, which gives 9,415 (95.04%).
      - ``acquire``, ``core_reset`` and ``mbist`` runs; the power breakdown
-       of run 030
+       of run 031
    * - S6
      - The text freed a tied input by cutting the tie net's branch, but the
        router chains a row's inputs through Metal1 to Metal3, so a cut opens

@@ -6,7 +6,8 @@
 """Usage: compare_abstracts.py BEFORE.lef AFTER.lef
 
 Compares the macro's size, origin and class, every pin's direction, use and
-shapes, and the outline on the overlap layer. Other obstructions may differ.
+shapes, the order of the signal pins along each edge, and the outline on the
+overlap layer. Other obstructions may differ.
 Exit 0 when all are equal, 1 on a difference, 2 when a file can't be read.
 """
 
@@ -64,6 +65,23 @@ def read(path):
     return macro, pins, outline
 
 
+def edge_order(pins):
+    """Signal pins along each edge: a pin across a horizontal edge is
+    upright, and its edge is its layer and lower y; likewise sideways."""
+    edges = {}
+    for pin, lines in pins.items():
+        layer = next((line.split()[1] for line in lines if line.startswith("LAYER")), None)
+        rect = next((line.split()[1:5] for line in lines if line.startswith("RECT")), None)
+        if layer is None or rect is None or any(line.startswith(("USE POWER", "USE GROUND")) for line in lines):
+            continue
+        x0, y0, x1, y1 = (float(value) for value in rect)
+        if y1 - y0 > x1 - x0:
+            edges.setdefault((layer, "y", y0), []).append(((x0 + x1) / 2, pin))
+        else:
+            edges.setdefault((layer, "x", x0), []).append(((y0 + y1) / 2, pin))
+    return {edge: [pin for _, pin in sorted(found)] for edge, found in edges.items()}
+
+
 def main():
     if len(sys.argv) != 3:
         cannot_run("give BEFORE.lef AFTER.lef")
@@ -80,6 +98,12 @@ def main():
             findings.append(f"pin {pin} added")
         elif before[1][pin] != after[1][pin]:
             findings.append(f"pin {pin} differs")
+    before_order = edge_order(before[1])
+    after_order = edge_order(after[1])
+    for edge in sorted(set(before_order) | set(after_order)):
+        if before_order.get(edge) != after_order.get(edge):
+            layer, axis, position = edge
+            findings.append(f"pin order on the {layer} edge at {axis} = {position:g} differs")
     if sorted(before[2]) != sorted(after[2]):
         findings.append("outline on the overlap layer differs")
     if not before[2]:
@@ -87,7 +111,8 @@ def main():
     if findings:
         print(f"FAIL {NAME}: {len(findings)} differences: " + "; ".join(findings[:8]))
         sys.exit(1)
-    print(f"PASS {NAME}: {len(before[1])} pins and the outline ({len(before[2])} shapes) equal, size {before[0]['SIZE']}")
+    print(f"PASS {NAME}: {len(before[1])} pins, their order along {len(before_order)} edges and the outline "
+          f"({len(before[2])} shapes) equal, size {before[0]['SIZE']}")
 
 
 if __name__ == "__main__":

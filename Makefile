@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -269,6 +269,9 @@ ABSTRACT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_ABSTRACT = scripts/check_abstract.py $(1) $(ABSTRACT_TECH) $(FLOW_DIR)/route.def $(VIEWS_DIR)/carrier_sync.gds \
                  signoff/carrier_sync.limits.toml
 
+# Release 1.2's pins and outline, which the abstract keeps
+RELEASE_PINS  := tests/cases/abstract_release_1.2.lef
+
 $(VIEWS_DIR)/views.key: FORCE
 	@test -s $(FLOW_DIR)/route.odb -a -s $(FLOW_DIR)/route.def -a -s $(GDS) || { echo "views: make gds first"; exit 1; }
 	$(call content_key,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(GDS) $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/views.tcl)
@@ -318,16 +321,19 @@ $(VIEWS_DIR)/work/trial_carrier_sync.txt:    export CORNER    = none
 $(VIEWS_DIR)/work/read_netlist_%.txt:        export VIEW_STEP = read_netlist
 $(VIEWS_DIR)/work/read_netlist_%.txt:        export CORNER    = $*
 
-# Every view non-empty, the abstract held to the layout, and the read-back
+# Every view non-empty, the abstract held to the layout and to release
+# 1.2's pins and outline, and the read-back
 views: $(VIEWS_DIR)/carrier_sync.gds $(VIEW_NETLIST) $(ABSTRACT) $(MODE_VIEWS) $(SPEF_VIEWS) $(MODEL_VIEWS) $(READ_BACKS)
 	@for view in $(filter-out %.txt,$^); do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
 	@$(call CHECK_ABSTRACT,$(ABSTRACT))
+	@python3 scripts/compare_abstracts.py $(RELEASE_PINS) $(ABSTRACT)
 	@cat $(READ_BACKS)
 	@echo "views: $(words $(filter-out %.txt,$^)) views in $(VIEWS_DIR)"
 
 # The abstract check must fail on a pin moved along its edge, on an
 # obstruction in the notch and on pins left under the obstruction, and the
-# trial top must fail to route to the last.
+# trial top must fail to route to the last. The comparison with release
+# 1.2 must fail on the moved pin.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/work/fault
 
 views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds
@@ -351,6 +357,11 @@ views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds
 	@line=$$(grep -m1 '^trial top:' $(VIEWS_FAULT_DIR)/trial.log); \
 	  test -n "$$line" || { tail -5 $(VIEWS_FAULT_DIR)/trial.log; echo "MISSED trial top: failed without a finding"; exit 1; }; \
 	  echo "caught trial top (pins_obstructed): $$line"
+	@python3 scripts/compare_abstracts.py $(RELEASE_PINS) $(VIEWS_FAULT_DIR)/moved_pin.lef > $(VIEWS_FAULT_DIR)/release.txt 2>&1; \
+	  status=$$?; line=$$(head -1 $(VIEWS_FAULT_DIR)/release.txt | cut -c1-200); \
+	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -qF "frame_strobe[0]"; then \
+	    echo "MISSED compare_abstracts: exit $$status on moved_pin.lef: $$line"; exit 1; fi; \
+	  echo "caught compare_abstracts (moved_pin against release 1.2): $$line"
 
 views-trial-fault:
 	$(call run_layout,flow/views.tcl,$(VIEWS_FAULT_DIR)/trial.log)
@@ -358,6 +369,22 @@ views-trial-fault:
 views-trial-fault: export VIEW_STEP     = trial
 views-trial-fault: export CORNER        = none
 views-trial-fault: export VIEW_ABSTRACT = $(VIEWS_FAULT_DIR)/pins_obstructed.lef
+
+# Release 1.2's abstract, built from its own commit in a worktree of this
+# repository, reduced to its pins and outline and held to the committed copy
+RELEASE_COMMIT := c58a545
+RELEASE_DIR    := build/release_1.2
+
+release-pins:
+	rm -rf $(RELEASE_DIR)/src && git worktree prune
+	mkdir -p $(RELEASE_DIR)/build
+	git worktree add --detach $(RELEASE_DIR)/src $(RELEASE_COMMIT)
+	ln -s ../build $(RELEASE_DIR)/src/build
+	$(MAKE) -C $(RELEASE_DIR)/src --no-print-directory gds views eco-views THREADS=$(THREADS)
+	python3 scripts/reduce_abstract.py $(RELEASE_DIR)/build/eco/views/carrier_sync.lef $(RELEASE_DIR)/$(notdir $(RELEASE_PINS)) \
+	  "release 1.2 (commit $(RELEASE_COMMIT), make eco-views)"
+	cmp $(RELEASE_DIR)/$(notdir $(RELEASE_PINS)) $(RELEASE_PINS)
+	@echo "release-pins: $(RELEASE_PINS) is release 1.2's abstract reduced to its pins and outline"
 
 # ----------------------------------------------------------------------------
 # Grid study

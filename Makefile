@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -258,19 +258,27 @@ eco-equivalence: $(ECO_DIR)/eco_route.odb
 VIEWS_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS  := slow typ fast
 VIEW_MODES    := func mbist shift
+VIEW_CASES    := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 ABSTRACT      := $(VIEWS_DIR)/carrier_sync.lef
 VIEW_NETLIST  := $(VIEWS_DIR)/carrier_sync.v
-MODE_VIEWS    := $(VIEW_MODES:%=$(VIEWS_DIR)/carrier_sync_%.sdc)
+MODE_VIEWS    := $(VIEW_CASES:%=$(VIEWS_DIR)/carrier_sync_%.sdc)
 SPEF_VIEWS    := $(VIEW_CORNERS:%=$(VIEWS_DIR)/carrier_sync_%.spef)
-MODEL_VIEWS   := $(VIEW_CORNERS:%=$(VIEWS_DIR)/carrier_sync_%.lib)
-READ_BACKS    := $(VIEWS_DIR)/work/read_abstract.txt $(VIEWS_DIR)/work/trial_carrier_sync.txt \
-                 $(VIEW_CORNERS:%=$(VIEWS_DIR)/work/read_netlist_%.txt)
+MODEL_VIEWS   := $(VIEW_CASES:%=$(VIEWS_DIR)/carrier_sync_%.lib)
+NETLIST_READS := $(VIEW_CASES:%=$(VIEWS_DIR)/work/read_netlist_%.txt)
+READ_BACKS    := $(VIEWS_DIR)/work/read_abstract.txt $(VIEWS_DIR)/work/trial_carrier_sync.txt $(NETLIST_READS)
 ABSTRACT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_ABSTRACT = scripts/check_abstract.py $(1) $(ABSTRACT_TECH) $(FLOW_DIR)/route.def $(VIEWS_DIR)/carrier_sync.gds \
                  signoff/carrier_sync.limits.toml
 
-# Release 1.2's pins and outline, which the abstract keeps
-RELEASE_PINS  := tests/cases/abstract_release_1.2.lef
+# The sign-off run whose port slack the views must give, and release 1.2's
+# pins and outline, which the abstract keeps
+VIEWS_SIGNOFF   ?= $(if $(filter $(ECO_DIR),$(FLOW_DIR)),$(ECO_SIGNOFF_OUT),$(SIGNOFF_OUT))
+RELEASE_PINS    := tests/cases/abstract_release_1.2.lef
+COMPARE_PORTS    = scripts/compare_port_timing.py $(VIEWS_SIGNOFF) $(1) $(FLOW_DIR)/route.def $(2)
+
+# Parasitics, constraints, models and the netlist's read-back run in
+# OpenROAD, as sign-off's timing does (tools/README.rst).
+VIEW_TIMER    := openroad -no_splash -no_init
 
 $(VIEWS_DIR)/views.key: FORCE
 	@test -s $(FLOW_DIR)/route.odb -a -s $(FLOW_DIR)/route.def -a -s $(GDS) || { echo "views: make gds first"; exit 1; }
@@ -280,18 +288,19 @@ $(VIEWS_DIR)/views.key: FORCE
 $(VIEWS_DIR)/carrier_sync.gds: $(VIEWS_DIR)/views.key
 	cp $(GDS) $@
 
-# Netlist and abstract in one session, then a session for each corner's
-# parasitics, each mode's constraints and each corner's timing model
+# Netlist and abstract in one session, the parasitics of every corner in
+# another, then a session for each mode and corner's constraints and timing
+# model
 $(VIEW_NETLIST) $(ABSTRACT) &: $(VIEWS_DIR)/views.key
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/block.log)
 
-$(VIEWS_DIR)/carrier_sync_%.spef: $(VIEWS_DIR)/views.key
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/parasitics_$*.log)
+$(SPEF_VIEWS) &: $(VIEWS_DIR)/views.key
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/parasitics.log)
 
-$(VIEWS_DIR)/carrier_sync_%.sdc: $(VIEWS_DIR)/carrier_sync_slow.spef
+$(VIEWS_DIR)/carrier_sync_%.sdc: $(SPEF_VIEWS)
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/constraints_$*.log)
 
-$(VIEWS_DIR)/carrier_sync_%.lib: $(VIEWS_DIR)/carrier_sync_%.spef $(VIEWS_DIR)/carrier_sync_func.sdc
+$(VIEWS_DIR)/carrier_sync_%.lib: $(VIEWS_DIR)/carrier_sync_%.sdc
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/model_$*.log)
 
 # Every view read back in a session of its own, and the abstract placed in
@@ -302,41 +311,49 @@ $(VIEWS_DIR)/work/read_abstract.txt: $(ABSTRACT) $(MODEL_VIEWS)
 $(VIEWS_DIR)/work/trial_carrier_sync.txt: $(ABSTRACT)
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/trial.log)
 
-$(VIEWS_DIR)/work/read_netlist_%.txt: $(VIEW_NETLIST) $(VIEWS_DIR)/carrier_sync_%.spef $(MODE_VIEWS)
+$(VIEWS_DIR)/work/read_netlist_%.txt: $(VIEW_NETLIST) $(SPEF_VIEWS) $(VIEWS_DIR)/carrier_sync_%.sdc
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/read_netlist_$*.log)
 
 $(VIEW_NETLIST) $(ABSTRACT):                 export VIEW_STEP = block
 $(VIEW_NETLIST) $(ABSTRACT):                 export CORNER    = none
-$(VIEWS_DIR)/carrier_sync_%.spef:            export VIEW_STEP = parasitics
-$(VIEWS_DIR)/carrier_sync_%.spef:            export CORNER    = $*
+$(SPEF_VIEWS):                               export VIEW_STEP = parasitics
+$(SPEF_VIEWS):                               export CORNER    = none
 $(VIEWS_DIR)/carrier_sync_%.sdc:             export VIEW_STEP = constraints
-$(VIEWS_DIR)/carrier_sync_%.sdc:             export CORNER    = slow
-$(VIEWS_DIR)/carrier_sync_%.sdc:             export VIEW_MODE = $*
+$(VIEWS_DIR)/carrier_sync_%.sdc:             export VIEW_MODE = $(firstword $(subst _, ,$*))
+$(VIEWS_DIR)/carrier_sync_%.sdc:             export CORNER    = $(lastword $(subst _, ,$*))
 $(VIEWS_DIR)/carrier_sync_%.lib:             export VIEW_STEP = model
-$(VIEWS_DIR)/carrier_sync_%.lib:             export CORNER    = $*
+$(VIEWS_DIR)/carrier_sync_%.lib:             export VIEW_MODE = $(firstword $(subst _, ,$*))
+$(VIEWS_DIR)/carrier_sync_%.lib:             export CORNER    = $(lastword $(subst _, ,$*))
 $(VIEWS_DIR)/work/read_abstract.txt:         export VIEW_STEP = read_abstract
 $(VIEWS_DIR)/work/read_abstract.txt:         export CORNER    = none
 $(VIEWS_DIR)/work/trial_carrier_sync.txt:    export VIEW_STEP = trial
 $(VIEWS_DIR)/work/trial_carrier_sync.txt:    export CORNER    = none
 $(VIEWS_DIR)/work/read_netlist_%.txt:        export VIEW_STEP = read_netlist
-$(VIEWS_DIR)/work/read_netlist_%.txt:        export CORNER    = $*
+$(VIEWS_DIR)/work/read_netlist_%.txt:        export VIEW_MODE = $(firstword $(subst _, ,$*))
+$(VIEWS_DIR)/work/read_netlist_%.txt:        export CORNER    = $(lastword $(subst _, ,$*))
+
+$(SPEF_VIEWS) $(MODE_VIEWS) $(MODEL_VIEWS) $(NETLIST_READS): private LAYOUT = $(VIEW_TIMER)
 
 # Every view non-empty, the abstract held to the layout and to release
-# 1.2's pins and outline, and the read-back
+# 1.2's pins and outline, the read-back, and every port's slack at each
+# mode and corner within 5 ps of the sign-off run's
 views: $(VIEWS_DIR)/carrier_sync.gds $(VIEW_NETLIST) $(ABSTRACT) $(MODE_VIEWS) $(SPEF_VIEWS) $(MODEL_VIEWS) $(READ_BACKS)
 	@for view in $(filter-out %.txt,$^); do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
 	@$(call CHECK_ABSTRACT,$(ABSTRACT))
 	@python3 scripts/compare_abstracts.py $(RELEASE_PINS) $(ABSTRACT)
 	@cat $(READ_BACKS)
+	@python3 $(call COMPARE_PORTS,$(VIEWS_DIR),$(VIEWS_DIR)/work/ports.tsv)
 	@echo "views: $(words $(filter-out %.txt,$^)) views in $(VIEWS_DIR)"
 
 # The abstract check must fail on a pin moved along its edge, on an
 # obstruction in the notch and on pins left under the obstruction, and the
 # trial top must fail to route to the last. The comparison with release
-# 1.2 must fail on the moved pin.
+# 1.2 must fail on the moved pin, and the port comparison on the fast
+# corner read with the slow corner's constraints, as release 1.2's views
+# were.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/work/fault
 
-views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds
+views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds views-ports-fault
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	awk '/^  PIN frame_strobe\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 10; $$4 += 10; print "        " $$0; pin = 0; next } { print }' \
 	  $(ABSTRACT) > $(VIEWS_FAULT_DIR)/moved_pin.lef
@@ -366,9 +383,28 @@ views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds
 views-trial-fault:
 	$(call run_layout,flow/views.tcl,$(VIEWS_FAULT_DIR)/trial.log)
 
+views-ports-fault: $(VIEW_NETLIST) $(SPEF_VIEWS) $(VIEWS_DIR)/carrier_sync_func_slow.sdc
+	@mkdir -p $(VIEWS_FAULT_DIR)/slow_constraints/work
+	cp $(VIEWS_DIR)/carrier_sync_func_slow.sdc $(VIEWS_FAULT_DIR)/slow_constraints/carrier_sync_func_fast.sdc
+	$(call run_layout,flow/views.tcl,$(VIEWS_FAULT_DIR)/slow_constraints/work/read_netlist.log)
+	@python3 $(call COMPARE_PORTS,$(VIEWS_FAULT_DIR)/slow_constraints,$(VIEWS_FAULT_DIR)/slow_constraints/work/ports.tsv) \
+	  func_fast > $(VIEWS_FAULT_DIR)/slow_constraints/compare.txt 2>&1; \
+	  status=$$?; line=$$(head -1 $(VIEWS_FAULT_DIR)/slow_constraints/compare.txt | cut -c1-400); \
+	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -qE "FAIL .*: [1-9][0-9]* port budgets differ.* [1-9][0-9]* of [0-9]+ slack figures"; then \
+	    echo "MISSED compare_port_timing: exit $$status with the slow constraints at the fast corner: $$line"; exit 1; fi; \
+	  echo "caught compare_port_timing (slow constraints at the fast corner): $$line"
+	@head -4 $(VIEWS_FAULT_DIR)/slow_constraints/work/ports.tsv
+
 views-trial-fault: export VIEW_STEP     = trial
 views-trial-fault: export CORNER        = none
 views-trial-fault: export VIEW_ABSTRACT = $(VIEWS_FAULT_DIR)/pins_obstructed.lef
+
+views-ports-fault: export VIEW_STEP = read_netlist
+views-ports-fault: export VIEW_MODE = func
+views-ports-fault: export CORNER    = fast
+views-ports-fault: private export VIEW_SDC  = $(VIEWS_FAULT_DIR)/slow_constraints/carrier_sync_func_fast.sdc
+views-ports-fault: private export VIEW_OUT  = $(VIEWS_FAULT_DIR)/slow_constraints/work
+views-ports-fault: private LAYOUT   = $(VIEW_TIMER)
 
 # Release 1.2's abstract, built from its own commit in a worktree of this
 # repository, reduced to its pins and outline and held to the committed copy

@@ -11,6 +11,7 @@ set corner    $::env(CORNER)
 set views_dir $flow_dir/views
 set work_dir  $views_dir/work
 set modes     {func mbist shift}
+set corners   {slow typ fast}
 
 # ----------------------------------------------------------------------------
 # Libraries of the corner
@@ -30,6 +31,20 @@ if {[dict exists $corner_libraries $corner]} {
     read_liberty $library
   }
 }
+
+# The netlist view, linked to the cells' and macros' abstracts
+proc read_netlist_view {} {
+  global tech_lef cell_lef sram_lef views_dir
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_verilog $views_dir/carrier_sync.v
+  link_design carrier_sync
+}
+
+# Wire capacitance of each corner against the extraction, as sign-off
+# reads the slow corner with maximum and the fast corner with minimum RC
+set corner_capacitance {slow 1.12 typ 1 fast 0.88}
 
 # Boxes {x0 y0 x1 y1} of the boxes less the cuts, in vertical slabs, with
 # neighbouring slabs of equal span joined
@@ -228,48 +243,81 @@ if {$step eq "block"} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics of the corner
+# Parasitics of each corner
 # ----------------------------------------------------------------------------
 
-# The rules hold one process model, so the corners differ only in their
-# cells.
+# The layout tool's timer removes no clock reconvergence pessimism, and its
+# extraction reads about 7% more wire capacitance than OpenROAD's with the
+# same rules, which sign-off uses. The timing views are therefore made in
+# OpenROAD, which reads the routed DEF, kept as its own database for the
+# constraints.
 if {$step eq "parasitics"} {
-  read_db $flow_dir/route.odb
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_def $flow_dir/route.def
+  write_db $work_dir/layout.odb
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $views_dir/carrier_sync_$corner.spef
+  write_spef $work_dir/extracted.spef
+
+  # The rules hold one process model, so each corner's file is the
+  # extraction with its capacitance unit scaled.
+  foreach spef_corner $corners {
+    set source [open $work_dir/extracted.spef]
+    set target [open $views_dir/carrier_sync_$spef_corner.spef w]
+    set scaled 0
+    while {!$scaled && [gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT [dict get $corner_capacitance $spef_corner] PF"
+        set scaled 1
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+      puts "parasitics: no capacitance unit of 1 PF in the extraction"
+      exit 1
+    }
+  }
+  file delete $work_dir/extracted.spef
 }
 
 # ----------------------------------------------------------------------------
-# Constraints of the mode
+# Constraints of each mode and corner
 # ----------------------------------------------------------------------------
 
-# The port budgets are set from the mean clock arrival at the registers, so
-# the mode is read on the routed clock tree with the slow parasitics, and
-# written out with the reference registers that this gave.
+# The port budgets count from the register clock pin nearest the mean
+# arrival at this corner, as sign-off chooses it in its session of the
+# corner. The mode is read on the routed clock tree with the corner's cells
+# and parasitics, and written out with that pin as a plain -reference_pin.
 if {$step eq "constraints"} {
   set mode $::env(VIEW_MODE)
-  read_db $flow_dir/route.odb
-  read_spef $views_dir/carrier_sync_slow.spef
+  read_db $work_dir/layout.odb
+  read_spef $views_dir/carrier_sync_$corner.spef
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
-  write_sdc $views_dir/carrier_sync_$mode.sdc
+  write_sdc $views_dir/carrier_sync_${mode}_$corner.sdc
 }
 
 # ----------------------------------------------------------------------------
-# Timing model of the corner
+# Timing model of each mode and corner
 # ----------------------------------------------------------------------------
 
-# The model is written from the func constraints without the input driving
-# cells, since a timing model counts the clock port's driver into every arc.
-# The note that names the slow libraries goes too.
+# The model is written from the netlist view with the mode's constraints at
+# its corner, without the input driving cells, since a timing model counts
+# the clock port's driver into every arc.
 if {$step eq "model"} {
-  set source [open $views_dir/carrier_sync_func.sdc]
-  set target [open $work_dir/timing_model_$corner.sdc w]
+  set mode $::env(VIEW_MODE)
+  set source [open $views_dir/carrier_sync_${mode}_$corner.sdc]
+  set target [open $work_dir/timing_model_${mode}_$corner.sdc w]
   set command ""
   while {[gets $source line] >= 0} {
     append command $line "\n"
     if {[string index $line end] eq "\\"} continue
-    if {![regexp {^\s*(set_driving_cell|# libraries:)} $command]} {
+    if {![regexp {^\s*set_driving_cell} $command]} {
       puts -nonewline $target $command
     }
     set command ""
@@ -277,13 +325,13 @@ if {$step eq "model"} {
   close $source
   close $target
 
-  read_db $flow_dir/route.odb
+  read_netlist_view
   read_spef $views_dir/carrier_sync_$corner.spef
-  read_sdc $work_dir/timing_model_$corner.sdc
+  read_sdc $work_dir/timing_model_${mode}_$corner.sdc
   report_worst_slack -max
   report_worst_slack -min
-  write_timing_model -library_name carrier_sync_$corner -cell_name carrier_sync \
-    $views_dir/carrier_sync_$corner.lib
+  write_timing_model -library_name carrier_sync_${mode}_$corner -cell_name carrier_sync \
+    $views_dir/carrier_sync_${mode}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -308,15 +356,18 @@ if {$step eq "read_abstract"} {
   # Every model's cell has the abstract's signal pins.
   set signal_pins [lsearch -all -inline -not -regexp $abstract_pins {^(VDD|VSS)$}]
   set faults 0
-  foreach model_corner {slow typ fast} {
-    read_liberty $views_dir/carrier_sync_$model_corner.lib
-    set cell [get_lib_cells carrier_sync_$model_corner/carrier_sync]
-    set model_pins [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_property $pin name }]]
-    if {$model_pins ne $signal_pins} {
-      puts "read-back: carrier_sync_$model_corner pins differ from the abstract's"
-      incr faults
+  foreach model_mode $modes {
+    foreach model_corner $corners {
+      set library carrier_sync_${model_mode}_$model_corner
+      read_liberty $views_dir/$library.lib
+      set cell [get_lib_cells $library/carrier_sync]
+      set model_pins [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_property $pin name }]]
+      if {$model_pins ne $signal_pins} {
+        puts "read-back: $library pins differ from the abstract's"
+        incr faults
+      }
+      puts $summary [format "model     %s, %d pins as in the abstract" $library [llength $model_pins]]
     }
-    puts $summary [format "model     carrier_sync_%s, %d pins as in the abstract" $model_corner [llength $model_pins]]
   }
   close $summary
   exit [expr {$faults ? 1 : 0}]
@@ -430,41 +481,53 @@ if {$step eq "trial"} {
 }
 
 # ----------------------------------------------------------------------------
-# Read-back of the netlist with the corner's parasitics and every mode
+# Read-back of the netlist with each mode and corner
 # ----------------------------------------------------------------------------
 
+# The worst path to each endpoint that starts or ends at a port is written
+# out, as sign-off lists it, for the comparison of every port's slack.
 if {$step eq "read_netlist"} {
-  read_verilog $views_dir/carrier_sync.v
-  set summary [open $work_dir/read_netlist_$corner.txt w]
+  set mode $::env(VIEW_MODE)
+  set constraints [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$views_dir/carrier_sync_${mode}_$corner.sdc"}]
+  set out_dir [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : $work_dir}]
+  read_netlist_view
+  read_spef $views_dir/carrier_sync_$corner.spef
+  read_sdc $constraints
 
-  # Linking again drops the constraints of the mode before.
-  foreach mode $modes {
-    link_design carrier_sync
-    read_spef $views_dir/carrier_sync_$corner.spef
-    read_sdc $views_dir/carrier_sync_$mode.sdc
+  # Flop outputs left open have no wire and so no parasitics. Only a
+  # driver whose net reaches a load counts.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set bare 0
+  foreach line [split $annotation "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Found *" $pin] || [string match "*unannotated*" $pin]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+    if {[llength $loads]} { incr bare }
+  }
+  with_output_to_variable gaps { check_setup -unconstrained_endpoints }
+  if {![regexp {There are (\d+) unconstrained endpoints} $gaps -> unconstrained]} { set unconstrained 0 }
 
-    # Flop outputs left open have no wire and so no parasitics. Only a
-    # driver whose net reaches a load counts.
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set bare 0
-    foreach line [lrange [split $annotation "\n"] 1 end] {
-      set pin [string trim $line]
-      if {[string match "Found *" $pin]} break
-      set net [get_nets -quiet -of_objects [get_pins $pin]]
-      if {$net in {"" NULL}} continue
-      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
-      if {[llength [lsearch -all -inline -not $loads NULL]]} { incr bare }
-    }
-    with_output_to_variable gaps { check_setup -unconstrained_endpoints }
-    if {![regexp {There are (\d+) unconstrained endpoints} $gaps -> unconstrained]} { set unconstrained 0 }
-
-    puts $summary [format "netlist   %-5s %-5s %d instances, %d nets without parasitics, setup %s ns, hold %s ns, %d unconstrained endpoints" \
-      $corner $mode [llength [get_cells *]] $bare [sta::format_time [sta::worst_slack_cmd max] 3] \
-      [sta::format_time [sta::worst_slack_cmd min] 3] $unconstrained]
-    if {$bare} {
-      puts "read-back: $bare driven nets without parasitics in carrier_sync_$corner.spef"
-      exit 1
+  set ports [open $out_dir/ports_${mode}_$corner.tsv w]
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end   [get_full_name [get_property $path endpoint]]
+      if {[string first / $start] < 0 || [string first / $end] < 0} {
+        puts $ports [format "%s\t%.6f\t%s\t%s" $side [get_property $path slack] $end $start]
+      }
     }
   }
+  close $ports
+
+  set summary [open $out_dir/read_netlist_${mode}_$corner.txt w]
+  puts $summary [format "netlist   %-5s %-5s %d instances, %d nets without parasitics, setup %s ns, hold %s ns, %d unconstrained endpoints" \
+    $corner $mode [llength [get_cells *]] $bare [sta::format_time [sta::worst_slack_cmd max] 3] \
+    [sta::format_time [sta::worst_slack_cmd min] 3] $unconstrained]
   close $summary
+  if {$bare} {
+    puts "read-back: $bare driven nets without parasitics in carrier_sync_$corner.spef"
+    exit 1
+  }
 }

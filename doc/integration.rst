@@ -658,11 +658,14 @@ func.
 ``make views`` writes the hand-off views of the routed block into the
 ``views/`` folder of the build (``build/flow/views/`` by default). It reads the
 routed database and its GDS as they stand and rebuilds no stage, so a layout
-change reaches the views only through ``make route`` and ``make gds``. The
-logs, the read-back summaries and the trial top stay in ``views/work/``. The
-views are listed below. ``make eco-views`` writes the same views of the ECO's
-routed database into ``build/eco/views/``, and compares the abstract with
-release 1.1's: all 188 pins and the outline are equal (runs 022 and 023).
+change reaches the views only through ``make route`` and ``make gds``. Its
+read-back compares every port with a sign-off run of the same routed DEF
+(``build/signoff/full`` unless ``VIEWS_SIGNOFF`` names another), so the views
+follow ``make signoff``. The logs, the read-back summaries and the trial top
+stay in ``views/work/``. The views are listed below. ``make eco-views``
+writes the same views of the ECO's routed database into ``build/eco/views/``,
+and compares the abstract with release 1.1's: all 188 pins and the outline
+are equal (runs 022 and 023).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -683,17 +686,17 @@ release 1.1's: all 188 pins and the outline are equal (runs 022 and 023).
      - The final netlist of the routed database, fill cells included, without
        supply connections
    * - Constraints
-     - ``carrier_sync_func.sdc``, ``carrier_sync_mbist.sdc``,
-       ``carrier_sync_shift.sdc``
-     - Each mode as the timer holds it on the routed clock tree (section 7.2)
+     - ``carrier_sync_<mode>_<corner>.sdc``, nine files
+     - Each of the modes func, mbist and shift at each of the corners slow,
+       typ and fast, as sign-off times it there (section 7.2)
    * - Parasitics
      - ``carrier_sync_slow.spef``, ``carrier_sync_typ.spef``,
        ``carrier_sync_fast.spef``
-     - The routed wires extracted with the kit's rules, one file a corner
+     - The routed wires extracted with the kit's rules, with each corner's
+       wire capacitance
    * - Timing models
-     - ``carrier_sync_slow.lib``, ``carrier_sync_typ.lib``,
-       ``carrier_sync_fast.lib``
-     - Cell ``carrier_sync`` in library ``carrier_sync_<corner>``, func mode
+     - ``carrier_sync_<mode>_<corner>.lib``, nine files
+     - Cell ``carrier_sync`` in library ``carrier_sync_<mode>_<corner>``
 
 7.1 Abstract
 ------------
@@ -747,35 +750,74 @@ obstructed, since the metal above and below each is.
 7.2 Timing Views
 ----------------
 
-Each mode's constraints are read on the routed database with the slow
-parasitics and written out by the timer. The port budgets then stand as
-plain delays against a named register clock pin (``-reference_pin``), so the
-files source nothing and need no helper. They hold the block's own driving
-cell and load on every port. The reference register is the one that the
-layout tool chose at the slow corner, while the sign-off command chooses one
-at each corner, so port hold read from these files at the fast corner is not
-sign-off's: the read-back gives +0.070 ns in release 1.1 and +0.042 ns in
-release 1.2, both on ``tx_tdata[7]``, against +0.100 ns at sign-off (run
-023). Release 1.2's files name another reference register than release
-1.1's, whose clock arrives 43 ps later at the fast corner; the port's own
-path is unchanged.
+The timing views come in sets of one mode at one corner. The chip times the
+block in a mode at a corner with that corner's cell and SRAM libraries and
+the files of the table below, where ``<mode>`` is func, mbist or shift.
 
-The parasitics and the timing model of each corner are written in a session
-of their own, with only that corner's cell and SRAM libraries loaded. The
-models come from the func constraints without the driving cells, since a
-timing model counts the clock port's driver into every arc. The kit's
-extraction rules hold one process model, so the three SPEF files carry the
-same parasitics up to the last digits of a few values. They are the flow's
-own extraction, whereas sign-off reads the slow and fast corners with 12% more
-and less wire capacitance.
+.. list-table:: Timing views by corner
+   :header-rows: 1
+
+   * - Corner
+     - Libraries of the kit
+     - Parasitics
+     - Constraints
+     - Timing model
+   * - Slow, 1.08 V, 125 C
+     - ``sg13g2_stdcell_slow_1p08V_125C``,
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C``
+     - ``carrier_sync_slow.spef``
+     - ``carrier_sync_<mode>_slow.sdc``
+     - ``carrier_sync_<mode>_slow.lib``
+   * - Typical, 1.20 V, 25 C
+     - ``sg13g2_stdcell_typ_1p20V_25C``,
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C``
+     - ``carrier_sync_typ.spef``
+     - ``carrier_sync_<mode>_typ.sdc``
+     - ``carrier_sync_<mode>_typ.lib``
+   * - Fast, 1.32 V, -40 C
+     - ``sg13g2_stdcell_fast_1p32V_m40C``,
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C``
+     - ``carrier_sync_fast.spef``
+     - ``carrier_sync_<mode>_fast.sdc``
+     - ``carrier_sync_<mode>_fast.lib``
+
+A constraints file must be read only at its own corner. Each port budget
+counts from the mean clock arrival at the block's registers, which moves
+with the corner (section 5.1), and the file gives it as a plain delay
+against the register clock pin whose arrival lies nearest that mean at its
+corner (``-reference_pin``). That is the pin that sign-off chooses in its
+session of the same mode and corner, so the files source nothing and need no
+helper. Read at another corner, a file puts its pin's offset from that
+corner's mean into every budget. Release 1.2's views had one file a mode,
+written at the slow corner, and gave port hold +0.042 ns on ``tx_tdata[7]``
+at the fast corner, where sign-off gave that port +0.127 ns (run 023).
+The files also hold the block's own driving cell and load on every port and
+the 5% OCV derates, which the chip's constraints replace with its own.
+
+The extraction takes the kit's rules, which hold one process model. The
+typical file carries the wires as extracted, and the slow and fast files
+carry the same values with the capacitance unit set to 1.12 and 0.88 pF, the
+maximum and minimum RC at which sign-off reads those corners. A reader that
+ignores the unit's factor times the slow and fast corners on nominal wires.
+Parasitics, constraints and models are written in OpenROAD, each file in a
+session with only its corner's libraries loaded.
+
+Each timing model is written from the netlist view with its mode's
+constraints at its corner, without the driving cells, since a timing model
+counts the clock port's driver into every arc. Its arcs count from the
+block's clock pins with the clock tree inside. A model has one table for
+each arc, which serves setup and hold alike, whereas sign-off times each
+path with early and late derates and removes the pessimism of the shared
+clock path. Port slack read through a model therefore differs from
+sign-off's, and the read-back compares it with nothing. The chip signs off
+port timing with the netlist, the parasitics and the constraints of the
+same mode and corner, and takes the models for planning.
 
 The views leave the following out:
 
 - The timing models hold no exception with ``-to`` or ``-through``. The
   7.2 ns bounds between the two clocks are missing, so a path that crosses
   clocks at a port reads tighter there than in the block's own sign-off.
-- The mbist and shift modes have no timing model. The chip times them with
-  the netlist, the parasitics and the mode's constraints.
 - The netlist has no supply connections. The abstract and the layout carry
   them.
 
@@ -794,17 +836,36 @@ on TopMetal1 at each of the ten feed points with TopMetal1 blocked elsewhere.
 It also requires the layout view's top cell to be the abstract's macro, with
 the cell and SRAM layouts merged and no shape in the notch.
 
-The layout tool then reads each view back in a session of its own. The
-abstract is read with the technology LEF and the three timing models, whose
-cell must have the abstract's signal pins. The netlist is linked for each
-corner with that corner's libraries and parasitics, every driven net must
-carry parasitics, and each mode's constraints are read and timed. Last, a
-trial top places the abstract 100 um inside a rectangular die, routes every
-signal pin to a port of its own and joins a TopMetal2 grid to the supply
-pins. It fails on a routing violation, an unrouted port or a grid via off
-the supply pins.
+The abstract must also equal release 1.2's in every pin's direction, use,
+layer and shapes, the order of the signal pins along each edge, the macro's
+size and class, and the outline (``scripts/compare_abstracts.py``). Release
+1.2's abstract is kept as ``tests/cases/abstract_release_1.2.lef``, which
+``scripts/reduce_abstract.py`` made from the abstract of ``make eco-views``
+at commit c58a545 by leaving out the antenna values and every obstruction
+but the outline. ``make release-pins`` builds that abstract again in a
+worktree of c58a545 and requires the reduced file to equal the committed
+one.
+
+Each view is then read back in a session of its own. The abstract is read
+with the technology LEF and the nine timing models, whose cell must have the
+abstract's signal pins. The netlist is linked in OpenROAD for each mode at
+each corner with that corner's libraries, parasitics and constraints, and
+every driven net must carry parasitics. The worst path to each endpoint that
+starts or ends at a port is then set against the sign-off run's list of
+the same mode and corner (``scripts/compare_port_timing.py``). Every port's
+input and output delays, clock, reference pin and driving cell must be those
+that sign-off read, and each port's least setup and hold slack over those
+paths must lie within 5 ps of sign-off's. The run must be of the same routed
+DEF. The table of every figure, the largest difference first, is
+``views/work/ports.tsv``. Last, a trial top places the abstract 100 um
+inside a rectangular die, routes every signal pin to a port of its own and
+joins a TopMetal2 grid to the supply pins. It fails on a routing violation,
+an unrouted port or a grid via off the supply pins.
 
 ``make views-fault`` shows these checks failing. It plants a signal pin moved
 10 um along its edge, an obstruction in the notch and an abstract whose
 Metal3 pins lie under a whole obstruction. The abstract check must fail on
-each, and the trial top must fail to route to the last.
+each, the trial top must fail to route to the last, and the comparison with
+release 1.2 must fail on the moved pin. The port comparison must fail on the
+func mode at the fast corner read back with the slow corner's constraints,
+as release 1.2's views were read.

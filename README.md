@@ -92,8 +92,9 @@ into `build/flow/views/` without rebuilding a stage, and `make eco-views`
 the same views of the ECO's database into `build/eco/views/`, holding the
 abstract to release 1.1's in pins and outline. They are the merged GDS, the
 abstract (`carrier_sync.lef`, with the L outline on the overlap layer), the
-final netlist, an SDC for each of the modes func, mbist and shift, and SPEF
-and a Liberty timing model for each of the slow, typical and fast corners. A
+final netlist, SPEF for each of the slow, typical and fast corners, and an
+SDC and a Liberty timing model for each of the modes func, mbist and shift
+at each corner. A
 script holds the abstract and the GDS to the layout, and every view is read
 back. The integration notes (`doc/integration.rst`) and the power-integrity
 results at peak workload (`doc/power_integrity.rst`) go with them.

@@ -299,7 +299,7 @@ if {$step eq "constraints"} {
   read_spef $views_dir/carrier_sync_$corner.spef
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
-  write_sdc $views_dir/carrier_sync_${mode}_$corner.sdc
+  write_sdc -no_timestamp $views_dir/carrier_sync_${mode}_$corner.sdc
 }
 
 # ----------------------------------------------------------------------------

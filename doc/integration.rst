@@ -805,13 +805,16 @@ session with only its corner's libraries loaded.
 Each timing model is written from the netlist view with its mode's
 constraints at its corner, without the driving cells, since a timing model
 counts the clock port's driver into every arc. Its arcs count from the
-block's clock pins with the clock tree inside. A model has one table for
-each arc, which serves setup and hold alike, whereas sign-off times each
-path with early and late derates and removes the pessimism of the shared
-clock path. Port slack read through a model therefore differs from
-sign-off's, and the read-back compares it with nothing. The chip signs off
-port timing with the netlist, the parasitics and the constraints of the
-same mode and corner, and takes the models for planning.
+block's clock pins with the clock tree inside, which the model gives as
+clock tree paths, so the chip times it with a propagated clock. With an
+ideal clock the timer takes the block's insertion delay off every arc. A
+model has one table for each arc, which serves setup and hold alike,
+whereas sign-off times each path with early and late derates and removes
+the pessimism of the shared clock path. Port slack read through a model
+therefore differs from sign-off's, and the read-back compares it with
+nothing. The chip signs off port timing with the netlist, the parasitics
+and the constraints of the same mode and corner, and takes the models for
+planning.
 
 The views leave the following out:
 

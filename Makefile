@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -348,12 +348,12 @@ views: $(VIEWS_DIR)/carrier_sync.gds $(VIEW_NETLIST) $(ABSTRACT) $(MODE_VIEWS) $
 # The abstract check must fail on a pin moved along its edge, on an
 # obstruction in the notch and on pins left under the obstruction, and the
 # trial top must fail to route to the last. The comparison with release
-# 1.2 must fail on the moved pin, and the port comparison on the fast
-# corner read with the slow corner's constraints, as release 1.2's views
-# were.
+# 1.2 must fail on the moved pin, the port comparison on the fast corner
+# read with the slow corner's constraints, as release 1.2's views were, and
+# the netlist's read-back on parasitics that lack one driven net.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/work/fault
 
-views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds views-ports-fault
+views-fault: $(ABSTRACT) $(VIEWS_DIR)/carrier_sync.gds views-ports-fault views-parasitics-fault
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	awk '/^  PIN frame_strobe\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 10; $$4 += 10; print "        " $$0; pin = 0; next } { print }' \
 	  $(ABSTRACT) > $(VIEWS_FAULT_DIR)/moved_pin.lef
@@ -395,6 +395,21 @@ views-ports-fault: $(VIEW_NETLIST) $(SPEF_VIEWS) $(VIEWS_DIR)/carrier_sync_func_
 	  echo "caught compare_port_timing (slow constraints at the fast corner): $$line"
 	@head -4 $(VIEWS_FAULT_DIR)/slow_constraints/work/ports.tsv
 
+views-parasitics-fault: $(VIEW_NETLIST) $(VIEWS_DIR)/carrier_sync_fast.spef $(VIEWS_DIR)/carrier_sync_func_fast.sdc
+	@mkdir -p $(VIEWS_FAULT_DIR)/parasitics/work
+	awk '/^\*D_NET / && !done && $$2 ~ /^\*[0-9]+$$/ && substr($$2, 2) + 0 > 500 { skip = 1; done = 1 } \
+	  skip { if (/^\*END/) skip = 0; next } { print }' $(VIEWS_DIR)/carrier_sync_fast.spef \
+	  > $(VIEWS_FAULT_DIR)/parasitics/carrier_sync_fast.spef
+	@if $(MAKE) --no-print-directory -s views-parasitics-read > $(VIEWS_FAULT_DIR)/parasitics/make.txt 2>&1; then \
+	  echo "MISSED netlist read-back: passed on parasitics without a driven net"; exit 1; fi
+	@line=$$(grep -m1 '^read-back:' $(VIEWS_FAULT_DIR)/parasitics/work/read_netlist.log); \
+	  test -n "$$line" || { tail -5 $(VIEWS_FAULT_DIR)/parasitics/work/read_netlist.log; \
+	    echo "MISSED netlist read-back: failed without a finding"; exit 1; }; \
+	  echo "caught netlist read-back (net removed from the fast parasitics): $$line"
+
+views-parasitics-read:
+	$(call run_layout,flow/views.tcl,$(VIEWS_FAULT_DIR)/parasitics/work/read_netlist.log)
+
 views-trial-fault: export VIEW_STEP     = trial
 views-trial-fault: export CORNER        = none
 views-trial-fault: export VIEW_ABSTRACT = $(VIEWS_FAULT_DIR)/pins_obstructed.lef
@@ -406,15 +421,22 @@ views-ports-fault: private export VIEW_SDC  = $(VIEWS_FAULT_DIR)/slow_constraint
 views-ports-fault: private export VIEW_OUT  = $(VIEWS_FAULT_DIR)/slow_constraints/work
 views-ports-fault: private LAYOUT   = $(VIEW_TIMER)
 
+views-parasitics-read: export VIEW_STEP = read_netlist
+views-parasitics-read: export VIEW_MODE = func
+views-parasitics-read: export CORNER    = fast
+views-parasitics-read: export VIEW_SPEF = $(VIEWS_FAULT_DIR)/parasitics/carrier_sync_fast.spef
+views-parasitics-read: export VIEW_OUT  = $(VIEWS_FAULT_DIR)/parasitics/work
+views-parasitics-read: LAYOUT           = $(VIEW_TIMER)
+
 # Release 1.2's abstract, built from its own commit in a worktree of this
 # repository, reduced to its pins and outline and held to the committed copy
 RELEASE_COMMIT := c58a545
 RELEASE_DIR    := build/release_1.2
 
 release-pins:
-	rm -rf $(RELEASE_DIR)/src && git worktree prune
+	git worktree remove --force $(RELEASE_DIR)/src 2> /dev/null || rm -rf $(RELEASE_DIR)/src
 	mkdir -p $(RELEASE_DIR)/build
-	git worktree add --detach $(RELEASE_DIR)/src $(RELEASE_COMMIT)
+	git worktree add --force --detach $(RELEASE_DIR)/src $(RELEASE_COMMIT)
 	ln -s ../build $(RELEASE_DIR)/src/build
 	$(MAKE) -C $(RELEASE_DIR)/src --no-print-directory gds views eco-views THREADS=$(THREADS)
 	python3 scripts/reduce_abstract.py $(RELEASE_DIR)/build/eco/views/carrier_sync.lef $(RELEASE_DIR)/$(notdir $(RELEASE_PINS)) \

@@ -871,4 +871,5 @@ Metal3 pins lie under a whole obstruction. The abstract check must fail on
 each, the trial top must fail to route to the last, and the comparison with
 release 1.2 must fail on the moved pin. The port comparison must fail on the
 func mode at the fast corner read back with the slow corner's constraints,
-as release 1.2's views were read.
+as release 1.2's views were read, and the netlist's read-back on fast
+parasitics that lack one driven net.

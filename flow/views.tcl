@@ -490,8 +490,9 @@ if {$step eq "read_netlist"} {
   set mode $::env(VIEW_MODE)
   set constraints [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$views_dir/carrier_sync_${mode}_$corner.sdc"}]
   set out_dir [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : $work_dir}]
+  set parasitics [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$views_dir/carrier_sync_$corner.spef"}]
   read_netlist_view
-  read_spef $views_dir/carrier_sync_$corner.spef
+  read_spef $parasitics
   read_sdc $constraints
 
   # Flop outputs left open have no wire and so no parasitics. Only a
@@ -527,7 +528,7 @@ if {$step eq "read_netlist"} {
     [sta::format_time [sta::worst_slack_cmd min] 3] $unconstrained]
   close $summary
   if {$bare} {
-    puts "read-back: $bare driven nets without parasitics in carrier_sync_$corner.spef"
+    puts "read-back: $bare driven nets without parasitics in [file tail $parasitics]"
     exit 1
   }
 }

@@ -5,19 +5,19 @@ carrier_sync,bench_power_to_ns,162456
 carrier_sync,bench_rx_msps,92.1692
 carrier_sync,bench_rx_stall_cycles,0
 carrier_sync,bench_tx_msps,92.1692
-carrier_sync,cell_area_um2,1.14207e+06
+carrier_sync,cell_area_um2,1.15233e+06
 carrier_sync,core_area_um2,4.84803e+06
 carrier_sync,die_area_um2,4.8928e+06
-carrier_sync,excepted_endpoints,9464
+carrier_sync,excepted_endpoints,9524
 carrier_sync,exceptions,10
-carrier_sync,hold_slack_ns,0.099923
+carrier_sync,hold_slack_ns,0.103408
 carrier_sync,max_delays_ns,7.2
 carrier_sync,period_ns,7.2727
-carrier_sync,power_mw,38.2062
-carrier_sync,setup_slack_ns,0.316371
-carrier_sync,synth_cells,47862
-carrier_sync,timed_endpoints,74225
-carrier_sync,wire_length_um,4.05465e+06
+carrier_sync,power_mw,36.9557
+carrier_sync,setup_slack_ns,0.171736
+carrier_sync,synth_cells,47895
+carrier_sync,timed_endpoints,74435
+carrier_sync,wire_length_um,3.95454e+06
 carrier_sync_strobe_width,bench_cycles,25471
 carrier_sync_strobe_width,bench_power_from_ns,12471.5
 carrier_sync_strobe_width,bench_power_to_ns,162456

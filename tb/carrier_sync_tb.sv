@@ -271,9 +271,14 @@ module carrier_sync_tb;
   bit armed;
   bit idle_watched;
 
+  // The strobes of the cycle before, since a BIST entry's clear ends every
+  // stretch one cycle ahead of rx_tready
+  logic [5:0] strobe_before;
+
   always @(negedge core_clk) begin
     current_cycle = cycle;
     if (model != null && armed) monitor_cycle();
+    strobe_before = frame_strobe;
   end
 
   // Every stretch that no reset, BIST entry or memory clear cuts runs for
@@ -323,6 +328,9 @@ module carrier_sync_tb;
       drop_cycle       = cycle;
       transmit.running = 0;
       if (frame_strobe !== 6'b0) report_error($sformatf("frame strobes %b in the cycle in which rx_tready fell", frame_strobe));
+      if (bist_requested && strobe_before !== 6'b0) begin
+        report_error($sformatf("frame strobes %b in the last cycle before rx_tready fell at a BIST entry", strobe_before));
+      end
       if (!bist_requested) report_error("rx_tready fell with no reset or BIST");
       else if (cycle - bist_request_cycle > 6) report_error($sformatf("rx_tready fell %0d cycles after mbist_en", cycle - bist_request_cycle));
     end

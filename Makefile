@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -613,8 +613,17 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/route.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/route.def IMAGE=$@ \
 	  openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/image_routed.log 2>&1 || { tail -20 $(LOG_DIR)/image_routed.log; exit 1; }
 
+# Routed layout with the spare islands marked
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/route.odb flow/eco_image.py
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(FLOW_DIR)/route.def | awk '$$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' \
+	  > $(FLOW_DIR)/spare_cells.txt
+	klayout -zz -r flow/eco_image.py -rd def_file=$(FLOW_DIR)/route.def -rd cells=$(FLOW_DIR)/spare_cells.txt \
+	  -rd image=$@ > $(LOG_DIR)/image_spares.log 2>&1 || { tail -5 $(LOG_DIR)/image_spares.log; exit 1; }
+	@cat $(LOG_DIR)/image_spares.log
+
 image: $(FLOW_DIR)/placed.png
 image-routed: $(FLOW_DIR)/routed.png
+image-spares: $(FLOW_DIR)/spares.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -156,6 +156,16 @@ worst stretch of all, at 0.872, lies on VSS between 1,130.84 and 1,192.66 um
 at y 480.06, where the south macro clock feed buffer draws 0.100 mA of the
 0.127 mA that the stretch's cells draw.
 
+On the layout of release 1.3 (run 031) every cell that draws more than
+0.037 mA stands centred on a via stack of one of its rails (specification,
+section 10.6). The worst rail stretch is then 0.417 of the limit, on VDD
+between 1,100.84 and 1,162.66 um at y 483.84, where the south macro clock
+feed buffer's current enters the stack under it, and the worst of all wires
+and vias is 0.492, on a macro's Metal4 supply pin. On that run
+``scripts/grid_currents.py`` again finds the currents out of balance only at
+tied nodes (VDD 59,157 Metal1, 1,308 Via1, 571 Metal4 and 6 Via4 segments,
+VSS 58,227 Metal1, 1,245 Via1 and 226 Metal4).
+
 The balance of the run's currents was surveyed with
 ``scripts/grid_currents.py`` on the layout of release 1.0 (run 013). On VSS,
 67,096 of the 386,076 Metal1 segments and 275 of the 18,715 Metal4 segments

@@ -259,6 +259,76 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 61,065
      - 1,142,065
+   * - 025
+     - 9538c1f
+     - Release 1.3 RTL laid out with release 1.2's flow, whole sign-off: only record failed; power 38.76 mW over the goal
+     - +0.321
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 61,072
+     - 1,144,075
+   * - 026
+     - uncommitted
+     - High-current cells on via stacks, first rule: supply EM 0.550 on a stretch fed from one end; power and IR only
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - 027
+     - 49f3be5
+     - Stacks with the other rail fed from both sides: supply EM 0.510, rails 0.373; power, IR, slack and layout checks
+     - +0.323
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0 router
+     - -
+     - 1,145,296
+   * - 028
+     - uncommitted
+     - Clock gate trees of buf_2 and buf_4: 37.57 mW, electrical failed on a gate with nine loads
+     - +0.300
+     - 0
+     - +0.102 (fast)
+     - 0
+     - -
+     - -
+     - -
+   * - 029
+     - 0b9ec9f
+     - The split of a gate's tree above the fanout limit: 37.66 mW, electrical passed
+     - +0.288
+     - 0
+     - +0.105 (fast)
+     - 0
+     - -
+     - -
+     - -
+   * - 030
+     - 68247dc
+     - Spare islands, reset and scan enable trees at their loads, clock gate trees: whole sign-off, only record failed
+     - +0.292
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,314
+     - 1,147,543
+   * - 031
+     - a1d3321
+     - Release 1.3 candidate with stacks and the gated frame strobes: SIGNOFF PASS with --record
+     - +0.267
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,839
+     - 1,152,333
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -8,101 +8,93 @@ local reference through an elastic FIFO. The block is built in IHP SG13G2 for
 137.5 MHz at the slow corner, with ten two-port 256x32 SRAM macros, hardened
 flat on an L-shaped outline of 2,780 x 1,760 um. Clock gates stop every
 register that holds or carries no valid data, so 95% of the flops sit behind
-one of 183 gates. Release 1.2 holds each frame strobe high for a number of
-cycles set over APB, so that a receiver on another clock cannot miss it. It
-is built as a functional ECO on the routed database of release 1.1, which
-adds 144 cells to its 61,065 and moves none.
+one of 190 gates. Each frame strobe stays high for one to eight cycles, set
+over APB. Release 1.3 lays the block out from that RTL with 94 islands of
+spare cells for later changes in metal alone, and with its high-current
+cells on the supply rails' via stacks.
 
-![Routed layout of release 1.2, the ECO's cells in red](runs/layout_eco_strobe_width.png)
+![Routed layout of release 1.3, the spare islands in red](runs/layout_spares.png)
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** with its release bars on both
-configurations in the release run of release 1.2 (run 023, commit c58a545):
-`signoff/carrier_sync.toml` on release 1.1's routed database, which the run
-rebuilt exactly, and `signoff/carrier_sync_strobe_width.toml` on the ECO's
-database, with the goals of release 1.2 met. Every project check passes on
-both databases. Supply EM is a target that the command does not judge. The
-command's per-segment supply currents leave out the branches by which its
-solver ties each cell's and macro's supply terminal into the grid, so they
-break Kirchhoff's current law at exactly those nodes (run 013). That tool
-fault stays open in `signoff/pending`, and **supply EM rests on the
-stand-in `supply_em_balanced`**, which judges the command's own currents
-where they balance and bounds every Metal1 rail stretch. It lies above the
-0.8 of the limit to which the grid is sized, on one VSS rail stretch beside
-the south macro clock feed, as in release 1.1. The outline, pins, feed
-points and grid are those of release 1.0.1.
+The sign-off command gives **SIGNOFF PASS** on `signoff/carrier_sync.toml`
+for the release 1.3 layout (run 031, commit a1d3321), with the goals of
+release 1.3 met, and every project check passes on it. Supply EM is a
+target that the command does not judge. The command's per-segment supply
+currents leave out the branches by which its solver ties each cell's and
+macro's supply terminal into the grid, so they break Kirchhoff's current
+law at exactly those nodes (run 013, and again on run 031). That tool fault
+stays open in `signoff/pending`, and **supply EM rests on the stand-in
+`supply_em_balanced`**, which judges the command's own currents where they
+balance and bounds every Metal1 rail stretch. It lies at 0.492 of the
+limit, within the 0.8 to which the grid is sized, now that the
+high-current cells stand on the rails' via stacks. The outline, pins, pin
+order, feed points and grid are those of release 1.2.
 
 The table below gives each target against its measured figure in release
-1.1 (run 018, commit d0377d8) and release 1.2 (run 023, commit c58a545).
-Runs are described in `runs/`.
+1.2 (run 023, commit c58a545) and release 1.3 (run 031). Runs are described
+in `runs/`.
 
-| Target | Specification | Release 1.1 | Release 1.2 |
+| Target | Specification | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met | +0.316 ns (func, mbist), +1.019 ns (shift) | +0.316 ns (func, mbist), +1.018 ns (shift) |
-| Hold, every mode, slow and fast corners | met | +0.100 ns (fast corner) | +0.100 ns (fast corner) |
-| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.328 ns, macros 0.471 ns ahead | 2.328 ns, macros 0.472 ns ahead |
-| Clock trunk at double width and spacing (own check) | every trunk net | 942 of 942 nets | 942 of 942 nets |
-| Static IR drop at workload power | 1.6% or less | 0.445% (VSS) | 0.447% (VSS) |
-| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.557% (VSS) | 0.558% (VSS) |
-| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via | 0.872 of the limit (Metal1 rail, VSS) | 0.872 of the limit (the same Metal1 rail, VSS) |
-| Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.889 of the limit | 0.889 of the limit |
-| Utilization of the L-shaped core (own check) | 52% at start | 53.0% routed | 53.1% routed |
+| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.316 ns (func, mbist), +1.018 ns (shift) | +0.267 ns (func, mbist), +0.172 ns (shift) |
+| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.100 ns (fast corner) | +0.103 ns (fast corner) |
+| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.328 ns, macros 0.472 ns ahead | 2.540 ns, macros 0.532 ns ahead |
+| Clock trunk at double width and spacing (own check) | every trunk net | 942 of 942 nets | 910 of 910 nets |
+| Static IR drop at workload power | 1.6% or less | 0.447% (VSS) | 0.435% (VSS) |
+| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.558% (VSS) | 0.543% (VSS) |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.872 of the limit (Metal1 rail, VSS) | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 |
+| Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.889 of the limit | 0.813 of the limit |
+| Utilization of the L-shaped core (own check) | 52% at start | 53.1% routed | 53.3% routed |
 | Die area | 4,892,800 um2 or less | 4,892,800 um2 | 4,892,800 um2 |
-| Memory BIST on the final netlist | passes | passes (gate-level runs) | passes (gate-level runs) |
+| Memory BIST on the final netlist | passes | passes (gate-level runs) | passes (gate-level runs), and fails on a stuck read bit planted in a FIFO and a correlation-buffer macro |
 | No control output unknown after reset (own check) | none | none, RTL and final netlist | none, RTL and final netlist |
-| Scan shift through every chain (own check) | passes | 8 chains of 1,412 to 1,413 and 76 flops | 8 chains of 1,412 to 1,430 and 76 flops |
+| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,412 to 1,430 and 76 flops | 8 chains of 1,415 to 1,416 and 76 flops |
 | Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 92.17 Msps |
 | Transmit rate | 92.16 Msps | 92.17 Msps | 92.17 Msps |
 | Receive stalls | 0 | 0 | 0 |
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1% |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains |
-| Power at workload, slow corner | goals: 48.5 mW (1.1), 38.6 mW (1.2) | 38.21 mW | 38.33 mW |
-| Cell area after routing | goals: 1,240,683 um2 (1.1), 1,151,000 um2 (1.2) | 1,142,065 um2 | 1,144,616 um2 |
-| Cells added by the ECO (goal of release 1.2) | 300 or fewer | | 144 (61,209 after routing) |
-| Start cells moved by the ECO (goal) | 0 | | 0 |
-| Nets rerouted by the ECO (goal) | 1,500 or fewer | | 265, of which 45 start nets |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0%; three survivors change no output, as the specification's verification section explains |
+| Power at workload, slow corner | goal 38.6 mW | 38.33 mW | 36.96 mW |
+| Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,144,616 um2 | 1,152,333 um2 |
+| Flops on core_clk behind a clock gate | 95% | 9,409 of 9,906 (94.98%, the ECO's counters ungated) | 9,415 of 9,906 (95.04%) |
+| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | none | 94 islands, 19,955 um2 (1.73%), farthest cell 189 um |
 
 ## Release
 
-**Release 1.2 is commit c58a545.** Its release run (run 023), `make signoff`
-with the sign-off command's release bars in a fresh clone with an empty
-build folder, rebuilt release 1.1's routed database exactly, built the ECO on
-it, and gave SIGNOFF PASS under both configurations with nothing open in the
-command, and every own check passes on both databases; it took 61 minutes.
-The ECO's final netlist is equivalent to the patched RTL, the kit's extra DRC
-rules pass on its GDS, and its abstract equals release 1.1's in pins and
-outline (run 023's record, section 3). Release 1.2 adds the
-field STROBE_WIDTH in bits [18:16] of STROBE_OFFSET, which holds each frame
-strobe high for one to eight `core_clk` cycles, one at reset as in release
-1.1 (interface description, section 4). It was built as an ECO on release
-1.1's routed database. The ECO's RTL, testbench and model patches, its cones
-and its sign-off configuration stand only in commit c58a545, since the
-strobe width has joined the RTL. Release 1.2 builds from that commit with
-`make signoff`, which rebuilds release 1.1's database, builds the ECO on it
-and signs off both.
+Release 1.3 is the layout of run 031 (commit a1d3321), whose sign-off
+renewed the record in `runs/signoff.csv`. It takes the strobe width of
+release 1.2 into the RTL, testbench and model, and puts the stretch counts
+and the frame strobe flops behind clock gates. The spare islands, their
+kinds and how a change maps onto them are given in the specification's
+section 9.1, and the placement of the high-current cells in section 10.6.
+The abstract equals release 1.2's in every pin, the pin order along each
+edge and the outline (integration notes, section 7).
 
-**Release 1.1 is commit d0377d8** (run 018, 38.2 mW, the power recovery) and
-builds from that commit with `make signoff`, as **release 1.0.1** does from
-**commit 88d56ce** (run 014, 53.9 mW). The records are in `runs/`. The ECO
-stages stay for later changes on a routed release, with the change and its
-start database given to make (specification, section 13).
+**Release 1.2 is commit c58a545** (run 023, the strobe width as an ECO on
+release 1.1's routed database), **release 1.1 is commit d0377d8** (run 018,
+38.2 mW, the power recovery) and **release 1.0.1 is commit 88d56ce** (run
+014, 53.9 mW). Each builds from its own commit with `make signoff`. The ECO
+configuration, patches and cones of release 1.2 stand only in commit
+c58a545. The ECO stages stay for later changes on a routed release, with
+the change and its start database given to make (specification, section
+13). The records are in `runs/`.
 
-`make views` builds the hand-off views from release 1.1's routed database
-into `build/flow/views/` without rebuilding a stage, and `make eco-views
-ECO=NAME` the same views of an ECO's database into `build/eco/views/`,
-holding its abstract to the start's in pins and outline. They are the merged GDS, the
-abstract (`carrier_sync.lef`, with the L outline on the overlap layer), the
-final netlist, SPEF for each of the slow, typical and fast corners, and an
-SDC and a Liberty timing model for each of the modes func, mbist and shift
-at each corner. A
-script holds the abstract and the GDS to the layout, and every view is read
-back. The integration notes (`doc/integration.rst`) and the power-integrity
-results at peak workload (`doc/power_integrity.rst`) go with them.
-`make power-breakdown` splits a sign-off run's workload power by unit and
-kind, and sets it beside an earlier run's.
+`make views` builds the hand-off views of the routed database into
+`build/flow/views/` after `make signoff`, without rebuilding a stage. They
+are the merged GDS, the abstract (`carrier_sync.lef`, with the L outline on
+the overlap layer), the final netlist, SPEF of the slow, typical and fast
+corners, and an SDC and a Liberty timing model for each of the modes func,
+mbist and shift at each corner, nine of each. Each SDC holds the ports to
+the budgets that sign-off sets at its corner. A script holds the abstract
+and the GDS to the layout and the abstract to release 1.2's, and every view
+is read back, each port's slack within 5 ps of the sign-off run's. The
+integration notes (`doc/integration.rst`) and the power-integrity results
+at peak workload (`doc/power_integrity.rst`) go with them. `make
+power-breakdown` splits a sign-off run's workload power by unit and kind,
+and sets it beside an earlier run's.
 
 ## Contents
 

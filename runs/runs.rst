@@ -329,6 +329,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 63,839
      - 1,152,333
+   * - 032
+     - b76d3c6
+     - Release 1.3: release run from a fresh clone, SIGNOFF PASS with the release bars, record held, every own check passing
+     - +0.267
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,839
+     - 1,152,333
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

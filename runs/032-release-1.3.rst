@@ -1,0 +1,85 @@
+.. ---------------------------------------------------------------------------
+.. 032-release-1.3.rst
+.. Release run of carrier_sync 1.3
+.. ---------------------------------------------------------------------------
+
+=====================
+Run 032: Release 1.3
+=====================
+
+Release 1.3 is commit b76d3c6. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8 SIGNOFF_JOBS=8`` ran at that commit in a fresh clone with an empty
+build folder and an empty home folder. It built the block from synthesis to
+the merged GDS, ran the sign-off command with its release bars under
+``signoff/carrier_sync.toml`` and the project's nine own checks. It took
+30 minutes 7 seconds and exited 0. The same clone then built the hand-off
+views, and ran the own checks' planted faults, the views' planted faults
+and the floorplan check's planted faults.
+
+The synthesis netlist and the routed DEF have the same SHA-256 as run 031's
+(02a408e8 and b87ffa45), so every figure of the layout equals run 031's,
+given in the record of runs 025 to 031, and the sign-off record written by
+run 031 holds.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS carrier_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS supply_em_balanced: worst 0.492 of the limit on Metal4 macro pins (VDD 0.3442 mA/um ... u_corr_buffer_0.u_macro's pin ...)
+   PASS scan_shift: 256 bits through each of 8 chains of 1415 1415 1415 1416 1415 1415 1415 76 flops, out after exactly each length
+   own-checks: 0 of 9 failed
+
+The clone stood outside the project's usual folder, where the lock check
+finds no locked files to compare. ``signoff lock`` in the project's own
+checkout gave LOCK PASS on the same commit, and run 031's lock check passed.
+
+1. Figures
+==========
+
+The targets of release 1.3 are given below against run 032.
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 032
+   * - Power at workload, slow corner
+     - 38.6 mW or less
+     - 36.96 mW
+   * - Cell area after routing, spares included
+     - 1,170,000 um2 or less
+     - 1,152,333 um2
+   * - Setup, slow corner, func and mbist
+     - +0.25 ns or more
+     - +0.267 ns
+   * - Hold, fast corner, every mode
+     - +0.05 ns or more
+     - +0.103 ns
+   * - Supply EM of record (``supply_em_balanced``)
+     - 0.80 or less
+     - 0.492 (Metal4 macro pin); Metal1 rails 0.417
+   * - Flops behind a clock gate
+     - 95% or more
+     - 9,415 of 9,906 on core_clk (95.04%)
+   * - Scan chains
+     - balanced
+     - 1,415 to 1,416 and 76 flops
+   * - Spare islands
+     - 1 to 2% of the cell area, every logic cell within 200 um
+     - 94 islands, 19,955 um2 (1.73%), farthest cell 189 um
+   * - Outline, pins and pin order
+     - release 1.2's
+     - equal, abstract compared with release 1.2's
+
+2. Not Run
+==========
+
+The kit's DRC deck with its extra rules was not run on this GDS in the
+release run. The stricter antenna deck of the kit was not run, scan
+patterns were not generated, and glitch power is not counted. The sign-off
+command's rtl check rests 286 of its 33,141 compare points on 20,000 random
+cycles rather than a proof, as its note says. ``make release-pins``, which
+rebuilds release 1.2's abstract from its commit, was not run in this clone.

@@ -17,35 +17,42 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-The released database of release 1.1 (commit d0377d8, run 018) is the
-routed layout of run 017, the whole sign-off run of the release candidate at
-commit 6b8c5e5, which the release run rebuilt exactly from a fresh clone. Release 1.1 gates the clock of the registers that hold or
-carry no valid data, uses scan flops without Q_N where Q_N is open, and
-builds the trees behind the clock gates of smaller buffers. It draws 38.21 mW
-at workload against 53.92 mW in release 1.0.1. The outline, pins, feed points
-and grid are those of release 1.0.1.
+Release 1.3 is the routed layout of run 031 (commit a1d3321), the whole
+sign-off run of the release candidate. It is a new layout from RTL, not an
+ECO. The strobe width of release 1.2 (section 5.4) is now part of the RTL,
+and the 18 stretch count flops and the six frame strobe flops sit behind
+clock gates like the registers around them, so the block has 190 gates. The
+trees behind the clock gates are built of sg13g2_buf_2 and sg13g2_buf_4, the
+buffers of the reset and scan enable trees stand at their loads' centres, and
+every high-current cell stands on a via stack of one of its rails (the
+specification's section 10.6). The block also carries 94 islands of spare
+cells for later changes in metal alone (section 6.3). Placement, clock tree,
+routing and scan chains are therefore new. The outline, pins, pin order,
+feed points and grid are those of release 1.2, and the abstract equals
+release 1.2's in its pins, pin order and outline (section 7.3).
 
-Release 1.2 (commit c58a545, run 023) holds each frame strobe high for
-STROBE_WIDTH + 1 cycles (section 5.4). It is an ECO on the routed database of
-release 1.1: 144 cells added, no start cell moved or removed, and 265 nets
-routed again, of which 45 start nets beside the new cells. The outline, pins,
-pin order, placement of every start cell, clock tree and grid are release
-1.1's, and so is the abstract in its pins and outline. It draws 38.33 mW at
-workload, with setup +0.316 ns and hold +0.100 ns at sign-off. The figures
-below are release 1.1's where release 1.2 gives no other.
+Release 1.3 draws 36.96 mW at workload against 38.33 mW in release 1.2
+(commit c58a545, run 023), which was an ECO on the routed database of
+release 1.1 (commit d0377d8, run 018). At the slow corner its setup slack is
++0.267 ns in func and mbist and +0.172 ns in shift, and its hold slack at the
+fast corner is +0.103 ns. Release 1.2 gave +0.316 ns and +0.100 ns.
 
-The sign-off command gave SIGNOFF PASS on run 017, with 29 checks passed and
+The sign-off command gave SIGNOFF PASS on run 031, with 29 checks passed and
 five not applicable, and every one of the project's nine own checks passed.
-The supply EM check on the sign-off command's raw currents passed, at 0.889
+The supply EM check on the sign-off command's raw currents passed, at 0.813
 of the limit at worst on the cells' Metal1 pin metal. The command's current
 files still leave out the branches that tie the cells' and macros' terminals
-into the grid, so those currents do not balance at these nodes. The check of
-record therefore stays ``supply_em_balanced``, which judges the command's own
-solution where it holds (Carrier Synchronizer Power Integrity, section 5). It
-passed at 0.872 of the limit at worst, on a Metal1 rail of VSS. Every other
-figure below comes from run 017 or from its routed DEF, final netlist and
-parasitics. Timing figures are taken with extracted parasitics and 5% OCV at
-the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+into the grid, so those currents do not balance at these nodes (59,157 VDD and
+58,227 VSS Metal1 segments in run 031, all at tied nodes). That tool fault
+stays open, and the check of record stays the stand-in
+``supply_em_balanced``, which judges the command's own solution where it
+holds (Carrier Synchronizer Power Integrity, section 5). It passed at 0.492 of
+the limit at worst, on a Metal4 supply pin of a correlation-buffer macro, and
+at 0.417 on the Metal1 rails, against 0.872 on a Metal1 rail of VSS in
+releases 1.1 and 1.2. Every other figure below comes from run 031 or from its
+routed DEF, final netlist and parasitics unless another run is named. Timing
+figures are taken with extracted parasitics and 5% OCV at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
 2. Outline and Keep-outs
 ========================
@@ -104,11 +111,11 @@ the edge. It lies on Metal3 on the west and east-facing edges and on Metal2 on
 the south and north-facing edges. Pins on the outer edges touch the edge. Pins
 on the notch edges stand 0.24 um inside it, because the router takes the
 notch for an obstruction. The table below gives the pin centres along each
-edge as the routed DEF of run 017 has them, which are those of release 1.0.1.
+edge as the routed DEF of run 031 has them, which are those of release 1.0.1.
 Ports follow one another in the order listed, and bit 0 of each bus lies at
 the lower coordinate.
 
-.. list-table:: Signal pins, run 017
+.. list-table:: Signal pins, run 031
    :header-rows: 1
 
    * - Ports
@@ -197,46 +204,47 @@ pins are TopMetal1 straps and are listed in section 7.1.
 
 The power below is that of the testbench's sustained workload run on the final
 netlist, with all six carriers at full rate and every correlator in
-acquisition on all three roots. Run 017 took it at the slow corner in func
+acquisition on all three roots. Run 031 took it at the slow corner in func
 mode over the steady window from 12,471.5 to 162,456.5 ns (20,623 cycles of
 ``core_clk``). Glitch power is not counted, because the activity comes from a
 simulation without cell delays. The first three rows divide the total by kind
 and the next four by class.
 
-.. list-table:: Power at the workload, run 017
+.. list-table:: Power at the workload, run 031
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
    * - Internal
-     - 26.52
-     - 69.4%
+     - 25.47
+     - 68.9%
    * - Switching
-     - 11.61
-     - 30.4%
+     - 11.41
+     - 30.9%
    * - Leakage
-     - 0.08
+     - 0.07
      - 0.2%
    * - Clock network
-     - 7.31
-     - 19.1%
+     - 6.29
+     - 17.0%
    * - Sequential cells
-     - 19.33
-     - 50.6%
+     - 19.20
+     - 51.9%
    * - Combinational cells
-     - 9.41
-     - 24.6%
+     - 9.30
+     - 25.2%
    * - Macros
-     - 2.16
-     - 5.7%
+     - 2.17
+     - 5.9%
    * - Total
-     - 38.21
+     - 36.96
      - 100%
 
-Each rail carries 35.38 mA at this power, against 49.92 mA in release 1.0.1.
-Most of the saving lies in the clock network (13.48 mW in release 1.0.1) and
-the sequential cells (28.11 mW).
+Each rail carries 34.22 mA at this power, against 35.38 mA in release 1.1
+(38.21 mW). Most of the saving lies in the clock network, 6.29 mW against
+7.31 mW in release 1.1, because the trees behind the clock gates are now
+built of smaller buffers.
 
 4.2 Supply Taps
 ---------------
@@ -248,24 +256,24 @@ array on the block's TopMetal1 supply pin at each point (section 7.1). Sign-off
 of drop and supply EM takes the supply at these points alone.
 
 The table below gives the current of each feed point at workload power in
-run 017 from two sources. The first is the sign-off command's own currents,
+run 031 from two sources. The first is the sign-off command's own currents,
 as the TopMetal1 current out of a 4 um box around the point that
 ``scripts/grid_currents.py`` prints. These currents balance on TopMetal1 (run
-017), and taken on TopMetal1 alone the feed points together give 35.10 mA of
-VDD and 35.27 mA of VSS. The second is the layout tool's own solution of the
-same grid at the instance powers of run 017, which the power integrity
+031), and taken on TopMetal1 alone the feed points together give 33.95 mA of
+VDD and 34.12 mA of VSS. The second is the layout tool's own solution of the
+same grid at the instance powers of run 031, which the power integrity
 results set beside the sign-off solution as a cross-check. It is taken as
 the current out of the same box on every layer, because part of a north VDD
 feed's current leaves its box on Metal5. These sums were made in a separate
 session over that solution's current files, and the feed points together
-give exactly the 35.38 mA that the instances draw on each rail.
+give exactly the 34.22 mA that the instances draw on each rail.
 
 The derated EM limit of TopVia2 is 35% of the technology LEF's DC value, 3.5
 mA a cut, read per cut as the specification reads the block's via layers. The
 last column gives the least number of TopVia2 cuts that keeps the chip's array
 at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
 
-.. list-table:: Feed currents at workload power, run 017
+.. list-table:: Feed currents at workload power, run 031
    :header-rows: 1
 
    * - Tap
@@ -277,75 +285,74 @@ at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
    * - North, x = 0.1W
      - VDD
      - (263, 1,750)
-     - 10.34
-     - 8.45
+     - 9.98
+     - 8.09
      - 4
    * - North, x = 0.1W
      - VSS
      - (293, 1,750)
-     - 9.99
-     - 8.83
+     - 9.63
+     - 8.45
      - 4
    * - North, x = 0.3W
      - VDD
      - (819, 1,750)
-     - 9.11
-     - 9.83
+     - 8.85
+     - 9.61
      - 4
    * - North, x = 0.3W
      - VSS
      - (849, 1,750)
-     - 9.02
-     - 9.88
+     - 8.75
+     - 9.67
      - 4
    * - North, x = 0.5W
      - VDD
      - (1,375, 1,750)
-     - 9.23
-     - 11.24
-     - 5
+     - 8.99
+     - 10.96
+     - 4
    * - North, x = 0.5W
      - VSS
      - (1,405, 1,750)
-     - 9.22
-     - 10.71
+     - 8.98
+     - 10.43
      - 4
    * - East, y = 0.1375H
      - VDD
      - (2,770, 242)
-     - 3.32
-     - 2.95
+     - 3.15
+     - 2.80
      - 2
    * - East, y = 0.1375H
      - VSS
      - (2,740, 242)
-     - 3.55
-     - 3.01
+     - 3.38
+     - 2.86
      - 2
    * - East, y = 0.4125H
      - VDD
      - (2,770, 726)
-     - 3.10
-     - 2.91
+     - 2.98
+     - 2.77
      - 2
    * - East, y = 0.4125H
      - VSS
      - (2,740, 726)
-     - 3.49
-     - 2.95
+     - 3.38
+     - 2.81
      - 2
 
-The north taps carry 8.5 to 11.2 mA and the east taps 2.9 to 3.6 mA. Every
-north tap therefore needs at least four cuts on each net, and the VDD point at
-x = 0.5W needs five. The sign-off currents alone would allow four there (9.23
-mA on four cuts is 0.66 of the limit), but the solved grid puts 11.24 mA
-through that VDD point. The feed currents are about 29% lower than in release
-1.0.1, so an array sized for release 1.0.1 (five or six cuts on the north
-taps, two or three on the east taps) also serves release 1.1. TopMetal2 and
-the chip grid's own drop up to the feed points are outside these figures.
+The north taps carry 8.1 to 11.0 mA and the east taps 2.8 to 3.4 mA, so
+every north tap needs at least four cuts on each net and every east tap two.
+The largest current, 10.96 mA in the solved grid at the VDD point at
+x = 0.5W, puts 2.74 mA on each of four cuts (0.78 of the limit). Release 1.1
+needed five cuts at that point (11.24 mA), so an array sized for releases 1.1
+and 1.2 also serves release 1.3. TopMetal2 and the chip grid's own drop up
+to the feed points are outside these figures.
 
-The static drop at workload power was 0.431% on VDD and 0.445% on VSS in run
-017, and 0.539% and 0.557% at 1.25 times that power, against the
+The static drop at workload power was 0.429% on VDD and 0.435% on VSS in run
+031, and 0.536% and 0.543% at 1.25 times that power, against the
 specification's 1.6% and 2%. The drop is solved with ideal supplies at the
 feed points, so the chip grid's own drop up to them adds to it.
 
@@ -353,11 +360,12 @@ feed points, so the chip grid's own drop up to them adds to it.
 ---------------------
 
 The block's TopMetal1 straps are 8 um wide, one pair of VDD and VSS every
-69.5 um. In the routed DEF of run 017 they cover 22.9% of the L, and 19 to 24%
-of every 200 um window inside it. The kit asks for at least 25% TopMetal1
-density (rule TM1.c), so the chip's TopMetal1 fill, run on the merged layout,
-must also cover the block's area. The block carries no TopMetal1 fill, and
-run 017 did not check density.
+69.5 um, as in every release. In the routed DEF of run 017 (release 1.1) they
+cover 22.9% of the L, and 19 to 24% of every 200 um window inside it. Release
+1.3 keeps that grid, and run 031 did not measure density. The kit asks for at
+least 25% TopMetal1 density (rule TM1.c), so the chip's TopMetal1 fill, run on
+the merged layout, must also cover the block's area. The block carries no
+TopMetal1 fill.
 
 5. Clocks, Resets and Port Timing
 =================================

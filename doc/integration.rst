@@ -381,10 +381,9 @@ to the clock pin.
 The arrival at a clock pin is taken midway between its early and late arrival
 with OCV, as sign-off takes it for the port budgets. The figures are the same
 to the picosecond in func, mbist and shift, since case analysis does not touch
-the clock paths, so one row serves all three modes. The macro lead is the mean
-register arrival less the mean arrival at the macro clock pins.
+the clock paths, so one row serves all three modes.
 
-.. list-table:: Clock arrival in func, mbist and shift, run 017
+.. list-table:: Clock arrival in func, mbist and shift, run 031
    :header-rows: 1
 
    * - Clock
@@ -393,69 +392,60 @@ register arrival less the mean arrival at the macro clock pins.
      - Mean (ns)
      - Minimum (ns)
      - Maximum (ns)
-     - Macro clock pins (ns)
-     - Macro lead (ns)
    * - ``core_clk``
      - Slow
-     - 9,885
-     - 2.044
-     - 1.871
-     - 2.217
-     - 1.572 to 1.622
-     - 0.449
+     - 9,906
+     - 2.224
+     - 2.067
+     - 2.419
    * - ``core_clk``
      - Fast
-     - 9,885
-     - 0.896
-     - 0.813
-     - 0.984
-     - 0.688 to 0.719
-     - 0.191
+     - 9,906
+     - 0.948
+     - 0.887
+     - 1.008
    * - ``apb_clk``
      - Slow
      - 76
-     - 0.682
-     - 0.672
-     - 0.692
-     - (none)
-     -
+     - 0.546
+     - 0.543
+     - 0.548
    * - ``apb_clk``
      - Fast
      - 76
-     - 0.286
-     - 0.283
-     - 0.298
-     - (none)
-     -
+     - 0.232
+     - 0.229
+     - 0.233
 
-The register figures are those of the sign-off timer in run 017, for every
-mode and corner. Sign-off does not count the macro clock pins (``A_CLK``,
-``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the
-sinks, so their arrivals and the lead come from a separate session of the same
-timer on the final netlist and parasitics of run 017, with the libraries and
-constraints that sign-off loads. That session gave the register figures of the
-table to the picosecond. At the typical corner the means are 1.311 ns for
-``core_clk`` and 0.427 ns for ``apb_clk``.
+The figures are those of the sign-off timer's clock sinks in run 031, for
+every mode and corner. At the typical corner the means are 1.412 ns for
+``core_clk`` and 0.345 ns for ``apb_clk``. The 94 spare flops (section 6.3)
+have their clock pins tied low and are not counted.
 
-The latest arrival at any register or macro clock pin, which the specification
-holds to 3.0 ns, is 2.328 ns at the slow corner in func mode, from the
-project's insertion delay check on run 017. That check reads late arrivals
-alone and puts the macros 0.471 ns ahead of the registers. The registers that
-face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.135 ns
-and 0.010 ns of their clock's mean at the slow corner.
+Sign-off does not count the macro clock pins (``A_CLK``, ``B_CLK``,
+``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the sinks, and
+their midway arrivals were not measured on run 031. The project's insertion
+delay check, which reads late arrivals alone at the slow corner in func mode,
+gives them 1.757 to 1.842 ns, 0.532 ns ahead of the registers' mean late
+arrival (0.471 ns in release 1.1). The latest arrival at any register or
+macro clock pin, which the specification holds to 3.0 ns, is 2.540 ns in the
+same check. The registers that face the ports (218 on ``core_clk``, 71 on
+``apb_clk``) lie within 0.157 ns and 0.003 ns of their clock's mean at the
+slow corner.
 
-The arrivals have moved since release 1.0.1, whose means were 2.019 ns for
-``core_clk`` and 0.570 ns for ``apb_clk`` at the slow corner, and 0.928 ns
-and 0.240 ns at the fast corner. Its latest arrival was 2.269 ns. The chip's
-clock tree must be balanced to the figures above.
+The arrivals have moved since release 1.1 (run 017), whose clock tree
+release 1.2 kept. Its means were 2.044 ns for ``core_clk`` and 0.682 ns for
+``apb_clk`` at the slow corner, and 0.896 ns and 0.286 ns at the fast corner,
+with a latest arrival of 2.328 ns. The chip's clock tree must be balanced
+again to the figures above.
 
 5.2 Port Budgets
 ----------------
 
 The budgets below are the specification's and hold in func and mbist. Each
 port is driven by sg13g2_buf_4 and loaded with 15 fF, and every minimum delay
-is zero. The clock gates of release 1.1 lie inside the block, so they change
-no budget, exception or pin.
+is zero. The clock gates lie inside the block, so they change no budget,
+exception or pin.
 
 .. list-table:: Port budgets in func and mbist
    :header-rows: 1
@@ -499,9 +489,12 @@ no budget, exception or pin.
 
 In shift every port has 10 ns each way against the 40 ns clocks. Paths
 between the two clocks, and from ``core_rst_n``, ``apb_rst_n`` and
-``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 017 every
-mode met setup and hold at every corner, with 0.316 ns of setup slack at the
-slow corner (func and mbist) and 0.100 ns of hold slack at the fast corner.
+``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 031 every
+mode met setup and hold at every corner. At the slow corner the least setup
+slack is 0.267 ns in func and mbist, and 0.172 ns in shift on the recovery
+path from ``core_rst_n`` through the test mode's reset bypass under the
+7.2 ns bound, where register paths have 1.020 ns. The least hold slack is
+0.103 ns, at the fast corner in every mode.
 
 5.3 Resets
 ----------
@@ -553,8 +546,12 @@ controller must add that lag where it switches the transmit path.
 From release 1.2 a strobe stays high for STROBE_WIDTH + 1 cycles of
 ``core_clk`` (7.27 ns to 58.2 ns), set in bits [18:16] of STROBE_OFFSET and
 one cycle at reset. The boundary is the strobe's rising edge, which is where
-it was in release 1.1. Each strobe comes from one register through an AND
-with the datapath's run enable, so it has no glitch. A receiver that takes the
+it was in release 1.1. In release 1.3 the width is part of the RTL, and the
+six strobe registers sit behind one clock gate, which passes the clock while a
+strobe starts, stretches or is high. The gate changes only when the registers
+load. Each strobe still comes from one register through an AND with the
+datapath's run enable, as run 031's final netlist shows, so it has no glitch.
+A receiver that takes the
 strobes through a two-stage synchronizer on a clock of period T needs a width
 above T plus its flip-flops' setup and hold window: two cycles (14.5 ns) serve
 a 100 MHz clock and three cycles (21.8 ns) a 50 MHz clock. The width field

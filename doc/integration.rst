@@ -571,15 +571,17 @@ must be held low then.
 6.1 Scan Chains
 ---------------
 
-Every register is a scan flop, and the flops form eight chains from
+Every functional register is a scan flop, and the flops form eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz on both clock ports
 with ``scan_en`` and ``test_mode`` high. ``core_rst_n`` and ``apb_rst_n``
 must be held high while shifting, because ``test_mode`` takes them straight to
-the flops. The chains of the final netlist of run 017 are listed below. No
-chain inverts its data, and every chain ends on a flop with an asynchronous
-reset, so every ``scan_out`` is known from reset in functional operation.
+the flops. The chains of the final netlist of run 031 are listed below, as
+traced from each ``scan_in`` to its ``scan_out`` through the flops' SCD and Q
+pins. No chain inverts its data, and every chain ends on a flop with an
+asynchronous reset, so every ``scan_out`` is known from reset in functional
+operation.
 
-.. list-table:: Scan chains, run 017
+.. list-table:: Scan chains, run 031
    :header-rows: 1
 
    * - Chain
@@ -588,49 +590,45 @@ reset, so every ``scan_out`` is known from reset in functional operation.
      - Last flop
    * - 0
      - ``core_clk``
-     - 1,412
-     - ``u_loop_controller.g_bank[0].peak_metric_q[14]$_DFF_PN0_``
+     - 1,415
+     - ``u_control_regs.g_carrier_config[3].ratio_init_value[0]$_DFF_PN0_``
    * - 1
      - ``core_clk``
-     - 1,412
-     - ``u_farrow_resampler.g_carrier[5].history_q_word[5]$_DFF_PN0_``
+     - 1,415
+     - ``u_farrow_resampler.valid[1]$_DFF_PN0_``
    * - 2
      - ``core_clk``
-     - 1,412
-     - ``u_elastic_fifo_5.fill[8]$_DFF_PN0_``
+     - 1,415
+     - ``u_loop_controller.g_bank[4].peak_freq_error_q[14]$_DFF_PN0_``
    * - 3
      - ``core_clk``
-     - 1,413
-     - ``u_farrow_resampler.g_carrier[3].history_q_word[9]$_DFF_PN0_``
+     - 1,416
+     - ``u_farrow_resampler.g_carrier[2].history_i_word[5]$_DFF_PN0_``
    * - 4
      - ``core_clk``
-     - 1,412
-     - ``u_cic_decimator.comb_carrier[2]$_DFFE_PN0P_``
+     - 1,415
+     - ``u_cic_decimator.comb_carrier[1]$_DFFE_PN0P_``
    * - 5
      - ``core_clk``
-     - 1,412
-     - ``u_cic_decimator.comb_carrier[7]$_DFFE_PN0P_``
+     - 1,415
+     - ``u_cic_decimator.comb_carrier[4]$_DFFE_PN0P_``
    * - 6
      - ``core_clk``
-     - 1,412
-     - ``u_pss_correlator.g_energy[0].remaining[7]$_DFF_PN0_``
+     - 1,415
+     - ``u_pss_correlator.block_offset[1]$_DFFE_PN0P_``
    * - 7
      - ``apb_clk``
      - 76
-     - ``u_apb_reset_sync.stage2$_DFF_PN0_``
+     - ``u_apb_bridge.prdata[22]$_DFFE_PN0P_``
 
-The 9,961 flops all lie on a chain. A load of the longest chain takes 1,413
-shift cycles, 56.5 us at 25 MHz. In release 1.2 the three STROBE_WIDTH flops
-join chain 3 (1,416 flops) and the 18 stretch counter flops join chain 4
-(1,430 flops), each between two flops of the chain, so every chain keeps its
-last flop. A load then takes 1,430 shift cycles (57.2 us), and the chip's
-scan patterns must be generated again from the netlist of release 1.2. The chains differ from those of release
-1.0.1 (1,410 or 1,411 flops on ``core_clk``) in length and in their last
-flops, so the chip's scan patterns must be generated again from the netlist
-of release 1.1. The project's scan shift check on run 017 passed 256 bits
-through each chain of the final netlist, out after exactly its length. The
-reset check on the same run found no control output unknown after reset,
-``scan_out`` included.
+The 9,982 flops all lie on a chain, and the 94 spare flops (section 6.3) on
+none. A load of the longest chain takes 1,416 shift cycles, 56.6 us at
+25 MHz. The chains differ from those of release 1.2 (1,412 to 1,430 flops on
+``core_clk``) in length, order and last flops, so the chip's scan patterns
+must be generated again from the netlist of release 1.3. The project's scan
+shift check on run 031 passed 256 bits through each chain of the final
+netlist, out after exactly its length. The reset check on the same run found
+no control output unknown after reset, ``scan_out`` included.
 
 6.2 Memory BIST
 ---------------
@@ -653,9 +651,44 @@ parallel. The chip's test controller runs it as follows:
    sticky flags and BIST results.
 
 A fall of ``mbist_en`` before the march ends stops it with DONE low. In run
-017 the testbench's BIST run passed on the final netlist in gate-level
+031 the testbench's BIST run passed on the final netlist in gate-level
 simulation, and the mbist mode met setup and hold with the same slack as
 func.
+
+6.3 Spare Cells
+---------------
+
+The block carries 94 islands of spare cells, so that a later change of the
+block can be made in metal alone (the specification's section 9.1). Each
+island holds 17 cells, listed below, 1,598 cells and 19,955 um2 in all (1.73%
+of the cell area). Every logic cell of run 031 lies within 189 um of an
+island.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - sg13g2_sdfrbp_1
+     - 1
+   * - sg13g2_a22oi_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+   * - sg13g2_mux2_1, sg13g2_buf_2, sg13g2_xor2_1, sg13g2_o21ai_1,
+       sg13g2_a21oi_1
+     - 1 each
+   * - sg13g2_tielo
+     - 3
+
+The spare cells are in the final netlist as instances named
+``spare_<island>_<kind>_<index>``. Every input is tied low through a tie cell
+of its island, on nets named ``spare_<island>_low_<row>``, and every output is
+left open. The spare flop is held in reset with its clock tied low, so it is
+on no clock tree and in no scan chain, and pattern generation sees it as a
+non-scan flop whose output drives nothing. The layout holds every spare cell
+fixed and dont_touch. The chip's tools must keep them as they are: no
+dead-logic sweep, tie merge, resizing or scan insertion at chip level may
+remove, change or stitch a ``spare_*`` instance or its tie nets (a dont_touch
+on ``spare_*`` does this). A later change in metal alone relies on them.
 
 7. Hand-off Views
 =================

@@ -548,9 +548,10 @@ From release 1.2 a strobe stays high for STROBE_WIDTH + 1 cycles of
 one cycle at reset. The boundary is the strobe's rising edge, which is where
 it was in release 1.1. In release 1.3 the width is part of the RTL, and the
 six strobe registers sit behind one clock gate, which passes the clock while a
-strobe starts, stretches or is high. The gate changes only when the registers
-load. Each strobe still comes from one register through an AND with the
-datapath's run enable, as run 031's final netlist shows, so it has no glitch.
+strobe starts, stretches or is high. The gate sets only when the registers
+load, not the path to the pins. Each strobe still comes from one register
+through an AND with the datapath's run enable, as run 031's final netlist
+shows, so it has no glitch.
 A receiver that takes the
 strobes through a two-stage synchronizer on a clock of period T needs a width
 above T plus its flip-flops' setup and hold window: two cycles (14.5 ns) serve
@@ -685,10 +686,11 @@ of its island, on nets named ``spare_<island>_low_<row>``, and every output is
 left open. The spare flop is held in reset with its clock tied low, so it is
 on no clock tree and in no scan chain, and pattern generation sees it as a
 non-scan flop whose output drives nothing. The layout holds every spare cell
-fixed and dont_touch. The chip's tools must keep them as they are: no
-dead-logic sweep, tie merge, resizing or scan insertion at chip level may
-remove, change or stitch a ``spare_*`` instance or its tie nets (a dont_touch
-on ``spare_*`` does this). A later change in metal alone relies on them.
+fixed and dont_touch. The chip's tools must keep them as they are, since a
+later change in metal alone relies on them. No dead-logic sweep, tie merge,
+resizing or scan insertion at chip level may remove, change or stitch a
+``spare_*`` instance or its tie nets, which a dont_touch on ``spare_*``
+ensures.
 
 7. Hand-off Views
 =================
@@ -700,10 +702,9 @@ change reaches the views only through ``make route`` and ``make gds``. Its
 read-back compares every port with a sign-off run of the same routed DEF
 (``build/signoff/full`` unless ``VIEWS_SIGNOFF`` names another), so the views
 follow ``make signoff``. The logs, the read-back summaries and the trial top
-stay in ``views/work/``. The views are listed below. ``make eco-views``
-writes the same views of the ECO's routed database into ``build/eco/views/``,
-and compares the abstract with release 1.1's: all 188 pins and the outline
-are equal (runs 022 and 023).
+stay in ``views/work/``. The views are listed below. The abstract is
+compared with release 1.2's pins, pin order and outline through
+``tests/cases/abstract_release_1.2.lef`` (section 7.3).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -902,6 +903,28 @@ DEF. The table of every figure, the largest difference first, is
 inside a rectangular die, routes every signal pin to a port of its own and
 joins a TopMetal2 grid to the supply pins. It fails on a routing violation,
 an unrouted port or a grid via off the supply pins.
+
+The views of release 1.3 were built from the routed DEF of run 031 and read
+back against its sign-off. The results are given below.
+
+.. list-table:: Checks of the views, run 031
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Abstract against release 1.2's
+     - 188 pins, their order along the four edges and the outline equal
+   * - Timing models against the abstract
+     - Nine models, 186 signal pins each, as in the abstract
+   * - Netlist read-back, nine sessions
+     - 213,120 instances, no driven net without parasitics, no
+       unconstrained endpoint
+   * - Port slack against sign-off
+     - 2,253 figures of 156 ports, every one equal to sign-off's within
+       0.1 ps (hold of ``tx_tdata[7]`` +0.254 ns at the fast corner)
+   * - Trial top
+     - 186 of 186 ports routed, no routing violation, 50 VDD and 53 VSS
+       vias on the supply pins and none off them
 
 ``make views-fault`` shows these checks failing. It plants a signal pin moved
 10 um along its edge, an obstruction in the notch and an abstract whose

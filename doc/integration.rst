@@ -17,35 +17,42 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-The released database of release 1.1 (commit d0377d8, run 018) is the
-routed layout of run 017, the whole sign-off run of the release candidate at
-commit 6b8c5e5, which the release run rebuilt exactly from a fresh clone. Release 1.1 gates the clock of the registers that hold or
-carry no valid data, uses scan flops without Q_N where Q_N is open, and
-builds the trees behind the clock gates of smaller buffers. It draws 38.21 mW
-at workload against 53.92 mW in release 1.0.1. The outline, pins, feed points
-and grid are those of release 1.0.1.
+Release 1.3 is the routed layout of run 031 (commit a1d3321), the whole
+sign-off run of the release candidate. It is a new layout from RTL, not an
+ECO. The strobe width of release 1.2 (section 5.4) is now part of the RTL,
+and the 18 stretch count flops and the six frame strobe flops sit behind
+clock gates like the registers around them, so the block has 190 gates. The
+trees behind the clock gates are built of sg13g2_buf_2 and sg13g2_buf_4, the
+buffers of the reset and scan enable trees stand at their loads' centres, and
+every high-current cell stands on a via stack of one of its rails (the
+specification's section 10.6). The block also carries 94 islands of spare
+cells for later changes in metal alone (section 6.3). Placement, clock tree,
+routing and scan chains are therefore new. The outline, pins, pin order,
+feed points and grid are those of release 1.2, and the abstract equals
+release 1.2's in its pins, pin order and outline (section 7.3).
 
-Release 1.2 (commit c58a545, run 023) holds each frame strobe high for
-STROBE_WIDTH + 1 cycles (section 5.4). It is an ECO on the routed database of
-release 1.1: 144 cells added, no start cell moved or removed, and 265 nets
-routed again, of which 45 start nets beside the new cells. The outline, pins,
-pin order, placement of every start cell, clock tree and grid are release
-1.1's, and so is the abstract in its pins and outline. It draws 38.33 mW at
-workload, with setup +0.316 ns and hold +0.100 ns at sign-off. The figures
-below are release 1.1's where release 1.2 gives no other.
+Release 1.3 draws 36.96 mW at workload against 38.33 mW in release 1.2
+(commit c58a545, run 023), which was an ECO on the routed database of
+release 1.1 (commit d0377d8, run 018). At the slow corner its setup slack is
++0.267 ns in func and mbist and +0.172 ns in shift, and its hold slack at the
+fast corner is +0.103 ns. Release 1.2 gave +0.316 ns and +0.100 ns.
 
-The sign-off command gave SIGNOFF PASS on run 017, with 29 checks passed and
+The sign-off command gave SIGNOFF PASS on run 031, with 29 checks passed and
 five not applicable, and every one of the project's nine own checks passed.
-The supply EM check on the sign-off command's raw currents passed, at 0.889
+The supply EM check on the sign-off command's raw currents passed, at 0.813
 of the limit at worst on the cells' Metal1 pin metal. The command's current
 files still leave out the branches that tie the cells' and macros' terminals
-into the grid, so those currents do not balance at these nodes. The check of
-record therefore stays ``supply_em_balanced``, which judges the command's own
-solution where it holds (Carrier Synchronizer Power Integrity, section 5). It
-passed at 0.872 of the limit at worst, on a Metal1 rail of VSS. Every other
-figure below comes from run 017 or from its routed DEF, final netlist and
-parasitics. Timing figures are taken with extracted parasitics and 5% OCV at
-the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+into the grid, so those currents do not balance at these nodes (59,157 VDD and
+58,227 VSS Metal1 segments in run 031, all at tied nodes). That tool fault
+stays open, and the check of record stays the stand-in
+``supply_em_balanced``, which judges the command's own solution where it
+holds (Carrier Synchronizer Power Integrity, section 5). It passed at 0.492 of
+the limit at worst, on a Metal4 supply pin of a correlation-buffer macro, and
+at 0.417 on the Metal1 rails, against 0.872 on a Metal1 rail of VSS in
+releases 1.1 and 1.2. Every other figure below comes from run 031 or from its
+routed DEF, final netlist and parasitics unless another run is named. Timing
+figures are taken with extracted parasitics and 5% OCV at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
 2. Outline and Keep-outs
 ========================
@@ -104,11 +111,11 @@ the edge. It lies on Metal3 on the west and east-facing edges and on Metal2 on
 the south and north-facing edges. Pins on the outer edges touch the edge. Pins
 on the notch edges stand 0.24 um inside it, because the router takes the
 notch for an obstruction. The table below gives the pin centres along each
-edge as the routed DEF of run 017 has them, which are those of release 1.0.1.
+edge as the routed DEF of run 031 has them, which are those of release 1.0.1.
 Ports follow one another in the order listed, and bit 0 of each bus lies at
 the lower coordinate.
 
-.. list-table:: Signal pins, run 017
+.. list-table:: Signal pins, run 031
    :header-rows: 1
 
    * - Ports
@@ -197,46 +204,47 @@ pins are TopMetal1 straps and are listed in section 7.1.
 
 The power below is that of the testbench's sustained workload run on the final
 netlist, with all six carriers at full rate and every correlator in
-acquisition on all three roots. Run 017 took it at the slow corner in func
+acquisition on all three roots. Run 031 took it at the slow corner in func
 mode over the steady window from 12,471.5 to 162,456.5 ns (20,623 cycles of
 ``core_clk``). Glitch power is not counted, because the activity comes from a
 simulation without cell delays. The first three rows divide the total by kind
 and the next four by class.
 
-.. list-table:: Power at the workload, run 017
+.. list-table:: Power at the workload, run 031
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
    * - Internal
-     - 26.52
-     - 69.4%
+     - 25.47
+     - 68.9%
    * - Switching
-     - 11.61
-     - 30.4%
+     - 11.41
+     - 30.9%
    * - Leakage
-     - 0.08
+     - 0.07
      - 0.2%
    * - Clock network
-     - 7.31
-     - 19.1%
+     - 6.29
+     - 17.0%
    * - Sequential cells
-     - 19.33
-     - 50.6%
+     - 19.20
+     - 51.9%
    * - Combinational cells
-     - 9.41
-     - 24.6%
+     - 9.30
+     - 25.2%
    * - Macros
-     - 2.16
-     - 5.7%
+     - 2.17
+     - 5.9%
    * - Total
-     - 38.21
+     - 36.96
      - 100%
 
-Each rail carries 35.38 mA at this power, against 49.92 mA in release 1.0.1.
-Most of the saving lies in the clock network (13.48 mW in release 1.0.1) and
-the sequential cells (28.11 mW).
+Each rail carries 34.22 mA at this power, against 35.38 mA in release 1.1
+(38.21 mW). Most of the saving lies in the clock network, 6.29 mW against
+7.31 mW in release 1.1, because the trees behind the clock gates are now
+built of smaller buffers.
 
 4.2 Supply Taps
 ---------------
@@ -248,24 +256,24 @@ array on the block's TopMetal1 supply pin at each point (section 7.1). Sign-off
 of drop and supply EM takes the supply at these points alone.
 
 The table below gives the current of each feed point at workload power in
-run 017 from two sources. The first is the sign-off command's own currents,
+run 031 from two sources. The first is the sign-off command's own currents,
 as the TopMetal1 current out of a 4 um box around the point that
 ``scripts/grid_currents.py`` prints. These currents balance on TopMetal1 (run
-017), and taken on TopMetal1 alone the feed points together give 35.10 mA of
-VDD and 35.27 mA of VSS. The second is the layout tool's own solution of the
-same grid at the instance powers of run 017, which the power integrity
+031), and taken on TopMetal1 alone the feed points together give 33.95 mA of
+VDD and 34.12 mA of VSS. The second is the layout tool's own solution of the
+same grid at the instance powers of run 031, which the power integrity
 results set beside the sign-off solution as a cross-check. It is taken as
 the current out of the same box on every layer, because part of a north VDD
 feed's current leaves its box on Metal5. These sums were made in a separate
 session over that solution's current files, and the feed points together
-give exactly the 35.38 mA that the instances draw on each rail.
+give exactly the 34.22 mA that the instances draw on each rail.
 
 The derated EM limit of TopVia2 is 35% of the technology LEF's DC value, 3.5
 mA a cut, read per cut as the specification reads the block's via layers. The
 last column gives the least number of TopVia2 cuts that keeps the chip's array
 at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
 
-.. list-table:: Feed currents at workload power, run 017
+.. list-table:: Feed currents at workload power, run 031
    :header-rows: 1
 
    * - Tap
@@ -277,75 +285,74 @@ at 0.8 of that limit (2.8 mA a cut) for the larger of the two currents.
    * - North, x = 0.1W
      - VDD
      - (263, 1,750)
-     - 10.34
-     - 8.45
+     - 9.98
+     - 8.09
      - 4
    * - North, x = 0.1W
      - VSS
      - (293, 1,750)
-     - 9.99
-     - 8.83
+     - 9.63
+     - 8.45
      - 4
    * - North, x = 0.3W
      - VDD
      - (819, 1,750)
-     - 9.11
-     - 9.83
+     - 8.85
+     - 9.61
      - 4
    * - North, x = 0.3W
      - VSS
      - (849, 1,750)
-     - 9.02
-     - 9.88
+     - 8.75
+     - 9.67
      - 4
    * - North, x = 0.5W
      - VDD
      - (1,375, 1,750)
-     - 9.23
-     - 11.24
-     - 5
+     - 8.99
+     - 10.96
+     - 4
    * - North, x = 0.5W
      - VSS
      - (1,405, 1,750)
-     - 9.22
-     - 10.71
+     - 8.98
+     - 10.43
      - 4
    * - East, y = 0.1375H
      - VDD
      - (2,770, 242)
-     - 3.32
-     - 2.95
+     - 3.15
+     - 2.80
      - 2
    * - East, y = 0.1375H
      - VSS
      - (2,740, 242)
-     - 3.55
-     - 3.01
+     - 3.38
+     - 2.86
      - 2
    * - East, y = 0.4125H
      - VDD
      - (2,770, 726)
-     - 3.10
-     - 2.91
+     - 2.98
+     - 2.77
      - 2
    * - East, y = 0.4125H
      - VSS
      - (2,740, 726)
-     - 3.49
-     - 2.95
+     - 3.38
+     - 2.81
      - 2
 
-The north taps carry 8.5 to 11.2 mA and the east taps 2.9 to 3.6 mA. Every
-north tap therefore needs at least four cuts on each net, and the VDD point at
-x = 0.5W needs five. The sign-off currents alone would allow four there (9.23
-mA on four cuts is 0.66 of the limit), but the solved grid puts 11.24 mA
-through that VDD point. The feed currents are about 29% lower than in release
-1.0.1, so an array sized for release 1.0.1 (five or six cuts on the north
-taps, two or three on the east taps) also serves release 1.1. TopMetal2 and
-the chip grid's own drop up to the feed points are outside these figures.
+The north taps carry 8.1 to 11.0 mA and the east taps 2.8 to 3.4 mA, so
+every north tap needs at least four cuts on each net and every east tap two.
+The largest current, 10.96 mA in the solved grid at the VDD point at
+x = 0.5W, puts 2.74 mA on each of four cuts (0.78 of the limit). Release 1.1
+needed five cuts at that point (11.24 mA), so an array sized for releases 1.1
+and 1.2 also serves release 1.3. TopMetal2 and the chip grid's own drop up
+to the feed points are outside these figures.
 
-The static drop at workload power was 0.431% on VDD and 0.445% on VSS in run
-017, and 0.539% and 0.557% at 1.25 times that power, against the
+The static drop at workload power was 0.429% on VDD and 0.435% on VSS in run
+031, and 0.536% and 0.543% at 1.25 times that power, against the
 specification's 1.6% and 2%. The drop is solved with ideal supplies at the
 feed points, so the chip grid's own drop up to them adds to it.
 
@@ -353,11 +360,12 @@ feed points, so the chip grid's own drop up to them adds to it.
 ---------------------
 
 The block's TopMetal1 straps are 8 um wide, one pair of VDD and VSS every
-69.5 um. In the routed DEF of run 017 they cover 22.9% of the L, and 19 to 24%
-of every 200 um window inside it. The kit asks for at least 25% TopMetal1
-density (rule TM1.c), so the chip's TopMetal1 fill, run on the merged layout,
-must also cover the block's area. The block carries no TopMetal1 fill, and
-run 017 did not check density.
+69.5 um, as in every release. In the routed DEF of run 017 (release 1.1) they
+cover 22.9% of the L, and 19 to 24% of every 200 um window inside it. Release
+1.3 keeps that grid, and run 031 did not measure density. The kit asks for at
+least 25% TopMetal1 density (rule TM1.c), so the chip's TopMetal1 fill, run on
+the merged layout, must also cover the block's area. The block carries no
+TopMetal1 fill.
 
 5. Clocks, Resets and Port Timing
 =================================
@@ -373,10 +381,9 @@ to the clock pin.
 The arrival at a clock pin is taken midway between its early and late arrival
 with OCV, as sign-off takes it for the port budgets. The figures are the same
 to the picosecond in func, mbist and shift, since case analysis does not touch
-the clock paths, so one row serves all three modes. The macro lead is the mean
-register arrival less the mean arrival at the macro clock pins.
+the clock paths, so one row serves all three modes.
 
-.. list-table:: Clock arrival in func, mbist and shift, run 017
+.. list-table:: Clock arrival in func, mbist and shift, run 031
    :header-rows: 1
 
    * - Clock
@@ -385,69 +392,60 @@ register arrival less the mean arrival at the macro clock pins.
      - Mean (ns)
      - Minimum (ns)
      - Maximum (ns)
-     - Macro clock pins (ns)
-     - Macro lead (ns)
    * - ``core_clk``
      - Slow
-     - 9,885
-     - 2.044
-     - 1.871
-     - 2.217
-     - 1.572 to 1.622
-     - 0.449
+     - 9,906
+     - 2.224
+     - 2.067
+     - 2.419
    * - ``core_clk``
      - Fast
-     - 9,885
-     - 0.896
-     - 0.813
-     - 0.984
-     - 0.688 to 0.719
-     - 0.191
+     - 9,906
+     - 0.948
+     - 0.887
+     - 1.008
    * - ``apb_clk``
      - Slow
      - 76
-     - 0.682
-     - 0.672
-     - 0.692
-     - (none)
-     -
+     - 0.546
+     - 0.543
+     - 0.548
    * - ``apb_clk``
      - Fast
      - 76
-     - 0.286
-     - 0.283
-     - 0.298
-     - (none)
-     -
+     - 0.232
+     - 0.229
+     - 0.233
 
-The register figures are those of the sign-off timer in run 017, for every
-mode and corner. Sign-off does not count the macro clock pins (``A_CLK``,
-``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the
-sinks, so their arrivals and the lead come from a separate session of the same
-timer on the final netlist and parasitics of run 017, with the libraries and
-constraints that sign-off loads. That session gave the register figures of the
-table to the picosecond. At the typical corner the means are 1.311 ns for
-``core_clk`` and 0.427 ns for ``apb_clk``.
+The figures are those of the sign-off timer's clock sinks in run 031, for
+every mode and corner. At the typical corner the means are 1.412 ns for
+``core_clk`` and 0.345 ns for ``apb_clk``. The 94 spare flops (section 6.3)
+have their clock pins tied low and are not counted.
 
-The latest arrival at any register or macro clock pin, which the specification
-holds to 3.0 ns, is 2.328 ns at the slow corner in func mode, from the
-project's insertion delay check on run 017. That check reads late arrivals
-alone and puts the macros 0.471 ns ahead of the registers. The registers that
-face the ports (218 on ``core_clk``, 71 on ``apb_clk``) lie within 0.135 ns
-and 0.010 ns of their clock's mean at the slow corner.
+Sign-off does not count the macro clock pins (``A_CLK``, ``B_CLK``,
+``A_BIST_CLK`` and ``B_BIST_CLK`` of the ten macros) among the sinks, and
+their midway arrivals were not measured on run 031. The project's insertion
+delay check, which reads late arrivals alone at the slow corner in func mode,
+gives them 1.757 to 1.842 ns, 0.532 ns ahead of the registers' mean late
+arrival (0.471 ns in release 1.1). The latest arrival at any register or
+macro clock pin, which the specification holds to 3.0 ns, is 2.540 ns in the
+same check. The registers that face the ports (218 on ``core_clk``, 71 on
+``apb_clk``) lie within 0.157 ns and 0.003 ns of their clock's mean at the
+slow corner.
 
-The arrivals have moved since release 1.0.1, whose means were 2.019 ns for
-``core_clk`` and 0.570 ns for ``apb_clk`` at the slow corner, and 0.928 ns
-and 0.240 ns at the fast corner. Its latest arrival was 2.269 ns. The chip's
-clock tree must be balanced to the figures above.
+The arrivals have moved since release 1.1 (run 017), whose clock tree
+release 1.2 kept. Its means were 2.044 ns for ``core_clk`` and 0.682 ns for
+``apb_clk`` at the slow corner, and 0.896 ns and 0.286 ns at the fast corner,
+with a latest arrival of 2.328 ns. The chip's clock tree must be balanced
+again to the figures above.
 
 5.2 Port Budgets
 ----------------
 
 The budgets below are the specification's and hold in func and mbist. Each
 port is driven by sg13g2_buf_4 and loaded with 15 fF, and every minimum delay
-is zero. The clock gates of release 1.1 lie inside the block, so they change
-no budget, exception or pin.
+is zero. The clock gates lie inside the block, so they change no budget,
+exception or pin.
 
 .. list-table:: Port budgets in func and mbist
    :header-rows: 1
@@ -491,9 +489,12 @@ no budget, exception or pin.
 
 In shift every port has 10 ns each way against the 40 ns clocks. Paths
 between the two clocks, and from ``core_rst_n``, ``apb_rst_n`` and
-``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 017 every
-mode met setup and hold at every corner, with 0.316 ns of setup slack at the
-slow corner (func and mbist) and 0.100 ns of hold slack at the fast corner.
+``mbist_en``, are bounded at 7.2 ns and carry no hold check. In run 031 every
+mode met setup and hold at every corner. At the slow corner the least setup
+slack is 0.267 ns in func and mbist, and 0.172 ns in shift on the recovery
+path from ``core_rst_n`` through the test mode's reset bypass under the
+7.2 ns bound, where register paths have 1.020 ns. The least hold slack is
+0.103 ns, at the fast corner in every mode.
 
 5.3 Resets
 ----------
@@ -545,8 +546,13 @@ controller must add that lag where it switches the transmit path.
 From release 1.2 a strobe stays high for STROBE_WIDTH + 1 cycles of
 ``core_clk`` (7.27 ns to 58.2 ns), set in bits [18:16] of STROBE_OFFSET and
 one cycle at reset. The boundary is the strobe's rising edge, which is where
-it was in release 1.1. Each strobe comes from one register through an AND
-with the datapath's run enable, so it has no glitch. A receiver that takes the
+it was in release 1.1. In release 1.3 the width is part of the RTL, and the
+six strobe registers sit behind one clock gate, which passes the clock while a
+strobe starts, stretches or is high. The gate sets only when the registers
+load, not the path to the pins. Each strobe still comes from one register
+through an AND with the datapath's run enable, as run 031's final netlist
+shows, so it has no glitch.
+A receiver that takes the
 strobes through a two-stage synchronizer on a clock of period T needs a width
 above T plus its flip-flops' setup and hold window: two cycles (14.5 ns) serve
 a 100 MHz clock and three cycles (21.8 ns) a 50 MHz clock. The width field
@@ -566,15 +572,17 @@ must be held low then.
 6.1 Scan Chains
 ---------------
 
-Every register is a scan flop, and the flops form eight chains from
+Every functional register is a scan flop, and the flops form eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz on both clock ports
 with ``scan_en`` and ``test_mode`` high. ``core_rst_n`` and ``apb_rst_n``
 must be held high while shifting, because ``test_mode`` takes them straight to
-the flops. The chains of the final netlist of run 017 are listed below. No
-chain inverts its data, and every chain ends on a flop with an asynchronous
-reset, so every ``scan_out`` is known from reset in functional operation.
+the flops. The chains of the final netlist of run 031 are listed below, as
+traced from each ``scan_in`` to its ``scan_out`` through the flops' SCD and Q
+pins. No chain inverts its data, and every chain ends on a flop with an
+asynchronous reset, so every ``scan_out`` is known from reset in functional
+operation.
 
-.. list-table:: Scan chains, run 017
+.. list-table:: Scan chains, run 031
    :header-rows: 1
 
    * - Chain
@@ -583,49 +591,45 @@ reset, so every ``scan_out`` is known from reset in functional operation.
      - Last flop
    * - 0
      - ``core_clk``
-     - 1,412
-     - ``u_loop_controller.g_bank[0].peak_metric_q[14]$_DFF_PN0_``
+     - 1,415
+     - ``u_control_regs.g_carrier_config[3].ratio_init_value[0]$_DFF_PN0_``
    * - 1
      - ``core_clk``
-     - 1,412
-     - ``u_farrow_resampler.g_carrier[5].history_q_word[5]$_DFF_PN0_``
+     - 1,415
+     - ``u_farrow_resampler.valid[1]$_DFF_PN0_``
    * - 2
      - ``core_clk``
-     - 1,412
-     - ``u_elastic_fifo_5.fill[8]$_DFF_PN0_``
+     - 1,415
+     - ``u_loop_controller.g_bank[4].peak_freq_error_q[14]$_DFF_PN0_``
    * - 3
      - ``core_clk``
-     - 1,413
-     - ``u_farrow_resampler.g_carrier[3].history_q_word[9]$_DFF_PN0_``
+     - 1,416
+     - ``u_farrow_resampler.g_carrier[2].history_i_word[5]$_DFF_PN0_``
    * - 4
      - ``core_clk``
-     - 1,412
-     - ``u_cic_decimator.comb_carrier[2]$_DFFE_PN0P_``
+     - 1,415
+     - ``u_cic_decimator.comb_carrier[1]$_DFFE_PN0P_``
    * - 5
      - ``core_clk``
-     - 1,412
-     - ``u_cic_decimator.comb_carrier[7]$_DFFE_PN0P_``
+     - 1,415
+     - ``u_cic_decimator.comb_carrier[4]$_DFFE_PN0P_``
    * - 6
      - ``core_clk``
-     - 1,412
-     - ``u_pss_correlator.g_energy[0].remaining[7]$_DFF_PN0_``
+     - 1,415
+     - ``u_pss_correlator.block_offset[1]$_DFFE_PN0P_``
    * - 7
      - ``apb_clk``
      - 76
-     - ``u_apb_reset_sync.stage2$_DFF_PN0_``
+     - ``u_apb_bridge.prdata[22]$_DFFE_PN0P_``
 
-The 9,961 flops all lie on a chain. A load of the longest chain takes 1,413
-shift cycles, 56.5 us at 25 MHz. In release 1.2 the three STROBE_WIDTH flops
-join chain 3 (1,416 flops) and the 18 stretch counter flops join chain 4
-(1,430 flops), each between two flops of the chain, so every chain keeps its
-last flop. A load then takes 1,430 shift cycles (57.2 us), and the chip's
-scan patterns must be generated again from the netlist of release 1.2. The chains differ from those of release
-1.0.1 (1,410 or 1,411 flops on ``core_clk``) in length and in their last
-flops, so the chip's scan patterns must be generated again from the netlist
-of release 1.1. The project's scan shift check on run 017 passed 256 bits
-through each chain of the final netlist, out after exactly its length. The
-reset check on the same run found no control output unknown after reset,
-``scan_out`` included.
+The 9,982 flops all lie on a chain, and the 94 spare flops (section 6.3) on
+none. A load of the longest chain takes 1,416 shift cycles, 56.6 us at
+25 MHz. The chains differ from those of release 1.2 (1,412 to 1,430 flops on
+``core_clk``) in length, order and last flops, so the chip's scan patterns
+must be generated again from the netlist of release 1.3. The project's scan
+shift check on run 031 passed 256 bits through each chain of the final
+netlist, out after exactly its length. The reset check on the same run found
+no control output unknown after reset, ``scan_out`` included.
 
 6.2 Memory BIST
 ---------------
@@ -648,9 +652,45 @@ parallel. The chip's test controller runs it as follows:
    sticky flags and BIST results.
 
 A fall of ``mbist_en`` before the march ends stops it with DONE low. In run
-017 the testbench's BIST run passed on the final netlist in gate-level
+031 the testbench's BIST run passed on the final netlist in gate-level
 simulation, and the mbist mode met setup and hold with the same slack as
 func.
+
+6.3 Spare Cells
+---------------
+
+The block carries 94 islands of spare cells, so that a later change of the
+block can be made in metal alone (the specification's section 9.1). Each
+island holds 17 cells, listed below, 1,598 cells and 19,955 um2 in all (1.73%
+of the cell area). Every logic cell of run 031 lies within 189 um of an
+island.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - sg13g2_sdfrbp_1
+     - 1
+   * - sg13g2_a22oi_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+   * - sg13g2_mux2_1, sg13g2_buf_2, sg13g2_xor2_1, sg13g2_o21ai_1,
+       sg13g2_a21oi_1
+     - 1 each
+   * - sg13g2_tielo
+     - 3
+
+The spare cells are in the final netlist as instances named
+``spare_<island>_<kind>_<index>``. Every input is tied low through a tie cell
+of its island, on nets named ``spare_<island>_low_<row>``, and every output is
+left open. The spare flop is held in reset with its clock tied low, so it is
+on no clock tree and in no scan chain, and pattern generation sees it as a
+non-scan flop whose output drives nothing. The layout holds every spare cell
+fixed and dont_touch. The chip's tools must keep them as they are, since a
+later change in metal alone relies on them. No dead-logic sweep, tie merge,
+resizing or scan insertion at chip level may remove, change or stitch a
+``spare_*`` instance or its tie nets, which a dont_touch on ``spare_*``
+ensures.
 
 7. Hand-off Views
 =================
@@ -662,10 +702,9 @@ change reaches the views only through ``make route`` and ``make gds``. Its
 read-back compares every port with a sign-off run of the same routed DEF
 (``build/signoff/full`` unless ``VIEWS_SIGNOFF`` names another), so the views
 follow ``make signoff``. The logs, the read-back summaries and the trial top
-stay in ``views/work/``. The views are listed below. ``make eco-views``
-writes the same views of the ECO's routed database into ``build/eco/views/``,
-and compares the abstract with release 1.1's: all 188 pins and the outline
-are equal (runs 022 and 023).
+stay in ``views/work/``. The views are listed below. The abstract is
+compared with release 1.2's pins, pin order and outline through
+``tests/cases/abstract_release_1.2.lef`` (section 7.3).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -864,6 +903,28 @@ DEF. The table of every figure, the largest difference first, is
 inside a rectangular die, routes every signal pin to a port of its own and
 joins a TopMetal2 grid to the supply pins. It fails on a routing violation,
 an unrouted port or a grid via off the supply pins.
+
+The views of release 1.3 were built from the routed DEF of run 031 and read
+back against its sign-off. The results are given below.
+
+.. list-table:: Checks of the views, run 031
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Abstract against release 1.2's
+     - 188 pins, their order along the four edges and the outline equal
+   * - Timing models against the abstract
+     - Nine models, 186 signal pins each, as in the abstract
+   * - Netlist read-back, nine sessions
+     - 213,120 instances, no driven net without parasitics, no
+       unconstrained endpoint
+   * - Port slack against sign-off
+     - 2,253 figures of 156 ports, every one equal to sign-off's within
+       0.1 ps (hold of ``tx_tdata[7]`` +0.254 ns at the fast corner)
+   * - Trial top
+     - 186 of 186 ports routed, no routing violation, 50 VDD and 53 VSS
+       vias on the supply pins and none off them
 
 ``make views-fault`` shows these checks failing. It plants a signal pin moved
 10 um along its edge, an obstruction in the notch and an abstract whose

@@ -17,9 +17,10 @@ free of cells, signal routing and supply straps. The block routes its signals
 on Metal1 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2
 belongs to the chip.
 
-Release 1.3 is the routed layout of run 031 (commit a1d3321), the whole
-sign-off run of the release candidate. It is a new layout from RTL, not an
-ECO. The strobe width of release 1.2 (section 5.4) is now part of the RTL,
+Release 1.3 (commit b76d3c6) is the routed layout of run 031 (commit
+a1d3321), the whole sign-off run of the release candidate, which the release
+run (run 032) rebuilt exactly from a fresh clone and signed off with the
+release bars. It is a new layout from RTL, not an ECO. The strobe width of release 1.2 (section 5.4) is now part of the RTL,
 and the 18 stretch count flops and the six frame strobe flops sit behind
 clock gates like the registers around them, so the block has 190 gates. The
 trees behind the clock gates are built of sg13g2_buf_2 and sg13g2_buf_4, the

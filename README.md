@@ -17,9 +17,11 @@ cells on the supply rails' via stacks.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on `signoff/carrier_sync.toml`
-for the release 1.3 layout (run 031, commit a1d3321), with the goals of
-release 1.3 met, and every project check passes on it. Supply EM is a
+The sign-off command gives **SIGNOFF PASS** with its release bars on
+`signoff/carrier_sync.toml` in the release run of release 1.3 (run 032,
+commit b76d3c6), which rebuilt the layout of run 031 exactly from a fresh
+clone, with the goals of release 1.3 met, and every project check passes on
+it. Supply EM is a
 target that the command does not judge. The command's per-segment supply
 currents leave out the branches by which its solver ties each cell's and
 macro's supply terminal into the grid, so they break Kirchhoff's current
@@ -32,8 +34,8 @@ high-current cells stand on the rails' via stacks. The outline, pins, pin
 order, feed points and grid are those of release 1.2.
 
 The table below gives each target against its measured figure in release
-1.2 (run 023, commit c58a545) and release 1.3 (run 031). Runs are described
-in `runs/`.
+1.2 (run 023, commit c58a545) and release 1.3 (run 032, equal to run 031).
+Runs are described in `runs/`.
 
 | Target | Specification | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -64,8 +66,10 @@ in `runs/`.
 
 ## Release
 
-Release 1.3 is the layout of run 031 (commit a1d3321), whose sign-off
-renewed the record in `runs/signoff.csv`. It takes the strobe width of
+**Release 1.3 is commit b76d3c6.** Its release run (run 032), `make
+signoff` with the sign-off command's release bars in a fresh clone with an
+empty build folder, took 30 minutes and rebuilt the layout of run 031
+exactly, whose sign-off renewed the record in `runs/signoff.csv`. It takes the strobe width of
 release 1.2 into the RTL, testbench and model, and puts the stretch counts
 and the frame strobe flops behind clock gates. The spare islands, their
 kinds and how a change maps onto them are given in the specification's
@@ -121,7 +125,7 @@ It runs the testbench with mutants through the sign-off command, the flow
 through global placement with its checks, equivalence of that netlist with
 the RTL, the early sign-off on the placed design, and the floorplan check
 against planted faults. `make all` builds through detailed placement, `make gds` to
-the merged GDS, `make views` the hand-off views, `make grid-study` the
+the merged GDS, `make image-spares` the routed layout with the spare islands marked, `make views` the hand-off views, `make grid-study` the
 supply currents of a placed or routed layout, `make power-results` the
 power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
 DRC deck with its extra rules, `make power-breakdown` a sign-off run's power

@@ -209,7 +209,29 @@ onto stacks where the buffers alone needed it. The over-reading is
 conservative for supply EM. It cost no setup at routing in the flow's
 reading.
 
-6. Not Run
+6. ECO Stages on Run 025
+========================
+
+The ECO stages, now given the change and its start database by make
+variables, ran on a copy of run 025's routed database with a one-line
+change of the ID register kept outside the project. The first trials found
+four faults in the patch generator and the stages, each fixed: a start gate
+that the layout had removed, a Q_N that the scan swap had dropped, old
+wiring left on nets that lost a pin to the dead-logic sweep (248 dead ends
+and 65 Metal1 area faults after the splice), and a named start net that an
+inverter of the layout's repair had turned into its complement, which broke
+equivalence on ``apb_prdata[0]``. The patch generator now proves every start
+net that it takes in the start's DEF. The final trial added 87 cells,
+removed 43 and added 38 repair cells, routed with no DRC or antenna
+violation, and its netlist was proved equivalent to the patched RTL. Its
+sign-off with ``--only`` passed frozen, placement, routing, antenna,
+parasitics, corners, electrical and clocks, and failed setup by 0.185 ns on
+six endpoints of the APB read path at the slow corner, where the stages'
+own timing on nominal parasitics read +0.255 ns. The patch had loaded a
+start decode net (a nor2_1 driving 72 fF) that repair may not resize. Only
+a change's own sign-off judges its timing (specification, section 13).
+
+7. Not Run
 ==========
 
 The stricter antenna deck of the kit was not run, scan patterns were not

@@ -209,7 +209,23 @@ onto stacks where the buffers alone needed it. The over-reading is
 conservative for supply EM. It cost no setup at routing in the flow's
 reading.
 
-6. ECO Stages on Run 025
+6. Testbench and Mutants
+========================
+
+The ``mbist`` run plants a stuck read bit in ``u_fifo_ram_5`` and then in
+``u_corr_buffer_2`` through the bench's model of the macro, and now catches
+the BIST compare stuck at 0 that survived release 1.2's mutants. Run 030
+caught 28 of 30 mutants of the whole draw (93.3%, 3 proved equivalent).
+Run 031, with the frame strobe flops gated, caught 27 of 30 (90.0%): the run
+enable stuck at 1 in the stretch term, proved equivalent in run 030, was
+not proved again and survived. The strobe outputs are masked by that run
+enable, so the mutant changes no output (specification, section 12). A
+check that every strobe is low in the last cycle before ``rx_tready`` falls
+at a BIST entry was added, and failed the ``mbist`` run on RTL with that
+mask removed and the stretch term mutated (three errors at cycle 19,426),
+while the mutant alone still passes every run.
+
+7. ECO Stages on Run 025
 ========================
 
 The ECO stages, now given the change and its start database by make
@@ -231,7 +247,7 @@ own timing on nominal parasitics read +0.255 ns. The patch had loaded a
 start decode net (a nor2_1 driving 72 fF) that repair may not resize. Only
 a change's own sign-off judges its timing (specification, section 13).
 
-7. Not Run
+8. Not Run
 ==========
 
 The stricter antenna deck of the kit was not run, scan patterns were not

@@ -215,8 +215,9 @@ reading.
 The ``mbist`` run plants a stuck read bit in ``u_fifo_ram_5`` and then in
 ``u_corr_buffer_2`` through the bench's model of the macro, and now catches
 the BIST compare stuck at 0 that survived release 1.2's mutants. Run 030
-caught 28 of 30 mutants of the whole draw (93.3%, 3 proved equivalent).
-Run 031, with the frame strobe flops gated, caught 27 of 30 (90.0%): the run
+caught 28 of 30 mutants of the whole draw (93.3%, 4 more proved equivalent).
+Run 031, with the frame strobe flops gated, caught 27 of 30 (90.0%, 3 more proved
+equivalent): the run
 enable stuck at 1 in the stretch term, proved equivalent in run 030, was
 not proved again and survived. The strobe outputs are masked by that run
 enable, so the mutant changes no output (specification, section 12). A

@@ -47,11 +47,11 @@ macro clock feed (0.101 mA) beside a via stack at 0.689, and the trunk root
 high-current cell centred on a via stack of one of its rails
 (specification, section 10.6).
 
-Run 026 (a trial left uncommitted) moved six cells onto stacks. The worst stretch became the trunk
-root's other rail, fed from one end, at 0.550, so the stack's site must
-have the other rail fed from both sides. Run 027 added that rule and the
-power, IR, slack, electrical, placement, grid, routing and antenna checks
-passed (routed DEF b12b118a).
+Run 026 (a trial left uncommitted) moved six cells onto stacks. The worst
+stretch became the trunk root's other rail, fed from one end, at 0.550, so
+the stack's site must have the other rail fed from both sides. Run 027 added
+that rule and the power, IR, slack, electrical, placement, grid, routing and
+antenna checks passed (routed DEF b12b118a).
 
 .. list-table:: Supply EM runs
    :header-rows: 1
@@ -87,9 +87,9 @@ stays.
 3. Clock Power, Runs 028 and 029
 ================================
 
-The trees behind the clock gates were limited to sg13g2_buf_2 and buf_4.
-Run 028 (a trial left uncommitted) gave 37.57 mW against 38.76, setup +0.300 ns and hold +0.102 ns, but
-failed ``electrical`` on one fanout.
+The trees behind the clock gates were limited to sg13g2_buf_2 and buf_4. Run
+028 (a trial left uncommitted) gave 37.57 mW against 38.76, setup +0.300 ns
+and hold +0.102 ns, but failed ``electrical`` on one fanout.
 
 .. code-block:: text
 
@@ -216,15 +216,15 @@ The ``mbist`` run plants a stuck read bit in ``u_fifo_ram_5`` and then in
 ``u_corr_buffer_2`` through the bench's model of the macro, and now catches
 the BIST compare stuck at 0 that survived release 1.2's mutants. Run 030
 caught 28 of 30 mutants of the whole draw (93.3%, 4 more proved equivalent).
-Run 031, with the frame strobe flops gated, caught 27 of 30 (90.0%, 3 more proved
-equivalent): the run
-enable stuck at 1 in the stretch term, proved equivalent in run 030, was
-not proved again and survived. The strobe outputs are masked by that run
-enable, so the mutant changes no output (specification, section 12). A
-check that every strobe is low in the last cycle before ``rx_tready`` falls
-at a BIST entry was added, and failed the ``mbist`` run on RTL with that
-mask removed and the stretch term mutated (three errors at cycle 19,426),
-while the mutant alone still passes every run.
+Run 031, with the frame strobe flops gated, caught 27 of 30 (90.0%, 3 more
+proved equivalent): the run enable stuck at 1 in the stretch term, proved
+equivalent in run 030, was not proved again and survived. The strobe outputs
+are masked by that run enable, so the mutant changes no output
+(specification, section 12). A check that every strobe is low in the last
+cycle before ``rx_tready`` falls at a BIST entry was added, and failed the
+``mbist`` run on RTL with that mask removed and the stretch term mutated
+(three errors at cycle 19,426), while the mutant alone still passes every
+run.
 
 7. ECO Stages on Run 025
 ========================

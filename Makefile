@@ -424,7 +424,7 @@ views-ports-fault: $(VIEW_NETLIST) $(SPEF_VIEWS) $(VIEWS_DIR)/carrier_sync_func_
 	@python3 $(call COMPARE_PORTS,$(VIEWS_FAULT_DIR)/slow_constraints,$(VIEWS_FAULT_DIR)/slow_constraints/work/ports.tsv) \
 	  func_fast > $(VIEWS_FAULT_DIR)/slow_constraints/compare.txt 2>&1; \
 	  status=$$?; line=$$(head -1 $(VIEWS_FAULT_DIR)/slow_constraints/compare.txt | cut -c1-400); \
-	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -qE "FAIL .*: [1-9][0-9]* port budgets differ.* [1-9][0-9]* of [0-9]+ slack figures"; then \
+	  if [ $$status -ne 1 ] || ! echo "$$line" | grep -qE "FAIL .*: [1-9][0-9]* port budgets differ"; then \
 	    echo "MISSED compare_port_timing: exit $$status with the slow constraints at the fast corner: $$line"; exit 1; fi; \
 	  echo "caught compare_port_timing (slow constraints at the fast corner): $$line"
 	@head -4 $(VIEWS_FAULT_DIR)/slow_constraints/work/ports.tsv

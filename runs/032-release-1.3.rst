@@ -35,7 +35,46 @@ The clone stood outside the project's usual folder, where the lock check
 finds no locked files to compare. ``signoff lock`` in the project's own
 checkout gave LOCK PASS on the same commit, and run 031's lock check passed.
 
-1. Figures
+1. Views and Planted Faults
+===========================
+
+In the same clone, ``make views`` built the 24 hand-off views and read them
+back, and ``make own-checks-faults``, ``make views-fault`` and ``make
+check-floorplan-fault`` ran the planted faults.
+
+.. code-block:: text
+
+   PASS compare_abstracts: 188 pins, their order along 4 edges and the outline (1 shapes) equal, size 2780 BY 1760
+   PASS compare_port_timing: in 9 sessions of a mode at a corner, the budgets of 181 ports as sign-off read them,
+        and 2253 slack figures of 156 ports within 5 ps of sign-off's, worst +0.0 ps
+   views: 24 views in build/flow/views
+   MISSED scan_shift: exit 0 on the bad input
+   own-checks-faults: 1 of 9 bad inputs missed
+   MISSED compare_port_timing: exit 1 with the slow constraints at the fast corner: FAIL compare_port_timing:
+        724 port budgets differ from sign-off's, and 0 of 251 slack figures are off by more than 5 ps or missing
+
+Two planted faults did not follow the new layout. The scan enable fault tied
+the scan enable of the netlist's first scan flop low, which is now
+``spare_0_flop_0``, in no chain and tied low already, so the scan shift
+check passed on it. The fault now skips the spare flops and is caught on
+chain 7 (128 of 256 bits wrong). The port comparison failed on the slow
+corner's constraints read at the fast corner, as it must, but its fault
+also asked for slack figures more than 5 ps off. On this layout the slow
+corner's reference registers give every port's fast slack within 5 ps,
+while 724 budgets differ, so the fault now asks for differing budgets
+alone. Both fixes are in commit 945c132, and with them in the clone every
+planted fault of the views was caught and the scan shift fault too. The
+other eight own checks, the four floorplan faults (a macro turned R180, a
+moved feed point, an island removed and a spare flop on core_clk) and the
+abstract faults were caught on the first run.
+
+The floorplan check, run on the routed DEF for its spare islands, passed
+them (94 complete islands, every logic cell within 188.7 um) and failed its
+pin rule on ``scan_in[5]`` and ``tx_tready``, whose port buffers repair has
+replaced by the time of routing. That rule holds the placed design, where
+CI applies it, and the sign-off command's port checks passed.
+
+2. Figures
 ==========
 
 The targets of release 1.3 are given below against run 032.
@@ -74,7 +113,7 @@ The targets of release 1.3 are given below against run 032.
      - release 1.2's
      - equal, abstract compared with release 1.2's
 
-2. Not Run
+3. Not Run
 ==========
 
 The kit's DRC deck with its extra rules was not run in the release run.

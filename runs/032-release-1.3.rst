@@ -62,11 +62,14 @@ corner's constraints read at the fast corner, as it must, but its fault
 also asked for slack figures more than 5 ps off. On this layout the slow
 corner's reference registers give every port's fast slack within 5 ps,
 while 724 budgets differ, so the fault now asks for differing budgets
-alone. Both fixes are in commit 945c132, and with them in the clone every
-planted fault of the views was caught and the scan shift fault too. The
-other eight own checks, the four floorplan faults (a macro turned R180, a
-moved feed point, an island removed and a spare flop on core_clk) and the
-abstract faults were caught on the first run.
+alone. Both fixes are in commit 945c132. With them in the clone the scan
+shift fault was caught, and ``make views-fault``, which had stopped at the
+port fault, ran again and caught all seven of its faults (the port
+comparison, a net removed from the fast parasitics, three abstract faults,
+the trial top and the comparison with release 1.2's abstract). The other
+eight own checks and the four floorplan faults (a macro turned R180, a
+moved feed point, an island removed and a spare flop on core_clk) were
+caught on the first run.
 
 The floorplan check, run on the routed DEF for its spare islands, passed
 them (94 complete islands, every logic cell within 188.7 um) and failed its

@@ -58,7 +58,7 @@ Runs are described in `runs/`.
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1% |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0%; three survivors change no output, as the specification's verification section explains |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains |
 | Power at workload, slow corner | goal 38.6 mW | 38.33 mW | 36.96 mW |
 | Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,144,616 um2 | 1,152,333 um2 |
 | Flops on core_clk behind a clock gate | 95% | 9,409 of 9,906 (94.98%, the ECO's counters ungated) | 9,415 of 9,906 (95.04%) |

@@ -61,7 +61,7 @@ Runs are described in `runs/`.
 | Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains |
 | Power at workload, slow corner | goal 38.6 mW | 38.33 mW | 36.96 mW |
 | Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,144,616 um2 | 1,152,333 um2 |
-| Flops on core_clk behind a clock gate | 95% | 9,409 of 9,906 (94.98%, the ECO's counters ungated) | 9,415 of 9,906 (95.04%) |
+| Flops on core_clk behind a clock gate | 95% | 9,388 of 9,885 in release 1.1 (94.97%), the ECO's 18 counters ungated | 9,415 of 9,906 (95.04%) |
 | Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | none | 94 islands, 19,955 um2 (1.73%), farthest cell 189 um |
 
 ## Release
@@ -69,7 +69,10 @@ Runs are described in `runs/`.
 **Release 1.3 is commit b76d3c6.** Its release run (run 032), `make
 signoff` with the sign-off command's release bars in a fresh clone with an
 empty build folder, took 30 minutes and rebuilt the layout of run 031
-exactly, whose sign-off renewed the record in `runs/signoff.csv`. It takes the strobe width of
+exactly, whose sign-off renewed the record in `runs/signoff.csv`. Commit
+945c132 after it mends two planted faults that the new layout had outrun
+(run 032's record), with the layout and every verdict unchanged. Release
+1.3 takes the strobe width of
 release 1.2 into the RTL, testbench and model, and puts the stretch counts
 and the frame strobe flops behind clock gates. The spare islands, their
 kinds and how a change maps onto them are given in the specification's

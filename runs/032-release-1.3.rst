@@ -23,7 +23,6 @@ run 031 holds.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  goals        12 of 12 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS carrier_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults

@@ -56,6 +56,7 @@ LOCAL_BIN_UM = 50.0
 HORIZONTAL = "Metal3"
 VERTICAL = "Metal2"
 SPEF_DIRECTION = {"in": "I", "out": "O"}
+LEF_DIRECTION = {"in": "INPUT", "out": "OUTPUT"}
 
 
 def fail(reason):
@@ -210,6 +211,9 @@ def check_start(changes, def_path, lef_paths):
                 master = components[instance][0]
                 if master not in macros or pin not in macros[master][2]:
                     fail(f"{change.where}: {master} has no pin {pin}")
+                direction = macros[master][3].get(pin)
+                if change.direction != "removed" and direction != LEF_DIRECTION[change.direction]:
+                    fail(f"{change.where}: {master} pin {pin} is {direction}, not {change.direction}")
                 masters[instance] = master
             if not change.new:
                 if key not in start:

@@ -79,7 +79,7 @@ def read_via_cuts(lef_paths, def_text):
 
 
 def read_lef_macros(lef_paths):
-    """Size and pin boxes (um) of every macro in the LEF files."""
+    """Size, pin boxes (um) and pin directions of every macro in the LEF files."""
     macros = {}
     for path in lef_paths:
         macro = pin = None
@@ -89,12 +89,14 @@ def read_lef_macros(lef_paths):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                macros[macro] = [0.0, 0.0, {}]
+                macros[macro] = [0.0, 0.0, {}, {}]
             elif macro and words[0] == "SIZE":
                 macros[macro][0:2] = [float(words[1]), float(words[3])]
             elif macro and words[0] == "PIN":
                 pin = words[1]
                 macros[macro][2][pin] = [math.inf, math.inf, -math.inf, -math.inf]
+            elif pin and words[0] == "DIRECTION":
+                macros[macro][3][pin] = words[1]
             elif pin and words[0] in ("RECT", "POLYGON"):
                 values = [float(word) for word in words[1:] if word != "MASK"]
                 box = macros[macro][2][pin]
@@ -130,7 +132,7 @@ def pin_centre(component, pin, macros):
     master, place = component
     if place is None or master not in macros or pin not in macros[master][2]:
         return None
-    width, height, pins = macros[master]
+    width, height, pins, _ = macros[master]
     x0, y0, x1, y1 = pins[pin]
     x, y = (x0 + x1) / 2, (y0 + y1) / 2
     origin_x, origin_y, orientation = place

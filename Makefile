@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -214,6 +214,7 @@ $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_repair.key
 	$(call run_eco_layout,flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair.log)
 	@grep -E "^eco: [0-9]+ cells added by repair|gave way" $(ECO_DIR)/logs/eco_repair.log
 
+ifneq ($(ECO_KIND),metal)
 $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_repair.odb FORCE
 	$(call content_key,$(ECO_DIR)/eco_repair.odb $(ECO_DIR)/eco_repair_cells.txt $(ECO_DIR)/eco_repair_nets.txt \
 	  $(ECO_DIR)/eco_keepout_boxes.tcl $(ECO_SCRIPTS) flow/eco_route.tcl scripts/eco_splice.py flow/eco_finish.tcl)
@@ -227,6 +228,115 @@ $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
 	  $(ECO_DIR)/eco_route_spliced.def
 	$(call run_eco_layout,flow/eco_finish.tcl,$(ECO_DIR)/logs/eco_finish.log)
 	@echo "eco: route done $$(date +%T)"
+endif
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# With ECO_KIND=metal the change is written as a patch module on the start's
+# nets (eco/NAME_patch.sv, joined as eco/NAME.taps lists), synthesized onto
+# the spare cells' kinds, mapped onto free spares of the start's routed
+# layout and routed on Metal1 to Metal3. No cell is added, removed, moved or
+# resized. The start must be release 1.3's routed DEF.
+ECO_KIND         ?= cells
+ECO_PATCH_RTL    ?= eco/$(ECO)_patch.sv
+ECO_TAPS         ?= eco/$(ECO).taps
+ECO_START_SHA256 ?= b87ffa45a61c6e1e8d6cf3ce90b97748d84ee4029dafa008bca9bc29259ae377
+ECO_START_SPEF    = $(ECO_START_SIGNOFF)/parasitics/$(1).spef
+METAL_SCRIPTS    := $(LAYOUT_SCRIPTS) flow/route_settings.tcl flow/eco_settings.tcl tools/eco.mk
+CELL_LEF_FILE    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEF_FILE    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# The start's routed DEF, checked before the first stage
+$(ECO_DIR)/start.sha256: $(ECO_START_DEF) FORCE
+	@mkdir -p $(ECO_DIR)
+	@sha=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
+	  if [ "$$sha" != "$(ECO_START_SHA256)" ]; then \
+	    echo "eco: the start $(ECO_START_DEF) is $$sha, not release 1.3's $(ECO_START_SHA256)"; exit 1; fi; \
+	  echo "$$sha  $(ECO_START_DEF)" > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	ln -sfn $(abspath $(ECO_START_DEF)) $(ECO_DIR)/start.def
+	@echo "eco: start is release 1.3's routed DEF ($$(cut -c1-8 $@))"
+
+$(ECO_DIR)/patch/patch.v: $(ECO_PATCH_RTL) tools/eco.mk
+	$(call run_spare_synthesis,$(ECO_DIR)/patch,$(ECO_PATCH_RTL),$(ECO)_patch)
+
+# Start slack through each tap, on the start's sign-off parasitics
+$(ECO_DIR)/tap_slack.txt: $(ECO_DIR)/start.sha256 $(ECO_TAPS) flow/eco_timing.tcl
+	awk '!/^#/ && NF == 3 && ($$2 == "net" || $$2 == "sinks" || $$2 == "sink") { print $$3 }' $(ECO_TAPS) > $(ECO_DIR)/tap_nets.txt
+	$(call run_eco_timing,start,slow,func,$(ECO_START_DB),$(call ECO_START_SPEF,slow_1p08V_125C),$(ECO_DIR)/tap_nets.txt,$@.full)
+	awk '!/^#/ && NF >= 2 { print $$1, $$2 }' $@.full > $@
+
+$(ECO_DIR)/eco_spares.tcl: $(ECO_DIR)/patch/patch.v $(ECO_TAPS) $(ECO_DIR)/tap_slack.txt scripts/eco_spares.py \
+                           $(wildcard $(ECO_DIR)/spares_shut.txt)
+	python3 scripts/eco_spares.py $(ECO) $(ECO_DIR)/patch/patch.v $(ECO_TAPS) $(ECO_START_DEF) $(ECO_DIR)/tap_slack.txt \
+	  $(ECO_DIR) $(CELL_LEF_FILE) $(SRAM_LEF_FILE)
+
+$(ECO_DIR)/eco_metal.key: $(ECO_DIR)/eco_spares.tcl FORCE
+	$(call content_key,$(ECO_START_DB) $(ECO_DIR)/eco_spares.tcl $(METAL_SCRIPTS) flow/eco_metal.tcl scripts/eco_trim.py)
+
+$(ECO_DIR)/eco_metal.def: $(ECO_DIR)/eco_metal.key
+	@echo "eco: spares joined from $$(date +%T)"
+	$(call run_eco_layout,flow/eco_metal.tcl,$(ECO_DIR)/logs/eco_metal.log)
+	python3 scripts/eco_trim.py $(ECO_DIR)/eco_metal_untrimmed.def $(ECO_DIR)/eco_removed_boxes.txt $@
+
+# Timing of the change before routing, at each mode's judging corner: the
+# start's sign-off parasitics for every unchanged net and an estimate of the
+# changed nets at sign-off's wire resistance and capacitance
+ECO_CORNERS      := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ECO_ESTIMATE_DIR := $(ECO_DIR)/estimate
+ECO_JUDGE_CASES  := setup:slow:func setup:slow:mbist hold:fast:func hold:fast:mbist hold:fast:shift
+ECO_SETUP_BAR    ?= 0.25
+ECO_HOLD_BAR     ?= 0.05
+
+$(ECO_ESTIMATE_DIR)/slow_1p08V_125C.spef: $(ECO_DIR)/eco_metal.def scripts/eco_parasitics.py scripts/eco_wire_rc.txt
+	@mkdir -p $(ECO_ESTIMATE_DIR)
+	python3 scripts/eco_parasitics.py $(ECO_START_DEF) $(ECO_DIR)/eco_pins.tsv \
+	  $(foreach corner,$(ECO_CORNERS),$(call ECO_START_SPEF,$(corner)) $(ECO_ESTIMATE_DIR)/$(corner).spef) \
+	  -- $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF_FILE) $(SRAM_LEF_FILE) \
+	  > $(ECO_ESTIMATE_DIR)/estimate.log 2>&1 || { tail -5 $(ECO_ESTIMATE_DIR)/estimate.log; exit 1; }
+
+# Fails where a changed net's least slack lies under the goal
+eco-judge: $(ECO_DIR)/eco_judge.txt
+
+$(ECO_DIR)/eco_judge.txt: $(ECO_ESTIMATE_DIR)/slow_1p08V_125C.spef
+	@for case in $(ECO_JUDGE_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  spef=$(ECO_ESTIMATE_DIR)/$$([ $$2 = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  $(MAKE) --no-print-directory -s eco-timing-case ECO_STEP=judge ECO_CORNER=$$2 ECO_MODE_NAME=$$3 \
+	    ECO_TIMING_DB=$(ECO_DIR)/eco_metal.odb ECO_TIMING_SPEF=$$spef \
+	    ECO_TIMING_OUT=$(ECO_ESTIMATE_DIR)/judge_$$1_$$3.txt || exit 1; \
+	done
+	python3 scripts/eco_judge.py $(ECO_SETUP_BAR) $(ECO_HOLD_BAR) $(ECO_ESTIMATE_DIR)/judge_*.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+eco-timing-case:
+	$(call run_eco_timing,$(ECO_STEP),$(ECO_CORNER),$(ECO_MODE_NAME),$(ECO_TIMING_DB),$(ECO_TIMING_SPEF),$(ECO_DIR)/eco_metal_nets.txt,$(ECO_TIMING_OUT))
+
+ifeq ($(ECO_KIND),metal)
+$(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_judge.txt FORCE
+	$(call content_key,$(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_metal_nets.txt $(METAL_SCRIPTS) flow/eco_route_metal.tcl \
+	  scripts/eco_splice.py flow/eco_finish.tcl)
+
+# The router names the first pin that it cannot reach. Where that is a
+# spare's, the spare is set aside and the change mapped again, up to five
+# routes in all.
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
+	@for attempt in 1 2 3 4 5; do \
+	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory $(ECO_DIR)/eco_judge.txt || exit 1; fi; \
+	  echo "eco: route from $$(date +%T)"; \
+	  if $(ECO_LAYOUT) flow/eco_route_metal.tcl > $(ECO_DIR)/logs/eco_route.log 2>&1; then break; fi; \
+	  spare=$$(grep -o 'No access point for spare_[0-9]*_[a-z0-9]*_[0-9]*' $(ECO_DIR)/logs/eco_route.log | head -1 | cut -d' ' -f5); \
+	  if [ -z "$$spare" ] || [ $$attempt -eq 5 ]; then tail -30 $(ECO_DIR)/logs/eco_route.log; exit 1; fi; \
+	  echo "eco: $$spare is shut in, mapped again without it"; \
+	  echo $$spare >> $(ECO_DIR)/spares_shut.txt; \
+	done
+	python3 scripts/eco_splice.py $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_route_scratch.def $(ECO_DIR)/eco_held_nets.txt \
+	  $(ECO_DIR)/eco_route_spliced.def $(ECO_DIR)/eco_branches.txt
+	$(call run_eco_layout,flow/eco_finish.tcl,$(ECO_DIR)/logs/eco_finish.log)
+	@echo "eco: route done $$(date +%T)"
+endif
 
 $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
 	@echo "eco: GDS from $$(date +%T)"

@@ -290,8 +290,27 @@ freq_error). When the window closes:
 - If a peak was found, the timing error is e = best position - p, read in the
   range -8 to +8, and the peak update of 3.5.3 is applied. The miss count is
   cleared.
-- Otherwise the miss count rises by one. At four consecutive misses the
-  carrier unlocks and returns to acquisition with no search running.
+- Otherwise the miss count rises by one. If the count so reached is
+  UNLOCK_MISSES + 1 or more, the carrier unlocks and returns to acquisition
+  with no search running.
+
+The miss count is zero at a lock, so a carrier unlocks at UNLOCK_MISSES + 1
+consecutive misses (1 to 8, four at reset). Four misses last about 20 ms at
+the default half-frame, and a fade in a tunnel can last longer, after which
+the carrier must acquire again from the start. Release 1.3 and earlier
+unlock at four misses, fixed in the RTL. Release 1.4 adds UNLOCK_MISSES
+(CONTROL[6:4]) as a change in metal alone on the layout of release 1.3
+(section 13).
+
+The comparison is one of at least, not of equality. A write that sets
+UNLOCK_MISSES to a carrier's miss count or below therefore unlocks the carrier
+at its next miss, and a write that raises the field lets the count go on. The
+write alone unlocks no carrier, and a peak found at the next close clears the
+count as before. The close of a window is decided in the second cycle after
+the correlator's ``result_valid`` pulse for the result with rel = 16, and
+UNLOCK_MISSES is read as it stands in that cycle. A write takes effect from
+the next core cycle, as for every configuration register, so a write that the
+core side performs in the cycle of the decision applies from the next close.
 
 3.5.3 Peak update
 ~~~~~~~~~~~~~~~~~

@@ -172,9 +172,10 @@ registers of carrier c lie at 0x100 + 0x20 c.
    * - 0x004
      - CONTROL
      - RW
-     - 0x0000_0007
+     - 0x0000_0037
      - [0] FREQ_LOOP_EN, [1] FILL_LOOP_EN, [2] TIMING_LOOP_EN,
-       [3] HOLD_ACQUIRE
+       [3] HOLD_ACQUIRE, [6:4] UNLOCK_MISSES, consecutive missed windows
+       at which a tracking carrier unlocks, minus one (release 1.4)
    * - 0x008
      - THRESHOLD
      - RW
@@ -270,6 +271,14 @@ write of the offset also writes the width, and software writes both fields
 together. A driver that never writes the field leaves the width at one cycle,
 as in release 1.1, whose STROBE_OFFSET reads zero in bits [18:16].
 
+UNLOCK_MISSES takes 0 to 7 for 1 to 8 misses and resets to 3, the four
+misses of release 1.3 and earlier, whose CONTROL reads zero in bits [6:4] and
+ignores writes to them. Every write of CONTROL also writes the field, so
+software sets bits [6:4] in each write of the loop enables and HOLD_ACQUIRE.
+A write with zero there, as a driver for release 1.3 may make, sets an
+unlock at the first miss. Only a driver that never writes CONTROL keeps four
+misses without setting them.
+
 FREQ_INIT is the frequency word while FREQ_LOOP_EN is clear, and the starting
 word after a clear. RATIO_INIT is the ratio offset while FILL_LOOP_EN is clear,
 and the base of the fill loop while it is set. A W1C bit is cleared by writing
@@ -313,6 +322,22 @@ follows.
    * - Core reset, memory clear or BIST entry during a frame strobe
      - The strobe falls at once and does not resume. A core reset returns
        STROBE_WIDTH to one cycle, and the memory clear and BIST keep it
+   * - Write of UNLOCK_MISSES during a fade, while a tracking carrier's
+       miss count is above zero
+     - The next close compares the count then reached with the new value.
+       A value at or below the carrier's miss count unlocks it at its next
+       miss, and a higher value lets the count go on. A peak found at the
+       next close keeps the lock and clears the count
+   * - Write of UNLOCK_MISSES in the cycle in which a window's close is
+       decided
+     - The close takes the value that stood before the write. The new value
+       applies from the next close
+   * - Core reset, memory clear or BIST entry during a fade
+     - The carrier returns to acquisition with its miss count cleared. A core
+       reset returns UNLOCK_MISSES to 3, and the memory clear and BIST keep it
+   * - APB reset during a fade
+     - The carrier keeps its lock and miss count, and UNLOCK_MISSES keeps its
+       value
    * - Several carriers' decimated samples in one cycle
      - Cannot happen, because the decimator emits at most one a cycle. Samples
        that complete in consecutive cycles queue in arrival order

@@ -78,7 +78,7 @@ diff -ruN a/model/carrier_sync_model_pkg.sv b/model/carrier_sync_model_pkg.sv
        end
 diff -ruN a/tb/carrier_sync_tb.sv b/tb/carrier_sync_tb.sv
 --- a/tb/carrier_sync_tb.sv	2026-12-21 09:47:22.116507553 +0000
-+++ b/tb/carrier_sync_tb.sv	2026-12-21 09:50:58.234541434 +0000
++++ b/tb/carrier_sync_tb.sv	2026-12-21 10:37:56.484974815 +0000
 @@ -47,6 +47,11 @@
      return offset + 'h20 * c;
    endfunction
@@ -91,6 +91,15 @@ diff -ruN a/tb/carrier_sync_tb.sv b/tb/carrier_sync_tb.sv
    // ==========================================================================
    // Clocks
    // ==========================================================================
+@@ -972,7 +977,7 @@
+ 
+     watchdog(400000.0);
+     reset_all();
+-    config_write(REG_CONTROL, 0);
++    config_write(REG_CONTROL, unlock_field(4));
+     config_write(REG_DECIM_SHIFT, 16);
+     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+     config_write(REG_STROBE_OFFSET, 64);
 @@ -1087,9 +1092,9 @@
      logic [31:0] freq;
      int first_freq [CARRIERS];

@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -124,6 +124,7 @@ gds: $(GDS)
 # model, which are synthesized, and the difference from the start's
 # synthesis is placed and routed into the start's routed database.
 ECO          ?=
+ECO_KIND     ?= $(if $(wildcard eco/$(ECO)_patch.sv),metal,cells)
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_RTL      := $(RTL:%=$(ECO_SRC)/%)
@@ -239,7 +240,6 @@ endif
 # the spare cells' kinds, mapped onto free spares of the start's routed
 # layout and routed on Metal1 to Metal3. No cell is added, removed, moved or
 # resized. The start must be release 1.3's routed DEF.
-ECO_KIND         ?= cells
 ECO_PATCH_RTL    ?= eco/$(ECO)_patch.sv
 ECO_TAPS         ?= eco/$(ECO).taps
 ECO_START_SHA256 ?= b87ffa45a61c6e1e8d6cf3ce90b97748d84ee4029dafa008bca9bc29259ae377
@@ -312,7 +312,54 @@ $(ECO_DIR)/eco_judge.txt: $(ECO_ESTIMATE_DIR)/slow_1p08V_125C.spef
 	@cat $@
 
 eco-timing-case:
-	$(call run_eco_timing,$(ECO_STEP),$(ECO_CORNER),$(ECO_MODE_NAME),$(ECO_TIMING_DB),$(ECO_TIMING_SPEF),$(ECO_DIR)/eco_metal_nets.txt,$(ECO_TIMING_OUT))
+	cat $(ECO_DIR)/eco_metal_nets.txt $(ECO_DIR)/eco_released_nets.txt > $(ECO_DIR)/eco_timed_nets.txt
+	$(call run_eco_timing,$(ECO_STEP),$(ECO_CORNER),$(ECO_MODE_NAME),$(ECO_TIMING_DB),$(ECO_TIMING_SPEF),$(ECO_DIR)/eco_timed_nets.txt,$(ECO_TIMING_OUT))
+
+# After routing, the stages time the same nets again with the estimate
+# taking each changed net's routed wire and cuts.
+ECO_ROUTED_DIR := $(ECO_DIR)/estimate_routed
+
+$(ECO_DIR)/eco_wires.tsv: $(ECO_DIR)/eco_route.odb flow/eco_wires.tcl
+	$(call run_eco_layout,flow/eco_wires.tcl,$(ECO_DIR)/logs/eco_wires.log)
+
+$(ECO_ROUTED_DIR)/slow_1p08V_125C.spef: $(ECO_DIR)/eco_wires.tsv scripts/eco_parasitics.py scripts/eco_wire_rc.txt
+	@mkdir -p $(ECO_ROUTED_DIR)
+	python3 scripts/eco_parasitics.py --wires $(ECO_DIR)/eco_wires.tsv $(ECO_START_DEF) $(ECO_DIR)/eco_pins.tsv \
+	  $(foreach corner,$(ECO_CORNERS),$(call ECO_START_SPEF,$(corner)) $(ECO_ROUTED_DIR)/$(corner).spef) \
+	  -- $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF_FILE) $(SRAM_LEF_FILE) \
+	  > $(ECO_ROUTED_DIR)/estimate.log 2>&1 || { tail -5 $(ECO_ROUTED_DIR)/estimate.log; exit 1; }
+
+$(ECO_DIR)/eco_judge_routed.txt: $(ECO_ROUTED_DIR)/slow_1p08V_125C.spef
+	@for case in $(ECO_JUDGE_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  spef=$(ECO_ROUTED_DIR)/$$([ $$2 = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  $(MAKE) --no-print-directory -s eco-timing-case ECO_STEP=routed ECO_CORNER=$$2 ECO_MODE_NAME=$$3 \
+	    ECO_TIMING_DB=$(ECO_DIR)/eco_route.odb ECO_TIMING_SPEF=$$spef \
+	    ECO_TIMING_OUT=$(ECO_ROUTED_DIR)/judge_$$1_$$3.txt || exit 1; \
+	done
+	python3 scripts/eco_judge.py $(ECO_SETUP_BAR) $(ECO_HOLD_BAR) $(ECO_ROUTED_DIR)/judge_*.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# The same nets timed on the routed change with the ECO's sign-off
+# parasitics, and each slack of the routed stage held to them within 50 ps.
+# The estimate before routing is set beside them too, for the record.
+ECO_TIMING_LIMIT ?= 0.05
+
+eco-timing-compare: $(ECO_DIR)/eco_judge_routed.txt
+	@mkdir -p $(ECO_DIR)/signoff_timing
+	@test -s $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || { echo "eco-timing-compare: no sign-off parasitics in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	@for case in $(ECO_JUDGE_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  spef=$(ECO_SIGNOFF_OUT)/parasitics/$$([ $$2 = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  $(MAKE) --no-print-directory -s eco-timing-case ECO_STEP=signoff ECO_CORNER=$$2 ECO_MODE_NAME=$$3 \
+	    ECO_TIMING_DB=$(ECO_DIR)/eco_route.odb ECO_TIMING_SPEF=$$spef \
+	    ECO_TIMING_OUT=$(ECO_DIR)/signoff_timing/judge_$$1_$$3.txt || exit 1; \
+	done
+	-python3 scripts/eco_timing_compare.py $(ECO_TIMING_LIMIT) $(ECO_ESTIMATE_DIR) $(ECO_DIR)/signoff_timing \
+	  > $(ECO_DIR)/timing_compare_placed.txt; tail -2 $(ECO_DIR)/timing_compare_placed.txt
+	python3 scripts/eco_timing_compare.py $(ECO_TIMING_LIMIT) $(ECO_ROUTED_DIR) $(ECO_DIR)/signoff_timing \
+	  > $(ECO_DIR)/timing_compare.txt; status=$$?; tail -3 $(ECO_DIR)/timing_compare.txt; exit $$status
 
 ifeq ($(ECO_KIND),metal)
 $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_judge.txt FORCE
@@ -320,21 +367,33 @@ $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_judge.txt FORC
 	  scripts/eco_splice.py flow/eco_finish.tcl)
 
 # The router names the first pin that it cannot reach. Where that is a
-# spare's, the spare is set aside and the change mapped again, up to five
-# routes in all.
+# spare's, the spare is set aside and the change mapped again. Where the
+# spliced layout breaks a rule on a net that took a branch, the branch's
+# landing pin is set aside and the route run again. Six routes at most.
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
-	@for attempt in 1 2 3 4 5; do \
-	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory $(ECO_DIR)/eco_judge.txt || exit 1; fi; \
+	@rm -f $(ECO_DIR)/eco_anchors_avoid.txt; remap=0; \
+	for attempt in 1 2 3 4 5 6; do \
+	  if [ $$remap -eq 1 ]; then $(MAKE) --no-print-directory $(ECO_DIR)/eco_judge.txt || exit 1; fi; \
+	  remap=0; \
 	  echo "eco: route from $$(date +%T)"; \
-	  if $(ECO_LAYOUT) flow/eco_route_metal.tcl > $(ECO_DIR)/logs/eco_route.log 2>&1; then break; fi; \
-	  spare=$$(grep -o 'No access point for spare_[0-9]*_[a-z0-9]*_[0-9]*' $(ECO_DIR)/logs/eco_route.log | head -1 | cut -d' ' -f5); \
-	  if [ -z "$$spare" ] || [ $$attempt -eq 5 ]; then tail -30 $(ECO_DIR)/logs/eco_route.log; exit 1; fi; \
-	  echo "eco: $$spare is shut in, mapped again without it"; \
-	  echo $$spare >> $(ECO_DIR)/spares_shut.txt; \
+	  if ! $(ECO_LAYOUT) flow/eco_route_metal.tcl > $(ECO_DIR)/logs/eco_route.log 2>&1; then \
+	    spare=$$(grep -o 'No access point for spare_[0-9]*_[a-z0-9]*_[0-9]*' $(ECO_DIR)/logs/eco_route.log | head -1 | cut -d' ' -f5); \
+	    if [ -z "$$spare" ] || [ $$attempt -eq 6 ]; then tail -30 $(ECO_DIR)/logs/eco_route.log; exit 1; fi; \
+	    echo "eco: $$spare is shut in, mapped again without it"; \
+	    echo $$spare >> $(ECO_DIR)/spares_shut.txt; remap=1; continue; \
+	  fi; \
+	  python3 scripts/eco_splice.py $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_route_scratch.def $(ECO_DIR)/eco_held_nets.txt \
+	    $(ECO_DIR)/eco_route_spliced.def $(ECO_DIR)/eco_branches.txt || exit 1; \
+	  $(ECO_LAYOUT) flow/eco_finish.tcl > $(ECO_DIR)/logs/eco_finish.log 2>&1 || { tail -30 $(ECO_DIR)/logs/eco_finish.log; exit 1; }; \
+	  count=$$(grep -c '^violation type' $(ECO_DIR)/reports/eco_final_drc.rpt); \
+	  if [ $$count -eq 0 ]; then break; fi; \
+	  avoid=$$(grep -o 'net:[^ ]*' $(ECO_DIR)/reports/eco_final_drc.rpt | cut -d: -f2 | sort -u \
+	    | awk 'NR == FNR { net[$$1] = 1; next } ($$2 in net) { print $$2, $$3, $$4 }' - $(ECO_DIR)/eco_branches.txt); \
+	  if [ -z "$$avoid" ] || [ $$attempt -eq 6 ]; then cat $(ECO_DIR)/reports/eco_final_drc.rpt; \
+	    echo "eco: $$count rule violations after the splice"; exit 1; fi; \
+	  echo "eco: $$count rule violations at branch landings, routed again without: $$avoid"; \
+	  echo "$$avoid" >> $(ECO_DIR)/eco_anchors_avoid.txt; \
 	done
-	python3 scripts/eco_splice.py $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_route_scratch.def $(ECO_DIR)/eco_held_nets.txt \
-	  $(ECO_DIR)/eco_route_spliced.def $(ECO_DIR)/eco_branches.txt
-	$(call run_eco_layout,flow/eco_finish.tcl,$(ECO_DIR)/logs/eco_finish.log)
 	@echo "eco: route done $$(date +%T)"
 endif
 

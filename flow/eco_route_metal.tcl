@@ -79,6 +79,17 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# Landings where an earlier splice broke a rule are not used again.
+set avoid {}
+if {[file exists $flow_dir/eco_anchors_avoid.txt]} {
+  set list [open $flow_dir/eco_anchors_avoid.txt r]
+  while {[gets $list line] >= 0} {
+    lassign [split $line " "] net_name inst_name pin
+    dict set avoid "$inst_name/$pin" 1
+  }
+  close $list
+}
+
 set branches [open $flow_dir/eco_branches.txt w]
 set anchors {}
 set index 0
@@ -97,6 +108,7 @@ dict for {name iterms} $new_pins {
   set best 1e18
   foreach iterm [$net getITerms] {
     if {$iterm in $iterms} continue
+    if {[dict exists $avoid "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
     set box [$iterm getBBox]
     set distance [expr {abs([$box xCenter] - $cx) + abs([$box yCenter] - $cy)}]
     if {$distance < $best} {

@@ -34,3 +34,8 @@ miss_count[1]        net     u_loop_controller._00103_
 miss_count[2]        net     u_loop_controller._00114_
 miss_count[3]        net     u_loop_controller._00110_
 miss_unlock          sinks   u_loop_controller._04039_
+
+# next state of count bit 3, and the unlock that the compare now decides
+count_high_start     net     u_loop_controller._04073_
+unlock_taken         net     u_loop_controller._04094_
+count_high           sink    u_loop_controller.count_next\[3\]$_DFFE_PN0P_/D

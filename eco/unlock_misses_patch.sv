@@ -15,8 +15,11 @@ module unlock_misses_patch (
   input  logic       control_read,
   input  logic [2:0] read_term_start,
   input  logic [3:0] miss_count,
+  input  logic       count_high_start,
+  input  logic       unlock_taken,
   output logic [2:0] read_term,
-  output logic       miss_unlock
+  output logic       miss_unlock,
+  output logic       count_high
 );
 
   logic [2:0] stored;
@@ -39,5 +42,10 @@ module unlock_misses_patch (
   assign read_term = read_term_start & ~({3{control_read}} & unlock_misses);
 
   assign miss_unlock = miss_count >= {1'b0, unlock_misses};
+
+  // The start's next count bit 3 leaves the compare out, since no count of
+  // three misses carried into it. A carrier that unlocks at seven or more
+  // misses must still clear it.
+  assign count_high = count_high_start & ~unlock_taken;
 
 endmodule

@@ -103,7 +103,7 @@ to_ns    = "power_to_ns"
 start  = "build/eco/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_*_sdfrbp_*"]
+except = ["spare_*_flop_*"]
 reason = "the spare flops that take the UNLOCK_MISSES bits join the CONTROL register's gated clock leaf, so they are new sinks of its tree"
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -396,6 +396,32 @@ $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
 	done
 	@echo "eco: route done $$(date +%T)"
 endif
+
+# Each check of the metal-only stages must fail once on a bad input: the
+# judge on a setup bar above every slack, the comparison on a limit of
+# 1 ps, the start check on another DEF's digest, and the estimate on a
+# table that names a pin on no net.
+ECO_FAULT_OUT := $(ECO_DIR)/metal_faults
+
+eco-metal-faults: $(ECO_DIR)/eco_judge.txt
+	@mkdir -p $(ECO_FAULT_OUT); missed=0; \
+	if python3 scripts/eco_judge.py 5.0 $(ECO_HOLD_BAR) $(ECO_ESTIMATE_DIR)/judge_*.txt > $(ECO_FAULT_OUT)/judge.txt 2>&1; \
+	  then echo "MISSED eco_judge: passed a setup bar of 5 ns"; missed=1; \
+	  else echo "caught eco_judge (bar 5 ns): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/judge.txt)"; fi; \
+	if [ -d $(ECO_DIR)/signoff_timing ]; then \
+	  if python3 scripts/eco_timing_compare.py 0.001 $(ECO_ROUTED_DIR) $(ECO_DIR)/signoff_timing > $(ECO_FAULT_OUT)/compare.txt 2>&1; \
+	    then echo "MISSED eco_timing_compare: passed a limit of 1 ps"; missed=1; \
+	    else echo "caught eco_timing_compare (limit 1 ps): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/compare.txt)"; fi; \
+	else echo "MISSED eco_timing_compare: not run, make eco-timing-compare first"; missed=1; fi; \
+	if $(MAKE) --no-print-directory -s $(ECO_DIR)/start.sha256 ECO_START_SHA256=$$(printf '0%.0s' $$(seq 64)) \
+	  > $(ECO_FAULT_OUT)/start.txt 2>&1; then echo "MISSED start check: passed another digest"; missed=1; \
+	  else echo "caught start check (another digest): $$(grep -m1 '^eco: the start' $(ECO_FAULT_OUT)/start.txt | cut -c1-100)"; fi; \
+	if python3 scripts/eco_parasitics.py $(ECO_START_DEF) tests/cases/eco_parasitics_no_net.tsv \
+	  $(call ECO_START_SPEF,slow_1p08V_125C) $(ECO_FAULT_OUT)/slow.spef \
+	  -- $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF_FILE) $(SRAM_LEF_FILE) > $(ECO_FAULT_OUT)/estimate.txt 2>&1; \
+	  then echo "MISSED eco_parasitics: read a pin on no net"; missed=1; \
+	  else echo "caught eco_parasitics (pin on no net): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/estimate.txt | cut -c1-120)"; fi; \
+	exit $$missed
 
 $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
 	@echo "eco: GDS from $$(date +%T)"

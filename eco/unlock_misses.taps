@@ -35,7 +35,10 @@ miss_count[2]        net     u_loop_controller._00114_
 miss_count[3]        net     u_loop_controller._00110_
 miss_unlock          sinks   u_loop_controller._04039_
 
-# next state of count bit 3, and the unlock that the compare now decides
+# next state of count bit 3, and the two terms whose AND is the unlock that
+# the compare now decides
 count_high_start     net     u_loop_controller._04073_
+unlock_step          net     u_loop_controller._04048_
 unlock_taken         net     u_loop_controller._04094_
+tie_low              low     -
 count_high           sink    u_loop_controller.count_next\[3\]$_DFFE_PN0P_/D

@@ -16,7 +16,9 @@ module unlock_misses_patch (
   input  logic [2:0] read_term_start,
   input  logic [3:0] miss_count,
   input  logic       count_high_start,
+  input  logic       unlock_step,
   input  logic       unlock_taken,
+  input  logic       tie_low,
   output logic [2:0] read_term,
   output logic       miss_unlock,
   output logic       count_high
@@ -45,7 +47,8 @@ module unlock_misses_patch (
 
   // The start's next count bit 3 leaves the compare out, since no count of
   // three misses carried into it. A carrier that unlocks at seven or more
-  // misses must still clear it.
-  assign count_high = count_high_start & ~unlock_taken;
+  // misses must still clear it. The bit is taken through a multiplexer whose
+  // other input is a spare's own tie, which keeps a single gate on its path.
+  assign count_high = (unlock_step & unlock_taken) ? tie_low : count_high_start;
 
 endmodule

@@ -14,6 +14,7 @@ file lists, one port a line:
     PORT  sinks  START_NET        the patch drives every sink of that net
     PORT  clock  INST/PIN         a leaf net of the clock that reaches the pin
     PORT  reset  INST/PIN         a net of the reset tree that reaches the pin
+    PORT  low    -                the spare's own tie, a constant 0 that stays
     -     scan   INST/PIN         registers join the scan chains of the pin's
                                   clock, and take SCE from its scan enable tree
 
@@ -275,7 +276,7 @@ def main():
         if kind == "scan":
             scan_pin = target.rsplit("/", 1)
             continue
-        if kind not in ("net", "sink", "sinks", "clock", "reset"):
+        if kind not in ("net", "sink", "sinks", "clock", "reset", "low"):
             fail(f"unknown tap kind {kind}")
         if kind in ("net", "sinks") and target not in layout.nets:
             fail(f"start net {target} of {port} is not in the layout")
@@ -401,7 +402,7 @@ def main():
     def cost(assign):
         total = 0.0
         for net, members in patch_nets.items():
-            if net in clock_ports:
+            if net in clock_ports or taps.get(net, ("",))[0] == "low":
                 continue
             points = list(fixed[net])
             mine = [layout.place[assign[cell]] for cell, _ in members]
@@ -483,7 +484,7 @@ def main():
 
     created = set()
     for net in sorted(patch_nets):
-        if net in clock_ports or taps.get(net, ("",))[0] in ("reset",):
+        if net in clock_ports or taps.get(net, ("",))[0] in ("reset", "low"):
             continue
         target = patch_net_name(net)
         if target not in layout.nets and target not in created:
@@ -574,6 +575,9 @@ def main():
                 join(spare, pin, clock_of[cell])
             elif taps.get(net, ("",))[0] == "reset":
                 join(spare, pin, reset_of[cell])
+            elif taps.get(net, ("",))[0] == "low":
+                if not layout.pins[spare].get(pin, "").startswith("spare_"):
+                    fail(f"{spare}/{pin} is not on its tie net")
             elif directions[patch.cells[cell]][pin] == "OUTPUT":
                 join(spare, pin, patch_net_name(net))
             else:

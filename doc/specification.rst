@@ -1585,3 +1585,343 @@ database of release 1.1. It added 144 cells to 61,065, moved none and
 rerouted 265 nets (run 022). Its patches, cones and configuration stand in
 its commit c58a545, from which it still builds, and the change has since
 joined the RTL.
+
+Release 1.4 is the change UNLOCK_MISSES of section 3.5.2, built in metal
+alone by the stages of section 13.4 on the routed database of release 1.3
+(commit b76d3c6). Its patches, cones, patch module, taps and configuration
+stand in ``eco/`` and ``signoff/`` under the name ``unlock_misses``, while
+``rtl/``, ``tb/`` and ``model/`` stay those of release 1.3.
+
+13.4 Metal-Only Change
+----------------------
+
+A change can also be made in metal alone on a release whose layout carries
+the spare islands of section 9.1. No cell is then added, removed, moved or
+resized, tie and fill cells included. The change is carried by spare cells,
+joined by new wiring on Metal1 to Metal3. The stages of section 13.2 stay
+for a change that needs new cells, such as one made for a respin.
+``ECO_KIND`` chooses between the two ways. It is ``metal`` by default where
+``eco/NAME_patch.sv`` exists, and ``cells`` elsewhere. A metal-only change
+keeps the files of section 13 and adds the two below.
+
+.. list-table:: Files of a metal-only change
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``eco/NAME_patch.sv``
+     - The change written as one module on the start's nets. Its inputs
+       read start nets, and its outputs drive start pins or nets of their
+       own.
+   * - ``eco/NAME.taps``
+     - Each port of the module, one a line, with the kind of join and the
+       start net or pin that it joins
+
+The module is the change of ``eco/NAME_rtl.patch`` written a second time,
+against the routed netlist of the start. Its start nets are found by their
+function under random patterns. Only the equivalence check of the routed
+netlist with the patched RTL proves that they carry what the module takes
+them to carry. The kinds of join are listed below.
+
+.. list-table:: Kinds of tap
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Kind
+     - Object
+     - Join
+   * - ``net``
+     - Start net
+     - The port is that net, which the module reads.
+   * - ``sink``
+     - Start pin
+     - The module drives the pin, which leaves its start net.
+   * - ``sinks``
+     - Start net
+     - The module drives every load of the net, and the start driver keeps
+       the net without them.
+   * - ``clock``
+     - Start pin
+     - Each register takes a leaf net of the clock that reaches the pin,
+       below the same clock gate or on the free clock as the pin is.
+   * - ``reset``
+     - Start pin
+     - Each register takes a net of the reset tree that reaches the pin.
+   * - ``scan``
+     - Start pin
+     - The registers join the scan chains on the pin's clock and take their
+       scan enable from the tree that reaches the pin's SCE.
+
+The variables below join those of section 13.1.
+
+.. list-table:: Variables of a metal-only change
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO_KIND``
+     - ``metal`` where ``eco/NAME_patch.sv`` exists, else ``cells``
+     - The way of the change
+   * - ``ECO_PATCH_RTL``
+     - ``eco/NAME_patch.sv``
+     - The patch module
+   * - ``ECO_TAPS``
+     - ``eco/NAME.taps``
+     - Its taps
+   * - ``ECO_START_SHA256``
+     - That of release 1.3's routed DEF, which begins ``b87ffa45``
+     - The SHA-256 that the start's DEF must have
+   * - ``ECO_SETUP_BAR``
+     - 0.25 ns
+     - Least setup slack through a changed net
+   * - ``ECO_HOLD_BAR``
+     - 0.05 ns
+     - Least hold slack through a changed net
+   * - ``ECO_TIMING_LIMIT``
+     - 0.05 ns
+     - Largest difference between the stages' timing of the routed change
+       and sign-off's
+
+``make eco ECO=NAME`` runs the stages below in order, through the GDS.
+
+.. list-table:: Metal-only stages
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - Stage
+     - Work
+     - Section
+   * - Start
+     - The start's DEF is checked to be release 1.3's.
+     - 13.4.1
+   * - Synthesis
+     - The patch module onto the islands' kinds alone
+     - 13.4.1
+   * - Start slack
+     - Setup slack through each tapped start net, at the slow corner in
+       func on the start's sign-off parasitics
+     - 13.4.2
+   * - Mapping
+     - Each patch cell onto a free spare, and each register onto a clock
+       leaf, reset and scan enable net and a chain link
+     - 13.4.2
+   * - Join
+     - The spares' pins onto their nets. The cell count must not change,
+       and every changed net must have exactly one driver.
+     - 13.4.2
+   * - Trim
+     - Each pin that left its start net freed from that net's wiring
+     - 13.4.3
+   * - Judge
+     - Setup and hold through every changed net before the route
+     - 13.4.4
+   * - Route
+     - Changed nets on Metal1 to Metal3 with every other net held, then
+       the held nets spliced back and the layout checked
+     - 13.4.5
+   * - Routed timing
+     - Setup and hold again on the routed wire of the changed nets
+     - 13.4.6
+
+13.4.1 Start and Synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By default the start is release 1.3's routed database, which make rebuilds
+from the release's committed flow (section 13.1). Before the first stage, the
+SHA-256 of the start's DEF must equal ``ECO_START_SHA256``, that of the
+routed DEF of runs 031 and 032. The stages stop on any other start, because
+the taps, the start's sign-off parasitics and the fitted wire table of
+section 13.4.4 hold for that layout alone.
+
+The patch module is synthesized with every cell of the library barred except
+the kinds of an island (section 9.1), the tie cell aside. Its flop is
+sg13g2_dfrbp_1, the same flop without scan, which is mapped onto the island's
+sg13g2_sdfrbp_1. The spare flop resets to 0, so a field bit whose reset value
+is 1 is stored inverted and loaded from the inverted write data.
+
+13.4.2 Mapping onto Spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cell of the synthesized patch is mapped onto a free spare of its kind,
+so that the weighted wire length of the nets that it joins is least. A net's
+length is the half perimeter of its mapped cells and its start pins, and a
+start net that the module reads counts only its pin nearest the net's mapped
+cells. A net weighs 1, plus 10 for each ns by which the start's setup slack
+lies under 2.5 ns. That slack is the least over the tapped nets that the net
+reaches through the patch's gates, forward and back, at the slow corner in
+func on the start's sign-off parasitics. A spare under Metal1, Metal2 or Via1
+of a net with wiring on Metal4 and above costs 100 um for each such net,
+since that wiring stays in place and can shut in the spare's pins. A register
+also costs three times its distance to the nearest leaf driver of its clock.
+
+The mapping starts each cell on the free spare nearest the centre of its
+start pins, and then moves and swaps cells among the 40 nearest spares of
+their kind while the cost falls, for 50 rounds at most. Each spare takes one
+cell, so each island's flop is taken at most once. A spare that an earlier
+route found shut in is not used (section 13.4.5).
+
+The registers are then joined one at a time as given below. A net has room
+while it drives fewer than 8 loads, the fanout limit, and distance is taken
+to the net's driver.
+
+.. list-table:: Nets of a new register
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Pin
+     - Net
+   * - CLK
+     - The nearest leaf with room of the clock that reaches the clock tap's
+       pin, below the same clock gate as that pin or on the free clock
+   * - RESET_B
+     - The nearest net with room of the buffer tree that reaches the reset
+       tap's pin, among the nets that drive a RESET_B. Nets without wiring
+       on Metal4 and above are preferred.
+   * - SCE
+     - The nearest net with room of the tree that reaches the scan tap's
+       SCE, with the same preference
+   * - SCD, Q
+     - The nearest link of a chain on the scan tap's clock, between two
+       flops whose Q and SCD share a net with no buffer between them. The
+       new flop's SCD joins the Q net of the flop before, and its Q drives
+       the SCD of the flop after.
+
+A chain takes a new flop only while it stays within two flops of the
+shortest chain on that clock, so the long chains stay within two flops of
+each other. Each link is used once. A link whose Q net has wiring on Metal4
+and above is taken only where no other link is left. The join lifts each
+spare's and tie net's dont_touch for its own edit and sets it again.
+
+13.4.3 Freed Pins
+~~~~~~~~~~~~~~~~~
+
+A pin that leaves its start net is freed from that net's wiring after the
+join. Such a pin is a spare input taken off its tie net, a load moved onto
+the patch, or the SCD of a flop after a new chain link. The trim removes the
+net's Via1 onto the pin and any Metal1 piece inside the pin. It then removes
+the Metal2 and Metal3 pieces and the Via2 that led only to the pin, until
+none is left dangling. Every shape on Metal4 and above, and every Via3,
+stays as it was.
+
+A tie chain is therefore never cut. The rest of the tie net keeps its wiring,
+and every other spare input on it stays tied (section 9.1). A net left with
+no load and no wiring above Metal3 loses its wiring. A net that reaches a
+macro pin keeps its dangling pieces, since a wire may end on such a pin
+without a via. The trim fails if a shape of the net still touches a freed
+pin.
+
+13.4.4 Timing before Routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Start drivers keep their size, so a start net that takes new loads is judged
+before the route. The changed nets, and the start nets that the route takes
+with them (section 13.4.5), are timed on parasitics built from the start's
+sign-off run of each corner. Every unchanged net keeps exactly its entry in
+the start's sign-off SPEF. A changed start net keeps its extracted tree, and
+the pins that left it stay as internal nodes. Each new pin is joined from
+the nearest pin that the net kept, by a branch of Manhattan length times the
+detour factor, vertical on Metal2 and horizontal on Metal3 with their vias.
+A new net is a minimum spanning tree from its driver.
+
+The changed wire takes sign-off's wire resistance and capacitance per um of
+each layer and the resistance of each cut, fitted to the start's sign-off
+extraction. Each branch's capacitance is then scaled by the median ratio of
+sign-off's capacitance to the fitted one over the start nets around it. The
+fit (``scripts/eco_wire_fit.py``) takes the start's short nets that run
+mostly on one layer, and the detour factor from its two-pin nets. Its table
+(``scripts/eco_wire_rc.txt``) is generated from the start's routed DEF and
+sign-off SPEF of each corner, and names their digests. The estimate fails on
+a changed net or pin that the start does not bear out.
+
+Each case below is judged on the worst path through every changed net. The
+stages stop before the route when a case lies under its bar, when a report
+cannot be read, or when no path runs through any changed net.
+
+.. list-table:: Cases judged before and after the route
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Modes
+     - Bar
+   * - Setup
+     - Slow
+     - func, mbist
+     - ``ECO_SETUP_BAR``, 0.25 ns
+   * - Hold
+     - Fast
+     - func, mbist, shift
+     - ``ECO_HOLD_BAR``, 0.05 ns
+
+13.4.5 Route
+~~~~~~~~~~~~
+
+The route reads the trimmed layout and routes the changed nets and the few
+start nets named below. Every other routed net is held as special wiring of
+its own shapes, which the router neither routes nor moves. A changed net
+without wiring on Metal4 and above loses its wiring and is routed whole, on
+Metal2 and Metal3 guides with Metal3 as the top routing layer. A changed net
+with wiring on Metal4 and above keeps all of it, because those layers stay as
+in the start. Its new pins are joined on a temporary branch net to the net's
+pin nearest their centre. The net's own Metal1, Via1, Metal2 and Via2 within
+1.5 um of that pin are left out of its held shapes, so that the branch can
+reach the pin. A start net without wiring on Metal4 and above whose Metal1,
+Metal2 or Via1 lies within 0.5 um of a spare used is routed again with the
+change, since it could shut in the spare's pins. After the route no routed
+net may have a shape above Metal3, and every net of two pins or more must be
+routed.
+
+The held nets then take back their wiring exactly as it stood after the
+trim. Each branch is added to its net and leaves the layout. Where a
+branch's Via1 lands within 1 um of a Via1 of the net, the branch's Via1 is
+dropped and a Metal2 jog joins the branch to the net's own Via1. Where the
+branch then comes down through a Via2 beside one of the net's, a Metal3 jog
+joins it to the net's Via2 instead, since two cuts so close break the cut
+spacing. The spliced layout is checked for placement and routing rules, its
+antennas are reported, and it is saved with its netlist.
+
+A route is made again in two cases. When the router finds no access to a
+spare's pin, that spare is set aside as shut in, and the change is mapped,
+trimmed and judged again without it. When the spliced layout breaks a rule
+on a net that took a branch, that branch's landing pin is set aside and the
+route runs again. Six routes are made at most.
+
+13.4.6 Routed Change
+~~~~~~~~~~~~~~~~~~~~
+
+Once routed, the stages time the same nets in the same cases against the
+same bars. Each changed net's estimate then takes the wire and cuts that
+routing gave it on each layer, shared over its branches by their estimated
+lengths. ``make eco-timing-compare ECO=NAME``, after the ECO's sign-off,
+times the same nets on the routed change with the ECO's own sign-off
+parasitics. It fails where a slack of the stages' routed timing differs from
+sign-off's by more than ``ECO_TIMING_LIMIT`` (50 ps), where a net is timed in
+one report only, or where a report is missing. The timing before routing is
+set beside sign-off's as well, for the record, and does not fail it.
+
+The sign-off configuration of a metal-only change (section 13.3) also keeps
+``base_layers``, and its frozen layers are Metal4, Via4, Metal5, TopVia1 and
+TopMetal1. Its exception names the spare flops (``spare_*_flop_*``), which
+become sinks of a clock tree. Its goals hold ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and bound
+``nets_rerouted``.
+
+13.4.7 Limits
+~~~~~~~~~~~~~
+
+The stages leave the points below to the change's author and to sign-off.
+
+- No antenna diode can be added, since no cell can. An antenna on a changed
+  net can be mended only by its wiring, and only sign-off judges it.
+- A held net's wiring on Metal4 and above, and its Via3, cannot be removed,
+  even where the pins that it led to have left the net. Such dead wiring
+  stays on the net with its capacitance.
+- No changed net is routed on Metal4 or above, and the stages have no
+  fallback onto Metal4 signal tracks.
+- The stages repair no timing. A case under its bar stops them, and a split
+  load or a long wire needs a spare buffer written into the patch module.
+- The stages do not check that every unused spare input stays tied. LVS of
+  the ECO's GDS in its sign-off shows it.

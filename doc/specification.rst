@@ -1403,6 +1403,131 @@ both.
    * - Full march with no fault
      - Passes with ``mbist_fail`` low and the register at 0x0000_0001.
 
+12.1 Unlock Count
+-----------------
+
+UNLOCK_MISSES of release 1.4 (section 3.5.2) is checked by the ECO's
+testbench and model patch, which make applies to copies (section 13). The
+model takes the field from every CONTROL write, 3 at reset, and unlocks a
+tracking carrier when its miss count reaches the field plus one or more. It
+also counts each carrier's misses and found peaks and keeps the count at
+each unlock, so that every unlock is checked against a fixed number as well
+as against the model. A fade is a gap of chosen half-frames without a PSS in
+a carrier's signal, after a lock and a found peak. The carriers of a fade
+take one sample a cycle between them, so that a half-frame of 128 results
+passes in 2,048 cycles when one carrier is fed. Each phase starts from a
+reset and reads LOCKED after every miss, once the model has been still for
+300 cycles.
+
+The bench already has the twelve runs that the sign-off command takes, so
+the phases below are added to four of them, and the ``registers`` run gains
+checks of the field.
+
+.. list-table:: Unlock count phases
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Phase
+   * - ``acquire``
+     - With UNLOCK_MISSES at 7, one carrier is locked after 7 misses and
+       unlocks after exactly 8. Another finds a peak after 7 misses, keeps
+       its lock and starts its count again. At 0 a carrier is locked before
+       its first miss and unlocks after exactly one. The field lowered from
+       7 to 2 at a count of 5 leaves the carrier locked until its next miss,
+       which unlocks it. The field raised from 2 to 5 at a count of 2
+       unlocks the carrier at 6 misses, not at 3.
+   * - ``core_reset``
+     - A core reset at a count of 3 with the field at 7. A CONTROL read in
+       the first cycle after the reset gets PSLVERR, and CONTROL then reads
+       0x0000_0037. A fade with CONTROL never written unlocks after exactly
+       4 misses.
+   * - ``apb_reset``
+     - An APB reset at a count of 3 with the field at 5. The first access
+       after it reads 0x0000_0050, the count goes on to unlock at 6 misses,
+       and the datapath does not restart.
+   * - ``mbist``
+     - BIST entry at a count of 1 with the field at 1. CONTROL reads
+       0x0000_0010 in BIST, a read during the memory clear of the exit gets
+       PSLVERR, and CONTROL reads 0x0000_0010 after it. The next fade
+       unlocks after exactly 2 misses.
+   * - ``registers``
+     - CONTROL resets to 0x0000_0037. Each of its 32 bits is written alone
+       set and alone clear, every value of the field is written against the
+       other bits, and bits 31:7 read zero.
+
+CONTROL now resets to 0x0000_0037, so the expected reset values of the
+other runs changed with it. Where a run's carriers must keep the four misses
+of release 1.3, the run writes the field as 3 with its loop enables. No
+check was removed, and the ``acquire`` run's time-out rose from 1.5 to
+2.5 ms.
+
+The bench's own runs on the patched RTL, not a numbered run, gave the
+figures below.
+
+.. list-table:: Testbench, coverage and mutants of release 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result
+     - Bar
+   * - Bench items passing
+     - 16 of 16 (12 runs)
+     - every item
+   * - Patched bench on the RTL of release 1.3 (``make eco-bench-fault``)
+     - fails, 10 of 16 items passing
+     - must fail
+   * - Line coverage
+     - 99.3% (1,201 of 1,209)
+     - 90%
+   * - Branch coverage
+     - 99.1% (442 of 446)
+     - 90%
+   * - Mutants caught, all modules
+     - 90.0% (27 of 30, 3 proved equivalent)
+     - 85%
+   * - Mutants caught, control logic
+     - 95.0% (19 of 20, 1 set aside)
+     - 70%
+   * - Mutants of the new lines, made by hand
+     - 13 of 13 caught
+     - every one
+
+None of the drawn mutants fell in the new logic. Thirteen mutants of its
+lines were therefore made by hand on copies of the patched RTL, and the
+bench caught each. They made the comparison one of equality or of greater
+than, or unlocked one miss early, held a bit of the stored field stuck, set
+the reset value to 2 or 7 or left it out, or held a bit stuck in the write
+or in the read-back of the field. The four survivors are those of release
+1.3 listed above, and none of them lies in the new logic.
+
+12.2 Open Points
+----------------
+
+Besides the unlock during a stretch and the planted faults that the
+sign-off command's gate-level runs have not run, both described above, the
+points below are open.
+
+- UNLOCK_MISSES holds the misses minus one and resets to 3, so a driver
+  for release 1.3 that writes CONTROL with zero in bits 6:4 unlocks its
+  carriers after one miss. The bench checks that outcome at a field of 0,
+  and such a driver must now write 3 there.
+- No write of the field lands in the cycle in which a window's close is
+  decided.
+- The unlock at four misses with CONTROL at its reset value is judged by
+  LOCKED reads alone, because every loop is on at the reset value and the
+  model then no longer predicts the strobes.
+- The carriers of a fade are fed one sample a cycle, so their FIFOs
+  overflow, and their transmitted words are not checked in the new phases.
+- Each reset meets a fade at one point. No APB reset lands during a CONTROL
+  write in a fade, and no new phase runs with ``test_mode`` high.
+- The access in the first cycle after each reset is a read. A CONTROL write
+  after a reset in mid-run waits, as every write does, until the end of the
+  memory clear has reached the APB side.
+- The thirteen mutants of the new lines are kept nowhere in the project, so
+  no make target runs them again.
+
 13. Functional ECO
 ==================
 

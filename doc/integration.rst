@@ -32,6 +32,10 @@ routing and scan chains are therefore new. The outline, pins, pin order,
 feed points and grid are those of release 1.2, and the abstract equals
 release 1.2's in its pins, pin order and outline (section 7.3).
 
+Release 1.4 changes release 1.3 in metal alone (section 8). The figures of
+sections 2 to 7 are release 1.3's, and section 8 gives what release 1.4
+changes.
+
 Release 1.3 draws 36.96 mW at workload against 38.33 mW in release 1.2
 (commit c58a545, run 023), which was an ECO on the routed database of
 release 1.1 (commit d0377d8, run 018). At the slow corner its setup slack is
@@ -935,3 +939,241 @@ release 1.2 must fail on the moved pin. The port comparison must fail on the
 func mode at the fast corner read back with the slow corner's constraints,
 as release 1.2's views were read, and the netlist's read-back on fast
 parasitics that lack one driven net.
+
+8. Release 1.4
+==============
+
+Release 1.4 adds UNLOCK_MISSES to CONTROL (section 8.2). It is made in metal
+alone on the routed layout of release 1.3 (the specification's section
+13.4). No cell is added, removed, moved or resized, tie and fill cells
+included, and the change is carried by spare cells of the islands of
+section 6.3, joined by new wiring. The outline, pins, pin order, feed
+points, grid and clock trunks are those of release 1.3, so integration takes
+new metal and new views, nothing else. The ECO's sign-off holds them, every
+cell and its place, and the clock tree but for its three new sinks, to the
+routed DEF of release 1.3 (runs 031 and 032).
+
+The table below gives release 1.4 beside release 1.3.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 031)
+     - Release 1.4 (run TBD)
+   * - Power at workload, slow corner
+     - 36.96 mW
+     - TBD
+   * - Setup slack, func and mbist, slow corner
+     - +0.267 ns
+     - TBD
+   * - Setup slack, shift, slow corner
+     - +0.172 ns
+     - TBD
+   * - Hold slack, fast corner
+     - +0.103 ns
+     - TBD
+   * - Spare cells used
+     - none
+     - TBD
+   * - Nets routed again
+     - (new layout)
+     - TBD
+
+8.1 Masks
+---------
+
+Every cell and fill cell stands as in release 1.3, so the masks of the
+devices and contacts do not change. The ECO's sign-off holds Metal4, Via4,
+Metal5, TopVia1 and TopMetal1 to release 1.3's routed DEF. The masks that
+changed are the layers that the ``[frozen]`` result of the release run
+lists, given below.
+
+.. list-table:: Masks changed in release 1.4, run TBD
+   :header-rows: 1
+
+   * - Layer
+   * - TBD
+
+8.2 UNLOCK_MISSES
+-----------------
+
+CONTROL (offset 0x004) gains UNLOCK_MISSES in bits 6:4. It holds the number
+of consecutive missed windows at which a tracking carrier unlocks, minus one
+(0 to 7 for 1 to 8 misses). The field resets to 3, so CONTROL resets to
+0x0000_0037, and a carrier unlocks at four misses as in release 1.3 while
+software leaves CONTROL unwritten. The core reset returns the field to 3,
+and the memory clear, BIST and an APB reset keep it. A carrier unlocks when
+its miss count, after rising at a window's close, is the field plus one or
+more, so a value written at or below the count of a carrier in a fade
+unlocks it at its next miss (the specification's section 3.5.2, Carrier
+Synchronizer Interface, sections 4 and 5).
+
+Every write of CONTROL also writes bits 6:4. A driver for release 1.3 that
+writes zero there with the loop enables and HOLD_ACQUIRE therefore sets an
+unlock at the first miss, and it must write 3 there to keep four misses.
+
+8.3 Scan Chains
+---------------
+
+The three flops of the field are spare flops (sg13g2_sdfrbp_1), now clocked
+from a leaf of the CONTROL register's gated clock and reset from the core
+reset tree. Bits 4 and 5 are stored inverted, because the spare flop resets
+to 0 and their reset value is 1. Each flop joined a ``core_clk`` chain in
+one link, between two flops that follow each other in release 1.3. It takes
+SCD from the Q of the flop before and drives the SCD of the flop after, so
+every chain keeps its first and last flops. The table below gives the links
+in their order from ``scan_in``, as traced in the final netlist of run TBD.
+The position counts the flops from ``scan_in``, the new flop included.
+
+.. list-table:: New flops in the scan chains, run TBD
+   :header-rows: 1
+   :widths: 8 10 32 18 32
+
+   * - Chain
+     - Position
+     - Flop before
+     - New flop
+     - Flop after
+   * - 1
+     - 38
+     - ``u_control_regs.g_carrier_config[4].ratio_init_value[5]$_DFF_PN0_``
+     - ``spare_89_flop_0``, bit 5 inverted
+     - ``u_control_regs.g_carrier_config[5].ratio_init_value[5]$_DFF_PN0_``
+   * - 2
+     - 95
+     - ``u_loop_controller.fill_sample[0]$_DFFE_PN0P_``
+     - ``spare_1_flop_0``, bit 6
+     - ``u_control_regs.fill_loop_en$_DFF_PN1_``
+   * - 2
+     - 1,082
+     - ``u_loop_controller.g_bank[4].peak_freq_error_q[21]$_DFF_PN0_``
+     - ``spare_92_flop_0``, bit 4 inverted
+     - ``u_loop_controller.g_bank[4].peak_freq_error_q[19]$_DFF_PN0_``
+
+The chains then hold the flops below. The long chains stay within two flops
+of each other, and a load of the longest takes 1,417 shift cycles, 56.7 us
+at 25 MHz. The other 91 spare flops stay in no chain.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.3 (run 031)
+     - Release 1.4 (run TBD)
+   * - 0
+     - ``core_clk``
+     - 1,415
+     - 1,415
+   * - 1
+     - ``core_clk``
+     - 1,415
+     - 1,416
+   * - 2
+     - ``core_clk``
+     - 1,415
+     - 1,417
+   * - 3
+     - ``core_clk``
+     - 1,416
+     - 1,416
+   * - 4 to 6
+     - ``core_clk``
+     - 1,415 each
+     - 1,415 each
+   * - 7
+     - ``apb_clk``
+     - 76
+     - 76
+
+8.4 Spare Cells Used
+--------------------
+
+The change takes the spare cells below, as the stages mapped them in run
+TBD. The spares left in each island are the island's cells of section 6.3
+(the specification's section 9.1) less those used there. The used spares
+keep their ``spare_*`` names, so the dont_touch of section 6.3 keeps them as
+well. Every input of a spare left unused stays tied, which LVS of the ECO's
+GDS in its sign-off checks.
+
+.. list-table:: Spare cells used, run TBD
+   :header-rows: 1
+
+   * - Instance
+     - Kind
+     - Island
+   * - ``spare_1_a21oi_0``
+     - sg13g2_a21oi_1
+     - 1
+   * - ``spare_1_flop_0``
+     - sg13g2_sdfrbp_1
+     - 1
+   * - ``spare_1_inv_0``
+     - sg13g2_inv_1
+     - 1
+   * - ``spare_82_a21oi_0``
+     - sg13g2_a21oi_1
+     - 82
+   * - ``spare_82_inv_0``
+     - sg13g2_inv_1
+     - 82
+   * - ``spare_86_a22oi_0``
+     - sg13g2_a22oi_1
+     - 86
+   * - ``spare_86_nor2_0``
+     - sg13g2_nor2_1
+     - 86
+   * - ``spare_86_o21ai_0``
+     - sg13g2_o21ai_1
+     - 86
+   * - ``spare_87_inv_0``
+     - sg13g2_inv_1
+     - 87
+   * - ``spare_87_inv_1``
+     - sg13g2_inv_1
+     - 87
+   * - ``spare_87_nand2_0``
+     - sg13g2_nand2_1
+     - 87
+   * - ``spare_87_nor2_0``
+     - sg13g2_nor2_1
+     - 87
+   * - ``spare_87_o21ai_0``
+     - sg13g2_o21ai_1
+     - 87
+   * - ``spare_88_nor2_1``
+     - sg13g2_nor2_1
+     - 88
+   * - ``spare_89_flop_0``
+     - sg13g2_sdfrbp_1
+     - 89
+   * - ``spare_92_a21oi_0``
+     - sg13g2_a21oi_1
+     - 92
+   * - ``spare_92_flop_0``
+     - sg13g2_sdfrbp_1
+     - 92
+   * - ``spare_92_inv_1``
+     - sg13g2_inv_1
+     - 92
+
+The route set aside ``spare_1_inv_1`` and ``spare_88_flop_0``, on whose pins
+the router found no access point (run TBD). They stay tied and unused.
+
+8.5 What the Chip Runs Again
+----------------------------
+
+The chip must run its DRC and LVS again with the block's new GDS, since
+its metal changed. Its scan patterns must be generated again from the final
+netlist of release 1.4, with the three new flops in chains 1 and 2 (section
+8.3). Its timing must be run again with the new views, which
+``make eco-views ECO=unlock_misses`` builds from the ECO's routed database
+as section 7 describes. These are the netlist, the SPEF of each corner, and an
+SDC and a timing model for each mode and corner, each port read back within
+5 ps of the ECO's sign-off (run TBD). The three flops are new sinks of the
+clock tree, so the clock arrivals of section 5.1 must be taken again from
+that sign-off. The abstract equals release 1.3's in pins, pin order and
+outline (run TBD), so the chip's floorplan and its routing to the block stay
+as they are. Drivers must set UNLOCK_MISSES in every CONTROL write (section
+8.2).

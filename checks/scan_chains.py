@@ -9,8 +9,10 @@ import sys
 
 SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbpq_1"}
 
-# spare flops stand outside the chains until a change uses them
+# spare flops stand outside the chains until a change uses them, and a used
+# one has its clock from a clock net instead of its island's tie
 SPARE = re.compile(r"^spare_\d+_")
+SPARE_TIE = re.compile(r"^spare_\d+_low_\d+$")
 CHAINS = 8
 
 # cells that pass a chain on, with their input and output pins
@@ -64,8 +66,10 @@ def main(path):
         aliases.setdefault(clean(source), []).append(clean(target))
     if not cells:
         unreadable(f"no instances read from {path}")
-    flops = {name for name, cell in cells.items() if cell in SCAN_FLOPS and not SPARE.match(name)}
-    spares = {name for name, cell in cells.items() if cell in SCAN_FLOPS and SPARE.match(name)}
+    spares = {name for name, cell in cells.items()
+              if cell in SCAN_FLOPS and SPARE.match(name) and SPARE_TIE.match(pins[name].get("CLK", ""))}
+    flops = {name for name, cell in cells.items() if cell in SCAN_FLOPS and name not in spares}
+    used = {name for name in flops if SPARE.match(name)}
 
     def reached(net, inversions=0, depth=0):
         """Scan inputs and ports that a net reaches through buffers and inverters."""
@@ -127,7 +131,7 @@ def main(path):
     for chain, length, parity, last in results:
         print(f"chain {chain} length {length} inversions {parity} last {last}")
     print(f"flops {len(flops)} outside {outside}")
-    print(f"spares {len(spares)} outside every chain")
+    print(f"spares {len(spares)} outside every chain, {len(used)} used as registers")
 
 
 if __name__ == "__main__":

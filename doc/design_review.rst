@@ -550,3 +550,93 @@ The findings are listed below with their severity and cover.
      - Low
      - The text names the exception.
      - None needed (document)
+
+7. Release 1.4 Metal-Only Change
+================================
+
+Release 1.4 adds UNLOCK_MISSES in CONTROL[6:4] as a change in metal alone
+on the routed layout of release 1.3. The tracking text of the specification,
+the register map and outcomes of the interface, the RTL patch, the patch
+module with its taps and its synthesis onto the spare kinds, the mapping
+onto islands 1, 82, 87, 89, 91 and 92, the routing scripts and the timing
+judged before the route were reviewed at commit 0407f91, against the routed
+ECO layout of that mapping. The patch module and its synthesized netlist
+were simulated in two states beside a reference of the field for 200,000
+cycles with random writes, reads, counts and 216 core resets, and matched
+it in every cycle. In the routed ECO netlist the cones of the read data
+bits 6:4 and of the decision registers were evaluated against release 1.3's
+netlist over 60,000 and 200,000 random register states, and the new flops'
+clock, reset, scan enable and chain nets were traced to their roots.
+
+The read path, the compare (all 128 pairs of count and field), the inverted
+storage of bits 0 and 1 and the resets held. Each new flop takes CLK from
+the only leaf net of the CONTROL gate, which then has 7 sinks, RESET_B from
+three nets of the core reset tree (8 sinks at most) and SCE from two nets
+of the ``scan_en`` tree in true polarity. Chains 1 and 2 take the flops, so
+the chains hold 1,415 to 1,417 flops. The stages judged setup at +0.987 ns
+or more (slow corner) and hold at +0.153 ns or more (fast corner, every
+mode) through every changed net. A frozen
+check on the ECO's layout found no change on Metal4 and above and 67 nets
+rerouted. None of these is a recorded run. LVS and DRC of the ECO's GDS,
+sign-off timing and its comparison with the judged figures, and the
+patched testbench were not run.
+
+The findings are listed below with their severity and cover.
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - With UNLOCK_MISSES at 7, a tracking carrier misses its eighth window
+       and the routed netlist loads ``count_next`` with 8 and the mode
+       ACQUIRE_IDLE, where the patched RTL loads 0. A write that lowers the
+       field while a count stands at 7 does the same. The replaced compare
+       of three (``u_loop_controller._04039_``) reaches only
+       ``count_next[0]`` to ``[2]`` and ``mode_next[1]``, because bit 3 of
+       the increment was zero wherever it held. No port shows the count,
+       since a search start loads 8, but the equivalence of the routed
+       netlist with the patched RTL fails on ``count_next[3]``.
+     - High
+     - Bit 3 of the increment (``u_loop_controller._04069_`` at input B of
+       ``_08471_``) is taken through the patch and cleared by the new
+       compare, with an inverter and an a21oi of island 87. This matches
+       the RTL in every state. A clear by the decision step and tracking
+       mode alone (``_04094_``) is right in every reachable state, but
+       differs from the RTL for a tracking carrier that holds a count of 8
+       or more between closes, a state that a register by register
+       comparison still covers.
+     - The ECO's equivalence check in ``make signoff-eco
+       ECO=unlock_misses`` (register ``count_next[3]``). No testbench run
+       can show it, because only the decision reads the count.
+   * - M2
+     - The ``[frozen]`` exception ``spare_*_sdfrbp_*`` names no instance,
+       since the flops used are ``spare_1_flop_0``, ``spare_89_flop_0`` and
+       ``spare_92_flop_0``. A frozen check of the ECO's configuration fails
+       clock_tree on those three new sinks of
+       ``clkbuf_0_u_control_regs__0021_``, and fails again because the
+       exception matches no change.
+     - Medium
+     - The exception names the spare flops (``spare_*_flop_*``).
+     - The frozen check of the ECO's configuration (``signoff run`` with
+       ``--only frozen``) and of ``make signoff-eco ECO=unlock_misses``
+   * - M3
+     - The chain trace of the scan shift check stops on the routed ECO
+       netlist with "spare flop spare_89_flop_0 in chain 1", because it
+       fails on any instance named ``spare_N_`` in a chain and a metal-only
+       change keeps the spare names. No metal-only change with a register
+       can pass it. With that rule lifted for the three flops, the trace
+       finds chains of 1,415, 1,416, 1,417, 1,416, 1,415, 1,415, 1,415 and
+       76 flops without inversion, and the shift simulation passes 256 bits
+       through each of them.
+     - Medium
+     - The trace counts a spare flop that stands in a chain with its chain,
+       and requires SCD and SCE tied low only on the spare flops outside
+       every chain (specification, section 9.1).
+     - The scan shift check of ``make signoff-eco ECO=unlock_misses``, and
+       its planted fault in ``make own-checks-faults``

@@ -431,8 +431,12 @@ $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
 eco: $(ECO_GDS)
 
 # Layout picture with the ECO's cells marked
+ECO_IMAGE_MARKS = $(if $(filter metal,$(ECO_KIND)),-rd cells=$(ECO_DIR)/eco_spares_used.txt -rd nets=$(ECO_DIR)/eco_image_nets.txt,\
+                  -rd cells=$(ECO_DIR)/eco_route_cells.txt)
+
 $(ECO_DIR)/eco_layout.png: $(ECO_DIR)/eco_route.odb flow/eco_image.py
-	klayout -zz -r flow/eco_image.py -rd def_file=$(ECO_DIR)/eco_route.def -rd cells=$(ECO_DIR)/eco_route_cells.txt \
+	cat $(ECO_DIR)/eco_metal_nets.txt $(ECO_DIR)/eco_released_nets.txt > $(ECO_DIR)/eco_image_nets.txt 2> /dev/null || true
+	klayout -zz -r flow/eco_image.py -rd def_file=$(ECO_DIR)/eco_route.def $(ECO_IMAGE_MARKS) \
 	  -rd image=$@ > $(ECO_DIR)/logs/image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/image.log; exit 1; }
 	@cat $(ECO_DIR)/logs/image.log
 

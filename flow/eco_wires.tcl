@@ -13,16 +13,20 @@ read_db $flow_dir/eco_route.odb
 set block [ord::get_db_block]
 
 # A wire's length is its box's long side less its width, which the path's
-# end extensions add. Patches count as wire of their long side.
+# end extensions add. Patches count as wire of their long side. A net left
+# without wire, such as one whose loads all moved, has a row of none.
 set out [open $flow_dir/eco_wires.tsv w]
 puts $out "net\tlayer\tvalue"
 set shape [odb::dbShape]
-set list [open $flow_dir/eco_timed_nets.txt r]
+set list [open $flow_dir/eco_metal_nets.txt r]
 while {[gets $list name] >= 0} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco: net $name is not in the routed layout" }
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
+  if {$wire eq "NULL"} {
+    puts $out [format "%s\tMetal2\t0" $name]
+    continue
+  }
   set totals {}
   set itr [odb::dbWireShapeItr]
   $itr begin $wire

@@ -603,17 +603,21 @@ The findings are listed below with their severity and cover.
        since a search start loads 8, but the equivalence of the routed
        netlist with the patched RTL fails on ``count_next[3]``.
      - High
-     - Bit 3 of the increment (``u_loop_controller._04069_`` at input B of
-       ``_08471_``) is taken through the patch and cleared by the new
-       compare, with an inverter and an a21oi of island 87. This matches
-       the RTL in every state. A clear by the decision step and tracking
-       mode alone (``_04094_``) is right in every reachable state, but
-       differs from the RTL for a tracking carrier that holds a count of 8
-       or more between closes, a state that a register by register
-       comparison still covers.
-     - The ECO's equivalence check in ``make signoff-eco
-       ECO=unlock_misses`` (register ``count_next[3]``). No testbench run
-       can show it, because only the decision reads the count.
+     - Bit 3 of the next count is taken through a spare multiplexer whose
+       other input stays on the island's tie, selected by the unlock
+       itself: the AND of the decision term ``_04048_`` and the start's
+       unlock term ``_04094_``, which now carries the new compare. A clear
+       by ``_04094_`` alone, tried first, is right in every reachable state
+       but differs from the RTL for a tracking carrier that holds a count
+       of 8 or more between closes, and the equivalence check rejected it.
+       The reviewer's alternative, bit 3 of the increment
+       (``u_loop_controller._04069_``) cleared through an inverter and an
+       a21oi, was not taken, because the multiplexer puts one gate on a
+       path with 0.87 ns of start slack.
+     - The equivalence check of the ECO's sign-off (run 034: 6 of 6 items,
+       every register) and the equivalence of the routed netlist with the
+       patched RTL in ``make signoff-eco ECO=unlock_misses``. No testbench
+       run can show it, because only the decision reads the count.
    * - M2
      - The ``[frozen]`` exception ``spare_*_sdfrbp_*`` names no instance,
        since the flops used are ``spare_1_flop_0``, ``spare_89_flop_0`` and
@@ -635,8 +639,9 @@ The findings are listed below with their severity and cover.
        76 flops without inversion, and the shift simulation passes 256 bits
        through each of them.
      - Medium
-     - The trace counts a spare flop that stands in a chain with its chain,
-       and requires SCD and SCE tied low only on the spare flops outside
-       every chain (specification, section 9.1).
+     - The trace takes a spare flop whose CLK comes from a clock net as a
+       register, which must lie on a chain, and keeps the rule only for a
+       spare flop whose CLK is still on its island's tie (specification,
+       section 9.1).
      - The scan shift check of ``make signoff-eco ECO=unlock_misses``, and
        its planted fault in ``make own-checks-faults``

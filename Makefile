@@ -315,19 +315,19 @@ eco-timing-case:
 	cat $(ECO_DIR)/eco_metal_nets.txt $(ECO_DIR)/eco_released_nets.txt > $(ECO_DIR)/eco_timed_nets.txt
 	$(call run_eco_timing,$(ECO_STEP),$(ECO_CORNER),$(ECO_MODE_NAME),$(ECO_TIMING_DB),$(ECO_TIMING_SPEF),$(ECO_DIR)/eco_timed_nets.txt,$(ECO_TIMING_OUT))
 
-# After routing, the stages time the same nets again with the estimate
-# taking each changed net's routed wire and cuts.
+# After routing, the stages time the same nets again with the changed nets
+# extracted from the routed change as sign-off extracts them, and every
+# other net still on the start's sign-off parasitics.
 ECO_ROUTED_DIR := $(ECO_DIR)/estimate_routed
 
-$(ECO_DIR)/eco_wires.tsv: $(ECO_DIR)/eco_route.odb flow/eco_wires.tcl
-	$(call run_eco_layout,flow/eco_wires.tcl,$(ECO_DIR)/logs/eco_wires.log)
+$(ECO_ROUTED_DIR)/extracted.spef: $(ECO_DIR)/eco_route.odb flow/eco_extract.tcl flow/eco_settings.tcl
+	$(call run_eco_layout,flow/eco_extract.tcl,$(ECO_DIR)/logs/eco_extract.log)
 
-$(ECO_ROUTED_DIR)/slow_1p08V_125C.spef: $(ECO_DIR)/eco_wires.tsv scripts/eco_parasitics.py scripts/eco_wire_rc.txt
-	@mkdir -p $(ECO_ROUTED_DIR)
-	python3 scripts/eco_parasitics.py --wires $(ECO_DIR)/eco_wires.tsv $(ECO_START_DEF) $(ECO_DIR)/eco_pins.tsv \
-	  $(foreach corner,$(ECO_CORNERS),$(call ECO_START_SPEF,$(corner)) $(ECO_ROUTED_DIR)/$(corner).spef) \
-	  -- $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF_FILE) $(SRAM_LEF_FILE) \
-	  > $(ECO_ROUTED_DIR)/estimate.log 2>&1 || { tail -5 $(ECO_ROUTED_DIR)/estimate.log; exit 1; }
+$(ECO_ROUTED_DIR)/slow_1p08V_125C.spef: $(ECO_ROUTED_DIR)/extracted.spef scripts/eco_spef_merge.py
+	@for corner in $(ECO_CORNERS); do \
+	  python3 scripts/eco_spef_merge.py $(call ECO_START_SPEF,$$corner) $(ECO_ROUTED_DIR)/extracted.spef \
+	    $(ECO_DIR)/eco_timed_nets.txt $(ECO_ROUTED_DIR)/$$corner.spef || exit 1; \
+	done
 
 $(ECO_DIR)/eco_judge_routed.txt: $(ECO_ROUTED_DIR)/slow_1p08V_125C.spef
 	@for case in $(ECO_JUDGE_CASES); do \
@@ -724,13 +724,15 @@ signoff: $(GDS)
 	if [ -n "$(ECO)" ]; then $(MAKE) --no-print-directory signoff-eco || status=1; fi; \
 	exit $$status
 
-# The ECO's sign-off, own checks and equivalence alone
+# The ECO's sign-off, own checks and equivalence alone, and for a change in
+# metal alone the stages' timing held to its sign-off's
 signoff-eco: $(ECO_GDS)
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SOURCE_ROOT=$(ECO_SRC) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	if [ "$(ECO_KIND)" = metal ]; then $(MAKE) --no-print-directory eco-timing-compare || status=1; fi; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, which a whole run leaves out at

@@ -30,3 +30,9 @@ set eco_diode_cell     sg13g2_antennanp
 set eco_rail_aim       0.8
 set eco_margin_share   0.1
 set eco_keepout_margin 3.0
+
+# Sign-off's extraction: the kit's rules and the cut resistances (ohm) that
+# the sign-off command sets before it extracts. The metal-only stages time
+# the routed change on the changed nets extracted so.
+set eco_signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_signoff_cuts  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

@@ -362,9 +362,11 @@ eco-timing-compare: $(ECO_DIR)/eco_judge_routed.txt
 	  > $(ECO_DIR)/timing_compare.txt; status=$$?; tail -3 $(ECO_DIR)/timing_compare.txt; exit $$status
 
 ifeq ($(ECO_KIND),metal)
+ECO_ROUTE_INPUTS := $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_metal_nets.txt $(METAL_SCRIPTS) flow/eco_route_metal.tcl \
+                    scripts/eco_splice.py flow/eco_finish.tcl
+
 $(ECO_DIR)/eco_route.key: $(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_judge.txt FORCE
-	$(call content_key,$(ECO_DIR)/eco_metal.def $(ECO_DIR)/eco_metal_nets.txt $(METAL_SCRIPTS) flow/eco_route_metal.tcl \
-	  scripts/eco_splice.py flow/eco_finish.tcl)
+	$(call content_key,$(ECO_ROUTE_INPUTS))
 
 # The router names the first pin that it cannot reach. Where that is a
 # spare's, the spare is set aside and the change mapped again. Where the
@@ -395,6 +397,12 @@ $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
 	  echo "$$avoid" >> $(ECO_DIR)/eco_anchors_avoid.txt; \
 	done
 	@echo "eco: route done $$(date +%T)"
+# A route that mapped the change again keys the layout to its last mapping,
+# so that the next make does not route it once more.
+	@{ echo ''; sha256sum $(ECO_ROUTE_INPUTS); } | sha256sum > $(ECO_DIR)/eco_route.key.new; \
+	  if cmp -s $(ECO_DIR)/eco_route.key.new $(ECO_DIR)/eco_route.key; then rm $(ECO_DIR)/eco_route.key.new; \
+	  else mv $(ECO_DIR)/eco_route.key.new $(ECO_DIR)/eco_route.key; fi; \
+	  touch $(ECO_DIR)/eco_route.def $@
 endif
 
 # Each check of the metal-only stages must fail once on a bad input: the
@@ -726,7 +734,7 @@ signoff: $(GDS)
 
 # The ECO's sign-off, own checks and equivalence alone, and for a change in
 # metal alone the stages' timing held to its sign-off's
-signoff-eco: $(ECO_GDS)
+signoff-eco: $(ECO_GDS) $(ECO_NETLIST)
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \

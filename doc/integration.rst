@@ -1090,14 +1090,14 @@ at 25 MHz. The other 91 spare flops stay in no chain.
 8.4 Spare Cells Used
 --------------------
 
-The change takes the spare cells below, as the stages mapped them in run
-TBD. The spares left in each island are the island's cells of section 6.3
+The change takes the 18 spare cells below, in seven islands, as the stages
+mapped them in run 034. The spares left in each island are the island's cells of section 6.3
 (the specification's section 9.1) less those used there. The used spares
 keep their ``spare_*`` names, so the dont_touch of section 6.3 keeps them as
 well. Every input of a spare left unused stays tied, which LVS of the ECO's
 GDS in its sign-off checks.
 
-.. list-table:: Spare cells used, run TBD
+.. list-table:: Spare cells used, run 034
    :header-rows: 1
 
    * - Instance
@@ -1127,17 +1127,17 @@ GDS in its sign-off checks.
    * - ``spare_86_o21ai_0``
      - sg13g2_o21ai_1
      - 86
-   * - ``spare_87_inv_0``
-     - sg13g2_inv_1
-     - 87
    * - ``spare_87_inv_1``
      - sg13g2_inv_1
+     - 87
+   * - ``spare_87_mux2_0``
+     - sg13g2_mux2_1
      - 87
    * - ``spare_87_nand2_0``
      - sg13g2_nand2_1
      - 87
-   * - ``spare_87_nor2_0``
-     - sg13g2_nor2_1
+   * - ``spare_87_nand2_1``
+     - sg13g2_nand2_1
      - 87
    * - ``spare_87_o21ai_0``
      - sg13g2_o21ai_1
@@ -1158,8 +1158,42 @@ GDS in its sign-off checks.
      - sg13g2_inv_1
      - 92
 
+The table below gives, for each island used, the spares taken and those
+left. The other 87 islands keep all 14 of their logic cells.
+
+.. list-table:: Spare cells used and left in the islands used, run 034
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Island
+     - Used
+     - Left (sg13g2_ cells)
+   * - 1
+     - sdfrbp_1, inv_1, a21oi_1
+     - a22oi_1 x2, nand2_1 x2, nor2_1 x2, inv_1, mux2_1, buf_2, xor2_1, o21ai_1
+   * - 82
+     - inv_1, a21oi_1
+     - sdfrbp_1, a22oi_1 x2, nand2_1 x2, nor2_1 x2, inv_1, mux2_1, buf_2, xor2_1, o21ai_1
+   * - 86
+     - a22oi_1, nor2_1, o21ai_1
+     - sdfrbp_1, a22oi_1, nand2_1 x2, nor2_1, inv_1 x2, mux2_1, buf_2, xor2_1, a21oi_1
+   * - 87
+     - nand2_1 x2, inv_1, mux2_1, o21ai_1
+     - sdfrbp_1, a22oi_1 x2, nor2_1 x2, inv_1, buf_2, xor2_1, a21oi_1
+   * - 88
+     - nor2_1
+     - sdfrbp_1, a22oi_1 x2, nand2_1 x2, nor2_1, inv_1 x2, mux2_1, buf_2, xor2_1, o21ai_1, a21oi_1
+   * - 89
+     - sdfrbp_1
+     - a22oi_1 x2, nand2_1 x2, nor2_1 x2, inv_1 x2, mux2_1, buf_2, xor2_1, o21ai_1, a21oi_1
+   * - 92
+     - sdfrbp_1, inv_1, a21oi_1
+     - a22oi_1 x2, nand2_1 x2, nor2_1 x2, inv_1, mux2_1, buf_2, xor2_1, o21ai_1
+
 The route set aside ``spare_1_inv_1`` and ``spare_88_flop_0``, on whose pins
-the router found no access point (run TBD). They stay tied and unused.
+the router found no access point under the wiring held around them (run
+034). They stay tied and unused, and are counted as left above, but a later
+change can take them only with that wiring routed again.
 
 8.5 What the Chip Runs Again
 ----------------------------

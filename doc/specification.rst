@@ -2018,9 +2018,13 @@ route runs again. Six routes are made at most.
 ~~~~~~~~~~~~~~~~~~~~
 
 Once routed, the stages time the same nets in the same cases against the
-same bars. Each changed net's estimate then takes the wire and cuts that
-routing gave it on each layer, shared over its branches by their estimated
-lengths. ``make eco-timing-compare ECO=NAME``, after the ECO's sign-off,
+same bars. The routed layout is extracted with the kit's extraction rules
+and the cut resistances that sign-off sets (``flow/eco_extract.tcl``), and
+each corner's parasitics are the start's sign-off SPEF with the changed
+nets' entries taken from that extraction (``scripts/eco_spef_merge.py``).
+The coupling of a changed net to its neighbours is grounded on both sides,
+and every unchanged net keeps its start entry, with its coupling to wiring
+that the change may have moved. ``make eco-timing-compare ECO=NAME``, after the ECO's sign-off,
 times the same nets on the routed change with the ECO's own sign-off
 parasitics. It fails where a slack of the stages' routed timing differs from
 sign-off's by more than ``ECO_TIMING_LIMIT`` (50 ps), where a net is timed in

@@ -407,8 +407,9 @@ endif
 
 # Each check of the metal-only stages must fail once on a bad input: the
 # judge on a setup bar above every slack, the comparison on a limit of
-# 1 ps, the start check on another DEF's digest, and the estimate on a
-# table that names a pin on no net.
+# 1 ps, the start check on another DEF's digest, the estimate on a table
+# that names a pin on no net, and the layer comparison on a DEF without
+# nets.
 ECO_FAULT_OUT := $(ECO_DIR)/metal_faults
 
 eco-metal-faults: $(ECO_DIR)/eco_judge.txt
@@ -429,6 +430,10 @@ eco-metal-faults: $(ECO_DIR)/eco_judge.txt
 	  -- $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF_FILE) $(SRAM_LEF_FILE) > $(ECO_FAULT_OUT)/estimate.txt 2>&1; \
 	  then echo "MISSED eco_parasitics: read a pin on no net"; missed=1; \
 	  else echo "caught eco_parasitics (pin on no net): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/estimate.txt | cut -c1-120)"; fi; \
+	sed '/^NETS /,/^END NETS/d' $(ECO_DIR)/eco_route.def > $(ECO_FAULT_OUT)/no_nets.def; \
+	if python3 scripts/def_layer_changes.py $(ECO_START_DEF) $(ECO_FAULT_OUT)/no_nets.def > $(ECO_FAULT_OUT)/layers.txt 2>&1; \
+	  then echo "MISSED def_layer_changes: read a DEF without nets"; missed=1; \
+	  else echo "caught def_layer_changes (no nets): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/layers.txt | cut -c1-120)"; fi; \
 	exit $$missed
 
 $(ECO_GDS): $(ECO_DIR)/eco_route.odb flow/gds.py
@@ -453,6 +458,8 @@ eco-image: $(ECO_DIR)/eco_layout.png
 # Hand-off views of the ECO's database, built by the views' own rules in the
 # ECO's folder, and its abstract held to the start's in pins and outline
 eco-views: $(ECO_GDS)
+	python3 scripts/def_layer_changes.py $(ECO_START_DEF) $(ECO_DIR)/eco_route.def > $(ECO_DIR)/eco_layers.txt
+	@cat $(ECO_DIR)/eco_layers.txt
 	ln -sf eco_route.odb $(ECO_DIR)/route.odb
 	ln -sf eco_route.def $(ECO_DIR)/route.def
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR)

@@ -645,3 +645,17 @@ The findings are listed below with their severity and cover.
        section 9.1).
      - The scan shift check of ``make signoff-eco ECO=unlock_misses``, and
        its planted fault in ``make own-checks-faults``
+
+The fix of M1 added a multiplexer and a NAND to the patch, and the route
+then set aside two spares on whose pins the router found no access
+(``spare_88_flop_0`` and ``spare_1_inv_1``). The mapping of run 034 that
+followed takes 18 spares in islands 1, 82, 86, 87, 88, 89 and 92 (the
+integration notes, section 8.4), not the six islands reviewed: island 91
+is no longer used, and islands 86 and 88 are. The three flops are those
+reviewed, and the multiplexer of bit 3 is ``spare_87_mux2_0``. That mapping
+was not reviewed again. It is covered
+by the equivalence of the routed netlist with the patched RTL, by the
+ECO's sign-off and by the scan shift check (run 034). The stages judged
+setup at +0.271 ns or more on it, on ``eco_unlock_misses_count_high``
+through the multiplexer, against the review's +0.987 ns, and hold at
++0.144 ns or more.

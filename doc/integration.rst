@@ -960,40 +960,61 @@ The table below gives release 1.4 beside release 1.3.
 
    * - Figure
      - Release 1.3 (run 031)
-     - Release 1.4 (run TBD)
+     - Release 1.4 (run 034)
    * - Power at workload, slow corner
      - 36.96 mW
-     - TBD
+     - 36.96 mW
    * - Setup slack, func and mbist, slow corner
      - +0.267 ns
-     - TBD
+     - +0.267 ns
    * - Setup slack, shift, slow corner
      - +0.172 ns
-     - TBD
+     - +0.172 ns
    * - Hold slack, fast corner
      - +0.103 ns
-     - TBD
+     - +0.103 ns
    * - Spare cells used
      - none
-     - TBD
+     - 18, in seven islands
    * - Nets routed again
      - (new layout)
-     - TBD
+     - 69
 
 8.1 Masks
 ---------
 
 Every cell and fill cell stands as in release 1.3, so the masks of the
 devices and contacts do not change. The ECO's sign-off holds Metal4, Via4,
-Metal5, TopVia1 and TopMetal1 to release 1.3's routed DEF. The masks that
-changed are the layers that the ``[frozen]`` result of the release run
-lists, given below.
+Metal5, TopVia1 and TopMetal1 to release 1.3's routed DEF, and its
+``[frozen]`` result lists each of them with no change. The layers that
+changed are those on which the routed DEF of release 1.4 differs from
+release 1.3's, as ``make eco-views ECO=unlock_misses`` compares them
+(``scripts/def_layer_changes.py``). They are given below. Metal1 and Via3
+did not change.
 
-.. list-table:: Masks changed in release 1.4, run TBD
+.. list-table:: Masks changed in release 1.4, run 034
    :header-rows: 1
 
    * - Layer
-   * - TBD
+     - Segments or cuts removed
+     - Added
+     - Nets
+   * - Via1
+     - 93
+     - 110
+     - 60
+   * - Metal2
+     - 197
+     - 423
+     - 69
+   * - Via2
+     - 130
+     - 347
+     - 69
+   * - Metal3
+     - 114
+     - 343
+     - 69
 
 8.2 UNLOCK_MISSES
 -----------------
@@ -1023,10 +1044,10 @@ to 0 and their reset value is 1. Each flop joined a ``core_clk`` chain in
 one link, between two flops that follow each other in release 1.3. It takes
 SCD from the Q of the flop before and drives the SCD of the flop after, so
 every chain keeps its first and last flops. The table below gives the links
-in their order from ``scan_in``, as traced in the final netlist of run TBD.
+in their order from ``scan_in``, as traced in the final netlist of run 034.
 The position counts the flops from ``scan_in``, the new flop included.
 
-.. list-table:: New flops in the scan chains, run TBD
+.. list-table:: New flops in the scan chains, run 034
    :header-rows: 1
    :widths: 8 10 32 18 32
 
@@ -1061,7 +1082,7 @@ at 25 MHz. The other 91 spare flops stay in no chain.
    * - Chain
      - Clock
      - Release 1.3 (run 031)
-     - Release 1.4 (run TBD)
+     - Release 1.4 (run 034)
    * - 0
      - ``core_clk``
      - 1,415
@@ -1205,9 +1226,9 @@ netlist of release 1.4, with the three new flops in chains 1 and 2 (section
 ``make eco-views ECO=unlock_misses`` builds from the ECO's routed database
 as section 7 describes. These are the netlist, the SPEF of each corner, and an
 SDC and a timing model for each mode and corner, each port read back within
-5 ps of the ECO's sign-off (run TBD). The three flops are new sinks of the
+5 ps of the ECO's sign-off (run 034). The three flops are new sinks of the
 clock tree, so the clock arrivals of section 5.1 must be taken again from
 that sign-off. The abstract equals release 1.3's in pins, pin order and
-outline (run TBD), so the chip's floorplan and its routing to the block stay
+outline (run 034), so the chip's floorplan and its routing to the block stay
 as they are. Drivers must set UNLOCK_MISSES in every CONTROL write (section
 8.2).

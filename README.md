@@ -11,60 +11,80 @@ register that holds or carries no valid data, so 95% of the flops sit behind
 one of 190 gates. Each frame strobe stays high for one to eight cycles, set
 over APB. Release 1.3 lays the block out from that RTL with 94 islands of
 spare cells for later changes in metal alone, and with its high-current
-cells on the supply rails' via stacks.
+cells on the supply rails' via stacks. Release 1.4 makes the unlock count of
+a tracking carrier programmable (UNLOCK_MISSES in CONTROL) as a change in
+metal alone on that layout, carried by 18 of the spare cells.
 
 ![Routed layout of release 1.3, the spare islands in red](runs/layout_spares.png)
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** with its release bars on
-`signoff/carrier_sync.toml` in the release run of release 1.3 (run 032,
-commit b76d3c6), which rebuilt the layout of run 031 exactly from a fresh
-clone, with the goals of release 1.3 met, and every project check passes on
-it. Supply EM is a
-target that the command does not judge. The command's per-segment supply
-currents leave out the branches by which its solver ties each cell's and
-macro's supply terminal into the grid, so they break Kirchhoff's current
-law at exactly those nodes (run 013, and again on run 031). That tool fault
-stays open in `signoff/pending`, and **supply EM rests on the stand-in
+The sign-off command gives **SIGNOFF PASS** on both configurations of
+release 1.4 in run 034: `signoff/carrier_sync.toml` on release 1.3's layout,
+rebuilt to its routed DEF, and `signoff/carrier_sync_unlock_misses.toml` on
+the change in metal alone, with the goals of release 1.4 met and every
+project check passing on it. The routed netlist of the change is proven
+equal to the patched RTL. Release 1.3 passed with the release bars in its
+release run (run 032, commit b76d3c6). Supply EM is a target that the
+command does not judge. The command's per-segment supply currents leave out
+the branches by which its solver ties each cell's and macro's supply
+terminal into the grid, so they break Kirchhoff's current law at exactly
+those nodes (run 013, and again on runs 031 and 034). That tool fault stays
+open in `signoff/pending`, and **supply EM rests on the stand-in
 `supply_em_balanced`**, which judges the command's own currents where they
 balance and bounds every Metal1 rail stretch. It lies at 0.492 of the
-limit, within the 0.8 to which the grid is sized, now that the
-high-current cells stand on the rails' via stacks. The outline, pins, pin
-order, feed points and grid are those of release 1.2.
+limit, within the 0.8 to which the grid is sized. The stages' own timing of
+the change comes within 71 ps of its sign-off, not the 50 ps asked, which
+also stays open in `signoff/pending`. The outline, pins, pin order, feed
+points, grid and clock trunks are those of release 1.2.
 
 The table below gives each target against its measured figure in release
-1.2 (run 023, commit c58a545) and release 1.3 (run 032, equal to run 031).
+1.3 (run 032, equal to run 031) and release 1.4 (run 034).
 Runs are described in `runs/`.
 
-| Target | Specification | Release 1.2 | Release 1.3 |
+| Target | Specification | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.316 ns (func, mbist), +1.018 ns (shift) | +0.267 ns (func, mbist), +0.172 ns (shift) |
-| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.100 ns (fast corner) | +0.103 ns (fast corner) |
-| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.328 ns, macros 0.472 ns ahead | 2.540 ns, macros 0.532 ns ahead |
-| Clock trunk at double width and spacing (own check) | every trunk net | 942 of 942 nets | 910 of 910 nets |
-| Static IR drop at workload power | 1.6% or less | 0.447% (VSS) | 0.435% (VSS) |
-| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.558% (VSS) | 0.543% (VSS) |
-| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.872 of the limit (Metal1 rail, VSS) | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 |
-| Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.889 of the limit | 0.813 of the limit |
-| Utilization of the L-shaped core (own check) | 52% at start | 53.1% routed | 53.3% routed |
+| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.267 ns (func, mbist), +0.172 ns (shift) | +0.267 ns (func, mbist), +0.172 ns (shift) |
+| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.103 ns (fast corner) | +0.103 ns (fast corner) |
+| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.540 ns, macros 0.532 ns ahead | 2.540 ns, macros 0.532 ns ahead |
+| Clock trunk at double width and spacing (own check) | every trunk net | 910 of 910 nets | 910 of 910 nets |
+| Static IR drop at workload power | 1.6% or less | 0.435% (VSS) | 0.435% (VSS) |
+| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.543% (VSS) | 0.543% (VSS) |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 |
+| Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.813 of the limit | 0.813 of the limit |
+| Utilization of the L-shaped core (own check) | 52% at start | 53.3% routed | 53.3% routed |
 | Die area | 4,892,800 um2 or less | 4,892,800 um2 | 4,892,800 um2 |
-| Memory BIST on the final netlist | passes | passes (gate-level runs) | passes (gate-level runs), and fails on a stuck read bit planted in a FIFO and a correlation-buffer macro |
+| Memory BIST on the final netlist | passes | passes (gate-level runs), and fails on a stuck read bit planted in a FIFO and a correlation-buffer macro | passes (gate-level runs) |
 | No control output unknown after reset (own check) | none | none, RTL and final netlist | none, RTL and final netlist |
-| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,412 to 1,430 and 76 flops | 8 chains of 1,415 to 1,416 and 76 flops |
+| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,415 to 1,416 and 76 flops | 8 chains of 1,415 to 1,417 and 76 flops, the three new flops in chains 1 and 2 |
 | Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 92.17 Msps |
 | Transmit rate | 92.16 Msps | 92.17 Msps | 92.17 Msps |
 | Receive stalls | 0 | 0 | 0 |
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
 | DRC, LVS, antennas | clean | clean | clean |
-| Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1% |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains |
-| Power at workload, slow corner | goal 38.6 mW | 38.33 mW | 36.96 mW |
-| Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,144,616 um2 | 1,152,333 um2 |
-| Flops on core_clk behind a clock gate | 95% | 9,388 of 9,885 in release 1.1 (94.97%), the ECO's 18 counters ungated | 9,415 of 9,906 (95.04%) |
-| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | none | 94 islands, 19,955 um2 (1.73%), farthest cell 189 um |
+| Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1%, patched testbench |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0% |
+| Power at workload, slow corner | goal 38.6 mW | 36.96 mW | 36.96 mW (goal 37.2 mW) |
+| Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,152,333 um2 | 1,152,333 um2, equal to release 1.3's |
+| Flops on core_clk behind a clock gate | 95% | 9,415 of 9,906 (95.04%) | 9,418 of 9,909 by count (95.04%), the three new flops behind CONTROL's gate |
+| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | 94 islands, 19,955 um2 (1.73%), farthest cell 189 um | 94 islands; 18 spares of 7 islands used |
+| Cells added, removed, resized or moved against release 1.3 | none | - | none |
+| Nets routed again against release 1.3 | 150 or less | - | 69, on Metal2, Metal3, Via1 and Via2 |
+| Metal4 and above against release 1.3 | unchanged | - | unchanged |
 
 ## Release
+
+Release 1.4 is release 1.3's layout with UNLOCK_MISSES added in metal
+alone. `make signoff ECO=unlock_misses SIGNOFF_FLAGS=--release` rebuilds
+release 1.3's layout from this commit's flow, checks that its routed DEF is
+release 1.3's (b87ffa45), maps the change onto the spares, routes it and
+signs off both configurations, `signoff/carrier_sync.toml` for release 1.3
+and `signoff/carrier_sync_unlock_misses.toml` for release 1.4. The change
+stands in `eco/` as patches to copies of `rtl/`, `tb/` and `model/`, which
+stay release 1.3's. Its sign-off (run 034) holds every cell, its place, the
+clock tree but for the three new flops, and Metal4 and above to release
+1.3's layout. The integration notes, section 8, give what the chip takes
+again.
 
 **Release 1.3 is commit b76d3c6.** Its release run (run 032), `make
 signoff` with the sign-off command's release bars in a fresh clone with an
@@ -134,10 +154,14 @@ power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
 DRC deck with its extra rules, `make power-breakdown` a sign-off run's power
 by unit and kind, `make setup-paths` the worst setup paths before repair,
 `make eco ECO=NAME` a functional change's layout and GDS on the routed
-database of the release (`make eco-image` its picture, `make signoff-eco`
-its sign-off, own checks and equivalence, `make eco-bench-fault` its
-testbench failing on the release's RTL, `make drc-extra DRC_CONFIG=ECO` the
-extra DRC rules on its GDS), and `make signoff` the whole sign-off and the
+database of the release, in metal alone on the spare cells where
+`eco/NAME_patch.sv` exists and with new cells elsewhere (`ECO_KIND`;
+`make eco-image` its picture, `make signoff-eco` its sign-off, own checks
+and equivalence, `make eco-timing-compare` the stages' timing of a metal
+change against its sign-off, `make eco-views` its hand-off views, `make
+eco-bench-fault` its testbench failing on the release's RTL, `make
+eco-metal-faults` the metal stages' checks failing on planted faults, `make
+drc-extra DRC_CONFIG=ECO` the extra DRC rules on its GDS), and `make signoff` the whole sign-off and the
 project's own checks (`make own-checks`, with `make own-checks-faults`
 showing each of them fail on a planted bad input). Every result is rebuilt from
 committed files.

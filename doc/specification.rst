@@ -1715,7 +1715,9 @@ Release 1.4 is the change UNLOCK_MISSES of section 3.5.2, built in metal
 alone by the stages of section 13.4 on the routed database of release 1.3
 (commit b76d3c6). Its patches, cones, patch module, taps and configuration
 stand in ``eco/`` and ``signoff/`` under the name ``unlock_misses``, while
-``rtl/``, ``tb/`` and ``model/`` stay those of release 1.3.
+``rtl/``, ``tb/`` and ``model/`` stay those of release 1.3. It took 18
+spares in seven islands, added, removed, moved and resized no cell, and
+routed 69 nets again on Metal2, Metal3, Via1 and Via2 (run 034).
 
 13.4 Metal-Only Change
 ----------------------

@@ -339,6 +339,26 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 63,839
      - 1,152,333
+   * - 033
+     - 9d03373 to cf33692
+     - Metal-only ECO stages on release 1.3 for UNLOCK_MISSES: layouts judged by the stages and partial sign-off runs, left
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 034
+     - bf3e1fd
+     - Release 1.4 candidate, UNLOCK_MISSES in metal alone on 18 spares: SIGNOFF PASS on both configurations with --record, 69 nets rerouted, every own check passing, the stages' timing 71 ps from sign-off's
+     - +0.267
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,839
+     - 1,152,333
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -86,6 +86,8 @@ clock tree but for the three new flops, and Metal4 and above to release
 1.3's layout. The integration notes, section 8, give what the chip takes
 again.
 
+![Release 1.4 on release 1.3's layout: the spares used in red, the other spares in green and the changed nets in orange](runs/layout_eco_unlock_misses.png)
+
 **Release 1.3 is commit b76d3c6.** Its release run (run 032), `make
 signoff` with the sign-off command's release bars in a fresh clone with an
 empty build folder, took 30 minutes and rebuilt the layout of run 031
@@ -129,6 +131,7 @@ and sets it beside an earlier run's.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/`, `model/` | Top-level testbench, with seeded stimulus generated at run time, and the reference model |
+| `eco/` | Changes made on a routed release: patches to copies of the RTL, testbench and model, and for a change in metal alone its patch module and taps |
 | `constraints/` | SDC of the modes func, mbist and shift |
 | `flow/` | Floorplan, grid, scan, placement, clock tree, routing, ECO, grid study and view scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |

@@ -316,10 +316,12 @@ eco-timing-case:
 	$(call run_eco_timing,$(ECO_STEP),$(ECO_CORNER),$(ECO_MODE_NAME),$(ECO_TIMING_DB),$(ECO_TIMING_SPEF),$(ECO_DIR)/eco_timed_nets.txt,$(ECO_TIMING_OUT))
 
 # After routing, the stages time the same nets again with the changed nets
-# extracted from the routed change as sign-off extracts them, and every
-# other net still on the start's sign-off parasitics.
+# and their neighbours extracted from the routed change as sign-off extracts
+# them, and every other net still on the start's sign-off parasitics.
 ECO_ROUTED_DIR := $(ECO_DIR)/estimate_routed
 
+# Extracted in OpenROAD from the routed DEF, as sign-off extracts
+$(ECO_ROUTED_DIR)/extracted.spef: private LAYOUT = $(VIEW_TIMER)
 $(ECO_ROUTED_DIR)/extracted.spef: $(ECO_DIR)/eco_route.odb flow/eco_extract.tcl flow/eco_settings.tcl
 	$(call run_eco_layout,flow/eco_extract.tcl,$(ECO_DIR)/logs/eco_extract.log)
 

@@ -2020,13 +2020,15 @@ route runs again. Six routes are made at most.
 ~~~~~~~~~~~~~~~~~~~~
 
 Once routed, the stages time the same nets in the same cases against the
-same bars. The routed layout is extracted with the kit's extraction rules
-and the cut resistances that sign-off sets (``flow/eco_extract.tcl``), and
-each corner's parasitics are the start's sign-off SPEF with the changed
-nets' entries taken from that extraction (``scripts/eco_spef_merge.py``).
-The coupling of a changed net to its neighbours is grounded on both sides,
-and every unchanged net keeps its start entry, with its coupling to wiring
-that the change may have moved. ``make eco-timing-compare ECO=NAME``, after the ECO's sign-off,
+same bars. The routed DEF is extracted in OpenROAD, as sign-off extracts it,
+with the kit's extraction rules and the cut resistances that sign-off sets
+(``flow/eco_extract.tcl``). The layout tool's own extraction reads about 5%
+more capacitance with the same rules. Each corner's parasitics are the
+start's sign-off SPEF with the entries of the changed nets and of their
+neighbours taken from that extraction (``scripts/eco_spef_merge.py``). A
+neighbour is a net coupled to a changed net before or after the change.
+Coupling between a taken net and any other net is grounded on both sides,
+and every other net keeps its start entry. ``make eco-timing-compare ECO=NAME``, after the ECO's sign-off,
 times the same nets on the routed change with the ECO's own sign-off
 parasitics. It fails where a slack of the stages' routed timing differs from
 sign-off's by more than ``ECO_TIMING_LIMIT`` (50 ps), where a net is timed in

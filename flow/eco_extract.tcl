@@ -8,11 +8,14 @@ source flow/route_settings.tcl
 source flow/eco_settings.tcl
 source flow/load.tcl
 
+# Runs in OpenROAD on the routed DEF, as sign-off's extraction does. The
+# layout tool's extraction reads about 5% more capacitance with the same
+# rules, which put setup at the slow corner up to 71 ps under sign-off's.
 set_thread_count $threads
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_db $flow_dir/eco_route.odb
+read_def $flow_dir/eco_route.def
 
 foreach {layer ohms} $eco_signoff_cuts {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms

@@ -8,11 +8,13 @@
 START.spef is a corner's sign-off parasitics of the start. ROUTED.spef is
 the routed change extracted with sign-off's rules and cut resistances at
 nominal capacitance. OUT.spef is START.spef with the D_NET of every net in
-NETS.txt, and of every net that the start lacks, taken from ROUTED.spef, in
-START.spef's units, so that a corner's scale of capacitance applies to it as
-to the rest. Coupling between a taken net and any other net is grounded on
-both sides, since the two extractions number their nodes apart. A listed
-net without wire in the routed change, such as a tie left with its tie cell
+NETS.txt, of every net that the start lacks, and of every neighbour, taken
+from ROUTED.spef, in START.spef's units, so that a corner's scale of
+capacitance applies to it as to the rest. A neighbour is a net coupled to a
+listed net in either file, whose coupling the change has added, moved or
+removed. Coupling between a taken net and any other net is grounded on both
+sides, since the two extractions number their nodes apart. A listed net
+without wire in the routed change, such as a tie left with its tie cell
 alone, has no D_NET there and none in OUT. Names are compared without
 their escapes. Fails on units other than sign-off's.
 """
@@ -42,9 +44,67 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def token_of(block):
+    return block.split(None, 2)[1]
+
+
 def net_of(block, names):
-    token = block.split(None, 2)[1]
+    token = token_of(block)
     return plain(names.get(token, token))
+
+
+# A pin node carries its instance's name before the colon, so a net's pins
+# are read from its connections.
+def pins_of(block):
+    section = None
+    pins = set()
+    for line in block.splitlines()[1:]:
+        words = line.split()
+        if words and words[0] in ("*I", "*P") and section == "*CONN":
+            pins.add(words[1])
+        elif words and words[0].startswith("*"):
+            section = words[0]
+    return pins
+
+
+def couplings(block):
+    section = None
+    for line in block.splitlines()[1:]:
+        words = line.split()
+        if words and words[0].startswith("*"):
+            section = words[0]
+        elif section == "*CAP" and len(words) == 4:
+            yield words[1], words[2]
+
+
+class Nodes:
+    def __init__(self, blocks):
+        self.tokens = {token_of(block) for block in blocks}
+        self.pins = set().union(*(pins_of(block) for block in blocks))
+
+    def __contains__(self, node):
+        return node in self.pins or node.split(":")[0] in self.tokens
+
+
+def coupled(block, nodes):
+    return any(first in nodes or second in nodes for first, second in couplings(block))
+
+
+# A coupling line has two nodes and a value; it becomes a ground line on its
+# own net's node.
+def grounded(block):
+    own = Nodes([block])
+    lines = []
+    in_cap = False
+    for line in block.splitlines(keepends=True):
+        if line.startswith("*"):
+            in_cap = line.startswith("*CAP")
+        words = line.split()
+        if in_cap and len(words) == 4:
+            node = words[2] if words[2] in own and words[1] not in own else words[1]
+            line = f"{words[0]} {node} {words[3]}\n"
+        lines.append(line)
+    return "".join(lines)
 
 
 def main():
@@ -59,11 +119,18 @@ def main():
     if not re.match(r"1(\.0*)? PF$", routed_units.get("C_UNIT", "")) or "PF" not in start_units.get("C_UNIT", ""):
         fail(f"the routed extraction is not at nominal capacitance in PF: {routed_units.get('C_UNIT')}")
 
-    start_nets = {net_of(block, start_names): index for index, block in enumerate(start_blocks)}
+    # Neighbours in either file
+    near = set()
+    for names, blocks in ((start_names, start_blocks), (routed_names, routed_blocks)):
+        listed = Nodes([block for block in blocks if net_of(block, names) in wanted])
+        near |= {net_of(block, names) for block in blocks
+                 if net_of(block, names) not in wanted and coupled(block, listed)}
+
+    start_nets = {net_of(block, start_names) for block in start_blocks}
     routed = {}
     for block in routed_blocks:
         net = net_of(block, routed_names)
-        if net in wanted or net not in start_nets:
+        if net in wanted or net in near or net not in start_nets:
             routed[net] = block
     unwired = wanted - set(routed)
 
@@ -71,46 +138,24 @@ def main():
     def unmapped(block):
         return re.sub(r"\*\d+(?=[:\s])", lambda m: routed_names.get(m.group(0), m.group(0)), block)
 
-    # A coupling line has two nodes and a value; it becomes a ground line
-    # on its own net's node.
-    def grounded(block, own):
-        lines = []
-        in_cap = False
-        for line in block.splitlines(keepends=True):
-            if line.startswith("*CAP"):
-                in_cap = True
-            elif line.startswith("*") and not line.startswith("*CAP"):
-                in_cap = line.startswith("*CAP")
-            words = line.split()
-            if in_cap and len(words) == 4:
-                node = words[1] if own(words[1]) else words[2]
-                line = f"{words[0]} {node} {words[3]}\n"
-            lines.append(line)
-        return "".join(lines)
-
-    taken_start = {key for key, name in start_names.items() if plain(name) in wanted | set(routed)}
-    taken_names = {name for key, name in routed_names.items() if plain(name) in routed}
-
-    def start_own(block):
-        token = block.split(None, 2)[1]
-        return lambda node: node.split(":")[0] == token
-
+    replaced = set(routed) | unwired
+    taken = Nodes([block for block in start_blocks if net_of(block, start_names) in replaced])
     out = [start_header]
     kept = 0
     for block in start_blocks:
         net = net_of(block, start_names)
-        if net in routed or net in unwired:
+        if net in replaced:
             continue
-        if any(f"{key}:" in block for key in taken_start) or any(f"{name}:" in block for name in taken_names):
-            block = grounded(block, start_own(block))
+        if coupled(block, taken):
+            block = grounded(block)
         out.append(block)
         kept += 1
     for net, block in sorted(routed.items()):
-        block = unmapped(block)
-        out.append(grounded(block, lambda node, net=net: plain(node.split(":")[0]) == net))
+        out.append(grounded(unmapped(block)))
     open(sys.argv[4], "w").write("".join(out))
     print(f"eco_spef_merge: {kept} nets of the start, {len(routed)} nets of the routed extraction "
-          f"({len(set(routed) - wanted)} new to the start), {len(unwired)} listed nets without wire")
+          f"({len(set(routed) - wanted - near)} new to the start, {len(near & set(routed))} neighbours), "
+          f"{len(unwired)} listed nets without wire")
 
 
 if __name__ == "__main__":

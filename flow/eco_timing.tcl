@@ -5,7 +5,7 @@
 
 # One corner and mode a session, as sign-off times them. The start's
 # sign-off parasitics stand for every unchanged net, and the changed nets
-# carry the estimate of scripts/eco_parasitics.py.
+# carry the estimate before routing or their extraction after it.
 source flow/settings.tcl
 source flow/load.tcl
 

@@ -74,7 +74,8 @@ and their layouts were not kept.
        93 ps with each changed net's routed wire and cuts by layer.
      - The routed change is extracted with sign-off's rules and cut
        resistances and merged into the start's sign-off parasitics
-       (specification, section 13.4.6).
+       (specification, section 13.4.6), which gave 71 ps in run 034 and
+       1 ps after the fix given in section 2.
 
 The whole route of the final mapping, from the start check to the GDS, took
 4 minutes in run 034. No attempt needed Metal4 signal tracks, so the
@@ -106,6 +107,8 @@ names. ``signoff-eco`` now builds it. The change's routed DEF is d2996008.
    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
    largest difference 71 ps over 5 reports; limit 50 ps
    FAIL eco_timing_compare: 18 slacks differ by more than the limit
+   (after the extraction fix, on the same database)
+   largest difference 1 ps over 5 reports; limit 50 ps
 
 The release 1.3 configuration passed in the same build (SIGNOFF PASS, 30
 passed, own checks 0 of 9 failed). The stages mapped the patch's 18 cells
@@ -184,36 +187,61 @@ worst of the others.
    * - Net
      - Before routing
      - After routing
+     - After routing, extraction as sign-off's
      - Sign-off
    * - ``eco_unlock_misses_count_high``
      - 0.271
      - 0.282
      - 0.288
+     - 0.288
    * - ``eco_unlock_misses__13_``
      - 0.462
      - 0.458
      - 0.470
+     - 0.470
    * - ``u_loop_controller._03945_``
      - 0.939
+     - 0.936
      - 0.936
      - 0.936
    * - ``u_control_regs._0125_``
      - 1.019
      - 1.002
      - 1.007
+     - 1.007
    * - ``eco_unlock_misses__01_``
      - 1.332
      - 1.308
+     - 1.298
      - 1.298
    * - ``u_loop_controller._00114_``, worst difference
      - 1.896
      - 2.045
      - 2.116
+     - 2.116
 
-Hold at the fast corner agrees within 12 ps on every changed net, and the
-least hold slack through one is +0.142 ns (``u_loop_controller.fill_sample[0]``,
-sign-off +0.143 ns). The setup slack of 18 figures through nine nets, all
-with 1.8 ns of slack or more, reads 50 to 71 ps under sign-off's, so the
-comparison fails its 50 ps limit and the miss stays in ``signoff/pending``.
-Before routing the largest difference was 580 ps, on the estimate of the
-compare's wiring, and the least-slack net came within 17 ps.
+In run 034 the routed change was extracted by the layout tool. Hold at the
+fast corner agreed within 12 ps on every changed net, but the setup slack
+of 18 figures through nine nets, all with 1.8 ns of slack or more, read 50
+to 71 ps under sign-off's, so the comparison failed its 50 ps limit. On the
+worst path through ``u_loop_controller._00114_`` every stage matched to
+0.1 ps up to the nand3_1 ``u_loop_controller._04805_``, which drove 76.2 fF
+on the stages' parasitics and 71.9 fF on sign-off's. Its delay was 44 ps
+longer and its slew 57 ps slower, which added 5 to 10 ps at each of the
+next five cells. The layout tool's extraction reads about 5% more
+capacitance than OpenROAD's with the same rules and cut resistances (41,495
+nets, median +5.6%), and sign-off extracts with OpenROAD from the DEF.
+Grounding the couplings also lost capacitance where a pin node names
+another instance, and the neighbours of a changed net kept their start
+entries without their coupling to the new wiring (up to 26 ps optimistic
+once the extractor matched).
+
+The routed change is now extracted in OpenROAD from the routed DEF, and
+the merge also takes from that extraction every net coupled to a changed
+net before or after the change (1,177 neighbours beside the 66 timed nets)
+and grounds each coupling on the net's own nodes. ``make
+eco-timing-compare ECO=unlock_misses`` on run 034's database then gave a
+largest difference of 1 ps, and the least setup and hold slacks through a
+changed net equal sign-off's (+0.288 ns and +0.143 ns). Before routing the
+largest difference is 580 ps, on the estimate of the compare's wiring, and
+the least-slack net came within 17 ps.

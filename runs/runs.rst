@@ -351,7 +351,7 @@ The runs are listed below in order.
      - -
    * - 034
      - bf3e1fd
-     - Release 1.4 candidate, UNLOCK_MISSES in metal alone on 18 spares: SIGNOFF PASS on both configurations with --record, 69 nets rerouted, every own check passing, the stages' timing 71 ps from sign-off's
+     - Release 1.4 candidate, UNLOCK_MISSES in metal alone on 18 spares: SIGNOFF PASS on both configurations with --record, 69 nets rerouted, every own check passing, the stages' timing 71 ps from sign-off's, then 1 ps with the extraction as sign-off's
      - +0.267
      - 0
      - +0.103 (fast)

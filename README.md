@@ -34,8 +34,8 @@ open in `signoff/pending`, and **supply EM rests on the stand-in
 `supply_em_balanced`**, which judges the command's own currents where they
 balance and bounds every Metal1 rail stretch. It lies at 0.492 of the
 limit, within the 0.8 to which the grid is sized. The stages' own timing of
-the change comes within 71 ps of its sign-off, not the 50 ps asked, which
-also stays open in `signoff/pending`. The outline, pins, pin order, feed
+the routed change comes within 1 ps of its sign-off on every changed path.
+The outline, pins, pin order, feed
 points, grid and clock trunks are those of release 1.2.
 
 The table below gives each target against its measured figure in release

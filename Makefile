@@ -408,9 +408,10 @@ $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.key
 endif
 
 # Each check of the metal-only stages must fail once on a bad input: the
-# judge on a setup bar above every slack, the comparison on a limit of
-# 1 ps, the start check on another DEF's digest, the estimate on a table
-# that names a pin on no net, and the layer comparison on a DEF without
+# judge on a setup bar above every slack, the comparison on one routed
+# slack moved by 100 ps, the start check on another DEF's digest, the
+# estimate on a table that names a pin on no net, the merge on an
+# extraction in other units, and the layer comparison on a DEF without
 # nets.
 ECO_FAULT_OUT := $(ECO_DIR)/metal_faults
 
@@ -420,9 +421,12 @@ eco-metal-faults: $(ECO_DIR)/eco_judge.txt
 	  then echo "MISSED eco_judge: passed a setup bar of 5 ns"; missed=1; \
 	  else echo "caught eco_judge (bar 5 ns): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/judge.txt)"; fi; \
 	if [ -d $(ECO_DIR)/signoff_timing ]; then \
-	  if python3 scripts/eco_timing_compare.py 0.001 $(ECO_ROUTED_DIR) $(ECO_DIR)/signoff_timing > $(ECO_FAULT_OUT)/compare.txt 2>&1; \
-	    then echo "MISSED eco_timing_compare: passed a limit of 1 ps"; missed=1; \
-	    else echo "caught eco_timing_compare (limit 1 ps): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/compare.txt)"; fi; \
+	  rm -rf $(ECO_FAULT_OUT)/routed && mkdir -p $(ECO_FAULT_OUT)/routed && cp $(ECO_ROUTED_DIR)/judge_*.txt $(ECO_FAULT_OUT)/routed/; \
+	  awk '!done && !/^#/ && $$2 != "none" { $$2 = sprintf("%.3f", $$2 + 0.1); done = 1 } { print }' \
+	    $(ECO_ROUTED_DIR)/judge_setup_func.txt > $(ECO_FAULT_OUT)/routed/judge_setup_func.txt; \
+	  if python3 scripts/eco_timing_compare.py $(ECO_TIMING_LIMIT) $(ECO_FAULT_OUT)/routed $(ECO_DIR)/signoff_timing > $(ECO_FAULT_OUT)/compare.txt 2>&1; \
+	    then echo "MISSED eco_timing_compare: passed a slack 100 ps off"; missed=1; \
+	    else echo "caught eco_timing_compare (a slack 100 ps off): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/compare.txt)"; fi; \
 	else echo "MISSED eco_timing_compare: not run, make eco-timing-compare first"; missed=1; fi; \
 	if $(MAKE) --no-print-directory -s $(ECO_DIR)/start.sha256 ECO_START_SHA256=$$(printf '0%.0s' $$(seq 64)) \
 	  > $(ECO_FAULT_OUT)/start.txt 2>&1; then echo "MISSED start check: passed another digest"; missed=1; \
@@ -432,6 +436,11 @@ eco-metal-faults: $(ECO_DIR)/eco_judge.txt
 	  -- $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF_FILE) $(SRAM_LEF_FILE) > $(ECO_FAULT_OUT)/estimate.txt 2>&1; \
 	  then echo "MISSED eco_parasitics: read a pin on no net"; missed=1; \
 	  else echo "caught eco_parasitics (pin on no net): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/estimate.txt | cut -c1-120)"; fi; \
+	sed 's/^\*R_UNIT 1 OHM/*R_UNIT 1 KOHM/' $(ECO_ROUTED_DIR)/extracted.spef > $(ECO_FAULT_OUT)/kohm.spef; \
+	if python3 scripts/eco_spef_merge.py $(call ECO_START_SPEF,slow_1p08V_125C) $(ECO_FAULT_OUT)/kohm.spef \
+	  $(ECO_DIR)/eco_timed_nets.txt $(ECO_FAULT_OUT)/merged.spef > $(ECO_FAULT_OUT)/merge.txt 2>&1; \
+	  then echo "MISSED eco_spef_merge: merged resistance in kohm"; missed=1; \
+	  else echo "caught eco_spef_merge (kohm): $$(grep -m1 '^FAIL' $(ECO_FAULT_OUT)/merge.txt | cut -c1-120)"; fi; \
 	sed '/^NETS /,/^END NETS/d' $(ECO_DIR)/eco_route.def > $(ECO_FAULT_OUT)/no_nets.def; \
 	if python3 scripts/def_layer_changes.py $(ECO_START_DEF) $(ECO_FAULT_OUT)/no_nets.def > $(ECO_FAULT_OUT)/layers.txt 2>&1; \
 	  then echo "MISSED def_layer_changes: read a DEF without nets"; missed=1; \

@@ -359,6 +359,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 63,839
      - 1,152,333
+   * - 035
+     - 3f0af25
+     - Release 1.4: release run from a fresh clone, SIGNOFF PASS with the release bars on both configurations, record held, every own check passing, equivalence proven, the stages' timing within 1 ps of sign-off's
+     - +0.267
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,839
+     - 1,152,333
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

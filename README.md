@@ -19,13 +19,14 @@ metal alone on that layout, carried by 18 of the spare cells.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on both configurations of
-release 1.4 in run 034: `signoff/carrier_sync.toml` on release 1.3's layout,
-rebuilt to its routed DEF, and `signoff/carrier_sync_unlock_misses.toml` on
-the change in metal alone, with the goals of release 1.4 met and every
-project check passing on it. The routed netlist of the change is proven
-equal to the patched RTL. Release 1.3 passed with the release bars in its
-release run (run 032, commit b76d3c6). Supply EM is a target that the
+The sign-off command gives **SIGNOFF PASS** with its release bars on both
+configurations of release 1.4 in its release run (run 035, commit 3f0af25),
+made from a fresh clone: `signoff/carrier_sync.toml` on release 1.3's
+layout, rebuilt to its routed DEF, and `signoff/carrier_sync_unlock_misses.toml`
+on the change in metal alone, with the goals of release 1.4 met, the record
+held and every project check passing on both. The routed netlist of the
+change is proven equal to the patched RTL. Release 1.3 passed with the
+release bars in its release run (run 032, commit b76d3c6). Supply EM is a target that the
 command does not judge. The command's per-segment supply currents leave out
 the branches by which its solver ties each cell's and macro's supply
 terminal into the grid, so they break Kirchhoff's current law at exactly
@@ -39,7 +40,8 @@ The outline, pins, pin order, feed
 points, grid and clock trunks are those of release 1.2.
 
 The table below gives each target against its measured figure in release
-1.3 (run 032, equal to run 031) and release 1.4 (run 034).
+1.3 (run 032, equal to run 031) and release 1.4 (run 035, equal to run
+034).
 Runs are described in `runs/`.
 
 | Target | Specification | Release 1.3 | Release 1.4 |
@@ -74,14 +76,16 @@ Runs are described in `runs/`.
 
 ## Release
 
-Release 1.4 is release 1.3's layout with UNLOCK_MISSES added in metal
-alone. `make signoff ECO=unlock_misses SIGNOFF_FLAGS=--release` rebuilds
-release 1.3's layout from this commit's flow, checks that its routed DEF is
+**Release 1.4 is commit 3f0af25.** Its release run (run 035) took 110
+minutes and exited 0, and rebuilt the layouts of run 034 exactly. It is
+release 1.3's layout with UNLOCK_MISSES added in metal alone. `make signoff
+ECO=unlock_misses SIGNOFF_FLAGS=--release` rebuilds
+release 1.3's layout from the release commit's flow, checks that its routed DEF is
 release 1.3's (b87ffa45), maps the change onto the spares, routes it and
 signs off both configurations, `signoff/carrier_sync.toml` for release 1.3
 and `signoff/carrier_sync_unlock_misses.toml` for release 1.4. The change
 stands in `eco/` as patches to copies of `rtl/`, `tb/` and `model/`, which
-stay release 1.3's. Its sign-off (run 034) holds every cell, its place, the
+stay release 1.3's. Its sign-off holds every cell, its place, the
 clock tree but for the three new flops, and Metal4 and above to release
 1.3's layout. The integration notes, section 8, give what the chip takes
 again.

@@ -953,6 +953,8 @@ new metal and new views, nothing else. The ECO's sign-off holds them, every
 cell and its place, and the clock tree but for its three new sinks, to the
 routed DEF of release 1.3 (runs 031 and 032).
 
+Release 1.4 is commit 3f0af25. Its release run (run 035) rebuilt the
+layouts of run 034 exactly, so the figures of run 034 below hold for it.
 The table below gives release 1.4 beside release 1.3.
 
 .. list-table:: Release 1.4 against release 1.3

@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -502,6 +502,38 @@ eco-bench-fault: $(ECO_DESIGN)
 	  if [ -z "$$line" ]; then tail -5 $(ECO_FAULT_DIR)/bench.log; echo "MISSED eco bench: passed on the release's RTL"; exit 1; fi; \
 	  grep -E '^ +fail ' $(ECO_FAULT_DIR)/bench.log | cut -c1-160; \
 	  echo "caught eco bench (release RTL): $$line"
+
+# Hand-made mutants of the change's new lines (eco/NAME.mutants), each run
+# through the patched testbench by the ECO configuration's bench check; every
+# one must fail it, and the unmutated copies must pass it first.
+ECO_MUTANTS      ?= eco/$(ECO).mutants
+ECO_MUTANT_DIR   := $(ECO_DIR)/mutants
+ECO_MUTANT_FAULT := $(ECO_DIR)/mutants_fault
+
+eco-mutants: $(ECO_DESIGN)
+	@test -f $(ECO_MUTANTS) || { echo "eco-mutants: no $(ECO_MUTANTS)"; exit 1; }
+	@echo "eco-mutants: $(ECO_MUTANTS) from $$(date +%T)"
+	@python3 scripts/eco_mutants.py $(ECO_MUTANTS) $(ECO_SRC) $(ECO_CONFIG) $(ECO_MUTANT_DIR) $(SIGNOFF_JOBS) \
+	  > $(ECO_DIR)/mutants.txt 2>&1; status=$$?; cat $(ECO_DIR)/mutants.txt; exit $$status
+
+# Planted faults of eco-mutants, from the first mutant of the list: the same
+# text with a space added (no change of logic), which must stay alive and fail
+# the check, and an old text that the RTL lacks, which must stop it.
+eco-mutants-fault: $(ECO_DESIGN)
+	@test -f $(ECO_MUTANTS) || { echo "eco-mutants-fault: no $(ECO_MUTANTS)"; exit 1; }
+	@rm -rf $(ECO_MUTANT_FAULT) && mkdir -p $(ECO_MUTANT_FAULT)
+	@python3 -c 'import json, sys, tomllib; m = tomllib.load(open(sys.argv[1], "rb"))["mutant"][0]; q = json.dumps; \
+	  w = lambda path, old, new: open(path, "w").write("[[mutant]]\nname = \"planted\"\nwhat = \"planted fault\"\nfile = %s\nold = %s\nnew = %s\n" % (q(m["file"]), q(old), q(new))); \
+	  w(sys.argv[2], m["old"], m["old"] + " "); w(sys.argv[3], m["old"] + " planted text", m["new"])' \
+	  $(ECO_MUTANTS) $(ECO_MUTANT_FAULT)/no_change.toml $(ECO_MUTANT_FAULT)/absent.toml
+	@for case in no_change:ALIVE absent:"occurs 0 times"; do \
+	  name=$${case%%:*}; want=$${case#*:}; \
+	  python3 scripts/eco_mutants.py --no-baseline $(ECO_MUTANT_FAULT)/$$name.toml $(ECO_SRC) $(ECO_CONFIG) \
+	    $(ECO_MUTANT_FAULT)/$$name $(SIGNOFF_JOBS) > $(ECO_MUTANT_FAULT)/$$name.txt 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "$$want" $(ECO_MUTANT_FAULT)/$$name.txt; then \
+	    cat $(ECO_MUTANT_FAULT)/$$name.txt; echo "MISSED eco_mutants ($$name): exit $$status"; exit 1; fi; \
+	  echo "caught eco_mutants ($$name): $$(grep -m1 "$$want" $(ECO_MUTANT_FAULT)/$$name.txt | cut -c1-140)"; \
+	done
 
 # The routed ECO netlist against the patched RTL
 eco-equivalence: $(ECO_DIR)/eco_route.odb

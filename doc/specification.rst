@@ -1490,17 +1490,23 @@ figures below.
    * - Mutants caught, control logic
      - 95.0% (19 of 20, 1 set aside)
      - 70%
-   * - Mutants of the new lines, made by hand
-     - 13 of 13 caught
+   * - Mutants of the new lines, made by hand (``make eco-mutants``, run 036)
+     - 14 of 14 caught
      - every one
 
-None of the drawn mutants fell in the new logic. Thirteen mutants of its
-lines were therefore made by hand on copies of the patched RTL, and the
-bench caught each. They made the comparison one of equality or of greater
-than, or unlocked one miss early, held a bit of the stored field stuck, set
-the reset value to 2 or 7 or left it out, or held a bit stuck in the write
-or in the read-back of the field. The four survivors are those of release
-1.3 listed above, and none of them lies in the new logic.
+None of the drawn mutants fell in the new logic. Mutants of its lines were
+therefore made by hand, and they stand in ``eco/unlock_misses.mutants``,
+from which ``make eco-mutants ECO=unlock_misses`` writes each onto copies of
+the patched RTL and runs the patched testbench on it through the bench check
+of the change's configuration, after the unmutated copies have passed. The
+fourteen make the comparison one of equality, of greater than or one miss
+early; hold bit 0 at 1, bit 1 at 0 or bit 2 at 0 in the setting that the
+loop reads; set the reset value to 2 or 7 or leave it out; store bit 0 of a
+write as 1 or bit 2 as 0, or take the field from bits 7:5; and read bit 4 of
+CONTROL as 0 or bit 6 as 1. The testbench failed each by its own checks
+(run 036), the mutant of bit 0 held at 1 by a single error in the
+``acquire`` run. The four survivors are those of release 1.3 listed above,
+and none of them lies in the new logic.
 
 12.2 Open Points
 ----------------
@@ -1525,8 +1531,9 @@ points below are open.
 - The access in the first cycle after each reset is a read. A CONTROL write
   after a reset in mid-run waits, as every write does, until the end of the
   memory clear has reached the APB side.
-- The thirteen mutants of the new lines are kept nowhere in the project, so
-  no make target runs them again.
+- Two of the mutants of the new lines are caught by one run alone
+  (``acquire``): the comparison of equality (5 errors) and bit 0 of the
+  loop's setting held at 1 (1 error).
 
 13. Functional ECO
 ==================
@@ -1549,6 +1556,9 @@ from them. A change named NAME is made of the files below.
      - The testbench and model change, which adds checks and removes none
    * - ``eco/NAME.cones``
      - The start registers and outputs whose next state the change alters
+   * - ``eco/NAME.mutants``
+     - Mutants of the change's new RTL lines, each a text of one patched
+       file replaced by another, that the patched testbench must catch
    * - ``signoff/carrier_sync_NAME.toml``
      - The ECO's sign-off (section 13.3)
 
@@ -1700,7 +1710,11 @@ power entries stay as they are.
 ``make eco ECO=NAME`` builds the change and its GDS, and ``make signoff-eco
 ECO=NAME`` runs its sign-off, the project's own checks on its database and
 the equivalence check. ``make eco-bench-fault ECO=NAME`` shows the patched
-testbench failing on the release's RTL, ``make eco-views ECO=NAME`` builds
+testbench failing on the release's RTL, ``make eco-mutants ECO=NAME`` runs
+the patched testbench on each mutant of ``eco/NAME.mutants`` after the
+unmutated copies and fails unless it catches every one (``make
+eco-mutants-fault`` shows that check failing on a mutant that changes no
+logic and on one whose text the RTL lacks), ``make eco-views ECO=NAME`` builds
 its hand-off views and compares the abstract, and ``make drc-extra
 DRC_CONFIG=ECO ECO=NAME`` runs the extra DRC rules on its GDS. ``make
 signoff ECO=NAME`` signs off the release and then the change.

@@ -135,7 +135,7 @@ and sets it beside an earlier run's.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/`, `model/` | Top-level testbench, with seeded stimulus generated at run time, and the reference model |
-| `eco/` | Changes made on a routed release: patches to copies of the RTL, testbench and model, and for a change in metal alone its patch module and taps |
+| `eco/` | Changes made on a routed release: patches to copies of the RTL, testbench and model, the mutants of the new lines that the testbench must catch, and for a change in metal alone its patch module and taps |
 | `constraints/` | SDC of the modes func, mbist and shift |
 | `flow/` | Floorplan, grid, scan, placement, clock tree, routing, ECO, grid study and view scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -167,6 +167,7 @@ database of the release, in metal alone on the spare cells where
 and equivalence, `make eco-timing-compare` the stages' timing of a metal
 change against its sign-off, `make eco-views` its hand-off views, `make
 eco-bench-fault` its testbench failing on the release's RTL, `make
+eco-mutants` the testbench against the mutants of the change's new lines, `make
 eco-metal-faults` the metal stages' checks failing on planted faults, `make
 drc-extra DRC_CONFIG=ECO` the extra DRC rules on its GDS), and `make signoff` the whole sign-off and the
 project's own checks (`make own-checks`, with `make own-checks-faults`

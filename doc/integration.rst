@@ -1222,7 +1222,10 @@ change can take them only with that wiring routed again.
 ----------------------------
 
 The chip must run its DRC and LVS again with the block's new GDS, since
-its metal changed. Its scan patterns must be generated again from the final
+its metal changed. On the block's GDS alone, the sign-off command's DRC and
+LVS passed (run 035), the kit's extra DRC rules passed, and the stricter
+antenna deck of the sign-off command's closing notes found no gate over its
+limit (run 036). Its scan patterns must be generated again from the final
 netlist of release 1.4, with the three new flops in chains 1 and 2 (section
 8.3). Its timing must be run again with the new views, which
 ``make eco-views ECO=unlock_misses`` builds from the ECO's routed database

@@ -140,8 +140,10 @@ project's own build on the change's GDS, streamed from the same routed DEF,
 at two jobs. The kit's deck without its extra rules had passed in both
 sign-off runs. The extra rules ran on one core for more than three hours
 alongside the other runs and had not finished when this record was
-written, so their verdict on the change is not known. Release 1.3's GDS
-passed them in 3,396 s (run 032's record).
+written, so their verdict on the change was not known then. Release 1.3's
+GDS passed them in 3,396 s (run 032's record). Run 036 ran them again in
+this run's clone at four jobs, and they passed on the change's GDS (drc 3 of
+3, 5,628 s).
 
 In the same build, ``make eco-metal-faults`` caught all six of its planted
 faults, ``make eco-views-fault`` the moved pin, ``make eco-bench-fault``
@@ -153,8 +155,9 @@ bad inputs. ``make ci`` passed at the release commit in a clean clone
 3. Not Run
 ==========
 
-The stricter antenna deck of the kit was not run on the change, scan
-patterns were not generated, and glitch power is not counted. The sign-off
+The stricter antenna deck of the kit was not run on the change in this
+run (run 036 ran it later and found no item), scan patterns were not
+generated, and glitch power is not counted. The sign-off
 command's rtl check rests 286 of the change's 33,150 compare points on
 20,000 random cycles rather than a proof, as its note says, and the
 project's equivalence check proves the change's routed netlist in full.

@@ -369,6 +369,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 63,839
      - 1,152,333
+   * - 036
+     - 3f0af25, 34e71e1
+     - Checks on release 1.4 after release: extra DRC rules and the stricter antenna deck on the change's GDS passed, 14 of 14 mutants of the new lines caught
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - 63,839
+     - -
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -65,7 +65,7 @@ Runs are described in `runs/`.
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1%, patched testbench |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0% |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0%; the 14 hand-made mutants of the new lines caught (run 036) |
 | Power at workload, slow corner | goal 38.6 mW | 36.96 mW | 36.96 mW (goal 37.2 mW) |
 | Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,152,333 um2 | 1,152,333 um2, equal to release 1.3's |
 | Flops on core_clk behind a clock gate | 95% | 9,415 of 9,906 (95.04%) | 9,418 of 9,909 by count (95.04%), the three new flops behind CONTROL's gate |
@@ -87,8 +87,12 @@ and `signoff/carrier_sync_unlock_misses.toml` for release 1.4. The change
 stands in `eco/` as patches to copies of `rtl/`, `tb/` and `model/`, which
 stay release 1.3's. Its sign-off holds every cell, its place, the
 clock tree but for the three new flops, and Metal4 and above to release
-1.3's layout. The integration notes, section 8, give what the chip takes
-again.
+1.3's layout. After the release run, the kit's extra DRC rules passed on
+the change's GDS in the release run's clone, the stricter antenna deck of
+the sign-off command's closing notes found no gate over its limit there,
+and the testbench caught all 14 mutants of the change's new lines (`make
+eco-mutants`, run 036). The integration notes, section 8, give what the
+chip takes again.
 
 ![Release 1.4 on release 1.3's layout: the spares used in red, the other spares in green and the changed nets in orange](runs/layout_eco_unlock_misses.png)
 

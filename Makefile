@@ -503,7 +503,7 @@ eco-bench-fault: $(ECO_DESIGN)
 	  grep -E '^ +fail ' $(ECO_FAULT_DIR)/bench.log | cut -c1-160; \
 	  echo "caught eco bench (release RTL): $$line"
 
-# Hand-made mutants of the change's new lines (eco/NAME.mutants), each run
+# Written mutants of the change's new lines (eco/NAME.mutants), each run
 # through the patched testbench by the ECO configuration's bench check; every
 # one must fail it, and the unmutated copies must pass it first.
 ECO_MUTANTS      ?= eco/$(ECO).mutants

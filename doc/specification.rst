@@ -1490,12 +1490,12 @@ figures below.
    * - Mutants caught, control logic
      - 95.0% (19 of 20, 1 set aside)
      - 70%
-   * - Mutants of the new lines, made by hand (``make eco-mutants``, run 036)
+   * - Mutants written for the new lines (``make eco-mutants``, run 036)
      - 14 of 14 caught
      - every one
 
 None of the drawn mutants fell in the new logic. Mutants of its lines were
-therefore made by hand, and they stand in ``eco/unlock_misses.mutants``,
+therefore written for them, and they stand in ``eco/unlock_misses.mutants``,
 from which ``make eco-mutants ECO=unlock_misses`` writes each onto copies of
 the patched RTL and runs the patched testbench on it through the bench check
 of the change's configuration, after the unmutated copies have passed. The

@@ -7,7 +7,7 @@
 # patched RTL. `make eco-mutants ECO=unlock_misses` runs the patched testbench
 # on each and fails unless every one fails the testbench by its own checks.
 # The drawn mutants of the sign-off command fell outside these lines, so these
-# are made by hand: the comparison, the stored field as the loop reads it,
+# are written for the change: the comparison, the stored field as the loop reads it,
 # the reset value, the write and the read-back.
 
 [[mutant]]

@@ -46,7 +46,7 @@ beside other runs and were stopped unfinished.
 The sign-off command's closing notes give a stricter copy of the kit's
 antenna deck, which counts no driver that only a higher metal joins. It was
 written by the notes' ``sed`` line from the kit's ``antenna.drc`` into the
-build folder and run by hand with ``klayout -b -r`` on the change's GDS
+build folder and run outside make with ``klayout -b -r`` on the change's GDS
 (``build/eco/carrier_sync.gds`` of run 035's clone), with ``topcell``
 carrier_sync. It took 28 minutes 36 seconds and wrote a report of 31
 categories with no item, so no gate of the change's layout breaks the

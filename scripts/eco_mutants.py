@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # eco_mutants.py
-# The patched testbench against hand-made mutants of a change's new lines
+# The patched testbench against written mutants of a change's new lines
 # ----------------------------------------------------------------------------
 """Usage: eco_mutants.py [--no-baseline] MUTANTS SRC CONFIG OUT JOBS
 

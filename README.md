@@ -65,7 +65,7 @@ Runs are described in `runs/`.
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1%, patched testbench |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0%; the 14 hand-made mutants of the new lines caught (run 036) |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0%; the 14 written mutants of the new lines caught (run 036) |
 | Power at workload, slow corner | goal 38.6 mW | 36.96 mW | 36.96 mW (goal 37.2 mW) |
 | Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,152,333 um2 | 1,152,333 um2, equal to release 1.3's |
 | Flops on core_clk behind a clock gate | 95% | 9,415 of 9,906 (95.04%) | 9,418 of 9,909 by count (95.04%), the three new flops behind CONTROL's gate |

@@ -125,6 +125,7 @@ package carrier_sync_model_pkg;
     bit  fill_loop_en;
     bit  timing_loop_en;
     bit  hold_acquire;
+    int  unlock_misses;
     int  freq_init  [CARRIERS];
     int  ratio_init [CARRIERS];
 
@@ -201,6 +202,8 @@ package carrier_sync_model_pkg;
     int     locks_seen   [CARRIERS];
     int     peaks_seen   [CARRIERS];
     int     unlocks_seen [CARRIERS];
+    int     misses_seen  [CARRIERS];
+    int     unlock_count [CARRIERS];
 
     function new();
       reset_registers();
@@ -221,6 +224,7 @@ package carrier_sync_model_pkg;
       fill_loop_en    = 1;
       timing_loop_en  = 1;
       hold_acquire    = 0;
+      unlock_misses   = 3;
       for (int c = 0; c < CARRIERS; c++) begin
         freq_init[c]  = 0;
         ratio_init[c] = 0;
@@ -274,6 +278,8 @@ package carrier_sync_model_pkg;
         locks_seen[c]        = 0;
         peaks_seen[c]        = 0;
         unlocks_seen[c]      = 0;
+        misses_seen[c]       = 0;
+        unlock_count[c]      = 0;
       end
     endfunction
 
@@ -288,6 +294,7 @@ package carrier_sync_model_pkg;
       fill_loop_en   = value[1];
       timing_loop_en = value[2];
       hold_acquire   = value[3];
+      unlock_misses  = (value >> 4) & 7;
       for (int c = 0; c < CARRIERS; c++) begin
         if (!freq_loop_en) freq_word[c] = freq_init[c];
         if (fill_loop_en) data_exact[c] = 0;
@@ -584,7 +591,7 @@ package carrier_sync_model_pkg;
       end
       if (rel == 16) begin
         if (!window_open[c]) begin
-          if (miss_count[c] == 3) note_ambiguity(c, "fourth miss decided by a window that did not open");
+          if (miss_count[c] >= unlock_misses) note_ambiguity(c, "unlocking miss decided by a window that did not open");
           miss_uncertain[c] = 1;
           return;
         end
@@ -597,14 +604,19 @@ package carrier_sync_model_pkg;
           peak_update(c, error, window_position[c], window_metric[c], window_freq_error[c]);
         end else begin
           miss_count[c]++;
-          if (miss_uncertain[c] && miss_count[c] == 3) begin
+          misses_seen[c]++;
+          if (miss_uncertain[c] && miss_count[c] == unlock_misses) begin
             note_ambiguity(c, "miss count differs by one after a window that did not open");
           end
           state_changed = 1;
-          if (miss_count[c] == 4) begin
-            locked[c]    = 0;
-            searching[c] = 0;
+
+          // A lowered UNLOCK_MISSES can leave the count above it, so the
+          // comparison is at least, never equal.
+          if (miss_count[c] >= unlock_misses + 1) begin
+            locked[c]       = 0;
+            searching[c]    = 0;
             unlocks_seen[c]++;
+            unlock_count[c] = miss_count[c];
           end
         end
       end

@@ -155,6 +155,7 @@ module carrier_sync #(
   logic               fill_loop_en;
   logic               timing_loop_en;
   logic               hold_acquire;
+  logic [2:0]         unlock_misses;
   logic [7:0]         threshold;
   logic [12:0]        half_frame;
   logic [12:0]        strobe_offset;
@@ -439,6 +440,7 @@ module carrier_sync #(
     .fill_loop_en      (fill_loop_en),
     .timing_loop_en    (timing_loop_en),
     .hold_acquire      (hold_acquire),
+    .unlock_misses     (unlock_misses),
     .half_frame        (half_frame),
     .strobe_offset     (strobe_offset),
     .strobe_width      (strobe_width),
@@ -756,6 +758,7 @@ module carrier_sync #(
     .fill_loop_en    (fill_loop_en),
     .timing_loop_en  (timing_loop_en),
     .hold_acquire    (hold_acquire),
+    .unlock_misses   (unlock_misses),
     .threshold       (threshold),
     .half_frame      (half_frame),
     .strobe_offset   (strobe_offset),

@@ -30,6 +30,7 @@ module control_regs
   output logic            fill_loop_en,
   output logic            timing_loop_en,
   output logic            hold_acquire,
+  output logic [2:0]      unlock_misses,
   output logic [7:0]      threshold,
   output logic [12:0]     half_frame,
   output logic [12:0]     strobe_offset,
@@ -224,11 +225,13 @@ module control_regs
       fill_loop_en   <= 1'b1;
       timing_loop_en <= 1'b1;
       hold_acquire   <= 1'b0;
+      unlock_misses  <= 3'd3;
     end else begin
       freq_loop_en   <= req_wdata[0];
       fill_loop_en   <= req_wdata[1];
       timing_loop_en <= req_wdata[2];
       hold_acquire   <= req_wdata[3];
+      unlock_misses  <= req_wdata[6:4];
     end
   end
 
@@ -360,7 +363,7 @@ module control_regs
   always_comb begin
     case (word)
       6'd0    : global_data = 32'h4353_0100;
-      6'd1    : global_data = {28'd0, hold_acquire, timing_loop_en, fill_loop_en, freq_loop_en};
+      6'd1    : global_data = {25'd0, unlock_misses, hold_acquire, timing_loop_en, fill_loop_en, freq_loop_en};
       6'd2    : global_data = {24'd0, threshold};
       6'd3    : global_data = {19'd0, half_frame};
       6'd4    : global_data = {19'd0, strobe_offset};

@@ -14,6 +14,7 @@ module loop_controller (
   input  logic            fill_loop_en,
   input  logic            timing_loop_en,
   input  logic            hold_acquire,
+  input  logic [2:0]      unlock_misses,
   input  logic [12:0]     half_frame,
   input  logic [12:0]     strobe_offset,
   input  logic [2:0]      strobe_width,
@@ -62,7 +63,6 @@ module loop_controller (
   localparam logic [1:0] TRACK_WINDOW   = 2'd3;
 
   localparam logic [3:0] SEARCH_LENGTH  = 4'd8;
-  localparam logic [3:0] MISS_LIMIT     = 4'd4;
   localparam logic [4:0] WINDOW_CENTRE  = 5'd8;
   localparam logic [4:0] WINDOW_LAST    = 5'd16;
 
@@ -355,12 +355,14 @@ module loop_controller (
           if (relative_zero) begin
             decide_mode = TRACK_WINDOW;
           end
+          // The miss count is compared as at least, not equal, so that a
+          // lowered UNLOCK_MISSES unlocks a carrier in a fade at its next miss.
           if (in_window && relative_last) begin
             decide_mode = TRACK_WAIT;
             if (better || metric_now != 30'd0) begin
               decide_found = 1'b1;
               decide_count = 4'd0;
-            end else if (count_state_now == MISS_LIMIT - 4'd1) begin
+            end else if (count_state_now >= {1'b0, unlock_misses}) begin
               decide_mode  = ACQUIRE_IDLE;
               decide_count = 4'd0;
             end else begin

@@ -107,6 +107,8 @@ package carrier_sync_tb_pkg;
     longint pss_first;
     int     pss_period;
     int     pss_count;
+    int     pss_gap_first;
+    int     pss_gap_count;
     real    offset_cycles;
     real    tone_rms;
     real    tone_cycles;
@@ -124,6 +126,8 @@ package carrier_sync_tb_pkg;
       pss_first     = 0;
       pss_period    = 1 << 30;
       pss_count     = -1;
+      pss_gap_first = 0;
+      pss_gap_count = 0;
       offset_cycles = 0.0;
       tone_rms      = 0.0;
       tone_cycles   = 0.0;
@@ -173,7 +177,8 @@ package carrier_sync_tb_pkg;
       if (pss_root >= 0 && index >= pss_first) begin
         occurrence = (index - pss_first) / pss_period;
         offset     = (index - pss_first) % pss_period;
-        if (offset < 1024 && (pss_count < 0 || occurrence < pss_count)) begin
+        if (offset < 1024 && (pss_count < 0 || occurrence < pss_count) &&
+            (occurrence < pss_gap_first || occurrence >= pss_gap_first + pss_gap_count)) begin
           re += pss_rms * pss_wave_real[pss_root][offset];
           im += pss_rms * pss_wave_imag[pss_root][offset];
         end
@@ -196,7 +201,8 @@ package carrier_sync_tb_pkg;
     TRAFFIC_NOMINAL,
     TRAFFIC_FULL,
     TRAFFIC_REVIEW_BURST,
-    TRAFFIC_OVERDRIVE
+    TRAFFIC_OVERDRIVE,
+    TRAFFIC_ROTATE
   } traffic_mode_t;
 
   class traffic_source;
@@ -209,6 +215,7 @@ package carrier_sync_tb_pkg;
     int            order [$];
     int            run_max;
     int            overdrive_carrier;
+    int            rotate_carrier;
     int            tag_error_period;
     int            tag_errors_sent;
     int            review_position;
@@ -226,6 +233,7 @@ package carrier_sync_tb_pkg;
       pattern_start     = 0;
       run_max           = 16;
       overdrive_carrier = 0;
+      rotate_carrier    = 0;
       tag_error_period  = 0;
       tag_errors_sent   = 0;
       review_position   = 0;
@@ -349,6 +357,14 @@ package carrier_sync_tb_pkg;
           if (!stop_at_boundary) begin
             if (cycle % 2 == 0) c = overdrive_carrier;
             else c = next_carrier(overdrive_carrier);
+          end
+        end
+        // one sample every cycle, the carriers not paused in turn
+        TRAFFIC_ROTATE: begin
+          at_boundary = 1;
+          for (int k = 0; k < CARRIERS && c < 0 && !stop_at_boundary; k++) begin
+            rotate_carrier = (rotate_carrier + 1) % CARRIERS;
+            if (!paused[rotate_carrier]) c = rotate_carrier;
           end
         end
         TRAFFIC_REVIEW_BURST: begin

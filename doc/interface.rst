@@ -125,13 +125,17 @@ driven from registers, and all inputs except the clocks, the resets and
 Both streams follow AXI4-Stream. A transfer happens in each cycle with TVALID
 and TREADY high. ``rx_tready`` is high whenever the datapath runs and does not
 depend on ``rx_tvalid``. ``tx_tvalid``, once high, stays high with stable
-``tx_tdata`` and ``tx_tuser`` until the transfer.
+``tx_tdata`` and ``tx_tuser`` until the transfer, outside a core reset. BIST
+entry waits for that transfer (section 5).
 
 The transmit port sends each carrier at 15.36 Msps from the cycle in which it
 is primed, in slots that serve carriers 0 to 5 in fixed order. The slot
 accumulator starts at zero after a clear, adds 4,608 in every cycle, and makes
-a slot in each cycle in which the sum reaches 6,875 (the sum then loses 6,875).
-The first slot serves carrier 0.
+a slot in each cycle in which the sum reaches TX_SLOT_PERIOD (the sum then
+loses TX_SLOT_PERIOD). The first slot serves carrier 0. TX_SLOT_PERIOD must
+be the core clock in kHz divided by 20: 6,875 at 137.5 MHz, its reset value,
+and 7,500 at 150 MHz. Any value of 4,608 or less makes a slot in every
+cycle.
 
 3. APB
 ======
@@ -225,6 +229,13 @@ registers of carrier c lie at 0x100 + 0x20 c.
      - 0
      - [0] DONE, [1] FAIL, [25:16] MACRO_FAIL (bits 16 to 19 for
        u_corr_buffer_0 to _3, bits 20 to 25 for u_fifo_ram_0 to _5)
+   * - 0x02C
+     - TX_SLOT_PERIOD
+     - RW
+     - 6875
+     - [12:0] transmit slot period in core_clk cycles per 4,608 slots, the
+       core clock in kHz divided by 20 (release 1.5). Reset only when both
+       domains are in reset together
    * - 0x100 + 0x20c
      - FREQ_INIT
      - RW
@@ -282,7 +293,12 @@ misses without setting them.
 FREQ_INIT is the frequency word while FREQ_LOOP_EN is clear, and the starting
 word after a clear. RATIO_INIT is the ratio offset while FILL_LOOP_EN is clear,
 and the base of the fill loop while it is set. A W1C bit is cleared by writing
-1 to it. Registers and the sticky flags are reset by the core reset only.
+1 to it. Registers and the sticky flags are reset by the core reset only,
+except TX_SLOT_PERIOD. That register keeps its value through a reset of
+either domain alone and returns to 6875 only when the core reset and the APB
+reset overlap, with ``core_clk`` running, so that a part clocked at 150 MHz
+keeps its slot rate through a core reset. A driver written for release 1.4,
+which never writes it, keeps release 1.4's slot rate at 137.5 MHz.
 
 5. Concurrent Requests
 ======================
@@ -300,7 +316,8 @@ follows.
    * - Core reset after the acknowledge reached the APB side
      - The access completes normally with its data
    * - Core reset before the acknowledge reached the APB side
-     - The access completes with PSLVERR. The reset undoes any write
+     - The access completes with PSLVERR. The reset undoes any write but
+       one of TX_SLOT_PERIOD
    * - APB reset during an access
      - The access is abandoned. The core finishes the handshake, and a write
        that it had taken stays done
@@ -348,8 +365,36 @@ follows.
    * - Slot of a primed carrier with an empty FIFO
      - Empty slot, FIFO_UNDERFLOW set, carrier no longer primed
    * - BIST entry with traffic running
-     - Ports drop at once, the samples in flight are discarded, and traffic
+     - The transmit port stops first. It makes no new slot, drops its owed
+       slots, reads in flight and the words queued behind the presented one,
+       and keeps the presented word until it is taken. In the next cycle the
+       other ports drop, the samples in flight are discarded, and traffic
        restarts after the exit's memory clear with loops and FIFOs cleared
+   * - BIST entry with a word presented and ``tx_tready`` low
+     - The word stays presented with its data and carrier until
+       ``tx_tready`` takes it, and the entry, ``mbist_done`` included, is
+       delayed by one cycle for each cycle of the wait. Receive, datapath and
+       frame strobes run on meanwhile. A fall of ``mbist_en`` during the wait
+       does not cancel the entry
+   * - Write of TX_SLOT_PERIOD while primed carriers transmit
+     - Takes effect from the next core cycle. The accumulator keeps its sum,
+       and no slot is lost, made twice or given to another carrier. Where the
+       sum stands at or above a lowered value, a slot comes in every cycle
+       until it is below. Each primed FIFO is read at the new rate from then
+       on, which the fill loop absorbs within about 0.4%. A larger change
+       ends in underflows or overflows
+   * - Core reset alone with TX_SLOT_PERIOD written
+     - The register keeps its value, and traffic restarts after the memory
+       clear at the slot rate that it sets
+   * - APB reset alone with TX_SLOT_PERIOD written
+     - The register keeps its value, and traffic runs on
+   * - Core reset and APB reset together
+     - TX_SLOT_PERIOD returns to 6875, however short the overlap, while
+       ``core_clk`` runs
+   * - Core reset after the core performed a TX_SLOT_PERIOD write, before
+       the acknowledge reached the APB side
+     - The access completes with PSLVERR, and the written value stands,
+       since the core reset keeps the register
    * - ``mbist_en`` falling before BIST ends
      - The march stops, the exit sequence runs, and DONE stays low. The fall
        is judged after the two-stage synchronizer, so a fall within two cycles

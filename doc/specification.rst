@@ -434,10 +434,13 @@ fill loop keeps the level near FILL_TARGET (default 64).
 -------------------------------
 
 The transmit port takes its timing from ``core_clk``, which carries the local
-reference. A slot accumulator adds 4,608 modulo 6,875 in every cycle and makes
-one slot at each wrap, 92.16 M slots/s. Slots serve carriers 0 to 5 in fixed
-order. A slot owes one transfer to its carrier, and slots are never given to
-another carrier.
+reference. A slot accumulator adds 4,608 in every cycle and makes one slot in
+each cycle in which the sum reaches the slot period P, held in TX_SLOT_PERIOD
+(the sum then loses P). The slot rate is therefore f x 4,608 / P for a core
+clock f, and 92.16 M slots/s when P is f in kHz divided by 20: 6,875 at
+137.5 MHz, the reset value, and 7,500 at 150 MHz. Slots serve carriers 0 to 5
+in fixed order. A slot owes one transfer to its carrier, and slots are never
+given to another carrier.
 
 A carrier is primed when its fill level reaches FILL_TARGET. A slot of a
 primed carrier reads one word from its FIFO and sends it with ``tx_tuser`` set
@@ -449,7 +452,75 @@ its slots stay empty until the fill reaches FILL_TARGET again.
 ``tx_tready`` low only delays the current slot. Slots that come meanwhile are
 counted (up to 15 are owed) and served in order once ``tx_tready`` returns, at
 most one transfer a cycle. Every primed FIFO is therefore read at exactly
-15.36 Msps over time. ``tx_tvalid`` is low while the datapath is not running.
+f x 768 / P samples/s over time, 15.36 Msps at the period that matches the
+clock. Outside a core reset, a word that ``tx_tvalid`` presents stays
+presented, with ``tx_tdata`` and ``tx_tuser`` unchanged, until it is taken.
+``tx_tvalid`` is low while the datapath is not running.
+
+3.8.1 Slot Period
+~~~~~~~~~~~~~~~~~
+
+TX_SLOT_PERIOD is a 13-bit field, so P takes 0 to 8,191. The values act as
+given below.
+
+.. list-table:: Slot period values
+   :header-rows: 1
+   :widths: 25 75
+
+   * - P
+     - Slots
+   * - 4,609 to 8,191
+     - 4,608 slots in every P cycles, evenly spread, and never two in one
+       cycle
+   * - 0 to 4,608
+     - One slot in every cycle. A value below 4,608 would ask for more than
+       one slot a cycle, and the port makes one. The sum then carries no
+       meaning
+
+A write takes effect from the cycle after the core side performs it, as for
+every configuration register. The accumulator keeps its sum and the port
+keeps its owed slots and its place in the carrier order, so at the change no
+slot is lost, made twice or given to another carrier, and the slots after it
+come at the new rate. Where the kept sum is at or above a lowered P, a slot
+comes in every cycle until the sum is below P. For any new P of 6,875 or more
+that is the first cycle after the write alone.
+
+The fill loop then sees every primed FIFO read at the new rate f x 768 / P.
+A change within the loop's range of about 0.4% is absorbed by the resampler
+ratio. A larger one moves each fill level steadily, so a higher rate ends in
+an underflow of every primed carrier and a lower one in FIFO overflows, each
+with its sticky flag. Software therefore writes TX_SLOT_PERIOD once, for the
+clock that the part runs at, before traffic starts.
+
+TX_SLOT_PERIOD is kept through a core reset alone, an APB reset alone, the
+memory clear and BIST, so that a part running at 150 MHz does not return to
+the slot rate of 137.5 MHz. A core reset alone that brought back 6,875 would
+send 9.1% too many slots, which the fill loop cannot absorb. The register
+returns to 6,875 only when both domains are in reset together (section 6.4).
+In BIST the port is stopped and the register keeps its value. In scan its
+flops lie on the chains like any other, so after scan the part is reset in
+both domains together, or TX_SLOT_PERIOD is written, before traffic starts.
+
+3.8.2 Transmit Stop
+~~~~~~~~~~~~~~~~~~~
+
+BIST entry is the only stop of the transmit port besides a reset. It starts
+in the cycle in which the synchronized BIST request is first seen high while
+the datapath runs. From that cycle the port makes no new slot, forgets its
+owed slots, cancels the FIFO reads in flight and discards every word queued
+behind the presented one. A presented word stays on the port until
+``tx_tready`` takes it. The stop ends in the cycle in which no word is
+presented, or in which the presented word is taken, and the rest of BIST
+entry (section 5.2) starts in the next cycle. With ``tx_tready`` high, or with
+no word presented, the stop ends in its first cycle and the entry takes as
+long as it did without it. With ``tx_tready`` held low the entry waits for as
+long as it is low.
+
+The receive port, the datapath and the frame strobes run on during the stop.
+Their samples, the words discarded by the stop and the FIFOs' contents are
+lost with the memory clear of the exit, as in every BIST. A request that falls
+during the stop does not end it: BIST is entered and, the request being low,
+left at once (section 5.2).
 
 4. Latency
 ==========
@@ -527,10 +598,11 @@ ready until the clear is done.
 5.2 Memory BIST
 ---------------
 
-A rising ``mbist_en`` (after its synchronizer) starts BIST. The controller
-drops ``rx_tready``, ``tx_tvalid`` and the frame strobes, forces every
-functional MEN low, waits one idle cycle, raises BIST_EN with BIST_MEN low,
-and waits one more idle cycle. It then runs March C- on all ten macros in
+A rising ``mbist_en`` (after its synchronizer) starts BIST. The transmit port
+stops first (section 3.8.2). In the cycle after the stop ends, the
+controller drops ``rx_tready``, ``tx_tvalid`` and the frame strobes, forces
+every functional MEN low, waits one idle cycle, raises BIST_EN with BIST_MEN
+low, and waits one more idle cycle. It then runs March C- on all ten macros in
 parallel through port A, one operation per cycle, with word backgrounds of all
 zeros and all ones:
 
@@ -548,7 +620,8 @@ two cycles late: a fall that reaches the controller after the last operation
 leaves a complete march (DONE set) whose pins never rise, and an earlier fall
 stops the march with DONE low. With ``mbist_en`` held high, ``mbist_done``
 therefore rises at the 2,570th rising edge of ``core_clk``, counting the first
-edge at which ``mbist_en`` is high as the first. Exit mirrors the entry,
+edge at which ``mbist_en`` is high as the first, when the transmit stop ends
+in its first cycle. Each further cycle of the stop delays it by one edge. Exit mirrors the entry,
 then runs the memory clear and restarts the datapath as after a core reset.
 Configuration registers, sticky flags and BIST results are kept. BIST results
 stay readable over APB until the next BIST or core reset.
@@ -608,7 +681,8 @@ synchronized signal.
 --------------------
 
 A core reset clears the datapath, the loop controller, the FIFOs and the core
-registers to their reset values, and then runs the memory clear. An event of
+registers to their reset values, except TX_SLOT_PERIOD, which it keeps, and
+then runs the memory clear. An event of
 a sample accepted before the reset, such as a tag error in the cycle before
 it, does not set its sticky flag after the reset. While the
 reset and the memory clear last, ``rx_tready``, ``tx_tvalid`` and the frame
@@ -642,7 +716,22 @@ reset.
 - Any other request in flight when the core enters reset completes with
   PSLVERR. A write that the core performed before the reset is then undone by
   the reset itself, and a read returns no data, so the master sees an error
-  and never wrong data.
+  and never wrong data. A write of TX_SLOT_PERIOD is the exception, since
+  the core reset keeps that register: the write stands although the master
+  sees PSLVERR, so software reads the register back after such an error.
+
+6.4 Both Resets
+---------------
+
+TX_SLOT_PERIOD has no asynchronous reset. It is loaded with 6,875 at each
+rising edge of ``core_clk`` at which the core reset and the APB reset are
+both asserted, each as seen after its own ``reset_sync`` on ``core_clk``.
+Each synchronizer asserts as soon as its port falls and releases two edges
+after its port rises, so any overlap of the two resets returns the register
+to 6,875, provided ``core_clk`` runs during the overlap and for two edges
+after it. With ``test_mode`` high both synchronizers are bypassed, and the
+overlap must then include a rising edge of ``core_clk``. A reset of one
+domain alone, while the other runs, never changes the register.
 
 7. Registers
 ============

@@ -10,6 +10,17 @@ package carrier_sync_model_pkg;
   localparam int HISTORY  = 64;
   localparam int PHASE_MASK = 24'hFFFFFF;
 
+  // Transmit slots: 4,608 slots in every TX_SLOT_PERIOD cycles
+  localparam int SLOT_STEP         = 4608;
+  localparam int SLOT_PERIOD_RESET = 6875;
+
+  // Receive-to-FIFO delay of a first output, from the accept cycle to the
+  // macro write, and the bound that every setting of the design keeps. A
+  // second output, or one held by the skid, comes one cycle later.
+  localparam int WRITE_DELAY       = 16;
+  localparam int WRITE_DELAY_BOUND = 18;
+  localparam int WRITE_SLACK       = WRITE_DELAY_BOUND - WRITE_DELAY - 1;
+
   // ==========================================================================
   // Tables, computed from their definitions
   // ==========================================================================
@@ -126,6 +137,7 @@ package carrier_sync_model_pkg;
     bit  timing_loop_en;
     bit  hold_acquire;
     int  unlock_misses;
+    int  slot_period;
     int  freq_init  [CARRIERS];
     int  ratio_init [CARRIERS];
 
@@ -206,8 +218,16 @@ package carrier_sync_model_pkg;
     int     unlock_count [CARRIERS];
 
     function new();
+      slot_period = SLOT_PERIOD_RESET;
       reset_registers();
       clear();
+    endfunction
+
+    // Both resets together also reload TX_SLOT_PERIOD, which a reset of one
+    // domain alone keeps.
+    function void reset_both();
+      slot_period = SLOT_PERIOD_RESET;
+      reset_registers();
     endfunction
 
     // core reset values of the configuration
@@ -317,6 +337,10 @@ package carrier_sync_model_pkg;
     function void write_ratio_init(int c, int value);
       ratio_init[c] = int'($signed(value[15:0]));
       if (!fill_loop_en) ratio[c] = ratio_init[c];
+    endfunction
+
+    function void write_slot_period(int value);
+      slot_period = value & 'h1FFF;
     endfunction
 
     function void write_loop_gain(int value);

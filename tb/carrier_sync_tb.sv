@@ -25,6 +25,7 @@ module carrier_sync_tb;
   localparam int REG_STATUS        = 'h020;
   localparam int REG_EVENTS        = 'h024;
   localparam int REG_BIST          = 'h028;
+  localparam int REG_TX_SLOT_PERIOD = 'h02C;
   localparam int REG_FREQ_INIT     = 'h100;
   localparam int REG_RATIO_INIT    = 'h104;
   localparam int REG_FREQ          = 'h108;
@@ -56,21 +57,44 @@ module carrier_sync_tb;
   // Clocks
   // ==========================================================================
 
-  real  core_period;
-  logic core_clk;
-  logic apb_clk;
+  // The core clock is given as an exact frequency in kHz (+core_khz). Each
+  // edge is placed from its own count, so the mean period is exact although
+  // one edge may be a picosecond early. A period alone, as the sign-off
+  // command passes it, is taken to the nearest 100 kHz.
+  longint core_khz;
+  int     grade_period;
+  real    core_period;
+  logic   core_clk;
+  logic   apb_clk;
 
-  function automatic real period_argument();
-    real value;
-    value = 7.2727;
-    void'($value$plusargs("period_ns=%f", value));
-    return value;
+  function automatic longint frequency_argument();
+    longint khz;
+    real    period;
+    bit     has_period;
+    khz = 0;
+    has_period = $value$plusargs("period_ns=%f", period);
+    void'($value$plusargs("core_khz=%d", khz));
+    if (khz == 0) khz = has_period ? 100 * longint'($rtoi(1.0e4 / period + 0.5)) : 137500;
+    return khz;
   endfunction
 
   initial begin
-    core_period = period_argument();
-    core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    longint edge_count;
+    longint now_ps;
+    longint next_ps;
+    core_khz     = frequency_argument();
+    grade_period = int'(core_khz / 20);
+    core_period  = 1.0e6 / real'(core_khz);
+    core_clk     = 1'b0;
+    edge_count   = 0;
+    now_ps       = 0;
+    forever begin
+      edge_count++;
+      next_ps = edge_count * 64'd1_000_000_000 / (2 * core_khz);
+      #(real'(next_ps - now_ps) / 1000.0);
+      now_ps   = next_ps;
+      core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -78,6 +102,11 @@ module carrier_sync_tb;
     #3.1;
     forever #10.0 apb_clk = ~apb_clk;
   end
+
+  // rate in M per second of a count over whole core cycles
+  function automatic real rate_of(longint count, longint cycles);
+    return real'(count) * real'(core_khz) / (real'(cycles) * 1000.0);
+  endfunction
 
   // ==========================================================================
   // Design
@@ -174,10 +203,7 @@ module carrier_sync_tb;
   // transmit side
   bit          backpressure;
   int          backpressure_left;
-  bit          previous_tvalid;
-  bit          previous_transfer;
-  logic [31:0] previous_tdata;
-  logic [2:0]  previous_tuser;
+  bit          tready_held_low;
 
   // expected sticky flags
   bit          expect_tag_error;
@@ -208,10 +234,9 @@ module carrier_sync_tb;
     $display("model locks %0d %0d %0d %0d %0d %0d, found peaks %0d %0d %0d %0d %0d %0d",
              model.locks_seen[0], model.locks_seen[1], model.locks_seen[2], model.locks_seen[3], model.locks_seen[4], model.locks_seen[5],
              model.peaks_seen[0], model.peaks_seen[1], model.peaks_seen[2], model.peaks_seen[3], model.peaks_seen[4], model.peaks_seen[5]);
-    if (transmit.locked) begin
-      $display("slot phase from cycle %0d, read latency %0d to %0d, priming delay %0d to %0d",
-               transmit.slot_base, transmit.latency_low, transmit.latency_high, transmit.prime_delay_low, transmit.prime_delay_high);
-    end
+    $display("slots judged %0d, slot period writes %0d, read latency %0d to %0d, priming delay %0d to %0d, transmit waits held %0d",
+             transmit.slots_judged, transmit.period_changes, transmit.latency_low, transmit.latency_high,
+             transmit.prime_delay_low, transmit.prime_delay_high, tx_waits_held);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
@@ -314,6 +339,34 @@ module carrier_sync_tb;
     end
   end
 
+  // ==========================================================================
+  // Transmit stream rule
+  // ==========================================================================
+
+  // Outside a core reset, a word that tx_tvalid presents without tx_tready
+  // stays presented, with tx_tdata and tx_tuser unchanged, until it is
+  // taken. It is judged at every rising edge of every run, BIST entry
+  // included, and a core reset between two edges releases the word.
+  bit          tx_waiting;
+  bit          tx_reset_between;
+  logic [34:0] tx_waiting_word;
+  longint      tx_waits_held;
+  int          stop_waits;
+
+  always @(negedge core_rst_n) tx_reset_between = 1;
+
+  always @(posedge core_clk) begin
+    if (tx_waiting && !tx_reset_between && core_rst_n === 1'b1) begin
+      tx_valid_held : assert (tx_tvalid === 1'b1 && {tx_tuser, tx_tdata} === tx_waiting_word)
+      else report_error($sformatf("tx_tvalid %b with %0d:%08h withdrew or changed the presented word %0d:%08h before its transfer",
+                                  tx_tvalid, tx_tuser, tx_tdata, tx_waiting_word[34:32], tx_waiting_word[31:0]));
+      tx_waits_held++;
+    end
+    tx_waiting       = armed && core_rst_n === 1'b1 && tx_tvalid === 1'b1 && tx_tready !== 1'b1;
+    tx_waiting_word  = {tx_tuser, tx_tdata};
+    tx_reset_between = 0;
+  end
+
   function automatic void monitor_cycle();
     bit          accepted;
     bit          transfer;
@@ -327,21 +380,26 @@ module carrier_sync_tb;
       if (tx_tvalid !== 1'b0) report_error("tx_tvalid high in a core reset");
       if (frame_strobe !== 6'b0) report_error("frame strobes high in a core reset");
     end
+    // At a BIST entry the transmit port stops first, and rx_tready, tx_tvalid
+    // and the strobes drop together in the cycle after the stop ends.
     if (datapath_running && rx_tready !== 1'b1 && core_rst_n === 1'b1) begin
       datapath_running = 0;
       draining         = 1;
       drop_cycle       = cycle;
       transmit.running = 0;
       if (frame_strobe !== 6'b0) report_error($sformatf("frame strobes %b in the cycle in which rx_tready fell", frame_strobe));
+      if (tx_tvalid !== 1'b0) report_error("tx_tvalid high in the cycle in which rx_tready fell");
       if (bist_requested && strobe_before !== 6'b0) begin
         report_error($sformatf("frame strobes %b in the last cycle before rx_tready fell at a BIST entry", strobe_before));
       end
       if (!bist_requested) report_error("rx_tready fell with no reset or BIST");
-      else if (cycle - bist_request_cycle > 6) report_error($sformatf("rx_tready fell %0d cycles after mbist_en", cycle - bist_request_cycle));
+      else if (cycle - bist_request_cycle > 6 + stop_waits) begin
+        report_error($sformatf("rx_tready fell %0d cycles after mbist_en, with %0d cycles of transmit wait", cycle - bist_request_cycle, stop_waits));
+      end
     end
     if (draining && cycle != drop_cycle && frame_strobe !== 6'b0) report_error("frame strobes high after rx_tready fell");
-    if (draining && (tx_tvalid === 1'b0 || cycle - drop_cycle > 2)) begin
-      if (tx_tvalid !== 1'b0) report_error("tx_tvalid still high two cycles after rx_tready fell");
+    if (draining) begin
+      if (tx_tvalid !== 1'b0 && cycle != drop_cycle) report_error("tx_tvalid high after rx_tready fell");
       datapath_clear();
     end
     if (!datapath_running && !draining && rx_tready === 1'b1) begin
@@ -405,12 +463,10 @@ module carrier_sync_tb;
     end else begin
       tx_tready = 1'b1;
     end
+    if (tready_held_low) tx_tready = 1'b0;
     if (tx_tvalid !== 1'b0 && tx_tvalid !== 1'b1 && core_rst_n === 1'b1 && restarts > 0) report_error("tx_tvalid unknown");
-    if (previous_tvalid && !previous_transfer && !draining && datapath_running) begin
-      if (tx_tvalid !== 1'b1) report_error("tx_tvalid fell before its transfer");
-      else if (tx_tdata !== previous_tdata || tx_tuser !== previous_tuser) report_error("tx_tdata or tx_tuser changed before the transfer");
-    end
     transfer = tx_tvalid === 1'b1 && tx_tready === 1'b1;
+    if (bist_requested && datapath_running && tx_tvalid === 1'b1 && tx_tready !== 1'b1) stop_waits++;
     if (datapath_running || draining) begin
       int earlier [CARRIERS];
       for (int c = 0; c < CARRIERS; c++) earlier[c] = transmit.underflows[c];
@@ -419,10 +475,6 @@ module carrier_sync_tb;
         if (transmit.underflows[c] != earlier[c]) expect_underflow[c] = 1;
       end
     end
-    previous_tvalid   = tx_tvalid === 1'b1;
-    previous_transfer = transfer;
-    previous_tdata    = tx_tdata;
-    previous_tuser    = tx_tuser;
 
     // frame strobes
     if (datapath_running) strobes.step(cycle, frame_strobe);
@@ -610,9 +662,11 @@ module carrier_sync_tb;
 
   task automatic config_write(int address, logic [31:0] value);
     if (address == REG_STROBE_OFFSET) strobes.width_write_begin(cycle, model.strobe_width + 1, int'(value[18:16]) + 1);
+    if (address == REG_TX_SLOT_PERIOD) transmit.period_write_begin(int'(value[12:0]));
     reg_write(address, value);
     config_apply(address, value);
     if (address == REG_STROBE_OFFSET) strobes.width_write_end(cycle);
+    if (address == REG_TX_SLOT_PERIOD) transmit.period_write_end(cycle, 1);
   endtask
 
   function automatic void config_apply(int address, logic [31:0] value);
@@ -628,6 +682,7 @@ module carrier_sync_tb;
         transmit.fill_target = int'(value[7:0]);
       end
       REG_LOOP_GAIN:     model.write_loop_gain(int'(value));
+      REG_TX_SLOT_PERIOD: model.write_slot_period(int'(value));
       default: begin
         if (address >= 'h100 && address < 'h1C0) begin
           c = (address - 'h100) / 'h20;
@@ -689,7 +744,14 @@ module carrier_sync_tb;
   // Resets and start of traffic
   // ==========================================================================
 
+  // both resets, then the slot period of the clock
   task automatic reset_all();
+    reset_both();
+    start_period();
+  endtask
+
+  // Both resets overlap, so TX_SLOT_PERIOD returns to 6,875.
+  task automatic reset_both();
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     wait_cycles(12);
@@ -699,9 +761,31 @@ module carrier_sync_tb;
     wait_cycles(3);
     #2.1;
     core_rst_n = 1'b1;
-    model.reset_registers();
+    model.reset_both();
     model.clear();
+    transmit.set_period(model.slot_period);
+    traffic.pace(model.slot_period);
     wait_running(400);
+  endtask
+
+  // TX_SLOT_PERIOD is written only where the clock needs another value than
+  // the one that both resets give. The accumulator has then run for some
+  // cycles at 6,875, so a core reset alone, which keeps the register,
+  // starts it again from zero at the new period before any traffic.
+  task automatic start_period();
+    if (model.slot_period != grade_period) begin
+      wait_clear_seen();
+      config_write(REG_TX_SLOT_PERIOD, grade_period);
+      #1.0;
+      core_rst_n = 1'b0;
+      #(5.0 * core_period);
+      core_rst_n = 1'b1;
+      model.reset_registers();
+      model.clear();
+      wait_running(400);
+      wait_clear_seen();
+    end
+    traffic.pace(model.slot_period);
   endtask
 
   task automatic wait_running(int limit);
@@ -753,7 +837,7 @@ module carrier_sync_tb;
       for (int c = 0; c < CARRIERS; c++) if (mask[c] && !transmit.primed[c]) all = 0;
       if (!transmit.locked) all = 0;
       if (cycle - start > limit) begin
-        report_error($sformatf("carriers %02h not primed after %0d cycles", mask, limit));
+        report_error($sformatf("carriers %02h not primed after %0d cycles (%s)", mask, limit, transmit.describe()));
         return;
       end
     end while (!all);
@@ -930,7 +1014,7 @@ module carrier_sync_tb;
     wait_cycles(500);
 
     // steady six-carrier window over whole slot periods
-    window_cycles   = 3 * SLOT_MODULUS;
+    window_cycles   = 3 * model.slot_period;
     accepted_start  = accepted_total;
     sent_start      = transmit.transfers_total;
     for (int c = 0; c < CARRIERS; c++) sent_carrier[c] = transmit.record[c].transfer_cycle.size();
@@ -944,8 +1028,8 @@ module carrier_sync_tb;
       count = transmit.record[c].transfer_cycle.size() - sent_carrier[c];
       if (count != 3 * 768) report_error($sformatf("carrier %0d sent %0d words in three slot periods, expected %0d", c, count, 3 * 768));
     end
-    rx_msps = real'(accepted_window) * 1000.0 / (window_end_ns - window_start_ns);
-    tx_msps = real'(sent_window) * 1000.0 / (window_end_ns - window_start_ns);
+    rx_msps = rate_of(accepted_window, window_cycles);
+    tx_msps = rate_of(sent_window, window_cycles);
 
     // one sample per cycle
     start_traffic(TRAFFIC_FULL);
@@ -958,6 +1042,9 @@ module carrier_sync_tb;
     if (status[21:16] !== 6'h3F) report_error($sformatf("not every carrier primed: STATUS %08h", status));
     final_events();
     if (stall_cycles != 0) report_error($sformatf("%0d stall cycles", stall_cycles));
+    // 92.16 Msps or more, exactly from the counts
+    if (accepted_window * core_khz < 64'd92160 * window_cycles) report_error($sformatf("receive rate %0.4f Msps, under 92.16", rx_msps));
+    if (sent_window * core_khz < 64'd92160 * window_cycles) report_error($sformatf("transmit rate %0.4f Msps, under 92.16", tx_msps));
 
     $display("FIGURE rx_msps %0.4f", rx_msps);
     $display("FIGURE tx_msps %0.4f", tx_msps);
@@ -1554,7 +1641,7 @@ module carrier_sync_tb;
     wait_primed(6'h3F, 3000);
     wait_cycles(200);
     for (int c = 0; c < CARRIERS; c++) sent_start[c] = transmit.record[c].transfer_cycle.size();
-    wait_cycles(2 * SLOT_MODULUS);
+    wait_cycles(2 * model.slot_period);
     for (int c = 0; c < CARRIERS; c++) begin
       longint count;
       count = transmit.record[c].transfer_cycle.size() - sent_start[c];
@@ -1953,6 +2040,8 @@ module carrier_sync_tb;
     if (level) begin
       bist_requested     = 1;
       bist_request_cycle = cycle;
+      stop_waits         = 0;
+      transmit.running   = 0;
     end
   endtask
 
@@ -2188,7 +2277,7 @@ module carrier_sync_tb;
     logic [31:0] rdata;
     bit slverr;
     bit completed;
-    int unmapped [8] = '{'h02C, 'h030, 'h0FC, 'h1C0, 'h1E4, 'h400, 'h7FC, 'hFFC};
+    int unmapped [8] = '{'h030, 'h034, 'h0FC, 'h1C0, 'h1E4, 'h400, 'h7FC, 'hFFC};
     int read_only [4] = '{REG_ID, REG_STATUS, REG_EVENTS, REG_BIST};
     int carrier_only [6] = '{REG_FREQ, REG_RATIO, REG_STATE, REG_TIMING, REG_METRIC, REG_FREQ_ERROR};
 
@@ -2680,10 +2769,11 @@ module carrier_sync_tb;
     restarts           = 0;
     backpressure       = 0;
     backpressure_left  = 0;
-    previous_tvalid    = 0;
-    previous_transfer  = 0;
-    previous_tdata     = 0;
-    previous_tuser     = 0;
+    tready_held_low    = 0;
+    tx_waiting         = 0;
+    tx_reset_between   = 0;
+    tx_waits_held      = 0;
+    stop_waits         = 0;
     bist_requested     = 0;
     done_without_bist  = 0;
     bist_request_cycle = 0;
@@ -2713,6 +2803,10 @@ module carrier_sync_tb;
       for (int w = 0; w < 9; w++) run_lengths[c][w] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    core_khz     = frequency_argument();
+    grade_period = int'(core_khz / 20);
+    core_period  = 1.0e6 / real'(core_khz);
+    if (core_khz % 20 != 0) report_error($sformatf("core_clk of %0d kHz has no whole slot period", core_khz));
     build_tables();
     build_pss_waves();
     check_tables();
@@ -2721,7 +2815,7 @@ module carrier_sync_tb;
     transmit     = new();
     strobes      = new();
     model        = new();
-    $display("run %s, core_clk period %0.4f ns", test_name, period_argument());
+    $display("run %s, core_clk %0d kHz, TX_SLOT_PERIOD for it %0d", test_name, core_khz, grade_period);
     test_started = 1;
   end
 

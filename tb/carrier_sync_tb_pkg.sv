@@ -7,8 +7,6 @@ package carrier_sync_tb_pkg;
 
   import carrier_sync_model_pkg::*;
 
-  localparam int SLOT_STEP    = 4608;
-  localparam int SLOT_MODULUS = 6875;
 
   // ==========================================================================
   // Error reporting
@@ -210,7 +208,8 @@ package carrier_sync_tb_pkg;
     carrier_signal signal [CARRIERS];
     traffic_mode_t mode;
     bit            paused [CARRIERS];
-    bit            valid_pattern [SLOT_MODULUS];
+    bit            valid_pattern [];
+    int            pattern_period;
     longint        pattern_start;
     int            order [$];
     int            run_max;
@@ -219,6 +218,7 @@ package carrier_sync_tb_pkg;
     int            tag_error_period;
     int            tag_errors_sent;
     int            review_position;
+    int            review_round;
     int            review_plan [$];
     bit            stop_at_boundary;
     bit            at_boundary;
@@ -239,16 +239,21 @@ package carrier_sync_tb_pkg;
       review_position   = 0;
       stop_at_boundary  = 0;
       at_boundary       = 1;
-      build_pattern();
+      pace(SLOT_PERIOD_RESET);
     endfunction
 
-    // 4,608 offers in 6,875 cycles, in bursts of 1 to 24 back to back
-    function void build_pattern();
+    // 4,608 offers in every period of the given cycles, in bursts of 1 to 24
+    // back to back, so that the carriers come at the slot rate of that period
+    function void pace(int period);
       int bursts [$];
       int total;
       int gap_before;
       int place;
       longint sum;
+      if (period < SLOT_STEP) period = SLOT_STEP;
+      pattern_period = period;
+      review_round   = 286 + (period - SLOT_PERIOD_RESET) * 192 / SLOT_STEP;
+      valid_pattern  = new[period];
       total = 0;
       while (total < SLOT_STEP) begin
         int length;
@@ -257,7 +262,7 @@ package carrier_sync_tb_pkg;
         bursts.push_back(length);
         total += length;
       end
-      for (int i = 0; i < SLOT_MODULUS; i++) valid_pattern[i] = 0;
+      for (int i = 0; i < period; i++) valid_pattern[i] = 0;
       place = 0;
       sum   = 0;
       gap_before = 0;
@@ -265,7 +270,7 @@ package carrier_sync_tb_pkg;
         int gap;
         longint next_sum;
         next_sum = sum + bursts[i];
-        gap = int'((next_sum * (SLOT_MODULUS - SLOT_STEP)) / SLOT_STEP - (sum * (SLOT_MODULUS - SLOT_STEP)) / SLOT_STEP);
+        gap = int'((next_sum * (period - SLOT_STEP)) / SLOT_STEP - (sum * (period - SLOT_STEP)) / SLOT_STEP);
         for (int k = 0; k < bursts[i]; k++) valid_pattern[place + k] = 1;
         place += bursts[i] + gap;
         sum = next_sum;
@@ -304,7 +309,9 @@ package carrier_sync_tb_pkg;
 
     // The review case: six decimations complete in cycles 0 to 5, then
     // carrier 5 sends 16 samples back to back. Every carrier starts it at
-    // a count of 15, and the rest of the 286 cycles restores that count.
+    // a count of 15, and the rest of the round restores that count. The
+    // round's 192 offers take 286 cycles at a period of 6,875, and as many
+    // more as keep the slot rate at another period.
     function void plan_review_round();
       int remaining [CARRIERS];
       int spread [$];
@@ -324,8 +331,8 @@ package carrier_sync_tb_pkg;
           end
         end
       end
-      for (int k = 0; k < 264; k++) begin
-        if ((k + 1) * 170 / 264 > k * 170 / 264) review_plan.push_back(spread.pop_front());
+      for (int k = 0; k < review_round - 22; k++) begin
+        if ((k + 1) * 170 / (review_round - 22) > k * 170 / (review_round - 22)) review_plan.push_back(spread.pop_front());
         else review_plan.push_back(-1);
       end
     endfunction
@@ -340,13 +347,17 @@ package carrier_sync_tb_pkg;
     // the carrier and sample offered in this cycle, or -1
     function int offer(longint cycle, output logic [31:0] data, output logic [2:0] tag);
       int c;
+      int place;
+      bit due;
       c    = -1;
       data = 0;
       tag  = 0;
       case (mode)
         TRAFFIC_NOMINAL: begin
           at_boundary = 1;
-          if (!stop_at_boundary && valid_pattern[int'((cycle - pattern_start) % SLOT_MODULUS)]) c = next_carrier(-1);
+          place = int'((cycle - pattern_start) % longint'(pattern_period));
+          due   = valid_pattern[place];
+          if (!stop_at_boundary && due) c = next_carrier(-1);
         end
         TRAFFIC_FULL: begin
           at_boundary = 1;
@@ -375,7 +386,7 @@ package carrier_sync_tb_pkg;
           if (!stop_at_boundary || review_position != 0) begin
             at_boundary = 0;
             c = review_plan[review_position];
-            review_position = (review_position + 1) % 286;
+            review_position = (review_position + 1) % review_round;
           end
         end
         default: at_boundary = 1;
@@ -400,18 +411,70 @@ package carrier_sync_tb_pkg;
   // Transmit checker: data in order, slots, priming and underflow timing
   // ==========================================================================
 
-  function automatic bit is_slot(longint offset);
-    if (offset < 0) return 0;
-    return (SLOT_STEP * (offset + 1)) / SLOT_MODULUS > (SLOT_STEP * offset) / SLOT_MODULUS;
-  endfunction
+  // The slot accumulator as the transmit port shows it. Cycles are those of
+  // the port's transfers, so the start cycle takes up the read latency. A
+  // period written in mid-traffic applies from the change cycle on.
+  class slot_account;
+    longint start;
+    longint change;
+    int     sum;
+    int     position;
+    longint last_slot [CARRIERS];
+    longint previous_slot;
+    bit     served [CARRIERS];
 
-  function automatic longint slot_index(longint offset);
-    return (SLOT_STEP * (offset + 1)) / SLOT_MODULUS - 1;
-  endfunction
+    function new(longint first);
+      start    = first;
+      change   = -1;
+      sum      = 0;
+      position = 0;
+      previous_slot = -1;
+      for (int c = 0; c < CARRIERS; c++) begin
+        last_slot[c] = -1;
+        served[c]    = 0;
+      end
+    endfunction
 
-  function automatic longint slot_offset(longint index);
-    return (SLOT_MODULUS * (index + 1) + SLOT_STEP - 1) / SLOT_STEP - 1;
-  endfunction
+    function slot_account copy();
+      slot_account twin;
+      twin = new(start);
+      twin.change   = change;
+      twin.sum      = sum;
+      twin.position = position;
+      twin.previous_slot = previous_slot;
+      for (int c = 0; c < CARRIERS; c++) begin
+        twin.last_slot[c] = last_slot[c];
+        twin.served[c]    = served[c];
+      end
+      return twin;
+    endfunction
+
+    // the carrier whose slot comes in this cycle, or -1
+    function int advance(longint cycle, int old_period, int new_period);
+      int period;
+      int carrier;
+      if (cycle < start) return -1;
+      period = (change >= 0 && cycle >= change) ? new_period : old_period;
+      if (sum + SLOT_STEP < period) begin
+        sum += SLOT_STEP;
+        return -1;
+      end
+      sum = sum + SLOT_STEP - period;
+      carrier = position;
+      position = (position + 1) % CARRIERS;
+      previous_slot = last_slot[carrier];
+      last_slot[carrier] = cycle;
+      return carrier;
+    endfunction
+
+    // equal for accounts with the same slots from here on
+    function longint future_key(longint cycle);
+      longint key;
+      key = longint'(sum) + 64'd16384 * longint'(position) + 64'd131072 * longint'(change >= 0);
+      if (start > cycle) key += 64'd262144 * (start + 1);
+      return key;
+    endfunction
+  endclass
 
   // Queues are kept in one object a carrier, since an element of an
   // array of queues is copied when a method changes it.
@@ -476,13 +539,26 @@ package carrier_sync_tb_pkg;
     bit          droppable_now      [CARRIERS];
     int          fill_target;
 
-    // slot phase
+    // slot period in force, and one written while traffic runs
+    int          period;
+    int          new_period;
+    bit          change_open;
+    bit          change_pending;
+    longint      change_close;
+    int          period_changes;
+
+    // Slot phase. Until one account of the accumulator fits every transfer,
+    // the cycles are logged, and the account found then replays them.
     bit          running;
     bit          locked;
     bit          broken;
+    bit          blind;
+    bit          merged;
+    bit          logged_transfer;
     longint      start_cycle;
-    longint      slot_base;
-    longint      candidates [$];
+    slot_account account;
+    slot_account base;
+    slot_account hypotheses [$];
     longint      log_cycle    [$];
     int          log_carrier  [$];
     bit          log_tready   [$];
@@ -505,10 +581,12 @@ package carrier_sync_tb_pkg;
     int          prime_delay_high;
     longint      transfers_total;
     longint      words_checked;
+    longint      slots_judged;
 
     function new();
       for (int c = 0; c < CARRIERS; c++) record[c] = new();
       fill_target = 64;
+      period      = SLOT_PERIOD_RESET;
       for (int c = 0; c < CARRIERS; c++) check_data[c] = 1;
       latency_low      = 3;
       latency_high     = 12;
@@ -516,11 +594,20 @@ package carrier_sync_tb_pkg;
       prime_delay_high = 24;
       transfers_total  = 0;
       words_checked    = 0;
+      slots_judged     = 0;
+      period_changes   = 0;
+      change_open      = 0;
+      change_pending   = 0;
       clear();
     endfunction
 
-    // datapath cleared: in-flight words are discarded
+    // datapath cleared: in-flight words are discarded, and a write of the
+    // period that has ended is in force
     function void clear();
+      if (change_pending && !change_open) begin
+        period = new_period;
+        change_pending = 0;
+      end
       for (int c = 0; c < CARRIERS; c++) begin
         record[c].clear_words();
         last_write[c]   = -100;
@@ -536,11 +623,12 @@ package carrier_sync_tb_pkg;
       running = 0;
       locked  = 0;
       broken  = 0;
-      candidates.delete();
-      log_cycle.delete();
-      log_carrier.delete();
-      log_tready.delete();
-      log_tvalid.delete();
+      blind   = 0;
+      merged  = 0;
+      account = null;
+      base    = null;
+      hypotheses.delete();
+      forget_log();
       owed_cycle.delete();
       owed_carrier.delete();
       backlog = 0;
@@ -548,19 +636,93 @@ package carrier_sync_tb_pkg;
       tready_high_since = 0;
     endfunction
 
+    function void forget_log();
+      logged_transfer = 0;
+      log_cycle.delete();
+      log_carrier.delete();
+      log_tready.delete();
+      log_tvalid.delete();
+    endfunction
+
     // the datapath runs again from cycle ready_cycle (rx_tready rose)
     function void start(longint ready_cycle);
       clear();
       running     = 1;
       start_cycle = ready_cycle;
-      for (longint d = ready_cycle - 16; d <= ready_cycle + 32; d++) candidates.push_back(d);
+      blind       = period <= SLOT_STEP;
+      for (longint d = ready_cycle - 16; d <= ready_cycle + 32; d++) begin
+        slot_account candidate;
+        candidate = new(d);
+        hypotheses.push_back(candidate);
+      end
     endfunction
+
+    // ------------------------------------------------------------------------
+    // TX_SLOT_PERIOD written
+    // ------------------------------------------------------------------------
+
+    // A write whose outcome is known while no slot is judged
+    function void set_period(int value);
+      period = value;
+      if (running && !locked && log_cycle.size() > 0) begin
+        report_error("slot period set while slots were judged");
+      end
+      if (running) blind = period <= SLOT_STEP;
+    endfunction
+
+    // The core performs the write between the access's start and end, so
+    // the new period may apply from any cycle up to a margin after the end,
+    // which covers the read latency.
+    function void period_write_begin(int value);
+      period_changes++;
+      if (!running) begin
+        new_period     = value;
+        change_open    = 1;
+        change_pending = 1;
+        return;
+      end
+      if (blind || change_pending || value <= SLOT_STEP || period <= SLOT_STEP) begin
+        blind = 1;
+        new_period = value;
+        change_pending = 1;
+        return;
+      end
+      new_period     = value;
+      change_open    = 1;
+      change_pending = 1;
+      if (locked) begin
+        locked = 0;
+        base   = account.copy();
+        hypotheses.delete();
+        hypotheses.push_back(account.copy());
+        forget_log();
+      end
+    endfunction
+
+    function void period_write_end(longint cycle, bit taken);
+      change_open  = 0;
+      change_close = cycle + 40;
+      if (!taken) begin
+        hypotheses = hypotheses.find(h) with (h.change < 0);
+        change_pending = 0;
+        return;
+      end
+      if (!running || blind) begin
+        period = new_period;
+        change_pending = 0;
+        if (running) blind = 1;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Words
+    // ------------------------------------------------------------------------
 
     // resampler outputs of a sample accepted in accept_cycle
     function void add_outputs(int c, longint accept_cycle, int count, logic [31:0] words [2]);
       for (int k = 0; k < count; k++) begin
         longint written;
-        written = accept_cycle + 16 + k;
+        written = accept_cycle + WRITE_DELAY + k;
         if (written <= last_write[c]) written = last_write[c] + 1;
         last_write[c] = written;
         record[c].push_word(words[k], droppable_now[c], written);
@@ -583,7 +745,7 @@ package carrier_sync_tb_pkg;
 
     // bounds of the fill level seen by a register read between two cycles
     function void fill_bounds(int c, longint first, longint last, output int low, output int high);
-      low  = written_by(c, first) - transferred_by(c, last + latency_high);
+      low  = written_by(c, first - WRITE_SLACK) - transferred_by(c, last + latency_high);
       high = written_by(c, last) - transferred_by(c, first);
       if (low < 0) low = 0;
       if (high > 256) high = 256;
@@ -611,6 +773,10 @@ package carrier_sync_tb_pkg;
       record[c].pop_word();
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Slot timing once the phase is known
+    // ------------------------------------------------------------------------
+
     // constraint on the slot-to-tvalid latency from a served word
     function void served_timing(int c, longint nominal);
       int index;
@@ -628,9 +794,8 @@ package carrier_sync_tb_pkg;
       end
     endfunction
 
-    function void priming_timing(int c, longint nominal, longint index);
+    function void priming_timing(int c, longint nominal, longint previous);
       longint reached;
-      longint previous;
       int needed;
       primings[c]++;
       primed_cycle[c] = nominal;
@@ -643,8 +808,7 @@ package carrier_sync_tb_pkg;
       end
       reached = record[c].write_cycle[needed] + 1;
       if (nominal - reached < prime_delay_high) prime_delay_high = int'(nominal - reached);
-      if (index >= 6) begin
-        previous = slot_base + slot_offset(index - 6);
+      if (previous >= 0 && !merged) begin
         if (previous - reached + 1 > prime_delay_low) prime_delay_low = int'(previous - reached + 1);
       end
       if (prime_delay_low > prime_delay_high || prime_delay_high < latency_low) begin
@@ -671,21 +835,16 @@ package carrier_sync_tb_pkg;
 
     // one cycle once the slot phase is known
     function void strict_cycle(longint cycle, bit tvalid, bit tready, bit transfer, int carrier);
-      longint offset;
       int     slot_carrier;
-      longint index;
-      slot_carrier = -1;
-      index = -1;
-      offset = cycle - slot_base;
+      longint previous;
+      slot_carrier = account.advance(cycle, period, new_period);
+      previous     = account.previous_slot;
+      if (slot_carrier >= 0) slots_judged++;
       if (!tready) last_tready_low = cycle;
-      if (is_slot(offset)) begin
-        index = slot_index(offset);
-        slot_carrier = int'(index % CARRIERS);
-        if (primed[slot_carrier]) begin
-          owed_cycle.push_back(cycle);
-          owed_carrier.push_back(slot_carrier);
-          slot_carrier = -1;
-        end
+      if (slot_carrier >= 0 && primed[slot_carrier]) begin
+        owed_cycle.push_back(cycle);
+        owed_carrier.push_back(slot_carrier);
+        slot_carrier = -1;
       end
       if (transfer) begin
         if (owed_cycle.size() > 0 && owed_carrier[0] == carrier) begin
@@ -693,7 +852,7 @@ package carrier_sync_tb_pkg;
           void'(owed_cycle.pop_front());
           void'(owed_carrier.pop_front());
         end else if (owed_cycle.size() == 0 && slot_carrier == carrier) begin
-          priming_timing(carrier, cycle, index);
+          priming_timing(carrier, cycle, previous);
           served_timing(carrier, cycle);
           primed[carrier] = 1;
         end else begin
@@ -717,9 +876,18 @@ package carrier_sync_tb_pkg;
         end
       end
       if (owed_cycle.size() == 0 && cycle - last_tready_low > 12) backlog = 0;
+
+      // a change that has come is now the period in force
+      if (account.change >= 0 && cycle >= account.change) begin
+        period = new_period;
+        account.change = -1;
+      end
     endfunction
 
-    // one cycle of the transmit port
+    // ------------------------------------------------------------------------
+    // One cycle of the transmit port
+    // ------------------------------------------------------------------------
+
     function void step(longint cycle, bit tvalid, bit tready, logic [31:0] data, int carrier);
       bit transfer;
       transfer = tvalid && tready;
@@ -732,45 +900,111 @@ package carrier_sync_tb_pkg;
         record[carrier].push_transfer(cycle);
         transfers_total++;
       end
-      if (!running || broken) begin
+      if (!running || broken || blind) begin
         if (transfer) sent[carrier]++;
         return;
       end
       if (!locked) begin
-        log_cycle.push_back(cycle);
-        log_carrier.push_back(transfer ? carrier : -1);
-        log_tready.push_back(tready);
-        log_tvalid.push_back(tvalid);
-        if (transfer) begin
-          longint kept [$];
-          foreach (candidates[i]) begin
-            longint offset;
-            offset = cycle - candidates[i];
-            if (is_slot(offset) && slot_index(offset) % CARRIERS == carrier) kept.push_back(candidates[i]);
-          end
-          candidates = kept;
-          sent[carrier]++;
-          if (candidates.size() == 0) begin
-            report_error($sformatf("carrier %0d sent in cycle %0d, which fits no slot phase", carrier, cycle));
-            broken = 1;
-            return;
-          end
-          if (candidates.size() == 1) replay();
-        end
+        unresolved_cycle(cycle, tvalid, tready, transfer, carrier);
         return;
       end
       strict_cycle(cycle, tvalid, tready, transfer, carrier);
       if (transfer) sent[carrier]++;
     endfunction
 
-    // the phase is known: check the cycles seen so far
+    // Every account still open steps once. A transfer keeps only those
+    // that give its carrier a slot in this cycle, since no transfer waits
+    // while the phase or a change of period is unknown.
+    function void unresolved_cycle(longint cycle, bit tvalid, bit tready, bit transfer, int carrier);
+      slot_account kept [$];
+      slot_account distinct [longint];
+      bit          window;
+      bit          holding [CARRIERS];
+      log_cycle.push_back(cycle);
+      log_carrier.push_back(transfer ? carrier : -1);
+      log_tready.push_back(tready);
+      log_tvalid.push_back(tvalid);
+      if (transfer) begin
+        sent[carrier]++;
+        logged_transfer = 1;
+      end
+
+      window = change_pending && (change_open || cycle <= change_close);
+      if (window) begin
+        int count;
+        count = hypotheses.size();
+        for (int i = 0; i < count; i++) begin
+          if (hypotheses[i].change < 0) begin
+            slot_account changed;
+            changed = hypotheses[i].copy();
+            changed.change = cycle;
+            hypotheses.push_back(changed);
+          end
+        end
+      end else if (change_pending) begin
+        hypotheses = hypotheses.find(h) with (h.change >= 0);
+      end
+
+      // A carrier that was served at its last slot is primed, so an empty
+      // slot of it while its FIFO surely holds words rules the account out.
+      for (int c = 0; c < CARRIERS; c++) begin
+        holding[c] = timing_known[c] && written_by(c, cycle - WRITE_DELAY_BOUND - 16) - sent[c] >= 2;
+      end
+      foreach (hypotheses[i]) begin
+        slot_account open_account;
+        int slot;
+        open_account = hypotheses[i];
+        slot = open_account.advance(cycle, period, new_period);
+        if (transfer) begin
+          if (slot == carrier) begin
+            open_account.served[carrier] = 1;
+            kept.push_back(open_account);
+          end
+        end else if (slot >= 0) begin
+          if (!(open_account.served[slot] && holding[slot])) begin
+            open_account.served[slot] = 0;
+            kept.push_back(open_account);
+          end
+        end else begin
+          kept.push_back(open_account);
+        end
+      end
+      if (kept.size() == 0) begin
+        report_error($sformatf("carrier %0d sent in cycle %0d, which fits no slot phase%s", carrier, cycle,
+                               change_pending ? $sformatf(" nor change of the period to %0d", new_period) : ""));
+        broken = 1;
+        return;
+      end
+
+      // accounts with the same future are one
+      hypotheses.delete();
+      foreach (kept[i]) begin
+        longint key;
+        key = kept[i].future_key(cycle);
+        if (!distinct.exists(key)) begin
+          distinct[key] = kept[i];
+          hypotheses.push_back(kept[i]);
+        end else if (logged_transfer) begin
+          merged = 1;
+        end
+      end
+      if (hypotheses.size() == 1 && !window && hypotheses[0].start <= cycle) replay();
+    endfunction
+
+    // The phase is known: the logged cycles are checked again from the
+    // account's own start.
     function void replay();
       int count [CARRIERS];
-      locked    = 1;
-      slot_base = candidates[0];
+      slot_account found;
+      found  = hypotheses[0];
+      locked = 1;
+      if (base != null) account = base.copy();
+      else account = new(found.start);
+      account.change = found.change;
+      hypotheses.delete();
       for (int c = 0; c < CARRIERS; c++) begin
         count[c] = sent[c];
-        sent[c]  = 0;
+        sent[c]  = sent[c] - count_logged(c);
       end
       foreach (log_cycle[i]) begin
         strict_cycle(log_cycle[i], log_tvalid[i], log_tready[i], log_carrier[i] >= 0, log_carrier[i]);
@@ -779,14 +1013,39 @@ package carrier_sync_tb_pkg;
       for (int c = 0; c < CARRIERS; c++) begin
         if (count[c] != sent[c]) report_error("transmit replay lost count");
       end
-      log_cycle.delete();
-      log_carrier.delete();
-      log_tready.delete();
-      log_tvalid.delete();
+      if (change_pending) begin
+        if (account.change >= 0) report_error("slot period change not reached in replay");
+        change_pending = 0;
+      end
+      base   = null;
+      merged = 0;
+      forget_log();
+    endfunction
+
+    function int count_logged(int c);
+      int count;
+      count = 0;
+      foreach (log_carrier[i]) if (log_carrier[i] == c) count++;
+      return count;
     endfunction
 
     function int pending(int c);
       return record[c].expected_word.size();
+    endfunction
+
+    function string describe();
+      if (!running) return "transmit port not running";
+      if (broken) return "slot phase lost";
+      if (blind) return "slots not judged at this period";
+      if (!locked) begin
+        string text;
+        text = $sformatf("slot phase open among %0d accounts%s", hypotheses.size(),
+                         change_pending ? $sformatf(", period change to %0d pending", new_period) : "");
+        foreach (hypotheses[i]) if (i < 4) text = {text, $sformatf("; start %0d change %0d sum %0d next carrier %0d",
+                                                    hypotheses[i].start, hypotheses[i].change, hypotheses[i].sum, hypotheses[i].position)};
+        return text;
+      end
+      return $sformatf("slot phase known, period %0d", period);
     endfunction
   endclass
 

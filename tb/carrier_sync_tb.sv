@@ -352,6 +352,9 @@ module carrier_sync_tb;
   logic [34:0] tx_waiting_word;
   longint      tx_waits_held;
   int          stop_waits;
+  int          stop_transfers;
+  longint      stop_transfer_cycle;
+  longint      free_drop_delay;
 
   always @(negedge core_rst_n) tx_reset_between = 1;
 
@@ -391,6 +394,12 @@ module carrier_sync_tb;
       if (tx_tvalid !== 1'b0) report_error("tx_tvalid high in the cycle in which rx_tready fell");
       if (bist_requested && strobe_before !== 6'b0) begin
         report_error($sformatf("frame strobes %b in the last cycle before rx_tready fell at a BIST entry", strobe_before));
+      end
+      if (bist_requested && stop_waits == 0) begin
+        if (free_drop_delay < 0) free_drop_delay = cycle - bist_request_cycle;
+        else if (cycle - bist_request_cycle != free_drop_delay) begin
+          report_error($sformatf("rx_tready fell %0d cycles after mbist_en with no transmit wait, %0d at an earlier entry", cycle - bist_request_cycle, free_drop_delay));
+        end
       end
       if (!bist_requested) report_error("rx_tready fell with no reset or BIST");
       else if (cycle - bist_request_cycle > 6 + stop_waits) begin
@@ -467,6 +476,10 @@ module carrier_sync_tb;
     if (tx_tvalid !== 1'b0 && tx_tvalid !== 1'b1 && core_rst_n === 1'b1 && restarts > 0) report_error("tx_tvalid unknown");
     transfer = tx_tvalid === 1'b1 && tx_tready === 1'b1;
     if (bist_requested && datapath_running && tx_tvalid === 1'b1 && tx_tready !== 1'b1) stop_waits++;
+    if (bist_requested && transfer) begin
+      stop_transfers++;
+      stop_transfer_cycle = cycle;
+    end
     if (datapath_running || draining) begin
       int earlier [CARRIERS];
       for (int c = 0; c < CARRIERS; c++) earlier[c] = transmit.underflows[c];
@@ -766,6 +779,7 @@ module carrier_sync_tb;
     transmit.set_period(model.slot_period);
     traffic.pace(model.slot_period);
     wait_running(400);
+    wait_clear_seen();
   endtask
 
   // TX_SLOT_PERIOD is written only where the clock needs another value than
@@ -776,16 +790,22 @@ module carrier_sync_tb;
     if (model.slot_period != grade_period) begin
       wait_clear_seen();
       config_write(REG_TX_SLOT_PERIOD, grade_period);
-      #1.0;
-      core_rst_n = 1'b0;
-      #(5.0 * core_period);
-      core_rst_n = 1'b1;
-      model.reset_registers();
-      model.clear();
-      wait_running(400);
-      wait_clear_seen();
+      restart_slots();
     end
     traffic.pace(model.slot_period);
+  endtask
+
+  // A core reset alone starts the slot accumulator again from zero, with
+  // the period kept.
+  task automatic restart_slots();
+    #1.0;
+    core_rst_n = 1'b0;
+    #(5.0 * core_period);
+    core_rst_n = 1'b1;
+    model.reset_registers();
+    model.clear();
+    wait_running(400);
+    wait_clear_seen();
   endtask
 
   task automatic wait_running(int limit);
@@ -893,7 +913,7 @@ module carrier_sync_tb;
         transmit.fill_bounds(c, first, last, low, high);
         if (fill < low - 1 || fill > high + 1) report_error($sformatf("carrier %0d FIFO_FILL %0d, expected %0d to %0d", c, fill, low, high));
       end
-      if (transmit.locked && (transmit.primed_cycle[c] < first - 40) && (transmit.underflow_cycle[c] < first - 40) && state[1] !== transmit.primed[c]) begin
+      if (transmit.locked && !transmit.blind && (transmit.primed_cycle[c] < first - 40) && (transmit.underflow_cycle[c] < first - 40) && state[1] !== transmit.primed[c]) begin
         report_error($sformatf("carrier %0d PRIMED %0d, transmit port shows %0d", c, state[1], transmit.primed[c]));
       end
       return;
@@ -1052,6 +1072,60 @@ module carrier_sync_tb;
     $display("FIGURE power_from_ns %0.1f", window_start_ns);
     $display("FIGURE power_to_ns %0.1f", window_end_ns);
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // Slot period
+  // ==========================================================================
+
+  // The period in use when a run tests one that no reset gives: the value
+  // for 150 MHz, which a reset of one domain alone must keep.
+  localparam int KEPT_PERIOD = 7500;
+
+  // TX_SLOT_PERIOD written in mid-traffic, and the receive stream paced to
+  // the new slot rate
+  task automatic slot_period_write(logic [31:0] value);
+    config_write(REG_TX_SLOT_PERIOD, value);
+    traffic.pace(int'(value[12:0]));
+  endtask
+
+  function automatic longint transfers_of(int c);
+    return transmit.record[c].transfer_cycle.size();
+  endfunction
+
+  // Every carrier primed and tx_tready high: each carrier sends 768 words
+  // in each whole period, or one word in six cycles at 4,608 or less.
+  task automatic check_slot_rate(int periods, string when);
+    longint window;
+    longint total;
+    longint expected;
+    int     period;
+    longint first;
+    period = model.slot_period;
+    window = period > SLOT_STEP ? longint'(periods) * period : longint'(periods) * 6 * 400;
+    expected = period > SLOT_STEP ? longint'(periods) * (SLOT_STEP / CARRIERS) : window / CARRIERS;
+    first = cycle + 2;
+    while (cycle < first + window + 2) wait_cycles(1);
+    total = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      longint count;
+      count = 0;
+      foreach (transmit.record[c].transfer_cycle[i]) begin
+        if (transmit.record[c].transfer_cycle[i] >= first && transmit.record[c].transfer_cycle[i] < first + window) count++;
+      end
+      total += count;
+      if (count != expected) report_error($sformatf("carrier %0d sent %0d words in %0d cycles at TX_SLOT_PERIOD %0d %s, expected %0d",
+                                                    c, count, window, period, when, expected));
+    end
+    report_note($sformatf("TX_SLOT_PERIOD %0d %s: %0d slots in %0d cycles, %0.4f M slots/s at %0d kHz",
+                          period, when, total, window, rate_of(total, window), core_khz));
+  endtask
+
+  // An access in the first cycle after a reset ends
+  task automatic first_access(bit write, int address, logic [31:0] value, output logic [31:0] rdata, output bit slverr);
+    bit completed;
+    apb_access(write, address, value, rdata, slverr, completed);
+    if (!completed) report_error($sformatf("%s of %03h in the first cycle after a reset not completed", write ? "write" : "read", address));
   endtask
 
   // ==========================================================================
@@ -1624,7 +1698,7 @@ module carrier_sync_tb;
     int start_order [CARRIERS] = '{3, 0, 5, 1, 4, 2};
     longint sent_start [CARRIERS];
 
-    watchdog(400000.0);
+    watchdog(700000.0);
     reset_all();
     config_write(REG_CONTROL, HOLD_ACQUIRE);
     config_write(REG_FILL_TARGET, 96);
@@ -1649,6 +1723,23 @@ module carrier_sync_tb;
     end
     for (int c = 0; c < CARRIERS; c++) begin
       if (transmit.primings[c] != 1) report_error($sformatf("carrier %0d primed %0d times", c, transmit.primings[c]));
+      check_carrier(c, 1);
+    end
+
+    // The other grade's period written in mid-traffic and back. The checker
+    // finds the cycle of each change from the slots around it, so that no
+    // slot is lost, made twice or given to another carrier.
+    report_note("TX_SLOT_PERIOD of 6,875 and 7,500 written in mid-traffic");
+    check_slot_rate(2, "for the clock");
+    slot_period_write(grade_period == KEPT_PERIOD ? SLOT_PERIOD_RESET : KEPT_PERIOD);
+    wait_cycles(300);
+    check_slot_rate(2, "written in mid-traffic");
+    slot_period_write(grade_period);
+    wait_cycles(300);
+    check_slot_rate(2, "written back in mid-traffic");
+    if (!transmit.locked) report_error($sformatf("transmit slots not followed across the writes (%s)", transmit.describe()));
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (transmit.primings[c] != 1) report_error($sformatf("carrier %0d primed %0d times across the writes of TX_SLOT_PERIOD", c, transmit.primings[c]));
       check_carrier(c, 1);
     end
     final_events();
@@ -1713,6 +1804,30 @@ module carrier_sync_tb;
     check_carrier(1, 1);
     final_events();
     check_events(0, 0);
+    slot_period_edges();
+  endtask
+
+  // Slot rates at the edges of TX_SLOT_PERIOD, with the receive stream paced
+  // to each. At 4,608 or less a slot comes in every cycle, so the stream
+  // offers one sample a cycle, and the checker judges the words alone from
+  // there, since the accumulator's sum then has no meaning.
+  task automatic slot_period_edges();
+    logic [31:0] edge_values [6] = '{32'd8191, 32'hA5A5_3AF0, 32'd4609, 32'd4608, 32'd4607, 32'd0};
+    report_note("slot rates at the edges of TX_SLOT_PERIOD");
+    wait_primed(6'h3F, 3000);
+    wait_cycles(600);
+    foreach (edge_values[i]) begin
+      if (edge_values[i][12:0] <= SLOT_STEP) start_traffic(TRAFFIC_FULL);
+      slot_period_write(edge_values[i]);
+      wait_cycles(1000);
+      reg_expect(REG_TX_SLOT_PERIOD, edge_values[i] & 32'h1FFF, "TX_SLOT_PERIOD at an edge value");
+      check_slot_rate(1, $sformatf("written as %08h", edge_values[i]));
+    end
+    start_traffic(TRAFFIC_NOMINAL);
+    slot_period_write(grade_period);
+    wait_cycles(1000);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    final_events();
   endtask
 
   // ==========================================================================
@@ -1865,7 +1980,7 @@ module carrier_sync_tb;
     int waited;
     bit access_done;
 
-    watchdog(900000.0);
+    watchdog(1400000.0);
     reset_all();
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
@@ -1943,7 +2058,75 @@ module carrier_sync_tb;
     wait_cycles(500);
     check_carrier(0, 1);
     final_events();
+    slot_period_core_reset();
     unlock_core_reset();
+  endtask
+
+  // TX_SLOT_PERIOD at 7,500 through a core reset alone in mid-traffic: the
+  // register keeps its value, a write in the memory clear has no effect,
+  // and traffic restarts at the slot rate that the value sets. Then writes
+  // of the register meet a core reset at three points of the access.
+  task automatic slot_period_core_reset();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr;
+    bit completed;
+    apb_phase_t phases [3] = '{APB_ACCESS, APB_WAIT, APB_WAIT};
+    real offsets [3] = '{3.3, 4.1, 15.6};
+    report_note("TX_SLOT_PERIOD through a core reset alone in mid-traffic");
+    if (model.slot_period != KEPT_PERIOD) begin
+      slot_period_write(KEPT_PERIOD);
+      wait_cycles(300);
+    end
+    wait_primed(6'h3F, 3000);
+    check_slot_rate(1, "before a core reset alone");
+    core_reset_pulse(5.0 * core_period);
+    first_access(1, REG_TX_SLOT_PERIOD, SLOT_PERIOD_RESET, rdata, slverr);
+    if (!slverr) report_error("TX_SLOT_PERIOD write in the first cycle after a core reset not answered with PSLVERR");
+    wait_cleared();
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD, "TX_SLOT_PERIOD after a core reset alone and a write in its memory clear");
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(300);
+    check_slot_rate(2, "after a core reset alone");
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+
+    // A write that the core performed stands although the reset answers it
+    // with PSLVERR, so PSLVERR allows either value and a normal end the new one.
+    foreach (phases[i]) begin
+      logic [31:0] earlier;
+      logic [31:0] written;
+      earlier = model.slot_period;
+      written = earlier == KEPT_PERIOD ? grade_period + 100 : KEPT_PERIOD;
+      wait_cycles(300);
+      apb_phase = APB_IDLE;
+      fork
+        apb_access(1, REG_TX_SLOT_PERIOD, written, rdata, slverr, completed);
+        begin
+          wait (apb_phase == phases[i] || apb_phase == APB_DONE);
+          #(offsets[i]);
+          core_reset_pulse(10.0 * core_period);
+        end
+      join
+      wait_cleared();
+      reg_read(REG_TX_SLOT_PERIOD, value);
+      report_note($sformatf("TX_SLOT_PERIOD write of %0d at %s + %0.1f ns met a core reset: %s, reads %0d",
+                            written, phases[i].name(), offsets[i], !completed ? "not completed" : slverr ? "PSLVERR" : "normal", value));
+      if (!completed) report_error("TX_SLOT_PERIOD write around a core reset not completed");
+      else if (!slverr && value !== written) report_error($sformatf("TX_SLOT_PERIOD reads %0d after a write completed normally around a core reset, expected %0d", value, written));
+      else if (value !== written && value !== earlier) report_error($sformatf("TX_SLOT_PERIOD reads %0d after a write around a core reset, expected %0d or %0d", value, earlier, written));
+      model.write_slot_period(int'(value));
+      transmit.set_period(int'(value));
+      traffic.pace(int'(value));
+      restart_open_loop();
+      wait_primed(6'h3F, 3000);
+      wait_cycles(300);
+      check_slot_rate(1, "after a write around a core reset");
+    end
+    slot_period_write(grade_period);
+    wait_cycles(300);
+    check_slot_rate(1, "for the clock again");
+    final_events();
   endtask
 
   task automatic test_apb_reset();
@@ -2023,8 +2206,52 @@ module carrier_sync_tb;
     if (restarts != restarts_before) report_error("the datapath restarted during APB resets");
     wait_cycles(500);
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    slot_period_apb_reset();
     final_events();
     unlock_apb_reset();
+  endtask
+
+  // TX_SLOT_PERIOD at 7,500 through an APB reset alone in mid-traffic: the
+  // register keeps its value and the slots run on, and a write of it as the
+  // first access after the reset is served.
+  task automatic slot_period_apb_reset();
+    logic [31:0] value;
+    bit slverr;
+    bit completed;
+    int restarts_before;
+    report_note("TX_SLOT_PERIOD through an APB reset alone in mid-traffic");
+    if (model.slot_period != KEPT_PERIOD) begin
+      slot_period_write(KEPT_PERIOD);
+      wait_cycles(300);
+    end
+    restarts_before = restarts;
+    apb_phase = APB_IDLE;
+    fork
+      apb_access(0, REG_TX_SLOT_PERIOD, 0, value, slverr, completed);
+      begin
+        wait (apb_phase == APB_WAIT || apb_phase == APB_DONE);
+        #4.1;
+        apb_rst_n = 1'b0;
+        #45.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+    if (completed && (slverr || value !== KEPT_PERIOD)) report_error($sformatf("TX_SLOT_PERIOD read across an APB reset completed with %s%08h", slverr ? "PSLVERR, " : "", value));
+    slot_period_write(KEPT_PERIOD + 25);
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD + 25, "TX_SLOT_PERIOD written in the first cycle after an APB reset");
+    wait_cycles(300);
+    check_slot_rate(1, "written in the first cycle after an APB reset");
+    @(negedge apb_clk);
+    #9.2;
+    apb_rst_n = 1'b0;
+    #45.0;
+    apb_rst_n = 1'b1;
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD + 25, "TX_SLOT_PERIOD read in the first cycle after an APB reset");
+    check_slot_rate(1, "after an APB reset alone");
+    if (restarts != restarts_before) report_error("the datapath restarted in an APB reset with TX_SLOT_PERIOD written");
+    slot_period_write(grade_period);
+    wait_cycles(300);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
   endtask
 
   // ==========================================================================
@@ -2032,6 +2259,7 @@ module carrier_sync_tb;
   // ==========================================================================
 
   localparam int BIST_DONE_EDGE = 2570;
+  localparam int SYNC_STAGES    = 2;
 
   task automatic bist_request(bit level, real offset);
     @(negedge core_clk);
@@ -2080,6 +2308,85 @@ module carrier_sync_tb;
     if (strobes.seen[0] + strobes.seen[1] + strobes.seen[2] + strobes.seen[3] + strobes.seen[4] + strobes.seen[5] != seen_before) begin
       report_error("frame strobe after a BIST entry that cut a stretch");
     end
+  endtask
+
+  // BIST entry with a word presented and tx_tready held low. The word stays
+  // until it is taken, the rest of the entry starts in the next cycle, and
+  // mbist_done comes one edge later for each further cycle of the stop. No
+  // other word is sent, since the stop drops the words behind it and the
+  // owed slots. With fall set, mbist_en falls during the wait, and BIST is
+  // still entered and then left at once.
+  task automatic bist_transmit_wait(bit fall);
+    longint accepted_before;
+    longint free_stop;
+    longint done_edge;
+    longint expected_edge;
+    int restarts_before;
+    logic [31:0] value;
+    report_note($sformatf("BIST entry with a word presented and tx_tready low%s", fall ? ", mbist_en falling during the wait" : ""));
+    start_traffic(TRAFFIC_NOMINAL);
+    wait_primed(6'h3F, 3000);
+    wait_cycles(200);
+    if (free_drop_delay < 0) report_error("stimulus: no BIST entry with tx_tready high came before");
+    tready_held_low = 1;
+    for (int k = 0; k < 100 && tx_tvalid !== 1'b1; k++) wait_cycles(1);
+    wait_cycles(6);
+    if (tx_tvalid !== 1'b1) report_error("stimulus: no word presented with tx_tready held low");
+    restarts_before = restarts;
+    bist_request(1, 1.37);
+    stop_transfers  = 0;
+    done_rose       = 0;
+    accepted_before = accepted_total;
+    if (fall) begin
+      wait_cycles(10);
+      bist_request(0, 0.8);
+    end
+    while (cycle < bist_request_cycle + 37) wait_cycles(1);
+    if (!datapath_running) report_error("ports dropped while a presented word waited for tx_tready");
+    if (tx_tvalid !== 1'b1) report_error("presented word withdrawn while it waited at a BIST entry");
+    if (accepted_total - accepted_before < 20) report_error($sformatf("receive stream took %0d samples in the wait", accepted_total - accepted_before));
+    if (stop_transfers != 0) report_error("transfer while tx_tready was held low");
+
+    // tx_tready rises between two edges, so the word is taken in the next cycle
+    @(posedge core_clk);
+    #0.3;
+    tready_held_low = 0;
+    for (int k = 0; k < 12 && datapath_running; k++) wait_cycles(1);
+    report_note($sformatf("mbist_en rose in cycle %0d, the word was taken in cycle %0d, rx_tready fell in cycle %0d",
+                          bist_request_cycle, stop_transfer_cycle, drop_cycle));
+    if (stop_transfers != 1) report_error($sformatf("%0d words sent after tx_tready rose at a BIST entry, expected the presented one", stop_transfers));
+    // The stop starts when the request leaves its two-stage synchronizer, so
+    // a stop that ends in its first cycle ends two cycles after the one in
+    // which mbist_en rose. The ports drop as long after the stop's last cycle
+    // as they do then.
+    free_stop     = bist_request_cycle + SYNC_STAGES;
+    expected_edge = BIST_DONE_EDGE + (stop_transfer_cycle - free_stop);
+    if (datapath_running) report_error("ports not dropped after the presented word was taken");
+    else if (drop_cycle - stop_transfer_cycle != free_drop_delay - SYNC_STAGES) begin
+      report_error($sformatf("rx_tready fell %0d cycles after the presented word was taken, and %0d after a stop of one cycle",
+                             drop_cycle - stop_transfer_cycle, free_drop_delay - SYNC_STAGES));
+    end
+    if (!fall) begin
+      while (mbist_done !== 1'b1 && cycle - bist_request_cycle < 4000) wait_cycles(1);
+      done_edge = cycle - bist_request_cycle;
+      report_note($sformatf("mbist_done rose at edge %0d, the stop lasted %0d cycles", done_edge, stop_transfer_cycle - free_stop + 1));
+      if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en with a transmit wait");
+      else if (done_edge != expected_edge) report_error($sformatf("mbist_done rose at edge %0d after a stop of %0d cycles, expected %0d",
+                                                                 done_edge, stop_transfer_cycle - free_stop + 1, expected_edge));
+      reg_expect(REG_BIST, 32'h0000_0001, "BIST after a march delayed by a transmit wait");
+      bist_request(0, 0.9);
+    end
+    wait_cycles(40);
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+    if (restarts != restarts_before + 1) report_error("BIST entry with a transmit wait did not restart the datapath once");
+    reg_read(REG_BIST, value);
+    if (fall) begin
+      if (done_rose) report_error("mbist_done rose after mbist_en fell during the transmit wait");
+      if (value !== 32'h0) report_error($sformatf("BIST %08h after mbist_en fell during the transmit wait, expected 00000000", value));
+    end
+    start_traffic(TRAFFIC_NOMINAL);
   endtask
 
   // A stuck read bit in one macro: the march fails that macro alone, and
@@ -2143,6 +2450,8 @@ module carrier_sync_tb;
     check_events(32'h0000_0002, 0);
     reg_expect(REG_BIST, 32'h0, "BIST before any BIST");
     strobe_bist_entry();
+    bist_transmit_wait(0);
+    bist_transmit_wait(1);
 
     // stuck read bits, then the full march passes again
     bist_stuck_march(9, 32'h0000_0100, 32'h0000_0100, "u_fifo_ram_5");
@@ -2181,6 +2490,7 @@ module carrier_sync_tb;
     wait_clear_seen();
     reg_expect(REG_BIST, 32'h0000_0001, "BIST results after the exit");
     reg_expect(REG_THRESHOLD, 'h77, "THRESHOLD after BIST");
+    reg_expect(REG_TX_SLOT_PERIOD, model.slot_period, "TX_SLOT_PERIOD after BIST");
     reg_expect(carrier_register(2, REG_FREQ_INIT), 'h0ABCDE, "FREQ_INIT after BIST");
     check_events(32'h0000_0002, 0);
     check_all_carriers();
@@ -2280,11 +2590,13 @@ module carrier_sync_tb;
     int unmapped [8] = '{'h030, 'h034, 'h0FC, 'h1C0, 'h1E4, 'h400, 'h7FC, 'hFFC};
     int read_only [4] = '{REG_ID, REG_STATUS, REG_EVENTS, REG_BIST};
     int carrier_only [6] = '{REG_FREQ, REG_RATIO, REG_STATE, REG_TIMING, REG_METRIC, REG_FREQ_ERROR};
+    logic [31:0] slot_values [9] = '{32'd6875, 32'd7500, 32'd0, 32'd4607, 32'd4608, 32'd4609, 32'd8191, 32'hFFFF_E000, 32'hA5A5_3AF0};
 
     watchdog(300000.0);
-    reset_all();
+    reset_both();
 
     // reset values
+    reg_expect(REG_TX_SLOT_PERIOD, SLOT_PERIOD_RESET, "TX_SLOT_PERIOD after both resets");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CONTROL, 32'h37, "CONTROL");
     reg_expect(REG_THRESHOLD, 64, "THRESHOLD");
@@ -2299,6 +2611,26 @@ module carrier_sync_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       for (int offset = 'h100; offset < 'h120; offset += 4) reg_expect(carrier_register(c, offset), 0, $sformatf("carrier %0d register %03h", c, offset));
     end
+
+    // TX_SLOT_PERIOD field [12:0], each bit alone, and the values at the
+    // edges of its range
+    foreach (slot_values[i]) begin
+      config_write(REG_TX_SLOT_PERIOD, slot_values[i]);
+      reg_expect(REG_TX_SLOT_PERIOD, slot_values[i] & 32'h1FFF, $sformatf("TX_SLOT_PERIOD written as %08h", slot_values[i]));
+    end
+    for (int b = 0; b < 32; b++) begin
+      config_write(REG_TX_SLOT_PERIOD, 32'h1 << b);
+      reg_expect(REG_TX_SLOT_PERIOD, (32'h1 << b) & 32'h1FFF, $sformatf("TX_SLOT_PERIOD with bit %0d alone set", b));
+      config_write(REG_TX_SLOT_PERIOD, ~(32'h1 << b));
+      reg_expect(REG_TX_SLOT_PERIOD, ~(32'h1 << b) & 32'h1FFF, $sformatf("TX_SLOT_PERIOD with bit %0d alone clear", b));
+    end
+    reg_expect(REG_CONTROL, 32'h37, "CONTROL after writes of TX_SLOT_PERIOD");
+    reg_expect(REG_THRESHOLD, 64, "THRESHOLD after writes of TX_SLOT_PERIOD");
+    config_write(REG_TX_SLOT_PERIOD, grade_period);
+    reg_expect(REG_TX_SLOT_PERIOD, grade_period, "TX_SLOT_PERIOD for the clock");
+    restart_slots();
+    reg_expect(REG_TX_SLOT_PERIOD, grade_period, "TX_SLOT_PERIOD after a core reset");
+    traffic.pace(grade_period);
 
     // fields and reserved bits
     config_write(REG_CONTROL, 32'hFFFF_FFF0);
@@ -2454,7 +2786,7 @@ module carrier_sync_tb;
     int expected;
     int ratio_setting [CARRIERS] = '{-200, -120, -40, 40, 120, 200};
 
-    watchdog(400000.0);
+    watchdog(800000.0);
     reset_all();
     config_write(REG_CONTROL, HOLD_ACQUIRE | FILL_LOOP_EN);
     config_write(REG_LOOP_GAIN, 'h0004);
@@ -2497,6 +2829,71 @@ module carrier_sync_tb;
     config_write(REG_CONTROL, HOLD_ACQUIRE);
     wait_cycles(300);
     for (int c = 0; c < CARRIERS; c++) reg_expect(carrier_register(c, REG_RATIO), ratio_setting[c] & 32'hFFFF, $sformatf("carrier %0d RATIO with the loop open", c));
+    final_events();
+    slot_period_fill_loop();
+  endtask
+
+  // The fill loop against TX_SLOT_PERIOD written in mid-traffic, with the
+  // receive stream left at the clock's rate: a change of 0.3% is absorbed,
+  // and a change to the other grade's period drives every fill to an
+  // overflow or an underflow with the ratio offset at its limit.
+  task automatic slot_period_fill_loop();
+    int small_period;
+    int large_period;
+    logic [31:0] state;
+    logic [31:0] again;
+    logic [31:0] ratio;
+    logic [31:0] events;
+    logic [31:0] flags;
+    int fill;
+    int spread;
+    int expected;
+    longint start;
+    small_period = grade_period + grade_period / 330;
+    large_period = grade_period == KEPT_PERIOD ? SLOT_PERIOD_RESET : KEPT_PERIOD;
+    report_note($sformatf("fill loop against TX_SLOT_PERIOD %0d and %0d", small_period, large_period));
+    config_write(REG_LOOP_GAIN, 'h0204);
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_RATIO_INIT), 0);
+    config_write(REG_CONTROL, HOLD_ACQUIRE | FILL_LOOP_EN);
+    wait_cycles(3000);
+    config_write(REG_TX_SLOT_PERIOD, small_period);
+    wait_cycles(20000);
+    for (int c = 0; c < CARRIERS; c++) begin
+      reg_read(carrier_register(c, REG_STATE), state);
+      reg_read(carrier_register(c, REG_RATIO), ratio);
+      reg_read(carrier_register(c, REG_STATE), again);
+      fill   = int'(state[24:16]);
+      spread = int'(again[24:16]) - fill;
+      if (spread < 0) spread = -spread;
+      expected = int'(clamp((64 - fill) * 4, -256, 256));
+      if (fill < 64 - 30 || fill > 64 + 60) report_error($sformatf("carrier %0d fill %0d with TX_SLOT_PERIOD %0d and the fill loop closed", c, fill, small_period));
+      if ($signed(ratio[15:0]) < expected - 4 * (spread + 18) || $signed(ratio[15:0]) > expected + 4 * (spread + 18)) begin
+        report_error($sformatf("carrier %0d RATIO %0d at fill %0d with TX_SLOT_PERIOD %0d, the loop gives %0d", c, $signed(ratio[15:0]), fill, small_period, expected));
+      end
+    end
+    check_events(expected_events(), allowed_events());
+
+    // beyond the loop's range
+    flags = large_period > grade_period ? 32'h0000_3F00 : 32'h003F_0000;
+    for (int c = 0; c < CARRIERS; c++) allow_overflow[c] = large_period > grade_period;
+    config_write(REG_TX_SLOT_PERIOD, large_period);
+    start = cycle;
+    do begin
+      wait_cycles(1000);
+      reg_read(REG_EVENTS, events);
+    end while ((events & flags) != flags && cycle - start < 60000);
+    report_note($sformatf("EVENTS %08h %0d cycles after TX_SLOT_PERIOD %0d was written", events, cycle - start, large_period));
+    if ((events & flags) != flags) report_error($sformatf("EVENTS %08h: not every carrier %s with TX_SLOT_PERIOD %0d", events,
+                                                          large_period > grade_period ? "overflowed" : "underflowed", large_period));
+    // An overflowing fill stays at 256, so the offset stays at its lower
+    // limit. An underflowing carrier primes again and again, and its offset
+    // follows its fill.
+    if (large_period > grade_period) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        reg_expect(carrier_register(c, REG_RATIO), 32'h0000_FF00, $sformatf("carrier %0d RATIO with TX_SLOT_PERIOD %0d", c, large_period));
+        expect_overflow[c] = 1;
+      end
+    end
     final_events();
   endtask
 
@@ -2621,6 +3018,35 @@ module carrier_sync_tb;
     check_carrier(1, 1);
   endtask
 
+  // A core reset of ten cycles with an APB reset of under two cycles inside
+  // it returns TX_SLOT_PERIOD from 7,500 to 6,875. A write of the register
+  // in the first cycle after them meets the memory clear.
+  task automatic slot_period_both_resets();
+    logic [31:0] rdata;
+    bit slverr;
+    report_note("TX_SLOT_PERIOD across both resets, overlapping for under two cycles");
+    if (model.slot_period != KEPT_PERIOD) config_write(REG_TX_SLOT_PERIOD, KEPT_PERIOD);
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD, "TX_SLOT_PERIOD before both resets");
+    #1.0;
+    core_rst_n = 1'b0;
+    forget_events();
+    #(3.0 * core_period);
+    apb_rst_n = 1'b0;
+    #(1.6 * core_period);
+    apb_rst_n = 1'b1;
+    #(6.0 * core_period);
+    core_rst_n = 1'b1;
+    model.reset_both();
+    model.clear();
+    transmit.set_period(model.slot_period);
+    first_access(1, REG_TX_SLOT_PERIOD, KEPT_PERIOD, rdata, slverr);
+    if (!slverr) report_error("TX_SLOT_PERIOD write in the first cycle after both resets not answered with PSLVERR");
+    wait_running(400);
+    wait_clear_seen();
+    reg_expect(REG_TX_SLOT_PERIOD, SLOT_PERIOD_RESET, "TX_SLOT_PERIOD after both resets and a write in the memory clear");
+    start_period();
+  endtask
+
   task automatic test_reset_traffic();
     logic [31:0] value;
     logic [31:0] rdata;
@@ -2702,15 +3128,21 @@ module carrier_sync_tb;
       wait_cycles(200);
     end
 
+    slot_period_both_resets();
+
     // Test mode takes both resets around their synchronizers, so a reset
     // can end before the next clock edge. It changes while both are held.
+    if (model.slot_period != KEPT_PERIOD) config_write(REG_TX_SLOT_PERIOD, KEPT_PERIOD);
     #1.0;
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     forget_events();
     wait_cycles(2);
     test_mode = 1'b1;
-    reset_all();
+    reset_both();
+    wait_clear_seen();
+    reg_expect(REG_TX_SLOT_PERIOD, SLOT_PERIOD_RESET, "TX_SLOT_PERIOD after both resets in test mode");
+    start_period();
     wait_clear_seen();
     lock_carrier_one();
 
@@ -2774,6 +3206,8 @@ module carrier_sync_tb;
     tx_reset_between   = 0;
     tx_waits_held      = 0;
     stop_waits         = 0;
+    stop_transfers     = 0;
+    free_drop_delay    = -1;
     bist_requested     = 0;
     done_without_bist  = 0;
     bist_request_cycle = 0;

@@ -663,11 +663,20 @@ package carrier_sync_tb_pkg;
 
     // A write whose outcome is known while no slot is judged
     function void set_period(int value);
+      longint cycles [$];
+      bit     tvalids [$];
+      bit     treadys [$];
       period = value;
-      if (running && !locked && log_cycle.size() > 0) begin
+      if (!running) return;
+      if (locked || logged_transfer) begin
         report_error("slot period set while slots were judged");
+        return;
       end
-      if (running) blind = period <= SLOT_STEP;
+      cycles  = log_cycle;
+      tvalids = log_tvalid;
+      treadys = log_tready;
+      start(start_cycle);
+      foreach (cycles[i]) unresolved_cycle(cycles[i], tvalids[i], treadys[i], 0, -1);
     endfunction
 
     // The core performs the write between the access's start and end, so

@@ -1816,11 +1816,11 @@ joined the RTL.
 
 Release 1.4 is the change UNLOCK_MISSES of section 3.5.2, built in metal
 alone by the stages of section 13.4 on the routed database of release 1.3
-(commit b76d3c6). Its patches, cones, patch module, taps and configuration
-stand in ``eco/`` and ``signoff/`` under the name ``unlock_misses``, while
-``rtl/``, ``tb/`` and ``model/`` stay those of release 1.3. It took 18
-spares in seven islands, added, removed, moved and resized no cell, and
-routed 69 nets again on Metal2, Metal3, Via1 and Via2 (run 034).
+(commit b76d3c6). It took 18 spares in seven islands, added, removed, moved
+and resized no cell, and routed 69 nets again on Metal2, Metal3, Via1 and
+Via2 (run 034). Its patches, cones, patch module, taps, mutants and
+configuration stand in its commit 3f0af25, from which it still builds, and
+the change has since joined the RTL, testbench and model of release 1.5.
 
 13.4 Metal-Only Change
 ----------------------
@@ -2140,8 +2140,12 @@ set beside sign-off's as well, for the record, and does not fail it.
 
 The sign-off configuration of a metal-only change (section 13.3) also keeps
 ``base_layers``, and its frozen layers are Metal4, Via4, Metal5, TopVia1 and
-TopMetal1. Its exception names the spare flops (``spare_*_flop_*``), which
-become sinks of a clock tree. Its goals hold ``cells_added``,
+TopMetal1. Its exception names, one by one, the spare flops that the change
+clocks, since they become sinks of a clock tree, and no other. A pattern over
+every spare flop, as release 1.4's ``spare_*_flop_*``, would also excuse a
+change to the 90 or so that the change leaves alone, so no configuration uses
+one. The mapping onto spares lists those that it takes
+(``eco_spares_used.txt``), and the flops among them are the exception. Its goals hold ``cells_added``,
 ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and bound
 ``nets_rerouted``.
 

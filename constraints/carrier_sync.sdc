@@ -77,12 +77,17 @@ set_output_delay {*}$apb_outside  -min 0.0          [get_ports {scan_out[7]}]
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
 
+# The bound is one core_clk period less 1%, and a speed grade's file may
+# set its own.
+set crossing_bound 7.2
+if {[info exists ::grade_crossing_bound]} { set crossing_bound $::grade_crossing_bound }
+
 # The two clocks are asynchronous. Every crossing enters a synchronizer or a
 # payload register held through the four-phase handshake, so its delay is
-# bounded by the specification's 7.2 ns and its hold check is removed.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# bounded by the specification's crossing bound and its hold check is removed.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # apb_clk to core_clk, bounded as above
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # no hold check from core_clk to apb_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # no hold check from apb_clk to core_clk
@@ -91,6 +96,6 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The resets are asserted asynchronously and released through reset_sync, and
 # mbist_en enters a sync_2ff, so these inputs carry no input delay. Their
 # delay is bounded as for the crossings, without a hold check.
-set_max_delay 7.2 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n mbist_en}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n mbist_en}]
 # no hold check from the asynchronous inputs
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n mbist_en}]

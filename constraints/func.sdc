@@ -3,7 +3,9 @@
 # Functional mode constraints
 # ----------------------------------------------------------------------------
 
+# A speed grade's file, read ahead of this one, may set a shorter period.
 set core_period   7.2727
+if {[info exists ::grade_core_period]} { set core_period $::grade_core_period }
 set apb_period    20.0
 
 set rx_budget     2.9

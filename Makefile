@@ -3,13 +3,19 @@
 # Build of carrier_sync from RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
-FLOW_DIR ?= build/flow
+# A speed grade (GRADE=150) is built in a folder of its own, with its grade
+# file read ahead of each mode's constraints; without one the block is built
+# for 137.5 MHz.
+GRADE    ?=
+FLOW_DIR ?= build/flow$(GRADE)
 TAPS     ?= 4
 THREADS  ?= 8
 
-PACKAGES := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv
-RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
-SDC      := $(wildcard constraints/*.sdc)
+PACKAGES  := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv
+RTL       := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+GRADE_SDC := $(if $(GRADE),constraints/grade_$(GRADE).sdc)
+SDC       := $(filter-out constraints/grade_%.sdc,$(wildcard constraints/*.sdc)) $(GRADE_SDC)
+SYNTH_SDC := $(GRADE_SDC) constraints/func.sdc
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -46,7 +52,7 @@ endef
 # ----------------------------------------------------------------------------
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call content_key,$(RTL) constraints/func.sdc constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(RTL))
+	$(call content_key,$(RTL) $(SYNTH_SDC) constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(RTL))
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	$(call run_synthesis,$(SYNTH_DIR))

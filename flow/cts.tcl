@@ -241,7 +241,7 @@ puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers at $trunk_rule"
 
 # The port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints func
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -32,7 +32,7 @@ proc load_design {source {mode func} {corners slow}} {
     read_db $source
   }
 
-  read_sdc constraints/$mode.sdc
+  read_constraints $mode
   set_dont_use $dont_use
 
   foreach {layer resistance capacitance} $layer_rc {
@@ -46,6 +46,15 @@ proc load_design {source {mode func} {corners slow}} {
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
   }
+}
+
+# Reads one mode's constraints, with the speed grade's file ahead of them
+# where the build has one.
+proc read_constraints {mode} {
+  if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    read_sdc $::env(GRADE_SDC)
+  }
+  read_sdc constraints/$mode.sdc
 }
 
 # Writes the stage's database and DEF, since OpenROAD reads only the DEF.

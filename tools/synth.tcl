@@ -3,9 +3,10 @@
 # Synthesis of carrier_sync by gatesyn
 # ----------------------------------------------------------------------------
 
-# Words: output folder, taps per cycle, threads, SDC, then the RTL files in
-# compile order (packages first).
-lassign $argv out_dir taps threads sdc
+# Words: output folder, taps per cycle, threads, the SDC files as one word
+# (a speed grade's file ahead of the mode's), then the RTL files in compile
+# order (packages first).
+lassign $argv out_dir taps threads sdc_files
 set rtl_files [lrange $argv 4 end]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -60,7 +61,11 @@ link_design carrier_sync
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
-read_sdc -read_dir /opt/signoff $sdc
+# Variables that an SDC file sets end with it here, but it sees the
+# script's globals. A grade file only sets variables, so it is sourced into
+# the script ahead of the mode's file.
+foreach grade_file [lrange $sdc_files 0 end-1] { source $grade_file }
+read_sdc -read_dir /opt/signoff [lindex $sdc_files end]
 
 # ----------------------------------------------------------------------------
 # Build and reports

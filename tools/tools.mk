@@ -23,10 +23,11 @@ check-tools:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(1) output folder; the netlist is $(1)/carrier_sync.v
+# $(1) output folder; the netlist is $(1)/carrier_sync.v. The constraints
+# go as one word, the speed grade's file ahead of the mode's.
 define run_synthesis
 	@mkdir -p $(1)
-	$(SYNTHESIS) tools/synth.tcl $(1) $(TAPS) $(THREADS) constraints/func.sdc $(RTL) > $(1)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(1) $(TAPS) $(THREADS) "$(strip $(SYNTH_SDC))" $(RTL) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
@@ -34,10 +35,11 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-# $(1) stage script, $(2) log; the scripts read FLOW_DIR, THREADS and NETLIST
+# $(1) stage script, $(2) log; the scripts read FLOW_DIR, THREADS, NETLIST
+# and the speed grade's constraints, GRADE_SDC
 define run_layout
 	@mkdir -p $(dir $(2))
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) MODE=$(MODE) \
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) MODE=$(MODE) GRADE_SDC=$(GRADE_SDC) \
 	  $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 

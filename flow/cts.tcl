@@ -249,6 +249,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
 repair_timing -hold -hold_margin $hold_margin
+release_overlaps
 detailed_placement
 check_placement
 

@@ -106,6 +106,7 @@ proc place_at_stacks {cells reach share_limit} {
       set other [expr {[lindex $stack 0] == [$box yMin] ? [$box yMax] : [$box yMin]}]
       if {[rail_share $stacks $other [expr {[$box xMin] + $width / 2}]] <= $share_limit} {
         $inst setPlacementStatus FIRM
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
         continue
       }
     }
@@ -154,6 +155,41 @@ proc place_at_stacks {cells reach share_limit} {
       [lindex $cell 1] [expr {double([lindex $best_cost 1]) / [$block getDbUnitsPerMicron]}] $share]
   }
   return $moved
+}
+
+# A repair can resize or rebuild a cell that stands FIRM on a stack so that
+# it overlaps another FIRM cell, and legalising moves neither. Of each such
+# pair the cell that is not dont_touch (spare cells are) is set PLACED, and
+# it returns to a stack with the late cells.
+proc release_overlaps {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set released 0
+  dict for {y cells} $rows {
+    set reach ""
+    set holder ""
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell low high inst
+      if {$reach ne "" && $low < $reach} {
+        set loser [expr {[$inst isDoNotTouch] ? $holder : $inst}]
+        $loser setPlacementStatus PLACED
+        puts [format "stacks: %-44s released, it overlapped %s" [$loser getName] \
+          [expr {$loser eq $inst ? [$holder getName] : [$inst getName]}]]
+        incr released
+        if {$loser eq $inst} continue
+        set reach ""
+      }
+      if {$reach eq "" || $high > $reach} {
+        set reach $high
+        set holder $inst
+      }
+    }
+  }
+  return $released
 }
 
 # Prints each high-current cell and the stack under its centre, and returns

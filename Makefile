@@ -28,7 +28,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -865,6 +865,41 @@ reports: $(MODES:%=$(FLOW_DIR)/reports/%.timing)
 	@grep -h "^mode" $^
 
 $(FLOW_DIR)/reports/%.timing: MODE = $*
+
+# ----------------------------------------------------------------------------
+# Timing reading after placement and after the tree
+# ----------------------------------------------------------------------------
+
+# Failing endpoints by class, the room around them and the worst paths, at
+# the slow corner in each mode, after global placement, after detailed
+# placement and its repair, and after the clock tree with propagated clocks.
+# reading-150 reads the 150 MHz grade with the same reading of the 137.5
+# MHz build beside it.
+READING_DIR    := $(FLOW_DIR)/reading
+READING_STAGES := place dplace cts
+READING_CASES  := $(foreach stage,$(READING_STAGES),$(MODES:%=$(stage)_%))
+
+$(READING_DIR)/%.key: $(FLOW_DIR)/cts.odb FORCE
+	$(call content_key,$(FLOW_DIR)/$(firstword $(subst _, ,$*)).odb $(LAYOUT_SCRIPTS) flow/reading.tcl,$*)
+
+$(READING_DIR)/%.summary: $(READING_DIR)/%.key
+	$(call run_layout,flow/reading.tcl,$(LOG_DIR)/reading_$*.log)
+
+$(READING_DIR)/%.summary: export STAGE = $(firstword $(subst _, ,$*))
+$(READING_DIR)/%.summary: MODE = $(lastword $(subst _, ,$*))
+
+$(READING_DIR)/tables.txt: $(READING_CASES:%=$(READING_DIR)/%.summary) scripts/reading_tables.py
+	python3 scripts/reading_tables.py $(READING_DIR) > $@.new
+	mv $@.new $@
+
+reading: $(READING_DIR)/tables.txt
+	@cat $(READING_CASES:%=$(READING_DIR)/%.summary)
+
+reading-150:
+	$(MAKE) --no-print-directory reading GRADE=150
+	$(MAKE) --no-print-directory reading GRADE=
+	python3 scripts/reading_tables.py build/flow150/reading --compare build/flow/reading > build/flow150/reading/compare.txt
+	@echo "reading-150: build/flow150/reading/tables.txt and compare.txt"
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -379,6 +379,16 @@ The runs are listed below in order.
      - 0 deck
      - 63,839
      - -
+   * - 038
+     - e1a2da0
+     - 150 MHz grade (``make reading-150``) through the clock tree, read after placement and after the tree: only the BIST compare (10 endpoints) and the test-mode reset in shift (6) fail; 137.5 MHz beside it at +0.319
+     - -0.230
+     - -1.574
+     - +0.10 (flow)
+     - -
+     - -
+     - 61,694
+     - 1,140,488
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -870,7 +870,7 @@ $(FLOW_DIR)/reports/%.timing: MODE = $*
 # Timing reading after placement and after the tree
 # ----------------------------------------------------------------------------
 
-# Failing endpoints by class, the room around them and the worst paths, at
+# Endpoints by class, the room around them and the worst paths, at
 # the slow corner in each mode, after global placement, after detailed
 # placement and its repair, and after the clock tree with propagated clocks.
 # reading-150 reads the 150 MHz grade with the same reading of the 137.5
@@ -880,7 +880,8 @@ READING_STAGES := place dplace cts
 READING_CASES  := $(foreach stage,$(READING_STAGES),$(MODES:%=$(stage)_%))
 
 $(READING_DIR)/%.key: $(FLOW_DIR)/cts.odb FORCE
-	$(call content_key,$(FLOW_DIR)/$(firstword $(subst _, ,$*)).odb $(LAYOUT_SCRIPTS) flow/reading.tcl,$*)
+	$(call content_key,$(FLOW_DIR)/$(firstword $(subst _, ,$*)).odb $(LAYOUT_SCRIPTS) flow/route_settings.tcl \
+	  flow/reading.tcl,$*)
 
 $(READING_DIR)/%.summary: $(READING_DIR)/%.key
 	$(call run_layout,flow/reading.tcl,$(LOG_DIR)/reading_$*.log)
@@ -982,7 +983,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/equivalence
+	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/reading $(FLOW_DIR)/equivalence
 	rm -f $(FLOW_DIR)/*.key $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(GDS) $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/feed_points.toml
 

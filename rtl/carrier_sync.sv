@@ -53,6 +53,7 @@ module carrier_sync #(
 
   logic core_rst_sync_n;
   logic apb_rst_sync_n;
+  logic apb_rst_core_sync_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -66,6 +67,14 @@ module carrier_sync #(
     .rst_in_n  (apb_rst_n),
     .test_mode (test_mode),
     .rst_out_n (apb_rst_sync_n)
+  );
+
+  // APB reset as seen on core_clk, for the slot period alone
+  reset_sync u_apb_reset_core_sync (
+    .clk       (core_clk),
+    .rst_in_n  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (apb_rst_core_sync_n)
   );
 
   // ==========================================================================
@@ -166,6 +175,7 @@ module carrier_sync #(
   logic [3:0]         fill_gain_shift;
   logic [6*24-1:0]    freq_init;
   logic [6*16-1:0]    ratio_init;
+  logic [12:0]        slot_period;
 
   // memory BIST
   logic               bist_en;
@@ -370,6 +380,7 @@ module carrier_sync #(
     .func_enable  (func_enable),
     .test_enable  (scan_en),
     .fill_target  (fill_target),
+    .slot_period  (slot_period),
     .fifo_fill    (fifo_fill),
     .fifo_rd_en   (fifo_rd_en),
     .fifo_rd_data (fifo_rd_data),
@@ -745,6 +756,7 @@ module carrier_sync #(
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_en),
+    .apb_rst_n       (apb_rst_core_sync_n),
     .regs_ready      (regs_ready),
     .req             (req),
     .req_addr        (req_addr),
@@ -769,6 +781,7 @@ module carrier_sync #(
     .fill_gain_shift (fill_gain_shift),
     .freq_init       (freq_init),
     .ratio_init      (ratio_init),
+    .slot_period     (slot_period),
     .queue_overflow  (queue_overflow),
     .tag_error       (tag_error),
     .fifo_overflow   (fifo_overflow),

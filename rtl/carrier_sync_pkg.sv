@@ -26,5 +26,6 @@ package carrier_sync_pkg;
   localparam logic [7:0]  FILL_TARGET_RESET   = 8'd64;
   localparam logic [3:0]  FREQ_STEP_RESET     = 4'd4;
   localparam logic [3:0]  FILL_GAIN_RESET     = 4'd2;
+  localparam logic [12:0] SLOT_PERIOD_RESET   = 13'd6875;
 
 endpackage

@@ -10,6 +10,9 @@ module control_regs
   input  logic            rst_n,
   input  logic            test_enable,
 
+  // APB reset, synchronized to clk
+  input  logic            apb_rst_n,
+
   // low during the memory clear
   input  logic            regs_ready,
 
@@ -41,6 +44,7 @@ module control_regs
   output logic [3:0]      fill_gain_shift,
   output logic [6*24-1:0] freq_init,
   output logic [6*16-1:0] ratio_init,
+  output logic [12:0]     slot_period,
 
   // events, one-cycle pulses kept as sticky flags
   input  logic            queue_overflow,
@@ -128,7 +132,7 @@ module control_regs
   assign word          = req_addr[7:2];
   assign carrier       = req_addr[7:5];
   assign carrier_word  = req_addr[4:2];
-  assign global_space  = (req_addr[11:8] == 4'h0) && (word <= 6'd10);
+  assign global_space  = (req_addr[11:8] == 4'h0) && (word <= 6'd11);
   assign carrier_space = (req_addr[11:8] == 4'h1) && (carrier <= 3'd5);
   assign mapped        = global_space || carrier_space;
   assign write_access  = take && req_write;
@@ -329,6 +333,28 @@ module control_regs
     assign ratio_init[16*c +: 16] = ratio_init_value;
   end
 
+  // transmit slot period
+  logic both_reset;
+  logic slot_period_load;
+  logic slot_period_clk;
+
+  // The period has no reset of its own and survives a reset of one domain
+  // alone. It takes its reset value only on edges where both synchronized
+  // resets are low together.
+  assign both_reset       = !rst_n && !apb_rst_n;
+  assign slot_period_load = both_reset || (write_access && global_space && (word == 6'd11));
+
+  clock_gate u_slot_period_gate (
+    .clk         (clk),
+    .enable      (slot_period_load),
+    .test_enable (test_enable),
+    .gated_clk   (slot_period_clk)
+  );
+
+  always_ff @(posedge slot_period_clk) begin
+    slot_period <= both_reset ? SLOT_PERIOD_RESET : req_wdata[12:0];
+  end
+
   // ==========================================================================
   // Sticky events
   // ==========================================================================
@@ -373,6 +399,7 @@ module control_regs
       6'd8    : global_data = {10'd0, primed, 2'd0, locked, 6'd0, bist_active, 1'b0};
       6'd9    : global_data = {10'd0, events[13:8], 2'd0, events[7:2], 6'd0, events[1:0]};
       6'd10   : global_data = {6'd0, macro_fail, 14'd0, bist_fail, bist_done};
+      6'd11   : global_data = {19'd0, slot_period};
       default : global_data = 32'd0;
     endcase
   end

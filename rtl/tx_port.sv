@@ -11,6 +11,7 @@ module tx_port (
   input  logic            test_enable,
 
   input  logic [7:0]      fill_target,
+  input  logic [12:0]     slot_period,
 
   // elastic FIFOs, read data two cycles after rd_en
   input  logic [6*9-1:0]  fifo_fill,
@@ -29,7 +30,6 @@ module tx_port (
 );
 
   localparam logic [13:0] SLOT_STEP   = 14'd4608;
-  localparam logic [13:0] SLOT_PERIOD = 14'd6875;
   localparam int          QUEUE_DEPTH = 4;
   localparam logic [4:0]  SLOT_LIMIT  = 5'd16;
 
@@ -69,9 +69,11 @@ module tx_port (
   // from its clear value.
   assign halt = clear | ~func_enable;
 
-  // slot accumulator
+  // Slot accumulator. A period of 4,608 or less makes a slot in every cycle,
+  // and the phase then wraps freely. A period written below the phase also
+  // makes one in every cycle until the phase falls under it.
   assign slot_sum = {1'b0, slot_phase} + SLOT_STEP;
-  assign slot_due = (slot_sum >= SLOT_PERIOD);
+  assign slot_due = (slot_sum >= {1'b0, slot_period});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,7 +81,7 @@ module tx_port (
     end else if (halt) begin
       slot_phase <= 13'd0;
     end else if (slot_due) begin
-      slot_phase <= 13'(slot_sum - SLOT_PERIOD);
+      slot_phase <= 13'(slot_sum - {1'b0, slot_period});
     end else begin
       slot_phase <= slot_sum[12:0];
     end

@@ -139,6 +139,8 @@ module carrier_sync #(
   logic [5:0]         fifo_overflow;
   logic [5:0]         fifo_underflow;
   logic [5:0]         primed;
+  logic               tx_stop;
+  logic               tx_stop_done;
   logic [5:0]         fifo_a_men;
   logic [5:0]         fifo_a_wen;
   logic [6*8-1:0]     fifo_a_addr;
@@ -379,6 +381,8 @@ module carrier_sync #(
     .clear        (clear),
     .func_enable  (func_enable),
     .test_enable  (scan_en),
+    .stop         (tx_stop),
+    .stop_done    (tx_stop_done),
     .fill_target  (fill_target),
     .slot_period  (slot_period),
     .fifo_fill    (fifo_fill),
@@ -809,6 +813,8 @@ module carrier_sync #(
     .func_enable   (func_enable),
     .clear         (clear),
     .regs_ready    (regs_ready),
+    .tx_stop       (tx_stop),
+    .tx_stop_done  (tx_stop_done),
     .bist_en       (bist_en),
     .bist_men      (bist_men),
     .bist_wen      (bist_wen),

@@ -15,6 +15,10 @@ module mbist_controller (
   output logic        clear,
   output logic        regs_ready,
 
+  // transmit stop ahead of the entry
+  output logic        tx_stop,
+  input  logic        tx_stop_done,
+
   // to all ten macros in parallel
   output logic        bist_en,
   output logic        bist_men,
@@ -50,7 +54,8 @@ module mbist_controller (
     HOLD,
     DISABLE,
     FINISH,
-    RUN
+    RUN,
+    STOP
   } state_t;
 
   state_t     state;
@@ -96,7 +101,12 @@ module mbist_controller (
   // Leaving is possible once BIST_EN has been high for a cycle.
   assign abort = testing && !bist_request;
 
-  assign entry = (state == RUN && bist_request) || (state == FINISH && !testing && bist_request);
+  // From the first cycle of a request in RUN, the transmit port stops. The
+  // entry waits in STOP for as long as a presented word is not taken, and a
+  // request that falls meanwhile no longer cancels it.
+  assign tx_stop = (state == RUN && bist_request) || (state == STOP);
+
+  assign entry = (tx_stop && tx_stop_done) || (state == FINISH && !testing && bist_request);
 
   always_comb begin
     state_next   = state;
@@ -185,7 +195,16 @@ module mbist_controller (
       end
 
       RUN : begin
-        if (bist_request) begin
+        if (bist_request && tx_stop_done) begin
+          state_next   = START;
+          testing_next = 1'b1;
+        end else if (bist_request) begin
+          state_next = STOP;
+        end
+      end
+
+      STOP : begin
+        if (tx_stop_done) begin
           state_next   = START;
           testing_next = 1'b1;
         end
@@ -251,7 +270,7 @@ module mbist_controller (
       bist_compare <= 1'b0;
       expect_one   <= 1'b0;
     end else begin
-      bist_en      <= (state_next != START) && (state_next != DISABLE) && (state_next != FINISH) && (state_next != RUN);
+      bist_en      <= (state_next != START) && (state_next != DISABLE) && (state_next != FINISH) && (state_next != RUN) && (state_next != STOP);
       bist_men     <= operate_next;
       bist_wen     <= operate_next && !read_next;
       bist_ren     <= operate_next && read_next;
@@ -275,8 +294,8 @@ module mbist_controller (
       regs_ready  <= 1'b0;
       bist_active <= 1'b0;
     end else begin
-      func_enable <= (state_next == RUN);
-      regs_ready  <= (state_next == RUN) || testing_next;
+      func_enable <= (state_next == RUN) || (state_next == STOP);
+      regs_ready  <= (state_next == RUN) || (state_next == STOP) || testing_next;
       bist_active <= testing_next || (bist_active && state_next != RUN);
     end
   end

@@ -10,6 +10,10 @@ module tx_port (
   input  logic            func_enable,
   input  logic            test_enable,
 
+  // stop ahead of a BIST entry, done once no word is presented
+  input  logic            stop,
+  output logic            stop_done,
+
   input  logic [7:0]      fill_target,
   input  logic [12:0]     slot_period,
 
@@ -38,6 +42,7 @@ module tx_port (
   logic [13:0] slot_sum;
   logic        slot_due;
   logic [4:0]  owed;
+  logic        owing;
   logic [4:0]  waiting;
   logic        slot_taken;
   logic [2:0]  head;
@@ -55,6 +60,7 @@ module tx_port (
   logic [2:0]  stage1_carrier;
   logic        stage2_valid;
   logic [2:0]  stage2_carrier;
+  logic        arriving;
   logic [31:0] arriving_data;
   logic [2:0]  queue_count;
   logic [2:0]  occupancy;
@@ -113,10 +119,12 @@ module tx_port (
   assign occupancy = queue_count + {2'd0, read_valid} + {2'd0, stage1_valid} + {2'd0, stage2_valid};
   assign room      = (occupancy < 3'(QUEUE_DEPTH)) | pop;
 
-  // service of the oldest owed slot
-  assign serve_read      = (owed != 5'd0) & head_primed & ~head_empty & room;
-  assign serve_underflow = (owed != 5'd0) & head_primed & head_empty;
-  assign serve           = (owed != 5'd0) & (~head_primed | head_empty | room);
+  // Service of the oldest owed slot. A stop serves nothing, and the owed
+  // slots that it leaves are cleared with the datapath after it.
+  assign owing           = (owed != 5'd0) & ~stop;
+  assign serve_read      = owing & head_primed & ~head_empty & room;
+  assign serve_underflow = owing & head_primed & head_empty;
+  assign serve           = owing & (~head_primed | head_empty | room);
 
   // At most 16 slots wait for their transfer, the current one and 15 owed,
   // counting those whose words are already read. A slot beyond them is lost.
@@ -196,17 +204,23 @@ module tx_port (
     end
   end
 
-  // output queue, entry 0 drives the stream
+  // Output queue, entry 0 drives the stream. In a stop, reads in flight
+  // push nothing and the words behind entry 0 are dropped, so entry 0 stays
+  // presented until its transfer and then the stream is idle.
+  assign arriving      = stage2_valid & ~stop;
   assign push_position = queue_count - {2'd0, pop};
+  assign stop_done     = ~queue_valid[0] | tx_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
     end else if (halt) begin
       queue_valid <= '0;
+    end else if (stop) begin
+      queue_valid <= {{(QUEUE_DEPTH - 1){1'b0}}, queue_valid[0] & ~pop};
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (stage2_valid && push_position == 3'(i)) begin
+        if (arriving && push_position == 3'(i)) begin
           queue_valid[i] <= 1'b1;
         end else if (pop) begin
           queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
@@ -224,7 +238,7 @@ module tx_port (
     logic [31:0] entry_data;
     logic [2:0]  entry_carrier;
 
-    assign push  = stage2_valid && (push_position == 3'(i));
+    assign push  = arriving && (push_position == 3'(i));
     assign shift = pop && (i < QUEUE_DEPTH - 1);
 
     clock_gate u_gate (
@@ -254,5 +268,8 @@ module tx_port (
 
   // credit rule
   queue_bound : assert property (@(posedge clk) disable iff (halt) stage2_valid |-> push_position < 3'(QUEUE_DEPTH));
+
+  // stream rule, a presented word stays until its transfer
+  word_kept : assert property (@(posedge clk) disable iff (!rst_n) tx_tvalid && !tx_tready |=> tx_tvalid && $stable(tx_tdata) && $stable(tx_tuser));
 
 endmodule

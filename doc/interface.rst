@@ -366,7 +366,8 @@ follows.
      - Empty slot, FIFO_UNDERFLOW set, carrier no longer primed
    * - BIST entry with traffic running
      - The transmit port stops first. It makes no new slot, drops its owed
-       slots, reads in flight and the words queued behind the presented one,
+       slots, the words of reads in flight and those queued behind the
+       presented one,
        and keeps the presented word until it is taken. In the next cycle the
        other ports drop, the samples in flight are discarded, and traffic
        restarts after the exit's memory clear with loops and FIFOs cleared

@@ -474,8 +474,9 @@ given below.
        cycle
    * - 0 to 4,608
      - One slot in every cycle. A value below 4,608 would ask for more than
-       one slot a cycle, and the port makes one. The sum then carries no
-       meaning
+       one slot a cycle, and the port makes one. The sum still adds 4,608
+       less P in every cycle, modulo 8,192, and a later write of a larger P
+       starts from the sum so reached
 
 A write takes effect from the cycle after the core side performs it, as for
 every configuration register. The accumulator keeps its sum and the port
@@ -507,14 +508,16 @@ both domains together, or TX_SLOT_PERIOD is written, before traffic starts.
 BIST entry is the only stop of the transmit port besides a reset. It starts
 in the cycle in which the synchronized BIST request is first seen high while
 the datapath runs. From that cycle the port makes no new slot, forgets its
-owed slots, cancels the FIFO reads in flight and discards every word queued
-behind the presented one. A presented word stays on the port until
+owed slots and discards every word queued behind the presented one. A FIFO
+read requested before that cycle still takes its word from the FIFO, and the
+word is discarded on arrival. A presented word stays on the port until
 ``tx_tready`` takes it. The stop ends in the cycle in which no word is
 presented, or in which the presented word is taken, and the rest of BIST
 entry (section 5.2) starts in the next cycle. With ``tx_tready`` high, or with
 no word presented, the stop ends in its first cycle and the entry takes as
 long as it did without it. With ``tx_tready`` held low the entry waits for as
-long as it is low.
+long as it is low. The stop is not yet part of BIST: BIST_ACTIVE rises, and
+the previous BIST results clear, in the cycle after it ends.
 
 The receive port, the datapath and the frame strobes run on during the stop.
 Their samples, the words discarded by the stop and the FIFOs' contents are
@@ -730,8 +733,10 @@ Each synchronizer asserts as soon as its port falls and releases two edges
 after its port rises, so any overlap of the two resets returns the register
 to 6,875, provided ``core_clk`` runs during the overlap and for two edges
 after it. With ``test_mode`` high both synchronizers are bypassed, and the
-overlap must then include a rising edge of ``core_clk``. A reset of one
-domain alone, while the other runs, never changes the register.
+overlap must then include a rising edge of ``core_clk``. Their flops are
+still cleared by the overlap, so a fall of ``test_mode`` within two edges
+after it returns the register to 6,875 as well. A reset of one domain
+alone, while the other runs, never changes the register.
 
 7. Registers
 ============
@@ -1352,8 +1357,11 @@ passes the clock, so scan shift reaches every register.
      - Each output queue entry
      - Reset, a push into the entry, or a shift
    * - ``control_regs``
-     - Each configuration register
+     - Each configuration register but TX_SLOT_PERIOD
      - Reset, or a write to it
+   * - ``control_regs``
+     - TX_SLOT_PERIOD
+     - Both resets together (section 6.4), or a write to it
    * - ``control_regs``
      - Response payload
      - A request taken

@@ -3,13 +3,19 @@
 # Build of carrier_sync from RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
-FLOW_DIR ?= build/flow
+# A speed grade (GRADE=150) is built in a folder of its own, with its grade
+# file read ahead of each mode's constraints; without one the block is built
+# for 137.5 MHz.
+GRADE    ?=
+FLOW_DIR ?= build/flow$(GRADE)
 TAPS     ?= 4
 THREADS  ?= 8
 
-PACKAGES := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv
-RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
-SDC      := $(wildcard constraints/*.sdc)
+PACKAGES  := rtl/carrier_sync_pkg.sv rtl/sync_tables_pkg.sv
+RTL       := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+GRADE_SDC := $(if $(GRADE),constraints/grade_$(GRADE).sdc)
+SDC       := $(filter-out constraints/grade_%.sdc,$(wildcard constraints/*.sdc)) $(GRADE_SDC)
+SYNTH_SDC := $(GRADE_SDC) constraints/func.sdc
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -22,7 +28,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -46,7 +52,7 @@ endef
 # ----------------------------------------------------------------------------
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call content_key,$(RTL) constraints/func.sdc constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(RTL))
+	$(call content_key,$(RTL) $(SYNTH_SDC) constraints/carrier_sync.sdc tools/synth.tcl,TAPS=$(TAPS) $(RTL))
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	$(call run_synthesis,$(SYNTH_DIR))
@@ -861,6 +867,42 @@ reports: $(MODES:%=$(FLOW_DIR)/reports/%.timing)
 $(FLOW_DIR)/reports/%.timing: MODE = $*
 
 # ----------------------------------------------------------------------------
+# Timing reading after placement and after the tree
+# ----------------------------------------------------------------------------
+
+# Endpoints by class, the room around them and the worst paths, at
+# the slow corner in each mode, after global placement, after detailed
+# placement and its repair, and after the clock tree with propagated clocks.
+# reading-150 reads the 150 MHz grade with the same reading of the 137.5
+# MHz build beside it.
+READING_DIR    := $(FLOW_DIR)/reading
+READING_STAGES := place dplace cts
+READING_CASES  := $(foreach stage,$(READING_STAGES),$(MODES:%=$(stage)_%))
+
+$(READING_DIR)/%.key: $(FLOW_DIR)/cts.odb FORCE
+	$(call content_key,$(FLOW_DIR)/$(firstword $(subst _, ,$*)).odb $(LAYOUT_SCRIPTS) flow/route_settings.tcl \
+	  flow/reading.tcl,$*)
+
+$(READING_DIR)/%.summary: $(READING_DIR)/%.key
+	$(call run_layout,flow/reading.tcl,$(LOG_DIR)/reading_$*.log)
+
+$(READING_DIR)/%.summary: export STAGE = $(firstword $(subst _, ,$*))
+$(READING_DIR)/%.summary: MODE = $(lastword $(subst _, ,$*))
+
+$(READING_DIR)/tables.txt: $(READING_CASES:%=$(READING_DIR)/%.summary) scripts/reading_tables.py
+	python3 scripts/reading_tables.py $(READING_DIR) > $@.new
+	mv $@.new $@
+
+reading: $(READING_DIR)/tables.txt
+	@cat $(READING_CASES:%=$(READING_DIR)/%.summary)
+
+reading-150:
+	$(MAKE) --no-print-directory reading GRADE=150
+	$(MAKE) --no-print-directory reading GRADE=
+	python3 scripts/reading_tables.py build/flow150/reading --compare build/flow/reading > build/flow150/reading/compare.txt
+	@echo "reading-150: build/flow150/reading/tables.txt and compare.txt"
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -941,7 +983,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/equivalence
+	rm -rf $(SYNTH_DIR) $(LOG_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/reading $(FLOW_DIR)/equivalence
 	rm -f $(FLOW_DIR)/*.key $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(GDS) $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/feed_points.toml
 

@@ -474,8 +474,9 @@ given below.
        cycle
    * - 0 to 4,608
      - One slot in every cycle. A value below 4,608 would ask for more than
-       one slot a cycle, and the port makes one. The sum then carries no
-       meaning
+       one slot a cycle, and the port makes one. The sum still adds 4,608
+       less P in every cycle, modulo 8,192, and a later write of a larger P
+       starts from the sum so reached
 
 A write takes effect from the cycle after the core side performs it, as for
 every configuration register. The accumulator keeps its sum and the port
@@ -507,14 +508,16 @@ both domains together, or TX_SLOT_PERIOD is written, before traffic starts.
 BIST entry is the only stop of the transmit port besides a reset. It starts
 in the cycle in which the synchronized BIST request is first seen high while
 the datapath runs. From that cycle the port makes no new slot, forgets its
-owed slots, cancels the FIFO reads in flight and discards every word queued
-behind the presented one. A presented word stays on the port until
+owed slots and discards every word queued behind the presented one. A FIFO
+read requested before that cycle still takes its word from the FIFO, and the
+word is discarded on arrival. A presented word stays on the port until
 ``tx_tready`` takes it. The stop ends in the cycle in which no word is
 presented, or in which the presented word is taken, and the rest of BIST
 entry (section 5.2) starts in the next cycle. With ``tx_tready`` high, or with
 no word presented, the stop ends in its first cycle and the entry takes as
 long as it did without it. With ``tx_tready`` held low the entry waits for as
-long as it is low.
+long as it is low. The stop is not yet part of BIST: BIST_ACTIVE rises, and
+the previous BIST results clear, in the cycle after it ends.
 
 The receive port, the datapath and the frame strobes run on during the stop.
 Their samples, the words discarded by the stop and the FIFOs' contents are
@@ -730,8 +733,10 @@ Each synchronizer asserts as soon as its port falls and releases two edges
 after its port rises, so any overlap of the two resets returns the register
 to 6,875, provided ``core_clk`` runs during the overlap and for two edges
 after it. With ``test_mode`` high both synchronizers are bypassed, and the
-overlap must then include a rising edge of ``core_clk``. A reset of one
-domain alone, while the other runs, never changes the register.
+overlap must then include a rising edge of ``core_clk``. Their flops are
+still cleared by the overlap, so a fall of ``test_mode`` within two edges
+after it returns the register to 6,875 as well. A reset of one domain
+alone, while the other runs, never changes the register.
 
 7. Registers
 ============
@@ -1352,8 +1357,11 @@ passes the clock, so scan shift reaches every register.
      - Each output queue entry
      - Reset, a push into the entry, or a shift
    * - ``control_regs``
-     - Each configuration register
+     - Each configuration register but TX_SLOT_PERIOD
      - Reset, or a write to it
+   * - ``control_regs``
+     - TX_SLOT_PERIOD
+     - Both resets together (section 6.4), or a write to it
    * - ``control_regs``
      - Response payload
      - A request taken
@@ -1816,11 +1824,11 @@ joined the RTL.
 
 Release 1.4 is the change UNLOCK_MISSES of section 3.5.2, built in metal
 alone by the stages of section 13.4 on the routed database of release 1.3
-(commit b76d3c6). Its patches, cones, patch module, taps and configuration
-stand in ``eco/`` and ``signoff/`` under the name ``unlock_misses``, while
-``rtl/``, ``tb/`` and ``model/`` stay those of release 1.3. It took 18
-spares in seven islands, added, removed, moved and resized no cell, and
-routed 69 nets again on Metal2, Metal3, Via1 and Via2 (run 034).
+(commit b76d3c6). It took 18 spares in seven islands, added, removed, moved
+and resized no cell, and routed 69 nets again on Metal2, Metal3, Via1 and
+Via2 (run 034). Its patches, cones, patch module, taps, mutants and
+configuration stand in its commit 3f0af25, from which it still builds, and
+the change has since joined the RTL, testbench and model of release 1.5.
 
 13.4 Metal-Only Change
 ----------------------
@@ -2140,8 +2148,12 @@ set beside sign-off's as well, for the record, and does not fail it.
 
 The sign-off configuration of a metal-only change (section 13.3) also keeps
 ``base_layers``, and its frozen layers are Metal4, Via4, Metal5, TopVia1 and
-TopMetal1. Its exception names the spare flops (``spare_*_flop_*``), which
-become sinks of a clock tree. Its goals hold ``cells_added``,
+TopMetal1. Its exception names, one by one, the spare flops that the change
+clocks, since they become sinks of a clock tree, and no other. A pattern over
+every spare flop, as release 1.4's ``spare_*_flop_*``, would also excuse a
+change to the 90 or so that the change leaves alone, so no configuration uses
+one. The mapping onto spares lists those that it takes
+(``eco_spares_used.txt``), and the flops among them are the exception. Its goals hold ``cells_added``,
 ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and bound
 ``nets_rerouted``.
 

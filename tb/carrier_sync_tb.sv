@@ -1753,7 +1753,7 @@ module carrier_sync_tb;
     logic [31:0] status;
     logic [31:0] state;
 
-    watchdog(500000.0);
+    watchdog(1000000.0);
     reset_all();
     config_write(REG_CONTROL, HOLD_ACQUIRE);
     for (int c = 0; c < CARRIERS; c++) traffic.signal[c].noise_rms = 3000.0;
@@ -1809,8 +1809,9 @@ module carrier_sync_tb;
 
   // Slot rates at the edges of TX_SLOT_PERIOD, with the receive stream paced
   // to each. At 4,608 or less a slot comes in every cycle, so the stream
-  // offers one sample a cycle, and the checker judges the words alone from
-  // there, since the accumulator's sum then has no meaning.
+  // offers one sample a cycle. The checker follows every change, and the
+  // clock's period written after each of those values starts from the sum
+  // that it left, which the slots after it show.
   task automatic slot_period_edges();
     logic [31:0] edge_values [6] = '{32'd8191, 32'hA5A5_3AF0, 32'd4609, 32'd4608, 32'd4607, 32'd0};
     report_note("slot rates at the edges of TX_SLOT_PERIOD");
@@ -1822,10 +1823,14 @@ module carrier_sync_tb;
       wait_cycles(1000);
       reg_expect(REG_TX_SLOT_PERIOD, edge_values[i] & 32'h1FFF, "TX_SLOT_PERIOD at an edge value");
       check_slot_rate(1, $sformatf("written as %08h", edge_values[i]));
+      if (edge_values[i][12:0] <= SLOT_STEP) begin
+        start_traffic(TRAFFIC_NOMINAL);
+        slot_period_write(grade_period);
+        wait_cycles(grade_period + 1000);
+        if (!transmit.locked) report_error($sformatf("transmit slots not followed after TX_SLOT_PERIOD %0d (%s)", edge_values[i], transmit.describe()));
+      end
     end
-    start_traffic(TRAFFIC_NOMINAL);
-    slot_period_write(grade_period);
-    wait_cycles(1000);
+    check_slot_rate(1, "written back from 0");
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     final_events();
   endtask

@@ -412,22 +412,29 @@ package carrier_sync_tb_pkg;
   // ==========================================================================
 
   // The slot accumulator as the transmit port shows it. Cycles are those of
-  // the port's transfers, so the start cycle takes up the read latency. A
-  // period written in mid-traffic applies from the change cycle on.
+  // the port's transfers, so the start cycle takes up the read latency. Each
+  // write of the period that the account has taken applies from its cycle
+  // on, and the account keeps them for a replay.
   class slot_account;
     longint start;
-    longint change;
+    int     period;
     int     sum;
     int     position;
+    int     writes;
+    longint change_cycle [$];
+    int     change_value [$];
     longint last_slot [CARRIERS];
     longint previous_slot;
     bit     served [CARRIERS];
+    int     doubts;
 
-    function new(longint first);
+    function new(longint first, int first_period);
       start    = first;
-      change   = -1;
+      period   = first_period;
       sum      = 0;
       position = 0;
+      writes   = 0;
+      doubts   = 0;
       previous_slot = -1;
       for (int c = 0; c < CARRIERS; c++) begin
         last_slot[c] = -1;
@@ -437,10 +444,13 @@ package carrier_sync_tb_pkg;
 
     function slot_account copy();
       slot_account twin;
-      twin = new(start);
-      twin.change   = change;
+      twin = new(start, period);
       twin.sum      = sum;
       twin.position = position;
+      twin.writes   = writes;
+      twin.doubts   = doubts;
+      twin.change_cycle = change_cycle;
+      twin.change_value = change_value;
       twin.previous_slot = previous_slot;
       for (int c = 0; c < CARRIERS; c++) begin
         twin.last_slot[c] = last_slot[c];
@@ -449,17 +459,28 @@ package carrier_sync_tb_pkg;
       return twin;
     endfunction
 
+    function void take_write(longint cycle, int value);
+      period = value;
+      writes++;
+      change_cycle.push_back(cycle);
+      change_value.push_back(value);
+    endfunction
+
     // the carrier whose slot comes in this cycle, or -1
-    function int advance(longint cycle, int old_period, int new_period);
-      int period;
+    function int advance(longint cycle);
       int carrier;
       if (cycle < start) return -1;
-      period = (change >= 0 && cycle >= change) ? new_period : old_period;
-      if (sum + SLOT_STEP < period) begin
+
+      // At 4,608 or less a slot comes in every cycle, and the sum runs on
+      // modulo 8,192 for a later, larger period.
+      if (period <= SLOT_STEP) begin
+        sum = (sum + SLOT_STEP - period) % 8192;
+      end else if (sum + SLOT_STEP < period) begin
         sum += SLOT_STEP;
         return -1;
+      end else begin
+        sum = sum + SLOT_STEP - period;
       end
-      sum = sum + SLOT_STEP - period;
       carrier = position;
       position = (position + 1) % CARRIERS;
       previous_slot = last_slot[carrier];
@@ -470,8 +491,8 @@ package carrier_sync_tb_pkg;
     // equal for accounts with the same slots from here on
     function longint future_key(longint cycle);
       longint key;
-      key = longint'(sum) + 64'd16384 * longint'(position) + 64'd131072 * longint'(change >= 0);
-      if (start > cycle) key += 64'd262144 * (start + 1);
+      key = longint'(sum) + 64'd8192 * (longint'(position) + 64'd8 * (longint'(period) + 64'd8192 * longint'(writes)));
+      if (start > cycle) key += (start + 1) * (64'd1 << 40);
       return key;
     endfunction
   endclass
@@ -539,12 +560,13 @@ package carrier_sync_tb_pkg;
     bit          droppable_now      [CARRIERS];
     int          fill_target;
 
-    // slot period in force, and one written while traffic runs
+    // Slot period, and the writes of it that the open accounts may still
+    // take: each write can land in any cycle from its start to a margin
+    // after its end, which covers the read latency.
     int          period;
-    int          new_period;
-    bit          change_open;
-    bit          change_pending;
-    longint      change_close;
+    int          write_values [$];
+    longint      write_closes [$];
+    bit          write_open;
     int          period_changes;
 
     // Slot phase. Until one account of the accumulator fits every transfer,
@@ -559,6 +581,8 @@ package carrier_sync_tb_pkg;
     slot_account account;
     slot_account base;
     slot_account hypotheses [$];
+    longint      replay_changes [$];
+    int          replay_values  [$];
     longint      log_cycle    [$];
     int          log_carrier  [$];
     bit          log_tready   [$];
@@ -596,18 +620,21 @@ package carrier_sync_tb_pkg;
       words_checked    = 0;
       slots_judged     = 0;
       period_changes   = 0;
-      change_open      = 0;
-      change_pending   = 0;
+      write_open       = 0;
       clear();
     endfunction
 
     // datapath cleared: in-flight words are discarded, and a write of the
     // period that has ended is in force
     function void clear();
-      if (change_pending && !change_open) begin
-        period = new_period;
-        change_pending = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        written_cursor[c]       = 0;
+        written_cursor_cycle[c] = 0;
       end
+      if (write_values.size() > 0) period = write_values[$];
+      else if (locked && account != null) period = account.period;
+      else if (hypotheses.size() > 0) period = hypotheses[0].period;
+      forget_writes();
       for (int c = 0; c < CARRIERS; c++) begin
         record[c].clear_words();
         last_write[c]   = -100;
@@ -649,11 +676,23 @@ package carrier_sync_tb_pkg;
       clear();
       running     = 1;
       start_cycle = ready_cycle;
-      blind       = period <= SLOT_STEP;
+      forget_writes();
       for (longint d = ready_cycle - 16; d <= ready_cycle + 32; d++) begin
         slot_account candidate;
-        candidate = new(d);
+        candidate = new(d, period);
         hypotheses.push_back(candidate);
+      end
+    endfunction
+
+    // writes that the open accounts may take, all but one still in flight
+    function void forget_writes();
+      int value;
+      if (write_open) value = write_values[$];
+      write_values.delete();
+      write_closes.delete();
+      if (write_open) begin
+        write_values.push_back(value);
+        write_closes.push_back(64'h7FFF_FFFF_FFFF_FFFF);
       end
     endfunction
 
@@ -667,6 +706,7 @@ package carrier_sync_tb_pkg;
       bit     tvalids [$];
       bit     treadys [$];
       period = value;
+      forget_writes();
       if (!running) return;
       if (locked || logged_transfer) begin
         report_error("slot period set while slots were judged");
@@ -676,50 +716,46 @@ package carrier_sync_tb_pkg;
       tvalids = log_tvalid;
       treadys = log_tready;
       start(start_cycle);
+      period = value;
+      foreach (hypotheses[i]) hypotheses[i].period = value;
       foreach (cycles[i]) unresolved_cycle(cycles[i], tvalids[i], treadys[i], 0, -1);
     endfunction
 
-    // The core performs the write between the access's start and end, so
-    // the new period may apply from any cycle up to a margin after the end,
-    // which covers the read latency.
+    // The core performs the write between the access's start and end.
     function void period_write_begin(int value);
       period_changes++;
-      if (!running) begin
-        new_period     = value;
-        change_open    = 1;
-        change_pending = 1;
-        return;
-      end
-      if (blind || change_pending || value <= SLOT_STEP || period <= SLOT_STEP) begin
-        blind = 1;
-        new_period = value;
-        change_pending = 1;
-        return;
-      end
-      new_period     = value;
-      change_open    = 1;
-      change_pending = 1;
-      if (locked) begin
+      write_open = 1;
+      if (running && !blind && locked) begin
         locked = 0;
         base   = account.copy();
+        base.change_cycle.delete();
+        base.change_value.delete();
+        base.writes = 0;
         hypotheses.delete();
-        hypotheses.push_back(account.copy());
+        hypotheses.push_back(base.copy());
+        write_values.delete();
+        write_closes.delete();
         forget_log();
       end
+      write_values.push_back(value);
+      write_closes.push_back(64'h7FFF_FFFF_FFFF_FFFF);
     endfunction
 
     function void period_write_end(longint cycle, bit taken);
-      change_open  = 0;
-      change_close = cycle + 40;
-      if (!taken) begin
-        hypotheses = hypotheses.find(h) with (h.change < 0);
-        change_pending = 0;
+      int count;
+      write_open = 0;
+      count = write_values.size();
+      if (!running || blind) begin
+        if (taken) period = write_values[$];
+        write_values.delete();
+        write_closes.delete();
         return;
       end
-      if (!running || blind) begin
-        period = new_period;
-        change_pending = 0;
-        if (running) blind = 1;
+      write_closes[count - 1] = cycle + 40;
+      if (!taken) begin
+        hypotheses = hypotheses.find(h) with (h.writes < count);
+        void'(write_values.pop_back());
+        void'(write_closes.pop_back());
       end
     endfunction
 
@@ -743,6 +779,17 @@ package carrier_sync_tb_pkg;
       count = 0;
       foreach (record[c].write_cycle[i]) if (record[c].write_cycle[i] < cycle) count++;
       return count;
+    endfunction
+
+    // the same count for a cycle that only moves forward
+    int     written_cursor [CARRIERS];
+    longint written_cursor_cycle [CARRIERS];
+
+    function int written_before(int c, longint cycle);
+      if (cycle < written_cursor_cycle[c] || written_cursor[c] > record[c].write_cycle.size()) written_cursor[c] = 0;
+      while (written_cursor[c] < record[c].write_cycle.size() && record[c].write_cycle[written_cursor[c]] < cycle) written_cursor[c]++;
+      written_cursor_cycle[c] = cycle;
+      return written_cursor[c];
     endfunction
 
     function int transferred_by(int c, longint cycle);
@@ -846,7 +893,12 @@ package carrier_sync_tb_pkg;
     function void strict_cycle(longint cycle, bit tvalid, bit tready, bit transfer, int carrier);
       int     slot_carrier;
       longint previous;
-      slot_carrier = account.advance(cycle, period, new_period);
+      while (replay_changes.size() > 0 && replay_changes[0] <= cycle) begin
+        account.period = replay_values[0];
+        void'(replay_changes.pop_front());
+        void'(replay_values.pop_front());
+      end
+      slot_carrier = account.advance(cycle);
       previous     = account.previous_slot;
       if (slot_carrier >= 0) slots_judged++;
       if (!tready) last_tready_low = cycle;
@@ -885,12 +937,6 @@ package carrier_sync_tb_pkg;
         end
       end
       if (owed_cycle.size() == 0 && cycle - last_tready_low > 12) backlog = 0;
-
-      // a change that has come is now the period in force
-      if (account.change >= 0 && cycle >= account.change) begin
-        period = new_period;
-        account.change = -1;
-      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -928,7 +974,9 @@ package carrier_sync_tb_pkg;
       slot_account kept [$];
       slot_account distinct [longint];
       bit          window;
+      int          closed;
       bit          holding [CARRIERS];
+      bit          likely  [CARRIERS];
       log_cycle.push_back(cycle);
       log_carrier.push_back(transfer ? carrier : -1);
       log_tready.push_back(tready);
@@ -938,32 +986,38 @@ package carrier_sync_tb_pkg;
         logged_transfer = 1;
       end
 
-      window = change_pending && (change_open || cycle <= change_close);
+      // A write in flight may land in this cycle, in order after those
+      // before it. One whose margin has passed must have landed.
+      closed = 0;
+      while (closed < write_closes.size() && write_closes[closed] < cycle) closed++;
+      window = closed < write_closes.size();
+      hypotheses = hypotheses.find(h) with (h.writes >= closed);
       if (window) begin
         int count;
         count = hypotheses.size();
         for (int i = 0; i < count; i++) begin
-          if (hypotheses[i].change < 0) begin
+          int taken;
+          taken = hypotheses[i].writes;
+          if (taken < write_values.size()) begin
             slot_account changed;
             changed = hypotheses[i].copy();
-            changed.change = cycle;
+            changed.take_write(cycle, write_values[taken]);
             hypotheses.push_back(changed);
           end
         end
-      end else if (change_pending) begin
-        hypotheses = hypotheses.find(h) with (h.change >= 0);
       end
 
       // A carrier that was served at its last slot is primed, so an empty
       // slot of it while its FIFO surely holds words rules the account out.
       for (int c = 0; c < CARRIERS; c++) begin
-        holding[c] = timing_known[c] && written_by(c, cycle - WRITE_DELAY_BOUND - 16) - sent[c] >= 2;
+        holding[c] = timing_known[c] && written_before(c, cycle - WRITE_DELAY_BOUND - 16) - sent[c] >= 2;
+        likely[c]  = timing_known[c] && record[c].write_cycle.size() > sent[c] && record[c].write_cycle[sent[c]] < cycle - 3;
       end
       foreach (hypotheses[i]) begin
         slot_account open_account;
         int slot;
         open_account = hypotheses[i];
-        slot = open_account.advance(cycle, period, new_period);
+        slot = open_account.advance(cycle);
         if (transfer) begin
           if (slot == carrier) begin
             open_account.served[carrier] = 1;
@@ -971,6 +1025,7 @@ package carrier_sync_tb_pkg;
           end
         end else if (slot >= 0) begin
           if (!(open_account.served[slot] && holding[slot])) begin
+            if (open_account.served[slot] && likely[slot]) open_account.doubts++;
             open_account.served[slot] = 0;
             kept.push_back(open_account);
           end
@@ -980,7 +1035,7 @@ package carrier_sync_tb_pkg;
       end
       if (kept.size() == 0) begin
         report_error($sformatf("carrier %0d sent in cycle %0d, which fits no slot phase%s", carrier, cycle,
-                               change_pending ? $sformatf(" nor change of the period to %0d", new_period) : ""));
+                               write_values.size() > 0 ? $sformatf(" nor writes of the period up to %0d", write_values[$]) : ""));
         broken = 1;
         return;
       end
@@ -997,19 +1052,57 @@ package carrier_sync_tb_pkg;
           merged = 1;
         end
       end
+      // Writes in quick succession with no transfer between them leave too
+      // many accounts, so slots are not judged again until the next clear.
+      if (hypotheses.size() > 20000) begin
+        report_note($sformatf("%0d slot accounts open, slots not judged until the datapath is cleared", hypotheses.size()));
+        period = write_values.size() > 0 ? write_values[$] : period;
+        hypotheses.delete();
+        blind = 1;
+        return;
+      end
+      if (!window && hypotheses.size() > 1 && hypotheses.size() <= 64 && cycle % 256 == 0) merge_equivalent(cycle);
       if (hypotheses.size() == 1 && !window && hypotheses[0].start <= cycle) replay();
     endfunction
 
+    // Accounts whose sums differ but whose slots agree over a whole period
+    // agree for ever, as the sums repeat after one period, and no transfer
+    // can tell them apart. The first stands for them all.
+    function void merge_equivalent(longint cycle);
+      slot_account first;
+      slot_account best;
+      int          limit;
+      best = hypotheses[0];
+      foreach (hypotheses[i]) if (hypotheses[i].doubts < best.doubts) best = hypotheses[i];
+      first = hypotheses[0].copy();
+      if (first.period <= SLOT_STEP) return;
+      limit = first.period;
+      foreach (hypotheses[i]) begin
+        slot_account other;
+        slot_account reference;
+        if (i == 0) continue;
+        if (hypotheses[i].start > cycle || hypotheses[i].period != first.period || hypotheses[i].position != first.position) return;
+        other     = hypotheses[i].copy();
+        reference = first.copy();
+        for (int k = 1; k <= limit; k++) begin
+          if (reference.advance(cycle + k) != other.advance(cycle + k)) return;
+        end
+      end
+      hypotheses = '{best};
+      merged = 1;
+    endfunction
+
     // The phase is known: the logged cycles are checked again from the
-    // account's own start.
+    // account's own start, with its writes at their cycles.
     function void replay();
       int count [CARRIERS];
       slot_account found;
       found  = hypotheses[0];
       locked = 1;
       if (base != null) account = base.copy();
-      else account = new(found.start);
-      account.change = found.change;
+      else account = new(found.start, period);
+      replay_changes = found.change_cycle;
+      replay_values  = found.change_value;
       hypotheses.delete();
       for (int c = 0; c < CARRIERS; c++) begin
         count[c] = sent[c];
@@ -1022,10 +1115,11 @@ package carrier_sync_tb_pkg;
       for (int c = 0; c < CARRIERS; c++) begin
         if (count[c] != sent[c]) report_error("transmit replay lost count");
       end
-      if (change_pending) begin
-        if (account.change >= 0) report_error("slot period change not reached in replay");
-        change_pending = 0;
-      end
+      if (replay_changes.size() > 0) report_error("slot period change not reached in replay");
+      if (account.sum != found.sum || account.position != found.position) report_error("transmit replay ended in another slot state");
+      period = account.period;
+      write_values.delete();
+      write_closes.delete();
       base   = null;
       merged = 0;
       forget_log();
@@ -1045,16 +1139,15 @@ package carrier_sync_tb_pkg;
     function string describe();
       if (!running) return "transmit port not running";
       if (broken) return "slot phase lost";
-      if (blind) return "slots not judged at this period";
+      if (blind) return "slots not judged after overlapping writes of the period";
       if (!locked) begin
         string text;
-        text = $sformatf("slot phase open among %0d accounts%s", hypotheses.size(),
-                         change_pending ? $sformatf(", period change to %0d pending", new_period) : "");
-        foreach (hypotheses[i]) if (i < 4) text = {text, $sformatf("; start %0d change %0d sum %0d next carrier %0d",
-                                                    hypotheses[i].start, hypotheses[i].change, hypotheses[i].sum, hypotheses[i].position)};
+        text = $sformatf("slot phase open among %0d accounts, %0d writes of the period", hypotheses.size(), write_values.size());
+        foreach (hypotheses[i]) if (i < 4) text = {text, $sformatf("; start %0d period %0d sum %0d next carrier %0d",
+                                                    hypotheses[i].start, hypotheses[i].period, hypotheses[i].sum, hypotheses[i].position)};
         return text;
       end
-      return $sformatf("slot phase known, period %0d", period);
+      return $sformatf("slot phase known, period %0d", account.period);
     endfunction
   endclass
 

@@ -28,7 +28,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: bench-150 bench-fault reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -767,6 +767,43 @@ grid-study: export POWERS = $(STUDY_POWERS)
 grid-study: export SOURCES = $(FEED_POINTS)
 grid-study: export STUDY_DIR := $(STUDY_DIR)
 grid-study: export OHMS = $(STUDY_OHMS)
+
+# ----------------------------------------------------------------------------
+# Testbench at 150 MHz and against release 1.4
+# ----------------------------------------------------------------------------
+
+# The sign-off command's bench check at 150 MHz, on a configuration and
+# design description made from the committed ones with the 150 MHz limits
+# and +core_khz=150000 on every run. BENCH_CHECKS=bench,coverage,mutants
+# adds the other function checks.
+BENCH_150_DIR ?= build/bench_150
+BENCH_CHECKS  ?= bench
+BENCH_JOBS    ?= 4
+
+bench-150:
+	@rm -rf $(BENCH_150_DIR) && mkdir -p $(BENCH_150_DIR)
+	python3 scripts/bench_config.py 150000 signoff/carrier_sync_150.limits.toml $(BENCH_150_DIR)
+	signoff run $(BENCH_150_DIR)/config.toml --only design,$(BENCH_CHECKS) --out $(BENCH_150_DIR)/out -j $(BENCH_JOBS)
+
+# The bench must fail on release 1.4's RTL, which lacks TX_SLOT_PERIOD and
+# the transmit stop, at both clocks. That RTL is commit 3f0af25's rtl/ with
+# the change's patch of that commit applied.
+BENCH_FAULT_DIR ?= build/bench_fault
+RELEASE_14      := 3f0af25
+
+bench-fault:
+	@rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)/release
+	git archive $(RELEASE_14) rtl eco/unlock_misses_rtl.patch | tar -x -C $(BENCH_FAULT_DIR)/release
+	patch -s -p1 -d $(BENCH_FAULT_DIR)/release < $(BENCH_FAULT_DIR)/release/eco/unlock_misses_rtl.patch
+	@status=0; for grade in 137500:signoff/carrier_sync.limits.toml 150000:signoff/carrier_sync_150.limits.toml; do \
+	  khz=$${grade%%:*}; dir=$(BENCH_FAULT_DIR)/$$khz; mkdir -p $$dir; \
+	  python3 scripts/bench_config.py $$khz $${grade#*:} $$dir $(BENCH_FAULT_DIR)/release/rtl || exit 1; \
+	  signoff run $$dir/config.toml --only design,bench --out $$dir/out -j $(BENCH_JOBS) > $$dir/bench.log 2>&1; \
+	  line=$$(grep -m1 '^FAIL  bench' $$dir/bench.log); \
+	  if [ -z "$$line" ]; then tail -5 $$dir/bench.log; echo "MISSED bench at $$khz kHz: passed on release 1.4's RTL"; status=1; continue; fi; \
+	  grep -E '^ +fail ' $$dir/bench.log | cut -c1-160; \
+	  echo "caught bench at $$khz kHz (release 1.4's RTL): $$line"; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -189,6 +189,12 @@ package carrier_sync_model_pkg;
     bit  sync_exact [CARRIERS];
     int  samples    [CARRIERS];
 
+    // A frequency step applies in the cycle in which the window's close is
+    // decided, some cycles after the deciding sample. Where the stimulus
+    // holds the carrier's next sample back until then, the step applies to
+    // that sample and the model stays exact.
+    bit  steps_held;
+
     // ambiguities of the stimulus, for the testbench to report
     int    ambiguities;
     string ambiguity_text;
@@ -210,15 +216,18 @@ package carrier_sync_model_pkg;
     longint energy;
     bit     detect     [ROOTS];
     bit     state_changed;
+    bit     stepped;
     int     results_seen [CARRIERS];
     int     locks_seen   [CARRIERS];
     int     peaks_seen   [CARRIERS];
     int     unlocks_seen [CARRIERS];
     int     misses_seen  [CARRIERS];
     int     unlock_count [CARRIERS];
+    int     peaks_since_lock [CARRIERS];
 
     function new();
       slot_period = SLOT_PERIOD_RESET;
+      steps_held  = 0;
       reset_registers();
       clear();
     endfunction
@@ -300,6 +309,7 @@ package carrier_sync_model_pkg;
         unlocks_seen[c]      = 0;
         misses_seen[c]       = 0;
         unlock_count[c]      = 0;
+        peaks_since_lock[c]  = 0;
       end
     endfunction
 
@@ -534,8 +544,11 @@ package carrier_sync_model_pkg;
       if (freq_loop_en && peak_error != 0) begin
         step = 1 << freq_step_shift;
         freq_word[c] = sign_extend24(peak_error > 0 ? freq_word[c] + step : freq_word[c] - step);
-        sync_exact[c] = 0;
-        data_exact[c] = 0;
+        stepped = 1;
+        if (!steps_held) begin
+          sync_exact[c] = 0;
+          data_exact[c] = 0;
+        end
       end
       boundary[c] = int'(modulo(peak_position[c] + strobe_offset, half_frame));
       state_changed = 1;
@@ -583,6 +596,7 @@ package carrier_sync_model_pkg;
         window_found[c]   = 0;
         window_metric[c]  = 0;
         locks_seen[c]++;
+        peaks_since_lock[c] = 0;
         peak_update(c, 0, best_position[c], best_metric[c], best_freq_error[c]);
       end
     endfunction
@@ -625,6 +639,7 @@ package carrier_sync_model_pkg;
           miss_count[c]     = 0;
           miss_uncertain[c] = 0;
           peaks_seen[c]++;
+          peaks_since_lock[c]++;
           peak_update(c, error, window_position[c], window_metric[c], window_freq_error[c]);
         end else begin
           miss_count[c]++;
@@ -644,6 +659,16 @@ package carrier_sync_model_pkg;
           end
         end
       end
+    endfunction
+
+    // A close whose outcome the stimulus could not place: the carrier
+    // unlocked with the count that it reached.
+    function void unlock_now(int c);
+      locked[c]       = 0;
+      searching[c]    = 0;
+      unlocks_seen[c]++;
+      unlock_count[c] = miss_count[c];
+      state_changed   = 1;
     endfunction
 
     function void loop_result(int c);
@@ -672,6 +697,7 @@ package carrier_sync_model_pkg;
       strobe_uncertain = 0;
       strobe_cycles    = 0;
       state_changed    = 0;
+      stepped          = 0;
       if (c < 0 || c >= CARRIERS) return;
       samples[c]++;
       rotate(c, sample_i(word), sample_q(word));

@@ -503,6 +503,11 @@ module carrier_sync_tb;
 
   longint unlock_strobe_accept [CARRIERS];
 
+  // A carrier's samples are held back for this many cycles after one that
+  // steps its frequency word, well past the close's decision, so that the
+  // model knows the first sample of the new word.
+  localparam int STEP_HOLD = 240;
+
   function automatic void accept_sample(int carrier, logic [31:0] data);
     int ambiguities;
     int unlocks;
@@ -515,7 +520,20 @@ module carrier_sync_tb;
     end
     ambiguities = model.ambiguities;
     unlocks     = model.unlocks_seen[carrier];
+    if (cycle < traffic.hold_until[carrier]) begin
+      model.sync_exact[carrier] = 0;
+      model.data_exact[carrier] = 0;
+    end
     model.process(carrier, data);
+    if (model.stepped && model.steps_held) begin
+      traffic.hold_until[carrier] = cycle + STEP_HOLD;
+      for (int i = 1; i < offered_carrier.size(); i++) begin
+        if (offered_carrier[i] == carrier) begin
+          model.sync_exact[carrier] = 0;
+          model.data_exact[carrier] = 0;
+        end
+      end
+    end
     if (model.unlocks_seen[carrier] != unlocks && model.strobe && !model.strobe_uncertain) unlock_strobe_accept[carrier] = cycle;
     if (model.ambiguities != ambiguities) report_note($sformatf("stimulus ambiguity, %s", model.ambiguity_text));
     if (model.data_exact[carrier]) begin
@@ -540,6 +558,7 @@ module carrier_sync_tb;
   apb_phase_t apb_phase;
   int         apb_wait_count;
   longint     apb_start_cycle;
+  longint     apb_start_edge;
   bit         apb_master_reset;
 
   // The master is reset together with the bridge. A reset that ends between
@@ -602,6 +621,7 @@ module carrier_sync_tb;
     apb_pwdata  = write ? wdata : bench_random.next();
     apb_phase   = APB_SETUP;
     apb_start_cycle = cycle;
+    apb_start_edge  = apb_edge_now();
     @(negedge apb_clk);
     if (apb_rst_n !== 1'b1 || apb_master_reset) begin
       apb_phase = APB_IDLE;
@@ -1253,7 +1273,7 @@ module carrier_sync_tb;
     logic [31:0] freq;
     int first_freq [CARRIERS];
 
-    watchdog(2500000.0);
+    watchdog(7000000.0);
     reset_all();
     config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
     config_write(REG_HALF_FRAME, half);
@@ -1363,9 +1383,28 @@ module carrier_sync_tb;
   // Unlock count against its setting
   // ==========================================================================
 
-  // The carriers of the mask take one sample a cycle between them, so a
-  // half-frame of 128 results passes in 2,048 cycles for each carrier. Their
-  // FIFOs overflow, so their words are not checked.
+  // Every carrier is fed at its own rate of 15.36 Msps, so a half-frame of
+  // 128 results takes 2,048 samples of each, its FIFO stays near its target
+  // and its words are checked. Carriers that a phase does not use carry
+  // noise alone.
+  task automatic feed_real();
+    for (int c = 0; c < CARRIERS; c++) traffic.paused[c] = 0;
+    start_traffic(TRAFFIC_NOMINAL);
+  endtask
+
+  function automatic void quiet_signals();
+    for (int c = 0; c < CARRIERS; c++) begin
+      traffic.signal[c].pss_root   = -1;
+      traffic.signal[c].noise_rms  = 300.0;
+      traffic.signal[c].tone_rms   = 0.0;
+      traffic.signal[c].dc         = 0.0;
+      traffic.signal[c].full_scale = 0;
+      traffic.signal[c].pss_absent.delete();
+    end
+  endfunction
+
+  // The carrier of the mask alone takes one sample a cycle, so a half-frame
+  // passes in 2,048 cycles. Its FIFO overflows, so its words are not checked.
   task automatic feed_fast(int mask);
     for (int c = 0; c < CARRIERS; c++) begin
       traffic.paused[c] = !mask[c];
@@ -1378,10 +1417,10 @@ module carrier_sync_tb;
     start_traffic(TRAFFIC_ROTATE);
   endtask
 
-  // A PSS in each of the carrier's next count half-frames, but for a gap of
-  // gap_count from half-frame gap_first. A lock and a found peak come
-  // before every fade, so that the window after the lock, which never
-  // opened, leaves no doubt about the count.
+  // A PSS in each of the carrier's next count half-frames (every one for a
+  // count of -1), but for a gap of gap_count from half-frame gap_first. A
+  // lock and a found peak come before every fade, so that the window after
+  // the lock, which never opened, leaves no doubt about the count.
   function automatic void fade_signal(int c, int count, int gap_first, int gap_count);
     pss_signal(c, c % 3, traffic.signal[c].index + 300 + 16 * c, SHORT_HALF_FRAME * 16, count, 0.0);
     traffic.signal[c].pss_gap_first = gap_first;
@@ -1389,13 +1428,19 @@ module carrier_sync_tb;
     traffic.signal[c].tone_rms      = 0.0;
     traffic.signal[c].dc            = 0.0;
     traffic.signal[c].full_scale    = 0;
+    traffic.signal[c].pss_absent.delete();
+  endfunction
+
+  // no PSS after the one under way, so the fade starts at the next window
+  function automatic void end_pss(int c);
+    traffic.signal[c].pss_count = traffic.signal[c].pss_occurrence() + 1;
   endfunction
 
   task automatic wait_misses(int c, int count);
     longint start;
     start = cycle;
     while (model.misses_seen[c] < count) begin
-      if (cycle - start > 60000) begin
+      if (cycle - start > 150000) begin
         report_error($sformatf("stimulus: carrier %0d has %0d of %0d misses in the model", c, model.misses_seen[c], count));
         return;
       end
@@ -1407,7 +1452,7 @@ module carrier_sync_tb;
     longint start;
     start = cycle;
     while (model.peaks_seen[c] < count) begin
-      if (cycle - start > 60000) begin
+      if (cycle - start > 150000) begin
         report_error($sformatf("stimulus: carrier %0d has %0d of %0d found peaks in the model", c, model.peaks_seen[c], count));
         return;
       end
@@ -1444,54 +1489,47 @@ module carrier_sync_tb;
     quiet_end();
   endtask
 
-  // At a setting of 8, carrier 0 misses every window after its first peak
-  // and carrier 1 misses 7 and then finds the next. Carrier 2 then misses
-  // once at a setting of 1. Carrier 4 has a count of 5 when the setting
-  // falls to 3, and carrier 5 a count of 2 when it rises to 6.
-  task automatic unlock_counts();
-    report_note("unlock after 8 misses and after 1, a peak after 7, and settings written in fades");
+  task automatic unlock_phase_start();
     reset_all();
-    wait_clear_seen();
     forget_events();
     traffic.tag_error_period = 0;
+    quiet_signals();
+  endtask
+
+  // At a setting of 8, carrier 0 misses every window after its first peak
+  // and carrier 1 misses 7 and then finds the next. Carrier 4 has a count
+  // of 5 when carrier 0 unlocks, and the setting then falls to 3, and
+  // carrier 5 a count of 2 when it rises to 6. Carrier 2 tracks its PSS
+  // until it misses once at a setting of 1.
+  task automatic unlock_counts();
+    report_note("unlock after 8 misses and after 1, a peak after 7, and settings written in fades");
+    unlock_phase_start();
     config_write(REG_CONTROL, unlock_field(8));
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
-
-    // eight misses, and a peak after seven
     fade_signal(0, 2, 0, 0);
     fade_signal(1, 10, 2, 7);
-    feed_fast(6'h03);
+    fade_signal(2, -1, 0, 0);
+    fade_signal(4, -1, 0, 0);
+    fade_signal(5, -1, 0, 0);
+    feed_real();
+
+    // eight misses, and a peak after seven
     for (int k = 1; k <= 7; k++) begin
       wait_misses(0, k);
       wait_misses(1, k);
       expect_locked(0, 1, $sformatf("after %0d of 8 misses", k));
       expect_locked(1, 1, $sformatf("after %0d of 8 misses", k));
+      if (k == 3) end_pss(4);
+      if (k == 7) end_pss(5);
     end
     wait_misses(0, 8);
     expect_locked(0, 0, "after 8 of 8 misses");
     if (model.unlock_count[0] != 8) report_error($sformatf("stimulus: carrier 0 unlocked at a count of %0d in the model", model.unlock_count[0]));
     wait_peaks(1, 2);
     expect_locked(1, 1, "after a peak found after 7 of 8 misses");
-    wait_misses(1, 8);
-    expect_locked(1, 1, "at the first miss after that peak");
-    if (model.miss_count[1] != 1 || model.locks_seen[1] != 1) report_error("stimulus: carrier 1 did not start its count again in the model");
-
-    // one miss
-    fade_signal(2, 2, 0, 0);
-    feed_fast(6'h04);
-    wait_peaks(2, 1);
-    unlock_setting(1);
-    expect_locked(2, 1, "at a setting of 1 before its first miss");
-    wait_misses(2, 1);
-    expect_locked(2, 0, "after 1 of 1 miss");
-    if (model.unlock_count[2] != 1) report_error($sformatf("stimulus: carrier 2 unlocked at a count of %0d in the model", model.unlock_count[2]));
 
     // the setting lowered below one count and raised in another fade
-    unlock_setting(8);
-    fade_signal(4, 2, 0, 0);
-    fade_signal(5, 6, 0, 4);
-    feed_fast(6'h30);
     wait_misses(4, 5);
     wait_misses(5, 1);
     if (model.miss_count[4] != 5 || model.miss_count[5] != 1) report_error("stimulus: carriers 4 and 5 not at counts of 5 and 1 in the model");
@@ -1501,6 +1539,9 @@ module carrier_sync_tb;
     wait_misses(4, 6);
     expect_locked(4, 0, "at its first miss after the setting fell below its count");
     if (model.unlock_count[4] != 6) report_error($sformatf("stimulus: carrier 4 unlocked at a count of %0d in the model", model.unlock_count[4]));
+    wait_misses(1, 8);
+    expect_locked(1, 1, "at the first miss after that peak");
+    if (model.miss_count[1] != 1 || model.locks_seen[1] != 1) report_error("stimulus: carrier 1 did not start its count again in the model");
     wait_misses(5, 2);
     expect_locked(5, 1, "after 2 of 3 misses");
     unlock_setting(6);
@@ -1511,68 +1552,116 @@ module carrier_sync_tb;
     wait_misses(5, 6);
     expect_locked(5, 0, "after 6 of 6 misses");
     if (model.unlock_count[5] != 6) report_error($sformatf("stimulus: carrier 5 unlocked at a count of %0d in the model", model.unlock_count[5]));
+
+    // one miss
+    unlock_setting(1);
+    expect_locked(2, 1, "at a setting of 1 before its first miss");
+    end_pss(2);
+    wait_misses(2, 1);
+    expect_locked(2, 0, "after 1 of 1 miss");
+    if (model.unlock_count[2] != 1) report_error($sformatf("stimulus: carrier 2 unlocked at a count of %0d in the model", model.unlock_count[2]));
+    unlock_words_checked(6'h37);
     final_events();
   endtask
 
-  // A core reset at a count of 3 of 8 returns the setting to 4 misses,
-  // which the next fade shows with CONTROL left at its reset value.
+  // the fading carriers' words were checked and none overflowed
+  function automatic void unlock_words_checked(int mask);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (mask[c] && !transmit.check_data[c]) report_error($sformatf("carrier %0d words not checked in a fade", c));
+    end
+  endfunction
+
+  // A core reset meets carrier 0 at a count of 3 and carrier 1 at a count
+  // of 1, with the setting at 8. It returns the setting to 4 misses, which
+  // the next fade shows with CONTROL left at its reset value, every loop on.
+  // The model then follows the frequency steps too, because each carrier's
+  // samples are held back after every step until its close has been
+  // decided, so the strobes and the status registers are checked as well
+  // as LOCKED.
   task automatic unlock_core_reset();
     logic [31:0] rdata;
     bit slverr;
     bit completed;
-    report_note("core reset in a fade at a setting of 8, then 4 misses at the reset value");
-    reset_all();
-    wait_clear_seen();
-    forget_events();
-    traffic.tag_error_period = 0;
+    int seen_before [2];
+    report_note("core reset in a fade at counts of 3 and 1 at a setting of 8, then 4 misses at the reset value");
+    unlock_phase_start();
     config_write(REG_CONTROL, unlock_field(8));
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
     fade_signal(0, 2, 0, 0);
-    feed_fast(6'h01);
+    fade_signal(1, 4, 0, 0);
+    feed_real();
     wait_misses(0, 3);
+    wait_misses(1, 1);
     expect_locked(0, 1, "after 3 of 8 misses");
+    expect_locked(1, 1, "after 1 of 8 misses");
+    if (model.miss_count[0] != 3 || model.miss_count[1] != 1) report_error("stimulus: carriers 0 and 1 not at counts of 3 and 1 in the model at the core reset");
     core_reset_pulse(5.0 * core_period);
     apb_access(0, REG_CONTROL, 0, rdata, slverr, completed);
     if (!completed || !slverr) report_error("CONTROL read in the first cycle after a core reset in a fade not answered with PSLVERR");
     wait_cleared();
     reg_expect(REG_CONTROL, 32'h0000_0037, "CONTROL after a core reset in a fade");
+    expect_locked(0, 0, "after a core reset in a fade");
+    expect_locked(1, 0, "after a core reset in a fade");
 
-    // Every loop is on at the reset value, so the model no longer predicts
-    // the strobes, and LOCKED is judged against the count alone.
+    model.steps_held = 1;
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
+    seen_before[0] = strobes.seen[0];
+    seen_before[1] = strobes.seen[1];
     fade_signal(0, 2, 0, 0);
-    feed_fast(6'h01);
+    fade_signal(1, 2, 0, 0);
+    feed_real();
+    wait_peaks(0, 1);
+    wait_peaks(1, 1);
+    check_carrier(0, 1);
+    check_carrier(1, 1);
     for (int k = 1; k <= 3; k++) begin
       wait_misses(0, k);
+      wait_misses(1, k);
       expect_locked(0, 1, $sformatf("after %0d of 4 misses at the reset value", k));
+      check_carrier(0, 1);
+      check_carrier(1, 1);
     end
     wait_misses(0, 4);
+    wait_misses(1, 4);
     expect_locked(0, 0, "after 4 of 4 misses at the reset value");
-    if (model.unlock_count[0] != 4) report_error($sformatf("stimulus: carrier 0 unlocked at a count of %0d in the model", model.unlock_count[0]));
+    expect_locked(1, 0, "after 4 of 4 misses at the reset value");
+    check_carrier(0, 1);
+    check_carrier(1, 1);
+    for (int c = 0; c < 2; c++) begin
+      if (model.unlock_count[c] != 4) report_error($sformatf("stimulus: carrier %0d unlocked at a count of %0d in the model", c, model.unlock_count[c]));
+      if (!model.sync_exact[c]) report_error($sformatf("carrier %0d no longer predicted with every loop on", c));
+      if (strobes.seen[c] - seen_before[c] < 3) report_error($sformatf("carrier %0d gave %0d frame strobes at the reset value of CONTROL", c, strobes.seen[c] - seen_before[c]));
+    end
+    model.steps_held = 0;
     final_events();
   endtask
 
-  // An APB reset at a count of 3 of 6 leaves the setting, and the count
-  // goes on.
+  // An APB reset meets carrier 2 at a count of 3 and carrier 3 at a count
+  // of 1 with the setting at 6. The first access after it reads CONTROL,
+  // and both counts go on. A second APB reset lands in a CONTROL write with
+  // carrier 3 at a count of 4, and the first access after it writes a
+  // setting of 5, which the write may or may not have been overtaken by.
+  // Carrier 3 then unlocks at exactly 5 misses.
   task automatic unlock_apb_reset();
     logic [31:0] value;
+    logic [31:0] rdata;
     bit slverr;
     bit completed;
     int restarts_before;
-    report_note("APB reset in a fade at a setting of 6");
-    reset_all();
-    wait_clear_seen();
-    forget_events();
-    traffic.tag_error_period = 0;
+    report_note("APB resets in a fade: a read and a write as the first access after each");
+    unlock_phase_start();
     config_write(REG_CONTROL, unlock_field(6));
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
     fade_signal(2, 2, 0, 0);
-    feed_fast(6'h04);
+    fade_signal(3, 4, 0, 0);
+    feed_real();
     wait_misses(2, 3);
+    wait_misses(3, 1);
     expect_locked(2, 1, "after 3 of 6 misses");
+    if (model.miss_count[2] != 3 || model.miss_count[3] != 1) report_error("stimulus: carriers 2 and 3 not at counts of 3 and 1 in the model at the APB reset");
     restarts_before = restarts;
     @(negedge apb_clk);
     #4.1;
@@ -1589,29 +1678,55 @@ module carrier_sync_tb;
     wait_misses(2, 6);
     expect_locked(2, 0, "after 6 of 6 misses, an APB reset after the third");
     if (model.unlock_count[2] != 6) report_error($sformatf("stimulus: carrier 2 unlocked at a count of %0d in the model", model.unlock_count[2]));
+
+    // an APB reset in a CONTROL write, then a write as the first access
+    wait_misses(3, 4);
+    expect_locked(3, 1, "after 4 of 6 misses");
+    quiet_begin();
+    apb_phase = APB_IDLE;
+    fork
+      apb_access(1, REG_CONTROL, unlock_field(3), rdata, slverr, completed);
+      begin
+        wait (apb_phase == APB_WAIT || apb_phase == APB_DONE);
+        #4.1;
+        apb_rst_n = 1'b0;
+        #45.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+    report_note($sformatf("CONTROL write met an APB reset: %s", !completed ? "abandoned" : slverr ? "PSLVERR" : "normal"));
+    if (completed && slverr) report_error("CONTROL write across an APB reset answered with PSLVERR");
+    config_write(REG_CONTROL, unlock_field(5));
+    reg_expect(REG_CONTROL, unlock_field(5), "CONTROL written in the first cycle after an APB reset in a fade");
+    quiet_end();
+    wait_misses(3, 5);
+    expect_locked(3, 0, "after 5 misses, the setting written as 5 after an APB reset at the fourth");
+    if (model.unlock_count[3] != 5) report_error($sformatf("stimulus: carrier 3 unlocked at a count of %0d in the model", model.unlock_count[3]));
     if (restarts != restarts_before) report_error("the datapath restarted in an APB reset in a fade");
+    unlock_words_checked(6'h0C);
     final_events();
   endtask
 
-  // BIST entry at a count of 1 of 2. The setting stays through BIST and the
-  // exit's memory clear, and the count starts again from the next lock.
+  // BIST entry with carrier 3 at a count of 1 and carrier 4 locked with no
+  // miss, at a setting of 2. The setting stays through BIST and the exit's
+  // memory clear, and each count starts again from the next lock.
   task automatic unlock_bist();
     logic [31:0] rdata;
     bit slverr;
     bit completed;
     int restarts_before;
-    report_note("BIST entry in a fade at a setting of 2");
-    reset_all();
-    wait_clear_seen();
-    forget_events();
-    traffic.tag_error_period = 0;
+    report_note("BIST entry in a fade at counts of 1 and 0 at a setting of 2");
+    unlock_phase_start();
     config_write(REG_CONTROL, unlock_field(2));
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
     fade_signal(3, 2, 0, 0);
-    feed_fast(6'h08);
+    fade_signal(4, -1, 0, 0);
+    feed_real();
     wait_misses(3, 1);
     expect_locked(3, 1, "after 1 of 2 misses");
+    expect_locked(4, 1, "tracking its PSS");
+    if (model.miss_count[4] != 0 || model.peaks_seen[4] == 0) report_error("stimulus: carrier 4 not tracking with no miss in the model");
     restarts_before = restarts;
     bist_request(1, 1.37);
     wait_cycles(60);
@@ -1627,12 +1742,54 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h0000_0010, "CONTROL after BIST and its memory clear");
     if (restarts != restarts_before + 1) report_error("BIST entry in a fade did not restart the datapath once");
     fade_signal(3, 2, 0, 0);
-    feed_fast(6'h08);
+    fade_signal(4, 2, 0, 0);
+    feed_real();
     wait_misses(3, 1);
+    wait_misses(4, 1);
     expect_locked(3, 1, "after 1 of 2 misses, after BIST");
+    expect_locked(4, 1, "after 1 of 2 misses, after BIST");
     wait_misses(3, 2);
-    expect_locked(3, 0, "after 2 of 2 misses, after BIST");
-    if (model.unlock_count[3] != 2 || model.locks_seen[3] != 1) report_error("stimulus: carrier 3 did not lock once and unlock at a count of 2 in the model");
+    wait_misses(4, 2);
+    for (int c = 3; c <= 4; c++) begin
+      expect_locked(c, 0, "after 2 of 2 misses, after BIST");
+      if (model.unlock_count[c] != 2 || model.locks_seen[c] != 1) report_error($sformatf("stimulus: carrier %0d did not lock once and unlock at a count of 2 in the model", c));
+    end
+    unlock_words_checked(6'h18);
+    final_events();
+  endtask
+
+  // With test_mode high: carrier 4 reaches a count of 3 at a setting of 8,
+  // the setting falls to 2 below that count, and the next miss unlocks it.
+  // A core reset shorter than a cycle then meets carrier 5 at a count of 1,
+  // and the first access after it is a CONTROL write, which the memory
+  // clear refuses.
+  task automatic unlock_test_mode();
+    logic [31:0] rdata;
+    bit slverr;
+    report_note("fades with test_mode high: the setting lowered below a count, and a core reset at a count of 1");
+    unlock_phase_start();
+    config_write(REG_CONTROL, unlock_field(8));
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_STROBE_OFFSET, 64);
+    fade_signal(4, 2, 0, 0);
+    fade_signal(5, 5, 0, 0);
+    feed_real();
+    wait_misses(4, 3);
+    expect_locked(4, 1, "after 3 of 8 misses in test mode");
+    unlock_setting(2);
+    expect_locked(4, 1, "once the setting fell to 2 below its count of 3 in test mode");
+    wait_misses(4, 4);
+    expect_locked(4, 0, "at its first miss after the setting fell below its count in test mode");
+    if (model.unlock_count[4] != 4) report_error($sformatf("stimulus: carrier 4 unlocked at a count of %0d in the model", model.unlock_count[4]));
+    wait_misses(5, 1);
+    expect_locked(5, 1, "after 1 miss in test mode");
+    unlock_words_checked(6'h30);
+    core_reset_pulse(2.0);
+    first_access(1, REG_CONTROL, unlock_field(8), rdata, slverr);
+    if (!slverr) report_error("CONTROL write in the first cycle after a core reset in a fade not answered with PSLVERR");
+    wait_cleared();
+    reg_expect(REG_CONTROL, 32'h0000_0037, "CONTROL after a core reset in test mode and a write in its memory clear");
+    expect_locked(5, 0, "after a core reset in a fade in test mode");
     final_events();
   endtask
 
@@ -1644,7 +1801,7 @@ module carrier_sync_tb;
     int half = SHORT_HALF_FRAME;
     logic [31:0] events;
 
-    watchdog(1000000.0);
+    watchdog(2500000.0);
     reset_all();
     config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
     config_write(REG_HALF_FRAME, half);
@@ -1688,7 +1845,215 @@ module carrier_sync_tb;
     reg_read(REG_EVENTS, events);
     if (events[0] !== 1'b0) report_error("QUEUE_OVERFLOW set");
     final_events();
+    close_decision();
   endtask
+
+  // ==========================================================================
+  // CONTROL written in the cycle in which a window's close is decided
+  // ==========================================================================
+
+  // Carrier 0 alone, one sample a cycle, locks on a PSS in every half-frame
+  // but the one of each trial, whose close is a miss. The sample that
+  // decides that close is held and accepted a chosen number of cycles after
+  // an access starts, always at an edge of apb_clk with the same place
+  // against core_clk, so that the access is performed in the same cycle
+  // after its start each time. A write of CONTROL that the close takes
+  // unlocks the carrier at this miss. A read of STATE, with the carrier
+  // set to unlock at its first miss, shows whether the close had been
+  // decided when the read was performed. Both outcomes are monotonic in the
+  // delay, and the write that lands in the last cycle in which the read
+  // still sees the carrier locked, the cycle of the decision, must keep the
+  // setting that stood before it.
+  longint apb_reference_edge;
+  longint apb_reference_cycle;
+
+  // index of the last falling edge of apb_clk, at 13.1 ns and every 20 ns on
+  function automatic longint apb_edge_now();
+    return longint'($rtoi(($realtime - 13.1) / 20.0 + 0.001));
+  endfunction
+
+  // falling edges of apb_clk between repeats of their place against core_clk
+  function automatic longint apb_phase_edges();
+    longint a;
+    longint b;
+    longint rest;
+    a = core_khz;
+    b = 50000;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return 50000 / a;
+  endfunction
+
+  // the next trial's edge at least some cycles ahead, and its core cycle
+  function automatic void apb_trial_edge(longint ahead, output longint target_edge, output longint start);
+    longint step;
+    step  = apb_phase_edges();
+    target_edge  = apb_reference_edge;
+    while (apb_reference_cycle + (target_edge - apb_reference_edge) * core_khz / 50000 < cycle + ahead || target_edge <= apb_edge_now()) target_edge += step;
+    start = apb_reference_cycle + (target_edge - apb_reference_edge) * core_khz / 50000;
+  endfunction
+
+  // the carrier's next sample decides a window's close that misses
+  function automatic bit deciding_sample_next();
+    return model.locked[0] && model.count[0] == 15 &&
+           model.decimated_count[0] == (model.peak_position[0] + 8) % model.half_frame && pending_of(0) == 0;
+  endfunction
+
+  task automatic close_trial(bit write, int delay, output bit outcome);
+    longint target_edge;
+    longint start;
+    longint release_cycle;
+    longint accepted_at;
+    logic [31:0] rdata;
+    logic [31:0] state;
+    bit slverr;
+    bit completed;
+    int occurrence;
+    int misses;
+
+    // locked with a peak found and no miss since, the PSS of the next
+    // half-frame left out
+    while (!(model.locked[0] && model.miss_count[0] == 0 && model.peaks_since_lock[0] > 0)) wait_cycles(16);
+    occurrence = traffic.signal[0].pss_occurrence();
+    traffic.signal[0].pss_absent[occurrence + 1] = 1;
+    misses = model.misses_seen[0];
+    while (!deciding_sample_next()) wait_cycles(1);
+    traffic.paused[0] = 1;
+
+    apb_trial_edge(200, target_edge, start);
+    release_cycle = start + delay;
+    apb_phase = APB_IDLE;
+    if (misses != model.misses_seen[0]) report_error("stimulus: a miss came before the trial's close");
+    fork
+      begin
+        while (apb_edge_now() < target_edge - 1) @(negedge apb_clk);
+        apb_access(write, write ? REG_CONTROL : carrier_register(0, REG_STATE), unlock_field(1), rdata, slverr, completed);
+      end
+      begin
+        while (cycle < release_cycle) begin
+          @(posedge core_clk);
+          #0.2;
+        end
+        release_strobe_sample(0);
+      end
+    join
+    wait_cycles(2);
+    accepted_at = last_accept_cycle;
+    traffic.paused[0] = 0;
+    if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
+    if (!completed || slverr) report_error("access of the close trial not completed normally");
+    if (model.misses_seen[0] != misses + 1) report_error("stimulus: the trial's close was not a miss in the model");
+    if (write) begin
+      config_apply(REG_CONTROL, unlock_field(1));
+      wait_cycles(300);
+      reg_read(carrier_register(0, REG_STATE), state);
+      outcome = !state[0];
+      if (outcome && model.locked[0]) model.unlock_now(0);
+      model_change_cycle[0] = cycle;
+    end else begin
+      outcome = rdata[0];
+    end
+    report_note($sformatf("%s started in cycle %0d, deciding sample accepted in cycle %0d (%0d): %s",
+                          write ? "CONTROL write" : "STATE read", start, accepted_at, delay,
+                          write ? (outcome ? "the close took the new setting" : "the close kept the setting before") :
+                                  (outcome ? "carrier still locked" : "carrier already unlocked")));
+    if (accepted_at != release_cycle) report_error($sformatf("stimulus: deciding sample accepted in cycle %0d, %0d expected", accepted_at, release_cycle));
+    trial_delay.push_back(delay);
+    trial_write.push_back(write);
+    trial_outcome.push_back(outcome);
+  endtask
+
+  int trial_delay   [$];
+  bit trial_write   [$];
+  bit trial_outcome [$];
+
+  // every trial of one kind agrees with a single boundary
+  function automatic void check_trials(bit write, int boundary);
+    foreach (trial_delay[i]) begin
+      if (trial_write[i] == write && trial_outcome[i] != (trial_delay[i] >= boundary)) begin
+        report_error($sformatf("%s trial at a delay of %0d disagrees with the boundary at %0d", write ? "CONTROL write" : "STATE read", trial_delay[i], boundary));
+      end
+    end
+  endfunction
+
+  // smallest delay with the outcome set, between one without it and one with it
+  task automatic close_boundary(bit write, int low, int high, output int found);
+    bit outcome;
+    found = high;
+    close_setting(write);
+    close_trial(write, low, outcome);
+    if (outcome) report_error($sformatf("stimulus: a delay of %0d already gives the later outcome", low));
+    close_setting(write);
+    close_trial(write, high, outcome);
+    if (!outcome) report_error($sformatf("stimulus: a delay of %0d does not give the later outcome", high));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      close_setting(write);
+      close_trial(write, middle, outcome);
+      if (outcome) high = middle;
+      else low = middle;
+    end
+    found = high;
+  endtask
+
+  // A write trial starts from a setting of 8 misses, a read trial from 1.
+  task automatic close_setting(bit write);
+    while (!(model.locked[0] && model.miss_count[0] == 0 && model.peaks_since_lock[0] > 0)) wait_cycles(16);
+    quiet_begin();
+    config_write(REG_CONTROL, unlock_field(write ? 8 : 1));
+    quiet_end();
+  endtask
+
+  task automatic close_decision();
+    int write_boundary;
+    int read_boundary;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    report_note("CONTROL written around the decision of a window's close");
+    unlock_phase_start();
+    config_write(REG_CONTROL, unlock_field(8));
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_STROBE_OFFSET, 64);
+    fade_signal(0, -1, 0, 0);
+    feed_fast(6'h01);
+
+    // the reference edge and its cycle
+    apb_access(0, REG_ID, 0, rdata, slverr, completed);
+    apb_reference_edge  = apb_start_edge;
+    apb_reference_cycle = apb_start_cycle;
+
+    // The write's outcome turns between two adjacent delays: one cycle
+    // later the write lands in the cycle of the decision and the close
+    // keeps the setting before it, one cycle earlier the close takes the
+    // new one. Two more trials on each side hold the turn to one place.
+    close_boundary(1, -130, 20, write_boundary);
+    foreach (extra_delays[i]) begin
+      bit outcome;
+      close_setting(1);
+      close_trial(1, write_boundary + extra_delays[i], outcome);
+    end
+    check_trials(1, write_boundary);
+
+    // The unlock of that close shows in STATE no earlier than the cycle
+    // after the decision, so a read performed in the cycle of a write that
+    // the close keeps out, or later, cannot see the carrier locked.
+    close_boundary(0, -130, 20, read_boundary);
+    check_trials(0, read_boundary);
+    report_note($sformatf("a write is taken by the close from a delay of %0d and kept out from %0d, a STATE read sees the carrier locked from %0d",
+                          write_boundary, write_boundary - 1, read_boundary));
+    if (read_boundary > write_boundary - 1) begin
+      report_error($sformatf("STATE read at a delay of %0d saw the carrier unlocked by a close that a write at that delay was still in time for", write_boundary - 1));
+    end
+    final_events();
+  endtask
+
+  int extra_delays [4] = '{-3, -2, 1, 2};
+
 
   // ==========================================================================
   // Run: carriers primed one at a time
@@ -1821,7 +2186,7 @@ module carrier_sync_tb;
       if (edge_values[i][12:0] <= SLOT_STEP) start_traffic(TRAFFIC_FULL);
       slot_period_write(edge_values[i]);
       wait_cycles(1000);
-      reg_expect(REG_TX_SLOT_PERIOD, edge_values[i] & 32'h1FFF, "TX_SLOT_PERIOD at an edge value");
+      reg_expect(REG_TX_SLOT_PERIOD, edge_values[i] & 32'h1FFF, "TX_SLOT_PERIOD at an target_edge value");
       check_slot_rate(1, $sformatf("written as %08h", edge_values[i]));
       if (edge_values[i][12:0] <= SLOT_STEP) begin
         start_traffic(TRAFFIC_NOMINAL);
@@ -1985,7 +2350,7 @@ module carrier_sync_tb;
     int waited;
     bit access_done;
 
-    watchdog(1400000.0);
+    watchdog(4000000.0);
     reset_all();
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_STROBE_OFFSET, 64);
@@ -2144,7 +2509,7 @@ module carrier_sync_tb;
     bit completed;
     int restarts_before;
 
-    watchdog(600000.0);
+    watchdog(3000000.0);
     reset_all();
     for (int c = 0; c < CARRIERS; c++) traffic.signal[c].noise_rms = 2500.0;
     config_write(REG_CONTROL, 0);
@@ -2374,9 +2739,9 @@ module carrier_sync_tb;
     if (!fall) begin
       while (mbist_done !== 1'b1 && cycle - bist_request_cycle < 4000) wait_cycles(1);
       done_edge = cycle - bist_request_cycle;
-      report_note($sformatf("mbist_done rose at edge %0d, the stop lasted %0d cycles", done_edge, stop_transfer_cycle - free_stop + 1));
+      report_note($sformatf("mbist_done rose at target_edge %0d, the stop lasted %0d cycles", done_edge, stop_transfer_cycle - free_stop + 1));
       if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en with a transmit wait");
-      else if (done_edge != expected_edge) report_error($sformatf("mbist_done rose at edge %0d after a stop of %0d cycles, expected %0d",
+      else if (done_edge != expected_edge) report_error($sformatf("mbist_done rose at target_edge %0d after a stop of %0d cycles, expected %0d",
                                                                  done_edge, stop_transfer_cycle - free_stop + 1, expected_edge));
       reg_expect(REG_BIST, 32'h0000_0001, "BIST after a march delayed by a transmit wait");
       bist_request(0, 0.9);
@@ -2412,7 +2777,7 @@ module carrier_sync_tb;
     end
     if (mbist_done !== 1'b1) report_error($sformatf("mbist_done not high 4000 cycles after mbist_en, %s faulty", name));
     else if (cycle - start != BIST_DONE_EDGE)
-      report_error($sformatf("mbist_done rose at edge %0d after mbist_en with %s faulty, expected %0d", cycle - start, name, BIST_DONE_EDGE));
+      report_error($sformatf("mbist_done rose at target_edge %0d after mbist_en with %s faulty, expected %0d", cycle - start, name, BIST_DONE_EDGE));
     if (mbist_fail !== 1'b1) report_error($sformatf("mbist_fail low with a stuck read bit in %s", name));
     reg_expect(REG_BIST, expected, $sformatf("BIST after a march with %s faulty", name));
     sram_fault_pkg::fault_macro = -1;
@@ -2435,7 +2800,7 @@ module carrier_sync_tb;
     longint march_length;
     int restarts_before;
 
-    watchdog(600000.0);
+    watchdog(3000000.0);
     reset_all();
     for (int c = 0; c < CARRIERS; c++) traffic.signal[c].noise_rms = 2500.0;
     config_write(REG_CONTROL, unlock_field(4));
@@ -2478,7 +2843,7 @@ module carrier_sync_tb;
     march_length    = bist_done_cycle - start;
     if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en");
     else if (march_length != BIST_DONE_EDGE)
-      report_error($sformatf("mbist_done rose at edge %0d after mbist_en, expected %0d", march_length, BIST_DONE_EDGE));
+      report_error($sformatf("mbist_done rose at target_edge %0d after mbist_en, expected %0d", march_length, BIST_DONE_EDGE));
     if (mbist_fail !== 1'b0) report_error("mbist_fail high on fault-free memories");
     reg_expect(REG_BIST, 32'h0000_0001, "BIST after a passing march");
     wait_cycles(57);
@@ -3061,7 +3426,7 @@ module carrier_sync_tb;
     int restarts_before;
     longint stalls_before;
 
-    watchdog(700000.0);
+    watchdog(3000000.0);
     reset_all();
     idle_watched = 1;
     lock_carrier_one();
@@ -3184,6 +3549,7 @@ module carrier_sync_tb;
     if (completed && (slverr || rdata !== ID_VALUE)) report_error($sformatf("ID read across an APB reset completed with %s%08h", slverr ? "PSLVERR, " : "", rdata));
     reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after an APB reset");
     final_events();
+    unlock_test_mode();
   endtask
 
   // ==========================================================================

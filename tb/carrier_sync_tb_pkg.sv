@@ -107,6 +107,7 @@ package carrier_sync_tb_pkg;
     int     pss_count;
     int     pss_gap_first;
     int     pss_gap_count;
+    bit     pss_absent [int];
     real    offset_cycles;
     real    tone_rms;
     real    tone_cycles;
@@ -151,6 +152,12 @@ package carrier_sync_tb_pkg;
       return value >= 32768 ? value - 65536 : value;
     endfunction
 
+    // the PSS occurrence under way or the last one begun
+    function int pss_occurrence();
+      if (pss_root < 0 || index < pss_first) return -1;
+      return int'((index - pss_first) / pss_period);
+    endfunction
+
     function logic [31:0] next();
       real    re;
       real    im;
@@ -175,7 +182,7 @@ package carrier_sync_tb_pkg;
       if (pss_root >= 0 && index >= pss_first) begin
         occurrence = (index - pss_first) / pss_period;
         offset     = (index - pss_first) % pss_period;
-        if (offset < 1024 && (pss_count < 0 || occurrence < pss_count) &&
+        if (offset < 1024 && (pss_count < 0 || occurrence < pss_count) && !pss_absent.exists(int'(occurrence)) &&
             (occurrence < pss_gap_first || occurrence >= pss_gap_first + pss_gap_count)) begin
           re += pss_rms * pss_wave_real[pss_root][offset];
           im += pss_rms * pss_wave_imag[pss_root][offset];
@@ -208,6 +215,7 @@ package carrier_sync_tb_pkg;
     carrier_signal signal [CARRIERS];
     traffic_mode_t mode;
     bit            paused [CARRIERS];
+    longint        hold_until [CARRIERS];
     bit            valid_pattern [];
     int            pattern_period;
     longint        pattern_start;
@@ -228,6 +236,7 @@ package carrier_sync_tb_pkg;
       for (int c = 0; c < CARRIERS; c++) begin
         signal[c] = new(seed * 7 + 101 * (c + 1));
         paused[c] = 0;
+        hold_until[c] = 0;
       end
       mode              = TRAFFIC_OFF;
       pattern_start     = 0;
@@ -391,7 +400,7 @@ package carrier_sync_tb_pkg;
         end
         default: at_boundary = 1;
       endcase
-      if (c >= 0 && paused[c]) c = -1;
+      if (c >= 0 && (paused[c] || cycle < hold_until[c])) c = -1;
       if (c >= 0) begin
         data = signal[c].next();
         tag  = c[2:0];

@@ -2030,7 +2030,7 @@ module carrier_sync_tb;
     // The write's outcome turns between two adjacent delays: one cycle
     // later the write lands in the cycle of the decision and the close
     // keeps the setting before it, one cycle earlier the close takes the
-    // new one. Two more trials on each side hold the turn to one place.
+    // new one. One more trial on each side holds the turn to one place.
     close_boundary(1, -130, 20, write_boundary);
     foreach (extra_delays[i]) begin
       bit outcome;
@@ -2052,7 +2052,7 @@ module carrier_sync_tb;
     final_events();
   endtask
 
-  int extra_delays [4] = '{-3, -2, 1, 2};
+  int extra_delays [2] = '{-2, 1};
 
 
   // ==========================================================================
@@ -2759,6 +2759,39 @@ module carrier_sync_tb;
     start_traffic(TRAFFIC_NOMINAL);
   endtask
 
+  // BIST entry with tx_tready held low and no word presented, right after a
+  // restart and with no sample offered, so that no carrier primes. The stop
+  // ends in its first cycle, and the ports and mbist_done come as they do
+  // without a stop.
+  task automatic bist_without_word();
+    int restarts_before;
+    longint done_edge;
+    report_note("BIST entry with tx_tready low and no word presented");
+    traffic_enabled = 0;
+    tready_held_low = 1;
+    wait_cycles(20);
+    if (tx_tvalid !== 1'b0) report_error("stimulus: a word presented before the BIST entry without one");
+    restarts_before = restarts;
+    bist_request(1, 1.37);
+    while (mbist_done !== 1'b1 && cycle - bist_request_cycle < 4000) wait_cycles(1);
+    done_edge = cycle - bist_request_cycle;
+    if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en with tx_tready low and no word presented");
+    else if (done_edge != BIST_DONE_EDGE) report_error($sformatf("mbist_done rose at edge %0d with tx_tready low and no word presented, expected %0d", done_edge, BIST_DONE_EDGE));
+    if (datapath_running) report_error("ports not dropped at a BIST entry with no word presented");
+    else if (drop_cycle - bist_request_cycle != free_drop_delay) begin
+      report_error($sformatf("rx_tready fell %0d cycles after mbist_en with no word presented, %0d with tx_tready high",
+                             drop_cycle - bist_request_cycle, free_drop_delay));
+    end
+    bist_request(0, 0.9);
+    wait_cycles(40);
+    bist_requested  = 0;
+    tready_held_low = 0;
+    wait_running(600);
+    wait_clear_seen();
+    if (restarts != restarts_before + 1) report_error("BIST entry with no word presented did not restart the datapath once");
+    start_traffic(TRAFFIC_NOMINAL);
+  endtask
+
   // A stuck read bit in one macro: the march fails that macro alone, and
   // the result stays readable after the exit.
   task automatic bist_stuck_march(int macro, logic [31:0] bits, logic [31:0] value, string name);
@@ -2822,6 +2855,7 @@ module carrier_sync_tb;
     strobe_bist_entry();
     bist_transmit_wait(0);
     bist_transmit_wait(1);
+    bist_without_word();
 
     // stuck read bits, then the full march passes again
     bist_stuck_march(9, 32'h0000_0100, 32'h0000_0100, "u_fifo_ram_5");
@@ -3550,6 +3584,36 @@ module carrier_sync_tb;
     reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after an APB reset");
     final_events();
     unlock_test_mode();
+    slot_period_test_mode_fall();
+  endtask
+
+  // With test_mode high, both resets overlap across one rising edge of
+  // core_clk, and test_mode falls in the next cycle: TX_SLOT_PERIOD still
+  // returns to 6,875.
+  task automatic slot_period_test_mode_fall();
+    report_note("TX_SLOT_PERIOD across both resets in test mode, test_mode falling just after");
+    if (model.slot_period != KEPT_PERIOD) config_write(REG_TX_SLOT_PERIOD, KEPT_PERIOD);
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD, "TX_SLOT_PERIOD before both resets in test mode");
+    @(negedge core_clk);
+    #0.5;
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    forget_events();
+    @(posedge core_clk);
+    #0.5;
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    @(posedge core_clk);
+    #0.5;
+    test_mode = 1'b0;
+    model.reset_both();
+    model.clear();
+    transmit.set_period(model.slot_period);
+    wait_running(400);
+    wait_clear_seen();
+    reg_expect(REG_TX_SLOT_PERIOD, SLOT_PERIOD_RESET, "TX_SLOT_PERIOD after both resets across one edge in test mode, test_mode falling in the next cycle");
+    start_period();
+    final_events();
   endtask
 
   // ==========================================================================

@@ -164,6 +164,9 @@ supply currents of a placed or routed layout, `make power-results` the
 power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
 DRC deck with its extra rules, `make power-breakdown` a sign-off run's power
 by unit and kind, `make setup-paths` the worst setup paths before repair,
+`make bench-150` the testbench at 150 MHz through the sign-off command's bench
+check (`BENCH_CHECKS=bench,coverage,mutants` adds coverage and mutants), `make
+bench-fault` the testbench failing on release 1.4's RTL at both clocks,
 `make eco ECO=NAME` a functional change's layout and GDS on the routed
 database of the release, in metal alone on the spare cells where
 `eco/NAME_patch.sv` exists and with new cells elsewhere (`ECO_KIND`;

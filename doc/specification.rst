@@ -1376,52 +1376,184 @@ relies on the macro holding B_DOUT between reads.
 
 A reference model, written from this specification, predicts bit-exactly the
 frequency correction, the decimator, the correlator's sums and metric, the
-resampler outputs and the transmit order. The self-checking top-level
-testbench compares the design against it. Its workload run holds the six
-carriers at 92.16 Msps, with bursts of back-to-back and same-carrier samples,
-and every correlator in acquisition on all three roots (HOLD_ACQUIRE set), and
-then offers one sample per cycle for at least 2,000 cycles. It fails on any
-stall, FIFO overflow or underflow, queue overflow, or carrier that leaves
-acquisition.
+loop controller's state, the resampler outputs and the transmit order. The
+self-checking top-level testbench compares the design against it, follows
+the transmit slots with an accumulator of its own (section 3.8), and checks
+every frame strobe, every transmitted word whose carrier the model predicts
+and every register read against the model.
 
-The ``reset_traffic`` run resets each domain alone in mid-traffic, with a
-sample of a bad tag and a register access in flight, and accesses the
-receive port and every register in the first cycle after each reset and
-clear ends, in func mode and with ``test_mode`` high. It checks every control
-output in every cycle of each reset and memory clear.
+The testbench takes the core clock as an exact frequency in kHz
+(``+core_khz``). Each clock edge is placed from its own count, so the mean
+period is exact and no edge is more than 1 ps off its place. The receive
+stream is paced at 4,608 samples in every TX_SLOT_PERIOD cycles, and every
+rate is computed from counts of cycles and that frequency, never from a
+period. Without ``+core_khz`` the bench takes the period that the sign-off
+command passes, to the nearest 100 kHz.
 
-The whole sign-off run of the release 1.3 layout (run 031, commit a1d3321)
-gives the testbench, coverage and mutant figures below.
+Every run passes at 137.5 MHz, as ``signoff/carrier_sync.toml`` runs it, and
+at 150 MHz. ``make bench-150`` runs the sign-off command's bench check at
+150 MHz on a configuration and design description that it writes under
+``build/bench_150`` from the committed ones, with the 150 MHz limits,
+``core_clk`` at 6.6666 ns and ``+core_khz=150000`` on every run.
+``make bench-150 BENCH_CHECKS=bench,coverage,mutants`` adds coverage and
+mutants. ``make bench-fault`` runs the bench on the RTL of release 1.4
+(commit 3f0af25's ``rtl/`` with that commit's ``eco/unlock_misses_rtl.patch``
+applied) at both clocks, and passes only when the bench fails at both.
 
-.. list-table:: Testbench, coverage and mutants
+After both resets the bench writes TX_SLOT_PERIOD where the clock needs
+another value than 6,875, and then pulses the core reset alone, which keeps
+the register and starts the accumulator again from zero, so that no slot
+before the write is in doubt. It writes the register again only after both
+resets together, never after a reset of one domain alone.
+
+The receive-to-FIFO delay (16 cycles, 17 for a second or skid output) and its
+bound of 18 cycles stand once, in the model package. The checker takes a
+word written up to the bound as in time, and learns the read latency and
+the priming delay from the transfers, so that a setting of the design that
+adds a pipeline cycle within the bound needs no change of the bench. No such
+setting exists yet, so this has not been run.
+
+The transmit checker finds the slot phase after each clear among the
+accounts of the accumulator that fit the transfers, and a write of
+TX_SLOT_PERIOD in mid-traffic among the cycles in which it can take effect,
+from the start of the access to 40 cycles after its end. Each account keeps
+its own sum, period and next carrier, so writes in quick succession and
+periods of 4,608 or less, whose sum runs modulo 8,192, are followed to the
+slot. Accounts whose slots agree over a whole period cannot be told apart at
+the port and are taken as one. Once one account remains, the logged cycles
+are checked again: every slot in its cycle, the carriers in fixed order,
+owed slots served in order, and the priming and underflow timing. The rule
+that a word presented on the transmit port stays until it is taken is
+asserted at every rising edge of every run outside a core reset.
+
+The sign-off command takes twelve runs at most and the bench has twelve, so
+the checks of releases 1.4 and 1.5 are phases of existing runs. The runs and
+the phases added in release 1.5 are listed below.
+
+.. list-table:: Runs of the testbench
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 14 40 46
+
+   * - Run
+     - Checks
+     - Phases of release 1.5
+   * - ``workload``
+     - Six carriers at 92.16 Msps with bursts, every correlator in
+       acquisition, then one sample a cycle for 2,200 cycles, with no stall
+     - Rates over three whole slot periods from cycle counts, 92.16 Msps or
+       more at both clocks
+   * - ``datapath``
+     - Every word against the model in open loop, transmit backpressure,
+       samples of bad tags
+     - None
+   * - ``acquire``
+     - Acquisition, tracking, strobe widths, frequency loop, unlock counts
+     - Fades at each carrier's own rate with every word checked
+   * - ``burst``
+     - The review's correlator queue burst
+     - A CONTROL write and a STATE read swept in single cycles against the
+       decision of a window's close (section 12.1.4)
+   * - ``startup``
+     - Carriers primed one at a time, slots over whole periods
+     - TX_SLOT_PERIOD of 6,875 and 7,500 written in mid-traffic, two whole
+       periods at each
+   * - ``underflow``
+     - FIFO underflow and overflow, their flags and priming
+     - Slot rates at 8,191, 0xA5A5_3AF0 (6,896), 4,609, 4,608, 4,607 and 0,
+       each written in mid-traffic, and the clock's value after each of the
+       last three
+   * - ``core_reset``
+     - A core reset at every phase of an access, STROBE_WIDTH writes
+     - TX_SLOT_PERIOD at 7,500 through a core reset alone in mid-traffic,
+       a write of it in the memory clear refused, writes met by a core
+       reset at three points, fades at two counts, a fade at CONTROL's reset
+       value
+   * - ``apb_reset``
+     - An APB reset at every phase of an access
+     - TX_SLOT_PERIOD through an APB reset, written as the first access
+       after one, fades at two counts, an APB reset in a CONTROL write in a
+       fade
+   * - ``mbist``
+     - BIST in mid-traffic, planted faults, requests falling at the end of
+       the march
+     - BIST entry with a word presented and ``tx_tready`` held low, with and
+       without ``mbist_en`` falling in the wait, and with ``tx_tready`` low
+       and no word, fades at two counts
+   * - ``registers``
+     - Reset values, fields, read-only and unmapped addresses, sticky flags
+     - TX_SLOT_PERIOD after both resets, each bit alone, the edge values
+   * - ``fill_loop``
+     - The fill loop closed, its ratio against the fill
+     - TX_SLOT_PERIOD 0.3% above the clock's value, and the other grade's
+       value
+   * - ``reset_traffic``
+     - Each reset alone in mid-traffic, accesses in the first cycle after
+       each, in func mode and with ``test_mode`` high
+     - Both resets with an APB reset of under two cycles inside a core
+       reset, both in test mode, both across one edge in test mode with
+       ``test_mode`` falling in the next cycle, a fade with ``test_mode``
+       high
+
+The figures below come from the bench's own runs at commit 08ecae8, not a
+numbered run: ``signoff run signoff/carrier_sync.toml --only
+design,bench,coverage,mutants`` at 137.5 MHz and
+``make bench-150 BENCH_CHECKS=bench,coverage,mutants`` at 150 MHz.
+
+.. list-table:: Testbench, coverage and mutants of release 1.5
+   :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Figure
-     - Result
+     - 137.5 MHz
+     - 150 MHz
      - Bar
    * - Bench items passing
      - 16 of 16 (12 runs)
+     - 16 of 16 (12 runs)
      - every item
+   * - Receive and transmit rate
+     - 92.1600 Msps
+     - 92.1600 Msps
+     - 92.16 Msps
+   * - Stall cycles
+     - 0
+     - 0
+     - 0
    * - Line coverage
-     - 99.3% (1,199 of 1,207)
+     - 99.3% (1,212 of 1,220)
+     - 99.3% (1,212 of 1,220)
      - 90%
    * - Branch coverage
-     - 99.1% (442 of 446)
+     - 99.1% (450 of 454)
+     - 99.1% (450 of 454)
      - 90%
    * - Mutants caught, all modules
+     - 90.0% (27 of 30, 3 proved equivalent)
      - 90.0% (27 of 30, 3 proved equivalent)
      - 85%
    * - Mutants caught, control logic
      - 95.0% (19 of 20, 1 set aside)
+     - 95.0% (19 of 20, 1 set aside)
      - 70%
+   * - Bench on the RTL of release 1.4 (``make bench-fault``)
+     - fails, 8 of 16 items passing
+     - fails, every run failing
+     - must fail
 
-Four mutants of the draw survive, and none of them changes an output in any
-cycle of any run. The memory clear that follows every core reset hides
-three, and the run enable's mask on the strobe outputs hides the fourth.
-They are listed below with the reason. The BIST compare of ``u_fifo_ram_5``
-stuck at 0, which survived release 1.2's runs, is caught by the ``mbist``
-run's planted faults.
+On the RTL of release 1.4 the ``startup``, ``underflow``, ``core_reset``,
+``apb_reset``, ``registers``, ``fill_loop`` and ``reset_traffic`` runs fail
+at 137.5 MHz because TX_SLOT_PERIOD is not mapped, and ``mbist`` fails on the
+transmit rule at BIST entry. At 150 MHz every run fails at its first write of
+the register.
+
+Four mutants of the draw survive at both clocks, the same four as in the
+runs of release 1.4, and none of them changes an output in any cycle of any
+run. The memory clear that follows every core reset hides three, and the run
+enable's mask on the strobe outputs hides the fourth. They are listed below
+with the reason. A mutant of the end of the transmit stop (``queue_valid[0]``
+held at 1 in ``u_tx_port.stop_done``) survived the first runs of release 1.5.
+The ``mbist`` run now enters BIST with ``tx_tready`` low and no word
+presented, where that mutant keeps the stop from ending, and catches it.
 
 .. list-table:: Mutants that no port shows
    :header-rows: 1
@@ -1449,17 +1581,14 @@ run's planted faults.
        empties the count at that edge. The sign-off command proved it
        equivalent in run 030, before the frame strobe flops were gated.
 
-The strobe width of release 1.2 is checked by phases added to five runs,
-since the sign-off command takes twelve runs at most and the bench has
-twelve. ``acquire`` sets widths of 1, 8, 2 and 7 cycles with traffic on five
-or six carriers, ``core_reset`` writes the width during a stretch and resets
-the core during one, ``mbist`` enters BIST during one, and ``apb_reset`` and
+The strobe width of release 1.2 is checked by phases of five runs.
+``acquire`` sets widths of 1, 8, 2 and 7 cycles with traffic on five or six
+carriers, ``core_reset`` writes the width during a stretch and resets the
+core during one, ``mbist`` enters BIST during one, and ``apb_reset`` and
 ``registers`` read and write the field after each reset and in every value.
 The strobe checker takes each stretch from the model and checks every cycle
 of it, and an assertion holds every stretch that no reset or BIST entry cuts
-to its width. The unlock of a carrier during its stretch is arranged from
-the strobe's own sample, and no run can show that the unlock came before the
-stretch ended.
+to its width.
 
 The ``mbist`` run also plants a stuck read bit in one macro at a time, since
 the memories of every other run are free of faults. The testbench's model of
@@ -1471,9 +1600,8 @@ same model serves the RTL runs, the coverage and mutant runs, and the
 gate-level runs on the synthesized and final netlists. Each model finds its
 own macro from its instance path, which holds the wrapper's instance name in
 the RTL and in the flat netlists alike, so the bench names no path inside
-the design and the checks run unchanged on the netlists. The sign-off
-command's gate-level runs have not yet run them. The ``mbist`` run with both
-faults passes on release 1.2's final netlist, built as those runs build it.
+the design. The ``mbist`` run with both faults passed on release 1.2's final
+netlist, built as the sign-off command's gate-level runs build it.
 
 Bit 8 of ``u_fifo_ram_5`` is stuck at 1, so every r0 of the march reads it
 wrong, and then bit 18 of ``u_corr_buffer_2`` is stuck at 0, so every r1
@@ -1500,25 +1628,92 @@ both.
    * - Full march with no fault
      - Passes with ``mbist_fail`` low and the register at 0x0000_0001.
 
-12.1 Unlock Count
------------------
+12.1 Checks of Release 1.5
+--------------------------
 
-UNLOCK_MISSES of release 1.4 (section 3.5.2) is checked by the ECO's
-testbench and model patch, which make applies to copies (section 13). The
-model takes the field from every CONTROL write, 3 at reset, and unlocks a
-tracking carrier when its miss count reaches the field plus one or more. It
-also counts each carrier's misses and found peaks and keeps the count at
-each unlock, so that every unlock is checked against a fixed number as well
-as against the model. A fade is a gap of chosen half-frames without a PSS in
-a carrier's signal, after a lock and a found peak. The carriers of a fade
-take one sample a cycle between them, so that a half-frame of 128 results
-passes in 2,048 cycles when one carrier is fed. Each phase starts from a
-reset and reads LOCKED after every miss, once the model has been still for
-300 cycles.
+The phases of release 1.5 check TX_SLOT_PERIOD, the transmit stop and the
+open points of release 1.4's unlock count, as given below.
 
-The bench already has the twelve runs that the sign-off command takes, so
-the phases below are added to four of them, and the ``registers`` run gains
-checks of the field.
+12.1.1 Slot Period
+~~~~~~~~~~~~~~~~~~
+
+TX_SLOT_PERIOD reads 6,875 after both resets, takes every bit of [12:0]
+alone, reads zero above bit 12, and reads back 0, 4,607, 4,608, 4,609, 8,191
+and 0xA5A5_3AF0 as written. At each value the checker follows the slots from
+the write on, and each carrier sends exactly 768 words in every whole period
+above 4,608, or one word in every six cycles at 4,608 or less. The slot
+rates below come from those counts at 150 MHz, and at 137.5 MHz they scale
+with the clock.
+
+.. list-table:: Slot rates at 150 MHz (``underflow`` and ``startup``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - TX_SLOT_PERIOD
+     - Slots and cycles
+     - M slots/s
+   * - 7,500
+     - 4,608 in 7,500
+     - 92.1600
+   * - 6,875
+     - 9,216 in 13,750
+     - 100.5382
+   * - 8,191
+     - 4,608 in 8,191
+     - 84.3853
+   * - 0xA5A5_3AF0 (6,896)
+     - 4,608 in 6,896
+     - 100.2320
+   * - 4,609
+     - 4,608 in 4,609
+     - 149.9675
+   * - 4,608, 4,607 and 0
+     - 2,400 in 2,400
+     - 150.0000
+
+A core reset alone in mid-traffic keeps 7,500, a write of the register in its
+memory clear gets PSLVERR and has no effect, and traffic restarts at 4,608
+slots in 7,500 cycles with every word checked. A write of the register that
+a core reset meets reads back as written after a normal completion, and as
+either value after PSLVERR. An APB reset alone keeps the register and the
+slots run on. Both resets together return it to 6,875, with the APB reset
+under two cycles long inside the core reset, held through a change of
+``test_mode``, or overlapping across one edge in test mode with
+``test_mode`` falling in the next cycle. With the fill loop closed, a value
+0.3% above the clock's is absorbed with no flag. The other grade's value
+drives every carrier to a FIFO overflow at 137.5 MHz (within 22,000 cycles
+of the write) and to an underflow at 150 MHz (within 9,000 cycles).
+
+12.1.2 Transmit Stop
+~~~~~~~~~~~~~~~~~~~~
+
+At a BIST entry, a word is presented with ``tx_tready`` held low from
+before ``mbist_en`` rises until 37 cycles after. The word stays with its data
+and carrier, the receive stream and the strobes run on, and the word sent is
+the model's. No other word is sent, and the ports drop as many cycles after
+the word is taken as they drop after a stop of one cycle. The stop begins
+when the request leaves its two-stage synchronizer, and ``mbist_done`` rises
+one edge later than the 2,570th for each further cycle of the stop (at the
+2,606th edge after a stop of 37 cycles). With ``mbist_en`` falling ten cycles
+into the wait, BIST is entered and left at once, ``mbist_done`` never rises
+and the BIST register reads zero. With ``tx_tready`` held low and no word
+presented, the stop ends in its first cycle, and the ports drop and
+``mbist_done`` rises at the 2,570th edge as without a stop.
+
+12.1.3 Unlock Count
+~~~~~~~~~~~~~~~~~~~
+
+The model takes UNLOCK_MISSES (section 3.5.2) from every CONTROL write, 3 at
+reset, and unlocks a tracking carrier when its miss count reaches the field
+plus one or more. It also counts each carrier's misses and found peaks and
+keeps the count at each unlock, so that every unlock is checked against a
+fixed number as well as against the model. A fade is a gap of chosen
+half-frames without a PSS in a carrier's signal, after a lock and a found
+peak. Every carrier is fed at its own rate of 15.36 Msps, so a half-frame of
+128 results takes 2,048 samples of each, the FIFOs stay near their target
+and every transmitted word of the fading carriers is checked. Each phase
+starts from both resets and reads LOCKED after every miss, once the model has
+been still for 300 cycles. The phases are given below.
 
 .. list-table:: Unlock count phases
    :header-rows: 1
@@ -1529,108 +1724,116 @@ checks of the field.
    * - ``acquire``
      - With UNLOCK_MISSES at 7, one carrier is locked after 7 misses and
        unlocks after exactly 8. Another finds a peak after 7 misses, keeps
-       its lock and starts its count again. At 0 a carrier is locked before
-       its first miss and unlocks after exactly one. The field lowered from
-       7 to 2 at a count of 5 leaves the carrier locked until its next miss,
-       which unlocks it. The field raised from 2 to 5 at a count of 2
-       unlocks the carrier at 6 misses, not at 3.
+       its lock and starts its count again. The field lowered from 7 to 2 at
+       a count of 5 leaves the carrier locked until its next miss, which
+       unlocks it. The field raised from 2 to 5 at a count of 2 unlocks the
+       carrier at 6 misses, not at 3. At 0 a carrier is locked before its
+       first miss and unlocks after exactly one.
    * - ``core_reset``
-     - A core reset at a count of 3 with the field at 7. A CONTROL read in
-       the first cycle after the reset gets PSLVERR, and CONTROL then reads
-       0x0000_0037. A fade with CONTROL never written unlocks after exactly
-       4 misses.
+     - A core reset at counts of 3 and 1 with the field at 7. A CONTROL read
+       in the first cycle after the reset gets PSLVERR, and CONTROL then
+       reads 0x0000_0037. Fades with CONTROL never written unlock after
+       exactly 4 misses, judged by LOCKED, the frame strobes and every
+       status register of the carrier.
    * - ``apb_reset``
-     - An APB reset at a count of 3 with the field at 5. The first access
-       after it reads 0x0000_0050, the count goes on to unlock at 6 misses,
-       and the datapath does not restart.
+     - An APB reset at counts of 3 and 1 with the field at 5. The first
+       access after it reads 0x0000_0050, and the first carrier unlocks at
+       6 misses with no restart. A second APB reset lands in a CONTROL write
+       at a count of 4, the first access after it writes the field as 4,
+       and the carrier unlocks at exactly 5 misses.
    * - ``mbist``
-     - BIST entry at a count of 1 with the field at 1. CONTROL reads
+     - BIST entry at counts of 1 and 0 with the field at 1. CONTROL reads
        0x0000_0010 in BIST, a read during the memory clear of the exit gets
-       PSLVERR, and CONTROL reads 0x0000_0010 after it. The next fade
-       unlocks after exactly 2 misses.
+       PSLVERR, and CONTROL reads 0x0000_0010 after it. Both carriers' next
+       fades unlock after exactly 2 misses.
+   * - ``reset_traffic``
+     - With ``test_mode`` high and the field at 7, the field lowered to 1 at
+       a count of 3 unlocks the carrier at its next miss. A core reset
+       shorter than a cycle meets another carrier at a count of 1, the first
+       access after it is a CONTROL write, which gets PSLVERR, and CONTROL
+       then reads 0x0000_0037.
    * - ``registers``
      - CONTROL resets to 0x0000_0037. Each of its 32 bits is written alone
        set and alone clear, every value of the field is written against the
        other bits, and bits 31:7 read zero.
 
-CONTROL now resets to 0x0000_0037, so the expected reset values of the
-other runs changed with it. Where a run's carriers must keep the four misses
-of release 1.3, the run writes the field as 3 with its loop enables. No
-check was removed, and the ``acquire`` run's time-out rose from 1.5 to
-2.5 ms.
+At CONTROL's reset value every loop is on, and each found peak steps the
+frequency word in the cycle of the close's decision, some cycles after the
+sample that decides it. The bench holds each carrier's next sample back for
+240 cycles after a sample whose result steps the word, so that the model
+applies the step to that next sample and still predicts the strobes and the
+status registers. The fill loop is on as well, so the ratio follows the
+fill, and the words of that fade are not checked.
 
-The bench's own runs on the patched RTL, not a numbered run, gave the
-figures below.
+Each of the two mutants of the unlock lines that ``acquire`` alone caught in
+release 1.4 is caught by a second run: the comparison of equality by
+``reset_traffic``, where the field falls below the count, and bit 0 of the
+loop's setting held at 1 by ``apb_reset``, where the field of 4 unlocks at
+exactly 5 misses.
 
-.. list-table:: Testbench, coverage and mutants of release 1.4
+12.1.4 Close Decision
+~~~~~~~~~~~~~~~~~~~~~
+
+A CONTROL write is swept against the decision of a window's close in the
+``burst`` run. Carrier 0 alone takes one sample a cycle, so a half-frame
+passes in 2,048 cycles, and its PSS is left out of the half-frame of each
+trial, whose close is then a miss. The sample that decides that close is
+held and accepted a chosen number of cycles after an access starts. Every
+access starts at a falling edge of ``apb_clk`` with the same place against
+``core_clk``, so the core performs it in the same cycle after its start each
+time. A write of the field from 7 to 0 that the close takes unlocks the
+carrier at that miss. A STATE read, with the field at 0, shows whether the
+unlock had been written when the read was performed. The outcomes found at
+both clocks are below, as the delay from the start of the access to the
+deciding sample's accept.
+
+.. list-table:: A CONTROL write against a close's decision
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 70
 
-   * - Figure
-     - Result
-     - Bar
-   * - Bench items passing
-     - 16 of 16 (12 runs)
-     - every item
-   * - Patched bench on the RTL of release 1.3 (``make eco-bench-fault``)
-     - fails, 10 of 16 items passing
-     - must fail
-   * - Line coverage
-     - 99.3% (1,201 of 1,209)
-     - 90%
-   * - Branch coverage
-     - 99.1% (442 of 446)
-     - 90%
-   * - Mutants caught, all modules
-     - 90.0% (27 of 30, 3 proved equivalent)
-     - 85%
-   * - Mutants caught, control logic
-     - 95.0% (19 of 20, 1 set aside)
-     - 70%
-   * - Mutants written for the new lines (``make eco-mutants``, run 036)
-     - 14 of 14 caught
-     - every one
+   * - Delay
+     - Outcome
+   * - -52 cycles or less
+     - The write lands in the cycle of the decision or later, and the close
+       keeps the field that stood before it
+   * - -51 cycles or more
+     - The write lands before that cycle, and the close takes the new field
+   * - -58 cycles or less
+     - A STATE read sees the carrier unlocked
+   * - -57 cycles or more
+     - A STATE read sees the carrier locked
 
-None of the drawn mutants fell in the new logic. Mutants of its lines were
-therefore written for them, and they stand in ``eco/unlock_misses.mutants``,
-from which ``make eco-mutants ECO=unlock_misses`` writes each onto copies of
-the patched RTL and runs the patched testbench on it through the bench check
-of the change's configuration, after the unmutated copies have passed. The
-fourteen make the comparison one of equality, of greater than or one miss
-early; hold bit 0 at 1, bit 1 at 0 or bit 2 at 0 in the setting that the
-loop reads; set the reset value to 2 or 7 or leave it out; store bit 0 of a
-write as 1 or bit 2 as 0, or take the field from bits 7:5; and read bit 4 of
-CONTROL as 0 or bit 6 as 1. The testbench failed each by its own checks
-(run 036), the mutant of bit 0 held at 1 by a single error in the
-``acquire`` run. The four survivors are those of release 1.3 listed above,
-and none of them lies in the new logic.
+Each outcome turns between two adjacent delays, and one more trial on
+each side of the write's turn agrees with it. The STATE read at the delay
+of a write that the close keeps out (-52) still sees the carrier locked, as
+it must, since the unlock is written after the decision. In this design it
+is written five cycles after it.
 
 12.2 Open Points
 ----------------
 
-Besides the unlock during a stretch and the planted faults that the
-sign-off command's gate-level runs have not run, both described above, the
-points below are open.
+The points below stay open.
 
-- UNLOCK_MISSES holds the misses minus one and resets to 3, so a driver
-  for release 1.3 that writes CONTROL with zero in bits 6:4 unlocks its
+- The cycle in which a close is decided has no mark at the ports. The sweep
+  of section 12.1.4 shows the two outcomes of a CONTROL write at adjacent
+  cycles, and that a read in the later of them still sees the carrier
+  locked. That the turn lies exactly at the decision rests on the
+  definition of section 3.5.2.
+- The carrier of that sweep takes one sample a cycle, so its FIFO overflows
+  and its words are not checked there.
+- The unlock of a carrier during its own frame strobe is arranged from the
+  strobe's sample, and no run can show that the unlock came before the
+  stretch ended.
+- The planted faults of the ``mbist`` run have not been run by the sign-off
+  command's gate-level runs.
+- UNLOCK_MISSES holds the misses minus one and resets to 3, so a driver for
+  release 1.3 that writes CONTROL with zero in bits 6:4 unlocks its
   carriers after one miss. The bench checks that outcome at a field of 0,
   and such a driver must now write 3 there.
-- No write of the field lands in the cycle in which a window's close is
-  decided.
-- The unlock at four misses with CONTROL at its reset value is judged by
-  LOCKED reads alone, because every loop is on at the reset value and the
-  model then no longer predicts the strobes.
-- The carriers of a fade are fed one sample a cycle, so their FIFOs
-  overflow, and their transmitted words are not checked in the new phases.
-- Each reset meets a fade at one point. No APB reset lands during a CONTROL
-  write in a fade, and no new phase runs with ``test_mode`` high.
-- The access in the first cycle after each reset is a read. A CONTROL write
-  after a reset in mid-run waits, as every write does, until the end of the
-  memory clear has reached the APB side.
-- Two of the mutants of the new lines are caught by one run alone
-  (``acquire``): the comparison of equality (5 errors) and bit 0 of the
-  loop's setting held at 1 (1 error).
+- After a period of 4,608 or less, the sum that a larger period starts from
+  is checked only as far as the slots show it. At 150 MHz, where 4,608 and
+  7,500 share a factor of 12, sums that give the same slots for ever are
+  taken as one.
 
 13. Functional ECO
 ==================

@@ -2186,7 +2186,7 @@ module carrier_sync_tb;
       if (edge_values[i][12:0] <= SLOT_STEP) start_traffic(TRAFFIC_FULL);
       slot_period_write(edge_values[i]);
       wait_cycles(1000);
-      reg_expect(REG_TX_SLOT_PERIOD, edge_values[i] & 32'h1FFF, "TX_SLOT_PERIOD at an target_edge value");
+      reg_expect(REG_TX_SLOT_PERIOD, edge_values[i] & 32'h1FFF, "TX_SLOT_PERIOD at an edge value");
       check_slot_rate(1, $sformatf("written as %08h", edge_values[i]));
       if (edge_values[i][12:0] <= SLOT_STEP) begin
         start_traffic(TRAFFIC_NOMINAL);
@@ -2739,9 +2739,9 @@ module carrier_sync_tb;
     if (!fall) begin
       while (mbist_done !== 1'b1 && cycle - bist_request_cycle < 4000) wait_cycles(1);
       done_edge = cycle - bist_request_cycle;
-      report_note($sformatf("mbist_done rose at target_edge %0d, the stop lasted %0d cycles", done_edge, stop_transfer_cycle - free_stop + 1));
+      report_note($sformatf("mbist_done rose at edge %0d, the stop lasted %0d cycles", done_edge, stop_transfer_cycle - free_stop + 1));
       if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en with a transmit wait");
-      else if (done_edge != expected_edge) report_error($sformatf("mbist_done rose at target_edge %0d after a stop of %0d cycles, expected %0d",
+      else if (done_edge != expected_edge) report_error($sformatf("mbist_done rose at edge %0d after a stop of %0d cycles, expected %0d",
                                                                  done_edge, stop_transfer_cycle - free_stop + 1, expected_edge));
       reg_expect(REG_BIST, 32'h0000_0001, "BIST after a march delayed by a transmit wait");
       bist_request(0, 0.9);
@@ -2810,7 +2810,7 @@ module carrier_sync_tb;
     end
     if (mbist_done !== 1'b1) report_error($sformatf("mbist_done not high 4000 cycles after mbist_en, %s faulty", name));
     else if (cycle - start != BIST_DONE_EDGE)
-      report_error($sformatf("mbist_done rose at target_edge %0d after mbist_en with %s faulty, expected %0d", cycle - start, name, BIST_DONE_EDGE));
+      report_error($sformatf("mbist_done rose at edge %0d after mbist_en with %s faulty, expected %0d", cycle - start, name, BIST_DONE_EDGE));
     if (mbist_fail !== 1'b1) report_error($sformatf("mbist_fail low with a stuck read bit in %s", name));
     reg_expect(REG_BIST, expected, $sformatf("BIST after a march with %s faulty", name));
     sram_fault_pkg::fault_macro = -1;
@@ -2877,7 +2877,7 @@ module carrier_sync_tb;
     march_length    = bist_done_cycle - start;
     if (mbist_done !== 1'b1) report_error("mbist_done not high 4000 cycles after mbist_en");
     else if (march_length != BIST_DONE_EDGE)
-      report_error($sformatf("mbist_done rose at target_edge %0d after mbist_en, expected %0d", march_length, BIST_DONE_EDGE));
+      report_error($sformatf("mbist_done rose at edge %0d after mbist_en, expected %0d", march_length, BIST_DONE_EDGE));
     if (mbist_fail !== 1'b0) report_error("mbist_fail high on fault-free memories");
     reg_expect(REG_BIST, 32'h0000_0001, "BIST after a passing march");
     wait_cycles(57);

@@ -125,8 +125,9 @@ driven from registers, and all inputs except the clocks, the resets and
 Both streams follow AXI4-Stream. A transfer happens in each cycle with TVALID
 and TREADY high. ``rx_tready`` is high whenever the datapath runs and does not
 depend on ``rx_tvalid``. ``tx_tvalid``, once high, stays high with stable
-``tx_tdata`` and ``tx_tuser`` until the transfer, outside a core reset. BIST
-entry waits for that transfer (section 5).
+``tx_tdata`` and ``tx_tuser`` until the transfer, outside a core reset and
+scan shift. BIST entry waits for that transfer (section 5). In scan shift the
+stream carries no transfers and is ignored.
 
 The transmit port sends each carrier at 15.36 Msps from the cycle in which it
 is primed, in slots that serve carriers 0 to 5 in fixed order. The slot
@@ -392,6 +393,14 @@ follows.
    * - Core reset and APB reset together
      - TX_SLOT_PERIOD returns to 6875, however short the overlap, while
        ``core_clk`` runs
+   * - Core reset and APB reset one after the other, without overlap
+     - TX_SLOT_PERIOD keeps its value, however close they come, but for a
+       window of a few tens of picoseconds at the OR gate that combines the
+       ports
+   * - BIST entry with ``tx_tready`` held low for long
+     - The FIFOs are not read during the wait, so every primed carrier's
+       FIFO_OVERFLOW sets once its FIFO fills, about 1,900 cycles at 150 MHz
+       from a fill of 64
    * - Core reset after the core performed a TX_SLOT_PERIOD write, before
        the acknowledge reached the APB side
      - The access completes with PSLVERR, and the written value stands,

@@ -453,8 +453,10 @@ its slots stay empty until the fill reaches FILL_TARGET again.
 counted (up to 15 are owed) and served in order once ``tx_tready`` returns, at
 most one transfer a cycle. Every primed FIFO is therefore read at exactly
 f x 768 / P samples/s over time, 15.36 Msps at the period that matches the
-clock. Outside a core reset, a word that ``tx_tvalid`` presents stays
-presented, with ``tx_tdata`` and ``tx_tuser`` unchanged, until it is taken.
+clock. Outside a core reset and scan shift, a word that ``tx_tvalid``
+presents stays presented, with ``tx_tdata`` and ``tx_tuser`` unchanged, until
+it is taken. In scan shift (``scan_en`` high) the port's flops lie on the
+chains and the stream carries no transfers, so the downstream ignores it.
 ``tx_tvalid`` is low while the datapath is not running.
 
 3.8.1 Slot Period
@@ -521,7 +523,11 @@ the previous BIST results clear, in the cycle after it ends.
 
 The receive port, the datapath and the frame strobes run on during the stop.
 Their samples, the words discarded by the stop and the FIFOs' contents are
-lost with the memory clear of the exit, as in every BIST. A request that falls
+lost with the memory clear of the exit, as in every BIST. Because the FIFOs
+are no longer read, a stop longer than (256 - fill) / 15.36 Msps, about
+1,900 cycles at 150 MHz from a fill of 64, sets FIFO_OVERFLOW of every
+primed carrier. The flags are sticky and survive BIST, so software clears
+EVENTS after it. A request that falls
 during the stop does not end it: BIST is entered and, the request being low,
 left at once (section 5.2).
 
@@ -721,22 +727,35 @@ reset.
   the reset itself, and a read returns no data, so the master sees an error
   and never wrong data. A write of TX_SLOT_PERIOD is the exception, since
   the core reset keeps that register: the write stands although the master
-  sees PSLVERR, so software reads the register back after such an error.
+  sees PSLVERR. A reset that meets the write's own clock edge can even leave
+  some bits old and some new, so after PSLVERR on this register software
+  reads it back and writes it again unless it holds the intended value.
 
 6.4 Both Resets
 ---------------
 
-TX_SLOT_PERIOD has no asynchronous reset. It is loaded with 6,875 at each
-rising edge of ``core_clk`` at which the core reset and the APB reset are
-both asserted, each as seen after its own ``reset_sync`` on ``core_clk``.
-Each synchronizer asserts as soon as its port falls and releases two edges
-after its port rises, so any overlap of the two resets returns the register
-to 6,875, provided ``core_clk`` runs during the overlap and for two edges
-after it. With ``test_mode`` high both synchronizers are bypassed, and the
-overlap must then include a rising edge of ``core_clk``. Their flops are
-still cleared by the overlap, so a fall of ``test_mode`` within two edges
-after it returns the register to 6,875 as well. A reset of one domain
-alone, while the other runs, never changes the register.
+TX_SLOT_PERIOD has no asynchronous reset. The two reset ports are combined
+by an OR gate, whose output is low only while both resets are asserted, and
+that overlap passes a ``reset_sync`` of its own on ``core_clk``. The register
+is loaded with 6,875 at each rising edge of ``core_clk`` at which that
+synchronizer's output is asserted. It asserts as soon as the overlap begins
+and releases two edges after it ends, so any overlap of the two resets,
+however short, returns the register to 6,875, provided ``core_clk`` runs for
+two edges after it. Resets of the two domains that do not overlap never do,
+however close they come, except where one port rises within the OR gate's
+delay of the other falling, a window of a few tens of picoseconds in which
+the gate can pass a pulse that may or may not reload the register.
+
+With ``test_mode`` high the synchronizer is bypassed, and the overlap must
+then include a rising edge of ``core_clk``. Its flops are still cleared by
+the overlap, so a fall of ``test_mode`` within two edges after it returns the
+register to 6,875 as well. A reset of one domain alone, while the other
+runs, never changes the register.
+
+At power-on the register holds no defined value until both resets have
+overlapped with ``core_clk`` running. A part whose resets do not overlap at
+power-on must have TX_SLOT_PERIOD written before traffic starts, and
+software that writes it at every start does not depend on the overlap.
 
 7. Registers
 ============

@@ -53,7 +53,8 @@ module carrier_sync #(
 
   logic core_rst_sync_n;
   logic apb_rst_sync_n;
-  logic apb_rst_core_sync_n;
+  logic both_rst_n;
+  logic both_rst_sync_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -69,12 +70,16 @@ module carrier_sync #(
     .rst_out_n (apb_rst_sync_n)
   );
 
-  // APB reset as seen on core_clk, for the slot period alone
-  reset_sync u_apb_reset_core_sync (
+  // Both domains in reset, for the slot period alone. The ports are combined
+  // ahead of the synchronizer so that resets of the two domains that do not
+  // overlap never count as both, however close they come.
+  assign both_rst_n = core_rst_n | apb_rst_n;
+
+  reset_sync u_both_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (apb_rst_n),
+    .rst_in_n  (both_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (apb_rst_core_sync_n)
+    .rst_out_n (both_rst_sync_n)
   );
 
   // ==========================================================================
@@ -760,7 +765,7 @@ module carrier_sync #(
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_en),
-    .apb_rst_n       (apb_rst_core_sync_n),
+    .both_rst_n      (both_rst_sync_n),
     .regs_ready      (regs_ready),
     .req             (req),
     .req_addr        (req_addr),

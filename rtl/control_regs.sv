@@ -11,7 +11,7 @@ module control_regs
   input  logic            test_enable,
 
   // APB reset, synchronized to clk
-  input  logic            apb_rst_n,
+  input  logic            both_rst_n,
 
   // low during the memory clear
   input  logic            regs_ready,
@@ -339,9 +339,9 @@ module control_regs
   logic slot_period_clk;
 
   // The period has no reset of its own and survives a reset of one domain
-  // alone. It takes its reset value only on edges where both synchronized
-  // resets are low together.
-  assign both_reset       = !rst_n && !apb_rst_n;
+  // alone. It takes its reset value only on edges where the synchronized
+  // overlap of both resets is low.
+  assign both_reset       = !both_rst_n;
   assign slot_period_load = both_reset || (write_access && global_space && (word == 6'd11));
 
   clock_gate u_slot_period_gate (

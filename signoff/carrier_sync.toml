@@ -40,7 +40,7 @@ reason = "test_mode takes each reset port around its reset_sync so that scan con
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_rst_n"]
-reason = "asserted asynchronously and released through reset_sync in its own domain, and apb_rst_n also through a reset_sync on core_clk that tells the slot period register when both resets are asserted"
+reason = "asserted asynchronously and released through reset_sync in its own domain; their overlap (the OR of the two ports, low only while both are low) also passes a reset_sync on core_clk that tells the slot period register when both resets are asserted"
 
 # mbist_en is held by case analysis in func and mbist, and shift is not
 # searched, so it has no entry here.

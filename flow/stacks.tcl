@@ -106,6 +106,7 @@ proc place_at_stacks {cells reach share_limit} {
       set other [expr {[lindex $stack 0] == [$box yMin] ? [$box yMax] : [$box yMin]}]
       if {[rail_share $stacks $other [expr {[$box xMin] + $width / 2}]] <= $share_limit} {
         $inst setPlacementStatus FIRM
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
         continue
       }
     }

@@ -11,8 +11,8 @@ estimate_parasitics -placement
 
 # Electrical repair. scan_en sits under case analysis in func, so its net
 # is buffered only on request; it feeds every flop and clock gate. The
-# smallest buffers are kept out, since long reset and enable wires get
-# strung with them and lose a second against their 7.2 ns bound.
+# smallest buffers are kept out, since long enable wires get strung with
+# them. The reset trees are dont_touch and left as built.
 set_dont_use $repair_barred
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $repair_barred

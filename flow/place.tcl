@@ -14,10 +14,20 @@ global_placement -timing_driven -density $place_density
 # Chains follow the placement, so they are stitched only now.
 scan_stitch $scan_chains_core $scan_strip $port_buffer
 
-# The synchronized resets and scan_en reach every flop. Each gets a
-# balanced tree from the placed loads, since repair alone strings its
-# buffers along the longest wires.
+# Designed reset trees, held as built, since repair strings its buffers
+# along the longest wires. Their nets are spaced apart from their
+# neighbours instead, so that switching next to them couples no pulse
+# onto an asynchronous reset.
 set block [ord::get_db_block]
+create_ndr -name $reset_rule -spacing [list $reset_rule_layers *2]
+set index 0
+foreach port {core_rst_n apb_rst_n} {
+  reset_tree $port reset_tree_$index
+  incr index
+}
+
+# scan_en and any other net that reaches 64 reset or scan enable pins gets
+# a balanced tree from the placed loads.
 set roots {}
 foreach inst [$block getInsts] {
   foreach pin {RESET_B SCE} {

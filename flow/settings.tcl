@@ -126,6 +126,20 @@ set tree_buffer        sg13g2_buf_4
 set tree_fanout        8
 set tree_least_loads   64
 
+# Reset trees. Each buffer drives at most reset_fanout loads, and its cell
+# is the smallest of reset_cells (cell, drive) that keeps the estimated
+# load under reset_load_per_drive (pF) for each unit of drive, with
+# reset_pin_load (pF) for each load pin. A tree whose loads centre farther
+# than reset_reach (um) from its source gets a buffer at that centre. Its
+# nets keep twice the spacing on reset_rule_layers.
+set reset_fanout         8
+set reset_cells          {sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16}
+set reset_load_per_drive 0.025
+set reset_pin_load       0.005
+set reset_reach          600.0
+set reset_rule           reset_spacing
+set reset_rule_layers    Metal1:Metal5
+
 # Spare cell islands for metal-only changes. Each island holds these kinds
 # (kind, master, count), every input tied low by one tie cell a row.
 set spare_kinds {

@@ -56,7 +56,7 @@ ADDED_KINDS = [
     ("Slew, load and fanout repair", r"(fanout|load_slew|max_cap)\d+$"),
     ("Clock tree", None),
     ("Tie cells", None),
-    ("Reset and scan enable trees", r"tree_\d+_\d+_\d+$"),
+    ("Reset and scan enable trees", r"(reset_)?tree_\d+_\d+_\d+$"),
     ("Port buffers", r"(input\d+|output\d+|mbist_en_buffer)$"),
     ("Scan input buffers", r"scan_in_buffer_\d+$"),
     ("Antenna diodes", r"ANTENNA_\d+$"),

@@ -23,7 +23,7 @@ include tools/eco.mk
 include checks/checks.mk
 
 .PHONY: eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
-        equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths clean FORCE
+        equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths reset-report clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -859,6 +859,16 @@ reports: $(MODES:%=$(FLOW_DIR)/reports/%.timing)
 	@grep -h "^mode" $^
 
 $(FLOW_DIR)/reports/%.timing: MODE = $*
+
+# Reset trees of the routed layout and their timing by mode. REPORT_DB and
+# REPORT_SPEF_DIR (a sign-off run's parasitics folder) name another layout.
+$(FLOW_DIR)/reports/reset_%.txt: $(or $(REPORT_DB),$(FLOW_DIR)/route.odb) flow/reset_report.tcl FORCE
+	$(call run_layout,flow/reset_report.tcl,$(LOG_DIR)/reset_report_$*.log)
+
+reset-report: $(MODES:%=$(FLOW_DIR)/reports/reset_%.txt)
+	@cat $(if $(REPORT_DIR),$(MODES:%=$(REPORT_DIR)/reset_%.txt),$^)
+
+$(FLOW_DIR)/reports/reset_%.txt: MODE = $*
 
 # ----------------------------------------------------------------------------
 # Picture

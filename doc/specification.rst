@@ -1274,6 +1274,153 @@ between samples, so the multipliers of the rotator and of the Farrow chains
 do not switch on idle cycles. The read data register of a macro wrapper
 relies on the macro holding B_DOUT between reads.
 
+11.2 Reset Trees
+----------------
+
+Each reset port ends on a port buffer at its pin, which drives both stages
+of its ``reset_sync`` and the bypass input of the synchronizer's
+multiplexer. The multiplexer output feeds a buffer tree over the domain's
+reset pins and the few gates that take the synchronized reset into clock
+gate enables. In func and mbist the tree carries the synchronized reset,
+and with ``test_mode`` high it carries the port itself. The tree is built
+after global placement from the placed loads. At each level the loads are
+cut at the median of their wider spread into branches of near-equal count,
+and each buffer is placed at the centre of its branch, so every reset pin
+lies behind the same number of buffers. The first buffer stands beside the
+multiplexer. Were the centre of the loads more than 600 um away, the first
+buffer would stand at that centre behind a sg13g2_buf_16 beside the
+multiplexer, one more level for every branch.
+
+Every buffer drives at most eight loads, the kit's fanout limit, so a tree
+over N loads has the fewest levels L for which 8\ :sup:`L` is at least N.
+The cell of each buffer is the smallest of sg13g2_buf_4, sg13g2_buf_8 and
+sg13g2_buf_16 that takes its estimated load within 25 fF for each unit of
+drive (100, 200 and 400 fF). The estimate counts 0.173 fF/um over the
+half-perimeter of the buffer and its loads and 5 fF for each load pin. The
+port buffers are sized by the same rule. The nets of both trees, the port
+nets included, are routed at twice the layers' spacing on Metal1 to Metal5,
+so that little of their capacitance couples to switching neighbours. The
+trees are dont_touch, so no repair resizes their buffers or adds buffers to
+them.
+
+The two trees of the layout are given below.
+
+.. list-table:: Reset trees
+   :header-rows: 1
+
+   * - Quantity
+     - ``core_rst_n``
+     - ``apb_rst_n``
+   * - Reset pins, the synchronizer's included
+     - 3,476
+     - 41
+   * - Loads of the tree
+     - 3,486 (3,474 reset pins, 12 gates)
+     - 39 reset pins
+   * - Levels
+     - 4, since 8\ :sup:`3` < 3,486 <= 8\ :sup:`4`
+     - 2
+   * - Buffers by level, from the top
+     - 1, 7, 56, 448
+     - 1, 5
+   * - Cells
+     - 3 buf_16, 18 buf_8, 491 buf_4
+     - 6 buf_4
+   * - Buffers from the port to a reset pin
+     - 5
+     - 3
+   * - Centre of the loads from the multiplexer
+     - 202 um
+     - 115 um
+
+The spread of the flops sets the wire of each level, and with it the cell.
+The top level spans both legs of the L, and the leaves span 72 um on
+average, a few of them up to 767 um where their flops lie apart. The levels
+of the core reset's tree are given below.
+
+.. list-table:: Levels of the core reset tree
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Loads each
+     - Half-perimeter, mean and largest
+     - Cells
+   * - 3 (top)
+     - 1
+     - 7
+     - 1,968 um
+     - 1 buf_16
+   * - 2
+     - 7
+     - 8
+     - 713 and 1,497 um
+     - 6 buf_8, 1 buf_16
+   * - 1
+     - 56
+     - 8
+     - 236 and 1,088 um
+     - 50 buf_4, 5 buf_8, 1 buf_16
+   * - 0
+     - 448
+     - 7 or 8
+     - 72 and 767 um
+     - 441 buf_4, 7 buf_8
+
+The longest path from ``core_rst_n`` to a reset pin must stay within 5.6 ns
+at the slow corner with OCV, in every mode. This leaves 1.0 ns under the
+6.6 ns bound on asynchronous inputs at 150 MHz. The path runs in shift
+through the port buffer, the multiplexer and the four levels. The port
+buffer and the multiplexer take about 0.6 ns. Within 25 fF for each unit of
+drive a level takes 0.2 to 0.7 ns with its wire, the most where a leaf
+group stretches over 700 um, so the four levels take at most 2.8 ns and the
+path at most about 3.4 ns. A fanout of 4 would need six levels, at most
+4.8 ns and still within the budget, and a fanout of 3 eight levels, 6.2 ns
+and beyond it. The kit's limit of 8 gives the fewest levels and buffers.
+The longest path of the layout is given below, timed with the sign-off
+extraction.
+
+.. list-table:: Longest path from core_rst_n, shift, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load
+     - Delay
+   * - Port and port buffer
+     - sg13g2_buf_4
+     - 98 fF
+     - 0.236 ns
+   * - Bypass multiplexer
+     - sg13g2_mux2_1
+     - 18 fF
+     - 0.327 ns
+   * - Level 3
+     - sg13g2_buf_16
+     - 427 fF
+     - 0.216 ns
+   * - Level 2
+     - sg13g2_buf_8
+     - 186 fF
+     - 0.398 ns
+   * - Level 1
+     - sg13g2_buf_16
+     - 293 fF
+     - 0.248 ns
+   * - Level 0 and its wire to the reset pin
+     - sg13g2_buf_8
+     - 250 fF
+     - 0.678 ns
+   * - Total, to ``u_elastic_fifo_3.read_pointer[2]``
+     -
+     -
+     - 2.103 ns
+
+In func and mbist only the synchronizer's two stages see ``core_rst_n``
+directly (0.27 ns). The synchronized reset then meets recovery with 4.23 ns
+at the slow corner and removal with 0.53 ns at the fast corner.
+``make reset-report`` gives these figures for each mode and corner.
+
 12. Verification
 ================
 

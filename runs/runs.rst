@@ -379,6 +379,16 @@ The runs are listed below in order.
      - 0 deck
      - 63,839
      - -
+   * - 037
+     - bbc7770
+     - GDS at four threads with designed reset trees: 5 buffers in series from core_rst_n to its reset pins (42 in release 1.3), 2.10 ns in shift (6.80 ns); sign-off's slack, electrical, layout, equivalence and crossing checks only
+     - +0.330
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0 router
+     - 63,164
+     - 1,153,710
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -379,6 +379,16 @@ The runs are listed below in order.
      - 0 deck
      - 63,839
      - -
+   * - 037
+     - bbc7770
+     - GDS at four threads with designed reset trees: 5 buffers in series from core_rst_n to its reset pins (42 in release 1.3), 2.10 ns in shift (6.80 ns); sign-off's slack, electrical, layout, equivalence and crossing checks only
+     - +0.330
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0 router
+     - 63,164
+     - 1,153,710
    * - 038
      - e1a2da0
      - 150 MHz grade (``make reading-150``) through the clock tree, read after placement and after the tree: only the BIST compare (10 endpoints) and the test-mode reset in shift (6) fail; 137.5 MHz beside it at +0.319

@@ -91,14 +91,14 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.5
 # ----------------------------------------------------------------------------
 
-# Release 1.2's power and timing margins kept with the strobe width laid out
-# from the RTL, and room in the cell area for the spare cells.
+# Release 1.4's goals, laid out again from the RTL: its power at workload,
+# its timing margins, and room in the cell area for the spare cells.
 [[goal]]
 figure = "power_mw"
-max    = 38.6
+max    = 37.2
 
 [[goal]]
 figure = "cell_area_um2"

@@ -518,8 +518,8 @@ does alone.
      - Ports meanwhile
    * - ``core_rst_n``
      - Clears the datapath, the loop controller, the FIFOs and the core
-       registers, configuration, sticky flags and BIST results included.
-       After release the memory clear writes zero to every word of the ten
+       registers, configuration, sticky flags and BIST results included,
+       but keeps TX_SLOT_PERIOD (release 1.5). After release the memory clear writes zero to every word of the ten
        macros (256 writes, all macros in parallel), and the datapath then
        starts with the reset configuration.
      - ``rx_tready``, ``tx_tvalid`` and the frame strobes stay low until the
@@ -535,7 +535,16 @@ does alone.
 An APB access whose acknowledge has reached the APB side before a core reset
 completes normally. Any other access in flight when the core enters reset
 completes with PSLVERR, and a write that the core performed is undone by the
-reset itself.
+reset itself, but for a write of TX_SLOT_PERIOD, which software reads back
+after such an error and writes again if it does not hold the intended value.
+
+TX_SLOT_PERIOD (offset 0x02C, release 1.5) returns to 6875 only when the two
+resets overlap, with ``core_clk`` running for two edges after the overlap.
+The chip's reset controller therefore asserts both resets together at
+power-on. Where it cannot, software writes TX_SLOT_PERIOD at every start
+before traffic, since the register holds no defined value until such an
+overlap. A part clocked at 150 MHz is written 7500, once after each overlap
+of both resets. A reset of one domain alone keeps the value.
 
 5.4 Timing Relations
 --------------------
@@ -564,7 +573,8 @@ a 100 MHz clock and three cycles (21.8 ns) a 50 MHz clock. The width field
 shares its register with the offset, so software writes both together.
 
 The transmit port sends each carrier at exactly 15.36 Msps of ``core_clk``
-once the carrier is primed. A downstream block that holds ``tx_tready`` low
+once the carrier is primed, with TX_SLOT_PERIOD at the core clock in kHz
+divided by 20 (6875 at 137.5 MHz, the reset value, and 7500 at 150 MHz). A downstream block that holds ``tx_tready`` low
 delays slots but must return it within 15 slots, or the later slots are lost.
 
 6. Test
@@ -643,10 +653,16 @@ Memory BIST runs March C- at speed on ``core_clk`` on all ten macros in
 parallel. The chip's test controller runs it as follows:
 
 1. Hold ``scan_en`` and ``test_mode`` low, take the core out of reset and run
-   ``core_clk`` at 137.5 MHz.
-2. Raise ``mbist_en``. After its two-stage synchronizer the block drops
-   ``rx_tready``, ``tx_tvalid`` and the frame strobes, discards the samples in
-   flight and enters BIST.
+   ``core_clk`` at 137.5 MHz, or at 150 MHz for that grade.
+2. Hold ``tx_tready`` high, or let the word on the transmit port be taken.
+   Raise ``mbist_en``. After its two-stage synchronizer the transmit port
+   stops: it keeps a presented word until ``tx_tready`` takes it and drops
+   the words behind it. In the next cycle the block drops ``rx_tready``,
+   ``tx_tvalid`` and the frame strobes, discards the samples in flight and
+   enters BIST. With ``tx_tready`` held low the entry waits, and
+   ``mbist_done`` comes one cycle later for each cycle of the wait. A wait
+   of about 1,900 cycles or more sets the FIFO overflow flags, which
+   software clears after BIST.
 3. Wait while the march runs. It makes ten operations on each of the 256
    words, one a cycle, which takes 2,560 cycles (18.6 us).
 4. When ``mbist_done`` rises, read ``mbist_fail``. Both hold while

@@ -37,7 +37,7 @@ UNITS = [
     ("FIFOs", ["u_elastic_fifo", "u_fifo_ram"]),
     ("Receive port", ["u_rx_port"]),
     ("Transmit port", ["u_tx_port"]),
-    ("Control", ["u_control_regs", "u_apb_bridge", "u_core_reset_sync", "u_apb_reset_sync"]),
+    ("Control", ["u_control_regs", "u_apb_bridge", "u_core_reset_sync", "u_apb_reset_sync", "u_both_reset_sync"]),
     ("BIST", ["u_mbist_controller"]),
     ("Top-level glue", []),
 ]

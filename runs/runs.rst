@@ -399,6 +399,16 @@ The runs are listed below in order.
      - -
      - 61,694
      - 1,140,488
+   * - 040
+     - 057baa9
+     - 150 MHz grade of release 1.5's RTL (``make reading-150``, four threads) through the clock tree, read after placement and after the tree: only the BIST compare (10 endpoints) and the resampler's second chain (6) fail, no reset path under 1 ns, no added cycle needed, 137.5 MHz beside it at +0.296
+     - -0.113
+     - -0.975
+     - +0.10 (flow)
+     - -
+     - -
+     - 63,103
+     - 1,154,098
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -379,6 +379,16 @@ The runs are listed below in order.
      - 0 deck
      - 63,839
      - -
+   * - 037
+     - bbc7770
+     - GDS at four threads with designed reset trees: 5 buffers in series from core_rst_n to its reset pins (42 in release 1.3), 2.10 ns in shift (6.80 ns); sign-off's slack, electrical, layout, equivalence and crossing checks only
+     - +0.330
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0 router
+     - 63,164
+     - 1,153,710
    * - 038
      - e1a2da0
      - 150 MHz grade (``make reading-150``) through the clock tree, read after placement and after the tree: only the BIST compare (10 endpoints) and the test-mode reset in shift (6) fail; 137.5 MHz beside it at +0.319
@@ -389,6 +399,16 @@ The runs are listed below in order.
      - -
      - 61,694
      - 1,140,488
+   * - 040
+     - 057baa9
+     - 150 MHz grade of release 1.5's RTL (``make reading-150``, four threads) through the clock tree, read after placement and after the tree: only the BIST compare (10 endpoints) and the resampler's second chain (6) fail, no reset path under 1 ns, no added cycle needed, 137.5 MHz beside it at +0.296
+     - -0.113
+     - -0.975
+     - +0.10 (flow)
+     - -
+     - -
+     - 63,103
+     - 1,154,098
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

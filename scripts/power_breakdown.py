@@ -37,7 +37,7 @@ UNITS = [
     ("FIFOs", ["u_elastic_fifo", "u_fifo_ram"]),
     ("Receive port", ["u_rx_port"]),
     ("Transmit port", ["u_tx_port"]),
-    ("Control", ["u_control_regs", "u_apb_bridge", "u_core_reset_sync", "u_apb_reset_sync"]),
+    ("Control", ["u_control_regs", "u_apb_bridge", "u_core_reset_sync", "u_apb_reset_sync", "u_both_reset_sync"]),
     ("BIST", ["u_mbist_controller"]),
     ("Top-level glue", []),
 ]
@@ -56,7 +56,7 @@ ADDED_KINDS = [
     ("Slew, load and fanout repair", r"(fanout|load_slew|max_cap)\d+$"),
     ("Clock tree", None),
     ("Tie cells", None),
-    ("Reset and scan enable trees", r"tree_\d+_\d+_\d+$"),
+    ("Reset and scan enable trees", r"(reset_)?tree_\d+_\d+_\d+$"),
     ("Port buffers", r"(input\d+|output\d+|mbist_en_buffer)$"),
     ("Scan input buffers", r"scan_in_buffer_\d+$"),
     ("Antenna diodes", r"ANTENNA_\d+$"),

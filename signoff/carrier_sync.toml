@@ -40,7 +40,7 @@ reason = "test_mode takes each reset port around its reset_sync so that scan con
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_rst_n"]
-reason = "asserted asynchronously and released through reset_sync in its own domain, and apb_rst_n also through a reset_sync on core_clk that tells the slot period register when both resets are asserted"
+reason = "asserted asynchronously and released through reset_sync in its own domain; their overlap (the OR of the two ports, low only while both are low) also passes a reset_sync on core_clk that tells the slot period register when both resets are asserted"
 
 # mbist_en is held by case analysis in func and mbist, and shift is not
 # searched, so it has no entry here.
@@ -91,14 +91,14 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.5
 # ----------------------------------------------------------------------------
 
-# Release 1.2's power and timing margins kept with the strobe width laid out
-# from the RTL, and room in the cell area for the spare cells.
+# Release 1.4's goals, laid out again from the RTL: its power at workload,
+# its timing margins, and room in the cell area for the spare cells.
 [[goal]]
 figure = "power_mw"
-max    = 38.6
+max    = 37.2
 
 [[goal]]
 figure = "cell_area_um2"

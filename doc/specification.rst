@@ -1655,10 +1655,10 @@ the phases added in release 1.5 are listed below.
    * - ``reset_traffic``
      - Each reset alone in mid-traffic, accesses in the first cycle after
        each, in func mode and with ``test_mode`` high
-     - Both resets with an APB reset of under two cycles inside a core
-       reset, both in test mode, both across one edge in test mode with
-       ``test_mode`` falling in the next cycle, a fade with ``test_mode``
-       high
+     - Resets of the two domains 2 ns apart in either order, both resets
+       with an APB reset of under two cycles inside a core reset, both in
+       test mode, both across one edge in test mode with ``test_mode``
+       falling in the next cycle, a fade with ``test_mode`` high
 
 The figures below come from the bench's own runs at commit 08ecae8, not a
 numbered run: ``signoff run signoff/carrier_sync.toml --only
@@ -1841,10 +1841,11 @@ A core reset alone in mid-traffic keeps 7,500, a write of the register in its
 memory clear gets PSLVERR and has no effect, and traffic restarts at 4,608
 slots in 7,500 cycles with every word checked. A write of the register that
 a core reset meets reads back as written after a normal completion, and as
-either value after PSLVERR. An APB reset alone keeps the register and the
-slots run on. Both resets together return it to 6,875, with the APB reset
-under two cycles long inside the core reset, held through a change of
-``test_mode``, or overlapping across one edge in test mode with
+either value after PSLVERR. An APB reset alone keeps the register, and the
+slots run on. An APB reset and a core reset 2 ns apart, in either order, do
+not overlap and keep it too. Both resets together return it to 6,875, with
+the APB reset under two cycles long inside the core reset, held through a
+change of ``test_mode``, or overlapping across one edge in test mode with
 ``test_mode`` falling in the next cycle. With the fill loop closed, a value
 0.3% above the clock's is absorbed with no flag. The other grade's value
 drives every carrier to a FIFO overflow at 137.5 MHz (within 22,000 cycles

@@ -3428,9 +3428,43 @@ module carrier_sync_tb;
   task automatic slot_period_both_resets();
     logic [31:0] rdata;
     bit slverr;
-    report_note("TX_SLOT_PERIOD across both resets, overlapping for under two cycles");
+    report_note("TX_SLOT_PERIOD across resets of the two domains 2 ns apart, then overlapping for under two cycles");
     if (model.slot_period != KEPT_PERIOD) config_write(REG_TX_SLOT_PERIOD, KEPT_PERIOD);
     reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD, "TX_SLOT_PERIOD before both resets");
+
+    // an APB reset, and a core reset 2 ns after its end
+    #1.0;
+    apb_rst_n = 1'b0;
+    #(2.0 * core_period);
+    apb_rst_n = 1'b1;
+    #2.0;
+    core_rst_n = 1'b0;
+    forget_events();
+    #(5.0 * core_period);
+    core_rst_n = 1'b1;
+    model.reset_registers();
+    model.clear();
+    wait_running(400);
+    wait_clear_seen();
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD, "TX_SLOT_PERIOD after an APB reset and a core reset 2 ns after it");
+
+    // a core reset, and an APB reset 2 ns after its end
+    #1.0;
+    core_rst_n = 1'b0;
+    forget_events();
+    #(5.0 * core_period);
+    core_rst_n = 1'b1;
+    #2.0;
+    apb_rst_n = 1'b0;
+    #(2.0 * core_period);
+    apb_rst_n = 1'b1;
+    model.reset_registers();
+    model.clear();
+    wait_running(400);
+    wait_clear_seen();
+    reg_expect(REG_TX_SLOT_PERIOD, KEPT_PERIOD, "TX_SLOT_PERIOD after a core reset and an APB reset 2 ns after it");
+
+    // both, the APB reset inside the core reset
     #1.0;
     core_rst_n = 1'b0;
     forget_events();

@@ -1660,7 +1660,7 @@ the phases added in release 1.5 are listed below.
        test mode, both across one edge in test mode with ``test_mode``
        falling in the next cycle, a fade with ``test_mode`` high
 
-The figures below come from the bench's own runs at commit 08ecae8, not a
+The figures below come from the bench's own runs at commit 4bf402c, not a
 numbered run: ``signoff run signoff/carrier_sync.toml --only
 design,bench,coverage,mutants`` at 137.5 MHz and
 ``make bench-150 BENCH_CHECKS=bench,coverage,mutants`` at 150 MHz.

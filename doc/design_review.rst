@@ -659,3 +659,158 @@ ECO's sign-off and by the scan shift check (run 034). The stages judged
 setup at +0.271 ns or more on it, on ``eco_unlock_misses_count_high``
 through the multiplexer, against the review's +0.987 ns, and hold at
 +0.144 ns or more.
+
+8. Release 1.5 Speed-Grade Changes
+==================================
+
+Release 1.5 prepares the 150 MHz grade. TX_SLOT_PERIOD's specification text
+(sections 3.8.1 and 6.4, and the interface's register map and outcomes),
+the transmit stop at BIST entry (sections 3.8.2 and 5.2), the testbench's
+pacing, the reset tree plan (section 11.2) and the conclusion of the 150 MHz
+reading that no cycle must be added were reviewed together by one reviewer
+who had no part in them, at commit cebcb20 with the testbench and the reset
+trees as they stood in their working trees. The reviewer worked the cases
+through in directed simulations of the RTL at 6.6666 ns, in a reading of
+the 150 MHz grade on that commit and in a routed layout with the reset
+trees. None of these is a recorded run.
+
+The table below names the cases that the grade asks to be covered, with the
+test or run that covers each. Testbench runs are named by their ``+test``
+argument, and every run passes at both clocks (``make bench-150`` at
+150 MHz).
+
+.. list-table:: Speed-grade cases
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Cover
+   * - The slot period after a core reset alone
+     - A core reset alone keeps TX_SLOT_PERIOD, so a part at 150 MHz keeps
+       92.16 M slots/s, where 6,875 would send 9.1% too many slots and
+       underflow every carrier about 46 us after priming
+     - ``core_reset`` at 150 MHz: a core reset alone in mid-traffic, with
+       the slot rate and the transmitted words checked after it.
+       ``apb_reset`` for the APB reset alone, ``reset_traffic`` for both
+       together
+   * - Every bench run at the faster clock before the bench is locked
+     - All twelve runs pass at 137.5 MHz and 150 MHz, with coverage and
+       mutants at their bars at both
+     - ``make bench-150``, and the record of the 150 MHz bench with
+       coverage and mutants in ``runs/``
+   * - Pacing from an exact frequency
+     - The bench takes the clock in kHz (+core_khz), places every edge from
+       its count and computes every rate from cycle counts, so 0.6144 slots
+       a cycle read 92.16 M slots/s exactly, where 6.6667 ns would give
+       92.1595
+     - Every run; the reviewer recomputed the windows (13,824 slots in
+       three periods of 7,500 cycles)
+   * - Cycles added under a locked bench
+     - None. The 150 MHz reading finds no class that only an added cycle
+       can fix, and the receive-to-FIFO path keeps 17 of its 18 cycles
+     - Runs 038 and 040
+   * - Transmit valid withdrawn at BIST entry
+     - Entry waits until the presented word is taken, and the words behind
+       it and the owed slots are dropped. ``tx_tvalid`` never falls without
+       a transfer outside a core reset and scan shift
+     - The assertion on the transmit port in every run, and ``mbist`` with
+       ``tx_tready`` held low and a word presented, with ``mbist_en``
+       falling in the wait, and with no word presented
+
+The reviewer's findings are listed below with their severity, fix and cover.
+
+.. list-table:: Release 1.5 findings
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - At 150 MHz with TX_SLOT_PERIOD written 7,500, an APB reset of 45 ns
+       is released and a core reset starts 2 ns later, so the two never
+       overlap. The register read 6,875 after it, and the reverse order did
+       the same, because each reset's synchronizer stays asserted for two
+       edges after its port rises and the two outputs were ANDed. Slots then
+       run 9.1% fast and every carrier underflows
+     - High
+     - The two ports are combined by an OR gate ahead of a ``reset_sync`` of
+       their own, so only a real overlap at the ports reloads the register
+       (section 6.4). The specification names the few tens of picoseconds at
+       the gate in which a near meeting may still do so
+     - ``reset_traffic`` at both clocks: an APB reset and a core reset 2 ns
+       apart, in either order, keep 7,500. The bench failed there on the
+       RTL that ANDed the two synchronizers
+   * - R2
+     - A tester that follows the integration notes' BIST procedure with
+       ``tx_tready`` held low waits for ``mbist_done`` in vain, and the notes
+       said nothing of TX_SLOT_PERIOD or of 150 MHz
+     - Medium
+     - Integration notes 5.3, 5.4 and 6.2: ``tx_tready`` high or the word
+       taken before ``mbist_en`` rises, one cycle later per cycle of wait,
+       and TX_SLOT_PERIOD written 7,500 after each overlap of both resets
+     - None needed (document)
+   * - R3
+     - An APB reset of 45 ns and a core reset 100 ns later at power-on leave
+       TX_SLOT_PERIOD unknown (13'bx in four-state simulation 3,400 cycles
+       later), since the register has no reset of its own
+     - Medium
+     - The specification (section 6.4) and the integration notes (section
+       5.3) ask for both resets to overlap at power-on, or for software to
+       write the register at every start
+     - None (document). The four-state reset check overlaps both resets
+   * - R4
+     - A word presented with ``tx_tready`` held low for 4,000 cycles at
+       150 MHz leaves EVENTS at 0x0000_3F00 after the BIST exit, since the
+       FIFOs fill while the port waits
+     - Low
+     - Section 3.8.2 and the interface's outcomes give the wait after which
+       FIFO_OVERFLOW sets, and software clears EVENTS after BIST
+     - None (document)
+   * - R5
+     - Run 038 read release 1.4's RTL. On release 1.5's RTL the BIST
+       compare, the rotator's stage 4 and a new path from ``tx_tready``
+       through the stop into ``func_enable`` stand nearer the margin
+     - Medium
+     - The reading was repeated on release 1.5's RTL with the reset trees
+       (run 040), which gives each class its fix
+     - Run 040
+   * - R6
+     - Run 037 and the reset tree text were made on release 1.4's RTL, in
+       which one ``reset_sync`` served each port
+     - Low
+     - The release's layout builds the trees on release 1.5's RTL, and its
+       record gives the trees' figures there
+     - The release run of release 1.5 (``make reset-report``)
+   * - R7
+     - With a word presented and ``tx_tready`` low, scan shift loads
+       ``queue_valid[0]`` from its chain, so ``tx_tvalid`` changes without a
+       transfer outside a core reset
+     - Low
+     - The rule is stated for scan_en low, and the downstream ignores the
+       stream in scan shift (section 3.8, interface section 2)
+     - None (document)
+   * - R8
+     - A core reset inside the clock gate's window at the edge of a
+       TX_SLOT_PERIOD write can give a runt pulse on the register's gated
+       clock, so its flops, which have no reset, may keep a mix of the old
+       and new values while the master sees PSLVERR
+     - Low
+     - Section 6.3 asks software to read the register back after PSLVERR on
+       it and to write it again unless it holds the intended value
+     - None. No RTL simulation can show it (analysis)
+
+The reviewer also worked through these cases, which held: every value of P
+from 0 to 8,191, the burst after a lowered P and a raise from 4,608 or less;
+a write in mid-traffic with no slot lost, doubled or given to another
+carrier; the rate arithmetic at both clocks; the register through each reset
+alone, through an overlap, in test mode and through scan, BIST and the
+memory clear; the transmit stop against its text, with a 4,000-cycle wait, a
+request falling in the wait, a core reset and an APB access during it, and
+``mbist_done`` at 2,570 edges plus the wait; the bench's pacing and rate
+windows; and the reset trees of run 037 (4 levels, 2.10 ns in shift, no
+repair buffer on the tree nets). Hold at the fast corner, sign-off checks
+and the bench's own runs were not part of the review.

@@ -1395,7 +1395,9 @@ relies on the macro holding B_DOUT between reads.
 
 Each reset port ends on a port buffer at its pin, which drives both stages
 of its ``reset_sync`` and the bypass input of the synchronizer's
-multiplexer. The multiplexer output feeds a buffer tree over the domain's
+multiplexer. Both port buffers also drive the OR gate ahead of the third
+``reset_sync``, that of the two resets' overlap (section 6.4), whose few
+loads take its multiplexer's output without a tree. The multiplexer output feeds a buffer tree over the domain's
 reset pins and the few gates that take the synchronized reset into clock
 gate enables. In func and mbist the tree carries the synchronized reset,
 and with ``test_mode`` high it carries the port itself. The tree is built
@@ -1419,7 +1421,9 @@ so that little of their capacitance couples to switching neighbours. The
 trees are dont_touch, so no repair resizes their buffers or adds buffers to
 them.
 
-The two trees of the layout are given below.
+The two trees of run 037's layout, on release 1.4's RTL at four threads,
+are given below. Release 1.5's layout builds the same trees on its own RTL,
+and its figures stand in its release record.
 
 .. list-table:: Reset trees
    :header-rows: 1

@@ -515,7 +515,10 @@ read requested before that cycle still takes its word from the FIFO, and the
 word is discarded on arrival. A presented word stays on the port until
 ``tx_tready`` takes it. The stop ends in the cycle in which no word is
 presented, or in which the presented word is taken, and the rest of BIST
-entry (section 5.2) starts in the next cycle. With ``tx_tready`` high, or with
+entry (section 5.2) follows it. A stop that ends in its first cycle leaves
+every step of the entry, the fall of the ports included, at the cycle of
+earlier releases, and each further cycle of the stop delays every step by
+one cycle. With ``tx_tready`` high, or with
 no word presented, the stop ends in its first cycle and the entry takes as
 long as it did without it. With ``tx_tready`` held low the entry waits for as
 long as it is low. The stop is not yet part of BIST: BIST_ACTIVE rises, and
@@ -608,8 +611,8 @@ ready until the clear is done.
 ---------------
 
 A rising ``mbist_en`` (after its synchronizer) starts BIST. The transmit port
-stops first (section 3.8.2). In the cycle after the stop ends, the
-controller drops ``rx_tready``, ``tx_tvalid`` and the frame strobes, forces
+stops first (section 3.8.2). Once the stop ends, the controller drops
+``rx_tready``, ``tx_tvalid`` and the frame strobes, forces
 every functional MEN low, waits one idle cycle, raises BIST_EN with BIST_MEN
 low, and waits one more idle cycle. It then runs March C- on all ten macros in
 parallel through port A, one operation per cycle, with word backgrounds of all

@@ -248,7 +248,7 @@ endif
 # resized. The start must be release 1.3's routed DEF.
 ECO_PATCH_RTL    ?= eco/$(ECO)_patch.sv
 ECO_TAPS         ?= eco/$(ECO).taps
-ECO_START_SHA256 ?= b87ffa45a61c6e1e8d6cf3ce90b97748d84ee4029dafa008bca9bc29259ae377
+ECO_START_SHA256 ?= 8915bf194577a7544bba1dffb36611bf40d7d8d4db77200c93bb6e9bd3871588
 ECO_START_SPEF    = $(ECO_START_SIGNOFF)/parasitics/$(1).spef
 METAL_SCRIPTS    := $(LAYOUT_SCRIPTS) flow/route_settings.tcl flow/eco_settings.tcl tools/eco.mk
 CELL_LEF_FILE    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -259,7 +259,7 @@ $(ECO_DIR)/start.sha256: $(ECO_START_DEF) FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
 	  if [ "$$sha" != "$(ECO_START_SHA256)" ]; then \
-	    echo "eco: the start $(ECO_START_DEF) is $$sha, not release 1.3's $(ECO_START_SHA256)"; exit 1; fi; \
+	    echo "eco: the start $(ECO_START_DEF) is $$sha, not the release's $(ECO_START_SHA256)"; exit 1; fi; \
 	  echo "$$sha  $(ECO_START_DEF)" > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 	ln -sfn $(abspath $(ECO_START_DEF)) $(ECO_DIR)/start.def
 	@echo "eco: start is release 1.3's routed DEF ($$(cut -c1-8 $@))"

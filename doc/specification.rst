@@ -2287,7 +2287,7 @@ The variables below join those of section 13.1.
      - ``eco/NAME.taps``
      - Its taps
    * - ``ECO_START_SHA256``
-     - That of release 1.3's routed DEF, which begins ``b87ffa45``
+     - That of release 1.5's routed DEF, which begins ``8915bf19``
      - The SHA-256 that the start's DEF must have
    * - ``ECO_SETUP_BAR``
      - 0.25 ns
@@ -2310,7 +2310,7 @@ The variables below join those of section 13.1.
      - Work
      - Section
    * - Start
-     - The start's DEF is checked to be release 1.3's.
+     - The start's DEF is checked to be the release's.
      - 13.4.1
    * - Synthesis
      - The patch module onto the islands' kinds alone
@@ -2344,10 +2344,10 @@ The variables below join those of section 13.1.
 13.4.1 Start and Synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-By default the start is release 1.3's routed database, which make rebuilds
+By default the start is release 1.5's routed database, which make rebuilds
 from the release's committed flow (section 13.1). Before the first stage, the
 SHA-256 of the start's DEF must equal ``ECO_START_SHA256``, that of the
-routed DEF of runs 031 and 032. The stages stop on any other start, because
+routed DEF of runs 041 and 042. The stages stop on any other start, because
 the taps, the start's sign-off parasitics and the fitted wire table of
 section 13.4.4 hold for that layout alone.
 

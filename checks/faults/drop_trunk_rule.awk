@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------------
 # drop_trunk_rule.awk
-# Takes the non-default rule off the first routed net that has one
+# Takes the trunk rule off the first routed net that has it
 # ----------------------------------------------------------------------------
 
+# The reset trees carry a spacing rule of their own, so only the clock
+# trunk's rule is taken, not whatever rule comes first.
 /^NETS / { nets = 1 }
-nets && !done && / \+ NONDEFAULTRULE [^ ]+/ {
-  sub(/ \+ NONDEFAULTRULE [^ ]+/, "")
+nets && !done && / \+ NONDEFAULTRULE clock_trunk( |$)/ {
+  sub(/ \+ NONDEFAULTRULE clock_trunk/, "")
   done = 1
 }
 { print }

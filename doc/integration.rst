@@ -1253,3 +1253,68 @@ that sign-off. The abstract equals release 1.3's in pins, pin order and
 outline (run 034), so the chip's floorplan and its routing to the block stay
 as they are. Drivers must set UNLOCK_MISSES in every CONTROL write (section
 8.2).
+
+9. Release 1.5
+==============
+
+Release 1.5 is laid out again from its RTL on release 1.3's floorplan, grid,
+macro and pin placement, with 95 spare islands by release 1.3's rules (the
+reach needs one more island on this placement than on release 1.3's). Every
+cell may have moved, so the chip takes all of the block's masks and views
+again. The abstract equals release 1.2's in its 188 pins, their order along
+each edge and the outline, so the chip's floorplan and its routing to the
+block stay as they are. The table below gives release 1.5 beside release
+1.4.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 035)
+     - Release 1.5 (run 042)
+   * - Power at workload, slow corner
+     - 36.96 mW
+     - 37.203 mW, over the goal of 37.2 mW
+   * - Setup slack, func and mbist, slow corner
+     - +0.267 ns
+     - +0.270 ns
+   * - Setup slack, shift, slow corner
+     - +0.172 ns
+     - +0.924 ns
+   * - Hold slack, fast corner
+     - +0.103 ns
+     - +0.096 ns
+   * - Longest path from ``core_rst_n`` to a reset pin, shift, slow corner
+     - 6.795 ns
+     - 1.883 ns
+   * - Clock insertion delay, slow corner
+     - 2.540 ns
+     - 2.572 ns
+   * - Scan chains
+     - 1,415 to 1,417 and 76 flops
+     - 1,417 to 1,418 and 76 flops
+
+9.1 Registers and Ports
+-----------------------
+
+TX_SLOT_PERIOD (offset 0x02C) holds the transmit slot period, the core clock
+in kHz divided by 20. Its reset value, 6875, serves 137.5 MHz, so a driver of
+release 1.4 runs unchanged at that clock. At 150 MHz software writes 7500
+after every overlap of both resets (section 5.3). CONTROL resets to
+0x0000_0037 and holds UNLOCK_MISSES in bits 6:4, now in the RTL. The
+transmit port keeps a presented word until it is taken, also at BIST entry,
+which waits for it (section 6.2). The ports, their directions and their
+budgets are those of release 1.4.
+
+9.2 What the Chip Runs Again
+----------------------------
+
+The chip must run its DRC, LVS and timing again with the new GDS, netlist
+and views, and generate its scan patterns again from the new final netlist.
+On the block's GDS alone the sign-off command's DRC and LVS passed and the
+kit's extra DRC rules passed (run 042). ``make views`` builds the views of
+section 7 from the routed database, and each port read back within 5 ps of
+the sign-off run in 9 sessions of a mode at a corner (2,304 slack figures
+of 160 ports). The clock arrivals of section 5.1 are taken again from the
+new sign-off. The resets now reach their flops through designed trees, so
+recovery in func keeps +4.42 ns and removal +0.59 ns at the fast corner.

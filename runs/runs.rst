@@ -409,6 +409,46 @@ The runs are listed below in order.
      - -
      - 63,103
      - 1,154,098
+   * - 039
+     - 4661766
+     - Release 1.5's layout at eight threads with the reset trees, whole sign-off with release 1.4's testbench: layout, timing, power and goals pass (37.151 mW); the old bench's ``mbist`` and ``registers`` runs fail as expected (record of run 042)
+     - +0.270
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,595
+     - 1,155,689
+   * - 041
+     - 4bf402c
+     - Whole sign-off with release 1.5's testbench and ``--record`` on the same layout: 28 checks pass, own checks 0 of 9 failed, power 37.203 mW over the 37.2 mW goal (record of run 042)
+     - +0.270
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,595
+     - 1,155,689
+   * - 042
+     - fdc3537
+     - Release 1.5: release run from a fresh clone, routed DEF 8915bf19 rebuilt exactly, 28 checks passed, record held, own checks 0 of 9 failed, the power goal open (37.203 mW against 37.2)
+     - +0.270
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,595
+     - 1,155,689
+   * - 043
+     - fdc3537
+     - Testbench at 150 MHz with coverage and mutants (``make bench-150``): 16 of 16 items, lines 99.3%, branches 99.1%, mutants 90.0% and 95.0%; ``make bench-fault`` caught on release 1.4's RTL at both clocks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

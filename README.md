@@ -13,79 +13,98 @@ over APB. Release 1.3 lays the block out from that RTL with 94 islands of
 spare cells for later changes in metal alone, and with its high-current
 cells on the supply rails' via stacks. Release 1.4 makes the unlock count of
 a tracking carrier programmable (UNLOCK_MISSES in CONTROL) as a change in
-metal alone on that layout, carried by 18 of the spare cells.
+metal alone on that layout, carried by 18 of the spare cells. Release 1.5
+readies the block for a 150 MHz grade: the unlock count joins the RTL, the
+transmit slot period becomes a register (TX_SLOT_PERIOD) that a reset of
+one domain alone keeps, BIST entry waits for the word on the transmit port
+to be taken, and the resets reach their flops through designed buffer
+trees. It is laid out again on release 1.3's floorplan.
 
-![Routed layout of release 1.3, the spare islands in red](runs/layout_spares.png)
+![Routed layout of release 1.5, the spare islands in red](runs/layout_spares.png)
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** with its release bars on both
-configurations of release 1.4 in its release run (run 035, commit 3f0af25),
-made from a fresh clone: `signoff/carrier_sync.toml` on release 1.3's
-layout, rebuilt to its routed DEF, and `signoff/carrier_sync_unlock_misses.toml`
-on the change in metal alone, with the goals of release 1.4 met, the record
-held and every project check passing on both. The routed netlist of the
-change is proven equal to the patched RTL. Release 1.3 passed with the
-release bars in its release run (run 032, commit b76d3c6). Supply EM is a target that the
-command does not judge. The command's per-segment supply currents leave out
-the branches by which its solver ties each cell's and macro's supply
-terminal into the grid, so they break Kirchhoff's current law at exactly
-those nodes (run 013, and again on runs 031 and 034). That tool fault stays
-open in `signoff/pending`, and **supply EM rests on the stand-in
-`supply_em_balanced`**, which judges the command's own currents where they
-balance and bounds every Metal1 rail stretch. It lies at 0.492 of the
-limit, within the 0.8 to which the grid is sized. The stages' own timing of
-the routed change comes within 1 ps of its sign-off on every changed path.
-The outline, pins, pin order, feed
-points, grid and clock trunks are those of release 1.2.
+Release 1.5 is laid out from its RTL and judged by the whole sign-off
+command in its release run (run 042) from a fresh clone with the release
+bars. Every check passes but one goal: power at workload reads 37.203 mW
+against release 1.4's goal of 37.2 mW. The verdict is therefore SIGNOFF
+FAIL, and **release 1.5 is not signed off**. The miss stands in
+`signoff/pending` with its cause (release 1.5's testbench adds 0.05 mW on
+the same layout, run 041 against run 039). Every project check passes. Release 1.4 passed with the release bars in its
+release run (run 035, commit 3f0af25), and release 1.3 in run 032. Supply EM
+is a target that the command does not judge. The command's per-segment
+supply currents leave out the branches by which its solver ties each cell's
+and macro's supply terminal into the grid, so they break Kirchhoff's current
+law at exactly those nodes (run 013, and again on runs 031, 034 and 041).
+That tool fault stays open in `signoff/pending`, and **supply EM rests on
+the stand-in `supply_em_balanced`**, which judges the command's own
+currents where they balance and bounds every Metal1 rail stretch. It lies
+at 0.492 of the limit, within the 0.8 to which the grid is sized. The
+outline, pins, pin order, feed points, grid and clock trunks are those of
+release 1.2. The placed timing of the 150 MHz grade is read in run 040:
+after the clock tree only the BIST compare and one resampler stage miss,
+by 0.113 ns at most, and no path needs an added cycle.
 
 The table below gives each target against its measured figure in release
-1.3 (run 032, equal to run 031) and release 1.4 (run 035, equal to run
-034).
-Runs are described in `runs/`.
+1.4 (run 035, equal to run 034) and release 1.5 (run 042, equal to run
+041). Runs are described in `runs/`.
 
-| Target | Specification | Release 1.3 | Release 1.4 |
+| Target | Specification | Release 1.4 | Release 1.5 |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.267 ns (func, mbist), +0.172 ns (shift) | +0.267 ns (func, mbist), +0.172 ns (shift) |
-| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.103 ns (fast corner) | +0.103 ns (fast corner) |
-| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.540 ns, macros 0.532 ns ahead | 2.540 ns, macros 0.532 ns ahead |
-| Clock trunk at double width and spacing (own check) | every trunk net | 910 of 910 nets | 910 of 910 nets |
-| Static IR drop at workload power | 1.6% or less | 0.435% (VSS) | 0.435% (VSS) |
-| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.543% (VSS) | 0.543% (VSS) |
-| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 |
+| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.267 ns (func, mbist), +0.172 ns (shift) | +0.270 ns (func, mbist), +0.924 ns (shift) |
+| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.103 ns (fast corner) | +0.096 ns (fast corner) |
+| Longest path from core_rst_n to a reset pin, shift, slow corner | 5.6 ns or less (1.5) | 6.795 ns, 42 buffers in series | 1.883 ns, 5 buffers in series |
+| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.540 ns, macros 0.532 ns ahead | 2.572 ns, macros 0.474 ns ahead |
+| Clock trunk at double width and spacing (own check) | every trunk net | 910 of 910 nets | 929 of 929 nets |
+| Static IR drop at workload power | 1.6% or less | 0.435% (VSS) | 0.443% (VSS) |
+| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.543% (VSS) | 0.553% (VSS) |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.417 | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.462 |
 | Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.813 of the limit | 0.813 of the limit |
-| Utilization of the L-shaped core (own check) | 52% at start | 53.3% routed | 53.3% routed |
+| Utilization of the L-shaped core (own check) | 52% at start | 53.3% routed | 53.4% routed |
 | Die area | 4,892,800 um2 or less | 4,892,800 um2 | 4,892,800 um2 |
-| Memory BIST on the final netlist | passes | passes (gate-level runs), and fails on a stuck read bit planted in a FIFO and a correlation-buffer macro | passes (gate-level runs) |
+| Memory BIST on the final netlist | passes | passes (gate-level runs) | passes (gate-level runs) |
 | No control output unknown after reset (own check) | none | none, RTL and final netlist | none, RTL and final netlist |
-| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,415 to 1,416 and 76 flops | 8 chains of 1,415 to 1,417 and 76 flops, the three new flops in chains 1 and 2 |
-| Receive rate, sustained workload | 92.16 Msps | 92.17 Msps | 92.17 Msps |
-| Transmit rate | 92.16 Msps | 92.17 Msps | 92.17 Msps |
-| Receive stalls | 0 | 0 | 0 |
+| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,415 to 1,417 and 76 flops | 8 chains of 1,417 to 1,418 and 76 flops |
+| Receive and transmit rate, sustained workload | 92.16 Msps | 92.17 Msps | 92.16 Msps at 137.5 MHz and at 150 MHz, from cycle counts |
+| Receive stalls | 0 | 0 | 0 at both clocks |
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
-| DRC, LVS, antennas | clean | clean | clean |
-| Coverage, lines and branches | 90% | 99.3%, 99.1% | 99.3%, 99.1%, patched testbench |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0%; the 14 written mutants of the new lines caught (run 036) |
-| Power at workload, slow corner | goal 38.6 mW | 36.96 mW | 36.96 mW (goal 37.2 mW) |
-| Cell area after routing, spare cells included | goal 1,170,000 um2 (1.3) | 1,152,333 um2 | 1,152,333 um2, equal to release 1.3's |
-| Flops on core_clk behind a clock gate | 95% | 9,415 of 9,906 (95.04%) | 9,418 of 9,909 by count (95.04%), the three new flops behind CONTROL's gate |
-| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | 94 islands, 19,955 um2 (1.73%), farthest cell 189 um | 94 islands; 18 spares of 7 islands used |
-| Cells added, removed, resized or moved against release 1.3 | none | - | none |
-| Nets routed again against release 1.3 | 150 or less | - | 69, on Metal2, Metal3, Via1 and Via2 |
-| Metal4 and above against release 1.3 | unchanged | - | unchanged |
+| DRC, LVS, antennas | clean | clean | clean, and the kit's extra DRC rules |
+| Testbench at 150 MHz (`make bench-150`) | every run | - | 16 of 16 items (12 runs) |
+| Coverage, lines and branches | 90% | 99.3%, 99.1%, patched testbench | 99.3%, 99.1% at both clocks |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0%; the 14 written mutants of the new lines caught (run 036) | 90.0%, 95.0% at both clocks; the four survivors change no output, as the specification's verification section explains |
+| Power at workload, slow corner | goal 37.2 mW | 36.96 mW | **37.203 mW, over the goal by 0.003 mW** (open) |
+| Cell area after routing, spare cells included | goal 1,170,000 um2 | 1,152,333 um2 | 1,155,689 um2 |
+| Flops on core_clk behind a clock gate | 95% | 9,418 of 9,909 by count (95.04%) | 9,431 of 9,924 by count (95.03%) |
+| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | 94 islands, 18 spares of 7 islands used | 95 islands by release 1.3's rules, 20,167 um2 (1.75%), farthest cell 187 um |
 
 ## Release
 
+**Release 1.5 is commit fdc3537.** Its release run (run 042), `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder,
+rebuilt the routed DEF of runs 039 and 041 exactly (8915bf19) in 64
+minutes and passed every check but the power goal, which stands open in
+`signoff/pending`, so its verdict is SIGNOFF FAIL. It
+takes UNLOCK_MISSES into `rtl/`, `tb/` and `model/`, adds TX_SLOT_PERIOD
+(offset 0x02C) and the transmit stop at BIST entry, and builds the reset
+trees of the specification's section 11.2. The testbench paces from an
+exact clock frequency and passes every run at 137.5 MHz and at 150 MHz
+(`make bench-150`, run 043), and `make bench-fault` shows it failing on
+release 1.4's RTL at both clocks. `make reading-150` reads the placed
+timing of the 150 MHz grade (runs 038 and 040), whose limits stand in
+`signoff/carrier_sync_150.limits.toml`. The kit's extra DRC rules passed
+on the GDS, and the views read back within 5 ps. The integration notes,
+section 9, give what the chip takes again.
+
 **Release 1.4 is commit 3f0af25.** Its release run (run 035) took 110
 minutes and exited 0, and rebuilt the layouts of run 034 exactly. It is
-release 1.3's layout with UNLOCK_MISSES added in metal alone. `make signoff
+release 1.3's layout with UNLOCK_MISSES added in metal alone. At that commit `make signoff
 ECO=unlock_misses SIGNOFF_FLAGS=--release` rebuilds
 release 1.3's layout from the release commit's flow, checks that its routed DEF is
 release 1.3's (b87ffa45), maps the change onto the spares, routes it and
 signs off both configurations, `signoff/carrier_sync.toml` for release 1.3
-and `signoff/carrier_sync_unlock_misses.toml` for release 1.4. The change
-stands in `eco/` as patches to copies of `rtl/`, `tb/` and `model/`, which
-stay release 1.3's. Its sign-off holds every cell, its place, the
+and `signoff/carrier_sync_unlock_misses.toml` for release 1.4. In that
+commit the change stands in `eco/` as patches to copies of `rtl/`, `tb/` and
+`model/`, which stay release 1.3's. Its sign-off holds every cell, its place, the
 clock tree but for the three new flops, and Metal4 and above to release
 1.3's layout. After the release run, the kit's extra DRC rules passed on
 the change's GDS in the release run's clone, the stricter antenna deck of
@@ -164,7 +183,9 @@ supply currents of a placed or routed layout, `make power-results` the
 power-integrity tables and maps of a sign-off run, `make drc-extra` the kit's
 DRC deck with its extra rules, `make power-breakdown` a sign-off run's power
 by unit and kind, `make setup-paths` the worst setup paths before repair,
-`make bench-150` the testbench at 150 MHz through the sign-off command's bench
+`make reset-report` the reset trees and their timing, `make reading-150` the
+placed timing of the 150 MHz grade beside 137.5 MHz (`GRADE=150` builds that
+grade in `build/flow150`), `make bench-150` the testbench at 150 MHz through the sign-off command's bench
 check (`BENCH_CHECKS=bench,coverage,mutants` adds coverage and mutants), `make
 bench-fault` the testbench failing on release 1.4's RTL at both clocks,
 `make eco ECO=NAME` a functional change's layout and GDS on the routed

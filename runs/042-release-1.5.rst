@@ -58,7 +58,8 @@ every one of them gave the routed DEF 8915bf19.
        on release 1.4's RTL the bench failed with 8 of 16 items at 137.5 MHz
        and 0 of 12 at 150 MHz, as it must
 
-``make drc-extra`` passed drc 3 of 3 in 4,122 s on the GDS of the same
+``.ci/run`` passed in a fresh clone of commit 9aa291e with an empty home
+(5 passed, 0 failed, 21 minutes). ``make drc-extra`` passed drc 3 of 3 in 4,122 s on the GDS of the same
 routed DEF in the main build, and ``make views`` passed its abstract and
 port checks there: 188 pins, their order and the outline equal to release
 1.2's, and 2,304 slack figures of 160 ports within 5 ps of run 039's

@@ -549,9 +549,9 @@ of both resets. A reset of one domain alone keeps the value.
 5.4 Timing Relations
 --------------------
 
-A frame strobe marks a half-frame boundary of the received signal. It rises a
-fixed number of cycles, at most 24, after the receive port accepts the last
-input sample of the boundary's decimated sample, so it lies within one
+A frame strobe marks a half-frame boundary of the received signal. It rises
+14 cycles after the receive port accepts the last input sample of the
+boundary's decimated sample, so it lies within one
 decimated sample (1.04 us) of the boundary as seen at the receive port. The
 transmitted signal lags the received one by the FIFO fill, nominally 64
 samples (4.17 us), plus at most 17 cycles of datapath, and the TDD switch

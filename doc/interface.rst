@@ -150,7 +150,11 @@ the last cycle of an access in these cases:
   no effect.
 - The core is in reset or in the memory clear when the access starts, or it
   enters reset before the acknowledge reaches the APB side. The access has no
-  lasting effect.
+  lasting effect. It completes with PSLVERR with no wait state, or with up to
+  three in the first access after an APB reset, while the bridge waits for
+  its acknowledge synchronizer. An access that starts three ``apb_clk``
+  cycles or more after ``rx_tready`` rises is served normally, and one that
+  starts earlier may still complete with PSLVERR and no effect.
 
 Writes to read-only registers are ignored without an error. Reserved bits
 read as zero.
@@ -190,7 +194,10 @@ registers of carrier c lie at 0x100 + 0x20 c.
      - HALF_FRAME
      - RW
      - 4800
-     - [12:0] half-frame length in decimated samples, 128 to 8191
+     - [12:0] half-frame length in decimated samples, 128 to 8191. Written
+       before traffic starts. After a write during traffic, the frame
+       counters, windows and strobes are undefined until the next core
+       reset or BIST
    * - 0x010
      - STROBE_OFFSET
      - RW
@@ -261,12 +268,15 @@ registers of carrier c lie at 0x100 + 0x20 c.
      - STATE
      - RO
      - 0
-     - [0] LOCKED, [1] PRIMED, [5:4] ROOT, [24:16] FIFO_FILL
+     - [0] LOCKED, [1] PRIMED, [5:4] ROOT, [24:16] FIFO_FILL. After an
+       unlock, ROOT keeps its value until the next lock
    * - 0x114 + 0x20c
      - TIMING
      - RO
      - 0
-     - [12:0] PEAK_POSITION, [29:16] TIMING_ERROR (signed)
+     - [12:0] PEAK_POSITION, [29:16] TIMING_ERROR (signed). After an
+       unlock, both keep their values until the next lock, as METRIC and
+       FREQ_ERROR do
    * - 0x118 + 0x20c
      - METRIC
      - RO
@@ -313,7 +323,9 @@ follows.
    * - Case
      - Outcome
    * - APB access during a core reset or memory clear
-     - Completes at once with PSLVERR and no effect
+     - Completes with PSLVERR with no wait state, or with up to three in the
+       first access after an APB reset, while the bridge waits for its
+       acknowledge synchronizer. The access has no effect
    * - Core reset after the acknowledge reached the APB side
      - The access completes normally with its data
    * - Core reset before the acknowledge reached the APB side
@@ -323,7 +335,10 @@ follows.
      - The access is abandoned. The core finishes the handshake, and a write
        that it had taken stays done
    * - First access after either reset ends
-     - Served normally, once the core is out of its memory clear
+     - Served normally, once the core is out of its memory clear. An access
+       that starts three ``apb_clk`` cycles or more after ``rx_tready``
+       rises is served normally, and one that starts earlier may still
+       complete with PSLVERR and no effect
    * - Write to a configuration register while traffic runs
      - Takes effect from the next core cycle. FREQ_INIT and RATIO_INIT apply to
        the carrier's next sample while their loop is off
@@ -362,7 +377,9 @@ follows.
    * - FIFO write and read in one cycle
      - Both happen. The fill level is unchanged
    * - Write to a full FIFO
-     - Dropped, FIFO_OVERFLOW set
+     - Dropped, FIFO_OVERFLOW set. A read in the same cycle frees a word for
+       the write, so only a write that finds the FIFO full with no read is
+       dropped
    * - Slot of a primed carrier with an empty FIFO
      - Empty slot, FIFO_UNDERFLOW set, carrier no longer primed
    * - BIST entry with traffic running

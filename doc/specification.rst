@@ -126,7 +126,8 @@ lookup take three cycles and the complex multiply with rounding three more, so
 the unit has a fixed latency of six cycles. The phase update is a one-cycle
 recurrence held in registers indexed by the carrier tag, because samples of
 one carrier can arrive in consecutive cycles. A carrier's frequency word is
-taken from the loop controller in the cycle in which its phase advances.
+taken from the loop controller in the cycle in which its phase advances, one
+cycle after the receive port accepts the sample.
 
 3.3 Decimator (``cic_decimator``)
 ---------------------------------
@@ -257,12 +258,17 @@ HF is the HALF_FRAME setting in decimated samples (default 4,800; legal 128 to
 8,191). Each carrier has two counters modulo HF, both zero after a clear: n
 counts its correlator results and m counts its decimator outputs. Both count
 the same decimated samples, so result n belongs to decimated sample n.
+HALF_FRAME is written before traffic starts. After a write during traffic,
+the frame counters, windows and strobes are undefined until the next core
+reset or BIST.
 
 3.5.1 Acquisition
 ~~~~~~~~~~~~~~~~~
 
 A carrier starts in acquisition. While HOLD_ACQUIRE is set it stays there and
-its search does not start. Otherwise, on each result of the carrier:
+its search does not start. A running search pauses while the bit is set,
+keeping its best and its count, and goes on when it clears. Otherwise, on
+each result of the carrier:
 
 - With no search running, a result in which any root detects starts a search:
   best metric, best root and best position take the largest detecting metric
@@ -270,6 +276,8 @@ its search does not start. Otherwise, on each result of the carrier:
   to 8.
 - With a search running, a detecting root whose metric exceeds the best metric
   replaces the best (metric, root, position n, and that root's freq_error).
+  Of the detecting roots, the one with the largest metric (the lowest root on
+  a tie) is compared with the best.
   The search count then falls by one. When it reaches zero the carrier locks:
   it enters tracking with ROOT = best root and PEAK_POSITION p = best
   position, and the peak update of 3.5.3 is applied with a timing error of 0.
@@ -292,7 +300,8 @@ freq_error). When the window closes:
   cleared.
 - Otherwise the miss count rises by one. If the count so reached is
   UNLOCK_MISSES + 1 or more, the carrier unlocks and returns to acquisition
-  with no search running.
+  with no search running. After an unlock, ROOT, TIMING, METRIC and
+  FREQ_ERROR keep their values until the next lock.
 
 The miss count is zero at a lock, so a carrier unlocks at UNLOCK_MISSES + 1
 consecutive misses (1 to 8, four at reset). Four misses last about 20 ms at
@@ -326,6 +335,13 @@ On a lock or a found peak:
 - The strobe boundary becomes b = (p + STROBE_OFFSET) mod HF, with the p
   just written.
 
+With no other result queued ahead of it, a result's frequency word, ratio
+offset and status take effect 61 cycles after the receive port accepts the
+last input sample of its decimated sample at four taps, and 45 cycles at
+eight. An entry queued behind others comes later by the time that its sweep
+waits for theirs. The fill for the fill loop is sampled 7 cycles before the
+result takes effect.
+
 3.5.4 Frame strobes
 ~~~~~~~~~~~~~~~~~~~
 
@@ -346,9 +362,9 @@ after a half-frame boundary (third symbol of subframes 1 and 6, normal cyclic
 prefix), so the next boundary lies 3,634 decimated samples after the PSS's last
 sample. The decimator delays the signal by 33 input samples (about two
 decimated samples), so STROBE_OFFSET defaults to 3,632. The strobe refers to
-the receive port. It rises a fixed number of cycles, at most 24, after the
-receive port accepts the last input sample of decimated sample b, so it marks
-the boundary of the received signal to within one decimated sample (1.04 us).
+the receive port. The strobe rises 14 cycles after the receive port accepts
+the last input sample of decimated sample b, so it marks the boundary of the
+received signal to within one decimated sample (1.04 us).
 The transmitted signal lags the received one by the FIFO fill, nominally 64
 samples (4.17 us), plus the datapath latency, and the switch controller
 allows for that. Strobes stay low while the datapath is not running.
@@ -407,12 +423,13 @@ d the carrier's ratio offset, gives zero, one or two outputs:
      - y(M)
      - M - d
 
-A carrier's ratio offset is read in the cycle in which its phase advances.
+A carrier's ratio offset is read in the cycle in which its phase advances,
+seven cycles after the receive port accepts the input sample.
 Both outputs of a wrap are computed in the same pass by a second Horner chain.
 The second goes into a one-entry skid register of its carrier. The skid has
 priority on its carrier's FIFO port, and a new output that finds the skid full
 takes its place, so the order is kept and no write is more than one cycle late.
-Two wraps of one carrier are at least 256 inputs apart. A skid stays full only
+Two wraps of one carrier are at least 255 inputs apart. A skid stays full only
 while its carrier sends in consecutive cycles, so a carrier must never send 256
 samples in consecutive cycles. At 15.36 Msps a carrier averages one sample in
 nine cycles, and the resampler asserts the rule in simulation. The filter with its two
@@ -426,7 +443,9 @@ Each carrier has an elastic FIFO of 256 samples in its own macro
 ``u_fifo_ram_<c>``, written on port A and read on port B. A write is registered
 beside the macro and written one cycle later. The fill level counts the words
 written into the macro and not yet read (0 to 256). A write that finds the FIFO
-full is dropped and sets the carrier's sticky FIFO_OVERFLOW flag. Read data is
+full is dropped and sets the carrier's sticky FIFO_OVERFLOW flag. A read in the
+same cycle frees a word for the write, so only a write that finds the FIFO
+full with no read is dropped. Read data is
 registered beside the macro and comes two cycles after the read request. The
 fill loop keeps the level near FILL_TARGET (default 64).
 
@@ -442,7 +461,7 @@ clock f, and 92.16 M slots/s when P is f in kHz divided by 20: 6,875 at
 in fixed order. A slot owes one transfer to its carrier, and slots are never
 given to another carrier.
 
-A carrier is primed when its fill level reaches FILL_TARGET. A slot of a
+A carrier is primed in any cycle in which its fill is FILL_TARGET or more. A slot of a
 primed carrier reads one word from its FIFO and sends it with ``tx_tuser`` set
 to the carrier. A slot of an unprimed carrier stays empty. A slot of a primed
 carrier whose FIFO is empty is an underflow: it stays empty, sets the sticky
@@ -451,7 +470,13 @@ its slots stay empty until the fill reaches FILL_TARGET again.
 
 ``tx_tready`` low only delays the current slot. Slots that come meanwhile are
 counted (up to 15 are owed) and served in order once ``tx_tready`` returns, at
-most one transfer a cycle. Every primed FIFO is therefore read at exactly
+most one transfer a cycle. Owed slots are served in order, one a cycle.
+Priming and an empty FIFO are judged when a slot is served, so an owed slot
+of an unprimed carrier stays empty and takes its cycle. A slot served in
+cycle v reads its FIFO in cycle v + 1, and the fill level is lower from cycle
+v + 2. A slot is served in the cycle after it comes when the output queue of
+four words (reads in flight included) has room and no earlier slot is still
+owed, so its read then lowers the fill three cycles after the slot. Every primed FIFO is therefore read at exactly
 f x 768 / P samples/s over time, 15.36 Msps at the period that matches the
 clock. Outside a core reset and scan shift, a word that ``tx_tvalid``
 presents stays presented, with ``tx_tdata`` and ``tx_tuser`` unchanged, until
@@ -636,7 +661,9 @@ edge at which ``mbist_en`` is high as the first, when the transmit stop ends
 in its first cycle. Each further cycle of the stop delays it by one edge. Exit mirrors the entry,
 then runs the memory clear and restarts the datapath as after a core reset.
 Configuration registers, sticky flags and BIST results are kept. BIST results
-stay readable over APB until the next BIST or core reset.
+stay readable over APB until the next BIST or core reset. A request that is
+high when a memory clear ends enters BIST as the clear ends, without running
+the datapath.
 
 6. Clocks, Resets and Modes
 ===========================

@@ -124,9 +124,9 @@ The findings are listed below with their severity and cover.
        a half-frame boundary. A strobe counted 4,800 samples from each peak is
        1.21 ms late, and a model written from the same text agrees with it.
      - High
-     - STROBE_OFFSET register (default 3,632, the 3,634 samples from PSS end
-       to the next boundary less the decimator's delay). The strobe refers to
-       the receive port.
+     - STROBE_OFFSET register (default 3,633, the 3,634 samples from PSS end
+       to the next boundary less the peak's delay after it). The strobe
+       refers to the receive port.
      - ``acquire`` (strobe at decimated sample peak + STROBE_OFFSET)
    * - S2
      - With PSS in the stimulus the carriers lock early, and a power window in

@@ -149,8 +149,15 @@ the last cycle of an access in these cases:
 - The address is not in the map below. A read returns zero, and a write has
   no effect.
 - The core is in reset or in the memory clear when the access starts, or it
-  enters reset before the acknowledge reaches the APB side. The access has no
-  lasting effect.
+  enters one of them before it takes the request. The core takes a request
+  only in a cycle in which it is out of both, so such an access has no
+  effect.
+- The core takes the request and then enters reset before the acknowledge
+  reaches the APB side. The reset undoes the access, except a write of
+  TX_SLOT_PERIOD, which stands.
+
+A request that the core takes in its last cycle before a memory clear (a
+BIST exit) completes normally, and its write stands.
 
 Writes to read-only registers are ignored without an error. Reserved bits
 read as zero.
@@ -194,7 +201,7 @@ registers of carrier c lie at 0x100 + 0x20 c.
    * - 0x010
      - STROBE_OFFSET
      - RW
-     - 3632
+     - 3633
      - [12:0] decimated samples from PSS peak to half-frame boundary,
        [18:16] STROBE_WIDTH, frame strobe width in core_clk cycles minus
        one (release 1.2)
@@ -314,6 +321,11 @@ follows.
      - Outcome
    * - APB access during a core reset or memory clear
      - Completes at once with PSLVERR and no effect
+   * - APB access that reaches the core in the first cycle of a memory
+       clear, or later in it
+     - Not taken. The access completes with PSLVERR and has no effect.
+       One that reaches the core in the cycle before completes normally
+       and its write stands
    * - Core reset after the acknowledge reached the APB side
      - The access completes normally with its data
    * - Core reset before the acknowledge reached the APB side

@@ -341,14 +341,64 @@ its own stretch. The six carriers' stretches are independent and may overlap.
 A stretch runs to its end when its carrier unlocks during it, because the
 boundary that it marks was reached while the carrier was locked. A core
 reset, the memory clear and BIST entry end a stretch at once, and no stretch
-resumes after them. The PSS ends 1.2146 ms
-after a half-frame boundary (third symbol of subframes 1 and 6, normal cyclic
-prefix), so the next boundary lies 3,634 decimated samples after the PSS's last
-sample. The decimator delays the signal by 33 input samples (about two
-decimated samples), so STROBE_OFFSET defaults to 3,632. The strobe refers to
-the receive port. It rises a fixed number of cycles, at most 24, after the
-receive port accepts the last input sample of decimated sample b, so it marks
-the boundary of the received signal to within one decimated sample (1.04 us).
+resumes after them.
+
+The PSS ends 1.2146 ms after a half-frame boundary (third symbol of subframes
+1 and 6, normal cyclic prefix), so the next boundary lies 58,145 input
+samples, 3,634.06 decimated samples, after the PSS's last input sample.
+Sample 63 of the 64-point PSS stands for the first of its 16 input samples,
+15 before the PSS's last one, and the decimator delays the signal by 33 input
+samples. The correlation peak therefore follows the PSS's last input sample
+by (33 - 15) / 16 = 1.125 decimated samples, and STROBE_OFFSET defaults to
+3,633. The strobe refers to the receive port. It rises a fixed number of
+cycles, at most 24, after the receive port accepts the last input sample of
+decimated sample b. The input sample that follows decimated sample b lies
+between 6 samples before and 9 samples after the first sample of the new
+half-frame, by the phase of the PSS against the decimation grid, so the
+strobe marks the boundary of the received signal to within one decimated
+sample (1.04 us). The table below gives that error, the index of the
+following input sample less that of the boundary, for an LTE TDD PSS at the
+reset value. Phase k puts the PSS's last input sample at input sample
+16 j + k of the carrier, counted from its first sample after a clear.
+
+.. list-table:: Strobe error against the half-frame boundary, in input samples
+   :header-rows: 1
+
+   * - Phase k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - Error
+     - -1
+     - -2
+     - -3
+     - -4
+     - -5
+     - -6
+     - +9
+     - +8
+     - +7
+     - +6
+     - +5
+     - +4
+     - +3
+     - +2
+     - +1
+     - 0
+
 The transmitted signal lags the received one by the FIFO fill, nominally 64
 samples (4.17 us), plus the datapath latency, and the switch controller
 allows for that. Strobes stay low while the datapath is not running.
@@ -451,7 +501,11 @@ its slots stay empty until the fill reaches FILL_TARGET again.
 
 ``tx_tready`` low only delays the current slot. Slots that come meanwhile are
 counted (up to 15 are owed) and served in order once ``tx_tready`` returns, at
-most one transfer a cycle. Every primed FIFO is therefore read at exactly
+most one transfer a cycle. A slot is owed until its FIFO read is requested, so
+the words of earlier slots, queued or in flight, leave the 15 places free,
+and a stall of 15 slots or fewer loses none. A slot that comes while 15 are
+owed and none is served is lost. It reads no word, so its carrier's fill
+rises by one. Every primed FIFO is therefore read at exactly
 f x 768 / P samples/s over time, 15.36 Msps at the period that matches the
 clock. Outside a core reset and scan shift, a word that ``tx_tvalid``
 presents stays presented, with ``tx_tdata`` and ``tx_tuser`` unchanged, until
@@ -595,7 +649,12 @@ The read access is about 5.3 ns at the slow corner (5.6 ns with 5% OCV), so
 read data is registered at the macro before any logic.
 
 The macros allow no read or write in the cycle before or after BIST_EN
-changes. The wrapper asserts this in simulation.
+changes. The wrapper asserts this in simulation. A core reset is the
+exception: it clears BIST_EN at once and can cut a write of the memory clear
+or an operation of the march together with it. The memory clear that follows
+every core reset rewrites every word of the ten macros, and the reset clears
+the BIST results, so nothing that the rule protects is used after the reset,
+and the wrapper does not check a change of BIST_EN that a core reset makes.
 
 5.1 Memory Clear
 ----------------
@@ -722,6 +781,15 @@ reset.
   acknowledge is low.
 - After a core reset, the core side takes no request until it has seen the
   request low.
+- The core side takes a request only in a cycle in which it is out of reset
+  and out of the memory clear. A request taken in the last cycle before a
+  memory clear raises the acknowledge at the edge at which the clear begins,
+  one ``core_clk`` edge before the ready signal that the bridge reads falls.
+  Both cross to ``apb_clk`` on paths bounded below one ``core_clk`` period,
+  so the bridge sees the acknowledge first and the access completes normally.
+  A request that the core side has not taken when the clear begins is never
+  taken, and the bridge abandons it with PSLVERR once it sees the ready
+  signal low.
 - A request whose acknowledge has reached the APB side (through its
   synchronizer) completes normally with its data, even if a core reset
   follows.

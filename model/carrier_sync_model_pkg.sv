@@ -243,7 +243,7 @@ package carrier_sync_model_pkg;
     function void reset_registers();
       threshold       = 64;
       half_frame      = 4800;
-      strobe_offset   = 3632;
+      strobe_offset   = 3633;
       strobe_width    = 0;
       decim_shift     = 20;
       fill_target     = 64;

@@ -35,15 +35,14 @@ module tx_port (
 
   localparam logic [13:0] SLOT_STEP   = 14'd4608;
   localparam int          QUEUE_DEPTH = 4;
-  localparam logic [4:0]  SLOT_LIMIT  = 5'd16;
+  localparam logic [3:0]  OWED_LIMIT  = 4'd15;
 
   logic        halt;
   logic [12:0] slot_phase;
   logic [13:0] slot_sum;
   logic        slot_due;
-  logic [4:0]  owed;
+  logic [3:0]  owed;
   logic        owing;
-  logic [4:0]  waiting;
   logic        slot_taken;
   logic [2:0]  head;
   logic [5:0]  fill_empty;
@@ -121,28 +120,27 @@ module tx_port (
 
   // Service of the oldest owed slot. A stop serves nothing, and the owed
   // slots that it leaves are cleared with the datapath after it.
-  assign owing           = (owed != 5'd0) & ~stop;
+  assign owing           = (owed != 4'd0) & ~stop;
   assign serve_read      = owing & head_primed & ~head_empty & room;
   assign serve_underflow = owing & head_primed & head_empty;
   assign serve           = owing & (~head_primed | head_empty | room);
 
-  // At most 16 slots wait for their transfer, the current one and 15 owed,
-  // counting those whose words are already read. A slot beyond them is lost.
-  assign waiting    = owed + {2'd0, occupancy};
-  assign slot_taken = slot_due & ((waiting < SLOT_LIMIT) | pop);
+  // Up to 15 slots are owed, besides those whose words are already read or
+  // queued. A slot that finds 15 owed and none served is lost.
+  assign slot_taken = slot_due & ((owed != OWED_LIMIT) | serve);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owed <= 5'd0;
+      owed <= 4'd0;
       head <= 3'd0;
     end else if (halt) begin
-      owed <= 5'd0;
+      owed <= 4'd0;
       head <= 3'd0;
     end else begin
       if (slot_taken && !serve) begin
-        owed <= owed + 5'd1;
+        owed <= owed + 4'd1;
       end else if (!slot_taken && serve) begin
-        owed <= owed - 5'd1;
+        owed <= owed - 4'd1;
       end
       if (serve) begin
         head <= (head == 3'd5) ? 3'd0 : head + 3'd1;

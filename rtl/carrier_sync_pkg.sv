@@ -21,7 +21,7 @@ package carrier_sync_pkg;
   // register reset values
   localparam logic [7:0]  THRESHOLD_RESET     = 8'd64;
   localparam logic [12:0] HALF_FRAME_RESET    = 13'd4800;
-  localparam logic [12:0] STROBE_OFFSET_RESET = 13'd3632;
+  localparam logic [12:0] STROBE_OFFSET_RESET = 13'd3633;
   localparam logic [4:0]  DECIM_SHIFT_RESET   = 5'd20;
   localparam logic [7:0]  FILL_TARGET_RESET   = 8'd64;
   localparam logic [3:0]  FREQ_STEP_RESET     = 4'd4;

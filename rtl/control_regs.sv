@@ -96,7 +96,11 @@ module control_regs
     end
   end
 
-  assign take = req_sync && req_seen_low && !ack && core_ready;
+  // A request is taken only while regs_ready is high, so that ack rises at
+  // least one edge before core_ready falls. Both cross to apb_clk through
+  // separate synchronizers, and the bridge abandons a request once it sees
+  // core_ready low.
+  assign take = req_sync && req_seen_low && !ack && regs_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

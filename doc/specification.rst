@@ -353,13 +353,16 @@ by (33 - 15) / 16 = 1.125 decimated samples, and STROBE_OFFSET defaults to
 3,633. The strobe refers to the receive port. It rises a fixed number of
 cycles, at most 24, after the receive port accepts the last input sample of
 decimated sample b. The input sample that follows decimated sample b lies
-between 6 samples before and 9 samples after the first sample of the new
+between 6 samples before and 10 samples after the first sample of the new
 half-frame, by the phase of the PSS against the decimation grid, so the
 strobe marks the boundary of the received signal to within one decimated
 sample (1.04 us). The table below gives that error, the index of the
 following input sample less that of the boundary, for an LTE TDD PSS at the
 reset value. Phase k puts the PSS's last input sample at input sample
-16 j + k of the carrier, counted from its first sample after a clear.
+16 j + k of the carrier, counted from its first sample after a clear. At
+phase 5 the two results around the peak differ by about 1.5% in metric, so
+noise or a frequency offset can move the peak to the later one and the error
+to +10.
 
 .. list-table:: Strobe error against the half-frame boundary, in input samples
    :header-rows: 1

@@ -149,12 +149,20 @@ the last cycle of an access in these cases:
 - The address is not in the map below. A read returns zero, and a write has
   no effect.
 - The core is in reset or in the memory clear when the access starts, or it
-  enters reset before the acknowledge reaches the APB side. The access has no
-  lasting effect. It completes with PSLVERR with no wait state, or with up to
-  three in the first access after an APB reset, while the bridge waits for
-  its acknowledge synchronizer. An access that starts three ``apb_clk``
-  cycles or more after ``rx_tready`` rises is served normally, and one that
-  starts earlier may still complete with PSLVERR and no effect.
+  enters one of them before it takes the request. The core takes a request
+  only in a cycle in which it is out of both, so such an access has no
+  effect. An access that starts in reset or in the memory clear completes
+  with PSLVERR with no wait state, or with up to three in the first access
+  after an APB reset, while the bridge waits for its acknowledge
+  synchronizer. An access that starts three ``apb_clk`` cycles or more after
+  ``rx_tready`` rises is served normally, and one that starts earlier may
+  still complete with PSLVERR and no effect.
+- The core takes the request and then enters reset before the acknowledge
+  reaches the APB side. The reset undoes the access, except a write of
+  TX_SLOT_PERIOD, which stands.
+
+A request that the core takes in its last cycle before a memory clear (a
+BIST exit) completes normally, and its write stands.
 
 Writes to read-only registers are ignored without an error. Reserved bits
 read as zero.
@@ -201,7 +209,7 @@ registers of carrier c lie at 0x100 + 0x20 c.
    * - 0x010
      - STROBE_OFFSET
      - RW
-     - 3632
+     - 3633
      - [12:0] decimated samples from PSS peak to half-frame boundary,
        [18:16] STROBE_WIDTH, frame strobe width in core_clk cycles minus
        one (release 1.2)
@@ -326,6 +334,11 @@ follows.
      - Completes with PSLVERR with no wait state, or with up to three in the
        first access after an APB reset, while the bridge waits for its
        acknowledge synchronizer. The access has no effect
+   * - APB access that reaches the core in the first cycle of a memory
+       clear, or later in it
+     - Not taken. The access completes with PSLVERR and has no effect.
+       One that reaches the core in the cycle before completes normally
+       and its write stands
    * - Core reset after the acknowledge reached the APB side
      - The access completes normally with its data
    * - Core reset before the acknowledge reached the APB side

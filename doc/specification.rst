@@ -205,8 +205,15 @@ conjugate coefficient:
 
 THRESHOLD is an 8-bit setting (default 64). By the Cauchy-Schwarz inequality
 2 metric_r never exceeds 256 energy, so THRESHOLD / 256 is the detection level
-of the normalized correlation. A positive freq_error_r means a positive
-residual frequency. All three roots are computed in every sweep.
+of the normalized correlation. All three roots are computed in every sweep.
+
+A positive freq_error_r means a positive residual frequency when the PSS lies
+on the decimation grid. A PSS that falls between two decimated samples biases
+the error of its peak result by about 200 Hz for each input sample of timing,
+up to about 1.6 kHz either way, because a timing offset of a Zadoff-Chu
+sequence reads as a frequency offset. The results just before and just after
+the peak are biased the other way, so the frequency loop steps by the sum of
+the three (section 3.5.3).
 
 3.4.2 Correlation buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,10 +276,10 @@ its search does not start. Otherwise, on each result of the carrier:
   (the lowest root on a tie), its root and n, and the search count is set
   to 8.
 - With a search running, a detecting root whose metric exceeds the best metric
-  replaces the best (metric, root, position n, and that root's freq_error).
-  The search count then falls by one. When it reaches zero the carrier locks:
-  it enters tracking with ROOT = best root and PEAK_POSITION p = best
-  position, and the peak update of 3.5.3 is applied with a timing error of 0.
+  replaces the best (metric, root and position n). The search count then
+  falls by one. When it reaches zero the carrier locks: it enters tracking
+  with ROOT = best root and PEAK_POSITION p = best position, and the peak
+  update of 3.5.3 is applied with a timing error of 0.
 
 3.5.2 Tracking
 ~~~~~~~~~~~~~~
@@ -284,8 +291,8 @@ zero) and closes at rel = 16. A window counts only if it opened at rel = 0.
 After a lock, or a peak update that moves p forward, the results up to the next
 rel = 0 belong to no window, and their close at rel = 16 is neither a peak nor
 a miss. A result with rel up to 16 whose root detects and
-whose metric exceeds the window's best metric replaces it (metric, position,
-freq_error). When the window closes:
+whose metric exceeds the window's best metric replaces it (metric and
+position). When the window closes:
 
 - If a peak was found, the timing error is e = best position - p, read in the
   range -8 to +8, and the peak update of 3.5.3 is applied. The miss count is
@@ -315,16 +322,34 @@ core side performs in the cycle of the decision applies from the next close.
 3.5.3 Peak update
 ~~~~~~~~~~~~~~~~~
 
+Every result n of a tracking carrier gives an error u(n), the freq_error of
+its locked root rounded to units of 2^8 as in section 2, whether the root
+detects or not:
+
+.. code-block:: text
+
+   u(n) = floor( (freq_error_ROOT + 2^7) / 2^8 )              (signed, 20 bits)
+
+The error sum of a window's peak at result k is S = u(k-1) + u(k) + u(k+1)
+(signed, 21 bits), the errors of the carrier's results just before, at and
+just after the peak. A peak at rel = 16 closes its own window, so its sum
+holds u(k-1) + u(k) alone.
+
 On a lock or a found peak:
 
 - TIMING_ERROR = e. If TIMING_LOOP_EN is set, p takes the peak's position, so
   p follows the drift of the received timing. Otherwise p is kept.
-- PEAK_METRIC and PEAK_FREQ_ERROR take the peak's metric and freq_error.
-- If FREQ_LOOP_EN is set, the frequency word moves one step of
-  2^FREQ_STEP_SHIFT toward the error: up for a positive freq_error, down for a
-  negative one, unchanged for zero.
+- PEAK_METRIC takes the peak's metric.
+- PEAK_FREQ_ERROR takes S on a found peak and zero on a lock.
+- If FREQ_LOOP_EN is set and the peak was found at rel = 0 to 15, the
+  frequency word moves one step of 2^FREQ_STEP_SHIFT toward S: up for a
+  positive S, down for a negative one, unchanged for zero. A lock and a peak
+  at rel = 16 leave the word, because their sums lack a result.
 - The strobe boundary becomes b = (p + STROBE_OFFSET) mod HF, with the p
   just written.
+
+The step is made at the close of the window, in the same cycle as the other
+fields of the peak update.
 
 3.5.4 Frame strobes
 ~~~~~~~~~~~~~~~~~~~
@@ -359,6 +384,42 @@ allows for that. Strobes stay low while the datapath is not running.
 While FREQ_LOOP_EN is clear, a carrier's frequency word equals its FREQ_INIT
 register. While it is set the word holds and changes only by the steps of
 3.5.3. After a clear the word equals FREQ_INIT.
+
+The frequency loop settles where the error sum S changes sign, and the word
+then moves to and fro between the words on either side of that point. S
+changes sign at a small residual frequency of its own, which depends on the
+root and on the timing of the PSS against the 16-sample decimation grid,
+because the sign coefficients and the decimator's response leave some bias.
+The 8-bit samples also leave a ripple on S, so that S can change sign more
+than once near its zero. The table below gives the lowest and the highest of
+these points over the 16 grid phases for each root, for a PSS with a peak of
+1,500 LSB on either rail at DECIM_SHIFT 20 and without noise
+(``model/freq_residual.py`` computes them from the chain of this section).
+
+.. list-table:: Residual frequency at which S changes sign
+   :header-rows: 1
+
+   * - Root (N_ID_2)
+     - Lowest
+     - Highest
+   * - 25 (0)
+     - +20 Hz
+     - +215 Hz
+   * - 29 (1)
+     - +103 Hz
+     - +282 Hz
+   * - 34 (2)
+     - -282 Hz
+     - -103 Hz
+
+The residual frequency of a tracking carrier therefore settles within 282 Hz
+plus one step of the word: 297 Hz at FREQ_STEP_SHIFT 4, the reset value,
+where a step is 14.6 Hz, and 311 Hz at FREQ_STEP_SHIFT 5, where it is
+29.3 Hz. A carrier with no frequency offset and FREQ_INIT 0 settles with its
+word at most 20 steps from zero at FREQ_STEP_SHIFT 4 and at most 10 steps at
+FREQ_STEP_SHIFT 5, below zero for roots 25 and 29 and above zero for root
+34. At half that amplitude the points lie within 300 Hz (21 and 11 steps).
+Noise on the received signal widens the movement of the word around them.
 
 While FILL_LOOP_EN is clear, a carrier's ratio offset d equals its RATIO_INIT
 register. While it is set, d is recomputed on each correlator result of the
@@ -1931,8 +1992,9 @@ been still for 300 cycles. The phases are given below.
        set and alone clear, every value of the field is written against the
        other bits, and bits 31:7 read zero.
 
-At CONTROL's reset value every loop is on, and each found peak steps the
-frequency word in the cycle of the close's decision, some cycles after the
+At CONTROL's reset value every loop is on, and each peak found before a
+window's last result steps the frequency word in the cycle of the close's
+decision, some cycles after the
 sample that decides it. The bench holds each carrier's next sample back for
 240 cycles after a sample whose result steps the word, so that the model
 applies the step to that next sample and still predicts the strobes and the

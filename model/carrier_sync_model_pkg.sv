@@ -165,7 +165,6 @@ package carrier_sync_model_pkg;
     longint best_metric     [CARRIERS];
     int     best_root       [CARRIERS];
     int     best_position   [CARRIERS];
-    longint best_freq_error [CARRIERS];
     int     root            [CARRIERS];
     int     peak_position   [CARRIERS];
     int     boundary        [CARRIERS];
@@ -178,7 +177,9 @@ package carrier_sync_model_pkg;
     bit     window_found    [CARRIERS];
     longint window_metric   [CARRIERS];
     int     window_position [CARRIERS];
-    longint window_freq_error [CARRIERS];
+    longint window_error_sum  [CARRIERS];
+    longint previous_error    [CARRIERS];
+    bit     error_sum_open    [CARRIERS];
     int     result_count    [CARRIERS];
     int     decimated_count [CARRIERS];
     bit     previous_locked   [CARRIERS];
@@ -282,7 +283,6 @@ package carrier_sync_model_pkg;
         best_metric[c]       = 0;
         best_root[c]         = 0;
         best_position[c]     = 0;
-        best_freq_error[c]   = 0;
         root[c]              = 0;
         peak_position[c]     = 0;
         boundary[c]          = 0;
@@ -295,7 +295,9 @@ package carrier_sync_model_pkg;
         window_found[c]      = 0;
         window_metric[c]     = 0;
         window_position[c]   = 0;
-        window_freq_error[c] = 0;
+        window_error_sum[c]  = 0;
+        previous_error[c]    = 0;
+        error_sum_open[c]    = 0;
         result_count[c]      = 0;
         decimated_count[c]   = 0;
         previous_locked[c]   = 0;
@@ -535,13 +537,14 @@ package carrier_sync_model_pkg;
       ambiguity_text = $sformatf("carrier %0d result %0d: %s", c, result_count[c], text);
     endfunction
 
-    function void peak_update(int c, int error, int position, longint peak, longint peak_error);
+    // A lock and a peak at the window's last result pass no step.
+    function void peak_update(int c, int error, int position, longint peak, longint peak_error, bit may_step);
       int step;
       timing_error[c] = error;
       if (timing_loop_en) peak_position[c] = position;
       peak_metric[c]     = peak;
       peak_freq_error[c] = peak_error;
-      if (freq_loop_en && peak_error != 0) begin
+      if (freq_loop_en && may_step && peak_error != 0) begin
         step = 1 << freq_step_shift;
         freq_word[c] = sign_extend24(peak_error > 0 ? freq_word[c] + step : freq_word[c] - step);
         stepped = 1;
@@ -574,7 +577,6 @@ package carrier_sync_model_pkg;
           best_metric[c]     = metric[chosen];
           best_root[c]       = chosen;
           best_position[c]   = n;
-          best_freq_error[c] = freq_error[chosen];
         end
         return;
       end
@@ -582,7 +584,6 @@ package carrier_sync_model_pkg;
         best_metric[c]     = metric[chosen];
         best_root[c]       = chosen;
         best_position[c]   = n;
-        best_freq_error[c] = freq_error[chosen];
       end
       search_count[c]--;
       if (search_count[c] == 0) begin
@@ -597,21 +598,29 @@ package carrier_sync_model_pkg;
         window_metric[c]  = 0;
         locks_seen[c]++;
         peaks_since_lock[c] = 0;
-        peak_update(c, 0, best_position[c], best_metric[c], best_freq_error[c]);
+        peak_update(c, 0, best_position[c], best_metric[c], 0, 0);
       end
     endfunction
 
     // The window after a lock, or after a peak update that moved p forward,
     // can close without having opened. Such a partial window is left out
     // here, and a detection or a deciding miss inside it is an ambiguity.
+    //
+    // The error sum of a window's best result adds the rounded errors of the
+    // results before and after it. The sum is opened by a new best and
+    // completed by the next result, in or after the window.
     function void track(int c);
-      int n;
-      int r;
-      int rel;
-      int error;
-      n   = result_count[c];
-      r   = root[c];
-      rel = int'(modulo(n - peak_position[c] + 8, half_frame));
+      int     n;
+      int     r;
+      int     rel;
+      int     error;
+      longint rounded;
+      bit     take;
+      n       = result_count[c];
+      r       = root[c];
+      rel     = int'(modulo(n - peak_position[c] + 8, half_frame));
+      rounded = floor_shift(freq_error[r] + 128, 8);
+      take    = 0;
       if (rel == 0) begin
         window_open[c]   = 1;
         window_found[c]  = 0;
@@ -621,12 +630,19 @@ package carrier_sync_model_pkg;
         if (!window_open[c]) begin
           if (detect[r]) note_ambiguity(c, "detection in a window that did not open");
         end else if (detect[r] && metric[r] > window_metric[c]) begin
-          window_found[c]      = 1;
-          window_metric[c]     = metric[r];
-          window_position[c]   = n;
-          window_freq_error[c] = freq_error[r];
+          take                = 1;
+          window_found[c]     = 1;
+          window_metric[c]    = metric[r];
+          window_position[c]  = n;
         end
       end
+      if (take) begin
+        window_error_sum[c] = previous_error[c] + rounded;
+      end else if (error_sum_open[c]) begin
+        window_error_sum[c] += rounded;
+      end
+      error_sum_open[c] = take;
+      previous_error[c] = rounded;
       if (rel == 16) begin
         if (!window_open[c]) begin
           if (miss_count[c] >= unlock_misses) note_ambiguity(c, "unlocking miss decided by a window that did not open");
@@ -640,7 +656,7 @@ package carrier_sync_model_pkg;
           miss_uncertain[c] = 0;
           peaks_seen[c]++;
           peaks_since_lock[c]++;
-          peak_update(c, error, window_position[c], window_metric[c], window_freq_error[c]);
+          peak_update(c, error, window_position[c], window_metric[c], window_error_sum[c], !take);
         end else begin
           miss_count[c]++;
           misses_seen[c]++;

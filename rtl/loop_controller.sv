@@ -86,7 +86,9 @@ module loop_controller (
   logic [29:0] best_metric       [8];
   logic [1:0]  best_root         [8];
   logic [12:0] best_position     [8];
-  logic [31:0] best_freq_error   [8];
+  logic [20:0] best_freq_error   [8];
+  logic [19:0] previous_error    [8];
+  logic        error_open        [8];
 
   // peak bank, written on a lock or a found peak
   logic [12:0] position          [8];
@@ -124,28 +126,37 @@ module loop_controller (
   logic        capture;
   logic [2:0]  detect_mask;
   logic [2:0]  detect;
+  logic [2:0]  choice;
   logic        pick_first;
   logic [29:0] first_metric;
   logic [31:0] first_freq_error;
   logic        pick_second;
+  logic [31:0] chosen_freq_error;
+  logic [31:0] rounding_sum;
   logic        candidate_detect;
   logic [29:0] candidate_metric;
   logic [1:0]  candidate_root;
-  logic [31:0] candidate_freq_error;
+  logic [19:0] candidate_freq_error;
   logic [8:0]  fill_sample;
   logic        take_best;
 
   assign capture = (step == STEP_IDLE) & result_valid & ~clear;
 
-  // A tracking carrier looks at its locked root alone. In acquisition the
-  // largest detecting metric wins, and the lower root keeps a tie.
+  // A tracking carrier looks at its locked root alone, and takes that
+  // root's error whether it detects or not. In acquisition the largest
+  // detecting metric wins, and the lower root keeps a tie.
   assign detect_mask = loop_mode[result_carrier][1] ? (3'b001 << locked_root[result_carrier]) : 3'b111;
   assign detect      = result_detect & detect_mask;
+  assign choice      = loop_mode[result_carrier][1] ? detect_mask : detect;
 
-  assign pick_first       = detect[1] & (~detect[0] | (result_metric[59:30] > result_metric[29:0]));
-  assign first_metric     = pick_first ? result_metric[59:30] : result_metric[29:0];
-  assign first_freq_error = pick_first ? result_freq_error[63:32] : result_freq_error[31:0];
-  assign pick_second      = detect[2] & (~(detect[0] | detect[1]) | (result_metric[89:60] > first_metric));
+  assign pick_first        = choice[1] & (~choice[0] | (result_metric[59:30] > result_metric[29:0]));
+  assign first_metric      = pick_first ? result_metric[59:30] : result_metric[29:0];
+  assign first_freq_error  = pick_first ? result_freq_error[63:32] : result_freq_error[31:0];
+  assign pick_second       = choice[2] & (~(choice[0] | choice[1]) | (result_metric[89:60] > first_metric));
+  assign chosen_freq_error = pick_second ? result_freq_error[95:64] : first_freq_error;
+
+  // error rounded to units of 2^8
+  assign rounding_sum = chosen_freq_error + 32'd128;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,14 +164,14 @@ module loop_controller (
       candidate_detect     <= 1'b0;
       candidate_metric     <= 30'd0;
       candidate_root       <= 2'd0;
-      candidate_freq_error <= 32'd0;
+      candidate_freq_error <= 20'd0;
       fill_sample          <= 9'd0;
     end else if (capture) begin
       carrier              <= result_carrier;
       candidate_detect     <= |detect;
       candidate_metric     <= pick_second ? result_metric[89:60] : first_metric;
       candidate_root       <= pick_second ? 2'd2 : {1'b0, pick_first};
-      candidate_freq_error <= pick_second ? result_freq_error[95:64] : first_freq_error;
+      candidate_freq_error <= rounding_sum[27:8];
       fill_sample          <= fill_level[result_carrier];
     end
   end
@@ -401,7 +412,9 @@ module loop_controller (
   logic [29:0] best_metric_next;
   logic [1:0]  best_root_next;
   logic [12:0] best_position_next;
-  logic [31:0] best_freq_error_next;
+  logic [20:0] error_base;
+  logic [20:0] error_addend;
+  logic [20:0] best_freq_error_next;
   logic [12:0] position_next;
   logic [13:0] boundary_sum;
   logic [13:0] boundary_above;
@@ -419,7 +432,12 @@ module loop_controller (
   assign best_metric_next     = take_best ? candidate_metric : (clear_best ? 30'd0 : metric_now);
   assign best_root_next       = take_best ? candidate_root : best_root[carrier];
   assign best_position_next   = take_best ? count_now : best_position[carrier];
-  assign best_freq_error_next = take_best ? candidate_freq_error : best_freq_error[carrier];
+
+  // A new best sums the previous result's error with its own, and the next
+  // result adds its error, so the window's peak holds three.
+  assign error_base           = take_best ? {previous_error[carrier][19], previous_error[carrier]} : best_freq_error[carrier];
+  assign error_addend         = (take_best | error_open[carrier]) ? {candidate_freq_error[19], candidate_freq_error} : 21'd0;
+  assign best_freq_error_next = error_base + error_addend;
 
   // peak update
   assign position_next  = (lock || timing_loop_en) ? best_position_next : position_now;
@@ -429,11 +447,12 @@ module loop_controller (
   assign root_next      = lock ? best_root_next : locked_root[carrier];
   assign offset_next    = lock ? 5'd0 : relative_low - WINDOW_CENTRE;
 
-  // frequency step toward the peak's error
+  // Frequency step toward the peak's error sum. A lock, or a peak on the
+  // window's last result, has no sum of three and leaves the word.
   assign frequency_now  = frequency[carrier];
   assign frequency_step = 24'd1 << freq_step_shift;
-  assign frequency_next = best_freq_error_next[31] ? frequency_now - frequency_step : frequency_now + frequency_step;
-  assign frequency_move = peak_update & (best_freq_error_next != 32'd0);
+  assign frequency_next = best_freq_error_next[20] ? frequency_now - frequency_step : frequency_now + frequency_step;
+  assign frequency_move = peak_update & ~lock & ~take_best & (best_freq_error_next != 21'd0);
 
   // --------------------------------------------------------------------------
   // Bank write enables and clocks
@@ -507,13 +526,15 @@ module loop_controller (
     logic [29:0] best_metric_q;
     logic [1:0]  best_root_q;
     logic [12:0] best_position_q;
-    logic [31:0] best_freq_error_q;
+    logic [20:0] best_freq_error_q;
+    logic [19:0] previous_error_q;
+    logic        error_open_q;
     logic [12:0] position_q;
     logic [12:0] boundary_q;
     logic [1:0]  locked_root_q;
     logic [4:0]  timing_offset_q;
     logic [29:0] peak_metric_q;
-    logic [31:0] peak_freq_error_q;
+    logic [20:0] peak_freq_error_q;
     logic [23:0] frequency_q;
     logic [15:0] ratio_q;
 
@@ -525,7 +546,9 @@ module loop_controller (
         best_metric_q     <= 30'd0;
         best_root_q       <= 2'd0;
         best_position_q   <= 13'd0;
-        best_freq_error_q <= 32'd0;
+        best_freq_error_q <= 21'd0;
+        previous_error_q  <= 20'd0;
+        error_open_q      <= 1'b0;
       end else begin
         result_count_q    <= clear ? 13'd0 : result_count_next;
         loop_mode_q       <= clear ? ACQUIRE_IDLE : mode_next;
@@ -534,6 +557,8 @@ module loop_controller (
         best_root_q       <= best_root_next;
         best_position_q   <= best_position_next;
         best_freq_error_q <= best_freq_error_next;
+        previous_error_q  <= candidate_freq_error;
+        error_open_q      <= take_best;
       end
     end
 
@@ -544,21 +569,21 @@ module loop_controller (
         locked_root_q     <= 2'd0;
         timing_offset_q   <= 5'd0;
         peak_metric_q     <= 30'd0;
-        peak_freq_error_q <= 32'd0;
+        peak_freq_error_q <= 21'd0;
       end else if (clear) begin
         position_q        <= 13'd0;
         boundary_q        <= 13'd0;
         locked_root_q     <= 2'd0;
         timing_offset_q   <= 5'd0;
         peak_metric_q     <= 30'd0;
-        peak_freq_error_q <= 32'd0;
+        peak_freq_error_q <= 21'd0;
       end else begin
         position_q        <= position_next;
         boundary_q        <= boundary_next;
         locked_root_q     <= root_next;
         timing_offset_q   <= offset_next;
         peak_metric_q     <= best_metric_next;
-        peak_freq_error_q <= best_freq_error_next;
+        peak_freq_error_q <= lock ? 21'd0 : best_freq_error_next;
       end
     end
 
@@ -589,6 +614,8 @@ module loop_controller (
     assign best_root[c]       = best_root_q;
     assign best_position[c]   = best_position_q;
     assign best_freq_error[c] = best_freq_error_q;
+    assign previous_error[c]  = previous_error_q;
+    assign error_open[c]      = error_open_q;
     assign position[c]        = position_q;
     assign boundary[c]        = boundary_q;
     assign locked_root[c]     = locked_root_q;
@@ -604,7 +631,7 @@ module loop_controller (
     assign peak_position[13*c +: 13]   = position_q;
     assign timing_error[14*c +: 14]    = {{9{timing_offset_q[4]}}, timing_offset_q};
     assign peak_metric[30*c +: 30]     = peak_metric_q;
-    assign peak_freq_error[32*c +: 32] = peak_freq_error_q;
+    assign peak_freq_error[32*c +: 32] = {{11{peak_freq_error_q[20]}}, peak_freq_error_q};
   end
 
   // Tags 6 and 7 read zero state, so a stray carrier number leaves every
@@ -616,7 +643,9 @@ module loop_controller (
     assign best_metric[c]     = 30'd0;
     assign best_root[c]       = 2'd0;
     assign best_position[c]   = 13'd0;
-    assign best_freq_error[c] = 32'd0;
+    assign best_freq_error[c] = 21'd0;
+    assign previous_error[c]  = 20'd0;
+    assign error_open[c]      = 1'b0;
     assign position[c]        = 13'd0;
     assign boundary[c]        = 13'd0;
     assign locked_root[c]     = 2'd0;

@@ -277,7 +277,7 @@ registers of carrier c lie at 0x100 + 0x20 c.
      - RO
      - 0
      - [31:0] PEAK_FREQ_ERROR, signed: the error sum S of the last found
-       peak in units of 2^8 of the correlator's frequency error (bits [31:20]
+       peak in units of 2^8 of the correlator's frequency error (bits [31:21]
        equal bit 20), or zero after a lock (the specification, section 3.5.3)
 
 STROBE_WIDTH shares the register and its write with STROBE_OFFSET, so every

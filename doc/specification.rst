@@ -177,7 +177,8 @@ arrived.
 Each carrier keeps a history h[0..63] of its last 64 decimated samples, h[63]
 the newest. For the three PSS roots r = 0, 1, 2 (N_ID_2 = 0, 1, 2, root
 indices 25, 29, 34), the 64-point time-domain PSS s_r[m] at 0.96 Msps is the
-inverse DFT of the 62 PSS symbols on subcarriers -31 to -1 and 1 to 31:
+inverse DFT of the 62 PSS symbols on subcarriers -31 to -1 and 1 to 31 (3GPP
+TS 36.211, Physical channels and modulation, section 6.11.1):
 
 .. code-block:: text
 
@@ -394,7 +395,8 @@ The 8-bit samples also leave a ripple on S, so that S can change sign more
 than once near its zero. The table below gives the lowest and the highest of
 these points over the 16 grid phases for each root, for a PSS with a peak of
 1,500 LSB on either rail at DECIM_SHIFT 20 and without noise
-(``model/freq_residual.py`` computes them from the chain of this section).
+(``model/freq_residual.py`` computes them from the chain of sections 3.3
+and 3.4).
 
 .. list-table:: Residual frequency at which S changes sign
    :header-rows: 1
@@ -420,6 +422,11 @@ word at most 20 steps from zero at FREQ_STEP_SHIFT 4 and at most 10 steps at
 FREQ_STEP_SHIFT 5, below zero for roots 25 and 29 and above zero for root
 34. At half that amplitude the points lie within 300 Hz (21 and 11 steps).
 Noise on the received signal widens the movement of the word around them.
+With uniform noise of +-20 LSB on each rail, six carriers at 0.8 samples a
+cycle in all, HALF_FRAME 128 and FREQ_STEP_SHIFT 5, a simulation of the RTL
+at every grid phase of each root found every word within 11 steps of zero
+from 150,000 cycles after the start of traffic on, at four and at eight
+taps.
 
 While FILL_LOOP_EN is clear, a carrier's ratio offset d equals its RATIO_INIT
 register. While it is set, d is recomputed on each correlator result of the

@@ -139,6 +139,18 @@ proc island_site {x y} {
 # Logic density
 # ----------------------------------------------------------------------------
 
+# Inner corner of the L: rows above the notch end short of the east core edge
+set notch_x 0
+set notch_y $core_y1
+dict for {row_y segments} $row_segments {
+  set row_end 0
+  foreach segment $segments { set row_end [expr {max($row_end, [lindex $segment 1])}] }
+  if {$row_end < $core_x1} {
+    set notch_x [expr {max($notch_x, $row_end)}]
+    set notch_y [expr {min($notch_y, $row_y)}]
+  }
+}
+
 set bin [spare_dbu $spare_bin]
 set columns [expr {($core_x1 - $core_x0) / $bin + 1}]
 set bin_rows [expr {($core_y1 - $core_y0) / $bin + 1}]
@@ -154,6 +166,16 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$x < $core_x0 || $x >= $core_x1 || $y < $core_y0 || $y >= $core_y1} { incr outside; continue }
+  # Global placement can leave a cell in the notch, where no row lies, on a
+  # net that turns the inner corner. Detailed placement takes it to the
+  # nearest row, so it is counted there.
+  if {$x >= $notch_x && $y >= $notch_y} {
+    if {$y - $notch_y <= $x - $notch_x} {
+      set y [expr {$notch_y - $row_height / 2}]
+    } else {
+      set x [expr {$notch_x - $site_width / 2}]
+    }
+  }
   lappend logic $x $y [$inst getName]
   set weight 1
   foreach {pattern factor} $spare_weights {

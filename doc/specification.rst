@@ -879,11 +879,16 @@ reset.
 - After a core reset, the core side takes no request until it has seen the
   request low.
 - The core side takes a request only in a cycle in which it is out of reset
-  and out of the memory clear. A request taken in the last cycle before a
-  memory clear raises the acknowledge at the edge at which the clear begins,
-  one ``core_clk`` edge before the ready signal that the bridge reads falls.
-  Both cross to ``apb_clk`` on paths bounded below one ``core_clk`` period,
-  so the bridge sees the acknowledge first and the access completes normally.
+  and out of the memory clear. The ready signal that the bridge reads rises
+  one ``core_clk`` edge after the core side is ready and falls two edges after
+  it stops being ready. A request taken in the last cycle before a memory
+  clear raises the acknowledge at the edge at which the clear begins, two
+  ``core_clk`` edges before that ready signal falls. Both cross to
+  ``apb_clk`` on paths bounded below one ``core_clk`` period, so the
+  acknowledge reaches the bridge's synchronizer at least two periods less
+  that bound (about 7.3 ns at 137.5 MHz and 6.7 ns at 150 MHz) ahead of the
+  fall. The bridge sees the acknowledge no later than the fall, and in that
+  case the response has priority, so the access completes normally.
   A request that the core side has not taken when the clear begins is never
   taken, and the bridge abandons it with PSLVERR once it sees the ready
   signal low.

@@ -96,10 +96,11 @@ module control_regs
     end
   end
 
-  // A request is taken only while regs_ready is high, so that ack rises at
-  // least one edge before core_ready falls. Both cross to apb_clk through
-  // separate synchronizers, and the bridge abandons a request once it sees
-  // core_ready low.
+  // A request is taken only while regs_ready is high, and core_ready falls
+  // two edges after regs_ready, so ack rises two edges before core_ready
+  // falls. Both cross to apb_clk through separate synchronizers on paths
+  // bounded below one period, and the bridge abandons a request once it sees
+  // core_ready low, so it must see ack first.
   assign take = req_sync && req_seen_low && !ack && regs_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,11 +113,16 @@ module control_regs
     end
   end
 
+  // ready to the bridge, rising one edge and falling two edges after regs_ready
+  logic regs_ready_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_ready <= 1'b0;
+      regs_ready_last <= 1'b0;
+      core_ready      <= 1'b0;
     end else begin
-      core_ready <= regs_ready;
+      regs_ready_last <= regs_ready;
+      core_ready      <= regs_ready | regs_ready_last;
     end
   end
 

@@ -575,9 +575,10 @@ shares its register with the offset, so software writes both together.
 The transmit port sends each carrier at exactly 15.36 Msps of ``core_clk``
 once the carrier is primed, with TX_SLOT_PERIOD at the core clock in kHz
 divided by 20 (6875 at 137.5 MHz, the reset value, and 7500 at 150 MHz). A downstream block that holds ``tx_tready`` low
-delays slots but must return it within 15 slots. Up to 15 slots are owed
-during a stall, besides those already read, and a later slot can be lost,
-which leaves its word in the FIFO and raises that carrier's fill by one.
+delays slots but must return it within 15 slots, and then keep it high for
+about three cycles for each slot of the stall, while the owed slots are
+served, before it stalls again. A later slot is lost: the carrier order goes
+on, and the FIFOs keep one word more for each lost slot.
 
 6. Test
 =======

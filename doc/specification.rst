@@ -394,16 +394,17 @@ samples. The correlation peak therefore follows the PSS's last input sample
 by (33 - 15) / 16 = 1.125 decimated samples, and STROBE_OFFSET defaults to
 3,633. The strobe refers to the receive port. It rises 14 cycles after the
 receive port accepts the last input sample of decimated sample b. The input
-sample that follows decimated sample b lies between 6 samples before and 10 samples after the first sample of the new
-half-frame, by the phase of the PSS against the decimation grid, so the
+sample that follows decimated sample b lies between 6 samples before and 10
+samples after the first sample of the new half-frame, by the phase of the
+PSS against the decimation grid, so the
 strobe marks the boundary of the received signal to within one decimated
 sample (1.04 us). The table below gives that error, the index of the
 following input sample less that of the boundary, for an LTE TDD PSS at the
 reset value. Phase k puts the PSS's last input sample at input sample
 16 j + k of the carrier, counted from its first sample after a clear. At
-phase 5 the two results around the peak differ by about 1.5% in metric, so
-noise or a frequency offset can move the peak to the later one and the error
-to +10.
+phase 5 the two results around the peak differ by about 1% in metric. The
+later one leads without noise, and noise or a frequency offset can move the
+peak to the earlier one and the error to -6.
 
 .. list-table:: Strobe error against the half-frame boundary, in input samples
    :header-rows: 1
@@ -431,7 +432,7 @@ to +10.
      - -3
      - -4
      - -5
-     - -6
+     - +10
      - +9
      - +8
      - +7
@@ -490,11 +491,11 @@ word at most 20 steps from zero at FREQ_STEP_SHIFT 4 and at most 10 steps at
 FREQ_STEP_SHIFT 5, below zero for roots 25 and 29 and above zero for root
 34. At half that amplitude the points lie within 300 Hz (21 and 11 steps).
 Noise on the received signal widens the movement of the word around them.
-With uniform noise of +-20 LSB on each rail, six carriers at 0.8 samples a
-cycle in all, HALF_FRAME 128 and FREQ_STEP_SHIFT 5, a simulation of the RTL
-at every grid phase of each root found every word within 11 steps of zero
-from 150,000 cycles after the start of traffic on, at four and at eight
-taps.
+These figures hold where the window's best result is the correlation peak,
+as at the reset THRESHOLD. At a THRESHOLD of 20 or less with TIMING_LOOP_EN
+clear, a PSS that drifts early can leave its peak just before the window,
+so that the best is the next result at rel = 0, and S then changes sign up
+to about 410 Hz away.
 
 While FILL_LOOP_EN is clear, a carrier's ratio offset d equals its RATIO_INIT
 register. While it is set, d is recomputed on each correlator result of the
@@ -592,9 +593,14 @@ its slots stay empty until the fill reaches FILL_TARGET again.
 counted (up to 15 are owed) and served in order once ``tx_tready`` returns, at
 most one transfer a cycle. A slot is owed until its FIFO read is requested, so
 the words of earlier slots, queued or in flight, leave the 15 places free,
-and a stall of 15 slots or fewer loses none. A slot that comes while 15 are
-owed and none is served is lost. It reads no word, so its carrier's fill
-rises by one. Owed slots are served in order, one a cycle. Priming and an
+and a stall of 15 slots or fewer that starts with no slot owed loses none at
+any slot period of 5,760 or more, the periods of both grades included. Once
+``tx_tready`` returns, the owed slots fall by 1 - 4,608 / P a cycle, so
+15 owed slots take about 45 cycles to serve at 6,875 and 39 at 7,500, and a
+stall that starts before they are served can lose slots. A slot that comes
+while 15 are owed and none is served is lost. It is not counted, the carrier
+order goes on without a gap, and the FIFOs together keep one word more for
+each lost slot. Owed slots are served in order, one a cycle. Priming and an
 empty FIFO are judged when a slot is served, so an owed slot of an unprimed
 carrier stays empty and takes its cycle. A slot served in
 cycle v reads its FIFO in cycle v + 1, and the fill level is lower from cycle

@@ -814,3 +814,94 @@ request falling in the wait, a core reset and an APB access during it, and
 windows; and the reset trees of run 037 (4 levels, 2.10 ns in shift, no
 repair buffer on the tree nets). Hold at the fast corner, sign-off checks
 and the bench's own runs were not part of the review.
+
+9. Release 1.6 Mends
+====================
+
+Release 1.6 mends five faults of release 1.5: the frequency loop's bias by
+the PSS's sub-sample timing (sections 3.5.3 and 3.5.5), slots lost in a
+``tx_tready`` stall shorter than 15 slots (section 3.8), STROBE_OFFSET's
+reset value (section 3.5.4), the SRAM wrapper's BIST_EN check at a core
+reset (section 5) and a register access taken in the first cycle of the
+memory clear after BIST (section 6.3). One reviewer who had no part in the
+mends read the requirements, the plan and the changed specification at
+commit 4857775, worked the cases through by hand, with the frequency
+residual model of the specification and with short simulations of the
+transmit port alone. None of these is a recorded run.
+
+The reviewer's findings are listed below with their severity, fix and cover.
+
+.. list-table:: Findings on the release 1.6 mends
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - A request taken in the last cycle before a memory clear raises the
+       acknowledge one ``core_clk`` edge before the bridge's ready signal
+       fell. Under the 7.2 ns crossing bound the two arrive as little as
+       73 ps apart less the clock skew, so the fall can reach the bridge
+       first and the access ends with PSLVERR although the write stands
+     - Medium
+     - The ready signal falls two edges after the core stops being ready,
+       so the acknowledge leads by at least 7.3 ns (6.7 ns at 150 MHz).
+       Its rise is unchanged (section 6.3)
+     - ``mbist``: the access in the cycle before the exit's memory clear
+       completes normally and stands. The order of the two crossings is
+       shown by analysis, since no zero-delay simulation can show it
+   * - F2
+     - A second stall that starts before the owed slots of a first one
+       are served loses slots, and at slot periods of 5,759 or less a
+       stall of 15 slots loses one, since the queue is then full with a
+       slot owed
+     - Medium
+     - Section 3.8 states the condition (no slot owed at the start, a
+       period of 5,760 or more) and the drain rate, and the integration
+       notes give the downstream its recovery time
+     - ``datapath``: stalls of 1 to 15 slots from a state with no slot
+       owed at four periods (document for the rest)
+   * - F3
+     - A lost slot moves neither the owed count nor the carrier order, so
+       no carrier's fill stays one higher, as the text said
+     - Low
+     - Section 3.8 and the integration notes say that the order goes on
+       and the FIFOs together keep one word more
+     - None (document)
+   * - F4
+     - At grid phase 5 the later of the two results around the peak leads
+       without noise, so the strobe error there is +10, not -6
+     - Low
+     - The table gives +10, and the text says that noise or an offset can
+       move it to -6
+     - ``acquire``: the strobe within one decimated sample at every phase
+   * - F5
+     - With TIMING_LOOP_EN clear and a THRESHOLD of 20 or less, a PSS that
+       drifts early leaves the window's best at rel = 0 one result after
+       the peak, and S then changes sign up to about 410 Hz away, beyond
+       the stated 282 Hz
+     - Low
+     - Section 3.5.5 states that the figures hold where the best is the
+       correlation peak, as at the reset THRESHOLD
+     - None (document)
+   * - F6
+     - FREQ_STEP_SHIFT has no stated range. At 13 a step lowers the
+       correlation below the detection level, and at 15 the split-half
+       error wraps. This was so in earlier releases
+     - Low
+     - None in this release, which changes no register. Listed as open in
+       the specification's open points
+     - None
+
+The reviewer also worked through these cases, which held: the residual
+table recomputed exactly; one sign change of S over +-9 kHz at every phase
+of every root; the other choice of peak at grid phase 5, within 282 Hz; a
+peak replaced at the next result or later, and peaks at rel = 0, 15 and 16;
+carriers interleaved, an unlock and a relock, and HOLD_ACQUIRE while
+tracking; the widths of u and S; the strobe offset's arithmetic, where
+3,633 gives the smallest worst error; the owed count at its limit and a
+BIST stop with slots owed; the wrapper check outside reset and after it;
+and the rise of the ready signal against the first access after the clear.

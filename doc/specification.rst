@@ -2185,6 +2185,9 @@ The points below stay open.
   is checked only as far as the slots show it. At 150 MHz, where 4,608 and
   7,500 share a factor of 12, sums that give the same slots for ever are
   taken as one.
+- FREQ_STEP_SHIFT has no stated range. At 13 a step of 7.5 kHz lowers the
+  correlation below the detection level, and at 15 the split-half error
+  wraps, so values above about 10 are of no use.
 
 13. Functional ECO
 ==================

@@ -132,10 +132,10 @@ module loop_controller (
   logic [31:0] first_freq_error;
   logic        pick_second;
   logic [31:0] chosen_freq_error;
-  logic [31:0] rounding_sum;
   logic        candidate_detect;
   logic [29:0] candidate_metric;
   logic [1:0]  candidate_root;
+  logic [20:0] candidate_error_bits;
   logic [19:0] candidate_freq_error;
   logic [8:0]  fill_sample;
   logic        take_best;
@@ -155,8 +155,9 @@ module loop_controller (
   assign pick_second       = choice[2] & (~(choice[0] | choice[1]) | (result_metric[89:60] > first_metric));
   assign chosen_freq_error = pick_second ? result_freq_error[95:64] : first_freq_error;
 
-  // error rounded to units of 2^8
-  assign rounding_sum = chosen_freq_error + 32'd128;
+  // The error is kept in units of 2^7 and rounded to units of 2^8 after the
+  // capture, to keep the adder off the path from the correlator's result.
+  assign candidate_freq_error = candidate_error_bits[20:1] + {19'd0, candidate_error_bits[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,14 +165,14 @@ module loop_controller (
       candidate_detect     <= 1'b0;
       candidate_metric     <= 30'd0;
       candidate_root       <= 2'd0;
-      candidate_freq_error <= 20'd0;
+      candidate_error_bits <= 21'd0;
       fill_sample          <= 9'd0;
     end else if (capture) begin
       carrier              <= result_carrier;
       candidate_detect     <= |detect;
       candidate_metric     <= pick_second ? result_metric[89:60] : first_metric;
       candidate_root       <= pick_second ? 2'd2 : {1'b0, pick_first};
-      candidate_freq_error <= rounding_sum[27:8];
+      candidate_error_bits <= chosen_freq_error[27:7];
       fill_sample          <= fill_level[result_carrier];
     end
   end

@@ -24,12 +24,13 @@ proc extracted_timing {name} {
 
 route_in_detail $flow_dir/reports/route_drc.rpt
 
-# Setup and hold on extracted wires. Sign-off reads the corners with 12%
+# Slew, capacitance, setup and hold on extracted wires. Sign-off reads the corners with 12%
 # more and less capacitance than this extraction, so margins stay. The cells
 # that the repair adds are placed and their nets routed again.
 extracted_timing route_first
 report_worst_slack -max
 report_worst_slack -min
+repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

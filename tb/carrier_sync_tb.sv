@@ -513,6 +513,7 @@ module carrier_sync_tb;
     int unlocks;
     accepted_total++;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
+    grid_accept(carrier);
     last_accept_cycle = cycle;
     if (carrier >= CARRIERS) begin
       expect_tag_error = 1;
@@ -1375,6 +1376,7 @@ module carrier_sync_tb;
     end
     final_events();
     unlock_counts();
+    grid_sweep();
   endtask
 
   int acquire_widths [4] = '{1, 2, 8, 7};
@@ -1791,6 +1793,166 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h0000_0037, "CONTROL after a core reset in test mode and a write in its memory clear");
     expect_locked(5, 0, "after a core reset in a fade in test mode");
     final_events();
+  endtask
+
+  // ==========================================================================
+  // PSS against the decimation grid
+  // ==========================================================================
+
+  // Residual frequency error that the loop reaches at any timing of the PSS
+  // against the decimation grid
+  localparam real RESIDUAL_HZ = 200.0;
+
+  // An LTE frame shortened to a half-frame of 128 decimated samples. The
+  // PSS has a cyclic prefix of 72 samples, and its useful part ends 801
+  // input samples before the next boundary, as 58,145 samples do in a
+  // half-frame of 4,800 (58,145 mod 2,048).
+  localparam int PSS_PREFIX       = 72;
+  localparam int PSS_TO_BOUNDARY  = 801;
+  localparam int GRID_USEFUL_BASE = 80;
+
+  // The last samples accepted per carrier, with their cycles, and the
+  // first strobe, while the boundary check runs
+  localparam int GRID_KEPT = 64;
+
+  bit         grid_watch;
+  longint     grid_count       [CARRIERS];
+  longint     grid_accept_cycle [CARRIERS][GRID_KEPT];
+  longint     grid_rise        [CARRIERS];
+  logic [5:0] grid_strobe_before;
+
+  always @(negedge core_clk) begin
+    if (grid_watch && datapath_running) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (frame_strobe[c] === 1'b1 && grid_strobe_before[c] !== 1'b1 && grid_rise[c] < 0) grid_rise[c] = cycle;
+      end
+    end
+    grid_strobe_before = frame_strobe;
+  end
+
+  function automatic void grid_accept(int c);
+    if (!grid_watch || c >= CARRIERS) return;
+    grid_accept_cycle[c][grid_count[c] % GRID_KEPT] = cycle;
+    grid_count[c]++;
+  endfunction
+
+  // index of the carrier's sample accepted in a cycle, or -1
+  function automatic longint grid_sample_of(int c, longint accept_cycle);
+    for (longint k = grid_count[c] - 1; k >= 0 && k >= grid_count[c] - GRID_KEPT; k--) begin
+      if (grid_accept_cycle[c][k % GRID_KEPT] == accept_cycle) return k;
+    end
+    return -1;
+  endfunction
+
+  // Carrier c takes root c mod 3, and its useful part starts at phase
+  // (first + 5c) mod 16 of the grid. The frequency word starts one step
+  // beyond the residual, above or below, and the true offset is zero, so
+  // the step at the lock must go toward zero. With check_strobes the first
+  // strobe after the lock is judged against the boundary, with
+  // STROBE_OFFSET at its reset value. Phases 0, 2 and 14 of the first
+  // carrier put the six carriers on every phase of the grid.
+  task automatic grid_group(int first, int sign, bit check_strobes);
+    int     start_word;
+    int     phase  [CARRIERS];
+    int     useful [CARRIERS];
+    logic [31:0] freq;
+    longint limit;
+    bit     all;
+
+    restart_slots();
+    forget_events();
+    config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_LOOP_GAIN, 'h0205);
+    start_word = sign * (word_of_hz(RESIDUAL_HZ) + 32);
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), start_word & 'hFFFFFF);
+    config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN | unlock_field(4));
+    for (int c = 0; c < CARRIERS; c++) begin
+      phase[c]  = (first + 5 * c) % 16;
+      useful[c] = GRID_USEFUL_BASE + phase[c];
+      pss_signal(c, c % 3, useful[c] - PSS_PREFIX, SHORT_HALF_FRAME * 16, -1, 0.0);
+      traffic.signal[c].index      = 0;
+      traffic.signal[c].pss_prefix = PSS_PREFIX;
+      traffic.signal[c].pss_rms    = 1500.0 / pss_wave_peak(c % 3);
+      traffic.signal[c].noise_peak = 20.0;
+      traffic.signal[c].tone_rms   = 0.0;
+      traffic.signal[c].dc         = 0.0;
+      traffic.signal[c].full_scale = 0;
+      traffic.signal[c].pss_absent.delete();
+      grid_count[c] = 0;
+      grid_rise[c]  = -1;
+    end
+    // One sample a cycle, so the FIFOs overflow and the words are not checked.
+    for (int c = 0; c < CARRIERS; c++) begin
+      transmit.check_data[c]   = 0;
+      transmit.timing_known[c] = 0;
+      allow_overflow[c]        = 1;
+    end
+    grid_watch = 1;
+    traffic.run_max = 16;
+    start_traffic(TRAFFIC_FULL);
+
+    // every carrier locked once
+    limit = cycle + 30000;
+    do begin
+      wait_cycles(50);
+      all = 1;
+      for (int c = 0; c < CARRIERS; c++) if (model.locks_seen[c] == 0) all = 0;
+    end while (!all && cycle < limit);
+    if (!all) report_error($sformatf("stimulus: not every carrier locked in the model at grid phase %0d", first));
+    wait_cycles(300);
+    for (int c = 0; c < CARRIERS; c++) begin
+      int word;
+      reg_read(carrier_register(c, REG_FREQ), freq);
+      word = sign_extend24(int'(freq));
+      if (sign > 0 ? word >= start_word : word <= start_word) begin
+        report_error($sformatf("carrier %0d, root %0d at grid phase %0d: FREQ went from %0d to %0d at the lock, away from the offset of 0 Hz at a residual of %0.0f Hz",
+                               c, c % 3, phase[c], start_word, word, -sign * real'(start_word) * 15.36e6 / 16777216.0));
+      end
+    end
+
+    if (check_strobes) begin
+      limit = cycle + 12000;
+      do begin
+        wait_cycles(50);
+        all = 1;
+        for (int c = 0; c < CARRIERS; c++) if (grid_rise[c] < 0) all = 0;
+      end while (!all && cycle < limit);
+      for (int c = 0; c < CARRIERS; c++) begin
+        longint boundary;
+        longint offset;
+        if (grid_rise[c] < 0 || strobes.delay < 0) begin
+          report_error($sformatf("carrier %0d at grid phase %0d gave no frame strobe after its lock", c, phase[c]));
+          continue;
+        end
+        offset = grid_sample_of(c, grid_rise[c] - strobes.delay);
+        if (offset < 0) begin
+          report_error($sformatf("carrier %0d frame strobe in cycle %0d follows no sample of the carrier by %0d cycles",
+                                 c, grid_rise[c], strobes.delay));
+          continue;
+        end
+        // first input sample after the strobe's sample, against the nearest boundary
+        offset   = offset + 1;
+        boundary = useful[c] + 1023 + PSS_TO_BOUNDARY;
+        offset   = offset - boundary;
+        offset   = offset - 2048 * ((offset + 1024 + 2048 * 64) / 2048 - 64);
+        report_note($sformatf("carrier %0d at grid phase %0d: strobe %0d input samples from the boundary", c, phase[c], offset));
+        if (offset > 16 || offset < -16) begin
+          report_error($sformatf("carrier %0d at grid phase %0d: frame strobe %0d input samples from the half-frame boundary, more than one decimated sample",
+                                 c, phase[c], offset));
+        end
+      end
+    end
+    grid_watch = 0;
+    traffic_enabled = 0;
+  endtask
+
+  // Every pair of root and phase, with the word above and below
+  task automatic grid_sweep();
+    report_note($sformatf("PSS at every grid phase of every root, frequency word %0.0f Hz above and below the offset", RESIDUAL_HZ + 29.3));
+    traffic.tag_error_period = 0;
+    for (int first = 0; first < 16; first += 2) grid_group(first, 1, first == 0 || first == 2 || first == 14);
+    for (int first = 0; first < 16; first += 2) grid_group(first, -1, 0);
   endtask
 
   // ==========================================================================

@@ -92,6 +92,19 @@ package carrier_sync_tb_pkg;
     end
   endfunction
 
+  // largest value on either rail of one root's waveform
+  function automatic real pss_wave_peak(int root);
+    real peak;
+    peak = 0.0;
+    for (int t = 0; t < 1024; t++) begin
+      if (pss_wave_real[root][t] > peak) peak = pss_wave_real[root][t];
+      if (-pss_wave_real[root][t] > peak) peak = -pss_wave_real[root][t];
+      if (pss_wave_imag[root][t] > peak) peak = pss_wave_imag[root][t];
+      if (-pss_wave_imag[root][t] > peak) peak = -pss_wave_imag[root][t];
+    end
+    return peak;
+  endfunction
+
   // ==========================================================================
   // Signal of one carrier
   // ==========================================================================
@@ -100,6 +113,7 @@ package carrier_sync_tb_pkg;
     random_source random;
     longint index;
     real    noise_rms;
+    real    noise_peak;
     real    pss_rms;
     int     pss_root;
     longint pss_first;
@@ -107,6 +121,7 @@ package carrier_sync_tb_pkg;
     int     pss_count;
     int     pss_gap_first;
     int     pss_gap_count;
+    int     pss_prefix;
     bit     pss_absent [int];
     real    offset_cycles;
     real    tone_rms;
@@ -120,6 +135,7 @@ package carrier_sync_tb_pkg;
       random        = new(seed);
       index         = 0;
       noise_rms     = 300.0;
+      noise_peak    = 0.0;
       pss_rms       = 0.0;
       pss_root      = -1;
       pss_first     = 0;
@@ -127,6 +143,7 @@ package carrier_sync_tb_pkg;
       pss_count     = -1;
       pss_gap_first = 0;
       pss_gap_count = 0;
+      pss_prefix    = 0;
       offset_cycles = 0.0;
       tone_rms      = 0.0;
       tone_cycles   = 0.0;
@@ -171,8 +188,13 @@ package carrier_sync_tb_pkg;
         index++;
         return word;
       end
-      re = dc + noise_rms * random.gaussian();
-      im = dc + noise_rms * random.gaussian();
+      if (noise_peak > 0.0) begin
+        re = dc + noise_peak * (2.0 * random.uniform() - 1.0);
+        im = dc + noise_peak * (2.0 * random.uniform() - 1.0);
+      end else begin
+        re = dc + noise_rms * random.gaussian();
+        im = dc + noise_rms * random.gaussian();
+      end
       if (tone_rms > 0.0) begin
         re += tone_rms * $cos(2.0 * PI * tone_phase);
         im += tone_rms * $sin(2.0 * PI * tone_phase);
@@ -182,8 +204,10 @@ package carrier_sync_tb_pkg;
       if (pss_root >= 0 && index >= pss_first) begin
         occurrence = (index - pss_first) / pss_period;
         offset     = (index - pss_first) % pss_period;
-        if (offset < 1024 && (pss_count < 0 || occurrence < pss_count) && !pss_absent.exists(int'(occurrence)) &&
+        if (offset < 1024 + pss_prefix && (pss_count < 0 || occurrence < pss_count) && !pss_absent.exists(int'(occurrence)) &&
             (occurrence < pss_gap_first || occurrence >= pss_gap_first + pss_gap_count)) begin
+          // the cyclic prefix repeats the last samples of the useful part
+          offset = (offset + 1024 - pss_prefix) % 1024;
           re += pss_rms * pss_wave_real[pss_root][offset];
           im += pss_rms * pss_wave_imag[pss_root][offset];
         end

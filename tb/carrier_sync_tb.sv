@@ -473,6 +473,7 @@ module carrier_sync_tb;
       tx_tready = 1'b1;
     end
     if (tready_held_low) tx_tready = 1'b0;
+    if (cycle >= stall_from && cycle <= stall_to) tx_tready = 1'b0;
     if (tx_tvalid !== 1'b0 && tx_tvalid !== 1'b1 && core_rst_n === 1'b1 && restarts > 0) report_error("tx_tvalid unknown");
     transfer = tx_tvalid === 1'b1 && tx_tready === 1'b1;
     if (bist_requested && datapath_running && tx_tvalid === 1'b1 && tx_tready !== 1'b1) stop_waits++;
@@ -1157,7 +1158,7 @@ module carrier_sync_tb;
     int freq_setting  [CARRIERS] = '{0, 'h012345, 'hFEDCBA, 'h7FFFFF, 'h800000, 'h400000};
     int ratio_setting [CARRIERS] = '{256, -256, 0, 1, -1, 100};
 
-    watchdog(400000.0);
+    watchdog(900000.0);
     reset_all();
     config_write(REG_CONTROL, unlock_field(4));
     config_write(REG_DECIM_SHIFT, 16);
@@ -1209,6 +1210,83 @@ module carrier_sync_tb;
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     if (traffic.tag_errors_sent == 0) report_error("no sample with a bad tag was sent");
     final_events();
+    stall_sweep();
+  endtask
+
+  // ==========================================================================
+  // Stalls of the transmit port counted in slots
+  // ==========================================================================
+
+  // Cycles in which tx_tready is held low, planned from the slot account
+  longint stall_from = -1;
+  longint stall_to   = -1;
+
+  // tx_tready falls in the cycle after a slot and stays low while exactly
+  // count slots come, then stays high for 400 cycles. Every slot of that
+  // span, as the transmit checker's account gives it, must be served in it.
+  task automatic stall_slots(int count);
+    slot_account ahead;
+    longint start;
+    longint last;
+    longint finish;
+    longint slots;
+    longint sent;
+    int     seen;
+    start = cycle;
+    while (!transmit.locked || transmit.broken || transmit.write_open || transmit.backlog || transmit.owed_cycle.size() > 0) begin
+      if (cycle - start > 3000) begin
+        report_error($sformatf("the transmit checker lost the slot phase before a stall of %0d slots at TX_SLOT_PERIOD %0d", count, model.slot_period));
+        return;
+      end
+      wait_cycles(1);
+    end
+    @(negedge core_clk);
+    #0.01;
+    ahead = transmit.account.copy();
+    start = cycle;
+    do start++; while (ahead.advance(start) < 0);
+    last = start;
+    seen = 0;
+    while (seen < count) begin
+      last++;
+      if (ahead.advance(last) >= 0) seen++;
+    end
+    finish = last + 400;
+    slots  = count;
+    for (longint t = last + 1; t <= finish; t++) if (ahead.advance(t) >= 0) slots++;
+    stall_from = start + 1;
+    stall_to   = last;
+    while (cycle <= finish + 1) wait_cycles(1);
+    sent = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      foreach (transmit.record[c].transfer_cycle[i]) begin
+        if (transmit.record[c].transfer_cycle[i] > start && transmit.record[c].transfer_cycle[i] <= finish) sent++;
+      end
+    end
+    if (sent != slots) begin
+      report_error($sformatf("tx_tready low for %0d slots at TX_SLOT_PERIOD %0d: %0d slots and %0d transfers up to 400 cycles after, %0d slots lost",
+                             count, model.slot_period, slots, sent, slots - sent));
+    end
+  endtask
+
+  // Stalls of 1 to 15 slots at the clock's period and at three others,
+  // the receive stream paced to each
+  task automatic stall_sweep();
+    int periods [4] = '{6875, 7500, 8191, 6000};
+    report_note("tx_tready low for 1 to 15 slots at four slot periods");
+    quiet_signals();
+    traffic.tag_error_period = 0;
+    foreach (periods[i]) begin
+      restart_slots();
+      forget_events();
+      config_write(REG_CONTROL, unlock_field(4));
+      slot_period_write(periods[i]);
+      start_traffic(TRAFFIC_NOMINAL);
+      wait_primed(6'h3F, 3000);
+      for (int count = 1; count <= 15; count++) stall_slots(count);
+      final_events();
+    end
+    slot_period_write(grade_period);
   endtask
 
   // ==========================================================================

@@ -1290,6 +1290,66 @@ module carrier_sync_tb;
   endtask
 
   // ==========================================================================
+  // Core resets against the memory clear and BIST
+  // ==========================================================================
+
+  // A second core reset, asserted between clock edges, at points of the
+  // memory clear that the first one starts, from before its first write
+  // to after its last. Every one is legal and none may trip the macros'
+  // check of BIST_EN, and traffic after them is checked word by word.
+  task automatic reset_in_clear();
+    int delays [18] = '{3, 4, 5, 6, 7, 8, 9, 10, 64, 128, 200, 252, 253, 254, 255, 256, 257, 258};
+    report_note("a second core reset between clock edges at points of the memory clear");
+    foreach (delays[i]) begin
+      core_reset_pulse(3.0 * core_period);
+      wait_cycles(delays[i]);
+      core_reset_pulse(3.0 * core_period);
+      wait_cleared();
+    end
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(1500);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    final_events();
+  endtask
+
+  // A core reset 200 and 2,000 cycles into a march, and a few cycles after
+  // mbist_en falls, in the exit and the memory clear that follows it.
+  // mbist_en stays high through the first two, so the march starts again
+  // after the reset's memory clear and is then left.
+  task automatic reset_in_bist();
+    int into [2] = '{200, 2000};
+    int after [6] = '{1, 3, 4, 5, 6, 9};
+    report_note("core resets in a march and in the exit from BIST");
+    foreach (into[i]) begin
+      bist_request(1, 1.61);
+      wait_cycles(into[i]);
+      core_reset_pulse(3.0 * core_period);
+      wait_cycles(400);
+      bist_request(0, 0.83);
+      wait_cycles(30);
+      bist_requested = 0;
+      wait_running(600);
+      wait_clear_seen();
+    end
+    foreach (after[i]) begin
+      bist_request(1, 2.17);
+      wait_cycles(60);
+      bist_request(0, 0.55);
+      wait_cycles(after[i]);
+      core_reset_pulse(3.0 * core_period);
+      bist_requested = 0;
+      wait_cleared();
+    end
+    reg_expect(REG_BIST, 32'h0, "BIST after core resets in BIST");
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(1500);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    final_events();
+  endtask
+
+  // ==========================================================================
   // Run: acquisition, tracking, strobes and loss of lock
   // ==========================================================================
 
@@ -2670,6 +2730,7 @@ module carrier_sync_tb;
     final_events();
     slot_period_core_reset();
     unlock_core_reset();
+    reset_in_clear();
   endtask
 
   // TX_SLOT_PERIOD at 7,500 through a core reset alone in mid-traffic: the
@@ -3202,6 +3263,7 @@ module carrier_sync_tb;
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     final_events();
     unlock_bist();
+    reset_in_bist();
   endtask
 
   longint bist_release_cycle;

@@ -1350,6 +1350,145 @@ module carrier_sync_tb;
   endtask
 
   // ==========================================================================
+  // An access at the start of the memory clear after BIST
+  // ==========================================================================
+
+  // Cycles from an access's start at the trial edge to the cycle at whose
+  // end the core side takes it. A core reset keeps TX_SLOT_PERIOD, so a
+  // write of it stands exactly when the reset comes after the take.
+  task automatic take_delay(output int delay);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit     slverr;
+    bit     completed;
+    longint target_edge;
+    longint start;
+    apb_access(0, REG_ID, 0, rdata, slverr, completed);
+    apb_reference_edge  = apb_start_edge;
+    apb_reference_cycle = apb_start_cycle;
+    delay = -1;
+    for (int j = 1; j <= 12 && delay < 0; j++) begin
+      written = grade_period + j;
+      apb_trial_edge(40, target_edge, start);
+      fork
+        begin
+          while (apb_edge_now() < target_edge - 1) @(negedge apb_clk);
+          apb_access(1, REG_TX_SLOT_PERIOD, written, rdata, slverr, completed);
+        end
+        begin
+          while (cycle < start + j) wait_cycles(1);
+          core_reset_pulse(10.0 * core_period);
+        end
+      join
+      wait_cleared();
+      reg_read(REG_TX_SLOT_PERIOD, value);
+      if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
+      if (value === written) delay = j - 1;
+      else if (value !== model.slot_period) report_error($sformatf("TX_SLOT_PERIOD reads %0d after a write met by a core reset, expected %0d or %0d", value, model.slot_period, written));
+      model.write_slot_period(int'(value));
+      transmit.set_period(int'(value));
+      traffic.pace(int'(value));
+    end
+    if (delay < 0) report_error("stimulus: a TX_SLOT_PERIOD write was not taken within 12 cycles of its start");
+    else report_note($sformatf("the core side takes an access %0d cycles after its start", delay));
+    slot_period_write(grade_period);
+  endtask
+
+  // A full march, and mbist_en falling in a chosen cycle. mbist_done is low
+  // from the first cycle of the exit, an idle cycle. BIST_EN falls in the
+  // next, and the memory clear starts with the idle cycle after that, the
+  // third after the one in which mbist_done is first seen low. A THRESHOLD
+  // write reaches the core side the given number of cycles before that
+  // first cycle of the clear (negative: after it). Taken, it completes
+  // normally and stands. Not taken, it gets PSLVERR and has no effect.
+  task automatic exit_trial(int take, int fall_delay, int before, logic [31:0] written, output bit refused);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    bit     slverr;
+    bit     completed;
+    longint target_edge;
+    longint start;
+    longint first_clear;
+    longint done_low;
+    longint limit;
+    earlier = model.threshold;
+    bist_request(1, 1.37);
+    limit = cycle + 4000;
+    while (mbist_done !== 1'b1 && cycle < limit) wait_cycles(1);
+    if (mbist_done !== 1'b1) report_error("mbist_done not high 4,000 cycles after mbist_en");
+    apb_trial_edge(80, target_edge, start);
+    first_clear = start + take + before;
+    done_low = -1;
+    fork
+      begin
+        while (apb_edge_now() < target_edge - 1) @(negedge apb_clk);
+        apb_access(1, REG_THRESHOLD, written, rdata, slverr, completed);
+      end
+      begin
+        while (cycle < first_clear - 3 - fall_delay - 1) wait_cycles(1);
+        bist_request(0, 0.61);
+      end
+      begin
+        while (mbist_done === 1'b1) wait_cycles(1);
+        done_low = cycle;
+      end
+    join
+    if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
+    if (done_low != first_clear - 3) report_error($sformatf("stimulus: mbist_done fell in cycle %0d, %0d expected", done_low, first_clear - 3));
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+    reg_read(REG_THRESHOLD, value);
+    refused = slverr;
+    report_note($sformatf("THRESHOLD write reaching the core %0d cycles %s the first cycle of the exit's memory clear: %s, reads %02h",
+                          before < 0 ? -before : before, before < 0 ? "after" : "before", !completed ? "not completed" : slverr ? "PSLVERR" : "normal", value));
+    if (!completed) report_error("THRESHOLD write at the start of the memory clear after BIST not completed");
+    else if (slverr && value !== earlier) report_error($sformatf("THRESHOLD write answered with PSLVERR took effect: reads %02h, %02h before", value, earlier));
+    else if (!slverr && value !== written) report_error($sformatf("THRESHOLD write completed normally reads %02h, %02h written", value, written));
+    if (completed && value === written) config_apply(REG_THRESHOLD, written);
+  endtask
+
+  // The cycle before the clear takes the write, and its first and second
+  // cycles refuse it.
+  task automatic exit_clear_access();
+    int     take;
+    int     fall_delay;
+    bit     refused;
+    longint done_low;
+    longint limit;
+    report_note("THRESHOLD written at the start of the memory clear after BIST");
+    take_delay(take);
+    if (take < 0) return;
+
+    // mbist_done against the fall of mbist_en
+    bist_request(1, 1.37);
+    limit = cycle + 4000;
+    while (mbist_done !== 1'b1 && cycle < limit) wait_cycles(1);
+    bist_request(0, 0.61);
+    fall_delay = int'(cycle);
+    while (mbist_done === 1'b1) wait_cycles(1);
+    fall_delay = int'(cycle) - fall_delay;
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+
+    exit_trial(take, fall_delay, 1, 'h51, refused);
+    if (refused) report_error("THRESHOLD write reaching the core in the cycle before the memory clear after BIST answered with PSLVERR");
+    exit_trial(take, fall_delay, 0, 'h52, refused);
+    if (!refused) report_error("THRESHOLD write reaching the core in the first cycle of the memory clear after BIST taken, not answered with PSLVERR");
+    exit_trial(take, fall_delay, -1, 'h53, refused);
+    if (!refused) report_error("THRESHOLD write reaching the core in the second cycle of the memory clear after BIST taken, not answered with PSLVERR");
+    reg_expect(REG_BIST, 32'h0000_0001, "BIST after the marches");
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(800);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    final_events();
+  endtask
+
+  // ==========================================================================
   // Run: acquisition, tracking, strobes and loss of lock
   // ==========================================================================
 
@@ -3264,6 +3403,7 @@ module carrier_sync_tb;
     final_events();
     unlock_bist();
     reset_in_bist();
+    exit_clear_access();
   endtask
 
   longint bist_release_cycle;

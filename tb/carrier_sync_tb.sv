@@ -37,6 +37,8 @@ module carrier_sync_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4353_0100;
 
+  localparam int STROBE_OFFSET_RESET = 3633;
+
   localparam int FREQ_LOOP_EN   = 1;
   localparam int FILL_LOOP_EN   = 2;
   localparam int TIMING_LOOP_EN = 4;
@@ -1381,9 +1383,9 @@ module carrier_sync_tb;
           core_reset_pulse(10.0 * core_period);
         end
       join
+      if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
       wait_cleared();
       reg_read(REG_TX_SLOT_PERIOD, value);
-      if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
       if (value === written) delay = j - 1;
       else if (value !== model.slot_period) report_error($sformatf("TX_SLOT_PERIOD reads %0d after a write met by a core reset, expected %0d or %0d", value, model.slot_period, written));
       model.write_slot_period(int'(value));
@@ -1399,10 +1401,10 @@ module carrier_sync_tb;
   // from the first cycle of the exit, an idle cycle. BIST_EN falls in the
   // next, and the memory clear starts with the idle cycle after that, the
   // third after the one in which mbist_done is first seen low. A THRESHOLD
-  // write reaches the core side the given number of cycles before that
-  // first cycle of the clear (negative: after it). Taken, it completes
+  // write reaches the core side lead cycles before that first cycle of
+  // the clear (negative lead: after it). Taken, it completes
   // normally and stands. Not taken, it gets PSLVERR and has no effect.
-  task automatic exit_trial(int take, int fall_delay, int before, logic [31:0] written, output bit refused);
+  task automatic exit_trial(int take, int fall_delay, int lead, logic [31:0] written, output bit refused);
     logic [31:0] rdata;
     logic [31:0] value;
     logic [31:0] earlier;
@@ -1419,7 +1421,7 @@ module carrier_sync_tb;
     while (mbist_done !== 1'b1 && cycle < limit) wait_cycles(1);
     if (mbist_done !== 1'b1) report_error("mbist_done not high 4,000 cycles after mbist_en");
     apb_trial_edge(80, target_edge, start);
-    first_clear = start + take + before;
+    first_clear = start + take + lead;
     done_low = -1;
     fork
       begin
@@ -1443,7 +1445,7 @@ module carrier_sync_tb;
     reg_read(REG_THRESHOLD, value);
     refused = slverr;
     report_note($sformatf("THRESHOLD write reaching the core %0d cycles %s the first cycle of the exit's memory clear: %s, reads %02h",
-                          before < 0 ? -before : before, before < 0 ? "after" : "before", !completed ? "not completed" : slverr ? "PSLVERR" : "normal", value));
+                          lead < 0 ? -lead : lead, lead < 0 ? "after" : "before", !completed ? "not completed" : slverr ? "PSLVERR" : "normal", value));
     if (!completed) report_error("THRESHOLD write at the start of the memory clear after BIST not completed");
     else if (slverr && value !== earlier) report_error($sformatf("THRESHOLD write answered with PSLVERR took effect: reads %02h, %02h before", value, earlier));
     else if (!slverr && value !== written) report_error($sformatf("THRESHOLD write completed normally reads %02h, %02h written", value, written));
@@ -2076,9 +2078,9 @@ module carrier_sync_tb;
   // PSS against the decimation grid
   // ==========================================================================
 
-  // Residual frequency error that the loop reaches at any timing of the PSS
-  // against the decimation grid
-  localparam real RESIDUAL_HZ = 200.0;
+  // Highest residual frequency at which the error sum changes sign, over
+  // every root and grid phase
+  localparam real RESIDUAL_HZ = 282.0;
 
   // An LTE frame shortened to a half-frame of 128 decimated samples. The
   // PSS has a cyclic prefix of 72 samples, and its useful part ends 801
@@ -2096,12 +2098,16 @@ module carrier_sync_tb;
   longint     grid_count       [CARRIERS];
   longint     grid_accept_cycle [CARRIERS][GRID_KEPT];
   longint     grid_rise        [CARRIERS];
+  longint     grid_rise_sample [CARRIERS];
   logic [5:0] grid_strobe_before;
 
   always @(negedge core_clk) begin
     if (grid_watch && datapath_running) begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (frame_strobe[c] === 1'b1 && grid_strobe_before[c] !== 1'b1 && grid_rise[c] < 0) grid_rise[c] = cycle;
+        if (frame_strobe[c] === 1'b1 && grid_strobe_before[c] !== 1'b1 && grid_rise[c] < 0) begin
+          grid_rise[c]        = cycle;
+          grid_rise_sample[c] = strobes.delay < 0 ? -1 : grid_sample_of(c, cycle - strobes.delay);
+        end
       end
     end
     grid_strobe_before = frame_strobe;
@@ -2122,27 +2128,25 @@ module carrier_sync_tb;
   endfunction
 
   // Carrier c takes root c mod 3, and its useful part starts at phase
-  // (first + 5c) mod 16 of the grid. The frequency word starts one step
-  // beyond the residual, above or below, and the true offset is zero, so
-  // the step at the lock must go toward zero. With check_strobes the first
-  // strobe after the lock is judged against the boundary, with
-  // STROBE_OFFSET at its reset value. Phases 0, 2 and 14 of the first
-  // carrier put the six carriers on every phase of the grid.
-  task automatic grid_group(int first, int sign, bit check_strobes);
+  // (first + 5c) mod 16 of the grid. The true offset is zero, and the
+  // frequency word starts one step beyond the residual, above it for the
+  // first found peak and below it for the second, so each of these peaks
+  // must step the word toward zero. With check_strobes the first strobe
+  // after the lock is judged against the boundary, with STROBE_OFFSET at
+  // its reset value. Phases 0, 2 and 14 of the first carrier put the six
+  // carriers on every phase of the grid.
+  task automatic grid_group(int first, bit check_strobes);
     int     start_word;
     int     phase  [CARRIERS];
     int     useful [CARRIERS];
-    logic [31:0] freq;
-    longint limit;
-    bit     all;
 
     restart_slots();
     forget_events();
+    start_word = word_of_hz(RESIDUAL_HZ) + 32;
     config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
     config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
     config_write(REG_LOOP_GAIN, 'h0205);
-    start_word = sign * (word_of_hz(RESIDUAL_HZ) + 32);
-    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), start_word & 'hFFFFFF);
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), start_word);
     config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN | unlock_field(4));
     for (int c = 0; c < CARRIERS; c++) begin
       phase[c]  = (first + 5 * c) % 16;
@@ -2156,9 +2160,11 @@ module carrier_sync_tb;
       traffic.signal[c].dc         = 0.0;
       traffic.signal[c].full_scale = 0;
       traffic.signal[c].pss_absent.delete();
+      traffic.signal[c].pss_gap_count = 0;
       grid_count[c] = 0;
       grid_rise[c]  = -1;
     end
+
     // One sample a cycle, so the FIFOs overflow and the words are not checked.
     for (int c = 0; c < CARRIERS; c++) begin
       transmit.check_data[c]   = 0;
@@ -2169,67 +2175,75 @@ module carrier_sync_tb;
     traffic.run_max = 16;
     start_traffic(TRAFFIC_FULL);
 
-    // every carrier locked once
-    limit = cycle + 30000;
+    grid_peak_step(first, 1, start_word, phase);
+    if (check_strobes) grid_strobes(useful, phase);
+    grid_watch = 0;
+    quiet_begin();
+    config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), -start_word & 'hFFFFFF);
+    config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN | unlock_field(4));
+    quiet_end();
+    grid_peak_step(first, 2, -start_word, phase);
+    traffic_enabled = 0;
+  endtask
+
+  // every carrier's word after its found peak of the given count
+  task automatic grid_peak_step(int first, int peaks, int start_word, int phase [CARRIERS]);
+    logic [31:0] freq;
+    longint limit;
+    bit     all;
+    limit = cycle + 40000;
     do begin
       wait_cycles(50);
       all = 1;
-      for (int c = 0; c < CARRIERS; c++) if (model.locks_seen[c] == 0) all = 0;
+      for (int c = 0; c < CARRIERS; c++) if (model.peaks_seen[c] < peaks) all = 0;
     end while (!all && cycle < limit);
-    if (!all) report_error($sformatf("stimulus: not every carrier locked in the model at grid phase %0d", first));
+    if (!all) report_error($sformatf("stimulus: not every carrier found %0d peaks in the model at grid phase %0d", peaks, first));
     wait_cycles(300);
     for (int c = 0; c < CARRIERS; c++) begin
       int word;
       reg_read(carrier_register(c, REG_FREQ), freq);
       word = sign_extend24(int'(freq));
-      if (sign > 0 ? word >= start_word : word <= start_word) begin
-        report_error($sformatf("carrier %0d, root %0d at grid phase %0d: FREQ went from %0d to %0d at the lock, away from the offset of 0 Hz at a residual of %0.0f Hz",
-                               c, c % 3, phase[c], start_word, word, -sign * real'(start_word) * 15.36e6 / 16777216.0));
+      if (start_word > 0 ? word >= start_word : word <= start_word) begin
+        report_error($sformatf("carrier %0d, root %0d at grid phase %0d: FREQ went from %0d to %0d by peak %0d, away from the offset of 0 Hz at a residual of %0.0f Hz",
+                               c, c % 3, phase[c], start_word, word, peaks, -real'(start_word) * 15.36e6 / 16777216.0));
       end
     end
+  endtask
 
-    if (check_strobes) begin
-      limit = cycle + 12000;
-      do begin
-        wait_cycles(50);
-        all = 1;
-        for (int c = 0; c < CARRIERS; c++) if (grid_rise[c] < 0) all = 0;
-      end while (!all && cycle < limit);
-      for (int c = 0; c < CARRIERS; c++) begin
-        longint boundary;
-        longint offset;
-        if (grid_rise[c] < 0 || strobes.delay < 0) begin
-          report_error($sformatf("carrier %0d at grid phase %0d gave no frame strobe after its lock", c, phase[c]));
-          continue;
-        end
-        offset = grid_sample_of(c, grid_rise[c] - strobes.delay);
-        if (offset < 0) begin
-          report_error($sformatf("carrier %0d frame strobe in cycle %0d follows no sample of the carrier by %0d cycles",
-                                 c, grid_rise[c], strobes.delay));
-          continue;
-        end
-        // first input sample after the strobe's sample, against the nearest boundary
-        offset   = offset + 1;
-        boundary = useful[c] + 1023 + PSS_TO_BOUNDARY;
-        offset   = offset - boundary;
-        offset   = offset - 2048 * ((offset + 1024 + 2048 * 64) / 2048 - 64);
-        report_note($sformatf("carrier %0d at grid phase %0d: strobe %0d input samples from the boundary", c, phase[c], offset));
-        if (offset > 16 || offset < -16) begin
-          report_error($sformatf("carrier %0d at grid phase %0d: frame strobe %0d input samples from the half-frame boundary, more than one decimated sample",
-                                 c, phase[c], offset));
-        end
+  // the first strobe after the lock against the nearest boundary
+  task automatic grid_strobes(int useful [CARRIERS], int phase [CARRIERS]);
+    for (int c = 0; c < CARRIERS; c++) begin
+      longint boundary;
+      longint offset;
+      if (grid_rise[c] < 0 || strobes.delay < 0) begin
+        report_error($sformatf("carrier %0d at grid phase %0d gave no frame strobe after its lock", c, phase[c]));
+        continue;
+      end
+      offset = grid_rise_sample[c];
+      if (offset < 0) begin
+        report_error($sformatf("carrier %0d frame strobe in cycle %0d follows no sample of the carrier by %0d cycles",
+                               c, grid_rise[c], strobes.delay));
+        continue;
+      end
+      // index of the input sample after the strobe's, less that of the boundary
+      offset   = offset + 1;
+      boundary = useful[c] + 1023 + PSS_TO_BOUNDARY;
+      offset   = offset - boundary;
+      offset   = offset - 2048 * ((offset + 1024 + 2048 * 64) / 2048 - 64);
+      report_note($sformatf("carrier %0d at grid phase %0d: strobe %0d input samples from the boundary", c, phase[c], offset));
+      if (offset > 16 || offset < -16) begin
+        report_error($sformatf("carrier %0d at grid phase %0d: frame strobe %0d input samples from the half-frame boundary, more than one decimated sample",
+                               c, phase[c], offset));
       end
     end
-    grid_watch = 0;
-    traffic_enabled = 0;
   endtask
 
   // Every pair of root and phase, with the word above and below
   task automatic grid_sweep();
     report_note($sformatf("PSS at every grid phase of every root, frequency word %0.0f Hz above and below the offset", RESIDUAL_HZ + 29.3));
     traffic.tag_error_period = 0;
-    for (int first = 0; first < 16; first += 2) grid_group(first, 1, first == 0 || first == 2 || first == 14);
-    for (int first = 0; first < 16; first += 2) grid_group(first, -1, 0);
+    for (int first = 0; first < 16; first += 2) grid_group(first, first == 0 || first == 2 || first == 14);
   endtask
 
   // ==========================================================================
@@ -2771,7 +2785,7 @@ module carrier_sync_tb;
     if (!completed || !slverr) report_error("STROBE_OFFSET write in the memory clear not answered with PSLVERR");
     wait_running(400);
     wait_clear_seen();
-    reg_expect(REG_STROBE_OFFSET, 32'h0000_0E30, "STROBE_OFFSET after a core reset and a write in the memory clear");
+    reg_expect(REG_STROBE_OFFSET, STROBE_OFFSET_RESET, "STROBE_OFFSET after a core reset and a write in the memory clear");
     restart_open_loop();
     wait_primed(6'h3F, 3000);
     if (strobes.seen[0] + strobes.seen[1] + strobes.seen[2] + strobes.seen[3] + strobes.seen[4] + strobes.seen[5] != seen_before) begin
@@ -3447,7 +3461,7 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h37, "CONTROL");
     reg_expect(REG_THRESHOLD, 64, "THRESHOLD");
     reg_expect(REG_HALF_FRAME, 4800, "half_FRAME");
-    reg_expect(REG_STROBE_OFFSET, 3632, "STROBE_OFFSET");
+    reg_expect(REG_STROBE_OFFSET, STROBE_OFFSET_RESET, "STROBE_OFFSET");
     reg_expect(REG_DECIM_SHIFT, 20, "DECIM_SHIFT");
     reg_expect(REG_FILL_TARGET, 64, "FILL_TARGET");
     reg_expect(REG_LOOP_GAIN, 32'h204, "LOOP_GAIN");
@@ -3579,7 +3593,7 @@ module carrier_sync_tb;
     config_write(REG_THRESHOLD, 64);
     config_write(REG_FILL_TARGET, 64);
     config_write(REG_HALF_FRAME, 4800);
-    config_write(REG_STROBE_OFFSET, 3632);
+    config_write(REG_STROBE_OFFSET, STROBE_OFFSET_RESET);
     config_write(REG_DECIM_SHIFT, 20);
     config_write(REG_CONTROL, HOLD_ACQUIRE);
     for (int c = 0; c < CARRIERS; c++) begin
@@ -3837,7 +3851,7 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h37, "CONTROL after a core reset");
     reg_expect(REG_THRESHOLD, 64, "THRESHOLD after a core reset");
     reg_expect(REG_HALF_FRAME, 4800, "HALF_FRAME after a core reset");
-    reg_expect(REG_STROBE_OFFSET, 3632, "STROBE_OFFSET after a core reset");
+    reg_expect(REG_STROBE_OFFSET, STROBE_OFFSET_RESET, "STROBE_OFFSET after a core reset");
     reg_expect(REG_DECIM_SHIFT, 20, "DECIM_SHIFT after a core reset");
     reg_expect(REG_FILL_TARGET, 64, "FILL_TARGET after a core reset");
     reg_expect(REG_LOOP_GAIN, 32'h204, "LOOP_GAIN after a core reset");

@@ -28,7 +28,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: bench-150 bench-fault reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: bench-150 bench-8 bench-fault reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths reset-report clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -769,7 +769,7 @@ grid-study: export STUDY_DIR := $(STUDY_DIR)
 grid-study: export OHMS = $(STUDY_OHMS)
 
 # ----------------------------------------------------------------------------
-# Testbench at 150 MHz and against release 1.4
+# Testbench at 150 MHz, at eight taps and against release 1.5
 # ----------------------------------------------------------------------------
 
 # The sign-off command's bench check at 150 MHz, on a configuration and
@@ -785,25 +785,62 @@ bench-150:
 	python3 scripts/bench_config.py 150000 signoff/carrier_sync_150.limits.toml $(BENCH_150_DIR)
 	signoff run $(BENCH_150_DIR)/config.toml --only design,$(BENCH_CHECKS) --out $(BENCH_150_DIR)/out -j $(BENCH_JOBS)
 
-# The bench must fail on release 1.4's RTL, which lacks TX_SLOT_PERIOD and
-# the transmit stop, at both clocks. That RTL is commit 3f0af25's rtl/ with
-# the change's patch of that commit applied.
+# The bench may not override parameters, so the eight-tap runs take a copy
+# of the RTL whose TAPS_PER_CYCLE defaults to 8.
+TAPS_DEFAULT_8 := sed -i 's/^\( *parameter int TAPS_PER_CYCLE *= *\)4$$/\18/'
+TAPS_FOUND_8   := grep -q '^ *parameter int TAPS_PER_CYCLE *= *8$$'
+GRADES         := 137500:signoff/carrier_sync.limits.toml 150000:signoff/carrier_sync_150.limits.toml
+
+# The sign-off command's bench check at eight taps, at both clocks
+BENCH_8_DIR ?= build/bench_8
+
+bench-8:
+	@rm -rf $(BENCH_8_DIR) && mkdir -p $(BENCH_8_DIR)/rtl
+	cp rtl/*.sv $(BENCH_8_DIR)/rtl/
+	$(TAPS_DEFAULT_8) $(BENCH_8_DIR)/rtl/carrier_sync.sv
+	@$(TAPS_FOUND_8) $(BENCH_8_DIR)/rtl/carrier_sync.sv || { echo "bench-8: no TAPS_PER_CYCLE default of 4 in rtl/carrier_sync.sv"; exit 1; }
+	@status=0; for grade in $(GRADES); do \
+	  khz=$${grade%%:*}; dir=$(BENCH_8_DIR)/$$khz; mkdir -p $$dir; \
+	  python3 scripts/bench_config.py $$khz $${grade#*:} $$dir $(BENCH_8_DIR)/rtl || exit 1; \
+	  echo "eight taps, $$khz kHz:"; \
+	  signoff run $$dir/config.toml --only design,$(BENCH_CHECKS) --out $$dir/out -j $(BENCH_JOBS) || status=1; \
+	done; exit $$status
+
+# The bench must fail on release 1.5's RTL, commit fdc3537's rtl/, at both
+# clocks and both tap settings, and each check added for one of its five
+# defects must catch it there. A check is known by its message in the run
+# logs ('~' stands for a space), and the BIST_EN check is the wrapper's
+# assertion.
 BENCH_FAULT_DIR ?= build/bench_fault
-RELEASE_14      := 3f0af25
+RELEASE_15      := fdc3537
+FAULT_CHECKS    := \
+  frequency~loop=away~from~the~offset~of~0~Hz \
+  transmit~stall=slots~lost \
+  strobe~position=more~than~one~decimated~sample \
+  BIST_EN~at~a~core~reset=sram_2p_256x32.sv:[0-9]*:~Assertion~failed \
+  access~in~the~memory~clear=first~cycle~of~the~memory~clear~after~BIST~taken
 
 bench-fault:
-	@rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)/release
-	git archive $(RELEASE_14) rtl eco/unlock_misses_rtl.patch | tar -x -C $(BENCH_FAULT_DIR)/release
-	patch -s -p1 -d $(BENCH_FAULT_DIR)/release < $(BENCH_FAULT_DIR)/release/eco/unlock_misses_rtl.patch
-	@status=0; for grade in 137500:signoff/carrier_sync.limits.toml 150000:signoff/carrier_sync_150.limits.toml; do \
-	  khz=$${grade%%:*}; dir=$(BENCH_FAULT_DIR)/$$khz; mkdir -p $$dir; \
-	  python3 scripts/bench_config.py $$khz $${grade#*:} $$dir $(BENCH_FAULT_DIR)/release/rtl || exit 1; \
+	@rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)/release_4 $(BENCH_FAULT_DIR)/release_8
+	git archive $(RELEASE_15) rtl | tar -x -C $(BENCH_FAULT_DIR)/release_4
+	git archive $(RELEASE_15) rtl | tar -x -C $(BENCH_FAULT_DIR)/release_8
+	$(TAPS_DEFAULT_8) $(BENCH_FAULT_DIR)/release_8/rtl/carrier_sync.sv
+	@$(TAPS_FOUND_8) $(BENCH_FAULT_DIR)/release_8/rtl/carrier_sync.sv || { echo "bench-fault: no TAPS_PER_CYCLE default of 4 in release 1.5's RTL"; exit 1; }
+	@status=0; for taps in 4 8; do for grade in $(GRADES); do \
+	  khz=$${grade%%:*}; dir=$(BENCH_FAULT_DIR)/$$taps/$$khz; mkdir -p $$dir; \
+	  python3 scripts/bench_config.py $$khz $${grade#*:} $$dir $(BENCH_FAULT_DIR)/release_$$taps/rtl || exit 1; \
 	  signoff run $$dir/config.toml --only design,bench --out $$dir/out -j $(BENCH_JOBS) > $$dir/bench.log 2>&1; \
 	  line=$$(grep -m1 '^FAIL  bench' $$dir/bench.log); \
-	  if [ -z "$$line" ]; then tail -5 $$dir/bench.log; echo "MISSED bench at $$khz kHz: passed on release 1.4's RTL"; status=1; continue; fi; \
+	  if [ -z "$$line" ]; then tail -5 $$dir/bench.log; echo "MISSED bench at $$taps taps, $$khz kHz: passed on release 1.5's RTL"; status=1; continue; fi; \
+	  echo "caught bench at $$taps taps, $$khz kHz (release 1.5's RTL): $$line"; \
 	  grep -E '^ +fail ' $$dir/bench.log | cut -c1-160; \
-	  echo "caught bench at $$khz kHz (release 1.4's RTL): $$line"; \
-	done; exit $$status
+	  for check in $(FAULT_CHECKS); do \
+	    name=$$(echo "$${check%%=*}" | tr '~' ' '); pattern=$$(echo "$${check#*=}" | tr '~' ' '); \
+	    runs=$$(grep -l -e "$$pattern" $$dir/out/bench/run.*.log | sed 's|.*/run\.test=||; s|,.*||; s|\.log$$||' | tr '\n' ' '); \
+	    if [ -z "$$runs" ]; then echo "  MISSED by the $$name check"; status=1; \
+	    else echo "  caught by the $$name check: $$runs"; fi; \
+	  done; \
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -3416,8 +3416,8 @@ module carrier_sync_tb;
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     final_events();
     unlock_bist();
-    reset_in_bist();
     exit_clear_access();
+    reset_in_bist();
   endtask
 
   longint bist_release_cycle;

@@ -1266,7 +1266,7 @@ module carrier_sync_tb;
       end
     end
     if (sent != slots) begin
-      report_error($sformatf("tx_tready low for %0d slots at TX_SLOT_PERIOD %0d: %0d slots and %0d transfers up to 400 cycles after, %0d slots lost",
+      report_check($sformatf("tx_tready low for %0d slots at TX_SLOT_PERIOD %0d: %0d slots and %0d transfers up to 400 cycles after, %0d slots lost",
                              count, model.slot_period, slots, sent, slots - sent));
     end
   endtask
@@ -1447,8 +1447,8 @@ module carrier_sync_tb;
     report_note($sformatf("THRESHOLD write reaching the core %0d cycles %s the first cycle of the exit's memory clear: %s, reads %02h",
                           lead < 0 ? -lead : lead, lead < 0 ? "after" : "before", !completed ? "not completed" : slverr ? "PSLVERR" : "normal", value));
     if (!completed) report_error("THRESHOLD write at the start of the memory clear after BIST not completed");
-    else if (slverr && value !== earlier) report_error($sformatf("THRESHOLD write answered with PSLVERR took effect: reads %02h, %02h before", value, earlier));
-    else if (!slverr && value !== written) report_error($sformatf("THRESHOLD write completed normally reads %02h, %02h written", value, written));
+    else if (slverr && value !== earlier) report_check($sformatf("THRESHOLD write answered with PSLVERR took effect: reads %02h, %02h before", value, earlier));
+    else if (!slverr && value !== written) report_check($sformatf("THRESHOLD write completed normally reads %02h, %02h written", value, written));
     if (completed && value === written) config_apply(REG_THRESHOLD, written);
   endtask
 
@@ -1477,11 +1477,11 @@ module carrier_sync_tb;
     wait_clear_seen();
 
     exit_trial(take, fall_delay, 1, 'h51, refused);
-    if (refused) report_error("THRESHOLD write reaching the core in the cycle before the memory clear after BIST answered with PSLVERR");
+    if (refused) report_check("THRESHOLD write reaching the core in the cycle before the memory clear after BIST answered with PSLVERR");
     exit_trial(take, fall_delay, 0, 'h52, refused);
-    if (!refused) report_error("THRESHOLD write reaching the core in the first cycle of the memory clear after BIST taken, not answered with PSLVERR");
+    if (!refused) report_check("THRESHOLD write reaching the core in the first cycle of the memory clear after BIST taken, not answered with PSLVERR");
     exit_trial(take, fall_delay, -1, 'h53, refused);
-    if (!refused) report_error("THRESHOLD write reaching the core in the second cycle of the memory clear after BIST taken, not answered with PSLVERR");
+    if (!refused) report_check("THRESHOLD write reaching the core in the second cycle of the memory clear after BIST taken, not answered with PSLVERR");
     reg_expect(REG_BIST, 32'h0000_0001, "BIST after the marches");
     restart_open_loop();
     wait_primed(6'h3F, 3000);
@@ -2205,7 +2205,7 @@ module carrier_sync_tb;
       reg_read(carrier_register(c, REG_FREQ), freq);
       word = sign_extend24(int'(freq));
       if (start_word > 0 ? word >= start_word : word <= start_word) begin
-        report_error($sformatf("carrier %0d, root %0d at grid phase %0d: FREQ went from %0d to %0d by peak %0d, away from the offset of 0 Hz at a residual of %0.0f Hz",
+        report_check($sformatf("carrier %0d, root %0d at grid phase %0d: FREQ went from %0d to %0d by peak %0d, away from the offset of 0 Hz at a residual of %0.0f Hz",
                                c, c % 3, phase[c], start_word, word, peaks, -real'(start_word) * 15.36e6 / 16777216.0));
       end
     end
@@ -2233,7 +2233,7 @@ module carrier_sync_tb;
       offset   = offset - 2048 * ((offset + 1024 + 2048 * 64) / 2048 - 64);
       report_note($sformatf("carrier %0d at grid phase %0d: strobe %0d input samples from the boundary", c, phase[c], offset));
       if (offset > 16 || offset < -16) begin
-        report_error($sformatf("carrier %0d at grid phase %0d: frame strobe %0d input samples from the half-frame boundary, more than one decimated sample",
+        report_check($sformatf("carrier %0d at grid phase %0d: frame strobe %0d input samples from the half-frame boundary, more than one decimated sample",
                                c, phase[c], offset));
       end
     end

@@ -20,6 +20,13 @@ package carrier_sync_tb_pkg;
     if (error_count <= 40) $display("ERROR cycle %0d: %s", current_cycle, text);
   endfunction
 
+  // An error that is printed however many came before it, for checks whose
+  // message names the fault
+  function automatic void report_check(string text);
+    error_count++;
+    $display("ERROR cycle %0d: %s", current_cycle, text);
+  endfunction
+
   function automatic void report_note(string text);
     $display("NOTE  cycle %0d: %s", current_cycle, text);
   endfunction

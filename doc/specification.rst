@@ -1698,9 +1698,14 @@ at 150 MHz. ``make bench-150`` runs the sign-off command's bench check at
 ``build/bench_150`` from the committed ones, with the 150 MHz limits,
 ``core_clk`` at 6.6666 ns and ``+core_khz=150000`` on every run.
 ``make bench-150 BENCH_CHECKS=bench,coverage,mutants`` adds coverage and
-mutants. ``make bench-fault`` runs the bench on the RTL of release 1.4
-(commit 3f0af25's ``rtl/`` with that commit's ``eco/unlock_misses_rtl.patch``
-applied) at both clocks, and passes only when the bench fails at both.
+mutants. ``make bench-8`` runs the same check at both clocks with
+TAPS_PER_CYCLE at 8, on a copy of ``rtl/`` under ``build/bench_8`` whose
+default is changed, since the bench may not override a parameter, and
+``BENCH_CHECKS`` adds coverage and mutants there as well. ``make
+bench-fault`` runs the bench on the RTL of release 1.5 (commit fdc3537's
+``rtl/``) at both clocks and both tap settings. It passes only when the
+bench fails in all four and each check of section 12.2 catches the fault
+in each of them, and it names the runs in which each check failed.
 
 After both resets the bench writes TX_SLOT_PERIOD where the clock needs
 another value than 6,875, and then pulses the core reset alone, which keeps
@@ -1729,8 +1734,8 @@ that a word presented on the transmit port stays until it is taken is
 asserted at every rising edge of every run outside a core reset.
 
 The sign-off command takes twelve runs at most and the bench has twelve, so
-the checks of releases 1.4 and 1.5 are phases of existing runs. The runs and
-the phases added in release 1.5 are listed below.
+the checks added since release 1.3 are phases of existing runs. The runs and
+the phases added since release 1.4 are listed below.
 
 .. list-table:: Runs of the testbench
    :header-rows: 1
@@ -1738,7 +1743,7 @@ the phases added in release 1.5 are listed below.
 
    * - Run
      - Checks
-     - Phases of release 1.5
+     - Phases added since release 1.4
    * - ``workload``
      - Six carriers at 92.16 Msps with bursts, every correlator in
        acquisition, then one sample a cycle for 2,200 cycles, with no stall
@@ -1747,10 +1752,14 @@ the phases added in release 1.5 are listed below.
    * - ``datapath``
      - Every word against the model in open loop, transmit backpressure,
        samples of bad tags
-     - None
+     - ``tx_tready`` low for exactly 1 to 15 slots at four slot periods
+       (section 12.2.2)
    * - ``acquire``
      - Acquisition, tracking, strobe widths, frequency loop, unlock counts
-     - Fades at each carrier's own rate with every word checked
+     - Fades at each carrier's own rate with every word checked, a PSS at
+       every grid phase of every root with the frequency word above and
+       below a zero offset, and the strobe at STROBE_OFFSET's reset value
+       against the boundary (sections 12.2.1 and 12.2.3)
    * - ``burst``
      - The review's correlator queue burst
      - A CONTROL write and a STATE read swept in single cycles against the
@@ -1769,7 +1778,8 @@ the phases added in release 1.5 are listed below.
      - TX_SLOT_PERIOD at 7,500 through a core reset alone in mid-traffic,
        a write of it in the memory clear refused, writes met by a core
        reset at three points, fades at two counts, a fade at CONTROL's reset
-       value
+       value, a second core reset at 18 points of the memory clear (section
+       12.2.4)
    * - ``apb_reset``
      - An APB reset at every phase of an access
      - TX_SLOT_PERIOD through an APB reset, written as the first access
@@ -1780,7 +1790,9 @@ the phases added in release 1.5 are listed below.
        the march
      - BIST entry with a word presented and ``tx_tready`` held low, with and
        without ``mbist_en`` falling in the wait, and with ``tx_tready`` low
-       and no word, fades at two counts
+       and no word, fades at two counts, a THRESHOLD write at the start of
+       the exit's memory clear (section 12.2.5), core resets in a march and
+       in the exit (section 12.2.4)
    * - ``registers``
      - Reset values, fields, read-only and unmapped addresses, sticky flags
      - TX_SLOT_PERIOD after both resets, each bit alone, the edge values
@@ -1837,7 +1849,7 @@ design,bench,coverage,mutants`` at 137.5 MHz and
      - 95.0% (19 of 20, 1 set aside)
      - 95.0% (19 of 20, 1 set aside)
      - 70%
-   * - Bench on the RTL of release 1.4 (``make bench-fault``)
+   * - Bench on the RTL of release 1.4
      - fails, 8 of 16 items passing
      - fails, every run failing
      - must fail
@@ -2113,7 +2125,144 @@ of a write that the close keeps out (-52) still sees the carrier locked, as
 it must, since the unlock is written after the decision. In this design it
 is written five cycles after it.
 
-12.2 Open Points
+12.2 Checks of the Defects of Release 1.5
+-----------------------------------------
+
+Five defects of release 1.5 each have a check, as a phase of an existing
+run, that fails on release 1.5's RTL and passes on the mended RTL at both
+tap settings and both clocks. Each check prints every error that it finds,
+however many other checks failed before it. The phases lengthen four runs
+as given below, at 137.5 MHz and four taps, in cycles simulated and in the
+simulator's processor time on one thread (sign-off bench check, commit
+edf4e66 against the mended RTL).
+
+.. list-table:: Length of the runs that take the checks
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Seconds before
+     - Seconds after
+   * - ``acquire``
+     - 417,646
+     - 685,672
+     - 6.0
+     - 9.7
+   * - ``datapath``
+     - 15,024
+     - 45,164
+     - 0.3
+     - 1.2
+   * - ``core_reset``
+     - 311,815
+     - 321,924
+     - 4.6
+     - 4.8
+   * - ``mbist``
+     - 184,930
+     - 209,372
+     - 2.5
+     - 2.9
+   * - All twelve runs
+     - 1,663,693
+     - 1,996,410
+     - 24.5
+     - 29.8
+
+On release 1.5's RTL, ``make bench-fault`` finds each check failing at both
+clocks and both tap settings. The runs that follow the reference model
+fail there as well (``acquire``, ``burst`` and ``reset_traffic`` on the
+frequency loop's error sum, ``registers`` on STROBE_OFFSET's reset value),
+since the model follows the mended specification.
+
+12.2.1 Frequency Loop
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``acquire`` run ends with eight groups of six carriers. Each carrier
+carries the LTE PSS of root c mod 3 in every half-frame of 128 decimated
+samples, a useful part of 1,024 samples behind a cyclic prefix of 72, with
+a peak of 1,500 LSB on either rail and uniform noise of +-20 LSB on each
+rail. Its useful part starts at grid phase (p0 + 5c) mod 16, and p0 takes
+the even values 0 to 14, which gives each pair of root and phase exactly
+once. The true offset is zero. CONTROL is 0x35, FREQ_STEP_SHIFT 5, and the
+receive port takes one sample a cycle, so the FIFOs overflow and the
+words are not checked there.
+
+The frequency word starts at 340 (311 Hz, the highest point of section
+3.5.3 at which S changes sign, 282 Hz, and one step) and, after the first
+found peak, at -340. The word read after the first and after the second
+found peak must have moved toward zero, which holds for every pair only if
+the residual stays within 311 Hz at every root and timing. The 96 checks
+take two found peaks of each carrier in each group. On release 1.5's RTL,
+which also steps at the lock, 41 or 42 of the 96 move the word away from
+zero, by the clock and the tap setting.
+
+12.2.2 Transmit Stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``datapath`` run ends with a stall sweep at TX_SLOT_PERIOD 6,875,
+7,500, 8,191 and 6,000, each after a core reset alone, with the receive
+stream paced to the period and every carrier primed. ``tx_tready`` falls
+in the cycle after a slot of the checker's account (section 12, in the
+cycles of the transfers) and stays low while exactly k slots come, k = 1
+to 15, and then stays high for 400 cycles. The slots of that span must
+equal its transfers. Release 1.5 loses a slot at k = 14 at the first
+three periods and at k = 13 at 6,000. These counts are in the cycles of the
+transfers, which follow the slot accumulator by the read latency, so a
+stall of k slots here can hold one slot more or fewer of the accumulator
+itself.
+
+12.2.3 Strobe Position
+~~~~~~~~~~~~~~~~~~~~~~
+
+In three of the groups of section 12.2.1 (p0 = 0, 2 and 14, which together
+put a carrier on every grid phase) the frame is an LTE TDD frame shortened
+to a half-frame of 2,048 input samples. The PSS's last input sample lies
+801 samples (58,145 mod 2,048) before the next boundary, and STROBE_OFFSET
+keeps its reset value, which gives the offset of section 3.5.4 modulo 128.
+The check finds the input sample that the strobe's rise follows by the
+fixed delay, and the next sample must lie within one decimated sample (16
+input samples) of the nearest boundary. The mended RTL gives -6 to +9, as
+in section 3.5.4, and release 1.5 gives -22 to -6, 7 of the 18 beyond the
+bound.
+
+12.2.4 Core Reset in the Memory Clear and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_reset`` run releases a core reset of three cycles and asserts a
+second one between clock edges 3 to 10, 64, 128, 200 and 252 to 258 cycles
+later, which covers the start, the writes and the end of the memory clear.
+The ``mbist`` run asserts a core reset 200 and 2,000 cycles into a march
+with ``mbist_en`` held high, and 1, 3, 4, 5, 6 and 9 cycles after
+``mbist_en`` falls from a short march. Traffic after each series is checked
+word by word. The wrapper's assertion of section 5 is the check. It stops
+both runs at their first such reset on release 1.5's RTL.
+
+12.2.5 Access at the Start of the Memory Clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle in which the core side takes a request has no mark at the ports,
+so the ``mbist`` run first finds it. TX_SLOT_PERIOD is the only register
+that a core reset keeps, so a write of it stands exactly when the reset
+comes after the cycle in which the core takes it. Writes that start at the
+same place against ``core_clk`` are met by a core reset one cycle later
+each time, and the first that stands gives the take delay (4 cycles).
+
+A full march then gives the delay from the fall of ``mbist_en`` to that of
+``mbist_done``, and three more follow. ``mbist_done`` is low from the first cycle of the
+exit, an idle cycle. BIST_EN falls in the next, and the memory clear
+starts with the idle cycle after that (sections 5.1 and 5.2), so its first
+cycle is the third after the first in which ``mbist_done`` is low. The fall
+of ``mbist_en`` is placed so that a THRESHOLD write reaches the core side
+in the cycle before the clear, in its first cycle and in its second. The
+first must complete normally and stand, and the others must get PSLVERR
+and leave THRESHOLD unchanged, which is read back after the clear. Release
+1.5 takes the write in the first cycle of the clear and completes it
+normally.
+
+12.3 Open Points
 ----------------
 
 The points below stay open.
@@ -2138,6 +2287,26 @@ The points below stay open.
   is checked only as far as the slots show it. At 150 MHz, where 4,608 and
   7,500 share a factor of 12, sums that give the same slots for ever are
   taken as one.
+- The stall check of section 12.2.2 counts slots in the cycles of the
+  transfers, so its stall of 15 slots can hold 14 or 16 slots of the
+  accumulator. It places no stall of exactly 15 accumulator slots on
+  purpose.
+- The frequency check of section 12.2.1 starts the word 29 Hz beyond the
+  highest sign change of S, which section 3.5.3 gives without noise. Noise
+  could move a step near that point, although no step did at either clock
+  or tap setting. The words of that phase are not checked, since the FIFOs
+  overflow.
+- The strobe check of section 12.2.3 holds the error to one decimated
+  sample, not to the figure of each phase in section 3.5.4, which holds for
+  a PSS without noise.
+- The access check of section 12.2.5 places the first cycle of the clear
+  from the exit's sequence in sections 5.1 and 5.2 and from the measured
+  take delay. The race of the two synchronizers that the mend removes does
+  not show in a simulation without delays, which shows only whether the
+  request is taken.
+- On release 1.5's RTL the wrapper's assertion stops ``core_reset`` and
+  ``mbist`` at their first core reset in a clear or a march, so the later
+  resets of those series run on the mended RTL alone.
 
 13. Functional ECO
 ==================

@@ -88,8 +88,8 @@ takes UNLOCK_MISSES into `rtl/`, `tb/` and `model/`, adds TX_SLOT_PERIOD
 (offset 0x02C) and the transmit stop at BIST entry, and builds the reset
 trees of the specification's section 11.2. The testbench paces from an
 exact clock frequency and passes every run at 137.5 MHz and at 150 MHz
-(`make bench-150`, run 043), and `make bench-fault` shows it failing on
-release 1.4's RTL at both clocks. `make reading-150` reads the placed
+(`make bench-150`, run 043), and it fails on release 1.4's RTL at both
+clocks. `make reading-150` reads the placed
 timing of the 150 MHz grade (runs 038 and 040), whose limits stand in
 `signoff/carrier_sync_150.limits.toml`. The kit's extra DRC rules passed
 on the GDS, and the views read back within 5 ps. The integration notes,
@@ -187,7 +187,9 @@ by unit and kind, `make setup-paths` the worst setup paths before repair,
 placed timing of the 150 MHz grade beside 137.5 MHz (`GRADE=150` builds that
 grade in `build/flow150`), `make bench-150` the testbench at 150 MHz through the sign-off command's bench
 check (`BENCH_CHECKS=bench,coverage,mutants` adds coverage and mutants), `make
-bench-fault` the testbench failing on release 1.4's RTL at both clocks,
+bench-8` the same check at eight taps at both clocks, `make bench-fault` the
+testbench failing on release 1.5's RTL at both clocks and both tap settings,
+with the check that catches each of its five defects,
 `make eco ECO=NAME` a functional change's layout and GDS on the routed
 database of the release, in metal alone on the spare cells where
 `eco/NAME_patch.sv` exists and with new cells elsewhere (`ECO_KIND`;

@@ -2171,6 +2171,15 @@ edf4e66 against the mended RTL).
      - 24.5
      - 29.8
 
+With these phases the bench passes on the mended RTL at both clocks and
+both tap settings (``signoff/carrier_sync.toml``, ``make bench-150`` and
+``make bench-8``). The sign-off command's coverage and mutants at 137.5 MHz
+give 99.6% of lines (1,222 of 1,227) and 99.3% of branches (457 of 460),
+and catch 27 of 30 mutants (3 proved equivalent) and 19 of 20 in control
+logic (1 set aside). The four survivors are those of section 12. With four
+jobs, the bench and coverage took 343 s and the mutants 777 s. Coverage
+and mutants were not run at 150 MHz or at eight taps with these phases.
+
 On release 1.5's RTL, ``make bench-fault`` finds each check failing at both
 clocks and both tap settings. The runs that follow the reference model
 fail there as well (``acquire``, ``burst`` and ``reset_traffic`` on the

@@ -2243,9 +2243,9 @@ to a half-frame of 2,048 input samples. The PSS's last input sample lies
 keeps its reset value, which gives the offset of section 3.5.4 modulo 128.
 The check finds the input sample that the strobe's rise follows by the
 fixed delay, and the next sample must lie within one decimated sample (16
-input samples) of the nearest boundary. The mended RTL gives -6 to +9, as
-in section 3.5.4, and release 1.5 gives -22 to -6, 7 of the 18 beyond the
-bound.
+input samples) of the nearest boundary. The mended RTL gave -6 to +9 in
+these runs, within the range of section 3.5.4, and release 1.5 gives -22
+to -6, 7 of the 18 beyond the bound.
 
 12.2.4 Core Reset in the Memory Clear and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,6 +37,8 @@ module carrier_sync_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4353_0100;
 
+  localparam int STROBE_OFFSET_RESET = 3633;
+
   localparam int FREQ_LOOP_EN   = 1;
   localparam int FILL_LOOP_EN   = 2;
   localparam int TIMING_LOOP_EN = 4;
@@ -473,6 +475,7 @@ module carrier_sync_tb;
       tx_tready = 1'b1;
     end
     if (tready_held_low) tx_tready = 1'b0;
+    if (cycle >= stall_from && cycle <= stall_to) tx_tready = 1'b0;
     if (tx_tvalid !== 1'b0 && tx_tvalid !== 1'b1 && core_rst_n === 1'b1 && restarts > 0) report_error("tx_tvalid unknown");
     transfer = tx_tvalid === 1'b1 && tx_tready === 1'b1;
     if (bist_requested && datapath_running && tx_tvalid === 1'b1 && tx_tready !== 1'b1) stop_waits++;
@@ -513,6 +516,7 @@ module carrier_sync_tb;
     int unlocks;
     accepted_total++;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
+    grid_accept(carrier);
     last_accept_cycle = cycle;
     if (carrier >= CARRIERS) begin
       expect_tag_error = 1;
@@ -1156,7 +1160,7 @@ module carrier_sync_tb;
     int freq_setting  [CARRIERS] = '{0, 'h012345, 'hFEDCBA, 'h7FFFFF, 'h800000, 'h400000};
     int ratio_setting [CARRIERS] = '{256, -256, 0, 1, -1, 100};
 
-    watchdog(400000.0);
+    watchdog(900000.0);
     reset_all();
     config_write(REG_CONTROL, unlock_field(4));
     config_write(REG_DECIM_SHIFT, 16);
@@ -1207,6 +1211,282 @@ module carrier_sync_tb;
     wait_cycles(600);
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     if (traffic.tag_errors_sent == 0) report_error("no sample with a bad tag was sent");
+    final_events();
+    stall_sweep();
+  endtask
+
+  // ==========================================================================
+  // Stalls of the transmit port counted in slots
+  // ==========================================================================
+
+  // Cycles in which tx_tready is held low, planned from the slot account
+  longint stall_from = -1;
+  longint stall_to   = -1;
+
+  // tx_tready falls in the cycle after a slot and stays low while exactly
+  // count slots come, then stays high for 400 cycles. Every slot of that
+  // span, as the transmit checker's account gives it, must be served in it.
+  task automatic stall_slots(int count);
+    slot_account ahead;
+    longint start;
+    longint last;
+    longint finish;
+    longint slots;
+    longint sent;
+    int     seen;
+    start = cycle;
+    while (!transmit.locked || transmit.broken || transmit.write_open || transmit.backlog || transmit.owed_cycle.size() > 0) begin
+      if (cycle - start > 3000) begin
+        report_error($sformatf("the transmit checker lost the slot phase before a stall of %0d slots at TX_SLOT_PERIOD %0d", count, model.slot_period));
+        return;
+      end
+      wait_cycles(1);
+    end
+    @(negedge core_clk);
+    #0.01;
+    ahead = transmit.account.copy();
+    start = cycle;
+    do start++; while (ahead.advance(start) < 0);
+    last = start;
+    seen = 0;
+    while (seen < count) begin
+      last++;
+      if (ahead.advance(last) >= 0) seen++;
+    end
+    finish = last + 400;
+    slots  = count;
+    for (longint t = last + 1; t <= finish; t++) if (ahead.advance(t) >= 0) slots++;
+    stall_from = start + 1;
+    stall_to   = last;
+    while (cycle <= finish + 1) wait_cycles(1);
+    sent = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      foreach (transmit.record[c].transfer_cycle[i]) begin
+        if (transmit.record[c].transfer_cycle[i] > start && transmit.record[c].transfer_cycle[i] <= finish) sent++;
+      end
+    end
+    if (sent != slots) begin
+      report_check($sformatf("tx_tready low for %0d slots at TX_SLOT_PERIOD %0d: %0d slots and %0d transfers up to 400 cycles after, %0d slots lost",
+                             count, model.slot_period, slots, sent, slots - sent));
+    end
+  endtask
+
+  // Stalls of 1 to 15 slots at the clock's period and at three others,
+  // the receive stream paced to each
+  task automatic stall_sweep();
+    int periods [4] = '{6875, 7500, 8191, 6000};
+    report_note("tx_tready low for 1 to 15 slots at four slot periods");
+    quiet_signals();
+    traffic.tag_error_period = 0;
+    foreach (periods[i]) begin
+      restart_slots();
+      forget_events();
+      config_write(REG_CONTROL, unlock_field(4));
+      slot_period_write(periods[i]);
+      start_traffic(TRAFFIC_NOMINAL);
+      wait_primed(6'h3F, 3000);
+      for (int count = 1; count <= 15; count++) stall_slots(count);
+      final_events();
+    end
+    slot_period_write(grade_period);
+  endtask
+
+  // ==========================================================================
+  // Core resets against the memory clear and BIST
+  // ==========================================================================
+
+  // A second core reset, asserted between clock edges, at points of the
+  // memory clear that the first one starts, from before its first write
+  // to after its last. Every one is legal and none may trip the macros'
+  // check of BIST_EN, and traffic after them is checked word by word.
+  task automatic reset_in_clear();
+    int delays [18] = '{3, 4, 5, 6, 7, 8, 9, 10, 64, 128, 200, 252, 253, 254, 255, 256, 257, 258};
+    report_note("a second core reset between clock edges at points of the memory clear");
+    foreach (delays[i]) begin
+      core_reset_pulse(3.0 * core_period);
+      wait_cycles(delays[i]);
+      core_reset_pulse(3.0 * core_period);
+      wait_cleared();
+    end
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(1500);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    final_events();
+  endtask
+
+  // A core reset 200 and 2,000 cycles into a march, and a few cycles after
+  // mbist_en falls, in the exit and the memory clear that follows it.
+  // mbist_en stays high through the first two, so the march starts again
+  // after the reset's memory clear and is then left.
+  task automatic reset_in_bist();
+    int into [2] = '{200, 2000};
+    int after [6] = '{1, 3, 4, 5, 6, 9};
+    report_note("core resets in a march and in the exit from BIST");
+    foreach (into[i]) begin
+      bist_request(1, 1.61);
+      wait_cycles(into[i]);
+      core_reset_pulse(3.0 * core_period);
+      wait_cycles(400);
+      bist_request(0, 0.83);
+      wait_cycles(30);
+      bist_requested = 0;
+      wait_running(600);
+      wait_clear_seen();
+    end
+    foreach (after[i]) begin
+      bist_request(1, 2.17);
+      wait_cycles(60);
+      bist_request(0, 0.55);
+      wait_cycles(after[i]);
+      core_reset_pulse(3.0 * core_period);
+      bist_requested = 0;
+      wait_cleared();
+    end
+    reg_expect(REG_BIST, 32'h0, "BIST after core resets in BIST");
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(1500);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
+    final_events();
+  endtask
+
+  // ==========================================================================
+  // An access at the start of the memory clear after BIST
+  // ==========================================================================
+
+  // Cycles from an access's start at the trial edge to the cycle at whose
+  // end the core side takes it. A core reset keeps TX_SLOT_PERIOD, so a
+  // write of it stands exactly when the reset comes after the take.
+  task automatic take_delay(output int delay);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit     slverr;
+    bit     completed;
+    longint target_edge;
+    longint start;
+    apb_access(0, REG_ID, 0, rdata, slverr, completed);
+    apb_reference_edge  = apb_start_edge;
+    apb_reference_cycle = apb_start_cycle;
+    delay = -1;
+    for (int j = 1; j <= 12 && delay < 0; j++) begin
+      written = grade_period + j;
+      apb_trial_edge(40, target_edge, start);
+      fork
+        begin
+          while (apb_edge_now() < target_edge - 1) @(negedge apb_clk);
+          apb_access(1, REG_TX_SLOT_PERIOD, written, rdata, slverr, completed);
+        end
+        begin
+          while (cycle < start + j) wait_cycles(1);
+          core_reset_pulse(10.0 * core_period);
+        end
+      join
+      if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
+      wait_cleared();
+      reg_read(REG_TX_SLOT_PERIOD, value);
+      if (value === written) delay = j - 1;
+      else if (value !== model.slot_period) report_error($sformatf("TX_SLOT_PERIOD reads %0d after a write met by a core reset, expected %0d or %0d", value, model.slot_period, written));
+      model.write_slot_period(int'(value));
+      transmit.set_period(int'(value));
+      traffic.pace(int'(value));
+    end
+    if (delay < 0) report_error("stimulus: a TX_SLOT_PERIOD write was not taken within 12 cycles of its start");
+    else report_note($sformatf("the core side takes an access %0d cycles after its start", delay));
+    slot_period_write(grade_period);
+  endtask
+
+  // A full march, and mbist_en falling in a chosen cycle. mbist_done is low
+  // from the first cycle of the exit, an idle cycle. BIST_EN falls in the
+  // next, and the memory clear starts with the idle cycle after that, the
+  // third after the one in which mbist_done is first seen low. A THRESHOLD
+  // write reaches the core side lead cycles before that first cycle of
+  // the clear (negative lead: after it). Taken, it completes
+  // normally and stands. Not taken, it gets PSLVERR and has no effect.
+  task automatic exit_trial(int take, int fall_delay, int lead, logic [31:0] written, output bit refused);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    bit     slverr;
+    bit     completed;
+    longint target_edge;
+    longint start;
+    longint first_clear;
+    longint done_low;
+    longint limit;
+    earlier = model.threshold;
+    bist_request(1, 1.37);
+    limit = cycle + 4000;
+    while (mbist_done !== 1'b1 && cycle < limit) wait_cycles(1);
+    if (mbist_done !== 1'b1) report_error("mbist_done not high 4,000 cycles after mbist_en");
+    apb_trial_edge(80, target_edge, start);
+    first_clear = start + take + lead;
+    done_low = -1;
+    fork
+      begin
+        while (apb_edge_now() < target_edge - 1) @(negedge apb_clk);
+        apb_access(1, REG_THRESHOLD, written, rdata, slverr, completed);
+      end
+      begin
+        while (cycle < first_clear - 3 - fall_delay - 1) wait_cycles(1);
+        bist_request(0, 0.61);
+      end
+      begin
+        while (mbist_done === 1'b1) wait_cycles(1);
+        done_low = cycle;
+      end
+    join
+    if (apb_start_cycle != start) report_error($sformatf("stimulus: access started in cycle %0d, %0d expected", apb_start_cycle, start));
+    if (done_low != first_clear - 3) report_error($sformatf("stimulus: mbist_done fell in cycle %0d, %0d expected", done_low, first_clear - 3));
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+    reg_read(REG_THRESHOLD, value);
+    refused = slverr;
+    report_note($sformatf("THRESHOLD write reaching the core %0d cycles %s the first cycle of the exit's memory clear: %s, reads %02h",
+                          lead < 0 ? -lead : lead, lead < 0 ? "after" : "before", !completed ? "not completed" : slverr ? "PSLVERR" : "normal", value));
+    if (!completed) report_error("THRESHOLD write at the start of the memory clear after BIST not completed");
+    else if (slverr && value !== earlier) report_check($sformatf("THRESHOLD write answered with PSLVERR took effect: reads %02h, %02h before", value, earlier));
+    else if (!slverr && value !== written) report_check($sformatf("THRESHOLD write completed normally reads %02h, %02h written", value, written));
+    if (completed && value === written) config_apply(REG_THRESHOLD, written);
+  endtask
+
+  // The cycle before the clear takes the write, and its first and second
+  // cycles refuse it.
+  task automatic exit_clear_access();
+    int     take;
+    int     fall_delay;
+    bit     refused;
+    longint done_low;
+    longint limit;
+    report_note("THRESHOLD written at the start of the memory clear after BIST");
+    take_delay(take);
+    if (take < 0) return;
+
+    // mbist_done against the fall of mbist_en
+    bist_request(1, 1.37);
+    limit = cycle + 4000;
+    while (mbist_done !== 1'b1 && cycle < limit) wait_cycles(1);
+    bist_request(0, 0.61);
+    fall_delay = int'(cycle);
+    while (mbist_done === 1'b1) wait_cycles(1);
+    fall_delay = int'(cycle) - fall_delay;
+    bist_requested = 0;
+    wait_running(600);
+    wait_clear_seen();
+
+    exit_trial(take, fall_delay, 1, 'h51, refused);
+    if (refused) report_check("THRESHOLD write reaching the core in the cycle before the memory clear after BIST answered with PSLVERR");
+    exit_trial(take, fall_delay, 0, 'h52, refused);
+    if (!refused) report_check("THRESHOLD write reaching the core in the first cycle of the memory clear after BIST taken, not answered with PSLVERR");
+    exit_trial(take, fall_delay, -1, 'h53, refused);
+    if (!refused) report_check("THRESHOLD write reaching the core in the second cycle of the memory clear after BIST taken, not answered with PSLVERR");
+    reg_expect(REG_BIST, 32'h0000_0001, "BIST after the marches");
+    restart_open_loop();
+    wait_primed(6'h3F, 3000);
+    wait_cycles(800);
+    for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     final_events();
   endtask
 
@@ -1375,6 +1655,7 @@ module carrier_sync_tb;
     end
     final_events();
     unlock_counts();
+    grid_sweep();
   endtask
 
   int acquire_widths [4] = '{1, 2, 8, 7};
@@ -1791,6 +2072,178 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h0000_0037, "CONTROL after a core reset in test mode and a write in its memory clear");
     expect_locked(5, 0, "after a core reset in a fade in test mode");
     final_events();
+  endtask
+
+  // ==========================================================================
+  // PSS against the decimation grid
+  // ==========================================================================
+
+  // Highest residual frequency at which the error sum changes sign, over
+  // every root and grid phase
+  localparam real RESIDUAL_HZ = 282.0;
+
+  // An LTE frame shortened to a half-frame of 128 decimated samples. The
+  // PSS has a cyclic prefix of 72 samples, and its useful part ends 801
+  // input samples before the next boundary, as 58,145 samples do in a
+  // half-frame of 4,800 (58,145 mod 2,048).
+  localparam int PSS_PREFIX       = 72;
+  localparam int PSS_TO_BOUNDARY  = 801;
+  localparam int GRID_USEFUL_BASE = 80;
+
+  // The last samples accepted per carrier, with their cycles, and the
+  // first strobe, while the boundary check runs
+  localparam int GRID_KEPT = 64;
+
+  bit         grid_watch;
+  longint     grid_count       [CARRIERS];
+  longint     grid_accept_cycle [CARRIERS][GRID_KEPT];
+  longint     grid_rise        [CARRIERS];
+  longint     grid_rise_sample [CARRIERS];
+  logic [5:0] grid_strobe_before;
+
+  always @(negedge core_clk) begin
+    if (grid_watch && datapath_running) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (frame_strobe[c] === 1'b1 && grid_strobe_before[c] !== 1'b1 && grid_rise[c] < 0) begin
+          grid_rise[c]        = cycle;
+          grid_rise_sample[c] = strobes.delay < 0 ? -1 : grid_sample_of(c, cycle - strobes.delay);
+        end
+      end
+    end
+    grid_strobe_before = frame_strobe;
+  end
+
+  function automatic void grid_accept(int c);
+    if (!grid_watch || c >= CARRIERS) return;
+    grid_accept_cycle[c][grid_count[c] % GRID_KEPT] = cycle;
+    grid_count[c]++;
+  endfunction
+
+  // index of the carrier's sample accepted in a cycle, or -1
+  function automatic longint grid_sample_of(int c, longint accept_cycle);
+    for (longint k = grid_count[c] - 1; k >= 0 && k >= grid_count[c] - GRID_KEPT; k--) begin
+      if (grid_accept_cycle[c][k % GRID_KEPT] == accept_cycle) return k;
+    end
+    return -1;
+  endfunction
+
+  // Carrier c takes root c mod 3, and its useful part starts at phase
+  // (first + 5c) mod 16 of the grid. The true offset is zero, and the
+  // frequency word starts one step beyond the residual, above it for the
+  // first found peak and below it for the second, so each of these peaks
+  // must step the word toward zero. With check_strobes the first strobe
+  // after the lock is judged against the boundary, with STROBE_OFFSET at
+  // its reset value. Phases 0, 2 and 14 of the first carrier put the six
+  // carriers on every phase of the grid.
+  task automatic grid_group(int first, bit check_strobes);
+    int     start_word;
+    int     phase  [CARRIERS];
+    int     useful [CARRIERS];
+
+    restart_slots();
+    forget_events();
+    start_word = word_of_hz(RESIDUAL_HZ) + 32;
+    config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_LOOP_GAIN, 'h0205);
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), start_word);
+    config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN | unlock_field(4));
+    for (int c = 0; c < CARRIERS; c++) begin
+      phase[c]  = (first + 5 * c) % 16;
+      useful[c] = GRID_USEFUL_BASE + phase[c];
+      pss_signal(c, c % 3, useful[c] - PSS_PREFIX, SHORT_HALF_FRAME * 16, -1, 0.0);
+      traffic.signal[c].index      = 0;
+      traffic.signal[c].pss_prefix = PSS_PREFIX;
+      traffic.signal[c].pss_rms    = 1500.0 / pss_wave_peak(c % 3);
+      traffic.signal[c].noise_peak = 20.0;
+      traffic.signal[c].tone_rms   = 0.0;
+      traffic.signal[c].dc         = 0.0;
+      traffic.signal[c].full_scale = 0;
+      traffic.signal[c].pss_absent.delete();
+      traffic.signal[c].pss_gap_count = 0;
+      grid_count[c] = 0;
+      grid_rise[c]  = -1;
+    end
+
+    // One sample a cycle, so the FIFOs overflow and the words are not checked.
+    for (int c = 0; c < CARRIERS; c++) begin
+      transmit.check_data[c]   = 0;
+      transmit.timing_known[c] = 0;
+      allow_overflow[c]        = 1;
+    end
+    grid_watch = 1;
+    traffic.run_max = 16;
+    start_traffic(TRAFFIC_FULL);
+
+    grid_peak_step(first, 1, start_word, phase);
+    if (check_strobes) grid_strobes(useful, phase);
+    grid_watch = 0;
+    quiet_begin();
+    config_write(REG_CONTROL, TIMING_LOOP_EN | unlock_field(4));
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), -start_word & 'hFFFFFF);
+    config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN | unlock_field(4));
+    quiet_end();
+    grid_peak_step(first, 2, -start_word, phase);
+    traffic_enabled = 0;
+  endtask
+
+  // every carrier's word after its found peak of the given count
+  task automatic grid_peak_step(int first, int peaks, int start_word, int phase [CARRIERS]);
+    logic [31:0] freq;
+    longint limit;
+    bit     all;
+    limit = cycle + 40000;
+    do begin
+      wait_cycles(50);
+      all = 1;
+      for (int c = 0; c < CARRIERS; c++) if (model.peaks_seen[c] < peaks) all = 0;
+    end while (!all && cycle < limit);
+    if (!all) report_error($sformatf("stimulus: not every carrier found %0d peaks in the model at grid phase %0d", peaks, first));
+    wait_cycles(300);
+    for (int c = 0; c < CARRIERS; c++) begin
+      int word;
+      reg_read(carrier_register(c, REG_FREQ), freq);
+      word = sign_extend24(int'(freq));
+      if (start_word > 0 ? word >= start_word : word <= start_word) begin
+        report_check($sformatf("carrier %0d, root %0d at grid phase %0d: FREQ went from %0d to %0d by peak %0d, away from the offset of 0 Hz at a residual of %0.0f Hz",
+                               c, c % 3, phase[c], start_word, word, peaks, -real'(start_word) * 15.36e6 / 16777216.0));
+      end
+    end
+  endtask
+
+  // the first strobe after the lock against the nearest boundary
+  task automatic grid_strobes(int useful [CARRIERS], int phase [CARRIERS]);
+    for (int c = 0; c < CARRIERS; c++) begin
+      longint boundary;
+      longint offset;
+      if (grid_rise[c] < 0 || strobes.delay < 0) begin
+        report_error($sformatf("carrier %0d at grid phase %0d gave no frame strobe after its lock", c, phase[c]));
+        continue;
+      end
+      offset = grid_rise_sample[c];
+      if (offset < 0) begin
+        report_error($sformatf("carrier %0d frame strobe in cycle %0d follows no sample of the carrier by %0d cycles",
+                               c, grid_rise[c], strobes.delay));
+        continue;
+      end
+      // index of the input sample after the strobe's, less that of the boundary
+      offset   = offset + 1;
+      boundary = useful[c] + 1023 + PSS_TO_BOUNDARY;
+      offset   = offset - boundary;
+      offset   = offset - 2048 * ((offset + 1024 + 2048 * 64) / 2048 - 64);
+      report_note($sformatf("carrier %0d at grid phase %0d: strobe %0d input samples from the boundary", c, phase[c], offset));
+      if (offset > 16 || offset < -16) begin
+        report_check($sformatf("carrier %0d at grid phase %0d: frame strobe %0d input samples from the half-frame boundary, more than one decimated sample",
+                               c, phase[c], offset));
+      end
+    end
+  endtask
+
+  // Every pair of root and phase, with the word above and below
+  task automatic grid_sweep();
+    report_note($sformatf("PSS at every grid phase of every root, frequency word %0.0f Hz above and below the offset", RESIDUAL_HZ + 29.3));
+    traffic.tag_error_period = 0;
+    for (int first = 0; first < 16; first += 2) grid_group(first, first == 0 || first == 2 || first == 14);
   endtask
 
   // ==========================================================================
@@ -2332,7 +2785,7 @@ module carrier_sync_tb;
     if (!completed || !slverr) report_error("STROBE_OFFSET write in the memory clear not answered with PSLVERR");
     wait_running(400);
     wait_clear_seen();
-    reg_expect(REG_STROBE_OFFSET, 32'h0000_0E30, "STROBE_OFFSET after a core reset and a write in the memory clear");
+    reg_expect(REG_STROBE_OFFSET, STROBE_OFFSET_RESET, "STROBE_OFFSET after a core reset and a write in the memory clear");
     restart_open_loop();
     wait_primed(6'h3F, 3000);
     if (strobes.seen[0] + strobes.seen[1] + strobes.seen[2] + strobes.seen[3] + strobes.seen[4] + strobes.seen[5] != seen_before) begin
@@ -2430,6 +2883,7 @@ module carrier_sync_tb;
     final_events();
     slot_period_core_reset();
     unlock_core_reset();
+    reset_in_clear();
   endtask
 
   // TX_SLOT_PERIOD at 7,500 through a core reset alone in mid-traffic: the
@@ -2962,6 +3416,8 @@ module carrier_sync_tb;
     for (int c = 0; c < CARRIERS; c++) check_carrier(c, 1);
     final_events();
     unlock_bist();
+    exit_clear_access();
+    reset_in_bist();
   endtask
 
   longint bist_release_cycle;
@@ -3005,7 +3461,7 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h37, "CONTROL");
     reg_expect(REG_THRESHOLD, 64, "THRESHOLD");
     reg_expect(REG_HALF_FRAME, 4800, "half_FRAME");
-    reg_expect(REG_STROBE_OFFSET, 3632, "STROBE_OFFSET");
+    reg_expect(REG_STROBE_OFFSET, STROBE_OFFSET_RESET, "STROBE_OFFSET");
     reg_expect(REG_DECIM_SHIFT, 20, "DECIM_SHIFT");
     reg_expect(REG_FILL_TARGET, 64, "FILL_TARGET");
     reg_expect(REG_LOOP_GAIN, 32'h204, "LOOP_GAIN");
@@ -3137,7 +3593,7 @@ module carrier_sync_tb;
     config_write(REG_THRESHOLD, 64);
     config_write(REG_FILL_TARGET, 64);
     config_write(REG_HALF_FRAME, 4800);
-    config_write(REG_STROBE_OFFSET, 3632);
+    config_write(REG_STROBE_OFFSET, STROBE_OFFSET_RESET);
     config_write(REG_DECIM_SHIFT, 20);
     config_write(REG_CONTROL, HOLD_ACQUIRE);
     for (int c = 0; c < CARRIERS; c++) begin
@@ -3395,7 +3851,7 @@ module carrier_sync_tb;
     reg_expect(REG_CONTROL, 32'h37, "CONTROL after a core reset");
     reg_expect(REG_THRESHOLD, 64, "THRESHOLD after a core reset");
     reg_expect(REG_HALF_FRAME, 4800, "HALF_FRAME after a core reset");
-    reg_expect(REG_STROBE_OFFSET, 3632, "STROBE_OFFSET after a core reset");
+    reg_expect(REG_STROBE_OFFSET, STROBE_OFFSET_RESET, "STROBE_OFFSET after a core reset");
     reg_expect(REG_DECIM_SHIFT, 20, "DECIM_SHIFT after a core reset");
     reg_expect(REG_FILL_TARGET, 64, "FILL_TARGET after a core reset");
     reg_expect(REG_LOOP_GAIN, 32'h204, "LOOP_GAIN after a core reset");

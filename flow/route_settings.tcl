@@ -12,7 +12,10 @@
 # the taps and the clock gates the tree builder works to the fanout limit.
 set trunk_cell         sg13g2_buf_16
 set tap_cell           sg13g2_buf_16
-set sinks_per_tap      450
+# About 150 sinks (clock gates and free registers) a tap give three taps in
+# the southern leg, so that no tap's tree spans the leg and sets the latency
+# that every other tap is padded to.
+set sinks_per_tap      150
 set tree_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Trees behind clock gates are built of the smaller buffers and kept so.

@@ -91,11 +91,12 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.5
+# Goals of release 1.6
 # ----------------------------------------------------------------------------
 
-# Release 1.4's goals, laid out again from the RTL: its power at workload,
-# its timing margins, and room in the cell area for the spare cells.
+# Release 1.4's goals, kept for each layout from the RTL since: its power at
+# workload, its timing margins, and room in the cell area for the spare
+# cells.
 [[goal]]
 figure = "power_mw"
 max    = 37.2

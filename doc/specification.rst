@@ -1464,10 +1464,12 @@ The core_clk tree starts at the notch corner and is built as a balanced trunk
 over both legs. Every net from a clock port down to the level above the leaf
 drivers is routed at double width and double spacing on Metal4 and Metal5.
 Insertion delay to every register and macro clock pin must not exceed 3.0 ns at
-the slow corner. The macro clock pins are clocked about 0.5 ns ahead of the
-registers around them, which gives the 5.3 ns read access more room and covers
-most of the macros' input hold (0.85 ns on address, 1.0 ns on data at the slow
-corner).
+the slow corner. The macro clock pins are clocked about 0.6 ns ahead of the
+registers' mean, which gives the 5.3 ns read access more room and covers most
+of the macros' input hold (0.85 ns on address, 1.0 ns on data at the slow
+corner). The registers that read a macro hang on their tap's tree beside the
+clock gates, so they can come up to 0.4 ns before that mean, and the lead is
+set so that they keep at least about 0.2 ns of it.
 
 Every register is a scan flop, sg13g2_sdfrbpq_1 where its Q_N is unused and
 sg13g2_sdfrbp_1 otherwise. There are eight chains, seven on core_clk

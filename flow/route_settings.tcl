@@ -28,10 +28,12 @@ set clock_max_slew     0.20
 set split_cell         sg13g2_buf_4
 
 # Macro clock pins hang on the trunk through a feed buffer for each leg and
-# a buffer beside each macro, so they lead the registers.
+# a buffer beside each macro, so they lead the registers. The lead is set
+# against the registers' mean, and the registers that read a macro are free
+# sinks of a tap that can come 0.4 ns before it, so it is 0.6 ns.
 set macro_feed_cell    sg13g2_buf_16
 set macro_clock_cell   sg13g2_buf_8
-set macro_lead         0.5
+set macro_lead         0.6
 
 # Taps and macro feeds are delayed on the trunk to within the tolerance
 # (ns) of their aim by small buffers.

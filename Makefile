@@ -245,10 +245,10 @@ endif
 # nets (eco/NAME_patch.sv, joined as eco/NAME.taps lists), synthesized onto
 # the spare cells' kinds, mapped onto free spares of the start's routed
 # layout and routed on Metal1 to Metal3. No cell is added, removed, moved or
-# resized. The start must be release 1.3's routed DEF.
+# resized. The start must be the release's routed DEF.
 ECO_PATCH_RTL    ?= eco/$(ECO)_patch.sv
 ECO_TAPS         ?= eco/$(ECO).taps
-ECO_START_SHA256 ?= 8915bf194577a7544bba1dffb36611bf40d7d8d4db77200c93bb6e9bd3871588
+ECO_START_SHA256 ?= d1ddf9125183b45f7051527e8b23c4ee055bc09bcfcaaef86114cefa60efd6c3
 ECO_START_SPEF    = $(ECO_START_SIGNOFF)/parasitics/$(1).spef
 METAL_SCRIPTS    := $(LAYOUT_SCRIPTS) flow/route_settings.tcl flow/eco_settings.tcl tools/eco.mk
 CELL_LEF_FILE    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -1321,3 +1321,69 @@ the sign-off run in 9 sessions of a mode at a corner (2,304 slack figures
 of 160 ports). The clock arrivals of section 5.1 are taken again from the
 new sign-off. The resets now reach their flops through designed trees, so
 recovery in func keeps +4.42 ns and removal +0.59 ns at the fast corner.
+
+10. Release 1.6
+===============
+
+Release 1.6 mends five faults of release 1.5 in the RTL and is laid out
+again on the same floorplan, grid, macro and pin placement. Every cell may
+have moved, so the chip takes all of the block's masks and views again. The
+table below gives release 1.6 beside release 1.5.
+
+.. list-table:: Release 1.6 against release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 042)
+     - Release 1.6 (run 047)
+   * - Power at workload, slow corner
+     - 37.203 mW
+     - 37.509 mW, over the goal of 37.2 mW
+   * - Setup slack, func and mbist, slow corner
+     - +0.270 ns
+     - +0.325 ns
+   * - Setup slack, shift, slow corner
+     - +0.924 ns
+     - +0.977 ns
+   * - Hold slack, fast corner
+     - +0.096 ns
+     - +0.096 ns
+   * - Clock insertion delay, slow corner
+     - 2.572 ns, macros 0.474 ns ahead
+     - 2.878 ns, macros 0.647 ns ahead
+   * - Scan chains
+     - 1,417 to 1,418 and 76 flops
+     - 1,410 to 1,411 and 76 flops
+
+10.1 Registers and Ports
+------------------------
+
+The ports, their directions and budgets and the register map are those of
+release 1.5. Software sees these changes:
+
+- STROBE_OFFSET resets to 3633, one more than before, so that the strobe of
+  an LTE TDD carrier lies within one decimated sample of the half-frame
+  boundary at every timing of the PSS against the decimation grid. A driver
+  that writes its own offset derives it as the specification's section 3.5.4
+  does.
+- FREQ_ERROR shows the error sum of the last found peak, the errors of the
+  results before, at and after it in units of 2^8 of the correlator's error,
+  and reads zero after a lock. A lock and a peak on a window's last result
+  no longer step the frequency word. A carrier without a frequency offset
+  settles within 282 Hz at any timing of its PSS (specification, section
+  3.5.5), where release 1.5 pulled it up to about 1.5 kHz away.
+- A downstream block may hold ``tx_tready`` low for 15 slots and lose none
+  (section 5.4).
+- An APB access that reaches the core in the first cycle of a memory clear
+  is refused with PSLVERR and has no effect, and one taken in the cycle
+  before completes normally, whatever the order in which the two clock
+  domains see it.
+
+10.2 What the Chip Runs Again
+-----------------------------
+
+The chip must run its DRC, LVS and timing again with the new GDS, netlist
+and views, and generate its scan patterns again from the new final netlist.
+On the block's GDS alone the sign-off command's DRC and LVS passed (run
+047). The clock arrivals of section 5.1 are taken again from the new
+sign-off, since the macro lead is now 0.6 ns.

@@ -1857,12 +1857,14 @@ the phases added since release 1.4 are listed below.
        test mode, both across one edge in test mode with ``test_mode``
        falling in the next cycle, a fade with ``test_mode`` high
 
-The figures below come from the bench's own runs at commit 4bf402c, not a
-numbered run: ``signoff run signoff/carrier_sync.toml --only
-design,bench,coverage,mutants`` at 137.5 MHz and
-``make bench-150 BENCH_CHECKS=bench,coverage,mutants`` at 150 MHz.
+The figures below come from run 047 at 137.5 MHz (the whole sign-off run at
+commit 9e124bd) and run 049 at 150 MHz (``make bench-150
+BENCH_CHECKS=bench,coverage,mutants`` at the same commit). ``make bench-8``
+passed every run at both clocks at eight taps in run 049, where coverage
+and mutants were not run, and ``make bench-fault`` failed the bench on release 1.5's RTL at both clocks and both
+tap settings, each of the checks of section 12.2 among the failures.
 
-.. list-table:: Testbench, coverage and mutants of release 1.5
+.. list-table:: Testbench, coverage and mutants of release 1.6
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1883,12 +1885,12 @@ design,bench,coverage,mutants`` at 137.5 MHz and
      - 0
      - 0
    * - Line coverage
-     - 99.3% (1,212 of 1,220)
-     - 99.3% (1,212 of 1,220)
+     - 99.6% (1,224 of 1,229)
+     - 99.6% (1,224 of 1,229)
      - 90%
    * - Branch coverage
-     - 99.1% (450 of 454)
-     - 99.1% (450 of 454)
+     - 99.3% (457 of 460)
+     - 99.3% (457 of 460)
      - 90%
    * - Mutants caught, all modules
      - 90.0% (27 of 30, 3 proved equivalent)
@@ -1898,16 +1900,10 @@ design,bench,coverage,mutants`` at 137.5 MHz and
      - 95.0% (19 of 20, 1 set aside)
      - 95.0% (19 of 20, 1 set aside)
      - 70%
-   * - Bench on the RTL of release 1.4
-     - fails, 8 of 16 items passing
-     - fails, every run failing
+   * - Bench on the RTL of release 1.5
+     - fails, 9 of 16 items passing
+     - fails, 9 of 16 items passing
      - must fail
-
-On the RTL of release 1.4 the ``startup``, ``underflow``, ``core_reset``,
-``apb_reset``, ``registers``, ``fill_loop`` and ``reset_traffic`` runs fail
-at 137.5 MHz because TX_SLOT_PERIOD is not mapped, and ``mbist`` fails on the
-transmit rule at BIST entry. At 150 MHz every run fails at its first write of
-the register.
 
 Four mutants of the draw survive at both clocks, the same four as in the
 runs of release 1.4, and none of them changes an output in any cycle of any
@@ -2221,13 +2217,7 @@ edf4e66 against the mended RTL).
      - 29.8
 
 With these phases the bench passes on the mended RTL at both clocks and
-both tap settings (``signoff/carrier_sync.toml``, ``make bench-150`` and
-``make bench-8``). The sign-off command's coverage and mutants at 137.5 MHz
-give 99.6% of lines (1,222 of 1,227) and 99.3% of branches (457 of 460),
-and catch 27 of 30 mutants (3 proved equivalent) and 19 of 20 in control
-logic (1 set aside). The four survivors are those of section 12. With four
-jobs, the bench and coverage took 343 s and the mutants 777 s. Coverage
-and mutants were not run at 150 MHz or at eight taps with these phases.
+both tap settings, with the coverage and mutants of the table of section 12.
 
 On release 1.5's RTL, ``make bench-fault`` finds each check failing at both
 clocks and both tap settings. The runs that follow the reference model

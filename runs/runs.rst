@@ -449,6 +449,66 @@ The runs are listed below in order.
      - -
      - -
      - -
+   * - 044
+     - 4857775
+     - Release 1.6's mended RTL from synthesis: placement stopped at the spare islands, six buffers left in the notch 256 um from any island site (record of runs 044 to 046)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 045
+     - 830aa70
+     - Whole sign-off of the first routed layout: five pins over 300 fF, setup goal missed on the new capture path, power 37.404 mW; the bench failed only on three register checks of the old STROBE_OFFSET (record of runs 044 to 046)
+     - +0.075
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0 router, 0 deck
+     - -
+     - 1,164,100
+   * - 046
+     - 0e0c5c3 to 9e124bd
+     - Layout studies with the power, slack and electrical checks: density, a resampler region, three southern taps (kept), macro lead 0.6 ns (kept) (record of runs 044 to 046)
+     - +0.217 to +0.325
+     - 0
+     - +0.072 to +0.096 (fast)
+     - 0
+     - -
+     - -
+     - -
+   * - 047
+     - 9e124bd
+     - Whole sign-off with ``--record`` of release 1.6's layout, routed DEF d1ddf912: 28 checks passed, own checks 0 of 9 failed, the power goal open (37.509 mW) (record of runs 047 to 049)
+     - +0.325
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,884
+     - 1,158,941
+   * - 048
+     - 6b4a74f
+     - Release 1.6: release run from a fresh clone, routed DEF d1ddf912 rebuilt exactly, 28 checks passed, record held, own checks 0 of 9 failed, the power goal open (37.509 mW against 37.2), so SIGNOFF FAIL with the release bars (record of runs 047 to 049)
+     - +0.325
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,884
+     - 1,158,941
+   * - 049
+     - 9e124bd
+     - Testbench at 150 MHz with coverage and mutants, at eight taps at both clocks, and on release 1.5's RTL (``make bench-150``, ``bench-8``, ``bench-fault``): 16 of 16 items in every setting, lines 99.6%, branches 99.3%, mutants 90.0% and 95.0% at 150 MHz; 9 of 16 on release 1.5's RTL in all four settings (record of runs 047 to 049)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -51,6 +51,9 @@ gave the routed DEF d1ddf912.
        items at both clocks and both tap settings, and each of the five
        new checks failed in each
 
+``.ci/run`` passed in a fresh clone of commit 5fb2450 with an empty home
+(5 passed, 0 failed, 12 minutes, the function checks 440 s of it).
+
 The own checks of run 047 printed these lines.
 
 .. code-block:: text

@@ -1384,6 +1384,7 @@ release 1.5. Software sees these changes:
 
 The chip must run its DRC, LVS and timing again with the new GDS, netlist
 and views, and generate its scan patterns again from the new final netlist.
-On the block's GDS alone the sign-off command's DRC and LVS passed (run
-047). The clock arrivals of section 5.1 are taken again from the new
+On the block's GDS alone the sign-off command's DRC and LVS passed, and the
+kit's extra DRC rules passed on the same GDS (run 047 and its record). The
+clock arrivals of section 5.1 are taken again from the new
 sign-off, since the macro lead is now 0.6 ns.

@@ -134,7 +134,9 @@ tool fault was tried again on run 047's currents with
 ``scripts/grid_currents.py``: VDD has 59,531 Metal1, 1,269 Via1, 573 Metal4
 and 4 Via4 segments out of balance and VSS 59,047, 1,227 and 215 Metal4,
 all at tied nodes and none at an untied node, as before. ``make own-checks-faults`` on run 047's outputs caught all nine planted
-faults. Not run on this release: ``make views`` and its read-back of port
-timing, the stricter antenna deck of the sign-off command's closing notes,
+faults. ``make drc-extra`` passed drc 3 of 3 in 2,873 s on the GDS of the
+routed DEF d1ddf912 in the main build (862 rules of the kit's deck). Not
+run on this release: ``make views`` and its read-back of port timing, the
+stricter antenna deck of the sign-off command's closing notes,
 scan patterns, glitch power, coverage and mutants at eight taps, and a
 sign-off or routing at 150 MHz.

@@ -75,7 +75,7 @@ described in `runs/`.
 | Receive and transmit rate, sustained workload | 92.16 Msps | 92.16 Msps at 137.5 MHz and at 150 MHz, from cycle counts | 92.16 Msps at 137.5 MHz and at 150 MHz, from cycle counts |
 | Receive stalls | 0 | 0 at both clocks | 0 at both clocks |
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
-| DRC, LVS, antennas | clean | clean, and the kit's extra DRC rules | clean |
+| DRC, LVS, antennas | clean | clean, and the kit's extra DRC rules | clean, and the kit's extra DRC rules |
 | Testbench at 150 MHz and at eight taps (`make bench-150`, `make bench-8`) | every run | 16 of 16 items at 150 MHz | 16 of 16 items in each of the four settings (run 049) |
 | Testbench on the previous release's RTL (`make bench-fault`) | fails | fails on release 1.4's RTL | fails on release 1.5's RTL in all four settings, each of the five new checks among the failures (run 049) |
 | Residual frequency of a carrier without offset, any PSS timing | the specification's 282 Hz | up to about 1.5 kHz | within 282 Hz (specification, section 3.5.5) |

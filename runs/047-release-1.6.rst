@@ -135,8 +135,11 @@ tool fault was tried again on run 047's currents with
 and 4 Via4 segments out of balance and VSS 59,047, 1,227 and 215 Metal4,
 all at tied nodes and none at an untied node, as before. ``make own-checks-faults`` on run 047's outputs caught all nine planted
 faults. ``make drc-extra`` passed drc 3 of 3 in 2,873 s on the GDS of the
-routed DEF d1ddf912 in the main build (862 rules of the kit's deck). Not
-run on this release: ``make views`` and its read-back of port timing, the
-stricter antenna deck of the sign-off command's closing notes,
+routed DEF d1ddf912 in the main build (862 rules of the kit's deck).
+``make views`` built the 24 hand-off views there in 32 minutes: the
+abstract equals release 1.2's in its 188 pins, their order and the outline,
+and 2,322 slack figures of 163 ports read back within 5 ps of sign-off's in
+9 sessions of a mode at a corner. Not run on this release: the stricter
+antenna deck of the sign-off command's closing notes,
 scan patterns, glitch power, coverage and mutants at eight taps, and a
 sign-off or routing at 150 MHz.

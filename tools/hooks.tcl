@@ -13,3 +13,9 @@ proc clock_tree_limits {skew slew} {
 proc keep_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Power priced against area in placement and repair. From a price of 1 on,
+# placement lines registers up along the clock gates that drive them.
+proc price_power {area_per_power} {
+  set_opt_config -area_per_power $area_per_power
+}

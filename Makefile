@@ -72,7 +72,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call content_key,$(FLOW_DIR)/floorplan.odb $(LAYOUT_SCRIPTS) flow/scan.tcl flow/fanout.tcl flow/spares.tcl \
-	  $(wildcard flow/em_hot_stretches.txt) flow/place.tcl,$(SPARE_EM_FILE))
+	  $(wildcard flow/em_hot_stretches.txt) tools/hooks.tcl flow/place.tcl,$(SPARE_EM_FILE))
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/place.log)
@@ -86,7 +86,7 @@ $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 TREE_SCRIPTS := flow/route_settings.tcl flow/stacks.tcl
 
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/dplace.odb FORCE
-	$(call content_key,$(FLOW_DIR)/dplace.odb $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) flow/clock.tcl flow/cts.tcl)
+	$(call content_key,$(FLOW_DIR)/dplace.odb $(LAYOUT_SCRIPTS) $(TREE_SCRIPTS) tools/hooks.tcl flow/clock.tcl flow/cts.tcl)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/cts.log)

@@ -7,8 +7,11 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/scan.tcl
 source flow/fanout.tcl
+source tools/hooks.tcl
 load_design $flow_dir/floorplan.odb
 
+# The price stays in the database for every later stage.
+price_power $power_price
 global_placement -timing_driven -density $place_density
 
 # Chains follow the placement, so they are stitched only now.

@@ -119,6 +119,12 @@ set feed_east_vss      40.0
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+
+# Percent of area that 1% of power is worth in placement and repair. At
+# 1.5 the registers gather by their clock gates, which leaves fewer leaf
+# buffers behind the gates and shorter clock and repair wiring.
+set power_price        1.5
+
 set scan_chains_core   7
 set scan_strip         40.0
 set port_buffer        sg13g2_buf_2

@@ -5,19 +5,19 @@ carrier_sync,bench_power_to_ns,162473
 carrier_sync,bench_rx_msps,92.16
 carrier_sync,bench_rx_stall_cycles,0
 carrier_sync,bench_tx_msps,92.16
-carrier_sync,cell_area_um2,1.15894e+06
+carrier_sync,cell_area_um2,1.15322e+06
 carrier_sync,core_area_um2,4.84803e+06
 carrier_sync,die_area_um2,4.8928e+06
-carrier_sync,excepted_endpoints,9644
+carrier_sync,excepted_endpoints,9642
 carrier_sync,exceptions,10
-carrier_sync,hold_slack_ns,0.095654
+carrier_sync,hold_slack_ns,0.100708
 carrier_sync,max_delays_ns,7.2
 carrier_sync,period_ns,7.2727
-carrier_sync,power_mw,37.5095
-carrier_sync,setup_slack_ns,0.325414
+carrier_sync,power_mw,37.0491
+carrier_sync,setup_slack_ns,0.372138
 carrier_sync,synth_cells,48408
-carrier_sync,timed_endpoints,74213
-carrier_sync,wire_length_um,3.95417e+06
+carrier_sync,timed_endpoints,74212
+carrier_sync,wire_length_um,3.94229e+06
 carrier_sync_strobe_width,bench_cycles,25471
 carrier_sync_strobe_width,bench_power_from_ns,12471.5
 carrier_sync_strobe_width,bench_power_to_ns,162456

@@ -248,7 +248,7 @@ endif
 # resized. The start must be the release's routed DEF.
 ECO_PATCH_RTL    ?= eco/$(ECO)_patch.sv
 ECO_TAPS         ?= eco/$(ECO).taps
-ECO_START_SHA256 ?= d1ddf9125183b45f7051527e8b23c4ee055bc09bcfcaaef86114cefa60efd6c3
+ECO_START_SHA256 ?= 8d3c070b21cef9b36bf29cabdf5e383fe9ac25598d55a4c11b5d507b3c2e6497
 ECO_START_SPEF    = $(ECO_START_SIGNOFF)/parasitics/$(1).spef
 METAL_SCRIPTS    := $(LAYOUT_SCRIPTS) flow/route_settings.tcl flow/eco_settings.tcl tools/eco.mk
 CELL_LEF_FILE    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -2637,7 +2637,7 @@ The variables below join those of section 13.1.
      - ``eco/NAME.taps``
      - Its taps
    * - ``ECO_START_SHA256``
-     - That of release 1.6's routed DEF, which begins ``d1ddf912``
+     - That of release 1.6.1's routed DEF, which begins ``8d3c070b``
      - The SHA-256 that the start's DEF must have
    * - ``ECO_SETUP_BAR``
      - 0.25 ns
@@ -2694,10 +2694,10 @@ The variables below join those of section 13.1.
 13.4.1 Start and Synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-By default the start is release 1.6's routed database, which make rebuilds
+By default the start is release 1.6.1's routed database, which make rebuilds
 from the release's committed flow (section 13.1). Before the first stage, the
 SHA-256 of the start's DEF must equal ``ECO_START_SHA256``, that of the
-routed DEF of run 047. The stages stop on any other start, because
+routed DEF of run 051. The stages stop on any other start, because
 the taps, the start's sign-off parasitics and the fitted wire table of
 section 13.4.4 hold for that layout alone.
 

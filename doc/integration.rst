@@ -1391,3 +1391,56 @@ abstract equals release 1.2's in its 188 pins, their order and the outline,
 and each port read back within 5 ps of the sign-off run in 9 sessions of a
 mode at a corner (2,322 slack figures of 163 ports). The clock arrivals of section 5.1 are taken again from the new
 sign-off, since the macro lead is now 0.6 ns.
+
+11. Release 1.6.1
+=================
+
+Release 1.6.1 is release 1.6's RTL laid out again, with placement that
+prices power against area, so that registers gather by the clock gates
+that drive them. The floorplan, grid, macros, pins and clock trunk plan
+are those of release 1.6. Every cell may have moved, so the chip takes all
+of the block's masks and views again. The table below gives release 1.6.1
+beside release 1.6.
+
+.. list-table:: Release 1.6.1 against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (run 047)
+     - Release 1.6.1 (run 051)
+   * - Power at workload, slow corner
+     - 37.509 mW, over the goal of 37.2 mW
+     - 37.049 mW
+   * - Setup slack, func and mbist, slow corner
+     - +0.325 ns
+     - +0.372 ns
+   * - Setup slack, shift, slow corner
+     - +0.977 ns
+     - +0.922 ns
+   * - Hold slack, fast corner
+     - +0.096 ns
+     - +0.101 ns
+   * - Clock insertion delay, slow corner
+     - 2.878 ns, macros 0.647 ns ahead
+     - 2.560 ns, macros 0.648 ns ahead
+   * - Scan chains
+     - 1,410 to 1,411 and 76 flops
+     - 1,410 to 1,411 and 76 flops
+   * - Spare islands
+     - 93
+     - 97
+
+11.1 Registers and Ports
+------------------------
+
+The ports, their directions and budgets, the register map and the
+behaviour are those of release 1.6. Software sees no change.
+
+11.2 What the Chip Runs Again
+-----------------------------
+
+The chip must run its DRC, LVS and timing again with the new GDS, netlist
+and views, and generate its scan patterns again from the new final netlist.
+On the block's GDS alone the sign-off command's DRC and LVS passed (run
+051). The clock arrivals of section 5.1 are taken again from the new
+sign-off, since the tree is 0.32 ns shorter.

@@ -509,6 +509,36 @@ The runs are listed below in order.
      - -
      - -
      - -
+   * - 050
+     - 683d763
+     - Study of the layout tool's power price with the power, slack and electrical checks: six layouts of release 1.6's RTL, power 37.049 to 37.715 mW; a price of 1.5 kept (record of runs 050 to 052)
+     - +0.153 to +0.415
+     - 0
+     - +0.045 to +0.101 (fast)
+     - 0
+     - -
+     - -
+     - -
+   * - 051
+     - 779e731
+     - Whole sign-off with ``--record`` of release 1.6.1's layout, routed DEF 8d3c070b: SIGNOFF PASS, 29 checks passed, power 37.049 mW, own checks 0 of 9 failed (record of runs 050 to 052)
+     - +0.372
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,773
+     - 1,153,218
+   * - 052
+     - 06bfd25
+     - Release 1.6.1: release run from a fresh clone, routed DEF 8d3c070b rebuilt exactly, SIGNOFF PASS with the release bars, record held, own checks 0 of 9 failed (record of runs 050 to 052)
+     - +0.372
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 63,773
+     - 1,153,218
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -1441,6 +1441,11 @@ behaviour are those of release 1.6. Software sees no change.
 
 The chip must run its DRC, LVS and timing again with the new GDS, netlist
 and views, and generate its scan patterns again from the new final netlist.
-On the block's GDS alone the sign-off command's DRC and LVS passed (run
-051). The clock arrivals of section 5.1 are taken again from the new
-sign-off, since the tree is 0.32 ns shorter.
+On the block's GDS alone the sign-off command's DRC and LVS passed, and
+the kit's extra DRC rules passed on the same GDS (run 051 and its record).
+``make views`` builds the views of section 7 from the routed database, whose
+abstract equals release 1.2's in its 188 pins, their order and the outline,
+and each port read back within 5 ps of the sign-off run in 9 sessions of a
+mode at a corner (2,313 slack figures of 163 ports). The clock arrivals of
+section 5.1 are taken again from the new sign-off, since the tree is
+0.32 ns shorter.

@@ -25,81 +25,93 @@ sum of the results around each tracking peak, so a carrier settles within
 transmit stall of 15 slots loses none; STROBE_OFFSET resets to 3,633; the
 SRAM wrapper's BIST_EN check passes a core reset; and a register access in
 the first cycle of a memory clear gets one outcome. It is laid out again
-on the same floorplan.
+on the same floorplan. Release 1.6.1 lays the same RTL out again with
+placement that prices power against area, which gathers the registers by
+their clock gates and brings the block within its power goal.
 
-![Routed layout of release 1.6, the spare islands in red](runs/layout_spares.png)
+![Routed layout of release 1.6.1, the spare islands in red](runs/layout_spares.png)
 
 ## Status
 
-Release 1.6 is laid out from its RTL and judged by the whole sign-off
-command in its release run (run 048) from a fresh clone with the release
-bars. Every check passes but one goal: power at workload reads 37.509 mW
-against release 1.4's goal of 37.2 mW, which the layouts of release 1.5's
-and 1.6's netlists have all missed (37.203 to 37.59 mW). The miss stands in
-`signoff/pending` with its cause and the attempts, so the verdict is
-SIGNOFF FAIL with the release bars, and **release 1.6 is not signed off**.
-Every target of the requirements is met, and every project check passes.
-Release 1.4 passed with the release bars in its release run (run 035,
-commit 3f0af25), and release 1.3 in run 032. Supply EM is a target that the
+Release 1.6.1 is laid out from release 1.6's RTL and judged by the whole
+sign-off command in its release run (run 052) from a fresh clone with the
+release bars: SIGNOFF PASS, so **release 1.6.1 is signed off**. Every
+target of the requirements and every goal of the project is met, and every
+project check passes. Power at workload reads 37.049 mW against the goal
+of 37.2 mW, which release 1.6's layout missed at 37.509 mW (run 048,
+SIGNOFF FAIL with the release bars). Release 1.4 passed with the release
+bars in its release run (run 035, commit 3f0af25), and release 1.3 in run
+032. Supply EM is a target that the
 command does not judge. The command's per-segment supply currents leave out
 the branches by which its solver ties each cell's and macro's supply
 terminal into the grid, so they break Kirchhoff's current law at exactly
-those nodes (run 013, and again on runs 031, 034, 041 and 047). That tool
+those nodes (run 013, and again on runs 031, 034, 041, 047 and 051). That tool
 fault stays open in `signoff/pending`, and **supply EM rests on the
 stand-in `supply_em_balanced`**, which judges the command's own currents
-where they balance and bounds every Metal1 rail stretch. It lies at 0.501
+where they balance and bounds every Metal1 rail stretch. It lies at 0.498
 of the limit, within the 0.8 to which the grid is sized. The outline, pins,
 pin order, feed points, grid and clock trunk plan are those of release 1.2.
 The placed timing of the 150 MHz grade was read on release 1.5 (run 040).
 
 The table below gives each target against its measured figure in release
-1.5 (run 042) and release 1.6 (run 048, equal to run 047). Runs are
-described in `runs/`.
+1.6 (run 048, equal to run 047) and release 1.6.1 (run 052, equal to run
+051). Runs are described in `runs/`.
 
-| Target | Specification | Release 1.5 | Release 1.6 |
+| Target | Specification | Release 1.6 | Release 1.6.1 |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.270 ns (func, mbist), +0.924 ns (shift) | +0.325 ns (func, mbist), +0.977 ns (shift) |
-| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.096 ns (fast corner) | +0.096 ns (fast corner) |
-| Longest path from core_rst_n to a reset pin, shift, slow corner | 5.6 ns or less (1.5) | 1.883 ns, 5 buffers in series | 2.143 ns, 5 buffers in series |
-| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.572 ns, macros 0.474 ns ahead | 2.878 ns, macros 0.647 ns ahead |
-| Clock trunk at double width and spacing (own check) | every trunk net | 929 of 929 nets | 1,036 of 1,036 nets |
-| Static IR drop at workload power | 1.6% or less | 0.443% (VSS) | 0.438% (VSS) |
-| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.553% (VSS) | 0.548% (VSS) |
-| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.492 of the limit (Metal4 macro pin); Metal1 rails 0.462 | 0.501 of the limit (Metal4 macro pin); Metal1 rails 0.411 |
-| Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.813 of the limit | 0.796 of the limit |
-| Utilization of the L-shaped core (own check) | 52% at start | 53.4% routed | 53.4% routed |
+| Setup, every mode, slow corner with 5% OCV | met; goal +0.25 ns in func and mbist | +0.325 ns (func, mbist), +0.977 ns (shift) | +0.372 ns (func, mbist), +0.922 ns (shift) |
+| Hold, every mode, slow and fast corners | met; goal +0.05 ns | +0.096 ns (fast corner) | +0.101 ns (fast corner) |
+| Longest path from core_rst_n to a reset pin, shift, slow corner | 5.6 ns or less (1.5) | 2.143 ns, 5 buffers in series | 1.994 ns, 5 buffers in series |
+| Clock insertion delay, slow corner (own check) | 3.0 ns or less | 2.878 ns, macros 0.647 ns ahead | 2.560 ns, macros 0.648 ns ahead |
+| Clock trunk at double width and spacing (own check) | every trunk net | 1,036 of 1,036 nets | 1,036 of 1,036 nets |
+| Static IR drop at workload power | 1.6% or less | 0.438% (VSS) | 0.433% (VSS) |
+| Static IR drop at 1.25 times workload power (own check) | 2% or less | 0.548% (VSS) | 0.541% (VSS) |
+| Supply EM, 35% of the LEF's DC limit (`supply_em_balanced`, the stand-in) | every wire and via; 0.8 of the limit, the grid's aim | 0.501 of the limit (Metal4 macro pin); Metal1 rails 0.411 | 0.498 of the limit (Metal4 macro pin); Metal1 rails 0.371 |
+| Supply EM on the command's raw currents (`supply_em`), which break Kirchhoff's law at tied nodes (tool fault) | every wire and via | 0.796 of the limit | 0.762 of the limit |
+| Utilization of the L-shaped core (own check) | 52% at start | 53.4% routed | 53.3% routed |
 | Die area | 4,892,800 um2 or less | 4,892,800 um2 | 4,892,800 um2 |
 | Memory BIST on the final netlist | passes | passes (gate-level runs) | passes (gate-level runs) |
 | No control output unknown after reset (own check) | none | none, RTL and final netlist | none, RTL and final netlist |
-| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,417 to 1,418 and 76 flops | 8 chains of 1,410 to 1,411 and 76 flops |
-| Receive and transmit rate, sustained workload | 92.16 Msps | 92.16 Msps at 137.5 MHz and at 150 MHz, from cycle counts | 92.16 Msps at 137.5 MHz and at 150 MHz, from cycle counts |
-| Receive stalls | 0 | 0 at both clocks | 0 at both clocks |
+| Scan shift through every chain (own check) | passes; chains balanced | 8 chains of 1,410 to 1,411 and 76 flops | 8 chains of 1,410 to 1,411 and 76 flops |
+| Receive and transmit rate, sustained workload | 92.16 Msps | 92.16 Msps at 137.5 MHz and at 150 MHz, from cycle counts | 92.16 Msps at 137.5 MHz, from cycle counts; 150 MHz as release 1.6 (same RTL) |
+| Receive stalls | 0 | 0 at both clocks | 0 at 137.5 MHz; 150 MHz as release 1.6 (same RTL) |
 | Receive-to-FIFO latency (own check) | 18 cycles or less | 16, or 17 through the skid | 16, or 17 through the skid |
 | DRC, LVS, antennas | clean | clean, and the kit's extra DRC rules | clean, and the kit's extra DRC rules |
-| Testbench at 150 MHz and at eight taps (`make bench-150`, `make bench-8`) | every run | 16 of 16 items at 150 MHz | 16 of 16 items in each of the four settings (run 049) |
-| Testbench on the previous release's RTL (`make bench-fault`) | fails | fails on release 1.4's RTL | fails on release 1.5's RTL in all four settings, each of the five new checks among the failures (run 049) |
-| Residual frequency of a carrier without offset, any PSS timing | the specification's 282 Hz | up to about 1.5 kHz | within 282 Hz (specification, section 3.5.5) |
-| Coverage, lines and branches | 90% | 99.3%, 99.1% at both clocks | 99.6%, 99.3% at both clocks |
-| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% at both clocks | 90.0%, 95.0% at both clocks; the four survivors change no output, as the specification's verification section explains |
-| Power at workload, slow corner | goal 37.2 mW | 37.203 mW (open) | **37.509 mW, over the goal by 0.31 mW** (open) |
-| Cell area after routing, spare cells included | goal 1,170,000 um2 | 1,155,689 um2 | 1,158,941 um2 |
-| Flops on core_clk behind a clock gate | 95% | 9,431 of 9,924 by count (95.03%) | 9,391 of 9,873 by count (95.1%) |
-| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | 95 islands, 20,167 um2 (1.75%), farthest cell 187 um | 93 islands, 19,742 um2 (1.7%), farthest cell 188 um |
+| Testbench at 150 MHz and at eight taps (`make bench-150`, `make bench-8`) | every run | 16 of 16 items in each of the four settings (run 049) | as release 1.6 (same RTL) |
+| Testbench on the previous release's RTL (`make bench-fault`) | fails | fails on release 1.5's RTL in all four settings, each of the five new checks among the failures (run 049) | as release 1.6 (same RTL) |
+| Residual frequency of a carrier without offset, any PSS timing | the specification's 282 Hz | within 282 Hz (specification, section 3.5.5) | within 282 Hz (same RTL) |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% at both clocks | 99.6%, 99.3% at 137.5 MHz (run 051); 150 MHz as release 1.6 |
+| Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% at both clocks; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0% at 137.5 MHz (run 051); 150 MHz as release 1.6 |
+| Power at workload, slow corner | goal 37.2 mW | 37.509 mW, over the goal by 0.31 mW (open) | 37.049 mW |
+| Cell area after routing, spare cells included | goal 1,170,000 um2 | 1,158,941 um2 | 1,153,218 um2 |
+| Flops on core_clk behind a clock gate | 95% | 9,391 of 9,873 by count (95.1%) | 9,391 of 9,873 by count (95.1%) |
+| Spare islands within 200 um of every logic cell (floorplan check) | about 1 to 2% of the cell area | 93 islands, 19,742 um2 (1.7%), farthest cell 188 um | 97 islands, 20,592 um2 (1.8%), farthest cell 188 um |
 
 ## Release
+
+**Release 1.6.1 is commit 06bfd25.** It is release 1.6's RTL laid out
+again with placement that prices power against area (`power_price` in
+`flow/settings.tcl`), which gathers the registers by their clock gates, so
+the trees behind the gates need fewer leaf buffers (runs 050 to 052). Its
+release run (run 052), `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone with an empty build folder, rebuilt the routed DEF of run 051 exactly
+(8d3c070b) in 33 minutes, held the record of figures and passed every
+check and goal: SIGNOFF PASS. The metal-only ECO stages now start by
+default from release 1.6.1's routed DEF. The ECO and metal-only scripts
+stay in `flow/` and `scripts/`, outside the build and CI; the changes they
+were written for, with their patches, run at the commits of releases 1.4
+and 1.2 below. The integration notes, section 11, give what the chip takes
+again.
 
 **Release 1.6 is commit 6b4a74f.** Its release run (run 048), `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder,
 rebuilt the routed DEF of run 047 exactly (d1ddf912) in 35 minutes,
-held the record of figures and passed every check but the power goal,
-which stands open in `signoff/pending`, so its verdict is SIGNOFF FAIL. It mends the five faults named above in `rtl/`, with the
-specification, model and testbench, and its testbench fails on release
-1.5's RTL at both clocks and both tap settings (`make bench-fault`, run
-049). The metal-only ECO stages now start by default from release 1.6's
-routed DEF. The ECO and metal-only scripts stay in `flow/` and `scripts/`,
-outside the build and CI; the changes they were written for, with their
-patches, run at the commits of releases 1.4 and 1.2 below. The integration notes, section 10, give what the chip takes
-again.
+held the record of figures and passed every check but the power goal
+(37.509 mW), so its verdict was SIGNOFF FAIL. It mends the five faults
+named above in `rtl/`, with the specification, model and testbench, and
+its testbench fails on release 1.5's RTL at both clocks and both tap
+settings (`make bench-fault`, run 049). The integration notes, section 10,
+give what the chip takes again.
 
 **Release 1.5 is commit fdc3537.** Its release run (run 042), `make
 signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder,

@@ -270,6 +270,12 @@ gave the longest path from ``core_rst_n`` to a reset pin in shift as
 passed in a fresh clone of commit 06bfd25 with an empty home (5 passed,
 0 failed, 708 s).
 
+The stricter copy of the kit's antenna deck that the sign-off command's
+closing notes give, which also counts a gate whose driver only a higher
+metal joins, ran on the same GDS in KLayout in 934 s and reported no item
+in any of its rules. It is a probe, not a project check, and it was not run
+on a GDS with a planted antenna fault.
+
 5. Open and Unchecked
 =====================
 

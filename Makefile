@@ -28,7 +28,7 @@ include tools/tools.mk
 include tools/eco.mk
 include checks/checks.mk
 
-.PHONY: bench-150 bench-8 bench-fault reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
+.PHONY: bench-150 bench-8 bench-fault residual-noise reading reading-150 eco-mutants eco-mutants-fault eco-metal-faults eco-timing-compare eco-judge eco-timing-case image-spares eco eco-image eco-views eco-views-fault eco-bench-fault eco-sources eco-equivalence signoff-eco grid-study drc-extra ci all synth floorplan place dplace cts groute route gds views views-fault views-trial-fault views-ports-fault views-parasitics-fault views-parasitics-read release-pins signoff reports image image-routed ci-flow check-mode \
         equivalence early check-floorplan check-floorplan-fault power-breakdown power-breakdown-fault setup-paths reset-report clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -841,6 +841,38 @@ bench-fault:
 	    else echo "  caught by the $$name check: $$runs"; fi; \
 	  done; \
 	done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Residual frequency with noise
+# ----------------------------------------------------------------------------
+
+# A study, not a sign-off check: the bench's residual_noise run at draws 0
+# to RESIDUAL_DRAWS-1, RESIDUAL_PER to a run since the sign-off command
+# takes at most 12 runs, at four and at eight taps, with uniform noise of
+# +-20 LSB and without noise, by the sign-off command's bench check at
+# 137.5 MHz. scripts/residual_report.py tabulates the frequency words read
+# (specification, section 3.5.5) and fails on a run that did not pass or
+# a log that it cannot read.
+RESIDUAL_DIR   ?= build/residual
+RESIDUAL_DRAWS ?= 40
+RESIDUAL_PER   ?= 4
+RESIDUAL_NOISE := 20 0
+
+residual-noise:
+	@rm -rf $(RESIDUAL_DIR) && mkdir -p $(RESIDUAL_DIR)/rtl_8
+	cp rtl/*.sv $(RESIDUAL_DIR)/rtl_8/
+	$(TAPS_DEFAULT_8) $(RESIDUAL_DIR)/rtl_8/carrier_sync.sv
+	@$(TAPS_FOUND_8) $(RESIDUAL_DIR)/rtl_8/carrier_sync.sv || { echo "residual-noise: no TAPS_PER_CYCLE default of 4 in rtl/carrier_sync.sv"; exit 1; }
+	@status=0; tables=; for taps in 4 8; do for noise in $(RESIDUAL_NOISE); do \
+	  dir=$(RESIDUAL_DIR)/$$taps/$$noise; mkdir -p $$dir; rtl=; [ $$taps = 8 ] && rtl=$(RESIDUAL_DIR)/rtl_8; \
+	  python3 scripts/bench_config.py --draws residual_noise $(RESIDUAL_DRAWS) $(RESIDUAL_PER) "+noise_lsb=$$noise" 137500 signoff/carrier_sync.limits.toml $$dir $$rtl || exit 1; \
+	  signoff run $$dir/config.toml --only design,bench --out $$dir/out -j $(BENCH_JOBS) > $$dir/bench.log 2>&1 || status=1; \
+	  echo "$$taps taps, noise +-$$noise LSB: $$(grep -E '^(PASS|FAIL|ERROR) +bench' $$dir/bench.log)"; \
+	  tables="$$tables $$taps=$$dir/out/bench"; \
+	done; done; \
+	python3 scripts/residual_report.py $(RESIDUAL_DRAWS) $$tables > $(RESIDUAL_DIR)/report.md || status=1; \
+	cat $(RESIDUAL_DIR)/report.md; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -3,13 +3,16 @@
 # bench_config.py
 # Sign-off bench configuration for one core clock
 # ----------------------------------------------------------------------------
-"""Usage: bench_config.py KHZ LIMITS OUT_DIR [RTL_DIR]
+"""Usage: bench_config.py [--draws RUN COUNT PER ARGS] KHZ LIMITS OUT_DIR [RTL_DIR]
 
 Writes OUT_DIR/design.json from design.json and OUT_DIR/config.toml from
 signoff/carrier_sync.toml. The core clock's period is 1e6/KHZ ns rounded
 down to 0.1 ps, as in the limits, every bench run is given +core_khz=KHZ,
 and the configuration includes LIMITS. With RTL_DIR, the design's files
-under rtl/ are taken from that folder instead.
+under rtl/ are taken from that folder instead. With --draws, the bench
+runs are instead COUNT/PER runs of RUN, which take draws 0 to COUNT-1 in
+groups of PER (+draw=N +draws=PER), each with the plusargs ARGS ('' for
+none).
 """
 
 import json
@@ -19,6 +22,14 @@ import sys
 
 
 def main(argv):
+    draws = None
+    if len(argv) > 1 and argv[1] == "--draws":
+        if (len(argv) < 6 or not argv[3].isdigit() or not argv[4].isdigit() or int(argv[4]) < 1
+                or int(argv[3]) < 1 or int(argv[3]) % int(argv[4])):
+            print(__doc__.strip())
+            return 2
+        draws = (argv[2], int(argv[3]), int(argv[4]), argv[5].strip())
+        argv = argv[:1] + argv[6:]
     if len(argv) not in (4, 5):
         print(__doc__.strip())
         return 2
@@ -34,6 +45,10 @@ def main(argv):
         if clock["port"] == "core_clk":
             clock["period_ns"] = period
             clock["target_ns"] = period
+    if draws:
+        run, count, per, extra = draws
+        design["bench"]["plusargs"] = [" ".join(filter(None, [f"+test={run}", f"+draw={n}", f"+draws={per}", extra]))
+                                       for n in range(0, count, per)]
     design["bench"]["plusargs"] = [f"{entry} +core_khz={khz}" for entry in design["bench"]["plusargs"]]
     if rtl_dir:
         design["files"] = [rtl_dir + name[3:] if name.startswith("rtl/") else name for name in design["files"]]

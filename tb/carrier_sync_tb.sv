@@ -2079,7 +2079,8 @@ module carrier_sync_tb;
   // ==========================================================================
 
   // Highest residual frequency at which the error sum changes sign, over
-  // every root and grid phase
+  // every root and grid phase, at one phase of the residual rotation
+  // (specification, section 3.5.5)
   localparam real RESIDUAL_HZ = 282.0;
 
   // An LTE frame shortened to a half-frame of 128 decimated samples. The
@@ -2244,6 +2245,117 @@ module carrier_sync_tb;
     report_note($sformatf("PSS at every grid phase of every root, frequency word %0.0f Hz above and below the offset", RESIDUAL_HZ + 29.3));
     traffic.tag_error_period = 0;
     for (int first = 0; first < 16; first += 2) grid_group(first, first == 0 || first == 2 || first == 14);
+  endtask
+
+  // ==========================================================================
+  // Study: residual frequency with noise (not among the sign-off runs)
+  // ==========================================================================
+
+  // make residual-noise gives this run +draw=N and +draws=K, and it runs
+  // draws N to N+K-1 one after the other, each from a reset of both domains
+  // with its own grid phase p0, noise and traffic. Carrier c carries root
+  // c mod 3 once
+  // per half-frame of 128 decimated samples, its useful part at grid phase
+  // (p0 + 5c) mod 16, with no frequency offset, a peak of 1,500 LSB on either
+  // rail and uniform noise of +-20 LSB on each rail of every input sample
+  // (+noise_lsb=N sets another bound, 0 none).
+  // CONTROL is 0x35, FREQ_STEP_SHIFT 5, FREQ_INIT 0 and DECIM_SHIFT 20.
+  // Receive traffic offers 0.8 samples a cycle in bursts, over the carriers
+  // in random order. Every carrier's FREQ is read every 50,000 cycles for
+  // 400,000 cycles and printed as a 'residual' line. The run fails where a
+  // carrier finds fewer peaks than its traffic carries, or where a read is
+  // not the model's word.
+  localparam int RESIDUAL_CYCLES = 400000;
+  localparam int RESIDUAL_READ   = 50000;
+  // 4,608 offers in every 5,760 cycles: 0.8 a cycle
+  localparam int RESIDUAL_PACE   = 5760;
+  // found peaks a carrier must reach: its 400,000 x 0.8 / 6 samples hold
+  // 26 half-frames, less the lock and a margin for the bursts
+  localparam int RESIDUAL_PEAKS  = 22;
+
+  task automatic test_residual_noise();
+    int first;
+    int count;
+    int noise_lsb;
+    if (!$value$plusargs("draw=%d", first)) first = 0;
+    if (!$value$plusargs("draws=%d", count)) count = 1;
+    if (!$value$plusargs("noise_lsb=%d", noise_lsb)) noise_lsb = 20;
+    watchdog(real'(count) * real'(RESIDUAL_CYCLES + 60000) * core_period);
+    for (int draw = first; draw < first + count; draw++) residual_draw(draw, noise_lsb);
+  endtask
+
+  task automatic residual_draw(int draw, int noise_lsb);
+    int           p0;
+    random_source draw_random;
+    logic [31:0]  freq;
+    longint       start;
+    int           word;
+    int           model_before;
+    int           phase;
+    int           farthest [CARRIERS];
+
+    // the generator's first words stay close for close seeds
+    draw_random = new(seed_of("residual_noise") + 32'h9e37_79b9 * (draw + 1));
+    repeat (16) void'(draw_random.next());
+    traffic     = new(draw_random.next());
+    p0          = draw_random.range(0, 15);
+    reset_all();
+    config_write(REG_HALF_FRAME, SHORT_HALF_FRAME);
+    config_write(REG_DECIM_SHIFT, 20);
+    config_write(REG_LOOP_GAIN, 'h0205);
+    for (int c = 0; c < CARRIERS; c++) config_write(carrier_register(c, REG_FREQ_INIT), 0);
+    config_write(REG_CONTROL, TIMING_LOOP_EN | FREQ_LOOP_EN | unlock_field(4));
+    for (int c = 0; c < CARRIERS; c++) begin
+      phase = (p0 + 5 * c) % 16;
+      pss_signal(c, c % 3, GRID_USEFUL_BASE + phase - PSS_PREFIX, SHORT_HALF_FRAME * 16, -1, 0.0);
+      traffic.signal[c].index      = 0;
+      traffic.signal[c].pss_prefix = PSS_PREFIX;
+      traffic.signal[c].pss_rms    = 1500.0 / pss_wave_peak(c % 3);
+      traffic.signal[c].noise_peak = real'(noise_lsb);
+      traffic.signal[c].noise_rms  = 0.0;
+      traffic.signal[c].tone_rms   = 0.0;
+      traffic.signal[c].dc         = 0.0;
+      traffic.signal[c].full_scale = 0;
+      farthest[c] = 0;
+    end
+
+    // More than the transmit rate, so the FIFOs overflow and the words are
+    // not checked.
+    for (int c = 0; c < CARRIERS; c++) begin
+      transmit.check_data[c]   = 0;
+      transmit.timing_known[c] = 0;
+      allow_overflow[c]        = 1;
+    end
+    report_note($sformatf("residual study: draw %0d, p0 %0d, noise +-%0d LSB", draw, p0, noise_lsb));
+    traffic.tag_error_period = 0;
+    traffic.run_max = 16;
+    traffic.pace(RESIDUAL_PACE);
+    start_traffic(TRAFFIC_NOMINAL);
+    start = cycle;
+
+    for (int k = 1; k <= RESIDUAL_CYCLES / RESIDUAL_READ; k++) begin
+      wait_cycles(start + longint'(k) * RESIDUAL_READ - cycle);
+      for (int c = 0; c < CARRIERS; c++) begin
+        model_before = model.freq_word[c];
+        reg_read(carrier_register(c, REG_FREQ), freq);
+        word = sign_extend24(int'(freq));
+        // a step may fall within the read
+        if (model.sync_exact[c] && word != model_before && word != model.freq_word[c]) begin
+          report_error($sformatf("carrier %0d: FREQ reads %0d where the model holds %0d", c, word, model.freq_word[c]));
+        end
+        if ((word < 0 ? -word : word) > farthest[c]) farthest[c] = word < 0 ? -word : word;
+        $display("residual: draw %0d noise %0d cycle %0d carrier %0d root %0d phase %0d peaks %0d word %0d",
+                 draw, noise_lsb, cycle - start, c, c % 3, (p0 + 5 * c) % 16, model.peaks_seen[c], word);
+      end
+    end
+    traffic_enabled = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (model.peaks_seen[c] < RESIDUAL_PEAKS) begin
+        report_error($sformatf("stimulus: carrier %0d found %0d peaks in the model, fewer than %0d", c, model.peaks_seen[c], RESIDUAL_PEAKS));
+      end
+      $display("residual farthest: draw %0d noise %0d carrier %0d root %0d phase %0d peaks %0d word %0d",
+               draw, noise_lsb, c, c % 3, (p0 + 5 * c) % 16, model.peaks_seen[c], farthest[c]);
+    end
   endtask
 
   // ==========================================================================
@@ -4192,13 +4304,14 @@ module carrier_sync_tb;
   initial begin wait (test_started); if (test_name == "registers")  begin test_registers();  finish_run(); end end
   initial begin wait (test_started); if (test_name == "fill_loop")  begin test_fill_loop();  finish_run(); end end
   initial begin wait (test_started); if (test_name == "reset_traffic") begin test_reset_traffic(); finish_run(); end end
+  initial begin wait (test_started); if (test_name == "residual_noise") begin test_residual_noise(); finish_run(); end end
 
   initial begin
     wait (test_started);
     case (test_name)
       "workload", "datapath", "acquire", "burst", "startup", "underflow",
       "core_reset", "apb_reset", "mbist", "registers", "fill_loop",
-      "reset_traffic": ;
+      "reset_traffic", "residual_noise": ;
       default: begin
         report_error($sformatf("no run named %s", test_name));
         finish_run();

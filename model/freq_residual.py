@@ -3,7 +3,7 @@
 # freq_residual.py
 # Residual frequency of the loop against PSS timing
 # ----------------------------------------------------------------------------
-"""Usage: freq_residual.py [--jobs N]
+"""Usage: freq_residual.py [--jobs N] [--word W]
 
 Residual frequency and frequency word of a carrier without frequency offset,
 for each PSS root and each of the 16 phases of the PSS against the
@@ -31,6 +31,11 @@ It prints three parts.
    the share of found peaks at that farthest word that step it further
    out, at the grid phase that reaches it, over NOISE_DRAWS draws of noise
    and rotation phase.
+
+With --word W, it prints instead, for each root and grid phase, at how
+many of the ROTATIONS phases S points away from zero without noise at a
+word of W from zero on the root's side (below zero for roots 25 and 29,
+above for root 34).
 
 Every figure is the same at any --jobs (4 by default).
 """
@@ -188,6 +193,18 @@ def farthest_task(task):
     return peak, root, grid_phase, result
 
 
+def away_task(task):
+    """Rotation phases at which S points away from zero at the word."""
+    root, grid_phase, word = task
+    response = cic_response()
+    symbol = pss_full_rate(root)
+    weights = coefficients(root)
+    phase = model_phase(grid_phase)
+    direction = 1 if word > 0 else -1
+    return sum(1 for k in range(ROTATIONS)
+               if direction * error_sum(symbol, weights, response, phase, -word * WORD_HZ, k / ROTATIONS) > 0)
+
+
 def noise_task(task):
     """Draws out of NOISE_CHUNK in which a found peak at the word steps it
     further from zero, with noise and a random rotation phase."""
@@ -238,11 +255,29 @@ def sign_changes():
 
 def main(argv):
     jobs = 4
-    if len(argv) == 3 and argv[1] == "--jobs" and argv[2].isdigit() and int(argv[2]) > 0:
-        jobs = int(argv[2])
-    elif len(argv) != 1:
-        print(__doc__.strip())
-        return 2
+    word = None
+    arguments = argv[1:]
+    while arguments:
+        if len(arguments) >= 2 and arguments[0] == "--jobs" and arguments[1].isdigit() and int(arguments[1]) > 0:
+            jobs = int(arguments[1])
+        elif len(arguments) >= 2 and arguments[0] == "--word" and arguments[1].isdigit() and int(arguments[1]) > 0:
+            word = int(arguments[1])
+        else:
+            print(__doc__.strip())
+            return 2
+        arguments = arguments[2:]
+
+    if word is not None:
+        tasks = [(root, grid_phase, word if root == 34 else -word)
+                 for root in gen_tables.PSS_ROOTS for grid_phase in range(16)]
+        with multiprocessing.Pool(jobs) as pool:
+            counts = pool.map(away_task, tasks)
+        print("Rotation phases of %d at which S points away from zero without noise" % ROTATIONS)
+        print("%-6s %-6s %s" % ("root", "word", " ".join("%5d" % phase for phase in range(16))))
+        for index, root in enumerate(gen_tables.PSS_ROOTS):
+            print("%-6d %-6d %s" % (root, tasks[index * 16][2],
+                                    " ".join("%5d" % n for n in counts[index * 16:(index + 1) * 16])))
+        return 0
 
     sign_changes()
 

@@ -1370,8 +1370,9 @@ release 1.5. Software sees these changes:
   results before, at and after it in units of 2^8 of the correlator's error,
   and reads zero after a lock. A lock and a peak on a window's last result
   no longer step the frequency word. A carrier without a frequency offset
-  settles within 282 Hz at any timing of its PSS (specification, section
-  3.5.5), where release 1.5 pulled it up to about 1.5 kHz away.
+  settles within 322 Hz without noise, a frequency word of 352, at any
+  timing of its PSS (specification, section 3.5.5), where release 1.5
+  pulled it up to about 1.5 kHz away. No bound is given with noise.
 - A downstream block may hold ``tx_tready`` low for 15 slots and lose none
   (section 5.4).
 - An APB access that reaches the core in the first cycle of a memory clear

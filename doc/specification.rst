@@ -458,39 +458,58 @@ register. While it is set the word holds and changes only by the steps of
 The frequency loop settles where the error sum S changes sign, and the word
 then moves to and fro between the words on either side of that point. S
 changes sign at a small residual frequency of its own, which depends on the
-root and on the timing of the PSS against the 16-sample decimation grid,
-because the sign coefficients and the decimator's response leave some bias.
-The 8-bit samples also leave a ripple on S, so that S can change sign more
-than once near its zero. The table below gives the lowest and the highest of
-these points over the 16 grid phases for each root, for a PSS with a peak of
-1,500 LSB on either rail at DECIM_SHIFT 20 and without noise
-(``model/freq_residual.py`` computes them from the chain of sections 3.3
-and 3.4).
+root, on the timing of the PSS against the 16-sample decimation grid and on
+the phase of the residual rotation where the PSS arrives, which the history
+of the word sets, because the sign coefficients and the decimator's response
+leave some bias. The 8-bit samples also leave a ripple on S, so that S can
+change sign more than once near its zero. The table below gives, for a PSS
+with a peak of 1,500 LSB on either rail at DECIM_SHIFT 20 and without
+noise, the lowest and the highest of these points over the 16 grid phases
+for each root at one phase of the rotation, and the farthest word from zero
+that a carrier with no frequency offset and FREQ_INIT 0 reaches over the 16
+grid phases and 4,096 phases of the rotation (``model/freq_residual.py``,
+run 053, computes them from the chain of sections 3.3 and 3.4, without the
+frequency corrector's own rounding).
 
-.. list-table:: Residual frequency at which S changes sign
+.. list-table:: Residual frequency at which S changes sign, and farthest word
    :header-rows: 1
 
    * - Root (N_ID_2)
      - Lowest
      - Highest
+     - Farthest word, FREQ_STEP_SHIFT 4
+     - Farthest word, FREQ_STEP_SHIFT 5
    * - 25 (0)
      - +20 Hz
      - +215 Hz
+     - -272 (17 steps, 249 Hz)
+     - -288 (9 steps, 264 Hz)
    * - 29 (1)
      - +103 Hz
      - +282 Hz
+     - -352 (22 steps, 322 Hz)
+     - -352 (11 steps, 322 Hz)
    * - 34 (2)
      - -282 Hz
      - -103 Hz
+     - +352 (22 steps, 322 Hz)
+     - +352 (11 steps, 322 Hz)
 
-The residual frequency of a tracking carrier therefore settles within 282 Hz
-plus one step of the word: 297 Hz at FREQ_STEP_SHIFT 4, the reset value,
-where a step is 14.6 Hz, and 311 Hz at FREQ_STEP_SHIFT 5, where it is
-29.3 Hz. A carrier with no frequency offset and FREQ_INIT 0 settles with its
-word at most 20 steps from zero at FREQ_STEP_SHIFT 4 and at most 10 steps at
-FREQ_STEP_SHIFT 5, below zero for roots 25 and 29 and above zero for root
-34. At half that amplitude the points lie within 300 Hz (21 and 11 steps).
-Noise on the received signal widens the movement of the word around them.
+Over the phases of the rotation, S of roots 29 and 34 at grid phases 4 and
+5 still points away from zero at a few phases with a word of 336 (308 Hz),
+and at none with 352. The residual frequency of a tracking carrier without
+noise therefore stays within 322 Hz, a word of 352: 22 steps at
+FREQ_STEP_SHIFT 4, the reset value, where a step is 14.6 Hz, and 11 steps at
+FREQ_STEP_SHIFT 5, where it is 29.3 Hz. The word of a carrier
+with no frequency offset lies below zero for roots 25 and 29, above zero for
+root 34, and for root 25 up to one step above zero. At half that amplitude
+the word stays within 384 (352 Hz; 24 and 12 steps). No bound is given for
+a signal with noise. With uniform noise of +-20 LSB on each rail of every
+input sample, a found peak of root 29 or 34 at grid phase 4 or 5 steps the
+word from 352 further out in 2 to 4 of 100,000 draws of noise and rotation
+phase (the same model), so the word can pass 11 steps at FREQ_STEP_SHIFT 5,
+if rarely. In the simulations of section 12.4 (run 053), 80 with that noise
+and 80 without at FREQ_STEP_SHIFT 5, no word passed 11 steps (322 Hz).
 These figures hold where the window's best result is the correlation peak,
 as at the reset THRESHOLD. At a THRESHOLD of 20 or less with TIMING_LOOP_EN
 clear, a PSS that drifts early can leave its peak just before the window,
@@ -1784,7 +1803,9 @@ asserted at every rising edge of every run outside a core reset.
 
 The sign-off command takes twelve runs at most and the bench has twelve, so
 the checks added since release 1.3 are phases of existing runs. The runs and
-the phases added since release 1.4 are listed below.
+the phases added since release 1.4 are listed below. A thirteenth run,
+``residual_noise``, is a study that the sign-off runs leave out (section
+12.4).
 
 .. list-table:: Runs of the testbench
    :header-rows: 1
@@ -2238,11 +2259,15 @@ once. The true offset is zero. CONTROL is 0x35, FREQ_STEP_SHIFT 5, and the
 receive port takes one sample a cycle, so the FIFOs overflow and the
 words are not checked there.
 
-The frequency word starts at 340 (311 Hz, the highest point of section
-3.5.3 at which S changes sign, 282 Hz, and one step) and, after the first
-found peak, at -340. The word read after the first and after the second
-found peak must have moved toward zero, which holds for every pair only if
-the residual stays within 311 Hz at every root and timing. The 96 checks
+The frequency word starts at 340 (311 Hz: 282 Hz, the highest point of
+section 3.5.5 at which S changes sign at one phase of the residual
+rotation, and one step) and, after the first found peak, at -340. The word
+read after the first and after the second found peak must have moved
+toward zero. Without noise, S points toward zero at 340 for every root and
+grid phase but roots 29 and 34 at grid phase 4, where it points away at 4
+of 4,096 phases of the rotation (``model/freq_residual.py --word 340``, run
+053), so the check holds for the phases and noise of the run's fixed draws
+(section 12.3). The 96 checks
 take two found peaks of each carrier in each group. On release 1.5's RTL,
 which also steps at the lock, 41 or 42 of the 96 move the word away from
 zero, by the clock and the tap setting.
@@ -2343,10 +2368,12 @@ The points below stay open.
   accumulator. It places no stall of exactly 15 accumulator slots on
   purpose.
 - The frequency check of section 12.2.1 starts the word 29 Hz beyond the
-  highest sign change of S, which section 3.5.3 gives without noise. Noise
-  could move a step near that point, although no step did at either clock
-  or tap setting. The words of that phase are not checked, since the FIFOs
-  overflow.
+  highest sign change of S at one phase of the residual rotation, which
+  section 3.5.5 gives without noise. At a few other phases of the rotation,
+  and with noise, S can point away from zero at that word, so a mended RTL
+  could fail the check on other draws, although no step did at either
+  clock or tap setting. The words of that phase are not checked, since the
+  FIFOs overflow.
 - The strobe check of section 12.2.3 holds the error to one decimated
   sample, not to the figure of each phase in section 3.5.4, which holds for
   a PSS without noise.
@@ -2358,6 +2385,61 @@ The points below stay open.
 - On release 1.5's RTL the wrapper's assertion stops ``core_reset`` and
   ``mbist`` at their first core reset in a clear or a march, so the later
   resets of those series run on the mended RTL alone.
+
+12.4 Residual Frequency with Noise
+----------------------------------
+
+The bench's ``residual_noise`` run is a study and not one of the sign-off
+runs. ``make residual-noise`` gives it 40 draws at four and at eight taps,
+with uniform noise of +-20 LSB on each rail of every input sample and
+without noise, four draws to a run, through the sign-off command's bench
+check at 137.5 MHz, and ``scripts/residual_report.py`` tabulates the words.
+Each draw starts from a reset of both domains with six carriers, each with
+the LTE PSS of root c mod 3 once per half-frame of 128 decimated samples,
+a peak of 1,500 LSB on either rail and no frequency offset, its useful part
+at grid phase (p0 + 5c) mod 16. CONTROL is 0x35, FREQ_STEP_SHIFT 5,
+FREQ_INIT 0 and DECIM_SHIFT 20. The receive port is offered 0.8 samples a
+cycle in bursts of 1 to 24, over the carriers in random order, so the FIFOs
+overflow and the words are not checked. Each draw takes its own p0, noise
+and traffic, and the same draw number gives the same p0 and traffic with
+and without noise. FREQ of every carrier is read every 50,000 cycles for
+400,000 cycles, about 25 found peaks of each carrier. A run fails where a
+carrier finds fewer than 22 peaks or a read differs from the reference
+model's word both before and after it, and the script fails on a draw that is missing, a run that
+did not pass or a line that it cannot read.
+
+.. list-table:: Farthest word read, FREQ_STEP_SHIFT 5 (run 053)
+   :header-rows: 1
+
+   * - Taps
+     - Noise
+     - Draws by farthest word, in steps
+     - Farthest
+   * - 4
+     - +-20 LSB
+     - 8: 8, 9: 4, 10: 23, 11: 5
+     - 352 (322 Hz)
+   * - 4
+     - none
+     - 8: 8, 9: 2, 10: 26, 11: 4
+     - 352 (322 Hz)
+   * - 8
+     - +-20 LSB
+     - 8: 8, 9: 3, 10: 22, 11: 7
+     - 352 (322 Hz)
+   * - 8
+     - none
+     - 8: 8, 9: 2, 10: 30
+     - 320 (293 Hz)
+
+Every word of 352 was read on a carrier of root 29 or 34 at grid phase 4 or
+5. Without noise the input samples of a draw do not depend on the traffic,
+but the cycle in which each step applies does, and with it the phase of the
+residual rotation at the next PSS, so the same pair of root and grid phase
+reaches 352 in some draws and not in others. Words of root 25 lay between
+-256 and 0, of root 29 between -352 and -64, and of root 34 between 64 and
+352. No word passed 11 steps, as section 3.5.5 gives without noise; with
+noise the model there gives a small chance at each found peak at 352.
 
 13. Functional ECO
 ==================

@@ -20,8 +20,9 @@ one domain alone keeps, BIST entry waits for the word on the transmit port
 to be taken, and the resets reach their flops through designed buffer
 trees. It is laid out again on release 1.3's floorplan. Release 1.6 mends
 five faults of release 1.5: the frequency loop now steps toward the error
-sum of the results around each tracking peak, so a carrier settles within
-282 Hz whatever the timing of its PSS against the decimation grid; a
+sum of the results around each tracking peak, so a carrier without a
+frequency offset settles within 322 Hz without noise whatever the timing of
+its PSS against the decimation grid; a
 transmit stall of 15 slots loses none; STROBE_OFFSET resets to 3,633; the
 SRAM wrapper's BIST_EN check passes a core reset; and a register access in
 the first cycle of a memory clear gets one outcome. It is laid out again
@@ -79,7 +80,7 @@ The table below gives each target against its measured figure in release
 | DRC, LVS, antennas | clean | clean, and the kit's extra DRC rules | clean, and the kit's extra DRC rules |
 | Testbench at 150 MHz and at eight taps (`make bench-150`, `make bench-8`) | every run | 16 of 16 items in each of the four settings (run 049) | as release 1.6 (same RTL) |
 | Testbench on the previous release's RTL (`make bench-fault`) | fails | fails on release 1.5's RTL in all four settings, each of the five new checks among the failures (run 049) | as release 1.6 (same RTL) |
-| Residual frequency of a carrier without offset, any PSS timing | the specification's 282 Hz | within 282 Hz (specification, section 3.5.5) | within 282 Hz (same RTL) |
+| Residual frequency of a carrier without offset, any PSS timing | the specification's 322 Hz without noise, a word of 352 (section 3.5.5); no bound with noise | the word within 352 in 80 runs without noise and 80 with noise of +-20 LSB at FREQ_STEP_SHIFT 5 (`make residual-noise`, run 053) | as release 1.6 (same RTL) |
 | Coverage, lines and branches | 90% | 99.6%, 99.3% at both clocks | 99.6%, 99.3% at 137.5 MHz (run 051); 150 MHz as release 1.6 |
 | Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% at both clocks; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0% at 137.5 MHz (run 051); 150 MHz as release 1.6 |
 | Power at workload, slow corner | goal 37.2 mW | 37.509 mW, over the goal by 0.31 mW (open) | 37.049 mW |
@@ -223,7 +224,9 @@ grade in `build/flow150`), `make bench-150` the testbench at 150 MHz through the
 check (`BENCH_CHECKS=bench,coverage,mutants` adds coverage and mutants), `make
 bench-8` the same check at eight taps at both clocks, `make bench-fault` the
 testbench failing on release 1.5's RTL at both clocks and both tap settings,
-with the check that catches each of its five defects,
+with the check that catches each of its five defects, `make residual-noise`
+the frequency words of carriers without offset, with noise and without, at
+both tap settings (specification, section 12.4),
 `make eco ECO=NAME` a functional change's layout and GDS on the routed
 database of the release, in metal alone on the spare cells where
 `eco/NAME_patch.sv` exists and with new cells elsewhere (`ECO_KIND`;

@@ -539,6 +539,16 @@ The runs are listed below in order.
      - 0 router, 0 deck
      - 63,773
      - 1,153,218
+   * - 053
+     - 689800a, 11efa6e
+     - Residual frequency of a carrier without offset: the model over 4,096 rotation phases (farthest word 352, 322 Hz, at FREQ_STEP_SHIFT 4 and 5 without noise; 2 to 4 in 100,000 found peaks step beyond it with noise of +-20 LSB) and ``make residual-noise``, 160 simulated draws at both tap settings with that noise and without (no word past 11 steps); function checks passed on the changed bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

@@ -610,7 +610,7 @@ The findings are listed below with their severity and cover.
        by ``_04094_`` alone, tried first, is right in every reachable state
        but differs from the RTL for a tracking carrier that holds a count
        of 8 or more between closes, and the equivalence check rejected it.
-       The reviewer's alternative, bit 3 of the increment
+       The review's alternative, bit 3 of the increment
        (``u_loop_controller._04069_``) cleared through an inverter and an
        a21oi, was not taken, because the multiplexer puts one gate on a
        path with 0.87 ns of start slack.
@@ -667,9 +667,9 @@ Release 1.5 prepares the 150 MHz grade. TX_SLOT_PERIOD's specification text
 (sections 3.8.1 and 6.4, and the interface's register map and outcomes),
 the transmit stop at BIST entry (sections 3.8.2 and 5.2), the testbench's
 pacing, the reset tree plan (section 11.2) and the conclusion of the 150 MHz
-reading that no cycle must be added were reviewed together by one reviewer
-who had no part in them, at commit cebcb20 with the testbench and the reset
-trees as they stood in their working trees. The reviewer worked the cases
+reading that no cycle must be added were reviewed together, apart from their
+writing, at commit cebcb20 with the testbench and the reset trees as they
+stood in their working trees. The review worked the cases
 through in directed simulations of the RTL at 6.6666 ns, in a reading of
 the 150 MHz grade on that commit and in a routed layout with the reset
 trees. None of these is a recorded run.
@@ -704,7 +704,7 @@ argument, and every run passes at both clocks (``make bench-150`` at
        its count and computes every rate from cycle counts, so 0.6144 slots
        a cycle read 92.16 M slots/s exactly, where 6.6667 ns would give
        92.1595
-     - Every run; the reviewer recomputed the windows (13,824 slots in
+     - Every run; the review recomputed the windows (13,824 slots in
        three periods of 7,500 cycles)
    * - Cycles added under a locked bench
      - None. The 150 MHz reading finds no class that only an added cycle
@@ -718,7 +718,7 @@ argument, and every run passes at both clocks (``make bench-150`` at
        ``tx_tready`` held low and a word presented, with ``mbist_en``
        falling in the wait, and with no word presented
 
-The reviewer's findings are listed below with their severity, fix and cover.
+The review's findings are listed below with their severity, fix and cover.
 
 .. list-table:: Release 1.5 findings
    :header-rows: 1
@@ -803,7 +803,7 @@ The reviewer's findings are listed below with their severity, fix and cover.
        it and to write it again unless it holds the intended value
      - None. No RTL simulation can show it (analysis)
 
-The reviewer also worked through these cases, which held: every value of P
+The review also worked through these cases, which held: every value of P
 from 0 to 8,191, the burst after a lowered P and a raise from 4,608 or less;
 a write in mid-traffic with no slot lost, doubled or given to another
 carrier; the rate arithmetic at both clocks; the register through each reset
@@ -823,13 +823,13 @@ the PSS's sub-sample timing (sections 3.5.3 and 3.5.5), slots lost in a
 ``tx_tready`` stall shorter than 15 slots (section 3.8), STROBE_OFFSET's
 reset value (section 3.5.4), the SRAM wrapper's BIST_EN check at a core
 reset (section 5) and a register access taken in the first cycle of the
-memory clear after BIST (section 6.3). One reviewer who had no part in the
+memory clear after BIST (section 6.3). A review apart from the writing of the
 mends read the requirements, the plan and the changed specification at
 commit 4857775, worked the cases through by hand, with the frequency
 residual model of the specification and with short simulations of the
 transmit port alone. None of these is a recorded run.
 
-The reviewer's findings are listed below with their severity, fix and cover.
+The review's findings are listed below with their severity, fix and cover.
 
 .. list-table:: Findings on the release 1.6 mends
    :header-rows: 1
@@ -896,7 +896,7 @@ The reviewer's findings are listed below with their severity, fix and cover.
        the specification's open points
      - None
 
-The reviewer also worked through these cases, which held: the residual
+The review also worked through these cases, which held: the residual
 table recomputed exactly; one sign change of S over +-9 kHz at every phase
 of every root; the other choice of peak at grid phase 5, within 282 Hz; a
 peak replaced at the next result or later, and peaks at rel = 0, 15 and 16;

@@ -549,6 +549,16 @@ The runs are listed below in order.
      - -
      - -
      - -
+   * - 054
+     - 55ac8ab
+     - Supply EM's 'tool:' row tried again on release 1.6.1's layout (``signoff run --only power,ir``, then ``make supply_em_balanced`` on its currents): power 37.049 mW, the supply current files equal byte for byte to run 051's, so the same segments break Kirchhoff's law at tied nodes; supply_em_balanced passed at 0.498
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The layout pictures in this folder are drawn by ``make image`` and reduced
 with ``convert -resize 800x -colors 64``.

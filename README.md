@@ -46,7 +46,7 @@ bars in its release run (run 035, commit 3f0af25), and release 1.3 in run
 command does not judge. The command's per-segment supply currents leave out
 the branches by which its solver ties each cell's and macro's supply
 terminal into the grid, so they break Kirchhoff's current law at exactly
-those nodes (run 013, and again on runs 031, 034, 041, 047 and 051). That tool
+those nodes (run 013, and again on runs 031, 034, 041, 047, 051 and 054). That tool
 fault stays open in `signoff/pending`, and **supply EM rests on the
 stand-in `supply_em_balanced`**, which judges the command's own currents
 where they balance and bounds every Metal1 rail stretch. It lies at 0.498

@@ -80,7 +80,7 @@ The table below gives each target against its measured figure in release
 | DRC, LVS, antennas | clean | clean, and the kit's extra DRC rules | clean, and the kit's extra DRC rules |
 | Testbench at 150 MHz and at eight taps (`make bench-150`, `make bench-8`) | every run | 16 of 16 items in each of the four settings (run 049) | as release 1.6 (same RTL) |
 | Testbench on the previous release's RTL (`make bench-fault`) | fails | fails on release 1.5's RTL in all four settings, each of the five new checks among the failures (run 049) | as release 1.6 (same RTL) |
-| Residual frequency of a carrier without offset, any PSS timing | the specification's 322 Hz without noise, a word of 352 (section 3.5.5); no bound with noise | the word within 352 in 80 runs without noise and 80 with noise of +-20 LSB at FREQ_STEP_SHIFT 5 (`make residual-noise`, run 053) | as release 1.6 (same RTL) |
+| Residual frequency of a carrier without offset, any PSS timing | the specification's 322 Hz without noise, a word of 352 (section 3.5.5); no bound with noise | the word within 352 (11 steps) in 80 simulated draws without noise and 80 with noise of +-20 LSB at FREQ_STEP_SHIFT 5 (`make residual-noise`, run 053) | as release 1.6 (same RTL) |
 | Coverage, lines and branches | 90% | 99.6%, 99.3% at both clocks | 99.6%, 99.3% at 137.5 MHz (run 051); 150 MHz as release 1.6 |
 | Mutants caught, all and control | 85%, 70% | 90.0%, 95.0% at both clocks; the four survivors change no output, as the specification's verification section explains | 90.0%, 95.0% at 137.5 MHz (run 051); 150 MHz as release 1.6 |
 | Power at workload, slow corner | goal 37.2 mW | 37.509 mW, over the goal by 0.31 mW (open) | 37.049 mW |

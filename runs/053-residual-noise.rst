@@ -124,7 +124,9 @@ The bench change adds one run that the sign-off runs leave out. The
 sign-off command's function checks on the changed bench (``signoff run
 signoff/carrier_sync.toml --only design,bench,coverage,mutants -j 6``)
 passed: bench 16 of 16, lines 99.6% and branches 99.3%, mutants 90.0% and
-95.0% with the same four survivors as before.
+95.0% with the same four survivors as before. ``.ci/run`` passed 5 of 5 in
+fresh clones of e57c122 and 884c05b, each with an empty home (the steps
+took 662 s and 759 s).
 
 4. Not Run
 ==========
